@@ -1,0 +1,14 @@
+# ----------------------------------------------------------------------
+# Makefile    build, check and sign-off targets
+# ----------------------------------------------------------------------
+
+SHELL := /bin/bash
+
+.PHONY: all
+all: help
+
+include $(sort $(wildcard mk/*.mk))
+
+.PHONY: help
+help:
+	@grep -hE '^[a-z][a-z_.-]*:.*## ' $(MAKEFILE_LIST) | sed -E 's/:.*## /\t/' | sort
