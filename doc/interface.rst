@@ -76,10 +76,10 @@ The table below gives what each reset does when it is asserted alone.
      - cleared
    * - Running sweep
      - stopped, lanes drop ``faN_valid``
-     - continues to its end
+     - continues to its end, and its result is recorded then
    * - Running memory BIST
      - stopped, result not valid
-     - continues, result discarded
+     - continues to its end, and its result is recorded then
    * - Write-back path (ingest, buffers, crossing, scoreboard, drain)
      - flushed
      - flushed
@@ -423,7 +423,8 @@ predictor computes
 
 where a2 is the stored half acceleration and j6 the stored sixth of
 jerk. Every term is formed exactly from its mantissa, ``dt`` and its
-exponent, then rounded once, as follows.
+exponent, then rounded once, as follows. A term whose exponent field is
+0 is 0, in position and in velocity.
 
 Rounding ``R(P, k)`` of an unsigned integer P by a shift k gives P x 2^k
 when k is 0 or more, and floor((P + 2^(-k-1)) / 2^-k) when k is
@@ -450,7 +451,7 @@ Position. Each term is rounded to a whole LSB. With each field's
      - e_j - 51
 
 Each signed term is taken modulo 2^32, and x' is the sum of x and the
-three terms modulo 2^32. A term whose exponent field is 0 is 0.
+three terms modulo 2^32.
 
 Velocity. Each term is rounded to units of 2^-24 LSB per tick, and its
 magnitude is limited to 2^62 - 1.
@@ -537,9 +538,10 @@ without a bank write, and sets ``STATUS.VOID``.
    * - fabric reset
      - record lost; the next beat after release starts a record
 
-The ingest keeps a framing flag that is set by an accepted first beat and
-cleared by an accepted beat with ``tlast``, or at beat 8 of a void
-record. A core reset leaves it as it is, and a fabric reset clears it.
+The ingest keeps a framing flag that follows the host's stream: it is set
+by an accepted first beat and cleared only by an accepted beat with
+``tlast``, so it stays set while the tail of an over-long record is
+dropped. A core reset leaves it as it is, and a fabric reset clears it.
 After a core reset the ingest drops beats only while the flag is set.
 
 5.3 Buffers and scoreboard
