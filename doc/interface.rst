@@ -389,7 +389,7 @@ a whole record in one cycle. The fields are packed as follows.
      - step level (0 to 10)
 
 4.3 Predicted particle
----------------------
+----------------------
 
 A predicted particle is 168 bits, packed as in the table below. Position
 and velocity are in the record's formats, and mass is the record's.
@@ -476,7 +476,7 @@ The three signed terms are added exactly to a sum S. S is converted to
 the velocity format as follows:
 
 - S = 0 gives 0 (all fields zero).
-- Otherwise, with p the position of the leading one of |S| (bit 0 is
+- Otherwise, with p the position of the leading one of the magnitude of S (bit 0 is
   2^-24), the exponent field is p + 8. The mantissa is the nine bits
   below the leading one, rounded to nearest with halves away from zero on
   the bits below them. A carry out of the mantissa adds one to the

@@ -1,0 +1,249 @@
+==========================
+Dalkeith-JPM design review
+==========================
+
+1. Findings on the plan
+=======================
+
+The Dalkeith-JPM design plan was reviewed before any design work, with
+only the requirements and the plan to hand. Every finding is a fault
+shown by a concrete failing case, worked step by step through the plan.
+The plan was then fixed, and the fixes are part of the Dalkeith-JPM
+design plan and the Dalkeith-JPM interface specification. The findings,
+their fixes and the test or run that covers each are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At full rate, buffer 0 came back at beat 2 of record 2 while
+       buffer 1 held record 1. The handover fired, the rest of record 2
+       had no legal buffer, and the drain paired an index with the wrong
+       words.
+     - high
+     - The handover is decided only at a record boundary, and a record
+       never spans two buffers.
+     - - message model
+       - testbench run test=buffers with the buffer return at every
+         beat phase
+   * - R2
+     - A core reset at beat 4 made the ingest take beat 5 as a first
+       beat, and every later record was spliced from two packets. An
+       early TLAST shifted the stream for good, and a record left open
+       held its entry and hung the sweep.
+     - high
+     - Records are framed by TLAST. Short and long records are void
+       (drained and released without a write, sticky status). The
+       allocation and the close cross in the ordered channel, and the
+       drain waits for the close. The host's stream master shares
+       ``fabric_rst_n``.
+     - - message model
+       - testbench runs test=reset_core, test=reset_fabric and
+         test=framing (early and missing TLAST, resend after reset)
+   * - R3
+     - ``SWEEP_START`` in the first fabric cycle after ``core_rst_n``
+       rose got OKAY but was lost in the crossing, still in reset. The
+       first AHB access after a synchronized fabric reset met a slave
+       still in reset. A core reset cleared a core copy of the block
+       time that the register file still held.
+     - high
+     - Commands get ERROR while the fabric side sees the core side in
+       reset. ``fabric_rst_n`` is the bus reset and is used directly.
+       Block time and step live only in the register file and travel
+       with each start.
+     - testbench runs test=reset_core and test=reset_fabric, each with
+       an access in the first cycle after release
+   * - R4
+     - After ``START`` at fabric edge F, busy reached the fabric side
+       no earlier than F + 37 ns, so a status read at F + 20 ns showed
+       idle and the host started the next block mid-sweep. A second BIST
+       run's first poll showed done with the old fail bits.
+     - high
+     - A command write sets a pending bit that the core's acknowledge
+       clears, and busy is pending or synchronized busy. An accepted
+       BIST start clears done.
+     - testbench run test=status (command, then ``STATUS`` in the
+       next transfer, for sweep and BIST)
+   * - R5
+     - With ``fa0_ready`` low the predictor took x, y and z at edges 3,
+       4 and 5, while the read at edge 3 loaded the next record at edge
+       4. Particle P left with the z position and velocity of P+1.
+     - high
+     - The read enable gets a term for a free record register. The
+       second review's S5 replaces it with the two-level record path.
+     - - slot model with the lane stall
+       - testbench run test=stalls against the reference model
+   * - R6
+     - The host streamed bank 0 records in ascending order during a
+       sweep. The sweep caught up near address 239 and then moved at the
+       host's rate, about 5,750 cycles in all.
+     - high
+     - A held address goes into a four-entry retry list and the sweep
+       moves on. The bank stalls only on a full list, and a hold costs
+       one read slot.
+     - - slot model
+       - testbench run test=chase
+       - ``FIGURE sweep_cycles`` of test=workload against 1,600
+   * - R7
+     - The predictor's clock gate was enabled by "lane not full", which
+       is always true with no sweep. About 8,000 flip-flops clocked at
+       idle (about 24 to 30 mW, estimate), putting idle at 30 to 45% of
+       peak.
+     - high
+     - The gate is open only while a sweep runs or a stage is valid,
+       and the lane is not full. The SRAM output and lane registers get
+       gated branches of their own.
+     - idle and peak power script on the final netlist
+   * - R8
+     - A 720 um top column left 17 um beside each buffer, about 358
+       vertical tracks for 340 to 360 wires before the column's own
+       TopMetal1 straps.
+     - high
+     - The column is widened to 800 um (57 um gaps, about 330 more
+       tracks) with no TopMetal1 strap over the buffers. The banks and
+       die were derived again.
+     - top global route overflow and congestion map, read before
+       detailed routing
+   * - R9
+     - BIST started during streaming switched ``A_BIST_EN`` while port
+       A was written on the fabric clock. After BIST the drain wrote
+       March data under real indices, and a sweep during BIST sent BIST
+       data as particles.
+     - medium
+     - BIST starts only with no sweep and an empty write-back path.
+       During BIST ``s_axis_tready`` is low and a sweep start is refused.
+       A BIST enable changes only with enables low and clocks gated.
+     - - message model
+       - testbench run test=bist (start while streaming refused, sweep
+         after BIST)
+   * - R10
+     - A level 11 particle updated at time 0 missed its update at
+       2,048. At 4,096 the time wrapped, dt read 0 and no flag was set.
+     - medium
+     - Step levels run from 0 to 10, and a level above 10 is overdue.
+     - testbench run test=overdue (missed update at level 10 across the
+       wrap)
+   * - R11
+     - With ``SB_DEPTH`` 128, the filling buffer full and the other
+       still with the core side, a free credit let a first beat in with
+       no slot to hold it.
+     - medium
+     - A first beat needs a free credit and a free record slot.
+     - - message model at the chosen depth
+       - testbench run test=buffers (both buffers full)
+
+One finding was not adopted. It is given below with the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Reason for no change
+     - Covered by
+   * - N1
+     - Choosing ``SB_DEPTH`` to bring the top near its planned size was
+       read as logic added to reach a size.
+     - medium
+     - Depth is the top's area parameter in the requirements (32 to 128
+       once trial synthesis gives the area) and sets how many updates
+       can be outstanding. The rule stays, bounded by the one-cycle
+       check.
+     - first synthesis, cells and check-path slack per depth
+       (Dalkeith-JPM design plan, section 7.4)
+
+The area and utilization sums, the SRAM clock-to-output at the slow
+corner, the scoreboard check at about 5.4 ns of 8.435 ns, both latency
+budgets, the 680 north pins in the top column and the conversion of the
+2% drop at 1.25 times peak to 1.6% at peak were recomputed and found
+sound.
+
+2. Findings on the fixed plan
+=============================
+
+The fixed plan was reviewed again in the same way and six more cases
+failed. Their fixes are part of the plan and the interface
+specification, as given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After a core reset alone the ingest dropped beats up to the next
+       TLAST, so a complete good record sent between records was taken
+       and silently discarded.
+     - high
+     - The framing flag is kept through a core reset and cleared only
+       by TLAST or a fabric reset. After a core reset the ingest drops
+       beats only if the flag is set.
+     - - message model
+       - testbench run test=reset_core (reset between records, then a
+         good record that must be written)
+   * - S2
+     - An asynchronous reset assertion reached running SRAM inputs
+       (``sb_hold``, ``wb_addr`` and ``wb_data`` with ``wb_valid`` high,
+       the address during a write) and could write a mixed record.
+     - high
+     - Each reset is captured asynchronously but applied to the other
+       domain's logic, and to flip-flops that feed SRAM pins or clock
+       gates, on edges of the receiving clock at assertion and release.
+     - - testbench runs test=reset_core and test=reset_fabric with
+         resets during bank writes, checked against the reference model
+       - ``signoff`` crossings
+       - four-state reset simulation
+   * - S3
+     - A sweep counted as ended while particles were still in a stalled
+       predictor, so a new ``START`` changed the block time under them
+       or a BIST start overwrote them.
+     - high
+     - The sweep runs, and ``ctl_busy`` stays high, until the retry
+       list, record registers, predictor and lane output register are
+       empty. The refusal rules use this.
+     - - slot model
+       - testbench run test=stalls (sweep and BIST start refused
+         while the last particles are stalled)
+   * - S4
+     - A core reset flushed a command in the crossing but left its
+       pending bit set, so status showed busy for ever.
+     - high
+     - The fabric side clears the pending bits when it sees a core
+       reset, and both ends of the acknowledge return to reset.
+     - - message model
+       - testbench run test=reset_core (command in flight, next command
+         accepted)
+   * - S5
+     - The read enable rule gave four cycles per particle, 2,048 per
+       sweep against 1,600. Reading at the y edge instead lost the z
+       word on a lane stall.
+     - high
+     - The read may be issued at the edge that takes y. A two-level
+       record path (SRAM output register, then the predictor's record
+       register) keeps the record until the predictor has taken it.
+     - - slot model
+       - testbench run test=stalls
+       - ``FIGURE sweep_cycles`` of test=workload against 1,600
+   * - S6
+     - BIST start had no agreed way to close the ingest. Beats accepted
+       before ``s_axis_tready`` fell could be overwritten by the March
+       test, and a start in mid-record could hang.
+     - medium
+     - BIST start gets ERROR unless the ingest is between records, both
+       buffers are back and empty and every credit is back. When it is
+       accepted ``s_axis_tready`` falls in the cycle of the write.
+     - - message model
+       - testbench run test=bist (start in mid-record and with records
+         in flight refused, start with ``WB_EMPTY`` accepted)

@@ -1,0 +1,1089 @@
+==========================
+Dalkeith-JPM design plan
+==========================
+
+1. Design overview
+==================
+
+Dalkeith-JPM is the j-particle memory and predictor of an N-body force
+chip in IHP SG13G2. It holds 2,048 particles in four identical bank
+partitions of 512 particles each. In a sweep each bank reads its
+records, predicts each one to the current block time and sends the
+predicted particle north into its lane of the force array, one particle
+every three core cycles. Corrected records from the host arrive on a
+32-bit AXI4-Stream on the fabric clock, are staged in two ping-pong
+buffers in the top logic and are written back into the banks in the
+cycles that the predictors leave free. A scoreboard of pending updates
+holds back any bank read that would return a stale or half-written
+record. An AHB-Lite slave on the fabric clock sets the block time and
+step and starts sweeps and memory BIST.
+
+The core clock is 115 MHz (8.695 ns) at the slow corner (1.08 V,
+125 C). The fabric clock is 50 MHz and asynchronous to the core clock.
+The ports, formats, registers and the outcome of requests that meet are
+specified in the Dalkeith-JPM interface specification. This plan gives
+the architecture, the budgets and their derivation, the floorplan, the
+clocking and the power grid.
+
+Figures in this plan are planned or estimated unless the text says
+otherwise. Nothing here is a measured result. Measured figures are kept
+in the run records.
+
+2. Levels and units
+===================
+
+The design has two hardened levels. The bank partition is built once and
+placed four times in the top, as the table below shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Planned cells
+     - Macros
+   * - ``jpm_bank``
+     - ``u_bank0`` to ``u_bank3`` in ``jpm_top``
+     - 15,000 each (estimate)
+     - 4 x ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+   * - ``jpm_top``
+     - the delivered block
+     - 13,000 in the top logic (estimate)
+     - 2 x ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+
+The design is built from the twelve units listed below. Each unit is one
+module, and may have sub-modules. SRAMs, clock gates, clock muxes and
+synchronizers are used only through the wrappers ``jpm_clock_gate``,
+``jpm_clock_mux``, ``jpm_sync`` and ``jpm_reset_sync`` and the SRAM
+wrappers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Clock
+     - Job
+   * - ``jpm_bank_ctrl``
+     - bank
+     - core
+     - sweep address, retry list, read and write slots, scoreboard
+       request, write port
+   * - ``jpm_predictor``
+     - bank
+     - core
+     - extrapolation one axis per cycle, assembly of the 168-bit particle
+   * - ``jpm_lane_out``
+     - bank
+     - core
+     - two-entry lane output register with valid and ready
+   * - ``jpm_bank_bist``
+     - bank
+     - core
+     - March engine on the four macros' BIST ports, one fail bit per
+       macro
+   * - ``jpm_ahb_regs``
+     - top
+     - fabric
+     - AHB-Lite slave, register file, command pending bits
+   * - ``jpm_axis_ingest``
+     - top
+     - fabric
+     - AXI4-Stream sink, framing, buffer write side, credits, buffer
+       handover
+   * - ``jpm_cmd_cdc``
+     - top
+     - fabric to core
+     - ordered crossing for allocations, closes and commands
+       (asynchronous FIFO with Gray pointers)
+   * - ``jpm_scoreboard``
+     - top
+     - core
+     - table of ``SB_DEPTH`` pending updates, four one-cycle check
+       ports, release in arrival order
+   * - ``jpm_drain``
+     - top
+     - core
+     - buffer read side, record assembly, write-back broadcast
+   * - ``jpm_sweep_ctrl``
+     - top
+     - core
+     - sweep start with block time and step, busy, due count, overdue
+       status
+   * - ``jpm_mbist_ctrl``
+     - top
+     - core
+     - starts the bank engines, tests the two buffers, collects 18
+       results
+   * - ``jpm_clock_ctrl``
+     - top
+     - all
+     - clock muxes for scan, reset synchronizers, branch clock gates of
+       the top
+
+3. Record and number formats
+============================
+
+3.1 Packing
+-----------
+
+A record is 256 bits. Its 64-bit word k is held in SRAM k of the bank at
+the address of the particle. One read or one write thus moves a whole
+record in one cycle, and a bank cannot hold half of a record. Each axis
+takes 72 bits (position 32, velocity 16, half acceleration 14, sixth of
+jerk 10), and mass, last update time and step level fill the last 40
+bits. On the host stream a record is eight 32-bit beats in bit order.
+The predicted particle is 168 bits (position and velocity of the three
+axes and the mass). The exact packing is given in the Dalkeith-JPM
+interface specification, sections 4.2, 4.3 and 5.1.
+
+3.2 Ranges and exponent biases
+------------------------------
+
+Position is 32-bit two's complement in units of its LSB, and all
+position arithmetic is modulo 2^32. Time is counted in ticks, modulo
+4,096, so the time step dt of a prediction lies between 0 and 4,095,
+below 2^12. The short floating point formats have a hidden one, a 6-bit
+exponent (63 octaves) and no subnormal numbers. The biases place each
+range from a value too small to move a particle by half an LSB in 4,095
+ticks up to a value that spans the whole position range within a short
+step, as the table below shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bias
+     - Smallest value
+     - Largest value
+     - Smallest value at dt = 4,095
+   * - velocity
+     - 32
+     - 2^-31 LSB per tick
+     - just under 2^32 LSB per tick
+     - below 2^-19 LSB
+   * - half acceleration
+     - 40
+     - 2^-39 LSB per tick squared
+     - just under 2^24 LSB per tick squared
+     - below 2^-15 LSB
+   * - sixth of jerk
+     - 48
+     - 2^-47 LSB per tick cubed
+     - just under 2^16 LSB per tick cubed
+     - below 2^-11 LSB
+
+The largest velocity crosses the whole position range in one tick, the
+largest half acceleration in 16 ticks and the largest sixth of jerk in
+about 40 ticks. At the other end the smallest value of each format stays
+below half an LSB at the longest dt, and any value that can change a
+rounded term is representable. The biases step by 8 from one derivative
+to the next because each further term carries one more factor of dt, and
+the three largest values give the same displacement, 2^40 LSB, at dt =
+256 ticks. Mass is passed through unchanged and only needs range. Its
+8-bit exponent has the bias 128 and is centred on one mass unit.
+
+The predicted velocity is summed in units of 2^-24 LSB per tick and is
+limited to 2^62 - 1 of them. A velocity of at least 2^-15 LSB per tick
+(exponent field 17 or more) therefore passes through a prediction at
+dt = 0 unchanged. A smaller velocity, which moves a particle by less
+than 1/8 LSB in 4,095 ticks, keeps fewer mantissa bits.
+
+3.3 Rounding
+------------
+
+Every term of the prediction is formed exactly from its integer
+mantissa, the integer power of dt and its exponent, and is then rounded
+once to the unit of the result, to nearest with halves away from zero on
+the magnitude. The rules are in the Dalkeith-JPM interface
+specification, section 4.4. Rounding each term once makes the result
+independent of how the predictor splits its pipeline and of the order of
+the additions. The reference model and the RTL therefore agree bit for
+bit. The error is at most half an LSB per term, 1.5 LSB for a position,
+and rounding on the magnitude gives mirrored particles mirrored results.
+
+4. Sweep
+========
+
+4.1 Read slots
+--------------
+
+A sweep is started by ``jpm_sweep_ctrl`` with the block time and step of
+the register file, which reach the banks on ``ctl_time`` and
+``ctl_step`` and stay stable while ``ctl_busy`` is high. Each bank reads
+addresses 0 to 511 in order, one read at most every three cycles. The
+bank drives its next address on ``sb_addr`` with ``sb_req`` from
+registers, and the scoreboard in the top answers on ``sb_hold`` in the
+same cycle. The read enable of the four SRAMs is the AND of four terms
+in that cycle:
+
+- the bank has an address to read (``sb_req``),
+- the scoreboard does not hold it (``sb_hold`` low),
+- no write is issued in this cycle,
+- the SRAM output register will be free at the next edge.
+
+The record is registered at the SRAM outputs in the channel next to the
+pins, because the SRAM clock-to-output of about 6.5 ns at the slow corner
+leaves no time for logic in that cycle. At the next edge the record moves
+into the record register of the predictor, which takes the x axis. It
+takes y and z at the following two edges. The next read may be sampled
+at the edge that takes y. The SRAM output register is then loaded at the
+edge that takes z and moves on when the record register frees. One
+particle then leaves every three cycles.
+
+The SRAM output register and the record register form a two-level record
+path. When the lane stalls, the predictor stops with its record still in
+the record register, the next record waits in the output register, and
+the read enable stays low because the output register will not be free.
+No record is overwritten before the predictor has taken its z axis.
+
+4.2 Holds and the retry list
+----------------------------
+
+A held address is not retried in place. It goes into a four-entry retry
+list, the sweep moves on to the next address, and the list is offered
+again in later read slots until the check passes. A hold costs the bank
+one read slot (three cycles). The bank stops issuing new addresses only
+while the list is full. Particles of a lane therefore leave in address
+order except for retried addresses, and the order within a lane is free.
+
+4.3 Predictor and lane
+----------------------
+
+The predictor carries a valid bit per stage and advances under one
+enable, which is also the enable of the clock gate at the root of its
+branch. It stops when the lane output register is full. The lane output
+register is a two-entry skid buffer. ``fa_valid`` and ``fa_data`` are
+driven from registers, and ``fa_ready`` reaches only the skid logic and
+the predictor enable.
+
+The ``ctl_busy`` output of a bank rises in the cycle after ``ctl_start``
+and falls only when all 512 addresses have been read and the retry list,
+the SRAM output register, the record register, the predictor stages and
+the lane output register are empty. The due and overdue pulses are given
+when a particle is loaded into the lane output register.
+
+5. Write-back path
+==================
+
+5.1 Data flow
+-------------
+
+``jpm_axis_ingest`` accepts eight beats per record and reads the 11-bit
+particle index from ``s_axis_tdest`` on the first beat (bank in bits
+10:9). A first beat is accepted only when a scoreboard credit is free and
+the filling buffer has a free record slot. It sends an allocation through
+``jpm_cmd_cdc``, and the end of the record sends a close, good or void,
+through the same channel. The beats go into the filling buffer through
+its port A on the fabric clock.
+
+The buffers alternate. At a record boundary only, the filling buffer is
+handed to the core side when it holds 64 records, or when it holds at
+least one record and the other buffer is back and empty. ``jpm_drain``
+reads one 32-bit word per cycle through port B, assembles the record,
+takes the bank and address from the head entry of the scoreboard, and
+broadcasts the record on ``wb_data`` and ``wb_addr`` to all four banks
+with ``wb_valid`` to the addressed one. The bank writes all four SRAMs in
+one cycle and reports the write on ``wb_done``, which releases the
+oldest scoreboard entry.
+
+The scoreboard is a circular table of ``SB_DEPTH`` entries in arrival
+order. An entry holds the bank and address of one accepted record and is
+live from its allocation until the bank write of that record, or until
+the drain passes it for a void record. The check port of a bank compares
+the bank address against all live entries of that bank in one cycle.
+
+5.2 Ordering rules
+------------------
+
+The write-back path obeys the eight rules below. They are a protocol
+of this design and are model-checked before the ingest, crossing,
+scoreboard and drain RTL is written (Dalkeith-JPM model checking).
+
+1. Allocations, closes and commands cross to the core side in one
+   ordered channel. A record whose first beat was accepted before the
+   AHB write that starts a sweep is therefore in the scoreboard before
+   that sweep's first bank read.
+2. The fabric side writes only a buffer it owns, and the core side reads
+   only a buffer it owns. Ownership passes by toggles through
+   synchronizers, and the record count crosses held stable. A buffer
+   changes hands only at a record boundary, and a record never spans two
+   buffers.
+3. Records are drained, written and released in arrival order.
+4. The drain starts a record only when its scoreboard entry has arrived
+   on the core side and is closed.
+5. Records are framed by TLAST. A record that ends before its eighth
+   beat, or has no TLAST on its eighth beat, is void. It keeps its
+   buffer slot and entry, is drained and released without a bank write,
+   and sets ``STATUS.VOID``. The ingest keeps one framing flag, which an
+   accepted first beat sets and only an accepted beat with TLAST or a
+   fabric reset clears. Beats after the eighth are accepted and dropped
+   while the flag is set.
+6. A reset of either domain flushes the whole write-back path (ingest,
+   buffers, crossing, scoreboard, drain), and a record not yet written
+   is lost. The framing flag is kept through a core reset. After a core
+   reset alone the ingest drops beats up to and including the next TLAST
+   only if the flag is set. A good record sent between records after the
+   reset is therefore kept. The stream master of the host shares
+   ``fabric_rst_n``, and after a fabric reset the next beat starts a
+   record. How each reset is applied is given in section 6.4.
+7. A memory BIST start is accepted only when no sweep or BIST runs, the
+   core side is out of reset, the ingest is between records, both
+   buffers are back on the fabric side and empty, and all credits are
+   back (``STATUS.WB_EMPTY``). When it is accepted, ``s_axis_tready``
+   falls in the cycle of the AHB write and stays low until the result is
+   in ``BIST_RESULT``. The BIST enable of a macro changes only while its
+   enables are low and its clocks are gated for a cycle on each side.
+8. A command write sets its fabric-side pending bit in the cycle of the
+   write. The acknowledge from the core side clears it, as does a core
+   reset seen on the fabric side. Both ends of the acknowledge return to
+   their reset values, and no stale acknowledge is seen after a reset.
+   ``STATUS`` shows busy while the command is pending or the core side
+   reports busy, and a sweep is busy until the pipelines of all banks
+   are empty (section 4.3). A sweep or BIST start is refused with ERROR
+   while either runs, while the core side is in reset, or as listed in
+   the Dalkeith-JPM interface specification, section 7.4.
+
+Outcomes of requests that meet are listed in the Dalkeith-JPM interface
+specification, section 9.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+The design has three clocks, given in the table below. Core and fabric
+are asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Top port
+     - Bank port
+     - Period
+     - Uncertainty (hold, setup)
+     - Modes
+   * - ``core_clk``
+     - ``core_clk``
+     - ``clk``
+     - 8.695 ns
+     - 0.05 ns, 0.26 ns
+     - func, mbist
+   * - ``fabric_clk``
+     - ``fabric_clk``
+     - none
+     - 20 ns
+     - 0.05 ns, 0.60 ns
+     - func, mbist
+   * - ``test_clk``
+     - ``test_clk``
+     - ``clk``
+     - 40 ns
+     - 0.05 ns, none
+     - shift
+
+6.2 Modes
+---------
+
+Each mode has a constraint file. The mode is set by the pins and
+register state in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Macro BIST enables
+     - Clock at both roots
+   * - func
+     - 0
+     - 0
+     - 0
+     - ``core_clk`` and ``fabric_clk``
+   * - shift
+     - 1
+     - 1
+     - 0
+     - ``test_clk``
+   * - mbist
+     - 0
+     - 0
+     - 1
+     - ``core_clk`` and ``fabric_clk``
+
+In shift, ``test_mode`` selects ``test_clk`` at both clock roots through
+``jpm_clock_mux`` instances in ``jpm_clock_ctrl``. All flip-flops of
+both domains then shift on one clock, and the resets are held inactive.
+In mbist the bank engines and the BIST controller of the top run on the
+core clock, and the BIST clock pin of each macro is driven from the core
+clock through a separate clock gate. In func the BIST enables are held
+low.
+
+6.3 Clock gating and idle
+-------------------------
+
+Idle power must be at most 15% of peak, and the clock tree to 18 macros
+and four predictor pipelines is a large part of it. Clock gates are
+therefore placed at the roots of branches, not only at flip-flops. Each
+gate is a ``jpm_clock_gate`` (``sg13g2_slgcp_1``) with ``scan_en`` on
+its test input. The gates and the condition under which each is open are
+given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Branch
+     - Open while
+   * - bank
+     - predictor
+     - a sweep runs or a stage holds a valid particle, and the lane
+       output register is not full
+   * - bank
+     - sweep address and retry list
+     - a sweep starts or a read request is open
+   * - bank
+     - SRAM output register
+     - the SRAMs sampled a read at the previous edge
+   * - bank
+     - record register
+     - a record moves in from the SRAM output register
+   * - bank
+     - lane output register
+     - the register holds a particle or the predictor delivers one
+   * - bank
+     - SRAM clock pins
+     - a read request is open or a write is in the input register of the
+       bank, and BIST is not running
+   * - bank
+     - write port
+     - ``wb_valid`` is high for this bank
+   * - bank
+     - BIST engine, and the BIST clock pin of each macro through a
+       separate gate
+     - BIST runs
+   * - top
+     - scoreboard table
+     - an allocation, close or release arrives
+   * - top
+     - drain
+     - the core side owns a buffer or a record is in the drain
+   * - top
+     - buffer port A, each buffer
+     - the ingest writes that buffer
+   * - top
+     - buffer port B, each buffer
+     - the drain reads that buffer
+   * - top
+     - register file
+     - an AHB write data phase, or a status update from the core side
+   * - top
+     - BIST controller, and the BIST clock pin of each buffer through a
+       separate gate
+     - BIST runs
+
+The SRAM clock gate uses a coarse enable and the memory enable selects
+each cycle. The scoreboard check would otherwise reach the enable of the
+gate and add its setup to the hardest path.
+
+With no sweep, write-back or bus traffic all gates above are closed (the
+predictor gate too, as required by Dalkeith-JPM design review, R7). Only
+the trunk from the two roots to the gates toggles, with the few ungated
+flip-flops: the synchronizers, the pointers of the crossing, the AHB
+address-phase register, the control of the ingest, ``jpm_sweep_ctrl``, a
+few valid and busy bits in each bank and the gate enables. Their share
+of idle power is measured by the idle and peak power script on the final
+netlist.
+
+6.4 Reset scheme
+----------------
+
+Both resets are active low. Each reset is captured asynchronously, and a
+pulse of any width is seen. Its effect on the logic of the other domain,
+and on flip-flops that feed SRAM pins or clock gate enables, is applied
+on clock edges of the receiving clock, at assertion and at release. This
+keeps an asynchronous assertion away from running SRAM inputs
+(``sb_hold``, ``wb_addr`` and ``wb_data`` with ``wb_valid`` high, the
+SRAM address during a write), where it could write a mixed record. A
+write that is issued is completed.
+
+The paths of the two resets are listed below. ``jpm_reset_sync`` has
+two capture stages with asynchronous reset and an output stage without,
+and it is held inactive while ``test_mode`` is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Receiving logic
+     - Applied by
+   * - ``core_rst_n``
+     - core logic of the top, and the banks on ``rst_n``
+     - ``jpm_reset_sync`` on the core clock
+   * - ``core_rst_n``
+     - pending bits and ``STATUS.CORE_RESET`` on the fabric side
+     - ``jpm_reset_sync`` on the fabric clock
+   * - ``fabric_rst_n``
+     - AHB slave, register file, framing flag of the ingest
+     - directly, since the bus releases it synchronously to
+       ``fabric_clk``
+   * - either reset
+     - fabric side of the write-back path (ingest, buffer port A, write
+       side of the crossing)
+     - ``jpm_reset_sync`` on the fabric clock
+   * - either reset
+     - core side of the write-back path (read side of the crossing,
+       scoreboard, drain)
+     - ``jpm_reset_sync`` on the core clock, released only after the
+       fabric side has left its flush
+
+What each reset does alone, and the state of the ports during a reset,
+is given in the Dalkeith-JPM interface specification, sections 2.1 and
+2.2. Block time and step are held only in the register file and travel
+with each sweep start. A core reset alone therefore cannot leave two
+copies that disagree.
+
+7. Budgets and margins
+======================
+
+7.1 Scoreboard check
+--------------------
+
+The scoreboard check and the read enable it gates complete in one cycle,
+across two partition boundaries. The path runs from the address register
+of the bank out to ``sb_addr``, to the scoreboard at the die centre,
+through the compare, and back on ``sb_hold`` to the SRAM enables in the
+two channels of the bank. Its budget at the slow corner is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget (ns)
+     - Basis
+   * - bank address register to the bank pin
+     - 0.6
+     - estimate
+   * - across the top to the scoreboard
+     - 0.5
+     - estimate
+   * - 11-bit compare against 64 entries and OR of the hits
+     - 2.0
+     - estimate
+   * - back to the bank pin
+     - 0.5
+     - estimate
+   * - bank pin to the SRAM enables in both channels
+     - 0.8
+     - estimate
+   * - SRAM enable setup at the largest slews
+     - 0.97
+     - kit Liberty, slow corner
+   * - total
+     - 5.37
+     -
+   * - available (8.695 ns less 0.26 ns uncertainty)
+     - 8.435
+     -
+   * - margin
+     - 3.07
+     -
+
+The margin of about 3 ns is held for routing detours, the 5% derate and
+the clock skew between the address register and the SRAM clock pins.
+The bank is held to its own two segments, which are short and local.
+``sb_addr`` must reach the bank pin within 0.6 ns of the clock edge, and
+``sb_hold`` may arrive at the bank pin as late as 6.665 ns after it,
+which leaves 1.77 ns to the SRAM enables. The whole margin thus stays
+with the long wires and the compare in the top. At 128 entries the OR
+tree grows by one level.
+
+7.2 Latencies
+-------------
+
+Both latency targets count edges of the core clock. From the edge that
+samples the bank read enable to the edge that loads the particle into
+the lane output register the target is 16 and the plan is 15, as the
+table below shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Read to lane
+   * - E0
+     - the SRAMs sample the read enable
+   * - E1
+     - SRAM output register
+   * - E2
+     - record register, and the predictor takes x
+   * - E3
+     - the predictor takes y, and the next read may be sampled
+   * - E4
+     - the predictor takes z, and the record register is free
+   * - E5 to E14
+     - further predictor stages. The predictor may use up to eleven
+       stages per axis (x from E2 to E12, z from E4 to E14), the last
+       holding the assembled particle.
+   * - E15
+     - lane output register
+
+From the edge at which buffer port B samples the read of the last word
+of a record to the edge at which the bank samples the write enable the
+target is 6 and the plan is 5, as the table below shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Buffer to bank
+   * - E0
+     - port B samples the read of the last word
+   * - E1
+     - the 32-bit word is captured at the buffer outputs
+   * - E2
+     - the record register of the drain is complete, with bank and
+       address from the head of the scoreboard
+   * - E3
+     - the input register of the bank takes ``wb_data``, ``wb_addr`` and
+       ``wb_valid``
+   * - E4
+     - the SRAMs sample the write, which has priority over a read
+   * - E5
+     - held in reserve for a register on the broadcast to the north
+       banks, if timing in the top needs one
+
+Both latencies are measured by a project script that watches the macro
+pins in simulation.
+
+7.3 Sweep time
+--------------
+
+A sweep of all four banks takes 512 reads three cycles apart, plus the
+start and the pipeline. The estimate below counts from the AHB data
+phase that starts the sweep to the last particle accepted, with all
+lanes ready.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Core cycles
+   * - command through the crossing, ``ctl_start`` and the first read
+     - about 6 (estimate)
+   * - 511 further reads, three cycles apart
+     - 1,533
+   * - last read to the lane output register
+     - 15
+   * - total
+     - about 1,554
+   * - goal
+     - 1,600
+
+The reads alone take 512 x 3 = 1,536 cycles, the figure of about 1,540
+in the requirements, and the start and the pipeline add about 20.
+
+Each retried read costs three cycles, and a write that falls on a read
+slot costs the bank one cycle. Banks run in parallel, and the sweep ends
+with its slowest bank. The margin of about 46 cycles covers about 15
+retried reads, or about 46 write collisions, in the slowest bank. The
+sustained run of the testbench (``+test=workload``) prints ``FIGURE
+sweep_cycles N``, which is checked against the goal of 1,600.
+
+7.4 Scoreboard depth
+--------------------
+
+``SB_DEPTH`` sets how many updates can be outstanding before the ingest
+stalls, and it is the area parameter of the top. It may be 32 to 128 and
+is planned at 64. It is set once, at the first synthesis, to the deepest
+table with which the top comes nearest its planned 13,000 cells and the
+check path of section 7.1 still has at least 1 ns of setup slack at the
+slow corner. That slack is taken from the synthesized compare and the
+budgets of the other segments. The table below is completed at that
+synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SB_DEPTH``
+     - Compare and OR (slow corner)
+     - Top cells
+     - Check path slack
+   * - 32
+     - 2.0 ns less one OR level (estimate)
+     - to be measured at first synthesis
+     - to be measured at first synthesis
+   * - 64 (planned)
+     - 2.0 ns (estimate)
+     - to be measured at first synthesis
+     - to be measured at first synthesis
+   * - 128
+     - 2.0 ns plus one OR level (estimate)
+     - to be measured at first synthesis
+     - to be measured at first synthesis
+
+7.5 Power and IR drop
+---------------------
+
+The IR drop target is 2% per rail at 1.25 times the peak-workload power.
+Because static drop is linear in current, this is 1.6% at the power of
+the workload itself. The drops of the two levels add, and the 1.6% is
+divided into 0.5% in the bank and 1.1% in the top, which are the limits
+of the specification for the two levels. At the typical supply of 1.2 V
+these are 6.0 mV and 13.2 mV.
+
+The current in each strap and via must stay at or below 70% of the
+technology LEF's ``DCCURRENTDENSITY`` with the currents scaled by 1.25.
+At the power of the workload itself that is 56% of the LEF value. The
+values that size the grid are given below in the LEF's units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - LEF value
+     - 56% (limit at peak power)
+   * - Metal5
+     - 2
+     - 1.12
+   * - TopVia1
+     - 1.4
+     - 0.78
+   * - TopMetal1
+     - 15
+     - 8.4
+   * - TopVia2
+     - 10
+     - 5.6
+   * - TopMetal2
+     - 16
+     - 8.96
+
+Idle standard-cell power, with clocks running and no sweep, write-back
+or bus traffic, must be at most 15% of peak. Peak is all four banks
+sweeping while one buffer drains and the other fills at full rate. Both
+figures come from windows of the sustained run of the testbench on the
+final netlist.
+
+8. Floorplan
+============
+
+8.1 Macros
+----------
+
+The macro sizes below are read from the LEF files of the kit. All signal
+pins lie on the bottom edge (Metal2), and the supply comes in on
+vertical Metal4 stripes over the whole height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Use
+     - Width x height (um)
+     - Area (um2)
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - bank record store, 4 per bank
+     - 784.48 x 191.34
+     - 150,102
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - write-back buffer, 2 in the top
+     - 685.49 x 219.77
+     - 150,650
+
+``A_DLY`` (and ``B_DLY``) is tied to 1, as the kit recommends, and the
+bit masks are tied to all ones because each write is a whole word. The
+SRAMs block Metal1 to Metal4, and signals cross them on Metal5 and
+TopMetal1 only.
+
+8.2 Bank
+--------
+
+Utilization in the bank is its standard-cell area, fill and decap
+excluded, over its core area less the SRAM area, planned at 53%. With
+about 250,000 um2 of cells (estimate) the core is
+
+   4 x 150,102 + 250,000 / 0.53 = 600,410 + 471,700, about 1,072,000 um2.
+
+The SRAMs stand in one column on the outer side, and the logic column
+takes the rest of the width, 1,180 - 784.5 = 395.5 um, about 400 um. The
+height is then 1,072,000 / 1,180 = 908 um, and the core is about 1,180
+x 910 um (estimate, derived again from the first synthesis). The four
+SRAMs take 765.4 um of the height and leave about 145 um for the two
+channels and the halos. The SRAMs are placed as below, south to north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position
+     - Macro
+     - Orientation
+     - Pins
+   * - 1 (south)
+     - SRAM 0
+     - MX
+     - up, into channel A
+   * - 2
+     - channel A
+     -
+     -
+   * - 3
+     - SRAM 1
+     - R0
+     - down, into channel A
+   * - 4
+     - SRAM 2
+     - MX
+     - up, into channel B (back to back with SRAM 1)
+   * - 5
+     - channel B
+     -
+     -
+   * - 6 (north)
+     - SRAM 3
+     - R0
+     - down, into channel B
+
+The SRAM output registers, the write data drivers and the BIST compare
+sit in the channels next to the pins, and the logic column reaches into
+the channels. All bank pins lie on the inner edge, the one that faces
+the top column, in three groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Third of the inner edge
+     - Pins
+   * - north
+     - lane (``fa_data``, ``fa_valid``, ``fa_ready``)
+   * - middle
+     - ``clk``, ``rst_n``, control (``ctl_*``), check (``sb_req``,
+       ``sb_addr``, ``sb_hold``), BIST (``bist_*``), test (``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``)
+   * - south
+     - write port (``wb_data``, ``wb_addr``, ``wb_valid``, ``wb_done``)
+
+8.3 Top
+-------
+
+The banks form two columns with the top logic in a column between them:
+``u_bank0`` north-west, ``u_bank1`` south-west, ``u_bank2`` north-east
+and ``u_bank3`` south-east. The east banks are mirrored (MY), so the
+inner edges of all four banks face the top column, and the two banks of
+a side are 30 um apart. Top signals cannot cross a bank, because the
+banks route Metal1 to TopMetal1 and the top adds only TopMetal2, for
+power. All top signals therefore run in the column or in the channel
+between the west banks.
+
+The two buffers stand at the south of the column, buffer 0 (MX, pins up)
+under buffer 1 (R0, pins down), with the write side of the ingest and
+the read side of the drain in the channel between them and the AXI and
+AHB front ends below. The scoreboard and the core clock mux sit at the
+die centre, at equal distance from the four banks' middle-third pins.
+The fabric clock mux sits by the front ends, since the fabric domain
+lies wholly at the south of the column.
+
+The column must hold the 685.49 um buffers and pass about 360 vertical
+wires beside and over them (the 266-bit write-back broadcast to the north
+banks and the front ends' signals). At 800 um the gaps beside the
+buffers are 57 um each. Metal2 and Metal4 (pitch 0.48 um) in the gaps
+give about 475 tracks and TopMetal1 (pitch 3.28 um) about 245, of which
+209 are over the buffers, about 720 vertical tracks in all (estimate).
+No TopMetal1 strap is placed over the buffers for this reason
+(Dalkeith-JPM design review, R8).
+
+The die follows from the banks, the column and the margins for the ring
+of the top, as below (estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+   * - bank core
+     - 1,180 x 910
+   * - top column width
+     - 800
+   * - channel between the two banks of a side
+     - 30
+   * - width: 2 x 1,180 + 800 + 2 x 40 (ring)
+     - 3,240
+   * - height: 2 x 910 + 30 + 2 x 30 (ring)
+     - 1,910
+   * - die
+     - 3,240 x 1,910, 1.70:1, long side north
+
+The ports of the top are placed by edge as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Placement
+   * - north
+     - ``fa0_*`` to ``fa3_*`` (680 pins)
+     - on the north edge of the column, west to east ``fa0``, ``fa1``,
+       ``fa3``, ``fa2``, and no lane crosses another on its way up the
+       sides of the column
+   * - south
+     - ``ahb_*``
+     - on the south edge of the column, west part
+   * - south
+     - ``core_clk``, ``fabric_clk``, ``core_rst_n``, ``fabric_rst_n``
+     - on the south edge of the column, middle
+   * - south
+     - ``s_axis_*``
+     - on the south edge of the column, east part
+   * - west
+     - ``test_clk``, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - in the 30 um channel between ``u_bank0`` and ``u_bank1``
+
+The lane output register in each bank drives its north port through the
+top column without another register. The lane of a south bank runs about
+1.2 mm (estimate) to the north edge within the 3.5 ns output budget. The
+spare edge of the read-to-lane budget allows one register in the top if
+that run misses it.
+
+9. Power grid
+=============
+
+There is one supply, VDD and VSS, and the SRAMs' ``VDD!`` and
+``VDDARRAY!`` pins are on VDD. Each rail enters from the chip's core
+ring at five taps, which are the supply pins of the top, placed as below
+for a die 3,240 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Fraction of the width
+     - x (um)
+   * - south
+     - 1/6, 1/2, 5/6
+     - 540, 1,620, 2,700
+   * - north
+     - 1/3, 2/3
+     - 1,080, 2,160
+
+The grid of each level is built as in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Use
+   * - bank
+     - Metal1
+     - followpins on the standard-cell rows
+   * - bank
+     - Metal5
+     - horizontal straps, which also cross the SRAMs' Metal4 supply
+       stripes and connect to them
+   * - bank
+     - TopMetal1
+     - vertical straps, which are the supply pins of the bank
+   * - top
+     - TopMetal1 and TopMetal2
+     - ring fed by the taps
+   * - top
+     - TopMetal2
+     - horizontal straps across the die, dropping onto the banks'
+       TopMetal1 pins
+   * - top
+     - TopMetal1
+     - vertical straps in the column, none over the buffers
+   * - top
+     - Metal5
+     - straps over the buffers on their Metal4 stripes, reached from
+       TopMetal2 by via stacks
+
+Near the taps the TopVia2 arrays and the TopMetal2 widths are set by
+current density first. Elsewhere the strap pitch is set by the drop and
+the density limits of section 7.5, not by default values, and is checked
+for routing overflow at global route before the grid is frozen.
+
+10. Scan
+========
+
+Scan uses muxed scan flip-flops in eight chip chains. Each bank has two
+chains, and the top joins each of them to a segment of top
+flip-flops, as follows:
+
+   ``scan_in[2b+c]`` to bank b chain c to a top segment to
+   ``scan_out[2b+c]``
+
+for bank b from 0 to 3 and chain c from 0 to 1. The scan ports of the
+bank are declared in its RTL. Each top segment takes its core-domain
+flip-flops first and its fabric-domain ones last. The chain then passes
+between the two clock trees once, and hold at that point is repaired in
+the shift mode. No chain ends on the first stage of a synchronizer,
+because that stage may feed nothing but the stage after it. Chains are
+balanced at scan insertion, and their lengths are recorded then.
+
+In shift ``test_mode`` selects ``test_clk`` at both roots, the clock
+gates are held open by ``scan_en``, and both resets are held inactive. A
+project script shifts a pattern through each chain of the final
+netlist.
+
+11. Memory BIST
+===============
+
+Memory BIST runs a March C- test on all 18 macros through their BIST
+ports. ``jpm_mbist_ctrl`` starts the four bank engines, which test their
+four SRAMs in parallel, and tests the two buffers itself. Each engine
+reports one fail bit per macro, and the controller collects the 18 bits
+into ``BIST_RESULT``. A run takes about 11 x 512 core cycles, about
+49 us (estimate). BIST is started over AHB under rule 7 of section 5.2,
+and its register-level procedure is given in the Dalkeith-JPM interface
+specification, sections 7.4 and 8. It overwrites all bank records.
+
+12. Verification and sign-off
+=============================
+
+A reference model, written from the Dalkeith-JPM interface specification
+alone, gives the expected predicted particle for any record and block
+time. The testbench compares each particle at the north ports with it
+bit for bit. The ordering rules of section 5.2 are checked in two Murphi
+models, one of the messages and one of the bank slot pipeline, as
+described in Dalkeith-JPM model checking. The runs of the testbench, and
+the counterexamples that became runs, are listed in the Dalkeith-JPM
+test plan.
+
+The ``signoff`` command is the sign-off. It is configured for
+``jpm_bank`` and ``jpm_top`` with the limits of the specification in the
+modes func, shift and mbist, and the bank is tested where it stands, as
+``dut.u_bank0`` in the testbench of the top. Scripts of the project
+measure what the command does not, as listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Checked by
+   * - scan shift through each chain
+     - simulation of the final netlist
+   * - no control output unknown after reset
+     - short four-state simulation (Icarus)
+   * - flat timing of the top with the four routed banks
+     - static timing of the linked netlists with each level's parasitics
+   * - read-to-lane and buffer-to-bank latency
+     - simulation watching the macro pins
+   * - current density at 1.25 times peak
+     - the per-segment currents of the IR drop analysis
+   * - idle power at most 15% of peak
+     - power of the final netlist in the idle and peak windows of the
+       sustained run
+   * - a faulty macro is caught by BIST
+     - BIST run with a faulty SRAM model
+   * - floorplan and scan targets
+     - the placed design and the flow settings (utilization,
+       keep-outs, pin sides, macro orientation, chains, routing layers)
+
+Timing, power and IR figures of the macros rest on the SRAM Liberty and
+LEF views of the kit and are estimates to that extent.
