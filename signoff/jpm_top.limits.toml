@@ -1,0 +1,76 @@
+# ----------------------------------------------------------------------
+# jpm_top.limits.toml    top level limits from the specification
+# ----------------------------------------------------------------------
+
+kind = "block"
+kit  = "ihp-sg13g2"
+
+# Twice the planned 13,000 cells of the top's own logic
+cells = 26000
+
+# The 2% drop at 1.25 times peak power is 1.6% at peak power, because
+# static drop is linear in current. The top takes 1.1% of it, the banks
+# the other 0.5%.
+[limits]
+ir_drop_pct = 1.1
+
+[routing]
+top_layer        = "TopMetal1"
+top_supply_layer = "TopMetal2"
+
+# ======================================================================
+# Clocks
+# ======================================================================
+
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["func", "mbist"]
+period_ns      = 8.695
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name           = "fabric_clk"
+modes          = ["func", "mbist"]
+period_ns      = 20.0
+uncertainty_ns = [0.05, 0.6]
+
+# Setup uncertainty in shift is not specified
+[[timing.clock]]
+name           = "test_clk"
+modes          = ["shift"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 0.0]
+
+# ======================================================================
+# Ports
+# ======================================================================
+
+# Force-array lanes, adjacent neighbour
+[[timing.port]]
+name      = "fa*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+# Host stream, across the die
+[[timing.port]]
+name      = "s_axis_*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 11.0]
+output_ns = [0.0, 11.0]
+
+# AHB-Lite
+[[timing.port]]
+name      = "ahb_*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# ======================================================================
+# Goals
+# ======================================================================
+
+# One sweep of 2,048 particles, about 1,540 core cycles
+[[goal]]
+figure = "bench_sweep_cycles"
+max    = 1600
