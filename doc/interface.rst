@@ -581,10 +581,11 @@ that samples buffer port B's read of its last word.
 
 A sweep is started by a write of ``COMMAND.SWEEP_START``. Each bank
 reads addresses 0 to 511, predicts each record to the block time and
-sends the particle to its lane. A read is issued at most once every
-three cycles, so a bank sends one particle every three cycles when its
-lane is ready, and a sweep of all four banks takes about 1,540 core
-cycles. A held read costs the bank one read slot.
+sends the particle to its lane. Reads are issued once every three cycles
+on average (two reads can be two cycles apart, after a read that a write
+delayed), so a bank sends one particle every three cycles when its lane
+is ready, and a sweep of all four banks takes about 1,540 core cycles. A
+held read costs the bank two cycles of its address register.
 
 Particles of a lane leave in address order, except that a held address
 leaves later. The order within a lane is therefore free.
@@ -611,8 +612,12 @@ A read is issued in a cycle when all of these hold: the bank has an
 address to read (``sb_req``), the scoreboard does not hold it
 (``sb_hold`` low), no write is issued in this cycle, and the SRAM output
 register will be free at the next edge. The check and the read enable
-complete in the same cycle. A write is issued in the first cycle after
-the bank registers ``wb_valid``, and takes priority over a read.
+complete in the same cycle. The result of the check is applied to the
+address register and the retry list at the next edge, so ``sb_req`` is
+low for the cycle after each read or hold. A write is issued in the first
+cycle after the bank registers ``wb_valid``, and takes priority over a
+read. A write that arrives while memory BIST runs is not performed, and
+``wb_done`` still pulses for it.
 
 The SRAM output register is loaded at the edge after a read. Its record
 moves into the predictor's record register when that is free, so a lane
