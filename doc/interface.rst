@@ -642,7 +642,9 @@ half-written or mixed record.
 7.1 Bus
 -------
 
-The slave has no wait states. ``ahb_haddr[11:2]`` selects a register and
+The slave inserts no wait states, except that a write to ``COMMAND``
+takes one, so that its response can depend on the written data (which
+arrives 10 ns into the fabric cycle). ``ahb_haddr[11:2]`` selects a register and
 ``ahb_haddr[1:0]`` and ``ahb_hsize`` are ignored, so every access is a
 32-bit access. A transfer takes place when ``ahb_hsel``, ``ahb_hready``
 and ``ahb_htrans[1]`` are 1. A refused write gets the two-cycle ERROR
@@ -777,7 +779,9 @@ bit is cleared when the core side acknowledges the command, or when the
 fabric side sees a core reset.
 
 When a sweep ends, ``DUE_COUNT`` and ``SWEEP_CYCLES`` are updated and an
-overdue particle sets ``STATUS.OVERDUE``, before ``SWEEP_BUSY`` falls.
+overdue particle sets ``STATUS.OVERDUE``, before ``SWEEP_BUSY`` falls. A
+sweep or BIST run that ends while ``fabric_rst_n`` is still low is not
+recorded.
 
 8. Memory BIST
 ==============
