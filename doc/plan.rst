@@ -703,7 +703,10 @@ table with which the top comes nearest its planned 13,000 cells and the
 check path of section 7.1 still has at least 1 ns of setup slack at the
 slow corner. That slack is taken from the synthesized compare and the
 budgets of the other segments. The table below is completed at that
-synthesis.
+synthesis. The table below gives that synthesis (yosys against the slow
+Liberty, banks as black boxes, run record "Top synthesis and scoreboard
+depth"). The check path slack runs from bank pin to bank pin through the
+top, with the bank's port budgets standing in for the bank.
 
 .. list-table::
    :header-rows: 1
@@ -713,17 +716,26 @@ synthesis.
      - Top cells
      - Check path slack
    * - 32
-     - 2.0 ns less one OR level (estimate)
-     - to be measured at first synthesis
-     - to be measured at first synthesis
-   * - 64 (planned)
-     - 2.0 ns (estimate)
-     - to be measured at first synthesis
-     - to be measured at first synthesis
+     - 1.41 ns
+     - 6,554
+     - not timed
+   * - 64
+     - 1.91 ns
+     - 9,745
+     - 3.86 ns
+   * - 96 (chosen)
+     - 2.12 ns
+     - 12,796
+     - about 3.65 ns (the 64-entry figure less the longer compare)
    * - 128
-     - 2.0 ns plus one OR level (estimate)
-     - to be measured at first synthesis
-     - to be measured at first synthesis
+     - 2.41 ns
+     - 15,656
+     - not timed
+
+A table of 96 entries brings the top nearest its planned 13,000 cells.
+Its compare is 0.12 ns over the 2.0 ns share of the budget, which the
+path's margin of more than 3 ns absorbs, so the rule's 1 ns of slack
+holds. ``SB_DEPTH`` is therefore 96.
 
 7.5 Power and IR drop
 ---------------------
