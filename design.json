@@ -62,6 +62,8 @@
     "top": "jpm_tb",
     "files": [
       "tb/jpm_tb_ref.sv",
+      "tb/jpm_tb_if.sv",
+      "tb/jpm_tb_env.sv",
       "tb/jpm_tb.sv"
     ],
     "inc": [],

@@ -45,6 +45,8 @@
       "rtl/jpm_mbist_ctrl.sv",
       "rtl/jpm_top.sv",
       "tb/jpm_tb_ref.sv",
+      "tb/jpm_tb_if.sv",
+      "tb/jpm_tb_env.sv",
       "tb/jpm_tb.sv"
     ],
     "inc": [],

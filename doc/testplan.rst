@@ -1,0 +1,236 @@
+=========================
+Dalkeith-JPM test plan
+=========================
+
+1. Testbench
+============
+
+The self-checking testbench ``jpm_tb`` drives ``jpm_top`` at its ports
+only, as ``dut``. It is written from the Dalkeith-JPM interface
+specification and does not depend on the RTL's structure. Verilator
+builds it with ``--binary --timing``, and each run is selected by a
+``+test=NAME`` plusarg. The core clock period is taken from
+``+period_ns`` (8.695 ns), the fabric clock runs at 20 ns with a 3.7 ns
+offset so that the two clocks drift through every phase, and
+``test_clk`` is held at 0 with ``test_mode`` and ``scan_en`` low.
+
+The files are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - File
+     - Contents
+   * - ``tb/jpm_tb_ref.sv``
+     - reference prediction, due and overdue rules, written from
+       sections 4.4 and 4.5 of the interface specification
+   * - ``tb/jpm_tb_if.sv``
+     - the bench's view of the ports
+   * - ``tb/jpm_tb_env.sv``
+     - AHB-Lite master, AXI4-Stream master, lane drivers, models,
+       checks and the runs, as one class
+   * - ``tb/jpm_tb.sv``
+     - clocks, the design and the output samples
+
+1.1 Stimulus
+------------
+
+The AHB-Lite master pipelines its transfers, so a ``STATUS`` read can
+follow a command write in the very next transfer. It checks the two-cycle
+ERROR response of a refused write, and it fails on any wait state. The
+stream master sends records of eight beats with optional idle cycles,
+and can end a packet early, send it past beat 8 without ``TLAST``, or
+pause inside it. It drives random values on ``s_axis_tdest`` after the
+first beat. Each lane's ready is always high, random, periodic or held
+low, and can be changed while a sweep runs.
+
+Inputs change at the falling edge of their clock or 1 ns after it, and
+``core_rst_n`` also between edges. Every output is copied at the rising
+edge of its clock before the design's flip-flops update, so the bench
+sees exactly the value that the edge samples.
+
+1.2 Expected results
+--------------------
+
+A model of the bank contents holds, for every particle, the set of
+records that it may contain. A record enters the set when its eighth
+beat is accepted with ``TLAST``. It becomes the only member once a
+``STATUS`` read shows ``WB_EMPTY``, and a reset of either domain adds
+every record not yet confirmed to the set, since it may or may not have
+been written. A particle never written since the start or a BIST run is
+unknown.
+
+The framing model follows section 5.2 of the interface specification
+beat by beat, so void records, dropped beats and a core reset inside a
+record are predicted from the accepted beats alone.
+
+For each sweep, every particle may return the records allowed by
+sections 6.1 and 9 of the interface specification: the latest record
+whose first beat was accepted before the edge that samples the command's
+address phase, or, without one, any member of its set, and any record
+that arrived after that edge. A record that was still arriving at that
+edge must be seen, so its particle matches nothing until the record is
+complete.
+
+Particles carry no index and a held address leaves late, so each
+particle is matched against the lowest unseen address of its lane first
+and then against the rest, bit for bit with the reference prediction.
+A particle of an unknown record is counted but not compared. At the end
+of every sweep each lane must have delivered exactly 512 particles, one
+for every address. ``DUE_COUNT`` must lie between the due particles
+matched and that number plus the unknown ones, ``STATUS.OVERDUE`` must
+be set if an overdue particle was matched and clear if none could have
+been, and ``SWEEP_CYCLES`` must be at least 1,533 and no more than the
+cycles the bench measured.
+
+2. Checks in every run
+======================
+
+The checks in the table below run on every clock edge of every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Rule
+   * - particle at a lane
+     - matches an allowed record of an unseen address of that lane, and
+       arrives only during a sweep
+   * - valid and ready
+     - a particle not accepted stays valid and unchanged
+   * - ``faN_valid`` in core reset
+     - 0 from the third core edge after ``core_rst_n`` falls
+   * - ``s_axis_tready`` in reset
+     - 0 during a fabric reset, and from the fourth fabric edge after
+       ``core_rst_n`` falls
+   * - AHB outputs in fabric reset
+     - ``ahb_hreadyout`` 1 and ``ahb_hrdata`` 0
+   * - AHB response
+     - no wait state; ERROR only as ``ahb_hreadyout`` 0 then 1 with
+       ``ahb_hresp`` 1 in both
+   * - command then ``STATUS``
+     - an accepted start reads busy in the next transfer (review R4)
+   * - watchdog
+     - the run ends within 4 ms of simulated time
+
+3. Runs
+=======
+
+The runs and what each covers are given in the table below. The review
+findings R1 to R11 and S1 to S6 are those of the Dalkeith-JPM design
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Run
+     - Checks
+     - Covers
+   * - ``+test=workload``
+     - all 2,048 records loaded at full rate, then a sweep with every
+       lane ready while the stream fills and the drain writes at full
+       rate, a 3 us idle window, and a second sweep on the corrected
+       records; prints the sweep cycles and the peak and idle windows
+     - sweep time goal, peak and idle power windows, R6
+   * - ``+test=vectors``
+     - the 512 vectors of ``tests/cases/predict_vectors.hex``, compared
+       bit for bit at the lanes and with the bench's reference
+     - section 4.4 of the interface specification
+   * - ``+test=bist``
+     - BIST start refused in mid-record, while streaming, with records
+       in flight (core clock slowed tenfold) and during a sweep; a beat
+       presented in the data phase of an accepted start must wait until
+       BIST ends; ``STATUS`` right after the start; sweep and BIST start
+       refused during BIST; a run cut by a core reset; a run that passes
+       on all 18 macros; a sweep on records written after BIST; a
+       command with both start bits refused
+     - R4, R9, S6
+   * - ``+test=reset_core``
+     - core reset in mid-record with the rest of the packet dropped and
+       the burst sent again; between records with the next record
+       waiting; in mid-sweep with write-back traffic; at eight offsets
+       around a command in the crossing; a command in each of the first
+       six fabric cycles after release, which is refused only while
+       ``CORE_RESET`` can still be seen and must otherwise run; register
+       file and ``STATUS.VOID`` kept
+     - R2, R3, S1, S2, S4
+   * - ``+test=reset_fabric``
+     - fabric reset in mid-record with an AHB write and the first beat
+       of a resend in the first cycle after release; registers cleared;
+       in mid-sweep, where the sweep runs to its end and a start is
+       refused; at four offsets after a command; during BIST, which runs
+       on with ``s_axis_tready`` low
+     - R2, R3, S2
+   * - ``+test=framing``
+     - ``TLAST`` on beats 1 to 7, missing ``TLAST`` with 1, 5 and 9
+       extra beats, void records between good records of one particle,
+       ``STATUS.VOID`` and ``STATUS_CLEAR``, a void record during a
+       sweep, resends after a core and a fabric reset in mid-record
+     - R2
+   * - ``+test=status``
+     - reset values, register widths, ignored ``ahb_haddr[1:0]`` and
+       ``ahb_hsize``, writes to read-only and unmapped addresses, no
+       transfer without ``ahb_hsel`` or with ``ahb_htrans`` IDLE or BUSY;
+       every refusal of section 7.4; ``BLOCK_TIME`` and ``BLOCK_STEP``
+       written during a sweep; exact ``DUE_COUNT`` and ``OVERDUE`` with
+       every record known; BIST start then ``STATUS``
+     - R4, section 7 of the interface specification
+   * - ``+test=stalls``
+     - lane ready low in each phase of the three-cycle read rhythm,
+       periodic and random patterns, a 400-cycle stall in mid-sweep, and
+       a stall over the last particles with sweep and BIST starts
+       refused until the lanes drain
+     - R5, S3, S5
+   * - ``+test=chase``
+     - bank 0 records streamed in ascending index while a sweep started
+       200 records behind; every particle in its allowed version; the
+       sweep ends within 1,800 core cycles; prints the cycles
+     - R6
+   * - ``+test=buffers``
+     - a record, a gap of 0 to 15 cycles and five more records, repeated,
+       so that the drained buffer returns at every beat phase; a core
+       clock slowed tenfold so that both buffers fill while credits are
+       free, with the stream held back; random gaps; a sweep over every
+       record
+     - R1, R11
+   * - ``+test=overdue``
+     - all records last updated before the time wrap to block time 0,
+       none overdue, ``dt`` of exactly 2^L included; then one particle at
+       a time overdue: level 10 missing its update across the wrap, level
+       10 one tick past 2^10, level 11 and level 15; exact ``DUE_COUNT``
+       at steps 0, 3, 7 and 10
+     - R10
+
+The eleven runs take about 15 s of CPU time together on the RTL. The
+run ``+test=workload`` prints the lines below for sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Meaning
+   * - ``sweep_cycles``
+     - core cycles from the edge that samples the address phase of the
+       ``SWEEP_START`` write to the last of 2,048 particles accepted,
+       every lane ready (goal 1,600)
+   * - ``peak_start_ns``, ``peak_end_ns``
+     - the same sweep, with the stream at full rate throughout
+   * - ``idle_start_ns``, ``idle_end_ns``
+     - 3 us with clocks running and no sweep, write-back or bus traffic
+
+4. Limits
+=========
+
+The bench cannot see which address a held read retried or when a buffer
+changed hands, so the retry list, the handover at every beat phase and
+both buffers full are covered through their results: every particle
+correct, the sweep time and the stream held back. Particles of records
+never written since the start or a BIST run are counted but not checked.
+Scan shift and the ``test_clk`` domain are covered by the scan
+simulation script, not by this testbench. The latency targets (buffer to
+bank and read to lane) are measured at the macro pins by a project
+script, not by this testbench.
