@@ -164,8 +164,16 @@ module jpm_drain (
     if (capture) begin
       word_data <= capture_select ? buffer1_dout : buffer0_dout;
     end
-    if (assemble) begin
-      wb_data[32 * assemble_word +: 32] <= word_data;
+  end
+
+  // Record assembly
+  // One fixed slice per beat, because a variable part-select comes back
+  // from Yosys as an out-of-range select that Verilator reads as zero.
+  for (genvar beat = 0; beat < 8; beat++) begin : g_assemble
+    always_ff @(posedge clk) begin
+      if (assemble & (assemble_word == 3'(beat))) begin
+        wb_data[32 * beat +: 32] <= word_data;
+      end
     end
   end
 
