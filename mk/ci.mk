@@ -23,5 +23,6 @@ ci_flow: flow_ci ## bank through placement with the flow's own checks
 # The top is not placed in CI, so its early run reads the synthesized netlist
 ci_early: ## signoff early runs: bank on its placed database, top on its netlist
 	$(SIGNOFF) run signoff/jpm_bank.toml --early $(BANK_PLACED)
+	$(MAKE) --no-print-directory bank_views
 	$(MAKE) --no-print-directory top_synth
 	$(SIGNOFF) run signoff/jpm_top.toml --early $(TOP_SYNTH)

@@ -21,6 +21,13 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# Bank partition, hardened once and placed four times
+[[macro]]
+name = "jpm_bank"
+lef  = "build/flow/jpm_bank/views/base/jpm_bank.lef"
+gds  = "build/flow/jpm_bank/results/ihp-sg13g2/jpm_bank/base/6_final.gds"
+lib  = { slow = "build/flow/jpm_bank/views/base/jpm_bank_slow.lib", typical = "build/flow/jpm_bank/views/base/jpm_bank_typ.lib", fast = "build/flow/jpm_bank/views/base/jpm_bank_fast.lib" }
+
 # ======================================================================
 # Modes
 # ======================================================================
@@ -36,3 +43,40 @@ sdc  = ["constraints/jpm_top/shift.sdc"]
 [[mode]]
 name = "mbist"
 sdc  = ["constraints/jpm_top/mbist.sdc"]
+
+# ======================================================================
+# Port budgets
+# ======================================================================
+
+# Drivers and loads of every port; the budgets of the lanes, the host
+# stream and the bus are the specification's, in the locked limits.
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 20
+
+# Test access on the west edge, in every mode
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 5.0]
+
+# In scan shift the functional ports keep their functional budgets
+# against the test clock
+[[timing.port]]
+name      = "fa*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name      = "s_axis_*"
+modes     = ["shift"]
+input_ns  = [0.0, 11.0]
+output_ns = [0.0, 11.0]
+
+[[timing.port]]
+name      = "ahb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
