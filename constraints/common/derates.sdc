@@ -1,0 +1,9 @@
+# ----------------------------------------------------------------------
+# derates.sdc    on-chip variation for every mode and level
+# ----------------------------------------------------------------------
+
+# Cells and nets, 5% each way
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay

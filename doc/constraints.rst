@@ -1,0 +1,449 @@
+===============================
+Dalkeith-JPM timing constraints
+===============================
+
+1. Overview
+===========
+
+The timing constraints of both levels are written in SDC, one file for
+each clock and each interface, and a small file for each mode sources
+them. Every mode of a level times the same port budgets. The modes
+differ in their clock and in what case analysis holds, as section 3
+shows. All budgets count from the mean clock arrival at the level's
+registers (``at_mean_arrival``), so they stay valid once the clock tree
+is built.
+
+The files are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``constraints/common/derates.sdc``
+     - 5% early and late derates on cells and nets, both levels
+   * - ``constraints/LEVEL/clock_*.sdc``
+     - one clock each, with its uncertainty
+   * - ``constraints/LEVEL/drivers.sdc``
+     - driving cell of every input and load of every output
+   * - ``constraints/LEVEL/ports.sdc``
+     - the reference for the port budgets, and the interface files
+   * - ``constraints/jpm_bank/lane.sdc``, ``write_port.sdc``,
+       ``check.sdc``, ``control.sdc``, ``bist.sdc``, ``test.sdc``
+     - port budgets of the bank, one file per interface
+   * - ``constraints/jpm_top/lanes.sdc``, ``host_stream.sdc``,
+       ``ahb.sdc``, ``resets.sdc``, ``test.sdc``
+     - port budgets of the top, one file per interface
+   * - ``constraints/jpm_top/crossings.sdc``
+     - bounds on the paths between the core and fabric clocks
+   * - ``constraints/LEVEL/func.sdc``, ``mbist.sdc``, ``shift.sdc``
+     - the three sign-off modes
+   * - ``constraints/LEVEL/implement.sdc``
+     - the mode that the physical flow places and repairs against
+
+Files are sourced by paths from the project's root, which is where the
+flow and the sign-off both read them.
+
+2. Clocks
+=========
+
+The clocks of both levels are given below. The bank has one clock port,
+``clk``, which carries the core clock and, in scan shift, the test
+clock from the top's clock muxes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Level
+     - Port
+     - Period (ns)
+     - Setup / hold uncertainty (ns)
+     - Modes
+   * - ``core_clk``
+     - top
+     - ``core_clk``
+     - 8.695
+     - 0.26 / 0.05
+     - func, mbist
+   * - ``fabric_clk``
+     - top
+     - ``fabric_clk``
+     - 20.0
+     - 0.60 / 0.05
+     - func, mbist
+   * - ``test_clk``
+     - top
+     - ``test_clk``
+     - 40.0
+     - 0.60 / 0.05
+     - shift
+   * - ``core_clk``
+     - bank
+     - ``clk``
+     - 8.695
+     - 0.26 / 0.05
+     - func, mbist
+   * - ``test_clk``
+     - bank
+     - ``clk``
+     - 40.0
+     - 0.26 / 0.05
+     - shift
+
+The specification gives no setup uncertainty for shift, and a zero one
+is not accepted, so ``test_clk`` takes the figure of the trees it runs
+on: the core clock's in the bank and the larger fabric clock's in the
+top.
+
+Every mode derates cell and net delays by 5% early and late. Every
+input is driven by ``sg13g2_buf_4`` and every output carries 20 fF,
+which stands for the neighbour's buffer at the pin and about 100 um of
+wire.
+
+3. Modes
+========
+
+The modes and what each one holds are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+     - Timed
+   * - func
+     - core, fabric (top); core (bank)
+     - ``test_mode`` 0, ``scan_en`` 0, macro BIST clock pins 0
+     - functional paths
+   * - mbist
+     - as func
+     - ``test_mode`` 0, ``scan_en`` 0
+     - functional paths and the macros' BIST ports
+   * - shift
+     - ``test_clk`` on both domains
+     - ``test_mode`` 1, ``scan_en`` 1
+     - scan shift, every register on the one clock
+   * - implement
+     - as func
+     - ``test_mode`` 0
+     - functional, scan and BIST paths, for placement and repair
+
+In func the BIST clock pins of every SRAM (``A_BIST_CLK``, and
+``B_BIST_CLK`` of the buffers) are held at 0, because their clock gates
+stay closed outside memory BIST. The BIST ports are timed in mbist. The
+flow works on implement, in which ``scan_en`` is free, so that hold is
+repaired on the scan paths as well. ``test_mode`` is held at 0 there:
+it is a strap that changes only between modes, and left free it is
+timed as core data into the fabric outputs and draws needless repair.
+
+4. Top ports
+============
+
+The top's port budgets follow the specification's limits and are given
+below as delays outside the die, against the mean clock arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock (func, mbist)
+     - Input max / min (ns)
+     - Output max / min (ns)
+   * - ``fa0_*`` to ``fa3_*``
+     - north
+     - ``core_clk``
+     - 3.5 / 0.0
+     - 3.5 / 0.0
+   * - ``s_axis_*``
+     - south
+     - ``fabric_clk``
+     - 11.0 / 0.0
+     - 11.0 / 0.0
+   * - ``ahb_*``
+     - south
+     - ``fabric_clk``
+     - 10.0 / 0.0
+     - 10.0 / 0.0
+   * - ``fabric_rst_n``
+     - south
+     - ``fabric_clk``
+     - 10.0 / 0.0
+     -
+   * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``
+     - west
+     - ``core_clk``
+     - 2.0 / 0.0
+     -
+   * - ``scan_out[7:0]``
+     - west
+     - ``core_clk``
+     -
+     - 5.0 / 0.0
+
+``fabric_rst_n`` is the AHB bus reset, released synchronously to
+``fabric_clk``, and takes the AHB budget. The test ports have no limit
+in the specification. Their input budget is kept at 2.0 ns because
+``scan_in``, ``scan_en`` and ``test_mode`` continue across the die to
+the banks (section 5.6). In shift every port is timed against
+``test_clk`` with the same delays.
+
+5. Bank ports
+=============
+
+5.1 Basis
+---------
+
+The bank's budgets are derived from the top's floorplan, since every
+bank pin connects to a wire in the top column. The distances below are
+Manhattan distances in the placed top (die 3,439.20 x 2,022.30 um, bank
+1,296.00 x 975.24 um, column 1,319.52 to 2,119.68 um). Buffered wire is
+taken at 0.6 ns per mm at the slow corner, and a register's clock to
+output at 0.5 ns (estimates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Distance (um)
+   * - scoreboard, die centre
+     - check pins of a bank (middle third)
+     - about 900
+   * - drain, between the buffers
+     - write port pins of a north bank (south third)
+     - about 1,390
+   * - lane pins of a south bank (north third)
+     - north edge of the column
+     - about 1,450
+   * - sweep and BIST control, die centre
+     - middle-third pins of a bank
+     - about 900
+   * - west edge, channel between the west banks
+     - middle-third pins of an east bank
+     - about 2,620
+
+Each budget below is stated as the bank's share of the cycle after the
+setup uncertainty (8.435 ns), with the delay that the SDC sets outside
+the bank. An input delay is the latest arrival at the bank pin, and an
+output delay is the cycle less the uncertainty less the bank's share.
+
+5.2 Scoreboard check
+--------------------
+
+The check path is given below, segment by segment, with the plan's
+estimates (Dalkeith-JPM design plan, section 7.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Level
+     - Budget (ns)
+   * - address register to the ``sb_addr`` pin
+     - bank
+     - 0.6
+   * - across the top to the scoreboard
+     - top
+     - 0.5
+   * - compare against 64 entries and OR of the hits
+     - top
+     - 2.0
+   * - back to the ``sb_hold`` pin
+     - top
+     - 0.5
+   * - ``sb_hold`` pin to the SRAM enables in both channels
+     - bank
+     - 0.8
+   * - SRAM enable setup at the largest slews
+     - bank
+     - up to 0.97
+   * - margin
+     - top
+     - 3.07
+
+The bank is held to its two segments. ``sb_req`` and ``sb_addr`` must
+be at the pin 0.6 ns after the clock (output delay 8.435 - 0.6 = 7.835
+ns), and ``sb_hold`` may arrive 6.665 ns after it (8.435 - 0.8 - 0.97),
+which leaves 1.77 ns to the SRAM enables including their setup. The
+margin stays with the top, where the compare's depth is still open.
+
+5.3 Write port
+--------------
+
+The drain's record register drives ``wb_data``, ``wb_addr`` and
+``wb_valid`` to all four banks, about 1.4 mm to the far ones with four
+loads a bit. With 0.5 ns clock to output and about 1.2 ns of buffered
+wire that takes about 1.7 ns. The top is given 5.5 ns (input delay
+5.5 ns), and the bank 2.935 ns from the pin to its input register,
+which may stand at the pins or in the SRAM channels. ``wb_done`` is a
+registered pulse to the scoreboard at the centre, and the bank's share
+is 1.0 ns (output delay 7.435 ns).
+
+5.4 Lane
+--------
+
+``fa_data`` and ``fa_valid`` leave the lane register of the bank for the
+north ports without another register. The top's output budget of 3.5 ns
+and the bank's share of 1.0 ns leave the top 3.935 ns for up to 1.45
+mm, about 0.9 ns. ``fa_ready`` comes in 3.5 ns after the clock at the
+north edge and crosses up to 1.45 mm, so it reaches the bank pin by
+about 4.4 ns. The input delay is 5.0 ns, and the bank has 3.435 ns to the lane
+register's enables.
+
+5.5 Control, reset and BIST
+---------------------------
+
+``ctl_time``, ``ctl_step``, ``ctl_start``, ``rst_n`` and ``bist_start``
+come from registers at the die centre, about 0.9 mm away: 0.5 ns clock
+to output and about 0.6 ns of wire. The top is given 3.0 ns (input delay
+3.0 ns), which leaves the bank 5.435 ns, enough to spread ``rst_n`` to
+every register. ``rst_n`` is asserted and released synchronously to
+``clk``, so its recovery and removal are timed like data. The status
+and BIST outputs are registered and get 1.0 ns in the bank (output
+delay 7.435 ns).
+
+5.6 Test
+--------
+
+``test_mode``, ``scan_en`` and ``scan_in`` come straight from the west
+edge: 2.0 ns outside and up to 2.6 mm of wire to an east bank, about
+1.6 ns, so the input delay is 4.0 ns. ``scan_out`` feeds the first
+register of a top segment and gets 1.0 ns in the bank (output delay
+7.435 ns).
+
+5.7 Summary
+-----------
+
+The bank's budgets are collected below. Minimum delays are 0 ns on
+every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Delay outside (ns)
+     - Bank's share (ns)
+   * - ``fa_data``, ``fa_valid``
+     - out
+     - 7.435
+     - 1.0
+   * - ``fa_ready``
+     - in
+     - 5.000
+     - 3.435
+   * - ``wb_data``, ``wb_addr``, ``wb_valid``
+     - in
+     - 5.500
+     - 2.935
+   * - ``wb_done``
+     - out
+     - 7.435
+     - 1.0
+   * - ``sb_req``, ``sb_addr``
+     - out
+     - 7.835
+     - 0.6
+   * - ``sb_hold``
+     - in
+     - 6.665
+     - 1.77
+   * - ``ctl_time``, ``ctl_step``, ``ctl_start``, ``rst_n``
+     - in
+     - 3.000
+     - 5.435
+   * - ``ctl_busy``, ``ctl_due``, ``ctl_overdue``
+     - out
+     - 7.435
+     - 1.0
+   * - ``bist_start``
+     - in
+     - 3.000
+     - 5.435
+   * - ``bist_done``, ``bist_fail``
+     - out
+     - 7.435
+     - 1.0
+   * - ``test_mode``, ``scan_en``, ``scan_in``
+     - in
+     - 4.000
+     - 4.435
+   * - ``scan_out``
+     - out
+     - 7.435
+     - 1.0
+
+6. Exceptions
+=============
+
+Every exception, with the reason that its comment gives, is listed
+below. There is no multicycle path and no false path inside one clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - File
+     - Modes
+     - Reason
+   * - ``set_case_analysis 0`` on ``test_mode``, ``scan_en``
+     - ``func.sdc``, ``mbist.sdc``
+     - func, mbist
+     - scan shift is timed in the shift mode
+   * - ``set_case_analysis 1`` on ``test_mode``, ``scan_en``
+     - ``shift.sdc``
+     - shift
+     - the state in which ``test_clk`` reaches every register and the
+       chains are selected
+   * - ``set_case_analysis 0`` on the macros' BIST clock pins
+     - ``func.sdc``
+     - func
+     - the BIST clock gates stay closed outside memory BIST
+   * - ``set_max_delay 8.0 -ignore_clock_latency`` core to fabric, and
+       fabric to core
+     - ``crossings.sdc``
+     - func, mbist
+     - asynchronous clocks, every crossing ends on a synchronizer or on
+       data held behind one, bounded below a core period so a Gray code
+       never has two bits in flight
+   * - ``set_false_path -hold`` core to fabric, and fabric to core
+     - ``crossings.sdc``
+     - func, mbist
+     - no fixed edge to check hold against between asynchronous clocks
+   * - ``set_max_delay 18.0 -ignore_clock_latency`` from
+       ``fabric_rst_n`` to ``core_clk``
+     - ``crossings.sdc``
+     - func, mbist
+     - the bus reset is asynchronous at the core side's reset
+       synchronizer, and gets the crossings' 8 ns on top of its own
+       10 ns input budget
+   * - ``set_case_analysis 0`` on ``test_mode``
+     - ``implement.sdc``
+     - implement
+     - a strap that changes only between modes
+   * - ``set_max_delay 5.0 -ignore_clock_latency`` from ``core_rst_n``
+     - ``resets.sdc``
+     - all
+     - asynchronous assertion, reaching only the capture stages of the
+       reset synchronizers
+   * - ``set_false_path -hold`` from ``core_rst_n``
+     - ``resets.sdc``
+     - all
+     - no removal edge to check against an asynchronous input
+
+The crossings keep their bound: no clock group and no full false path
+is used.
+
+7. Implementation mode
+======================
+
+``implement.sdc`` is func with ``scan_en`` and the BIST clocks free.
+The flow reads it at
+synthesis and floorplan, and again after the clock tree with
+``::clock_tree_built`` set, so that ``at_mean_arrival`` takes its
+reference pin from the built tree. Checks of the flow read every mode
+strictly, so that a query that matches nothing stops the run, and
+require ``check_setup`` to report nothing in each mode.

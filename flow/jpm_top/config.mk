@@ -1,0 +1,67 @@
+# ----------------------------------------------------------------------
+# config.mk    ORFS settings of the top level
+# ----------------------------------------------------------------------
+
+export DESIGN_NAME     = jpm_top
+export DESIGN_NICKNAME = jpm_top
+
+# The bank's SRAM is listed too: its wrapper is among the RTL sources
+# that synthesis reads, though the bank itself is a hardened block here
+SRAM_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+include $(JPM_ROOT)/flow/lib/common.mk
+
+# ======================================================================
+# Bank abstract
+# ======================================================================
+
+# Written from the placed bank, one corner a session
+BANK_VIEWS ?= $(JPM_BUILD)/jpm_bank/views/$(FLOW_VARIANT)
+
+export ADDITIONAL_LEFS      += $(BANK_VIEWS)/jpm_bank.lef
+export ADDITIONAL_SLOW_LIBS += $(BANK_VIEWS)/jpm_bank_slow.lib
+export ADDITIONAL_FAST_LIBS += $(BANK_VIEWS)/jpm_bank_fast.lib
+export ADDITIONAL_TYP_LIBS  += $(BANK_VIEWS)/jpm_bank_typ.lib
+export SYNTH_BLACKBOXES      = jpm_bank
+
+# ======================================================================
+# Synthesis
+# ======================================================================
+
+export VERILOG_FILES ?= $(sort $(wildcard $(JPM_ROOT)/rtl/*.sv))
+export SDC_FILE       = $(JPM_ROOT)/constraints/jpm_top/implement.sdc
+
+# ======================================================================
+# Floorplan
+# ======================================================================
+
+# Core from the bank's outline, read from its abstract: two banks and
+# the 800 um column across, two banks and the channel high, the channel
+# set by whole rows. Origins
+# sit on the site, row and track grids, so the banks' pins land on the
+# top's tracks. The margins carry the supply ring.
+BANK_SIZE   := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(BANK_VIEWS)/jpm_bank.lef 2>/dev/null)
+BANK_WIDTH  := $(word 1,$(BANK_SIZE))
+BANK_HEIGHT := $(word 2,$(BANK_SIZE))
+MARGIN_X     = 23.52
+MARGIN_Y     = 22.68
+COLUMN       = 800.16
+CHANNEL      = 26.46
+CORE_WIDTH  := $(shell echo "2 * $(BANK_WIDTH) + $(COLUMN)" | bc)
+CORE_HEIGHT := $(shell echo "2 * $(BANK_HEIGHT) + $(CHANNEL)" | bc)
+
+export CORE_AREA := $(MARGIN_X) $(MARGIN_Y) $(shell echo "$(MARGIN_X) + $(CORE_WIDTH)" | bc) $(shell echo "$(MARGIN_Y) + $(CORE_HEIGHT)" | bc)
+export DIE_AREA  := 0 0 $(shell echo "2 * $(MARGIN_X) + $(CORE_WIDTH)" | bc) $(shell echo "2 * $(MARGIN_Y) + $(CORE_HEIGHT)" | bc)
+
+export POST_FLOORPLAN_TCL    = $(JPM_ROOT)/flow/jpm_top/floorplan.tcl
+export MACRO_PLACEMENT_TCL   = $(JPM_ROOT)/flow/jpm_top/macros.tcl
+export PDN_TCL               = $(JPM_ROOT)/flow/jpm_top/pdn.tcl
+export POST_PDN_TCL          = $(JPM_ROOT)/flow/jpm_top/supply.tcl
+export POST_GLOBAL_PLACE_TCL = $(JPM_ROOT)/flow/jpm_top/chains.tcl
+export POST_DETAIL_PLACE_TCL = $(JPM_ROOT)/flow/lib/repair_place.tcl
+
+# ======================================================================
+# Placement
+# ======================================================================
+
+export PLACE_DENSITY = 0.55

@@ -1,0 +1,46 @@
+# ----------------------------------------------------------------------
+# write_views.tcl    abstract LEF and one corner's timing model
+# ----------------------------------------------------------------------
+
+# One corner a session: with several loaded, every view would get the
+# slow corner's clock-to-output and hide hold at the top. The clock is
+# the only constraint: no driver (it would count into every arc), no
+# derate (the top derates the model as a cell) and no port budget.
+set corner $::env(JPM_CORNER)
+set stage  $::env(JPM_STAGE)
+set views  $::env(JPM_VIEWS)
+file mkdir $views
+
+read_db $::env(RESULTS_DIR)/$stage.odb
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+source $::env(JPM_ROOT)/constraints/$::env(DESIGN_NAME)/clock_core.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+if {[string match 3_* $stage]} {
+  estimate_parasitics -placement
+} else {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+}
+set_clock_latency -source 0 [all_clocks]
+
+set lib $views/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $lib
+
+# Before the tree the bank's clock is ideal, as in its own timing, but
+# the model still takes the unbuffered clock nets as insertion delay
+# (over 10 ns). That insertion is set to zero until the tree is built.
+if {[string match 3_* $stage]} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set text [regsub -all {(timing_type : (max|min)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*"} $text {\10.00000\30.00000"}]
+  set file [open $lib w]
+  puts -nonewline $file $text
+  close $file
+}
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+}

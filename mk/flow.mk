@@ -1,0 +1,136 @@
+# ----------------------------------------------------------------------
+# flow.mk    physical flow targets of the bank and the top
+# ----------------------------------------------------------------------
+
+export JPM_ROOT  := $(CURDIR)
+export JPM_BUILD := $(CURDIR)/build/flow
+
+FLOW_VARIANT ?= base
+PLATFORM_COPY = $(JPM_BUILD)/platform/ihp-sg13g2/config.mk
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_VARIANT=$(FLOW_VARIANT)
+orfs_bank = $(orfs) DESIGN_CONFIG=$(JPM_ROOT)/flow/jpm_bank/config.mk WORK_HOME=$(JPM_BUILD)/jpm_bank
+orfs_top  = $(orfs) DESIGN_CONFIG=$(JPM_ROOT)/flow/jpm_top/config.mk  WORK_HOME=$(JPM_BUILD)/jpm_top
+
+# ======================================================================
+# Platform copy
+# ======================================================================
+
+$(PLATFORM_COPY): flow/lib/make_platform.sh $(wildcard flow/lib/platform/*)
+	flow/lib/make_platform.sh $(dir $@)
+
+.PHONY: flow_platform
+flow_platform: $(PLATFORM_COPY) ## run-time copy of the ORFS platform with the kit fixes
+
+# ======================================================================
+# Stages
+# ======================================================================
+
+# Any ORFS target of a level: make bank_synth, bank_place, top_clean_floorplan.
+# The top reads the bank's views, so the order is bank_place, bank_views,
+# then top_place.
+.PHONY: bank_% top_%
+bank_%: $(PLATFORM_COPY)
+	$(orfs_bank) $*
+
+top_%: $(PLATFORM_COPY)
+	$(orfs_top) $*
+
+# ======================================================================
+# Reports and checks on a placed level
+# ======================================================================
+
+FLOW_STAGE ?= 3_place
+MODES       = func mbist shift implement
+REPORTS     = $(JPM_BUILD)/reports/$(FLOW_VARIANT)
+
+# Slow-corner timing per mode, worst paths and the check path
+.PHONY: bank_timing top_timing
+bank_timing top_timing: %_timing:
+	mkdir -p $(REPORTS)
+	for mode in $(MODES); do \
+	  JPM_LEVEL=jpm_$* JPM_MODE=$$mode JPM_STAGE=$(FLOW_STAGE) JPM_REPORT=$(REPORTS)/jpm_$*_$(FLOW_STAGE)_$$mode.txt \
+	    $(MAKE) --no-print-directory $*_run RUN_SCRIPT=$(JPM_ROOT)/flow/lib/report_place.tcl > $(REPORTS)/jpm_$*_$(FLOW_STAGE)_$$mode.log 2>&1 || exit 1; \
+	  grep -E "^(mode|wns_ns|tns_ns|check_ns|utilization_pct)" $(REPORTS)/jpm_$*_$(FLOW_STAGE)_$$mode.txt; \
+	done
+
+# Strict constraints, check_setup, macros and supplies, every mode
+.PHONY: bank_checks top_checks
+bank_checks top_checks: %_checks:
+	for mode in $(MODES); do \
+	  JPM_LEVEL=jpm_$* JPM_MODE=$$mode JPM_STAGE=$(FLOW_STAGE) \
+	    $(MAKE) --no-print-directory $*_run RUN_SCRIPT=$(JPM_ROOT)/flow/lib/check_stage.tcl 2>&1 | grep -E "^(PASS|FAIL)|ERROR"; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+
+# Floorplan, pins, keep-outs and scan chains against the plan
+.PHONY: bank_check_floorplan top_check_floorplan
+bank_check_floorplan top_check_floorplan: %_check_floorplan:
+	JPM_LEVEL=jpm_$* JPM_STAGE=$(FLOW_STAGE) \
+	  $(MAKE) --no-print-directory $*_run RUN_SCRIPT=$(JPM_ROOT)/scripts/check_floorplan.tcl 2>&1 | grep -E "^(PASS|FAIL) |check passed|ERROR"; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# ======================================================================
+# Bank views for the top
+# ======================================================================
+
+# One corner a session, from the placed bank until the routed one exists
+BANK_VIEWS = $(JPM_BUILD)/jpm_bank/views/$(FLOW_VARIANT)
+
+.PHONY: bank_views
+bank_views: ## abstract LEF and slow, typical and fast timing models of the bank
+	mkdir -p $(BANK_VIEWS)
+	for corner in slow typ fast; do \
+	  JPM_CORNER=$$corner JPM_STAGE=$(FLOW_STAGE) JPM_VIEWS=$(BANK_VIEWS) \
+	    $(MAKE) --no-print-directory bank_run RUN_SCRIPT=$(JPM_ROOT)/flow/lib/write_views.tcl > $(BANK_VIEWS)-$$corner.log 2>&1 || exit 1; \
+	done
+	ls $(BANK_VIEWS)
+
+# ======================================================================
+# Layout pictures
+# ======================================================================
+
+SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+
+bank_picture: PICTURE_LEFS = $(SRAM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+top_picture:  PICTURE_LEFS = $(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(BANK_VIEWS)/jpm_bank.lef
+
+.PHONY: bank_picture top_picture
+bank_picture top_picture: %_picture:
+	mkdir -p $(REPORTS)
+	JPM_STAGE=$(FLOW_STAGE) JPM_DEF=$(REPORTS)/jpm_$*_$(FLOW_STAGE).def \
+	  $(MAKE) --no-print-directory $*_run RUN_SCRIPT=$(JPM_ROOT)/flow/lib/export_def.tcl > /dev/null
+	klayout -zz -r flow/lib/picture.py -rd def=$(REPORTS)/jpm_$*_$(FLOW_STAGE).def \
+	  -rd lefs="$(PICTURE_LEFS)" -rd png=$(REPORTS)/jpm_$*_$(FLOW_STAGE).png
+
+# ======================================================================
+# Continuous integration
+# ======================================================================
+
+# The bank from RTL through placement, failing on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro, an
+# unconnected supply, or a miss of the floorplan and scan targets
+.PHONY: flow_ci
+flow_ci: ## bank from RTL through placement, with the flow's checks
+	$(MAKE) --no-print-directory bank_place
+	$(MAKE) --no-print-directory bank_checks
+	$(MAKE) --no-print-directory bank_check_floorplan
+	$(MAKE) --no-print-directory bank_timing
+
+# ======================================================================
+# Cell count
+# ======================================================================
+
+# Cells of each level as synthesized, less ABC's buffers (which the
+# floorplan removes) and the macros, against the specification's limit
+.PHONY: flow_cells
+flow_cells: ## cells of each level at synthesis, without ABC buffers and macros
+	@for level in jpm_bank jpm_top; do \
+	  log=$(JPM_BUILD)/$$level/logs/ihp-sg13g2/$$level/$(FLOW_VARIANT)/2_1_floorplan.log; \
+	  test -f $$log || { echo "$$level: no floorplan log"; exit 1; }; \
+	  total=$$(sed -n 's/^number instances in verilog is //p' $$log); \
+	  removed=$$(sed -n 's/.*Removed \([0-9]*\) buffers.*/\1/p' $$log); \
+	  macros=$$(grep -c 'MPL-0062' $(JPM_BUILD)/$$level/logs/ihp-sg13g2/$$level/$(FLOW_VARIANT)/2_2_floorplan_macro.log); \
+	  limit=$$(sed -n 's/^cells *= *//p' signoff/$$level.limits.toml); \
+	  echo "$$level: $$((total - removed - macros)) cells ($$total synthesized, $$removed ABC buffers, $$macros macros; limit $$limit)"; \
+	done
