@@ -90,7 +90,8 @@
   "model": "model/jpm_ref.py",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "jpm_bank"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
