@@ -155,14 +155,17 @@ review.
        around a command in the crossing; a command in each of the first
        six fabric cycles after release, which is refused only while
        ``CORE_RESET`` can still be seen and must otherwise run; register
-       file and ``STATUS.VOID`` kept
+       file and ``STATUS.VOID`` kept; a reset at twelve points of a
+       burst, every other one with the core clock slowed tenfold, each
+       followed by the burst sent again and written whole
      - R2, R3, S1, S2, S4
    * - ``+test=reset_fabric``
      - fabric reset in mid-record with an AHB write and the first beat
        of a resend in the first cycle after release; registers cleared;
        in mid-sweep, where the sweep runs to its end and a start is
-       refused; at four offsets after a command; during BIST, which runs
-       on with ``s_axis_tready`` low
+       refused; at four offsets after a command; at twelve points of a
+       burst as in ``+test=reset_core``; during BIST, which runs on with
+       ``s_axis_tready`` low
      - R2, R3, S2
    * - ``+test=framing``
      - ``TLAST`` on beats 1 to 7, missing ``TLAST`` with 1, 5 and 9
@@ -187,8 +190,10 @@ review.
    * - ``+test=chase``
      - bank 0 records streamed in ascending index while a sweep started
        200 records behind; every particle in its allowed version; the
-       sweep ends within 1,800 core cycles; prints the cycles
-     - R6
+       sweep ends within 1,800 core cycles; prints the cycles. Then
+       sweeps started with the scoreboard nearly full (section 3.1), and
+       the retry list emptied in the tail of a sweep (section 3.2)
+     - R6, sections 5.3 and 9 of the interface specification
    * - ``+test=buffers``
      - a record, a gap of 0 to 15 cycles and five more records, repeated,
        so that the drained buffer returns at every beat phase; a core
@@ -222,6 +227,39 @@ run ``+test=workload`` prints the lines below for sign-off.
    * - ``idle_start_ns``, ``idle_end_ns``
      - 3 us with clocks running and no sweep, write-back or bus traffic
 
+3.1 Scoreboard positions
+------------------------
+
+The scoreboard is a circular table of 96 entries in arrival order
+(Dalkeith-JPM design plan, sections 5.1 and 7.4), and a reset of either
+domain flushes it. The bench counts the first beats accepted since the
+last reset, which gives the table position of each record up to a fixed
+offset. In each
+round of ``+test=chase`` the core clock is slowed tenfold while 24
+records for addresses 256 to 261 and then 48 records for the first
+addresses of the banks are sent. The drain falls far behind the
+crossing, so the last 48 records are still pending when the sweep is
+started and when the banks read their addresses. Each of these reads
+must be held until its record is written and must return the new
+version (section 6.1 of the interface specification). The bank of each
+record is chosen so that its table position gets a bank that it has not
+had before. Rounds are repeated until every position has held a pending
+record of every bank, which takes eight, and the run fails if twelve are
+not enough.
+
+3.2 Retry list in the tail of a sweep
+-------------------------------------
+
+Once every lane has delivered 470 particles, the lanes are held not
+ready and the core clock is slowed tenfold. Forty records for addresses
+already read are sent, followed by records for addresses 506 to 511 of
+every bank in the order 509, 506, 511, 508, 510, 507. The lanes and the
+clock are then released. Each bank reaches its last six addresses while
+their records still wait behind the others, so its retry list fills, the
+last address is issued with the list full, and the list then empties one
+entry at a time, out of address order, as the records are written. Every
+particle must leave exactly once and in an allowed version.
+
 4. Limits
 =========
 
@@ -234,3 +272,33 @@ Scan shift and the ``test_clk`` domain are covered by the scan
 simulation script, not by this testbench. The latency targets (buffer to
 bank and read to lane) are measured at the macro pins by a project
 script, not by this testbench.
+
+Sign-off's mutation check leaves the survivors in the table below. None
+of them changes what the ports show in functional operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Place
+     - Change
+     - Outcome
+   * - core clock mux in ``jpm_clock_ctrl``
+     - ``test_clk`` input stuck at 1
+     - acts only with ``test_mode`` at 1, which this bench never sets;
+       covered by the scan shift simulation script
+   * - scoreboard branch clock gate
+     - enable term for live entries stuck at 1
+     - the gate stays open, which changes power only; covered by the
+       idle power script
+   * - crossing, fabric-side synchronizer of the read pointer
+     - output flip-flop without reset
+     - the fabric-side flush lasts at least two fabric edges, and from
+       the second one the flip-flop holds the cleared first stage, while
+       ``s_axis_tready`` is low and no command is taken
+   * - core-side write-back flush in ``jpm_clock_ctrl``
+     - the terms that follow the resets directly stuck at 1
+     - the flush then starts at the first core edge after the fabric
+       side's flush, less than one fabric period later and within the two
+       to three core cycles of section 2.1 of the interface
+       specification; its end is unchanged at the specified clock rates

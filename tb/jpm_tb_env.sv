@@ -37,6 +37,7 @@ package jpm_tb_env;
   localparam int VERSIONS      = 16;
   localparam int CONTENT_KEPT  = 8;
   localparam int MAX_TRANSFERS = 8;
+  localparam int SB_DEPTH      = 96;
 
   localparam int SWEEP_READS_CYCLES = 3 * BANK_DEPTH;
   localparam int BIST_CYCLES        = 11 * BANK_DEPTH;
@@ -217,8 +218,10 @@ package jpm_tb_env;
       end
     endfunction
 
-    // A reset may have lost any record not yet written
+    // A reset may have lost any record not yet written. It also flushes
+    // the scoreboard, so table positions are counted again from there.
     function void pending_flush();
+      allocations = 0;
       for (int entry = 0; entry < pending_index.size(); entry++) begin
         content_add_possible(pending_index[entry], pending_record[entry]);
         if (sweep_running)
@@ -528,6 +531,7 @@ package jpm_tb_env;
     int           good_records      = 0;
     int           void_records      = 0;
     int           dropped_beats     = 0;
+    int           allocations       = 0;
 
     function void record_good(int index, logic [255:0] record, real first_time, real last_time);
       good_records++;
@@ -558,6 +562,7 @@ package jpm_tb_env;
         return;
       end
       if (!ingest_in_record) begin
+        allocations++;
         ingest_in_record  = 1'b1;
         ingest_beat       = 0;
         ingest_dest       = dest;
@@ -1676,6 +1681,42 @@ package jpm_tb_env;
       core_reset_end();
       wait_written(2000);
       sweep_run();
+
+      reset_points(1'b0, 12'd2048, 4'd4);
+    endtask
+
+    // Each reset alone at twelve points of a burst, every other time with
+    // the core clock slowed tenfold, so that the crossing's pointers and
+    // credits hold different values when it arrives. The burst is sent
+    // again after each reset and must then be written whole, with every
+    // credit back.
+    task reset_points(bit fabric, logic [11:0] block_time, logic [3:0] block_step);
+      real nominal_period;
+      int  first_address;
+
+      nominal_period = bus.core_period;
+      for (int point = 0; point < 12; point++) begin
+        first_address = 200 + 6 * point;
+        if (point % 2 == 1)
+          bus.core_period = 10.0 * nominal_period;
+        queue_bank_range(first_address, 6, block_time, 0);
+        wait_beats(5 + 15 * point);
+        if (fabric) begin
+          fabric_reset_assert();
+          fabric_cycles(1 + point % 3);
+          fabric_reset_release();
+        end else begin
+          core_reset_pulse(3.0 + 11.0 * point);
+        end
+        bus.core_period = nominal_period;
+        wait_core_side(40);
+        stream_wait(6000);
+        queue_bank_range(first_address, 6, block_time, 0);
+        wait_written(4000);
+      end
+      expect_known = 4 * 200;
+      set_block(block_time, block_step);
+      sweep_run();
     endtask
 
     // ===================================================================
@@ -1760,6 +1801,8 @@ package jpm_tb_env;
         set_block(12'd2000, 4'd4);
       end
       sweep_run();
+
+      reset_points(1'b1, 12'd2000, 4'd4);
 
       // BIST runs on through a fabric reset, TREADY held low
       bist_start_checked(1'b0);
@@ -2049,6 +2092,112 @@ package jpm_tb_env;
       stream_wait(12000);
       wait_written(4000);
       sweep_run();
+
+      // Every table position held for every bank, then the retry list
+      // emptied in the tail of a sweep
+      for (int round = 0; round < 12 && !scoreboard_covered(); round++)
+        scoreboard_round();
+      if (!scoreboard_covered())
+        fail("the scoreboard rounds left some table position unchecked for some bank");
+      tail_holds();
+      sweep_run();
+    endtask
+
+    // ===================================================================
+    // Scoreboard positions and the retry list
+    // ===================================================================
+
+    // Banks that have had a pending record at each table position when
+    // they read its address
+    bit position_checked [SB_DEPTH][4];
+
+    function bit scoreboard_covered();
+      for (int position = 0; position < SB_DEPTH; position++)
+        for (int bank = 0; bank < 4; bank++)
+          if (!position_checked[position][bank])
+            return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // A sweep started with the scoreboard nearly full. The core clock is
+    // slowed tenfold while the records arrive, so that they queue behind
+    // the drain. The last 48 records are for the first addresses of each
+    // bank and are still pending when the banks read those addresses, so
+    // every read is held until its record is written and returns the new
+    // version. Their banks are picked so that each table position meets
+    // every bank over the rounds.
+    task scoreboard_round();
+      localparam int FILLERS = 24;
+      localparam int CHECKED = 48;
+      real nominal_period;
+      int  position;
+      int  bank;
+      int  next_address [4];
+      int  round_position [CHECKED];
+      int  round_bank     [CHECKED];
+
+      nominal_period  = bus.core_period;
+      bus.core_period = 10.0 * nominal_period;
+      for (int filler = 0; filler < FILLERS; filler++)
+        send_record(particle_index(filler % 4, 256 + filler / 4), random_record(12'd512), 0);
+
+      next_address = '{0, 0, 0, 0};
+      for (int entry = 0; entry < CHECKED; entry++) begin
+        position = (allocations + FILLERS + entry) % SB_DEPTH;
+        bank     = position % 4;
+        for (int step = 3; step >= 0; step--)
+          if (!position_checked[position][(position + step) % 4])
+            bank = (position + step) % 4;
+        round_position[entry] = position;
+        round_bank[entry]     = bank;
+        send_record(particle_index(bank, next_address[bank]), random_record(12'd512), 0);
+        next_address[bank]++;
+      end
+      stream_wait(8000);
+
+      sweep_start_ok();
+      bus.core_period = nominal_period;
+      sweep_wait(8000, 1'b1);
+      wait_written(4000);
+      for (int entry = 0; entry < CHECKED; entry++)
+        position_checked[round_position[entry]][round_bank[entry]] = 1'b1;
+    endtask
+
+    // The lanes are stalled just before the end of a sweep while records
+    // for the last six addresses of every bank queue behind others. Each
+    // bank then issues its last address with all six held, and the retry
+    // list goes from full to empty one entry at a time as the records are
+    // written, out of address order. Every particle must still leave
+    // exactly once.
+    task tail_holds();
+      int  tail_order [6] = '{509, 506, 511, 508, 510, 507};
+      int  fewest;
+      real nominal_period;
+
+      sweep_start_ok();
+      fewest = 0;
+      while (fewest < BANK_DEPTH - 42) begin
+        @(bus.core_edge);
+        fewest = lane_count[0];
+        for (int lane = 1; lane < 4; lane++)
+          if (lane_count[lane] < fewest)
+            fewest = lane_count[lane];
+      end
+      for (int lane = 0; lane < 4; lane++)
+        ready_mode[lane] = 3;
+
+      nominal_period  = bus.core_period;
+      bus.core_period = 10.0 * nominal_period;
+      for (int filler = 0; filler < 40; filler++)
+        send_record(particle_index(filler % 4, 100 + filler / 4), random_record(12'd512), 0);
+      for (int entry = 0; entry < 6; entry++)
+        for (int bank = 0; bank < 4; bank++)
+          send_record(particle_index(bank, tail_order[entry]), random_record(12'd512), 0);
+      stream_wait(8000);
+      bus.core_period = nominal_period;
+      lanes_always_ready();
+      sweep_wait(6000, 1'b1);
+      wait_written(4000);
     endtask
 
     // ===================================================================
