@@ -17,6 +17,10 @@ gds   = "build/flow/jpm_bank/results/ihp-sg13g2/jpm_bank/base/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The top's buffers, only for the bench, which runs the bank in the top
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
 # ======================================================================
 # Modes
 # ======================================================================
