@@ -1,0 +1,98 @@
+# ----------------------------------------------------------------------
+# check_common.sh    common steps of the project's check scripts
+# ----------------------------------------------------------------------
+
+# Sourced by latency.sh, fourstate.sh and scan_shift.sh, which set
+# CHECK_NAME first. Anything that stops a check from running fails it.
+
+CHECK_THREADS=${CHECK_THREADS:-3}
+CHECK_TIMEOUT=${CHECK_TIMEOUT:-900}
+
+# ======================================================================
+# Verdicts
+# ======================================================================
+
+# Printed on stderr, so that a failure inside $(...) is still seen
+check_fail() {
+  echo "$CHECK_NAME: FAIL: $*" >&2
+  exit 1
+}
+
+need_tool() {
+  local tool
+  for tool in "$@"; do
+    command -v "$tool" >/dev/null 2>&1 || check_fail "tool $tool not found"
+  done
+}
+
+need_file() {
+  local file
+  for file in "$@"; do
+    [ -f "$file" ] || check_fail "file $file not found"
+  done
+}
+
+# Runs a command under the time-out, with its output in a log. A
+# time-out or an exit status other than 0 fails the check.
+run_logged() {
+  local log=$1
+  shift
+  local status=0
+  timeout "$CHECK_TIMEOUT" "$@" >"$log" 2>&1 || status=$?
+  if [ "$status" -eq 124 ]; then
+    check_fail "timed out after $CHECK_TIMEOUT s: $* (log $log)"
+  fi
+  if [ "$status" -ne 0 ]; then
+    tail -20 "$log" >&2
+    check_fail "exit status $status: $1 (log $log)"
+  fi
+}
+
+# ======================================================================
+# Sources
+# ======================================================================
+
+[ -n "${PDK_ROOT:-}" ] || check_fail "PDK_ROOT is not set"
+
+# RTL files of the top, in design.json's order
+design_files() {
+  python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' \
+    || check_fail "design.json cannot be read"
+}
+
+# Behavioural models of the two macros, selected by FUNCTIONAL
+SRAM_MODELS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+sram_models() {
+  echo "$SRAM_MODELS/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
+       "$SRAM_MODELS/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+       "$SRAM_MODELS/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
+       "$SRAM_MODELS/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+}
+
+# Cell models written by Yosys from the kit's Liberty functions. Yosys
+# leaves out the clock gate, whose function is a statetable, so callers
+# add the project's own model of it from tests/models.
+CELL_LIBERTY=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+liberty_models() {
+  local out=$1
+  need_tool yosys
+  need_file "$CELL_LIBERTY"
+  mkdir -p "$(dirname "$out")"
+  run_logged "$out.log" yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $CELL_LIBERTY; write_verilog -noattr $out"
+  grep -q '^module sg13g2_sdfrbpq_1' "$out" || check_fail "no scan flip-flop model in $out"
+}
+
+# Verilator build of a bench from the sources given after dir and top
+verilator_build() {
+  local dir=$1
+  local top=$2
+  shift 2
+  need_tool verilator
+  mkdir -p "$dir"
+  run_logged "$dir/build.log" verilator --binary --timing -j "$CHECK_THREADS" \
+    -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
+    --top-module "$top" -Mdir "$dir/obj" -o sim "$@"
+  [ -x "$dir/obj/sim" ] || check_fail "no simulator built in $dir/obj"
+}
