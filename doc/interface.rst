@@ -95,22 +95,34 @@ bank write has not started when a reset is applied is lost, and the host
 sends it again. ``STATUS.CORE_RESET`` tells the host that the core side
 is, or has just been, in reset.
 
+A reset of either domain flushes the write-back path on both sides. The
+fabric side leaves its flush only after it has seen the core side in
+flush, and the core side leaves its own after the fabric side. After a
+fabric reset, ``STATUS.CORE_RESET`` stays 1 until the core side has left
+its flush, about 11 fabric cycles after the release at the nominal
+clocks, because a sweep or BIST that continues through the reset must
+show busy again before the next command is checked. ``STATUS`` therefore
+reads 0xC0 in that time.
+
 2.2 Ports during reset
 ----------------------
 
 No port accepts a transfer while the logic behind it is in reset:
 
 - ``s_axis_tready`` is 0 while either domain's reset is applied, as seen
-  on the fabric side, and until the fabric side has seen its release.
+  on the fabric side, and until the fabric side has left its flush (about
+  7 fabric cycles after a core reset ends). After a fabric reset it also
+  stays 0 while ``STATUS.CORE_RESET`` is 1.
 - ``ahb_hreadyout`` is 1 and ``ahb_hrdata`` is 0 while ``fabric_rst_n``
   is 0.
-- A command write gets an ERROR response while the fabric side sees the
-  core side in reset.
+- A command write gets an ERROR response while ``STATUS.CORE_RESET`` is
+  1.
 - ``faN_valid`` is 0 while the core side is in reset.
 
 The first transfer after a reset ends is served normally: the AHB access
-in the first ``fabric_clk`` cycle with ``fabric_rst_n`` high, and the
-first beat once ``s_axis_tready`` rises.
+in the first ``fabric_clk`` cycle with ``fabric_rst_n`` high (a command
+write is refused while ``STATUS.CORE_RESET`` is 1), and the first beat
+once ``s_axis_tready`` rises.
 
 3. Ports
 ========
@@ -507,9 +519,11 @@ the first beat: bits 10:9 select the bank and bits 8:0 the address. The
 eighth beat carries ``s_axis_tlast``.
 
 A first beat is accepted only when a scoreboard credit is free and the
-filling buffer has a free record slot. Later beats of a record are
-accepted without waiting. ``s_axis_tready`` does not depend on
-``s_axis_tvalid``.
+filling buffer has a free record slot. It also waits in the data phase of
+a write to ``COMMAND``, while an accepted command waits to enter the
+core side, and while the crossing to the core side has no room for the
+record's entries. Later beats of a record are accepted without waiting.
+``s_axis_tready`` does not depend on ``s_axis_tvalid``.
 
 5.2 Framing
 -----------
@@ -678,7 +692,7 @@ The register map is given below.
    * - 0x008
      - ``STATUS``
      - RO
-     - 0x80
+     - 0xC0, then 0x80
      - status bits (section 7.3)
    * - 0x00C
      - ``STATUS_CLEAR``
@@ -744,7 +758,8 @@ The ``STATUS`` bits are given below.
      - sticky, a void record was received
    * - 6
      - ``CORE_RESET``
-     - the fabric side sees the core side in reset
+     - the fabric side sees the core side in reset, or a fabric reset has
+       ended and the core side has not yet left its flush
    * - 7
      - ``WB_EMPTY``
      - the ingest is between records, both buffers are on the fabric side
@@ -822,7 +837,8 @@ address or resource.
      - refused with ERROR
    * - ``BIST_START`` while a sweep runs
      - refused with ERROR
-   * - A command during a core reset
+   * - A command during a core reset, or after a fabric reset while
+       ``CORE_RESET`` is 1
      - refused with ERROR
    * - A command in flight when the core side is reset
      - lost; the pending bit clears and the next command is accepted

@@ -279,7 +279,12 @@ its flush before then.
 
 These rules are checked with one reset at any point. A second reset
 during the handshake can still deadlock it (section 4), and that case is
-open. Sweeps and BIST stop on a core reset and continue
+open. The RTL implements the handshake with reset levels and two flags
+that record that each side has seen the other enter its flush, in place
+of episode toggles. That scheme has not been model-checked. A
+simulation of the RTL with a core reset pulse at 60 points of the flush
+that follows a fabric reset recovered every time, and the same bench
+hung on a copy with the waits removed; the bench was not kept. Sweeps and BIST stop on a core reset and continue
 through a fabric reset.
 
 3. Slot model

@@ -533,12 +533,21 @@ and it is held inactive while ``test_mode`` is 1.
    * - either reset
      - fabric side of the write-back path (ingest, buffer port A, write
        side of the crossing)
-     - ``jpm_reset_sync`` on the fabric clock
+     - ``jpm_reset_sync`` on the fabric clock, released only after the
+       fabric side has seen the core side enter its flush
    * - either reset
      - core side of the write-back path (read side of the crossing,
        scoreboard, drain)
      - ``jpm_reset_sync`` on the core clock, released only after the
-       fabric side has left its flush
+       core side has seen the fabric side enter its flush and then leave
+       it
+
+Each side waits to see the other in flush because the clocks may be far
+apart: without the wait, a fabric side on a fast clock could leave its
+flush before a slow core side had entered its own, and then write a
+buffer that the core side still owned. After a fabric reset,
+``STATUS.CORE_RESET`` stays set, and commands are refused, until the
+core side has left its flush.
 
 What each reset does alone, and the state of the ports during a reset,
 is given in the Dalkeith-JPM interface specification, sections 2.1 and

@@ -30,6 +30,7 @@ module jpm_ahb_regs (
 
   // Write-back status
   input  logic        fabric_core_reset_n,
+  input  logic        fabric_core_flush_n,
   input  logic        wb_empty,
   input  logic        void_event,
   output logic        stream_hold,
@@ -146,6 +147,33 @@ module jpm_ahb_regs (
   assign bist_finished  = bist_running_q & ~bist_running;
 
   // ===================================================================
+  // Fabric reset recovery
+  // ===================================================================
+
+  logic fabric_reset_settling;
+  logic core_flush_seen;
+
+  // After a fabric reset, commands and beats wait until the core side has
+  // left its flush. A sweep or BIST that the core took just before the
+  // reset then shows busy again before the next command is checked,
+  // because the reset has cleared its pending bit. The flush is first
+  // seen low, because a reset shorter than a cycle ends before the
+  // synchronizer's output falls.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fabric_reset_settling <= 1'b1;
+      core_flush_seen       <= 1'b0;
+    end else begin
+      if (!fabric_core_flush_n) begin
+        core_flush_seen <= 1'b1;
+      end
+      if (core_flush_seen & fabric_core_flush_n) begin
+        fabric_reset_settling <= 1'b0;
+      end
+    end
+  end
+
+  // ===================================================================
   // Command checks
   // ===================================================================
 
@@ -167,7 +195,7 @@ module jpm_ahb_regs (
 
   assign sweep_busy = sweep_pending | sweep_running_q;
   assign bist_busy  = bist_pending | bist_running_q;
-  assign core_reset = ~fabric_core_reset_n;
+  assign core_reset = ~fabric_core_reset_n | fabric_reset_settling;
   assign step_mask  = (12'd1 << block_step) - 12'd1;
 
   assign sweep_request = command_cycle & ahb_hwdata[0];
@@ -205,10 +233,11 @@ module jpm_ahb_regs (
   assign ahb_hreadyout = ~command_cycle & (response != RESPONSE_ERROR_FIRST);
   assign ahb_hresp     = (response == RESPONSE_ERROR_FIRST) | (response == RESPONSE_ERROR_SECOND);
 
-  // No beat is taken while BIST is requested or runs. First beats also
-  // wait in a command's data cycle, so that WB_EMPTY holds still under
-  // the check, and while the command waits for the crossing.
-  assign stream_hold  = bist_busy;
+  // No beat is taken while BIST is requested or runs, or while commands
+  // are refused for a reset. First beats also wait in a command's data
+  // cycle, so that WB_EMPTY holds still under the check, and while the
+  // command waits for the crossing.
+  assign stream_hold  = bist_busy | core_reset;
   assign command_hold = command_cycle | command_sweep | command_bist;
 
   // ===================================================================

@@ -21,6 +21,7 @@ module jpm_clock_ctrl (
   output logic       core_flush_n,
   output logic       fabric_flush_n,
   output logic       fabric_core_reset_n,
+  output logic       fabric_core_flush_n,
 
   // Core branch enables
   input  logic       scoreboard_enable,
@@ -91,20 +92,62 @@ module jpm_clock_ctrl (
     .sync_rst_n  (fabric_core_reset_n)
   );
 
+  // Fabric view of the core flush, also low through a fabric reset
+  logic core_flush_seen_n;
+
+  assign core_flush_seen_n = core_flush_n & fabric_rst_n;
+
+  jpm_reset_sync u_fabric_core_flush (
+    .clk         (fabric_root_clk),
+    .async_rst_n (core_flush_seen_n),
+    .test_mode   (test_mode),
+    .sync_rst_n  (fabric_core_flush_n)
+  );
+
   // Write-back flush, fabric side
+  // The fabric side leaves its flush only once it has seen the core side
+  // in flush since the reset began. Until then the core side's pointers,
+  // toggles and release count keep their old values, and a slow core
+  // clock can take longer than the fabric's own flush to get there.
+  logic core_flush_sync_n;
+  logic core_flush_entered;
+  logic fabric_flush_async_n;
+
+  jpm_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_core_flush_sync (
+    .clk      (fabric_root_clk),
+    .rst_n    (both_rst_n),
+    .async_in (core_flush_n),
+    .sync_out (core_flush_sync_n)
+  );
+
+  always_ff @(posedge fabric_root_clk or negedge both_rst_n) begin
+    if (!both_rst_n) begin
+      core_flush_entered <= 1'b0;
+    end else if (!core_flush_sync_n) begin
+      core_flush_entered <= 1'b1;
+    end
+  end
+
+  assign fabric_flush_async_n = both_rst_n & core_flush_entered;
+
   jpm_reset_sync u_fabric_flush (
     .clk         (fabric_root_clk),
-    .async_rst_n (both_rst_n),
+    .async_rst_n (fabric_flush_async_n),
     .test_mode   (test_mode),
     .sync_rst_n  (fabric_flush_n)
   );
 
   // Write-back flush, core side
   // Two synchronizers in series hold the core side in flush for at least
-  // five core periods, longer than one fabric period, so the fabric flush
-  // is always asserted before the core side can leave its own. The core
-  // side then also waits for the fabric flush to end, and never reads
-  // crossing state that the fabric side has not yet cleared.
+  // five core periods. It also waits until it has seen the fabric side in
+  // flush since the reset began, and then for the fabric flush to end, so
+  // it never reads crossing state that the fabric side has not yet
+  // cleared, whatever the ratio of the clocks.
+  logic fabric_flush_sync_n;
+  logic fabric_flush_entered;
+
   jpm_reset_sync u_core_flush_first (
     .clk         (core_root_clk),
     .async_rst_n (both_rst_n),
@@ -112,7 +155,24 @@ module jpm_clock_ctrl (
     .sync_rst_n  (core_flush_first_n)
   );
 
-  assign core_flush_async_n = both_rst_n & core_flush_first_n & fabric_flush_n;
+  jpm_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_fabric_flush_sync (
+    .clk      (core_root_clk),
+    .rst_n    (both_rst_n),
+    .async_in (fabric_flush_n),
+    .sync_out (fabric_flush_sync_n)
+  );
+
+  always_ff @(posedge core_root_clk or negedge both_rst_n) begin
+    if (!both_rst_n) begin
+      fabric_flush_entered <= 1'b0;
+    end else if (!fabric_flush_sync_n) begin
+      fabric_flush_entered <= 1'b1;
+    end
+  end
+
+  assign core_flush_async_n = both_rst_n & core_flush_first_n & fabric_flush_entered & fabric_flush_n;
 
   jpm_reset_sync u_core_flush (
     .clk         (core_root_clk),

@@ -67,6 +67,7 @@ module jpm_top #(
   logic       core_flush_n;
   logic       fabric_flush_n;
   logic       fabric_core_reset_n;
+  logic       fabric_core_flush_n;
   logic       scoreboard_clk;
   logic       drain_clk;
   logic       mbist_clk;
@@ -98,6 +99,7 @@ module jpm_top #(
     .core_flush_n             (core_flush_n),
     .fabric_flush_n           (fabric_flush_n),
     .fabric_core_reset_n      (fabric_core_reset_n),
+    .fabric_core_flush_n      (fabric_core_flush_n),
     .scoreboard_enable        (scoreboard_enable),
     .drain_enable             (drain_enable),
     .mbist_enable             (mbist_enable),
@@ -156,6 +158,7 @@ module jpm_top #(
     .command_step        (command_step),
     .command_taken       (command_taken),
     .fabric_core_reset_n (fabric_core_reset_n),
+    .fabric_core_flush_n (fabric_core_flush_n),
     .wb_empty            (wb_empty),
     .void_event          (void_event),
     .stream_hold         (stream_hold),
