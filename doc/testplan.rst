@@ -46,9 +46,10 @@ first beat. Each lane's ready is always high, random, periodic or held
 low, and can be changed while a sweep runs.
 
 Inputs change at the falling edge of their clock or 1 ns after it, and
-``core_rst_n`` also between edges. Every output is copied at the rising
-edge of its clock before the design's flip-flops update, so the bench
-sees exactly the value that the edge samples.
+``core_rst_n`` and the assertion of ``fabric_rst_n`` also between edges.
+Every output is copied at the rising edge of its clock before the
+design's flip-flops update, so the bench sees exactly the value that
+the edge samples.
 
 1.2 Expected results
 --------------------
@@ -59,7 +60,9 @@ beat is accepted with ``TLAST``. It becomes the only member once a
 ``STATUS`` read shows ``WB_EMPTY``, and a reset of either domain adds
 every record not yet confirmed to the set, since it may or may not have
 been written. A particle never written since the start or a BIST run is
-unknown.
+unknown. A reset during a sweep also lets that sweep read the old version
+of a record that it would otherwise have to see new, since the record may
+have been lost before its bank write.
 
 The framing model follows section 5.2 of the interface specification
 beat by beat, so void records, dropped beats and a core reset inside a
@@ -157,15 +160,19 @@ review.
        ``CORE_RESET`` can still be seen and must otherwise run; register
        file and ``STATUS.VOID`` kept; a reset at twelve points of a
        burst, every other one with the core clock slowed tenfold, each
-       followed by the burst sent again and written whole
+       followed by the burst sent again and written whole; core reset
+       pulses shorter than a core cycle and core reset pulses inside the
+       flush handshake of a fabric reset (section 3.3)
      - R2, R3, S1, S2, S4
    * - ``+test=reset_fabric``
      - fabric reset in mid-record with an AHB write and the first beat
        of a resend in the first cycle after release; registers cleared;
        in mid-sweep, where the sweep runs to its end and a start is
        refused; at four offsets after a command; at twelve points of a
-       burst as in ``+test=reset_core``; during BIST, which runs on with
-       ``s_axis_tready`` low
+       burst as in ``+test=reset_core``; with a full buffer on the core
+       side, behind a full crossing holding a sweep start, and at twenty
+       points around a bank write that a sweep waits for (section 3.3);
+       during BIST, which runs on with ``s_axis_tready`` low
      - R2, R3, S2
    * - ``+test=framing``
      - ``TLAST`` on beats 1 to 7, missing ``TLAST`` with 1, 5 and 9
@@ -179,7 +186,8 @@ review.
        transfer without ``ahb_hsel`` or with ``ahb_htrans`` IDLE or BUSY;
        every refusal of section 7.4; ``BLOCK_TIME`` and ``BLOCK_STEP``
        written during a sweep; exact ``DUE_COUNT`` and ``OVERDUE`` with
-       every record known; BIST start then ``STATUS``
+       every record known; BIST start then ``STATUS``; after BIST, a
+       sweep start behind a full crossing (section 3.3)
      - R4, section 7 of the interface specification
    * - ``+test=stalls``
      - lane ready low in each phase of the three-cycle read rhythm,
@@ -191,8 +199,9 @@ review.
      - bank 0 records streamed in ascending index while a sweep started
        200 records behind; every particle in its allowed version; the
        sweep ends within 1,800 core cycles; prints the cycles. Then
-       sweeps started with the scoreboard nearly full (section 3.1), and
-       the retry list emptied in the tail of a sweep (section 3.2)
+       sweeps started with the scoreboard nearly full (section 3.1), the
+       retry list emptied in the tail of a sweep (section 3.2), and five
+       addresses of one bank held in mid-sweep (section 3.3)
      - R6, sections 5.3 and 9 of the interface specification
    * - ``+test=buffers``
      - a record, a gap of 0 to 15 cycles and five more records, repeated,
@@ -209,7 +218,7 @@ review.
        at steps 0, 3, 7 and 10
      - R10
 
-The eleven runs take about 15 s of CPU time together on the RTL. The
+The eleven runs take about 20 s of CPU time together on the RTL. The
 run ``+test=workload`` prints the lines below for sign-off.
 
 .. list-table::
@@ -260,6 +269,78 @@ last address is issued with the list full, and the list then empties one
 entry at a time, out of address order, as the records are written. Every
 particle must leave exactly once and in an allowed version.
 
+3.3 Protocol model cases
+------------------------
+
+Each failing case that the protocol models produced while they were
+developed (Dalkeith-JPM protocol models, section 4) is repeated at the
+ports, as listed in the table below. Wherever a case resets the design,
+the write-back path must then recover: ``CORE_RESET`` clears,
+``STATUS`` returns to ``WB_EMPTY`` with no busy bit, ``s_axis_tready`` is
+high with the stream idle, the records sent again are written exactly,
+and the next sweep is accepted and returns the allowed particles. A
+mixed record in a bank would match no allowed version, so every sweep
+after a reset also checks that none was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Model case
+     - Run
+     - Stimulus and check
+   * - five held addresses
+     - ``chase``
+     - lanes stalled after bank 2 has sent 250 particles, core clock
+       slowed tenfold while 40 records for addresses already read and then
+       five for the addresses 20 to 24 past bank 2's count are queued;
+       150 core cycles after the lanes are released, bank 2 must not have
+       sent more than the particles before the five, since its 4-entry
+       retry list (Dalkeith-JPM design plan) is full; then every particle
+       once
+   * - full buffer drained
+     - ``reset_fabric``
+     - core clock at 60 ns, so that each buffer handed over holds more
+       records than the last and one reaches 64, then at 1 us, so that
+       the core side enters its flush long after the fabric side; fabric
+       reset once the stream has been held for 40 cycles
+   * - allocations and a sweep start in the crossing
+     - ``reset_fabric``
+     - core clock at 400 ns, good and void records until the stream is
+       held, an accepted ``SWEEP_START``, and a fabric reset 0 to 3 fabric
+       cycles later; the sweep runs whole or not at all
+   * - two resets close together
+     - ``reset_core``
+     - a fabric reset of two cycles with records in flight, and a core
+       reset pulse of 3, 14 or 45 ns at 36 points from 30 ns before its
+       release to 40 ns after ``s_axis_tready`` has returned (measured
+       first, about 150 ns); a burst and, at every third point, a sweep
+   * - command behind a full crossing
+     - ``status``
+     - right after BIST, core clock at 400 ns, 12 good records then 1-
+       and 3-beat void records; a ``SWEEP_START`` once the stream has been
+       held for 100 cycles must be accepted and read busy in the next
+       transfer, and the 12 records must be seen new
+   * - reset after ``wb_valid``
+     - ``reset_fabric``
+     - the record of one of the last five addresses of a bank pauses
+       after beat 4 until the bank has read every other address; a fabric
+       reset 0 to 228 ns after the last beat, in 12 ns steps, meets the
+       bank write at some point; the next sweep, with no record sent in
+       between, must return the same particle as the sweep that met the
+       reset
+   * - pulse shorter than a core cycle
+     - ``reset_core``
+     - eight pulses of 0.4 to 6.7 ns between two core edges at three
+       phases with the stream idle, each followed by eight back-to-back
+       ``STATUS`` reads, one of which must show ``CORE_RESET``, and an
+       ``s_axis_tready`` that must fall; then a burst. One more pulse in
+       the middle of a record and a sweep, which must stop
+   * - core reset in each handshake step
+     - ``reset_core``
+     - as for two resets close together; a hang shows as ``CORE_RESET``
+       or a busy bit that stays, or a burst that is never written
+
 4. Limits
 =========
 
@@ -271,7 +352,10 @@ never written since the start or a BIST run are counted but not checked.
 Scan shift and the ``test_clk`` domain are covered by the scan
 simulation script, not by this testbench. The latency targets (buffer to
 bank and read to lane) are measured at the macro pins by a project
-script, not by this testbench.
+script, not by this testbench. The bench cannot see ``wb_valid`` either,
+so the reset after a bank write is placed by time from the record's last
+beat, over a span wide enough to include the write, and a stale read is
+caught through the next sweep.
 
 Sign-off's mutation check leaves the survivors in the table below. None
 of them changes what the ports show in functional operation.

@@ -221,16 +221,21 @@ package jpm_tb_env;
     // A reset may have lost any record not yet written. It also flushes
     // the scoreboard, so table positions are counted again from there.
     function void pending_flush();
+      int flushed [$];
       allocations = 0;
       for (int entry = 0; entry < pending_index.size(); entry++) begin
         content_add_possible(pending_index[entry], pending_record[entry]);
-        if (sweep_running)
-          allowed_add(pending_index[entry], pending_record[entry]);
+        flushed.push_back(pending_index[entry]);
       end
       pending_index.delete();
       pending_record.delete();
       pending_first.delete();
       pending_last.delete();
+
+      // A running sweep may now read the old version of a lost record
+      if (sweep_running)
+        foreach (flushed[entry])
+          sweep_rebuild(flushed[entry]);
     endfunction
 
     // ===================================================================
@@ -243,6 +248,7 @@ package jpm_tb_env;
     int           allowed_count    [PARTICLES];
     bit           allowed_any      [PARTICLES];
     bit           particle_seen    [PARTICLES];
+    logic [167:0] particle_value   [PARTICLES];
 
     bit           sweep_running = 1'b0;
     logic [11:0]  sweep_time;
@@ -390,7 +396,8 @@ package jpm_tb_env;
                        lane, sweep_number, particle, lane_next[lane], lane_expectation(index)));
         return;
       end
-      particle_seen[found] = 1'b1;
+      particle_seen[found]  = 1'b1;
+      particle_value[found] = particle;
       lane_count[lane]++;
       lane_last_time[lane] = now;
       while (lane_next[lane] < BANK_DEPTH && particle_seen[base + lane_next[lane]])
@@ -1214,15 +1221,23 @@ package jpm_tb_env;
     // is flushed at once, since no beat is accepted while it lasts.
     task fabric_reset_assert();
       @(negedge bus.fabric_clk);
+      fabric_reset_apply();
+    endtask
+
+    function void fabric_reset_apply();
+      bit cut;
       bus.fabric_rst_n = 1'b0;
       -> bus.inputs_written;
       pending_flush();
+      cut                 = ingest_in_record;
       ingest_in_record    = 1'b0;
       ingest_dropping     = 1'b0;
       reg_block_time      = '0;
       reg_block_step      = '0;
       overdue_known_clear = 1'b1;
-    endtask
+      if (cut && sweep_running)
+        sweep_rebuild(int'(ingest_dest));
+    endfunction
 
     task fabric_reset_release();
       @(negedge bus.fabric_clk);
@@ -1683,6 +1698,11 @@ package jpm_tb_env;
       sweep_run();
 
       reset_points(1'b0, 12'd2048, 4'd4);
+
+      // Pulses that no core edge sees, and pulses inside the handshake
+      short_core_pulses();
+      core_reset_in_handshake();
+      sweep_run();
     endtask
 
     // Each reset alone at twelve points of a burst, every other time with
@@ -1803,6 +1823,11 @@ package jpm_tb_env;
       sweep_run();
 
       reset_points(1'b1, 12'd2000, 4'd4);
+
+      // Write-back state of the core side met by a fabric reset
+      fabric_reset_full_buffer();
+      fabric_reset_crossing();
+      fabric_reset_after_write();
 
       // BIST runs on through a fabric reset, TREADY held low
       bist_start_checked(1'b0);
@@ -1997,6 +2022,10 @@ package jpm_tb_env;
       bist_start_checked(1'b0);
       sweep_refused("while BIST runs");
       bist_wait(1'b1);
+
+      // Then a sweep start behind a full crossing
+      expect_known = 12;
+      command_into_full_crossing();
     endtask
 
     // ===================================================================
@@ -2100,6 +2129,7 @@ package jpm_tb_env;
       if (!scoreboard_covered())
         fail("the scoreboard rounds left some table position unchecked for some bank");
       tail_holds();
+      held_mid_sweep();
       sweep_run();
     endtask
 
@@ -2286,6 +2316,398 @@ package jpm_tb_env;
       overdue_case(particle_index(1, 18), 4'd10, 12'd3071, 4'd0);
       overdue_case(particle_index(2, 19), 4'd11, 12'd0, 4'd10);
       overdue_case(particle_index(3, 20), 4'd15, 12'd4095, 4'd7);
+    endtask
+
+    // ===================================================================
+    // Protocol model cases: holds in the middle of a sweep
+    // ===================================================================
+
+    // Five addresses of one bank are held at once while the sweep still
+    // has new addresses ahead. The lanes are stalled first, so the bank's
+    // read position is known to within the record path, and the records
+    // are queued behind forty others, so all five are still pending when
+    // the bank reaches them. The retry list takes four, so the bank must
+    // stop issuing new addresses until a held one is written.
+    task held_mid_sweep();
+      localparam int HELD_BANK = 2;
+      int  held_order [5] = '{4, 1, 3, 0, 2};
+      int  first;
+      real nominal_period;
+
+      sweep_start_ok();
+      while (lane_count[HELD_BANK] < 250)
+        @(bus.core_edge);
+      for (int lane = 0; lane < 4; lane++)
+        ready_mode[lane] = 3;
+      core_cycles(30);
+      first = lane_count[HELD_BANK] + 20;
+
+      nominal_period  = bus.core_period;
+      bus.core_period = 10.0 * nominal_period;
+      for (int filler = 0; filler < 40; filler++)
+        send_record(particle_index(filler % 4, 100 + filler / 4), random_record(12'd512), 0);
+      for (int entry = 0; entry < 5; entry++)
+        send_record(particle_index(HELD_BANK, first + held_order[entry]), random_record(12'd512), 0);
+      stream_wait(8000);
+      bus.core_period = nominal_period;
+      lanes_always_ready();
+
+      // Nothing past the held five is read while they wait
+      core_cycles(150);
+      if (lane_count[HELD_BANK] > first)
+        fail($sformatf("lane %0d delivered %0d particles while addresses %0d to %0d were held; at most %0d expected",
+                       HELD_BANK, lane_count[HELD_BANK], first, first + 4, first));
+      sweep_wait(6000, 1'b1);
+      wait_written(4000);
+    endtask
+
+    // ===================================================================
+    // Protocol model cases: a command behind a full crossing
+    // ===================================================================
+
+    // Right after a BIST run, with the core clock slowed so far that the
+    // crossing fills with allocations and closes, a SWEEP_START must be
+    // accepted and read busy in the next transfer. The twelve records
+    // whose first beats came before the write must then be seen in their
+    // new version.
+    task command_into_full_crossing();
+      real    nominal_period;
+      longint stalls_before;
+
+      nominal_period  = bus.core_period;
+      bus.core_period = 400.0;
+      stalls_before   = stream_stalls;
+      for (int entry = 0; entry < 12; entry++)
+        send_record(particle_index(entry % 4, entry), random_record(reg_block_time), 0);
+      for (int entry = 0; entry < 24; entry++) begin
+        send_packet(particle_index(entry % 4, 40 + entry), random_record(reg_block_time), 1, 0, 0, NO_BEAT, 0);
+        send_packet(particle_index((entry + 1) % 4, 80 + entry), random_record(reg_block_time), 3, 2, 0, NO_BEAT, 0);
+      end
+      wait_beats(8 * 12 + 6);
+      if (stream_stalls < stalls_before + 100)
+        fail($sformatf("the stream was held for only %0d fabric cycles, so the crossing was not full", stream_stalls - stalls_before));
+      sweep_start_ok();
+      if (stream_idle())
+        fail("the stream ended before the SWEEP_START, so the crossing was not full");
+      bus.core_period = nominal_period;
+      sweep_wait(8000, 1'b1);
+      wait_written(4000);
+      sweep_run();
+    endtask
+
+    // ===================================================================
+    // Protocol model cases: fabric resets on the write-back path
+    // ===================================================================
+
+    // Resends the records of the given particles and checks that the
+    // path takes them and writes them whole
+    task resend_and_confirm(int indices [$], logic [11:0] block_time);
+      foreach (indices[entry])
+        send_record(indices[entry], random_record(block_time), 0);
+      wait_written(6000);
+    endtask
+
+    // The core side holds a full buffer and drains it slowly when the
+    // fabric resets. A core clock of 60 ns reads the crossing faster than
+    // records arrive but drains them more slowly, so each buffer handed
+    // over holds more records than the last until one is full and the
+    // credits run out. A core clock of 1 us then makes the core side
+    // take longer to enter its flush than the fabric side takes to pass
+    // through its own. The first sweep after each reset may see each
+    // record old or new, never a mix; after the resend, the new one.
+    task fabric_reset_full_buffer();
+      real    nominal_period;
+      real    slow_period [2] = '{60.0, 1000.0};
+      int     records     [2] = '{200, 40};
+      int     held;
+      int     waited;
+      int     sent [$];
+
+      nominal_period = bus.core_period;
+      for (int round = 0; round < 2; round++) begin
+        sent.delete();
+        bus.core_period = slow_period[round];
+        for (int entry = 0; entry < records[round]; entry++) begin
+          sent.push_back(particle_index(entry % 4, 30 + entry / 4));
+          send_record(sent[entry], random_record(12'd2000), 0);
+        end
+        held   = 0;
+        waited = 0;
+        while (held < 40 && waited < 20000) begin
+          @(bus.fabric_edge);
+          held = bus.s_axis_tvalid && !bus.s_axis_tready ? held + 1 : 0;
+          waited++;
+        end
+        if (held < 40)
+          fail($sformatf("the stream was never held with the core clock at %0.0f ns", slow_period[round]));
+        core_cycles(3);
+        fabric_reset_assert();
+        fabric_cycles(2);
+        fabric_reset_release();
+        core_cycles(4);
+        bus.core_period = nominal_period;
+        path_recovers($sformatf("fabric reset while the core drains a full buffer at %0.0f ns", slow_period[round]));
+        set_block(12'd2000, 4'd4);
+        sweep_run();
+        resend_and_confirm(sent, 12'd2000);
+      end
+      sweep_run();
+    endtask
+
+    // After any reset: CORE_RESET clears, STATUS returns to WB_EMPTY with
+    // no busy bit, and TREADY is high again with the stream idle
+    task path_recovers(string what);
+      logic [31:0] status;
+      real         started;
+      wait_core_side(80);
+      stream_wait(6000);
+      started = $realtime;
+      read_status(status);
+      while ((!status[WB_EMPTY] || status[SWEEP_BUSY] || status[BIST_BUSY]) && $realtime - started < 4000 * FABRIC_PERIOD) begin
+        fabric_cycles(4);
+        read_status(status);
+      end
+      if (!status[WB_EMPTY] || status[SWEEP_BUSY] || status[BIST_BUSY] || status[CORE_RESET])
+        fail($sformatf("%s: STATUS is %h 80 us later, expected WB_EMPTY and no busy bit", what, status));
+      else
+        pending_confirm(status_time);
+      fabric_cycles(2);
+      if (!bus.s_axis_tready)
+        fail($sformatf("%s: s_axis_tready is still low with the path empty", what));
+    endtask
+
+    // Allocations, closes and a sweep start wait in the crossing, with the
+    // core clock slowed, when the fabric resets 0 to 3 cycles after the
+    // write. The sweep runs whole or not at all, and the path recovers.
+    task fabric_reset_crossing();
+      real    nominal_period;
+      longint stalls_before;
+      bit     accepted;
+      int     sent [$];
+
+      for (int delay = 0; delay < 4; delay++) begin
+        sent.delete();
+        set_block(12'd2000, 4'd4);
+        nominal_period  = bus.core_period;
+        bus.core_period = 400.0;
+        stalls_before   = stream_stalls;
+        for (int entry = 0; entry < 16; entry++) begin
+          sent.push_back(particle_index((entry + delay) % 4, 60 + entry));
+          send_record(sent[entry], random_record(12'd2000), 0);
+          send_packet(particle_index(entry % 4, 90 + entry), random_record(12'd2000), 2, 1, 0, NO_BEAT, 0);
+        end
+        while (stream_stalls < stalls_before + 8)
+          @(bus.fabric_edge);
+        sweep_command(accepted);
+        if (!accepted)
+          fail("SWEEP_START refused with allocations in the crossing");
+        fabric_cycles(delay);
+        fabric_reset_assert();
+        bus.core_period = nominal_period;
+        fabric_cycles(2);
+        fabric_reset_release();
+        wait_core_side(80);
+        wait_idle_status(4000);
+        if (lanes_delivered() != 0)
+          sweep_check_complete($sformatf("sweep %0d behind a full crossing cut by a fabric reset", sweep_number));
+        sweep_running = 1'b0;
+        path_recovers($sformatf("fabric reset %0d cycles after a SWEEP_START behind a full crossing", delay));
+        set_block(12'd2000, 4'd4);
+        sweep_run();
+        resend_and_confirm(sent, 12'd2000);
+      end
+      sweep_run();
+    endtask
+
+    // A sweep is held on a particle whose record has just arrived, and the
+    // fabric resets at one of twenty points from the record's last beat
+    // on, so some reset meets its bank write in flight. The particle is
+    // one of the last five addresses of its bank and the record pauses
+    // until the bank has no new address left, so the held read is retried
+    // in every free slot while the write and the flush meet. The sweep
+    // may see the old or the new record, but the next sweep, with no
+    // resend in between, must see the same one: a read that returned the
+    // old record while the new one was being written is stale.
+    task fabric_reset_after_write();
+      localparam int POINTS = 20;
+      int           cut_index [POINTS];
+      logic [167:0] cut_value [POINTS];
+
+      load_bank_range(BANK_DEPTH - 5, 5, 12'd2000, 0);
+      set_block(12'd2000, 4'd4);
+      for (int point = 0; point < POINTS; point++) begin
+        cut_index[point] = particle_index(point % 4, BANK_DEPTH - 1 - point / 4);
+        send_packet(cut_index[point], random_record(12'd2000), 8, 7, 0, 4, 690);
+        wait_beats(4);
+        sweep_start_ok();
+        wait_beats(4);
+        @(negedge bus.fabric_clk);
+        #(12.0 * point);
+        fabric_reset_apply();
+        fabric_cycles(2);
+        fabric_reset_release();
+        wait_core_side(80);
+        sweep_wait(4000, 1'b0);
+        if (point > 0)
+          same_as_before(cut_index[point - 1], cut_value[point - 1], 12.0 * (point - 1));
+        cut_value[point] = particle_value[cut_index[point]];
+        path_recovers($sformatf("fabric reset %0.1f ns after a record's last beat", 12.0 * point));
+        set_block(12'd2000, 4'd4);
+      end
+      sweep_run();
+      same_as_before(cut_index[POINTS - 1], cut_value[POINTS - 1], 12.0 * (POINTS - 1));
+    endtask
+
+    function void same_as_before(int index, logic [167:0] earlier, real offset);
+      if (particle_value[index] != earlier)
+        fail($sformatf("fabric reset %0.1f ns after the last beat: the sweep it met read %h for particle %0d, the next sweep %h with no record sent in between",
+                       offset, earlier, index, particle_value[index]));
+    endfunction
+
+    // ===================================================================
+    // Protocol model cases: core resets
+    // ===================================================================
+
+    // Core reset pulses that begin and end between two core edges, each at
+    // its own phase. The fabric side must see every one: TREADY falls and
+    // STATUS shows CORE_RESET in one of the next eight transfers.
+    task short_core_pulses();
+      real         width;
+      real         phase;
+      bit          tready_fell;
+      bit          reset_shown;
+      int          sent [$];
+
+      for (int pulse = 0; pulse < 8; pulse++) begin
+        width = 0.4 + 0.9 * pulse;
+        phase = 0.3 + (bus.core_period - width - 0.6) * real'(pulse % 3) / 2.0;
+
+        // Idle stream, so TREADY is high before the pulse
+        fabric_cycles(4);
+        if (!bus.s_axis_tready)
+          fail("s_axis_tready low with the write-back path idle");
+        ahb_claim();
+        for (int transfer = 0; transfer < MAX_TRANSFERS; transfer++)
+          transfer_add(1'b0, REG_STATUS, '0);
+        tready_fell = 1'b0;
+        fork
+          ahb_run();
+          begin
+            @(posedge bus.core_clk);
+            #(phase);
+            bus.core_rst_n = 1'b0;
+            -> bus.inputs_written;
+            #(width);
+            core_reset_end();
+          end
+          repeat (MAX_TRANSFERS + 1) begin
+            @(bus.fabric_edge);
+            if (!bus.s_axis_tready)
+              tready_fell = 1'b1;
+          end
+        join
+        reset_shown = 1'b0;
+        for (int transfer = 0; transfer < MAX_TRANSFERS; transfer++)
+          if (transfer_rdata[transfer][CORE_RESET])
+            reset_shown = 1'b1;
+        if (!tready_fell)
+          fail($sformatf("core_rst_n pulse of %0.1f ns: s_axis_tready never fell", width));
+        if (!reset_shown)
+          fail($sformatf("core_rst_n pulse of %0.1f ns: STATUS.CORE_RESET not seen in %0d reads", width, MAX_TRANSFERS));
+
+        // Then traffic, which must be taken and written whole
+        path_recovers($sformatf("core_rst_n pulse of %0.1f ns", width));
+        sent.delete();
+        for (int entry = 0; entry < 8; entry++)
+          sent.push_back(particle_index(entry % 4, 40 + 2 * pulse + entry / 4));
+        resend_and_confirm(sent, 12'd2048);
+      end
+
+      // One pulse in the middle of a record and a sweep: the sweep stops,
+      // the rest of the packet is dropped, and the resend is written
+      sent.delete();
+      for (int entry = 0; entry < 8; entry++)
+        sent.push_back(particle_index(entry % 4, 60 + entry));
+      sweep_start_ok();
+      core_cycles(300);
+      foreach (sent[entry])
+        send_record(sent[entry], random_record(12'd2048), 0);
+      wait_beats(8 * 3 + 5);
+      @(posedge bus.core_clk);
+      #(0.5);
+      bus.core_rst_n = 1'b0;
+      -> bus.inputs_written;
+      #(2.0);
+      core_reset_end();
+      if (!last_reset_mid_record)
+        fail("the short core reset pulse did not land in the middle of a record");
+      core_cycles(4);
+      sweep_running = 1'b0;
+      wait_core_side(80);
+      wait_idle_status(200);
+      lanes_quiet(40);
+      path_recovers("short core_rst_n pulse in the middle of a record and a sweep");
+      resend_and_confirm(sent, 12'd2048);
+      sweep_run();
+    endtask
+
+    // A core reset pulse at every point of the flush handshake that
+    // follows a fabric reset, from before the fabric reset ends to after
+    // TREADY has returned. The handshake length is measured first. After
+    // each pair the path must recover, take and write a burst, and accept
+    // a sweep.
+    task core_reset_in_handshake();
+      localparam int POINTS = 36;
+      real handshake;
+      real offset;
+      real width;
+      real started;
+      int  sent [$];
+
+      // Fabric reset alone: time from its release to TREADY
+      fabric_reset_assert();
+      fabric_cycles(2);
+      fabric_reset_release();
+      started = $realtime;
+      while (!bus.s_axis_tready && $realtime - started < 2000.0)
+        @(bus.fabric_edge);
+      handshake = $realtime - started;
+      note($sformatf("s_axis_tready returns %0.1f ns after the fabric reset ends", handshake));
+      if (!bus.s_axis_tready)
+        fail("s_axis_tready not back 2 us after a fabric reset");
+      set_block(12'd2048, 4'd4);
+
+      for (int point = 0; point < POINTS; point++) begin
+        offset = -30.0 + (handshake + 70.0) * real'(point) / real'(POINTS - 1);
+        width  = point % 3 == 0 ? 3.0 : (point % 3 == 1 ? 14.0 : 45.0);
+        sent.delete();
+        for (int entry = 0; entry < 4; entry++)
+          sent.push_back(particle_index(entry, 110 + point % 12));
+        foreach (sent[entry])
+          send_record(sent[entry], random_record(12'd2048), 0);
+        wait_beats(12);
+
+        fork
+          begin
+            fabric_reset_assert();
+            fabric_cycles(2);
+            fabric_reset_release();
+          end
+          begin
+            @(negedge bus.fabric_clk);
+            #(2.0 * FABRIC_PERIOD + offset);
+            bus.core_rst_n = 1'b0;
+            -> bus.inputs_written;
+            #(width);
+            core_reset_end();
+          end
+        join
+        path_recovers($sformatf("core_rst_n pulse of %0.0f ns at %0.1f ns after a fabric reset ends", width, offset));
+        resend_and_confirm(sent, 12'd2048);
+        set_block(12'd2048, 4'd4);
+        if (point % 3 == 2)
+          sweep_run();
+      end
     endtask
 
     // =================================================================
