@@ -357,8 +357,12 @@ so the reset after a bank write is placed by time from the record's last
 beat, over a span wide enough to include the write, and a stale read is
 caught through the next sweep.
 
-Sign-off's mutation check leaves the survivors in the table below. None
-of them changes what the ports show in functional operation.
+Sign-off's mutation check (the run at commit 218259a) left the first
+three survivors in the table below. The fourth survived the run before
+the flush handshake change, which rewrote that logic, and was not drawn
+again after it. None of them
+changes what the ports show in functional operation. The idle power
+script named below is not written yet.
 
 .. list-table::
    :header-rows: 1
