@@ -444,6 +444,16 @@ is used.
 The flow reads it at
 synthesis and floorplan, and again after the clock tree with
 ``::clock_tree_built`` set, so that ``at_mean_arrival`` takes its
-reference pin from the built tree. Checks of the flow read every mode
+reference pin from the built tree.
+
+The bank's ``sb_req``, ``sb_addr`` and ``wb_done`` leave 0.6 ns from the
+mean clock arrival to the pin, about a register's clock-to-output and
+one buffer. The tree builder balances the small gated branch that
+clocks these registers against the predictor's with a delay chain, and
+left them 0.16 to 0.31 ns after the mean. After the tree is built their
+clock pins are moved up to the output of the branch's first buffer
+(``EARLY_CLOCK_PORTS``), which clocks them about 0.2 ns earlier. This
+is a placement of the clock pins and no constraint: the budgets and
+the uncertainty stay as given. Checks of the flow read every mode
 strictly, so that a query that matches nothing stops the run, and
 require ``check_setup`` to report nothing in each mode.

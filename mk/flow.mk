@@ -40,18 +40,22 @@ top_%: $(PLATFORM_COPY)
 # Reports and checks on a placed level
 # ======================================================================
 
-FLOW_STAGE ?= 3_place
-MODES       = func mbist shift implement
-REPORTS     = $(JPM_BUILD)/reports/$(FLOW_VARIANT)
+FLOW_STAGE     ?= 3_place
+TIMING_CORNERS ?= slow
+MODES           = func mbist shift implement
+REPORTS         = $(JPM_BUILD)/reports/$(FLOW_VARIANT)
 
-# Slow-corner timing per mode, worst paths and the check path
+# Timing per mode and corner, worst paths and the check path
 .PHONY: bank_timing top_timing
 bank_timing top_timing: %_timing:
 	mkdir -p $(REPORTS)
-	for mode in $(MODES); do \
-	  JPM_LEVEL=jpm_$* JPM_MODE=$$mode JPM_STAGE=$(FLOW_STAGE) JPM_REPORT=$(REPORTS)/jpm_$*_$(FLOW_STAGE)_$$mode.txt \
-	    $(MAKE) --no-print-directory $*_run RUN_SCRIPT=$(JPM_ROOT)/flow/lib/report_place.tcl > $(REPORTS)/jpm_$*_$(FLOW_STAGE)_$$mode.log 2>&1 || exit 1; \
-	  grep -E "^(mode|wns_ns|tns_ns|check_ns|utilization_pct)" $(REPORTS)/jpm_$*_$(FLOW_STAGE)_$$mode.txt; \
+	for corner in $(TIMING_CORNERS); do \
+	  for mode in $(MODES); do \
+	    report=$(REPORTS)/jpm_$*_$(FLOW_STAGE)_$${mode}_$$corner; \
+	    JPM_LEVEL=jpm_$* JPM_MODE=$$mode JPM_STAGE=$(FLOW_STAGE) JPM_CORNER=$$corner JPM_REPORT=$$report.txt \
+	      $(MAKE) --no-print-directory $*_run RUN_SCRIPT=$(JPM_ROOT)/flow/lib/report_place.tcl > $$report.log 2>&1 || exit 1; \
+	    grep -E "^(mode|corner|wns_ns|tns_ns|hold_wns_ns|hold_tns_ns|check_ns|utilization_pct)" $$report.txt; \
+	  done; \
 	done
 
 # Strict constraints, check_setup, macros and supplies, every mode
@@ -70,20 +74,36 @@ bank_check_floorplan top_check_floorplan: %_check_floorplan:
 	  $(MAKE) --no-print-directory $*_run RUN_SCRIPT=$(JPM_ROOT)/scripts/check_floorplan.tcl 2>&1 | grep -E "^(PASS|FAIL) |check passed|ERROR"; \
 	test $${PIPESTATUS[0]} -eq 0
 
+# Global route usage per gcell, as a table and a map (FLOW_STAGE=5_1_grt)
+.PHONY: bank_congestion top_congestion
+bank_congestion top_congestion: %_congestion:
+	mkdir -p $(REPORTS)
+	JPM_STAGE=$(FLOW_STAGE) JPM_MAP=$(REPORTS)/jpm_$*_$(FLOW_STAGE)_usage.txt \
+	  $(MAKE) --no-print-directory $*_run RUN_SCRIPT=$(JPM_ROOT)/flow/lib/congestion_map.tcl > $(REPORTS)/jpm_$*_$(FLOW_STAGE)_usage.log 2>&1
+	python3 flow/lib/congestion_map.py $(REPORTS)/jpm_$*_$(FLOW_STAGE)_usage.txt $(REPORTS)/jpm_$*_$(FLOW_STAGE)_usage.png
+
 # ======================================================================
 # Bank views for the top
 # ======================================================================
 
-# One corner a session, from the placed bank until the routed one exists
-BANK_VIEWS = $(JPM_BUILD)/jpm_bank/views/$(FLOW_VARIANT)
+# One corner a session. FLOW_STAGE names the bank's database: 3_place
+# before the bank is routed, 6_final after, when its GDS and netlist are
+# taken along for the top.
+BANK_VIEWS   = $(JPM_BUILD)/jpm_bank/views/$(FLOW_VARIANT)
+BANK_RESULTS = $(JPM_BUILD)/jpm_bank/results/ihp-sg13g2/jpm_bank/$(FLOW_VARIANT)
 
 .PHONY: bank_views
-bank_views: ## abstract LEF and slow, typical and fast timing models of the bank
+bank_views: ## abstract LEF, slow, typical and fast timing models, GDS and netlist of the bank
 	mkdir -p $(BANK_VIEWS)
+	rm -f $(BANK_VIEWS)/jpm_bank.gds $(BANK_VIEWS)/jpm_bank.v
 	for corner in slow typ fast; do \
 	  JPM_CORNER=$$corner JPM_STAGE=$(FLOW_STAGE) JPM_VIEWS=$(BANK_VIEWS) \
 	    $(MAKE) --no-print-directory bank_run RUN_SCRIPT=$(JPM_ROOT)/flow/lib/write_views.tcl > $(BANK_VIEWS)-$$corner.log 2>&1 || exit 1; \
 	done
+	if [ $(FLOW_STAGE) = 6_final ]; then \
+	  cp $(BANK_RESULTS)/6_final.gds $(BANK_VIEWS)/jpm_bank.gds && \
+	  cp $(BANK_RESULTS)/6_final.v $(BANK_VIEWS)/jpm_bank.v; \
+	fi
 	ls $(BANK_VIEWS)
 
 # ======================================================================

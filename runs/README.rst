@@ -6,8 +6,11 @@ The runs of the physical flow that decided something are listed below,
 failed ones too. Each is read at the slow corner with scan flip-flops,
 clock gates, 5% derates and the setup uncertainty in, in the func mode
 unless the row says otherwise. Hold is not read before the clock tree,
-since the clocks are ideal, and no run has been routed yet, so overflow
-and DRC counts are open. Cell area excludes macros, fill and decap.
+since the clocks are ideal. After it the slow corner's hold is given,
+with the fast corner's where it was read. Global route figures are the
+stage's own repair report over both corners, and DRC counts are the
+detailed router's markers. Cell area excludes macros, fill and
+decap.
 
 .. list-table::
    :header-rows: 1
@@ -155,8 +158,99 @@ and DRC counts are open. Cell area excludes macros, fill and decap.
      - not routed
      - 351,077
      - ``05_top_place.rst``
+   * - 06
+     - top
+     - second RTL
+     - placement, grid fixed
+     - 0.011 (implement -0.228)
+     - 0.000 (implement -0.228)
+     - not read
+     - not routed
+     - not routed
+     - 346,344
+     - ``06_top_vss_ring.rst``
+   * - 07a
+     - bank
+     - second RTL
+     - clock tree, repair
+     - -0.123
+     - -0.641
+     - 0.043 (fast 0.031)
+     - not routed
+     - not routed
+     - 369,274
+     - ``07_bank_route.rst``
+   * - 07b
+     - bank
+     - second RTL
+     - global route, Metal3 0.50
+     - 
+     - 
+     - 
+     - 376 to 837 gcells, stopped
+     - 
+     - 
+     - ``07_bank_route.rst``
+   * - 07c
+     - bank
+     - second RTL
+     - global route, Metal3 0.15, Metal5 0.05
+     - -0.132
+     - -0.7
+     - -0.023
+     - 0
+     - 
+     - 
+     - ``07_bank_route.rst``
+   * - 07d
+     - bank
+     - second RTL
+     - detailed route, stopped
+     - 
+     - 
+     - 
+     - 0
+     - 4,514 markers, 5 passes
+     - 
+     - ``07_bank_route.rst``
+   * - 07e
+     - bank
+     - second RTL
+     - SRAMs blocked, detailed route stopped
+     - -0.067
+     - -0.1
+     - -0.114
+     - 0
+     - 2,330 markers, 5 passes
+     - 
+     - ``07_bank_route.rst``
+   * - 07f
+     - bank
+     - second RTL
+     - global route, TopMetal1 0.55
+     - 
+     - 
+     - 
+     - 204
+     - 
+     - 
+     - ``07_bank_route.rst``
+   * - 07g
+     - bank
+     - second RTL
+     - GDS, router held to 5 passes
+     - -1.722 (sign-off)
+     - -8.508 (sign-off)
+     - -0.356 (fast -0.160)
+     - 0
+     - 2,330 markers
+     - 372,221
+     - ``07_bank_route.rst``
 
-Run 03b is the bank's current placement (``jpm_bank_place.png``) and run
-05e the top's (``jpm_top_place.png``). Both are reproduced by
-``make bank_place bank_views top_place`` and read by ``make
-bank_timing top_timing``.
+Run 07g is the bank's current layout, and its views are the top's.
+Run 06 is the top's current placement (``jpm_top_place.png`` is still
+that of run 05e). ``make bank_timing FLOW_STAGE=... TIMING_CORNERS="slow
+fast"`` reads a stage of the bank, ``make bank_congestion
+FLOW_STAGE=5_1_grt`` draws its global route usage
+(``jpm_bank_grt_usage.png``), and ``make bank_views FLOW_STAGE=6_final``
+writes the views from the routed bank.

@@ -39,3 +39,11 @@ export POST_DETAIL_PLACE_TCL = $(JPM_ROOT)/flow/lib/repair_place.tcl
 # ======================================================================
 
 export PLACE_DENSITY = 0.60
+
+# ======================================================================
+# Clock tree
+# ======================================================================
+
+# Registers of the scoreboard request and the write report, clocked
+# early on their branch (post_cts.tcl)
+export EARLY_CLOCK_PORTS = sb_req sb_addr* wb_done

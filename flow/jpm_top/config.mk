@@ -15,10 +15,11 @@ include $(JPM_ROOT)/flow/lib/common.mk
 # Bank abstract
 # ======================================================================
 
-# Written from the placed bank, one corner a session
+# Written from the bank's database, one corner a session (bank_views)
 BANK_VIEWS ?= $(JPM_BUILD)/jpm_bank/views/$(FLOW_VARIANT)
 
 export ADDITIONAL_LEFS      += $(BANK_VIEWS)/jpm_bank.lef
+export ADDITIONAL_GDS       += $(wildcard $(BANK_VIEWS)/jpm_bank.gds)
 export ADDITIONAL_SLOW_LIBS += $(BANK_VIEWS)/jpm_bank_slow.lib
 export ADDITIONAL_FAST_LIBS += $(BANK_VIEWS)/jpm_bank_fast.lib
 export ADDITIONAL_TYP_LIBS  += $(BANK_VIEWS)/jpm_bank_typ.lib

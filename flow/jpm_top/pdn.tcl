@@ -73,7 +73,12 @@ add_pdn_connect -grid buffer -layers {Metal5 TopMetal2} -max_columns 4
 # rails with TopMetal1 straps for the column's own cells.
 define_pdn_grid -name core -voltage_domains CORE
 
-add_pdn_ring   -grid core -layers {TopMetal2 TopMetal1} -widths 8.0 -spacings 2.0 -core_offsets 2.0
+# The banks stand flush with the core, and pdngen removes core grid
+# shapes up to 2.0 um from a macro grid, edge included. At an offset of
+# 2.0 the inner (VSS) ring lost its north and south sides along all
+# four banks, which left four of the five VSS taps on no metal, so the
+# ring is set 2.5 um off the core.
+add_pdn_ring   -grid core -layers {TopMetal2 TopMetal1} -widths 8.0 -spacings 2.0 -core_offsets 2.5
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.00 -pitch 45.60 -offset 11.40 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.00 -pitch $pitch -offset 12.00 -extend_to_core_ring

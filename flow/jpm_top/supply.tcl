@@ -93,6 +93,12 @@ foreach net_name {VDD VSS} {
     lassign $fraction numerator denominator
     set x [jpm::dbu [expr {$die_x0 + $width * $numerator / $denominator}]]
     set side [expr {$edge eq "south" ? $south : $north}]
+
+    # A ring side that pdngen has cut leaves a tap on no metal
+    if {$x - $half_length < [$side xMin] || $x + $half_length > [$side xMax]} {
+      utl::error FLW 930 [format "%s tap at %.2f um on the %s edge lies off its ring side (%.2f to %.2f um)" \
+        $net_name [jpm::um $x] $edge [jpm::um [$side xMin]] [jpm::um [$side xMax]]]
+    }
     set pin [odb::dbBPin_create $bterm]
     odb::dbBox_create $pin $layer [expr {$x - $half_length}] [$side yMin] [expr {$x + $half_length}] [$side yMax]
     $pin setPlacementStatus FIRM

@@ -58,6 +58,12 @@ export DONT_BUFFER_PORTS      = 0
 # Liberty's fanout limit of 8 binds the tree too
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
+
+# Left to itself the tree builder characterizes buf_16 alone and builds
+# the whole tree of it. The smaller buffers gave the bank 2.5% less
+# cell area and better hold at the SRAM pins, for less clock power.
+export CTS_BUF_LIST           = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(JPM_ROOT)/flow/lib/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
@@ -69,3 +75,9 @@ export SETUP_SLACK_MARGIN     = 0.0
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+
+# Layer adjustments read again, then antenna repair with a ratio margin
+# in place of the stock repair without one
+export PRE_GLOBAL_ROUTE_TCL         = $(JPM_ROOT)/flow/lib/pre_grt.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL        = $(JPM_ROOT)/flow/lib/post_grt.tcl

@@ -148,3 +148,13 @@ proc jpm::cut_rows {x0 y0 x1 y1} {
     }
   }
 }
+
+# Instance that drives a net, or "" for a port or an undriven net
+proc jpm::driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}

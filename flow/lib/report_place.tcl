@@ -1,20 +1,36 @@
 # ----------------------------------------------------------------------
-# report_place.tcl    timing and size of a placed level, slow corner
+# report_place.tcl    timing and size of a level at one stage
 # ----------------------------------------------------------------------
 
 # Run through the ORFS 'run' target, with JPM_LEVEL, JPM_MODE, JPM_STAGE
-# and JPM_REPORT set. Only the slow corner's views are read.
-set level $::env(JPM_LEVEL)
-set mode  $::env(JPM_MODE)
-set stage $::env(JPM_STAGE)
+# and JPM_REPORT set. One corner's views are read (JPM_CORNER, slow by
+# default).
+set level  $::env(JPM_LEVEL)
+set mode   $::env(JPM_MODE)
+set stage  $::env(JPM_STAGE)
+set corner [expr {[info exists ::env(JPM_CORNER)] ? $::env(JPM_CORNER) : "slow"}]
 
 read_db $::env(RESULTS_DIR)/$stage.odb
-foreach lib $::env(SLOW_LIB_FILES) {
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_sdc $::env(JPM_ROOT)/constraints/$level/$mode.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Parasitics of the stage: the extracted final layout, else estimates
+# from placement. A later session can't estimate from the global routes
+# (read_guides leaves them out, GRT-0008), so the global route stage's
+# own figures are read from its log.
+if {[string match 6_* $stage]} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
+
+# Once the tree is built the port budgets count from its mean arrival
+if {![string match 3_* $stage]} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(JPM_ROOT)/constraints/$level/$mode.sdc
 
 # ======================================================================
 # Procedures
@@ -72,9 +88,11 @@ set report [open $::env(JPM_REPORT) w]
 puts $report "level           $level"
 puts $report "stage           $stage"
 puts $report "mode            $mode"
-puts $report "corner          slow"
+puts $report "corner          $corner"
 puts $report "wns_ns          [ns [sta::worst_slack_cmd max]]"
 puts $report "tns_ns          [ns [sta::total_negative_slack_cmd max]]"
+puts $report "hold_wns_ns     [ns [sta::worst_slack_cmd min]]"
+puts $report "hold_tns_ns     [ns [sta::total_negative_slack_cmd min]]"
 puts $report "cells           $cells"
 puts $report [format "cell_area_um2   %.0f" $cell_area]
 puts $report [format "core_area_um2   %.0f" $core_area]
@@ -109,11 +127,23 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 30 -endpoi
   puts $report [format "  %8.3f %3d  %s  ->  %s" $slack [stages $path_end] \
     [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
 }
+
+# Worst hold endpoints up to 0.1 ns of slack
+puts $report "\nworst hold endpoints (slack ns, start, end)"
+foreach path_end [find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+  set slack [get_property $path_end slack]
+  if {$slack > 0.1} {
+    continue
+  }
+  puts $report [format "  %8.3f  %s  ->  %s" $slack \
+    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
 close $report
 
 # Full paths for the record
 set paths $::env(JPM_REPORT).paths
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 > $paths
+report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 3 >> $paths
 if {[llength $check]} {
   if {$level eq "jpm_bank"} {
     report_checks -path_delay max -from [get_ports sb_hold] -to [macro_pins RM_IHPSG13_1P_512x64_c2_bm_bist A_?EN] \
