@@ -33,22 +33,30 @@ in the run records.
 ===================
 
 The design has two hardened levels. The bank partition is built once and
-placed four times in the top, as the table below shows.
+placed four times in the top, as the table below shows. The planned
+sizes were corrected at the first synthesis (run records 03 and 05),
+since both levels came out above the first estimates. The bank's
+predictor needs exact rounding and hand-built fast adders to meet the
+core clock, and the top's flow count includes the scan preparation of
+its 96-entry scoreboard.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Instances
-     - Planned cells
+     - First estimate
+     - Planned cells, from the first synthesis
      - Macros
    * - ``jpm_bank``
      - ``u_bank0`` to ``u_bank3`` in ``jpm_top``
-     - 15,000 each (estimate)
+     - 15,000 each
+     - 18,500 each (18,537 synthesized)
      - 4 x ``RM_IHPSG13_1P_512x64_c2_bm_bist``
    * - ``jpm_top``
      - the delivered block
-     - 13,000 in the top logic (estimate)
+     - 13,000 in the top logic
+     - 17,500 in the top logic (17,514 synthesized)
      - 2 x ``RM_IHPSG13_2P_512x32_c2_bm_bist``
 
 The design is built from the twelve units listed below. Each unit is one
