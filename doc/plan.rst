@@ -37,8 +37,9 @@ placed four times in the top, as the table below shows. The planned
 sizes were corrected at the first synthesis (run records 03 and 05),
 since both levels came out above the first estimates. The bank's
 predictor needs exact rounding and hand-built fast adders to meet the
-core clock, and the top's flow count includes the scan preparation of
-its 96-entry scoreboard.
+core clock. The top's figure is the flow's synthesis with its timing
+settings, where a plain synthesis gave 12,796 cells (run record "Top
+synthesis and scoreboard depth"); the difference has not been analysed.
 
 .. list-table::
    :header-rows: 1
