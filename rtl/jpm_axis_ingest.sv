@@ -233,7 +233,17 @@ module jpm_axis_ingest #(
   // Assertions
   // ===================================================================
 
-  a_slot_on_first: assert property (@(posedge clk) disable iff (!flush_n) !first_beat || (slot_free & credit_free));
-  a_write_owned:   assert property (@(posedge clk) disable iff (!flush_n) !write_now || fabric_owns[fill_select]);
+  // A random start leaves the state undefined until the first reset,
+  // so the checks wait for one
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!flush_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_slot_on_first: assert property (@(posedge clk) disable iff (!flush_n || !reset_seen) !first_beat || (slot_free & credit_free));
+  a_write_owned:   assert property (@(posedge clk) disable iff (!flush_n || !reset_seen) !write_now || fabric_owns[fill_select]);
 
 endmodule

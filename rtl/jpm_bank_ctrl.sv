@@ -280,10 +280,20 @@ module jpm_bank_ctrl (
   // Invariants
   // ===================================================================
 
+  // A random start leaves the state undefined until the first reset,
+  // so the checks wait for one
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   /* verilator lint_off SYNCASYNCNET */
   always @(posedge clk) begin
-    no_read_with_write: assert (!rst_n || !(sram_ren && sram_wen));
-    retry_within_depth: assert (!rst_n || retry_count <= 3'(RETRY_DEPTH));
+    no_read_with_write: assert (!rst_n || !reset_seen || !(sram_ren && sram_wen));
+    retry_within_depth: assert (!rst_n || !reset_seen || retry_count <= 3'(RETRY_DEPTH));
   end
   /* verilator lint_on SYNCASYNCNET */
 

@@ -195,6 +195,16 @@ module jpm_cmd_cdc #(
   // Assertions
   // ===================================================================
 
-  a_no_overflow: assert property (@(posedge fabric_clk) disable iff (!fabric_rst_n) !push || (used < (ADDR_WIDTH + 1)'(DEPTH)));
+  // A random start leaves the state undefined until the first reset,
+  // so the checks wait for one
+  logic reset_seen = 1'b0;
+
+  always @(posedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_no_overflow: assert property (@(posedge fabric_clk) disable iff (!fabric_rst_n || !reset_seen) !push || (used < (ADDR_WIDTH + 1)'(DEPTH)));
 
 endmodule

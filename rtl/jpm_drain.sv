@@ -185,7 +185,17 @@ module jpm_drain (
   // Assertions
   // ===================================================================
 
-  a_one_record_per_bank: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(wb_valid));
-  a_read_owned:          assert property (@(posedge clk) disable iff (!rst_n) !reading || owned);
+  // A random start leaves the state undefined until the first reset,
+  // so the checks wait for one
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_one_record_per_bank: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0(wb_valid));
+  a_read_owned:          assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !reading || owned);
 
 endmodule

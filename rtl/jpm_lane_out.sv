@@ -82,10 +82,21 @@ module jpm_lane_out (
   end
 
   // Invariants
+
+  // A random start leaves the state undefined until the first reset,
+  // so the checks wait for one
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   /* verilator lint_off SYNCASYNCNET */
   always @(posedge clk) begin
-    push_not_full: assert (!rst_n || !(in_valid && skid_valid));
-    skid_behind_out: assert (!rst_n || !skid_valid || fa_valid);
+    push_not_full: assert (!rst_n || !reset_seen || !(in_valid && skid_valid));
+    skid_behind_out: assert (!rst_n || !reset_seen || !skid_valid || fa_valid);
   end
   /* verilator lint_on SYNCASYNCNET */
 

@@ -278,6 +278,16 @@ module jpm_mbist_ctrl (
   // Assertions
   // ===================================================================
 
-  a_start_idle: assert property (@(posedge clk) disable iff (!rst_n) !start || (state == STATE_IDLE));
+  // A random start leaves the state undefined until the first reset,
+  // so the checks wait for one
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_start_idle: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !start || (state == STATE_IDLE));
 
 endmodule

@@ -216,9 +216,19 @@ module jpm_predictor (
   // Invariants
   // ===================================================================
 
+  // A random start leaves the state undefined until the first reset,
+  // so the checks wait for one
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   /* verilator lint_off SYNCASYNCNET */
   always @(posedge clk) begin
-    output_register_free: assert (!rst_n || !(read_pending && out_valid));
+    output_register_free: assert (!rst_n || !reset_seen || !(read_pending && out_valid));
   end
   /* verilator lint_on SYNCASYNCNET */
 

@@ -204,9 +204,19 @@ module jpm_scoreboard #(
   // Assertions
   // ===================================================================
 
-  a_one_release:   assert property (@(posedge clk) disable iff (!rst_n) !(wb_done & drain_take & drain_void));
-  a_void_settled:  assert property (@(posedge clk) disable iff (!rst_n) !(drain_take & drain_void) || drain_settled);
-  a_done_drained:  assert property (@(posedge clk) disable iff (!rst_n) !wb_done || ((head != drain_pointer) & ~entry_void[head.index]));
-  a_take_ready:    assert property (@(posedge clk) disable iff (!rst_n) !drain_take || drain_ready);
+  // A random start leaves the state undefined until the first reset,
+  // so the checks wait for one
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_one_release:   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(wb_done & drain_take & drain_void));
+  a_void_settled:  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(drain_take & drain_void) || drain_settled);
+  a_done_drained:  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !wb_done || ((head != drain_pointer) & ~entry_void[head.index]));
+  a_take_ready:    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !drain_take || drain_ready);
 
 endmodule
