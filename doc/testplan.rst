@@ -11,8 +11,9 @@ specification and does not depend on the RTL's structure. Verilator
 builds it with ``--binary --timing``, and each run is selected by a
 ``+test=NAME`` plusarg. The core clock period is taken from
 ``+period_ns`` (8.695 ns), the fabric clock runs at 20 ns with a 3.7 ns
-offset so that the two clocks drift through every phase, and
-``test_clk`` is held at 0 with ``test_mode`` and ``scan_en`` low.
+offset so that the two clocks drift through every phase, and ``scan_en``
+is held low. ``test_mode`` is low and ``test_clk`` stopped at 0, except
+in the test mode phase of ``+test=status`` (section 3.4).
 
 The files are listed in the table below.
 
@@ -186,9 +187,11 @@ review.
        transfer without ``ahb_hsel`` or with ``ahb_htrans`` IDLE or BUSY;
        every refusal of section 7.4; ``BLOCK_TIME`` and ``BLOCK_STEP``
        written during a sweep; exact ``DUE_COUNT`` and ``OVERDUE`` with
-       every record known; BIST start then ``STATUS``; after BIST, a
-       sweep start behind a full crossing (section 3.3)
-     - R4, section 7 of the interface specification
+       every record known; test mode with ``scan_en`` low, then a sweep
+       with every record unchanged (section 3.4); BIST start then
+       ``STATUS``; after BIST, a sweep start behind a full crossing
+       (section 3.3)
+     - R4, sections 3.1 and 7 of the interface specification
    * - ``+test=stalls``
      - lane ready low in each phase of the three-cycle read rhythm,
        periodic and random patterns, a 400-cycle stall in mid-sweep, and
@@ -341,6 +344,35 @@ after a reset also checks that none was written.
      - as for two resets close together; a hang shows as ``CORE_RESET``
        or a busy bit that stays, or a burst that is never written
 
+3.4 Test mode
+-------------
+
+With ``test_mode`` at 1, ``test_clk`` clocks every flip-flop of both
+domains and the resets are held inactive (section 3.1 of the interface
+specification). The scan chains exist only in the netlist, so the bench
+keeps ``scan_en`` low and checks what the design does when both domains
+run on the test clock.
+
+The phase in ``+test=status`` starts with the write-back path empty and
+every record known. The test clock runs at 40 ns and toggles at each
+rising fabric edge, so its rising edges fall on fabric edges and the
+bench's fabric-side drivers keep their timing. The fabric outputs are
+then copied at the rising edges of the test clock. Both clock roots are
+switched while the core, fabric and test clocks are all low, so that the
+switch itself makes no edge.
+
+In test mode a ``BLOCK_TIME`` write must read back, and 120 void records
+of one to seven beats must all be accepted. That is more than the 96
+credits, and a void record is drained and released by the core side
+without a bank write, so the stream can only end if the core side runs
+on the test clock. ``STATUS`` must then show ``WB_EMPTY`` and ``VOID``
+with no busy or reset bit, and ``s_axis_tready`` must be high. After
+test mode is left, a sweep must return every record unchanged.
+
+Good records and sweeps are not sent in test mode, because the interface
+specification gives the bank SRAMs no behaviour there. ``test_mode`` is
+0 in functional and memory BIST operation.
+
 4. Limits
 =========
 
@@ -349,44 +381,54 @@ changed hands, so the retry list, the handover at every beat phase and
 both buffers full are covered through their results: every particle
 correct, the sweep time and the stream held back. Particles of records
 never written since the start or a BIST run are counted but not checked.
-Scan shift and the ``test_clk`` domain are covered by the scan
-simulation script, not by this testbench. The latency targets (buffer to
-bank and read to lane) are measured at the macro pins by a project
-script, not by this testbench. The bench cannot see ``wb_valid`` either,
-so the reset after a bank write is placed by time from the record's last
-beat, over a span wide enough to include the write, and a stale read is
-caught through the next sweep.
+Scan shift is covered by the scan simulation script on the final
+netlist, not by this testbench, since the chains exist only there. The
+latency targets (buffer to bank and read to lane) are measured at the
+macro pins by a project script, not by this testbench. The bench cannot
+see ``wb_valid`` either, so the reset after a bank write is placed by
+time from the record's last beat, over a span wide enough to include the
+write, and a stale read is caught through the next sweep.
 
-Sign-off's mutation check (the run at commit 218259a) left the first
-three survivors in the table below. The fourth survived the run before
-the flush handshake change, which rewrote that logic, and was not drawn
-again after it. None of them
-changes what the ports show in functional operation. The idle power
-script named below is not written yet.
+Sign-off's mutation check at commit a7ed126, run with the bench as it
+was before the test mode phase, caught 28 of 30 mutants over all modules
+(a 31st was proved equivalent) and 19 of 20 in control logic. The three
+survivors are listed in the table below. With the test mode phase the
+same draw gives 29 of 30 and 19 of 20.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 52
+   :widths: 30 70
 
-   * - Place
-     - Change
+   * - Place and change
      - Outcome
-   * - core clock mux in ``jpm_clock_ctrl``
-     - ``test_clk`` input stuck at 1
-     - acts only with ``test_mode`` at 1, which this bench never sets;
-       covered by the scan shift simulation script
-   * - scoreboard branch clock gate
-     - enable term for live entries stuck at 1
-     - the gate stays open, which changes power only; covered by the
-       idle power script
-   * - crossing, fabric-side synchronizer of the read pointer
-     - output flip-flop without reset
-     - the fabric-side flush lasts at least two fabric edges, and from
-       the second one the flip-flop holds the cleared first stage, while
-       ``s_axis_tready`` is low and no command is taken
-   * - core-side write-back flush in ``jpm_clock_ctrl``
-     - the terms that follow the resets directly stuck at 1
-     - the flush then starts at the first core edge after the fabric
-       side's flush, less than one fabric period later and within the two
-       to three core cycles of section 2.1 of the interface
-       specification; its end is unchanged at the specified clock rates
+   * - core clock mux in ``jpm_clock_ctrl``, ``test_clk`` input stuck
+       at 1
+     - Caught by the test mode phase of ``+test=status`` (section 3.4).
+       The core side gets no clock edge, so nothing leaves the
+       crossing, the stream stops after a few records and ``WB_EMPTY``
+       does not return.
+   * - crossing, fabric-side synchronizer of read pointer bit 2, output
+       flip-flop without reset
+     - No port shows it, so no test is added. The fabric-side flush that
+       resets the synchronizer falls just after a fabric edge and stays
+       low through at least the next three. The mutant keeps its old
+       value only until the first of them, when it loads the first
+       stage, which the flush has already cleared. In that one cycle the
+       pointer reaches only the crossing's room check, and the same
+       flush holds ``s_axis_tready`` and command acceptance at 0. Only
+       ``test_mode`` rising could end the flush before that edge, and
+       the interface specification gives the write-back path no
+       behaviour for that case.
+   * - scoreboard branch clock gate, the term for live entries
+       (``tail != head``) stuck at 1
+     - No port shows it, so no test is added. The gate then also opens
+       while the table is empty. Every scoreboard register changes only
+       on an allocation or a close, which open the gate themselves, or on
+       a drain take or a release, and an empty table has nothing to
+       drain or release. A bank reports ``wb_done`` two core edges after
+       it registers ``wb_valid``, so a write in flight when a flush
+       begins reports while the scoreboard is still held in reset, for
+       at least three core edges. The open gate therefore clocks only
+       registers that keep their value, which changes power alone. That
+       power is part of the idle figure of the idle and peak power
+       script (Dalkeith-JPM design plan, section 12).

@@ -281,10 +281,11 @@ module jpm_bank_ctrl (
   // ===================================================================
 
   // A random start leaves the state undefined until the first reset,
-  // so the checks wait for one
+  // so the checks wait for one. The flag follows the reset level, since
+  // a gated clock can be closed while the reset is asserted.
   logic reset_seen = 1'b0;
 
-  always @(posedge clk) begin
+  always_latch begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end

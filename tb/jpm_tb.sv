@@ -22,9 +22,17 @@ module jpm_tb;
 
   // The fabric clock starts 3.7 ns late, so that its edges walk across
   // the core clock's instead of repeating one phase.
+  // The test clock, when on, toggles at each rising fabric edge. It then
+  // runs at 40 ns and rises on fabric edges, so the bench's fabric-side
+  // drivers keep their timing in test mode.
   initial begin
     #3.7;
-    forever #(FABRIC_PERIOD / 2.0) bus.fabric_clk = ~bus.fabric_clk;
+    forever begin
+      #(FABRIC_PERIOD / 2.0);
+      bus.fabric_clk = ~bus.fabric_clk;
+      if (bus.fabric_clk && bus.test_clock_on)
+        bus.test_clk = ~bus.test_clk;
+    end
   end
 
   // ===================================================================
@@ -33,6 +41,7 @@ module jpm_tb;
 
   logic         core_rst_n    = 1'b0;
   logic         fabric_rst_n  = 1'b0;
+  logic         test_mode     = 1'b0;
   logic [3:0]   lane_ready    = 4'hF;
   logic [31:0]  s_axis_tdata  = '0;
   logic [10:0]  s_axis_tdest  = '0;
@@ -63,6 +72,7 @@ module jpm_tb;
   always @(bus.inputs_written) begin
     core_rst_n    = bus.core_rst_n;
     fabric_rst_n  = bus.fabric_rst_n;
+    test_mode     = bus.test_mode;
     lane_ready    = bus.lane_ready;
     s_axis_tdata  = bus.s_axis_tdata;
     s_axis_tdest  = bus.s_axis_tdest;
@@ -79,10 +89,10 @@ module jpm_tb;
   jpm_top dut (
     .core_clk      (bus.core_clk),
     .fabric_clk    (bus.fabric_clk),
-    .test_clk      (1'b0),
+    .test_clk      (bus.test_clk),
     .core_rst_n    (core_rst_n),
     .fabric_rst_n  (fabric_rst_n),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_en       (1'b0),
     .scan_in       (8'h00),
     .scan_out      (scan_out),
@@ -132,13 +142,21 @@ module jpm_tb;
     -> bus.core_edge;
   end
 
-  always @(posedge bus.fabric_clk) begin
+  task copy_fabric_outputs();
     bus.s_axis_tready = tready;
     bus.ahb_hrdata    = hrdata;
     bus.ahb_hreadyout = hreadyout;
     bus.ahb_hresp     = hresp;
     -> bus.fabric_edge;
-  end
+  endtask
+
+  // In test mode the fabric side runs on the test clock
+  always @(posedge bus.fabric_clk)
+    if (!bus.test_clock_on)
+      copy_fabric_outputs();
+
+  always @(posedge bus.test_clk)
+    copy_fabric_outputs();
 
   // ===================================================================
   // Tests

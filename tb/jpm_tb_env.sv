@@ -2018,6 +2018,11 @@ package jpm_tb_env;
       set_block(12'd1024, 4'd5);
       sweep_run();
 
+      // Test mode, then every record still in place
+      test_mode_capture();
+      set_block(12'd1024, 4'd5);
+      sweep_run();
+
       // BIST then STATUS in the next transfer (review R4)
       bist_start_checked(1'b0);
       sweep_refused("while BIST runs");
@@ -2026,6 +2031,59 @@ package jpm_tb_env;
       // Then a sweep start behind a full crossing
       expect_known = 12;
       command_into_full_crossing();
+    endtask
+
+    // ===================================================================
+    // Test mode with scan_en low
+    // ===================================================================
+
+    // Both roots switch while the core, fabric and test clocks are all
+    // low, so the switch itself makes no clock edge.
+    task test_mode_switch(bit on);
+      if (!on)
+        @(negedge bus.test_clk);
+      @(negedge bus.fabric_clk);
+      if (bus.core_clk)
+        @(negedge bus.core_clk);
+      bus.test_mode     = on;
+      bus.test_clock_on = on;
+      -> bus.inputs_written;
+    endtask
+
+    // With test_mode high the test clock drives every flip-flop of both
+    // domains. Void records are drained and released by the core side
+    // alone, without a bank write, and more are sent than there are
+    // credits, so the stream ends and WB_EMPTY returns only if the core
+    // side runs on the test clock.
+    task test_mode_capture();
+      logic [31:0] status;
+      int          beats;
+
+      wait_written(2000);
+      clear_sticky();
+      test_mode_switch(1'b1);
+
+      ahb_write_ok(REG_BLOCK_TIME, 32'h0000_0ABC);
+      ahb_expect(REG_BLOCK_TIME, 32'h0000_0ABC, "BLOCK_TIME in test mode");
+      read_status(status);
+      if (!status[WB_EMPTY] || status[CORE_RESET] || status[SWEEP_BUSY] || status[BIST_BUSY])
+        fail($sformatf("STATUS is %h on entering test mode, expected WB_EMPTY and no busy or reset bit", status));
+
+      for (int record = 0; record < SB_DEPTH + 24; record++) begin
+        beats = 1 + record % 7;
+        send_packet(particle_index(record % 4, random_below(BANK_DEPTH)), random_record(12'h0ABC),
+                    beats, beats - 1, 0, NO_BEAT, 0);
+      end
+      stream_wait(8000);
+      wait_written(2000);
+      read_status(status);
+      if (!status[VOID] || status[CORE_RESET] || status[SWEEP_BUSY] || status[BIST_BUSY])
+        fail($sformatf("STATUS is %h after void records in test mode, expected VOID and no busy or reset bit", status));
+      if (!bus.s_axis_tready)
+        fail("s_axis_tready is low in test mode with the write-back path empty");
+
+      test_mode_switch(1'b0);
+      clear_sticky();
     endtask
 
     // ===================================================================
