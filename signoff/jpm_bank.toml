@@ -88,3 +88,13 @@ input_ns = [0.0, 4.0]
 [[timing.port]]
 name     = "test_mode"
 input_ns = [0.0, 4.0]
+
+# ======================================================================
+# Power
+# ======================================================================
+
+# The workload run's peak window: all four banks sweeping while one
+# buffer drains and the other fills. IR drop is judged at this power.
+[power]
+from_ns = "peak_start_ns"
+to_ns   = "peak_end_ns"

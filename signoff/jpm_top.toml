@@ -80,3 +80,13 @@ name      = "ahb_*"
 modes     = ["shift"]
 input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# ======================================================================
+# Power
+# ======================================================================
+
+# The workload run's peak window: all four banks sweeping while one
+# buffer drains and the other fills. IR drop is judged at this power.
+[power]
+from_ns = "peak_start_ns"
+to_ns   = "peak_end_ns"
