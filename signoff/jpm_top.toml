@@ -29,6 +29,30 @@ gds  = "build/flow/jpm_bank/results/ihp-sg13g2/jpm_bank/base/6_final.gds"
 lib  = { slow = "build/flow/jpm_bank/views/base/jpm_bank_slow.lib", typical = "build/flow/jpm_bank/views/base/jpm_bank_typ.lib", fast = "build/flow/jpm_bank/views/base/jpm_bank_fast.lib" }
 
 # ======================================================================
+# Scan
+# ======================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "muxed scan flops are swapped in and stitched by the flow after synthesis"
+
+# Where a chain passes from the fabric domain to the core domain
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches, open while test_clk is low, between the clock domains of one chain"
+
+# Every register access is a 32-bit word (interface specification,
+# section 7.1): the byte lanes and the transfer size are ignored, and a
+# transfer is taken when htrans[1] is 1, for NONSEQ and SEQ alike.
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
+reason = "word registers: byte address, size and the SEQ bit are ignored by the specification"
+
+# ======================================================================
 # Modes
 # ======================================================================
 

@@ -15,3 +15,17 @@ source constraints/jpm_top/drivers.sdc
 source constraints/common/derates.sdc
 source constraints/jpm_top/crossings.sdc
 source constraints/jpm_top/ports.sdc
+
+# Scan enable
+# Sign-off times scan_en in shift mode alone, against test_clk (40 ns),
+# and func and mbist hold it at 0. Here it is timed against core_clk,
+# where its tree across the die failed by up to 1.5 ns and took the
+# repair's effort from the functional paths. Setup is allowed four core
+# periods, about the shift period; hold stays at the same edge, so the
+# shift hold repair is unchanged.
+set_multicycle_path 4 -setup -from [get_ports scan_en]
+set_multicycle_path 3 -hold  -from [get_ports scan_en]
+
+# The crossings' 8 ns bound would otherwise hold the fabric side's share
+# of the tree, since scan_en's budget counts from core_clk
+set_max_delay 34.78 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks fabric_clk]

@@ -50,9 +50,12 @@ if {$channel > 30.0} {
 # Buffers
 # ======================================================================
 
-# Buffer 0 (MX, pins up) under buffer 1 (R0, pins down), centred in the
-# column. The ingest write side and the drain read side share the
-# channel between them, and the AXI and AHB front ends the band below.
+# Buffer 0 (R0, pins down) under buffer 1 (MX, pins up), centred in the
+# column. Buffer 0 faces the band below, with the AXI and AHB front ends,
+# and buffer 1 faces the logic above. With both facing the channel
+# between them, the nets of both buffers and of the south banks' pins
+# had to pass the buffers in the 57 um gaps, and global route spilled
+# some 11,000 wires over the banks.
 set buffers [jpm::instances_of RM_IHPSG13_2P_512x32_c2_bm_bist]
 set master [[lindex $buffers 0] getMaster]
 set buffer_width  [jpm::um [$master getWidth]]
@@ -68,8 +71,8 @@ set buffer_channel [expr {6 * $strap_pitch - $buffer_height}]
 set buffer_x [expr {round(($column_x0 + $column_x1 - $buffer_width) / 2.0 / 0.48) * 0.48}]
 set buffer0_y [expr {$core_y0 + $front_band}]
 set buffer1_y [expr {$buffer0_y + $buffer_height + $buffer_channel}]
-jpm::place_fixed [lindex $buffers 0] $buffer_x $buffer0_y MX
-jpm::place_fixed [lindex $buffers 1] $buffer_x $buffer1_y R0
+jpm::place_fixed [lindex $buffers 0] $buffer_x $buffer0_y R0
+jpm::place_fixed [lindex $buffers 1] $buffer_x $buffer1_y MX
 utl::info FLW 925 [format "buffer gaps %.2f um west, %.2f um east" \
   [expr {$buffer_x - $column_x0}] [expr {$column_x1 - $buffer_x - $buffer_width}]]
 
@@ -96,8 +99,10 @@ foreach buffer $buffers y [list $buffer0_y $buffer1_y] {
 # ======================================================================
 
 # The two gaps between the buffers and the banks are left to the wires
-# that run past the buffers, so they get no rows.
+# that run past the buffers, and so is the channel between the buffers,
+# which no pin faces. None of them gets rows.
 set gap_y0 [expr {$buffer0_y - $ring}]
 set gap_y1 [expr {$buffer1_y + $buffer_height + $ring}]
 jpm::cut_rows $column_x0 $gap_y0 $buffer_x $gap_y1
 jpm::cut_rows [expr {$buffer_x + $buffer_width}] $gap_y0 $column_x1 $gap_y1
+jpm::cut_rows $buffer_x [expr {$buffer0_y + $buffer_height}] [expr {$buffer_x + $buffer_width}] $buffer1_y
