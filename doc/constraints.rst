@@ -209,21 +209,21 @@ output at 0.5 ns (estimates).
    * - From
      - To
      - Distance (um)
-   * - scoreboard, die centre
-     - check pins of a bank (middle third)
+   * - scoreboard, between the banks' middle groups
+     - check pins of a bank (middle group)
      - about 900
-   * - drain, between the buffers
-     - write port pins of a north bank (south third)
-     - about 1,390
-   * - lane pins of a south bank (north third)
+   * - drain, above the buffers
+     - write port pins of a north bank
+     - about 1,500
+   * - lane pins of a south bank
      - north edge of the column
-     - about 1,450
-   * - sweep and BIST control, die centre
-     - middle-third pins of a bank
+     - about 1,300
+   * - sweep and BIST control, by the scoreboard
+     - middle-group pins of a bank
      - about 900
    * - west edge, channel between the west banks
-     - middle-third pins of an east bank
-     - about 2,620
+     - middle-group pins of an east bank
+     - about 2,950
 
 Each budget below is stated as the bank's share of the cycle after the
 setup uncertainty (8.435 ns), with the delay that the SDC sets outside

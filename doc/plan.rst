@@ -877,24 +877,34 @@ channels and the halos. The SRAMs are placed as below, south to north.
      - R0
      - down, into channel B
 
-The SRAM output registers, the write data drivers and the BIST compare
-sit in the channels next to the pins, and the logic column reaches into
-the channels. All bank pins lie on the inner edge, the one that faces
-the top column, in three groups.
+The SRAM output registers and the write data buffers sit in the
+channels next to the pins. Every other cell is held to the logic column
+during global placement: when the placer was free to fill the
+channels, predictor and control cells landed in both channels, and
+their nets crossed SRAM 1 and SRAM 2 on TopMetal1, the only upright
+layer over them, more densely than detailed routing could clear
+(run 08). All bank pins lie on the inner edge, the one that faces the
+top column, in a band over its north 42%, in three groups. The rest of
+the inner edge faces the buffers in the south banks (section 8.3).
 
 .. list-table::
    :header-rows: 1
 
-   * - Third of the inner edge
+   * - Group, south to north
      - Pins
-   * - north
-     - lane (``fa_data``, ``fa_valid``, ``fa_ready``)
+   * - write port
+     - ``wb_data``, ``wb_addr``, ``wb_valid``, ``wb_done``
    * - middle
      - ``clk``, ``rst_n``, control (``ctl_*``), check (``sb_req``,
        ``sb_addr``, ``sb_hold``), BIST (``bist_*``), test (``test_mode``,
        ``scan_en``, ``scan_in``, ``scan_out``)
-   * - south
-     - write port (``wb_data``, ``wb_addr``, ``wb_valid``, ``wb_done``)
+   * - lane
+     - ``fa_data``, ``fa_valid``, ``fa_ready``
+
+The 484 signal pins stand two Metal3 tracks (0.84 um) apart, the
+closest that the pin placer keeps them, so the band runs from 567 um to
+973 um of the 975 um edge. In the south banks it starts 18 um below the
+top of buffer 1.
 
 8.3 Top
 -------
@@ -908,13 +918,16 @@ banks route Metal1 to TopMetal1 and the top adds only TopMetal2, for
 power. All top signals therefore run in the column or in the channel
 between the west banks.
 
-The two buffers stand at the south of the column, buffer 0 (MX, pins up)
-under buffer 1 (R0, pins down), with the write side of the ingest and
-the read side of the drain in the channel between them and the AXI and
-AHB front ends below. The scoreboard and the core clock mux sit at the
-die centre, at equal distance from the four banks' middle-third pins.
-The fabric clock mux sits by the front ends, since the fabric domain
-lies wholly at the south of the column.
+The two buffers stand at the south of the column, buffer 0 (R0, pins
+down) under buffer 1 (MX, pins up). Buffer 0 faces the band below, with
+the AXI and AHB front ends, and buffer 1 faces the logic above. The
+channel between them and the gaps beside them have no rows. In the
+south banks every bank pin lies above the buffers, so the gaps carry
+only the nets of buffer 0's read side and the bus. The scoreboard and
+the core clock mux sit near the die centre, between the south banks'
+and the north banks' middle groups. The fabric clock mux sits by the
+front ends, since the fabric domain lies wholly at the south of the
+column.
 
 The column must hold the 685.49 um buffers and pass about 360 vertical
 wires beside and over them (the 266-bit write-back broadcast to the north

@@ -243,12 +243,11 @@ if {$level eq "jpm_bank"} {
   set gap [expr {[lindex [box_um [[lindex $order 2] getBBox]] 1] - [lindex [box_um [[lindex $order 1] getBBox]] 3]}]
   rule "SRAM 1 and 2 back to back" [near $gap 0.0] [format "%.2f um between them" $gap]
 
-  # Pins in thirds of the east edge
-  set third [expr {($die_y1 - $die_y0) / 3.0}]
-  pin_rule "write port pins" {wb_*} east $die_y0 [expr {$die_y0 + $third}]
-  pin_rule "middle pins" {clk rst_n sb_* ctl_* bist_* test_mode scan_*} east \
-    [expr {$die_y0 + $third}] [expr {$die_y0 + 2.0 * $third}]
-  pin_rule "lane pins" {fa_*} east [expr {$die_y0 + 2.0 * $third}] $die_y1
+  # Pins in the north 42% of the east edge, clear of the top's buffers
+  set band_y0 [expr {$die_y0 + 0.58 * ($die_y1 - $die_y0)}]
+  pin_rule "write port pins" {wb_*} east $band_y0 $die_y1
+  pin_rule "middle pins" {clk rst_n sb_* ctl_* bist_* test_mode scan_*} east $band_y0 $die_y1
+  pin_rule "lane pins" {fa_*} east $band_y0 $die_y1
 
   # Supply pins on TopMetal1 straps
   set supply_pins {}
@@ -286,12 +285,12 @@ if {$level eq "jpm_bank"} {
   set ratio [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
   rule "outline" [expr {$ratio > 1.6 && $ratio < 1.8}] [format "%.0f x %.0f um, %.2f:1" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $ratio]
 
-  # Buffers: 0 under 1 at the column's foot, MX then R0
+  # Buffers: 0 under 1 at the column's foot, R0 then MX, pins away from each other
   set buffers [instances_of RM_IHPSG13_2P_512x32_c2_bm_bist]
   set low  [box_um [[lindex $buffers 0] getBBox]]
   set high [box_um [[lindex $buffers 1] getBBox]]
   set inside [expr {[lindex $low 0] >= $column_x0 && [lindex $low 2] <= $column_x1 && [lindex $high 0] >= $column_x0 && [lindex $high 2] <= $column_x1}]
-  rule "buffers" [expr {[orientation [lindex $buffers 0]] eq "MX" && [orientation [lindex $buffers 1]] eq "R0" && [lindex $low 3] < [lindex $high 1] && $inside}] \
+  rule "buffers" [expr {[orientation [lindex $buffers 0]] eq "R0" && [orientation [lindex $buffers 1]] eq "MX" && [lindex $low 3] < [lindex $high 1] && $inside}] \
     "buffer 0 [orientation [lindex $buffers 0]] under buffer 1 [orientation [lindex $buffers 1]], in the column"
 
   # Pins by edge

@@ -31,7 +31,7 @@ export POST_FLOORPLAN_TCL  = $(JPM_ROOT)/flow/jpm_bank/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(JPM_ROOT)/flow/jpm_bank/macros.tcl
 export PDN_TCL             = $(JPM_ROOT)/flow/jpm_bank/pdn.tcl
 
-export POST_GLOBAL_PLACE_TCL = $(JPM_ROOT)/flow/jpm_bank/chains.tcl
+export POST_GLOBAL_PLACE_TCL = $(JPM_ROOT)/flow/jpm_bank/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(JPM_ROOT)/flow/lib/repair_place.tcl
 
 # ======================================================================
@@ -46,4 +46,30 @@ export PLACE_DENSITY = 0.60
 
 # Registers of the scoreboard request and the write report, clocked
 # early on their branch (post_cts.tcl)
-export EARLY_CLOCK_PORTS = sb_req sb_addr* wb_done
+export EARLY_CLOCK_PORTS  = sb_req sb_addr* wb_done
+export EARLY_CLOCK_LEVELS = 5
+
+# Clock gates of the SRAMs' functional and BIST clocks, moved up their
+# branch (post_cts.tcl)
+export EARLY_CLOCK_GATES = u_ctrl.u_sram_gate.u_cell u_bist.u_macro_gate.u_cell
+export EARLY_GATE_LEVELS = 5
+
+# The SRAMs' address and data pins hold 0.85 ns at the slow corner.
+# With the shared margin of 0.05 ns the routed bank missed hold there
+# by up to 0.36 ns, so repair leaves more.
+export HOLD_SLACK_MARGIN = 0.10
+
+# ======================================================================
+# Global route
+# ======================================================================
+
+# The channels' mouths carry every SRAM pin's wire into the logic
+# column on Metal3 and Metal5 alone, so those two keep more of their
+# tracks than the platform gives them.
+export GRT_ADJUST_METAL3 = 0.10
+export GRT_ADJUST_METAL5 = 0.0
+
+# Global route ended with an overflow of 130 to 170 over some 100
+# gcells of the channel mouths in every floorplan tried, one or two
+# wires over in each. Detailed route is left to clear them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose

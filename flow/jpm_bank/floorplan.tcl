@@ -9,20 +9,18 @@ source $::env(JPM_ROOT)/flow/lib/jpm.tcl
 # ======================================================================
 
 # Every pin lies on the east edge, which faces the top column in R0 and
-# again after the east banks' MY. Bits run upward in index order so the
-# top's routes to the north edge do not cross.
+# again after the east banks' MY. The pins keep to a band at the north
+# end of the edge, two Metal3 tracks apart, the closest that the pin
+# placer keeps them: in the south banks the rest of the edge lies beside
+# the top's two buffers, whose 57 um gaps could not carry the bank's
+# wires past them (global route spilled some 11,000 wires over the
+# banks). Within the band, south to north: the write port, then clock,
+# check, control, BIST and test, then the lane. Bits run upward in index
+# order so the top's routes to the north edge do not cross.
 lassign [jpm::die_box] die_x0 die_y0 die_x1 die_y1
-set third [expr {($die_y1 - $die_y0) / 3.0}]
-set south_top  [expr {$die_y0 + $third}]
-set middle_top [expr {$die_y0 + 2.0 * $third}]
+set pin_pitch 0.84
 
-# Write port, south third
 set write_pins [jpm::ports_matching {wb_done wb_valid wb_addr* wb_data*}]
-jpm::pins_on_vertical_edge $write_pins east Metal3 [expr {$die_y0 + 10.0}] [expr {$south_top - 5.0}]
-
-# Clock, check, control, BIST and test, middle third
-# The check pins sit in the middle, nearest the scoreboard at the die
-# centre for the north and the south banks alike.
 set middle_pins [jpm::ports_matching {
   scan_in* scan_out* scan_en test_mode
   bist_start bist_done bist_fail*
@@ -30,11 +28,19 @@ set middle_pins [jpm::ports_matching {
   sb_addr* sb_req clk sb_hold rst_n
   ctl_busy ctl_due ctl_overdue
 }]
-jpm::pins_on_vertical_edge $middle_pins east Metal3 [expr {$south_top + 5.0}] [expr {$middle_top - 5.0}]
-
-# Lane, north third
 set lane_pins [jpm::ports_matching {fa_ready fa_valid fa_data*}]
-jpm::pins_on_vertical_edge $lane_pins east Metal3 [expr {$middle_top + 5.0}] [expr {$die_y1 - 10.0}]
+
+# Each group's share of the band follows its pin count
+set count [expr {[llength $write_pins] + [llength $middle_pins] + [llength $lane_pins]}]
+set band_y1 [expr {$die_y1 - 2.0}]
+set band_y0 [expr {floor(($band_y1 - $count * $pin_pitch) / 0.42) * 0.42}]
+set write_top  [expr {$band_y0 + [llength $write_pins] * $pin_pitch}]
+set middle_top [expr {$write_top + [llength $middle_pins] * $pin_pitch}]
+set band_y1    [expr {$middle_top + [llength $lane_pins] * $pin_pitch}]
+utl::info FLW 913 [format "pin band %.2f to %.2f um" $band_y0 $band_y1]
+jpm::pins_on_vertical_edge $write_pins  east Metal3 $band_y0    $write_top
+jpm::pins_on_vertical_edge $middle_pins east Metal3 $write_top  $middle_top
+jpm::pins_on_vertical_edge $lane_pins   east Metal3 $middle_top $band_y1
 
 set placed [expr {[llength $write_pins] + [llength $middle_pins] + [llength $lane_pins]}]
 set total  [llength [[ord::get_db_block] getBTerms]]

@@ -59,3 +59,35 @@ foreach sram $srams row $rows {
     jpm::keep_out $core_x0 [expr {$y - $pin_side}] $sram_x1 $y
   }
 }
+
+# ======================================================================
+# Logic region
+# ======================================================================
+
+# Left to itself the placer spread some 40,000 um2 of the predictor
+# into both SRAM channels, and 106 of its nets then crossed SRAM 1 and
+# SRAM 2 upright on TopMetal1, the only upright layer over them, which
+# detailed route could not clear. With the predictor alone held back,
+# the write control and the lane register filled the channels instead,
+# and 242 nets crossed. Global placement therefore holds every cell but
+# the SRAM wrappers' own to the logic column east of the SRAMs'
+# keep-out ring, and the channels are left to the wires and the cells
+# at the SRAM pins. The region is released once global placement is
+# done (global_place.tcl), because the detailed placer keeps every cell
+# outside a group out of it.
+set block [ord::get_db_block]
+set site_width [jpm::um [[[lindex [$block getRows] 0] getSite] getWidth]]
+set region_x0 [expr {$core_x0 + ceil(($sram_x1 + $east_side - $core_x0) / $site_width) * $site_width}]
+set region [odb::dbRegion_create $block logic]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [jpm::dbu $region_x0] [jpm::dbu $core_y0] [jpm::dbu $core_x1] [jpm::dbu $core_y1]
+
+set group [odb::dbGroup_create $region logic]
+set members 0
+foreach inst [$block getInsts] {
+  if {![string match u_sram* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    $group addInst $inst
+    incr members
+  }
+}
+utl::info FLW 922 [format "logic region x %.2f to %.2f um, %d cells" $region_x0 $core_x1 $members]

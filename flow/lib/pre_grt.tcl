@@ -17,6 +17,7 @@ set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set strip [jpm::dbu 2.0]
 set count 0
+set sram_boxes {}
 foreach inst [$block getInsts] {
   if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
     continue
@@ -41,6 +42,7 @@ foreach inst [$block getInsts] {
   foreach layer {Metal2 Metal3 Metal4} {
     odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] $y0 [$box xMax] $y1
   }
+  lappend sram_boxes [list [jpm::um [$box xMin]] [jpm::um $y0] [jpm::um [$box xMax]] [jpm::um $y1]]
   incr count
 }
 utl::info FLW 942 "$count SRAMs blocked on Metal2 to Metal4 beyond their pin strips"
@@ -52,3 +54,33 @@ utl::info FLW 942 "$count SRAMs blocked on Metal2 to Metal4 beyond their pin str
 # The adjustments are stored in the database at the floorplan, so a
 # change to them reaches global routing only when read again here.
 source $::env(FASTROUTE_TCL)
+
+# ======================================================================
+# TopMetal1 over the SRAMs
+# ======================================================================
+
+# TopMetal1 is drawn 1.64 um wide at 1.64 um spacing on tracks 2.28 um
+# apart, so two wires can never stand on neighbouring tracks: detailed
+# route can use at most half of the tracks that global route counts.
+# Over the SRAMs, where Metal2 to Metal4 are blocked, it is the only
+# upright layer, and at the platform's 0.15 global route filled it to
+# 85% of the tracks, which left detailed route with some 1,650
+# TopMetal1 spacing and short markers there that it could not clear.
+# Over the SRAMs global route is held to the half that can be used.
+set topmetal_adjustment [expr {[info exists ::env(SRAM_TOPMETAL1_ADJUSTMENT)] ? $::env(SRAM_TOPMETAL1_ADJUSTMENT) : 0.50}]
+foreach sram_box $sram_boxes {
+  set_global_routing_region_adjustment $sram_box -layer TopMetal1 -adjustment $topmetal_adjustment
+}
+utl::info FLW 943 "TopMetal1 adjusted by $topmetal_adjustment over [llength $sram_boxes] SRAMs"
+
+# ======================================================================
+# Level's own adjustments
+# ======================================================================
+
+foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+  set variable GRT_ADJUST_[string toupper $layer]
+  if {[info exists ::env($variable)]} {
+    set_global_routing_layer_adjustment $layer $::env($variable)
+    utl::info FLW 944 "$layer adjusted by $::env($variable)"
+  }
+}

@@ -1,0 +1,98 @@
+=========================================
+08 Bank channels, pin band and routing
+=========================================
+
+Run 07 left 2,330 detailed-route markers, 1,652 of them on TopMetal1
+over the SRAMs. This run found their cause, changed the bank's
+placement and pins, and took the bank to GDS again.
+
+TopMetal1 over the SRAMs
+========================
+
+The routed database of run 07 was read for wires inside the SRAMs'
+outlines. TopMetal1 carried 39.6 mm of signal wire there, all of it
+upright, on nets of the predictor's record registers, the SRAM data and
+the repair buffers between them:
+
+.. code-block:: text
+
+   46 net6964                       33 clknet_5_5__leaf_u_predictor.record_clk
+   43 u_predictor.record_z[10]      41 u_sram2/net7898
+   42 u_predictor.record_z[13]      30 read_data[68]
+
+The placer had put 19,400 um2 of the predictor in channel A and
+23,300 um2 in channel B, and 172 nets had pins in both channels. Over
+SRAM 1 and SRAM 2 those nets have TopMetal1 alone, whose 1.64 um wires
+at 1.64 um spacing on a 2.28 um track pitch use at most every other
+track, while global route had counted 85% of all tracks.
+
+``pre_grt.tcl`` now holds global route to half of TopMetal1's tracks
+over each SRAM. With the placement of run 07 that moved the overflow to
+Metal4 and Metal5 along the SRAMs' east edge (150 at 0.60, 130 at 0.50
+with Metal3 at 0.10 and Metal5 at 0.0), so the demand itself had to
+come down.
+
+Placement region
+================
+
+Three placements were compared by the nets that have pins in both
+channels, each with global route on the same settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Nets in both channels
+     - Global route overflow
+   * - free (run 07)
+     - 172
+     - 130 to 150
+   * - predictor held to the logic column
+     - 242
+     - not routed
+   * - every cell but the SRAM wrappers held to the logic column
+     - 32
+     - 136 to 168
+
+With only the predictor held back, the write control (20,000 um2) moved
+into channel A and the lane register (21,500 um2) into channel B, which
+made things worse. The region is an ``INCLUSIVE`` region of
+``odb::dbRegion_create`` with a group, created in ``macros.tcl``. Kept
+through detailed placement it failed:
+
+.. code-block:: text
+
+   [INFO DPL-0034] Detailed placement failed on the following 322 instances:
+   [ERROR DPL-0036] Detailed placement failed.
+
+because the detailed placer keeps every cell outside the group, the
+repair and port buffers among them, out of the region. The region is
+therefore released once global placement is done
+(``global_place.tcl``). The channels then hold the SRAM wrappers'
+output registers, write data buffers and tie cells, about 5,800 um2 a
+SRAM, and the logic column is 72% full at global placement.
+
+The remaining overflow lies at the channels' mouths and on Metal5 over
+the east ends of the SRAMs, one or two wires over in each gcell:
+
+.. code-block:: text
+
+   Metal3          184906         90791           49.10%             3 /  0 / 21
+   Metal4          123970         50793           40.97%             0 /  3 / 48
+   Metal5          260980         35964           13.78%             3 /  0 / 52
+   TopMetal1        32195           969            3.01%             0 /  1 / 15
+
+Each channel's mouth must pass the data and read wires of two SRAMs
+(about 260 nets) on Metal3 and Metal5 alone, in 101 um. Global route is
+now allowed to end with this overflow (``GLOBAL_ROUTE_ARGS`` with
+``-allow_congestion``), and detailed routing is left to clear it.
+
+Pin band
+========
+
+The top's first global route (run 09) showed that the bank's pins in
+the lower two thirds of its edge lie beside the top's buffers in the
+south banks. The bank's pins now stand in one band at the north end of
+the edge, 0.84 um apart (the pin placer moved pins placed closer than
+two tracks, and some ended outside the die), from 568.26 um to
+973.14 um.
