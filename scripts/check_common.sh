@@ -2,8 +2,8 @@
 # check_common.sh    common steps of the project's check scripts
 # ----------------------------------------------------------------------
 
-# Sourced by latency.sh, fourstate.sh and scan_shift.sh, which set
-# CHECK_NAME first. Anything that stops a check from running fails it.
+# Sourced by the check scripts, which set CHECK_NAME first. Anything
+# that stops a check from running fails it.
 
 CHECK_THREADS=${CHECK_THREADS:-3}
 CHECK_TIMEOUT=${CHECK_TIMEOUT:-900}
@@ -95,4 +95,66 @@ verilator_build() {
     -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
     --top-module "$top" -Mdir "$dir/obj" -o sim "$@"
   [ -x "$dir/obj/sim" ] || check_fail "no simulator built in $dir/obj"
+}
+
+# ======================================================================
+# Final netlists
+# ======================================================================
+
+# Netlist of one level into dir: a Verilog file is used as it is, and a
+# database is written out with write_netlist.tcl unless an earlier
+# netlist is newer than it.
+level_netlist() {
+  local given=$1
+  local dir=$2
+  local level=$3
+  need_file "$given"
+  case $given in
+    *.odb)
+      if [ ! "$dir/$level.v" -nt "$given" ]; then
+        need_tool openroad
+        mkdir -p "$dir"
+        rm -f "$dir/$level.v"
+        export JPM_DB=$given
+        export JPM_NETLIST=$dir/$level.v
+        run_logged "$dir/$level.netlist.log" openroad -no_init -exit scripts/write_netlist.tcl
+      fi
+      need_file "$dir/$level.v"
+      echo "$dir/$level.v"
+      ;;
+    *)
+      echo "$given"
+      ;;
+  esac
+}
+
+# The top's netlist holds jpm_bank as a black box with four instances,
+# and the bank's netlist supplies the module.
+check_chip_netlists() {
+  local top=$1
+  local bank=$2
+  local instances
+  need_file "$top" "$bank"
+  grep -q '^module jpm_bank ' "$bank" || check_fail "$bank holds no module jpm_bank"
+  grep -q '^module jpm_top ' "$top"   || check_fail "$top holds no module jpm_top"
+  if grep -q '^module jpm_bank ' "$top"; then
+    check_fail "$top defines jpm_bank itself, so the bank's netlist would not be used"
+  fi
+  instances=$(grep -cE '^ *jpm_bank ' "$top" || true)
+  [ "$instances" -eq 4 ] || check_fail "$top has $instances bank instances, not 4"
+}
+
+# Cell models of a netlist simulation: Yosys models from the Liberty
+# and the project's clock gate model
+netlist_cell_models() {
+  local dir=$1
+  liberty_models "$dir/sg13g2_cells.v"
+  need_file tests/models/sg13g2_slgcp_1.v
+  echo "$dir/sg13g2_cells.v tests/models/sg13g2_slgcp_1.v"
+}
+
+# Testbench files of the sign-off run, in design.json's order
+bench_files() {
+  python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' \
+    || check_fail "design.json cannot be read"
 }
