@@ -1,0 +1,81 @@
+# ----------------------------------------------------------------------
+# checks_flat.mk    flat timing of the top with its four banks
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Settings
+# ======================================================================
+
+FLAT_TOP_RESULTS  ?= build/flow/jpm_top/results/ihp-sg13g2/jpm_top/base
+FLAT_BANK_RESULTS ?= build/flow/jpm_bank/results/ihp-sg13g2/jpm_bank/base
+
+# Final netlists and extractions. The flow extracts once (6_final.spef),
+# and sign-off once for each corner (parasitics/CORNER.spef): set the
+# per-corner variables to use the latter.
+FLAT_TOP_NETLIST   ?= $(FLAT_TOP_RESULTS)/6_final.v
+FLAT_TOP_SPEF      ?= $(FLAT_TOP_RESULTS)/6_final.spef
+FLAT_TOP_SPEF_SLOW ?= $(FLAT_TOP_SPEF)
+FLAT_TOP_SPEF_FAST ?= $(FLAT_TOP_SPEF)
+FLAT_TOP_SPEF_TYP  ?= $(FLAT_TOP_SPEF)
+
+FLAT_BANK_NETLIST   ?= $(FLAT_BANK_RESULTS)/6_final.v
+FLAT_BANK_SPEF      ?= $(FLAT_BANK_RESULTS)/6_final.spef
+FLAT_BANK_SPEF_SLOW ?= $(FLAT_BANK_SPEF)
+FLAT_BANK_SPEF_FAST ?= $(FLAT_BANK_SPEF)
+FLAT_BANK_SPEF_TYP  ?= $(FLAT_BANK_SPEF)
+
+FLAT_MODES           ?= func shift mbist
+FLAT_CORNERS         ?= slow fast typ
+FLAT_JOBS            ?= 2
+FLAT_UNANNOTATED_MAX ?= 0
+
+# FLAT_DEV_TOP_DB is emptied, so that no run from make estimates the
+# top's parasitics
+FLAT_ENV = CHECK_TIMEOUT=$(CHECK_TIMEOUT) FLAT_DEV_TOP_DB= \
+  FLAT_MODES="$(FLAT_MODES)" FLAT_CORNERS="$(FLAT_CORNERS)" FLAT_JOBS=$(FLAT_JOBS) \
+  FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX) \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
+  FLAT_TOP_SPEF_SLOW=$(FLAT_TOP_SPEF_SLOW) FLAT_TOP_SPEF_FAST=$(FLAT_TOP_SPEF_FAST) \
+  FLAT_TOP_SPEF_TYP=$(FLAT_TOP_SPEF_TYP) FLAT_BANK_SPEF_SLOW=$(FLAT_BANK_SPEF_SLOW) \
+  FLAT_BANK_SPEF_FAST=$(FLAT_BANK_SPEF_FAST) FLAT_BANK_SPEF_TYP=$(FLAT_BANK_SPEF_TYP)
+
+# ======================================================================
+# Targets
+# ======================================================================
+
+.PHONY: check_flat_timing check_flat_timing_fault
+
+check_flat_timing: ## flat timing of the routed top and banks, every mode and corner
+	$(FLAT_ENV) scripts/flat_timing.sh
+
+# Each bad input must fail the check for its own reason. The bank's
+# clock tree buffers swapped for delay cells put about a nanosecond
+# between top and bank registers, which hold at the fast corner can't
+# absorb.
+FLAT_FAULT = build/flat/fault
+
+check_flat_timing_fault: ## flat timing must fail on a missing SPEF, an unknown cell, a slowed bank clock and an unmatched SDC name
+	rm -rf $(FLAT_FAULT)
+	mkdir -p $(FLAT_FAULT)/sdc
+	sed -E 's/^ sg13g2_buf_[0-9]+ (clkbuf_)/ sg13g2_dlygate4sd3_1 \1/' $(FLAT_BANK_NETLIST) >$(FLAT_FAULT)/slow_clock.v
+	sed -E '0,/^ sg13g2_buf_1 /s// sg13g2_buf_99 /' $(FLAT_BANK_NETLIST) >$(FLAT_FAULT)/unknown_cell.v
+	cp constraints/jpm_top/*.sdc $(FLAT_FAULT)/sdc/
+	echo 'set_case_analysis 0 [get_pins u_scoreboard/no_such_pin]' >>$(FLAT_FAULT)/sdc/func.sdc
+	@set -u; failed=0; \
+	for fault in "missing top SPEF|FLAT_TOP_SPEF_FAST=$(FLAT_FAULT)/none.spef|file $(FLAT_FAULT)/none.spef not found" \
+	             "unknown cell|FLAT_BANK_NETLIST=$(FLAT_FAULT)/unknown_cell.v|sg13g2_buf_99" \
+	             "slowed bank clock|FLAT_BANK_NETLIST=$(FLAT_FAULT)/slow_clock.v|FLAT FAIL: (setup|hold) slack" \
+	             "unmatched SDC name|FLAT_SDC_DIR=$(FLAT_FAULT)/sdc|no_such_pin"; do \
+	  IFS='|' read -r name setting reason <<<"$$fault"; \
+	  log=$(FLAT_FAULT)/$${name// /_}.log; \
+	  if env $(FLAT_ENV) FLAT_MODES=func FLAT_CORNERS=fast FLAT_OUT=$(FLAT_FAULT)/$${name// /_} $$setting \
+	     scripts/flat_timing.sh >$$log 2>&1; then \
+	    echo "check_flat_timing_fault: $$name: passed, but must fail"; failed=1; \
+	  elif ! grep -qE "$$reason" $$log; then \
+	    echo "check_flat_timing_fault: $$name: failed without '$$reason' (log $$log)"; failed=1; \
+	  else \
+	    echo "check_flat_timing_fault: $$name: fails as it must"; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "check_flat_timing_fault: FAIL"; exit 1; }; \
+	echo "check_flat_timing_fault: PASS"
