@@ -5,12 +5,13 @@ Dalkeith-JPM project checks
 1. Overview
 ===========
 
-Three targets of the specification are not measured by the sign-off
+Several targets of the specification are not measured by the sign-off
 command, so the project checks them with its own short scripts. Each
 script is run from make, prints one verdict line, and exits with a
 non-zero status when the check fails or cannot run. A missing tool or
 file, a build error, an unparsed result and a time-out all count as
-failures.
+failures. Each check has been seen to fail on a bad input, as its
+section says.
 
 The scripts are listed below.
 
@@ -19,7 +20,7 @@ The scripts are listed below.
 
    * - Target
      - Script
-     - Simulator
+     - Tool
      - Design
    * - ``check_latency``
      - ``scripts/latency.sh``
@@ -32,9 +33,31 @@ The scripts are listed below.
    * - ``check_scan``
      - ``scripts/scan_shift.sh``
      - Verilator
-     - placed bank and top with scan chains
+     - placed or final bank and top with scan chains
+   * - ``check_flat_timing``
+     - ``scripts/flat_timing.sh``
+     - OpenSTA
+     - final netlists and SPEF of both levels
+   * - ``check_bist``
+     - ``scripts/bist_netlist.sh``
+     - Verilator
+     - final netlists of both levels
+   * - ``check_power``
+     - ``scripts/power.sh``
+     - Verilator, OpenSTA
+     - final netlists and SPEF of both levels
+   * - ``check_current_density``
+     - ``scripts/current_density.sh``
+     - OpenROAD, Python
+     - sign-off's ir results and the routed databases
+   * - ``bank_check_floorplan``
+     - ``scripts/check_floorplan.tcl``
+     - OpenROAD
+     - a bank database, utilization among its rules
 
-``make checks`` runs all three. Scratch files go to ``build/checks/``.
+``make checks`` runs the first three on the RTL and the placed
+databases, and ``make signoff`` runs them all on the final databases.
+Scratch files go to ``build/checks/``.
 The kit's SRAM models are used with ``FUNCTIONAL`` defined. The RTL
 instantiates two kit cells, the clock gate ``sg13g2_slgcp_1`` and the
 clock mux ``sg13g2_mux2_2``, and ``tests/models/`` holds simulation
@@ -201,8 +224,714 @@ placement, without a clock tree, and the cells have no delay, so hold on
 shift paths is left to static timing. Latches count toward the bound
 but not toward a chain's length, since a lockup latch adds no cycle.
 
-5. Results
-==========
+5. Flat timing
+==============
+
+5.1 Run
+-------
+
+The sign-off command times each level alone, and the top sees the bank
+through its Liberty view. ``scripts/flat_timing.sh`` times the top with
+the four routed banks as one design in OpenSTA (``sta``). The top's
+final netlist and the bank's final netlist are linked as ``jpm_top``,
+so ``u_bank0`` to ``u_bank3`` are each timed through the bank's own
+cells. The top's SPEF is read once and the bank's SPEF once for each
+instance (``read_spef -path u_bankN``). The bank's Liberty view is not
+read.
+
+Each mode and corner is a session of its own, so that only one corner
+is loaded at a time. Two sessions run side by side. The libraries of
+each corner are given below. The PDK has no fast standard-cell view at
+-55 C, so the fast corner pairs the nearest two, as the flow does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAMs
+   * - slow
+     - ``sg13g2_stdcell_slow_1p08V_125C``
+     - ``*_slow_1p08V_125C``
+   * - fast
+     - ``sg13g2_stdcell_fast_1p32V_m40C``
+     - ``*_fast_1p32V_m55C``
+   * - typ
+     - ``sg13g2_stdcell_typ_1p20V_25C``
+     - ``*_typ_1p20V_25C``
+
+Each session reads the mode's SDC of the top (``func``, ``shift`` or
+``mbist``) with ``::clock_tree_built`` set, and propagates every clock.
+The port budgets therefore count from the mean clock arrival over all
+registers of the clock, the banks' included, where the top's own
+sign-off counts only its own. The top's func mode holds the BIST clock
+pins of the buffers at 0, and the bank's func mode does the same for
+its macros. The top's SDC cannot name the bank's pins, so the script
+adds the bank's half in func and requires it to find all 16 pins.
+
+The flow writes the final netlist without physical-only cells, but the
+antenna diodes (``sg13g2_antennanp``) remain in its SPEF, often in the
+middle of a net's resistor chain. Before the SPEF is read, each diode
+is put back on the net that the SPEF gives it. Without this, the timer
+warns of every missing name, and a net whose chain passes a diode
+loses the wire beyond it (ten drivers of the development run were left
+partially annotated).
+
+A session reports the following figures, each as a ``FIGURE`` line
+named ``flat_NAME_MODE_CORNER`` with the value in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Figure
+   * - ``setup_wns_ns``, ``hold_wns_ns``
+     - worst setup and hold slack of every timed path, recovery,
+       removal, gating and bounded crossings included
+   * - ``setup_tns_ns``, ``hold_tns_ns``
+     - total negative slack
+   * - ``into_bank_setup_ns``, ``into_bank_hold_ns``
+     - worst slack of a path that enters a bank
+   * - ``from_bank_setup_ns``, ``from_bank_hold_ns``
+     - worst slack of a path that leaves a bank
+   * - ``check_setup_ns``, ``check_hold_ns``
+     - worst slack of the scoreboard check, from ``sb_req`` or
+       ``sb_addr`` out of a bank to ``sb_hold`` back into one (func
+       and mbist)
+   * - ``u_bankN_latency_offset_ns``
+     - mean clock latency of the bank's registers less that of the
+       top's registers
+
+A path enters a bank when it passes a leaf load inside the bank on a
+net that drives a bank input, and leaves one when it passes a leaf load
+in the top on a net that a bank output drives. The slack of such a pin
+is that of the worst path through it.
+
+The report ``build/flat/flat_timing.rpt`` holds, for each session, the
+annotation counts, the register that each clock's port budgets count
+from, a table of worst slacks, and the clock latency of the registers
+and SRAMs of each level (mean, earliest and latest). It then gives the
+ten worst setup and hold paths of each path group, one path through
+each of the three worst pins into and out of the banks, and the worst
+scoreboard check, all with the clock paths expanded.
+
+5.2 Pass and fail
+-----------------
+
+The check fails when any of the following holds in any session:
+
+- the setup or the hold WNS is negative,
+- a driver whose net has a load is not fully annotated, beyond
+  ``FLAT_UNANNOTATED_MAX`` (0),
+- the timer prints a warning or an error, which covers an SDC query
+  that matches nothing, a SPEF name that is not in the netlist, and a
+  cell or module that is not found,
+- an instance has no Liberty cell, or a bank instance is not linked to
+  the bank's netlist,
+- no path crosses the bank boundary, or no scoreboard check is timed
+  in func or mbist,
+- the session exits with an error, or does not finish within
+  ``CHECK_TIMEOUT`` (900 s).
+
+A netlist or SPEF that is missing fails the check before any session
+starts. Drivers with no load (the clock tree's dummy loads and unused
+input ports) need no parasitics and are only counted.
+
+5.3 Not covered
+---------------
+
+The run judges slack only. Slew, capacitance, fanout and pulse width
+are left to each level's sign-off. The flow extracts once, and the
+script notes when one SPEF serves every corner. The sign-off command's
+extractions of each corner can be given instead (section 5.5). Coupling
+capacitance is grounded as the timer reads it, with no crosstalk. The
+latency offsets count registers only. Clock gates are not sinks, and
+the SRAMs are listed apart in the report.
+
+5.4 Results
+-----------
+
+The top had not been routed when the check was written, so it has not
+yet run on the final netlists of both levels. The figures below come
+from a development run at commit 3cb31cf on the bank's routed netlist
+and SPEF and the top's netlist after clock tree synthesis (``4_cts``),
+whose parasitics were estimated from placement. They show what the run
+reports. They are no result of the check, and such a run never passes.
+
+The linked design had 128,162 leaf instances. 212 antenna diodes were
+put back (53 in each bank, none in the top), after which every driver
+with a load was fully annotated and the timer printed no warning. 1,295
+drivers have no load. Each session took about 2.5 min, and the nine
+took 12 min with two at a time. The worst slacks are given below in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+     - Into bank, hold
+     - Scoreboard check, setup
+     - Bank latency offset
+   * - func
+     - slow
+     - -0.942
+     - -0.232
+     - 0.206
+     - -0.508
+     - -0.277 to -0.121
+   * - func
+     - fast
+     - 1.901
+     - -0.115
+     - -0.073
+     - 4.414
+     - -0.068 to 0.176
+   * - func
+     - typ
+     - 1.459
+     - -0.146
+     - 0.017
+     - 2.622
+     - -0.129 to 0.098
+   * - shift
+     - slow
+     - 3.098
+     - -2.414
+     - 0.068
+     -
+     - 0.125 to 0.281
+   * - shift
+     - fast
+     - 4.195
+     - -1.020
+     - -0.147
+     -
+     - 0.088 to 0.332
+   * - shift
+     - typ
+     - 3.800
+     - -1.498
+     - -0.077
+     -
+     - 0.113 to 0.340
+   * - mbist
+     - slow
+     - -0.942
+     - -0.232
+     - 0.206
+     - -0.508
+     - -0.277 to -0.121
+   * - mbist
+     - fast
+     - 1.901
+     - -0.115
+     - -0.073
+     - 4.414
+     - -0.068 to 0.176
+   * - mbist
+     - typ
+     - 1.459
+     - -0.146
+     - 0.017
+     - 2.622
+     - -0.129 to 0.098
+
+The worst setup path (``u_bist.compare_expect`` to ``bist_fail[2]``)
+and the worst hold paths of func and mbist (``sram_din`` to the SRAM
+data inputs) lie inside the banks. The bank timed alone in its own func
+mode at the slow corner gives the same -0.94 ns on that setup path and
+-0.23 ns on those hold paths, so the flat run reproduces the bank's own
+timing. The scoreboard check misses setup by 0.508 ns at the slow
+corner, from ``sb_addr[8]`` of ``u_bank3`` to the SRAM enables. The
+shift hold misses lie in the top, between the fabric and core trees,
+which both carry ``test_clk`` in shift: ``fabric_rst_n`` into the reset
+synchronizers, and the buffer handover toggles into theirs. In every mode the port budgets of the core and test
+clocks count from a bank register, because the banks hold most of
+their registers.
+
+Each bad input below failed the check for its own reason, on the same
+development netlists and in func at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Outcome
+   * - top SPEF missing
+     - fails before any session
+   * - bank netlist with one ``sg13g2_buf_1`` renamed ``sg13g2_buf_99``
+     - module not found, link fails
+   * - bank netlist with its 102 clock tree buffers swapped for
+       ``sg13g2_dlygate4sd3_1``
+     - bank latency offset 1.02 to 1.26 ns, hold into the banks -1.672
+       ns, hold WNS -2.033 ns, fail
+   * - func SDC with ``u_scoreboard/no_such_pin``
+     - timer warning 363 (pin not found), fail
+
+5.5 Variables
+-------------
+
+``make check_flat_timing`` takes the final netlists and SPEF of the
+flow by default. The variables below select other files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``FLAT_TOP_NETLIST``, ``FLAT_BANK_NETLIST``
+     - ``6_final.v`` of each level
+   * - ``FLAT_TOP_SPEF``, ``FLAT_BANK_SPEF``
+     - ``6_final.spef`` of each level
+   * - ``FLAT_TOP_SPEF_SLOW``, ``_FAST``, ``_TYP``, and the same for
+       ``FLAT_BANK_SPEF``
+     - the level's one SPEF, for a sign-off extraction of each corner
+   * - ``FLAT_MODES``, ``FLAT_CORNERS``
+     - ``func shift mbist`` and ``slow fast typ``
+   * - ``FLAT_JOBS``
+     - 2 sessions at a time
+   * - ``FLAT_UNANNOTATED_MAX``
+     - 0
+
+``make check_flat_timing_fault`` runs func at the fast corner on four
+bad inputs, each of which must fail for its own reason: the top's SPEF
+missing, a bank netlist with a cell of an unknown type, a bank netlist
+whose 102 clock tree buffers are swapped for delay cells
+(``sg13g2_dlygate4sd3_1``), and a func SDC with a pin that does not
+exist. The slowed clock demonstrates a timing failure only where
+``check_flat_timing`` passes on the same files.
+
+The script can also be tried on a top that is not routed yet.
+``FLAT_DEV_TOP_DB`` names a placed database, from which the top's
+netlist is written and its parasitics estimated from placement. Such a
+run gives figures but never passes, and make never sets it.
+
+6. Memory BIST on the final netlists
+====================================
+
+6.1 Run
+-------
+
+The bench ``tests/bist/jpm_bist_tb.sv`` simulates the whole chip from
+the final netlists of both levels. The top's netlist holds ``jpm_bank``
+as a black box, and the bank's netlist supplies the module for
+``u_bank0`` to ``u_bank3``. The cell models are those of section 2.3.
+Either netlist may be given as a database instead, and is then written
+out with ``scripts/write_netlist.tcl``.
+
+The bench resets both domains, releasing ``fabric_rst_n`` first, and
+polls ``STATUS`` until ``CORE_RESET`` is 0. It reads ``ID``, writes
+``COMMAND.BIST_START`` and polls ``STATUS`` every 16 fabric cycles until
+``BIST_BUSY`` falls. It then reads ``BIST_RESULT``, whose bit 4b+k is
+the fail flag of SRAM k of bank b and bits 16 and 17 those of the two
+buffers. The fail flags of each bank's own engine are read at its
+``bist_done`` and ``bist_fail`` ports.
+
+Probes are bound to every instance of the two macro types, as in
+section 2.1, and count the operations at each macro's BIST port. A
+write or read is counted at a rising edge of ``A_BIST_CLK`` with
+``A_BIST_EN`` and ``A_BIST_MEN`` high, and for the buffers a read of
+port B at a rising edge of ``B_BIST_CLK``.
+
+6.2 Pass and fail
+-----------------
+
+Each macro gets its own verdict line. A macro passes when every
+condition below holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Condition
+   * - all 18
+     - its bit of ``BIST_RESULT`` is 0
+   * - all 18
+     - exactly 2,560 writes and 2,560 reads on port A, which are the five
+       writes and five reads of March C- on each of 512 words
+   * - bank SRAMs
+     - its bank's ``bist_done`` is 1 and the SRAM's bit of ``bist_fail``
+       is 0
+   * - buffers
+     - at least 512 reads on port B
+
+The run fails as a whole when ``BIST_START`` is refused, when
+``BIST_BUSY`` is not seen right after it, when BIST is still busy after
+four times 11 x 512 core cycles, when ``BIST_DONE`` is 0 at the end,
+when ``STATUS.BIST_FAIL`` disagrees with ``BIST_RESULT``, or when the
+netlists do not hold exactly 18 macros. The script prints
+``FIGURE bist_macros_passed`` and passes only when it is 18.
+
+6.3 Fault
+---------
+
+``make check_bist_fault`` sticks one bit of one macro's ``A_DOUT`` at a
+value. The probe bound to that macro forces the bit from the start of
+the run. The macro, bit and value are set by ``BIST_FAULT_MACRO``
+(``u_bank2.u_sram1``), ``BIST_FAULT_BIT`` (17) and ``BIST_FAULT_VALUE``
+(1). The target passes only when ``check_bist`` fails, names that macro
+as failing and no other, and fails for that reason alone.
+
+6.4 Not covered
+---------------
+
+The run has no delays, so timing of the BIST paths is left to the
+sign-off's ``mbist`` mode. The macros are the kit's functional models,
+so the run shows that every macro's March C- reaches its port and that
+a wrong bit at any macro's output reaches that macro's own result bit,
+not that a defect inside the array is found. Only the stuck-at fault
+above is injected. A reset during BIST is left to the sign-off
+testbench.
+
+7. Idle and peak power
+======================
+
+7.1 Activity
+------------
+
+The activity comes from the sign-off testbench's workload run
+(``+test=workload``), compiled unchanged on the same netlists and cell
+models as in section 7.1. ``tests/power/jpm_power_tb.sv`` is the top of
+the simulation and instantiates the testbench. The workload run prints
+its peak window, from the AHB write that starts the sweep to the last
+particle at the lanes while the host stream fills a buffer at full
+rate, and its idle window of 3,000 ns with the clocks running and no
+sweep, write-back or bus traffic.
+
+A first run takes the two windows from its ``FIGURE`` lines and must end
+in ``BENCH PASS``. Each window's activity is then the difference of two
+SAIF dumps of the same run, both started 200 ns before the window's
+start, one ending at the start and one at the end.
+``scripts/power_saif_window.py`` subtracts them. A single dump would
+not do, because Verilator counts its duration from time 0 and counts a
+toggle for every net that is 1 at the first sample, which overstates
+idle activity. The script fails unless the dumps differ by exactly the
+window and ``core_clk`` toggles 2 x window / 8.695 ns times in it.
+
+7.2 Power
+---------
+
+``scripts/power.tcl`` runs in OpenSTA at the typical corner (1.20 V,
+25 C). It reads the kit's Liberty for the cells and both SRAM macros,
+links the top's netlist with the bank's, and takes the clocks from the
+top's clock constraint files, propagated. The top's SPEF is read for
+the top and the bank's SPEF once for each bank instance (``read_spef
+-path u_bankN``). The window's SAIF is read with the scope
+``jpm_power_tb/bench/dut``.
+
+Standard-cell power is the design's total less the power of the 18
+SRAM instances, so it holds the clock trees, clock gates and every cell
+of both levels. Each bank's figure is that instance's total less its
+four SRAMs, and the top's figure is the remainder.
+
+7.3 Pass and fail
+-----------------
+
+The check prints ``FIGURE power_peak_mw``, ``FIGURE power_idle_mw`` and
+``FIGURE power_idle_pct`` and fails when any condition below holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Reason
+   * - idle above 15% of peak
+     - the specification's idle limit
+   * - fewer than 99% of the pins annotated from the SAIF, in either
+       window
+     - an unannotated pin would take a default activity
+   * - no top SPEF given, or a SPEF that is named but missing
+     - the figures would lack parasitics
+   * - more than 1% of the nets without parasitics, with a top SPEF given
+     - a SPEF of another netlist
+   * - the workload run does not pass, or a window check of section 8.1
+       fails
+     - the activity would not be that of the stated workload
+
+7.4 Not covered
+---------------
+
+Only the typical corner is run. SRAM power is excluded and printed for
+reference. The simulation has no delays, so glitches are not counted.
+The bank's Liberty views are not used, because the bank's netlist is
+linked in their place. The flow's netlists leave out the antenna
+diodes, which the SPEF still names, so OpenSTA warns about them and
+their pin capacitance is not counted.
+
+7.5 Settings
+------------
+
+The make variables below name the inputs of both checks. Paths are from
+the project's root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``BIST_TOP_NETLIST``, ``BIST_BANK_NETLIST``
+     - ``6_final.v`` of each level in the flow's results folder
+   * - ``POWER_TOP_NETLIST``, ``POWER_BANK_NETLIST``
+     - the BIST check's netlists
+   * - ``POWER_TOP_SPEF``, ``POWER_BANK_SPEF``
+     - ``6_final.spef`` of each level in the flow's results folder
+   * - ``BIST_FAULT_MACRO``, ``BIST_FAULT_BIT``, ``BIST_FAULT_VALUE``
+     - ``u_bank2.u_sram1``, 17 and 1
+   * - ``GATES_TIMEOUT``
+     - 3,600 s for each step, in place of ``CHECK_TIMEOUT``
+
+An empty ``POWER_TOP_SPEF`` runs the top without parasitics, and the
+check then fails. Scratch files go to ``build/checks/bist/`` and
+``build/checks/power/``, and a build is kept while the netlists, the
+bench and the script are unchanged.
+
+8. Current density
+==================
+
+8.1 Measurement
+---------------
+
+The specification holds the DC current density in every strap and via
+of the supply grid to 70% of the technology LEF's limit at 1.25 times
+peak-workload power. The sign-off command solves the static drop of
+each supply net but does not judge current density. Its ir check
+writes, for each resistor of its grid model, the layer and position of
+both nodes and the current in amperes (``ir/VDD.current.csv`` and
+``ir/VSS.current.csv``). ``scripts/current_density.py`` reads these
+files for one level together with the technology LEF and the routed
+database that the run names among its inputs in ``report.json``. The
+database must still have the SHA-256 that the run recorded.
+
+A metal segment is judged on its current divided by the width of its
+wire across the segment. The supply wires, block pins, via enclosures
+and macro pins of the net are read from the database with OpenROAD.
+Along each piece of a segment the widest single shape covering it
+gives the width, and the narrowest piece counts for the segment, so
+overlapping shapes are never added together.
+
+A via is judged on its current divided by its cuts. The file does not
+give cuts, so they are found from how the solver builds its model. A
+via smaller than the solver's node pitch (10 um, or ten tracks of
+either layer when that is less) is one resistor with all its cuts, and
+a larger via is a resistor per cut. Nodes within half the node pitch
+of each other on one shape are then merged. A row of the file can
+therefore stand for several small vias, whose cuts are added, or for a
+part of a large via. Each small via is matched to the nearest row whose
+nodes are in reach and on the via's own shapes. A large via is judged
+on the sum of its rows over all its cuts, or on one of its rows over
+the cuts in that row's reach when that gives the higher density. The
+check fails when a via finds no row or a row finds no via.
+
+The currents are multiplied by 1.25. The ir check runs at the power of
+the workload run, over the window that the configuration's ``[power]``
+table gives. The check reads that window from the run's own command
+line in ``activity/run.log.cmd`` and requires it to be the bench's peak
+window (``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns`` in
+``activity/run.log``). At that power 1.25 is the specification's
+margin. The power that the solver used is printed from
+``ir/NET.log``, and ``report.json`` gives it as ``power_mw`` when the
+power check was part of the run.
+
+8.2 Limits
+----------
+
+The limits are the ``DCCURRENTDENSITY AVERAGE`` values of the kit's
+technology LEF, in mA per um of width for metals and mA per cut for
+vias. The flow's copy of the LEF carries the same values. The LEF
+states no temperature, and its values are used as given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Type
+     - LEF limit
+     - 70% of it
+   * - Metal1
+     - metal
+     - 1 mA/um
+     - 0.7 mA/um
+   * - Metal2 to Metal5
+     - metal
+     - 2 mA/um
+     - 1.4 mA/um
+   * - TopMetal1
+     - metal
+     - 15 mA/um
+     - 10.5 mA/um
+   * - TopMetal2
+     - metal
+     - 16 mA/um
+     - 11.2 mA/um
+   * - Via1 to Via4
+     - cut
+     - 0.4 mA/cut
+     - 0.28 mA/cut
+   * - TopVia1
+     - cut
+     - 1.4 mA/cut
+     - 0.98 mA/cut
+   * - TopVia2
+     - cut
+     - 10 mA/cut
+     - 7 mA/cut
+
+``Cont`` has no limit and carries no supply wiring. The LEF gives
+every limit as a single value. A limit given as a table by width or
+cut area is not read, and the check then fails.
+
+8.3 Pass and fail
+-----------------
+
+``make check_current_density`` runs the bank and then the top on the
+ir folders in ``CURRENT_BANK_IR`` and ``CURRENT_TOP_IR``, by default
+those that ``signoff run signoff/NAME.toml`` writes. For each level
+the script prints the worst element of every layer (net, place,
+current, width or cuts, density, limit and share of the limit) and
+``FIGURE current_density_pct_max`` with the highest share. A level
+fails in any of these cases:
+
+* an element is above 70% of its limit,
+* the ir power was not taken over the peak window,
+* a folder, ``report.json``, a net's current file or the database is
+  missing, or the database has changed since the run,
+* the ir check did not run to its end,
+* a row cannot be read,
+* a layer that carries a net's wiring has no row in its file,
+* a segment lies on no supply shape, or a via and a row cannot be
+  matched,
+* a layer that carries current has no limit, unless ``CURRENT_EXEMPT``
+  names it with a reason (``LAYER=reason``, entries separated by
+  semicolons).
+
+``make check_current_density_fault`` copies the bank's run, spoils one
+input at a time and requires each copy to fail with its own message,
+after the untouched copy has given a figure without any of them.
+
+8.4 Not covered
+---------------
+
+Segments inside the standard cells' own supply pins are left out and
+counted, because the solver spreads a cell's current evenly over its
+pin shapes. The rails that these pins abut are judged. The bank's
+TopMetal1 straps are its pins, which the bank's run holds at the supply
+along their whole length, so they carry no current at that level. Their
+current is found at the top, where the banks' pin shapes are part of
+the top's grid. Current inside a macro beyond its pin shapes, signal
+nets, and RMS or peak current limits are not checked. Within a large
+via the share of each cut is not known, so a hot cut at the edge of an
+array can be above the figure.
+
+8.5 Results
+-----------
+
+The figures below are from commit a7ed126. The bank was checked on a
+copy of its routed database (``build/snap07/6_final.odb``) with the
+signoff ir check run alone (``--only ir``, two threads, about 5.5 min
+each) and the script taking 40 s. The top has no routed database yet
+and was not checked, so ``make check_current_density`` fails at the top.
+
+Two power settings were run on the bank, as the table below shows. The
+committed configuration has no ``[power]`` window, so its power is the
+average over the whole workload run, a tenth of the peak window's. The
+second run added ``from_ns = "peak_start_ns"`` and ``to_ns =
+"peak_end_ns"``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank run
+     - Window
+     - Power
+     - Highest share
+     - Result
+   * - configuration as committed
+     - whole run, 0 to 363 us
+     - 3.09 mW
+     - 10.84% (Metal1)
+     - fail, not the peak window
+   * - with the peak window
+     - 328.854 to 342.409 us
+     - 29.4 mW
+     - 14.27% (Metal1)
+     - pass
+
+The run with the peak window was repeated with the power check
+(``--only power,ir``), which gave ``power_mw`` 29.42 in ``report.json``
+and the same 14.27%. The worst element of each layer in that run is
+listed below, with the currents already multiplied by 1.25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Elements
+     - Worst at (um)
+     - Current (mA)
+     - Width or cuts
+     - Share of limit
+   * - Metal1
+     - 194,614
+     - VDD rail, (586.580, 287.280) to (588.615, 287.280)
+     - 0.0628
+     - 0.44 um
+     - 14.27%
+   * - Via1 to Via4
+     - 3,677 (Via4 8,173)
+     - VDD stack at (677.400, 287.280)
+     - 0.0570
+     - 10 cuts
+     - 1.42%
+   * - Metal4
+     - 4,496
+     - VDD SRAM pin, (409.915, 865.170) to (409.915, 875.790)
+     - 0.0124
+     - 2.81 um
+     - 0.22%
+   * - Metal5
+     - 6,322
+     - VDD strap, (221.400, 797.130) to (224.025, 797.130)
+     - 0.0093
+     - 2.0 um
+     - 0.23%
+   * - TopVia1
+     - 6,057
+     - VDD stack at (677.400, 287.280)
+     - 0.0570
+     - 4 cuts
+     - 1.02%
+   * - TopMetal1
+     - 6,283
+     - pins held at the supply
+     - 0.0000
+     - 4.0 um
+     - 0.00%
+
+Of the Metal1 segments 14,342 (VDD) and 12,190 (VSS) lie inside cells'
+own pins and were left out. ``make check_current_density_fault`` took
+3 min. The check was seen to fail on each bad input
+that the table below gives. The bad inputs were scratch copies of the
+bank's run and are not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Outcome
+   * - the via row with the largest current multiplied by 10,000
+     - Via1 at 10,219% of its limit, fail
+   * - a current that is not a number
+     - the row cannot be read, fail
+   * - a technology LEF without the Via2 limit
+     - Via2 has no limit and is not exempt, fail
+   * - the VSS current file removed
+     - no current file for VSS, fail
+   * - no ir folder for the top
+     - folder not found, fail
+9. Results of latency, four-state and scan runs
+===============================================
 
 The figures below are from commit 79ede58. The latency and four-state
 runs used its RTL, and the scan run used the placed databases of the
@@ -281,8 +1010,115 @@ build, and the four-state run passed with 48 clock gates watched in
 both benches find their macros, pins and clock gates in a netlist, and
 they stand in for no run on the final netlists.
 
-6. Netlist runs
-===============
+10. Results of BIST and power runs
+==================================
+
+The figures below are from commit 9e4c9cc. The final netlists of
+both levels did not exist yet, so the runs took the nearest ones at
+hand. The bank was a routed database with routing violations still
+open, with its netlist and its extracted SPEF. The top was its
+database after clock tree synthesis, with its netlist written out and
+no SPEF, since it was not yet routed. The power figures are therefore
+estimates, and ``check_power`` fails on the missing top SPEF alone. No
+run took more than three threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Limit
+     - Result
+     - Time
+   * - ``check_bist``
+     - 18 of 18 macros pass, ``BIST_RESULT`` 0, BIST about 5,680 core
+       cycles
+     - 18 macros
+     - pass
+     - 9 min, almost all of it the Verilator build
+   * - ``check_bist_fault``
+     - ``A_DOUT[17]`` of ``u_bank2.u_sram1`` stuck at 1 gives
+       ``BIST_RESULT`` 0x00200, 17 of 18 macros pass
+     - only the faulty macro fails
+     - pass
+     - under 1 min after ``check_bist``
+   * - ``check_power``
+     - peak 126.9 mW, idle 6.78 mW, idle 5.34% of peak, every pin
+       annotated in both windows
+     - 15%
+     - fail, no top SPEF
+     - 17 min, of which 14 min the Verilator build
+
+The workload run passed on these netlists with a sweep of 1,560 core
+cycles. Its peak window ran from 328,853.7 ns to 342,409.3 ns and its
+idle window from 345,733.7 ns to 348,733.7 ns. In the peak window
+518,663 of 736,422 dumped signals toggled, and in the idle window
+2,038, nearly all of them on clock nets. The power of each level is
+given in the table below, in mW. OpenSTA found 25,919 of 130,025 nets
+without parasitics and 1,298 partly annotated, as expected with the top
+unrouted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Peak
+     - Idle
+   * - top (own cells)
+     - 18.67
+     - 3.49
+   * - each bank
+     - 27.03 to 27.15
+     - 0.82
+   * - four banks
+     - 108.28
+     - 3.29
+   * - all standard cells
+     - 126.94
+     - 6.78
+   * - 18 SRAM macros, excluded
+     - 10.88
+     - 0.01
+
+At idle, OpenSTA puts 79% of the power in the clock group, and the
+top's own cells take 3.49 of the 6.78 mW. Both figures still lack the
+top's wire capacitance.
+
+10.1 Bad inputs
+---------------
+
+Each check was seen to fail on a bad input, as given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Outcome
+   * - ``check_bist``
+     - ``A_DOUT[3]`` of ``u_buffer1`` stuck at 0
+     - ``BIST_RESULT`` 0x20000, ``u_buffer1`` fails alone, fail
+   * - ``check_bist``
+     - the top's netlist given as the bank's
+     - no module ``jpm_bank``, fail before simulation
+   * - ``check_power``
+     - the two windows swapped, so that idle takes the sweep's activity
+     - idle 1,872% of peak, fail
+   * - ``check_power``
+     - SAIF read with the scope ``jpm_power_tb/bench``, one level too high
+     - no pin annotated in either window, fail
+   * - ``check_power``
+     - the bank's SPEF given as the top's
+     - 21,231 of 130,025 nets without parasitics, fail
+   * - both
+     - a netlist or a named SPEF that does not exist
+     - fail before simulation
+
+The windows are swapped with ``POWER_SWAP_WINDOWS=1`` and the scope is
+changed with ``POWER_SAIF_SCOPE``. Both are kept in the script for
+such runs.
+11. Netlist runs
+================
 
 The variables below select netlists. Paths are from the project's root.
 
