@@ -100,6 +100,9 @@ their fixes and the test or run that covers each are given below.
        and the lane is not full. The SRAM output and lane registers get
        gated branches of their own.
      - idle and peak power script on the final netlist
+       (``check_power``): idle 6.78 mW against 126.94 mW of peak,
+       5.34%, on the top's clock-tree netlist without its SPEF and the
+       bank of run 07, an estimate (commit b493d08)
    * - R8
      - A 720 um top column left 17 um beside each buffer, about 358
        vertical tracks for 340 to 360 wires before the column's own
@@ -109,7 +112,11 @@ their fixes and the test or run that covers each are given below.
        tracks) with no TopMetal1 strap over the buffers. The banks and
        die were derived again.
      - top global route overflow and congestion map, read before
-       detailed routing
+       detailed routing (run 09): the first route spilled 15,101 gcells
+       over the banks, since the south banks' pins and both buffers'
+       nets had to pass the buffers. With the buffers facing away from
+       each other and the bank's pins in a band at the north end of its
+       edge the route has no overflow.
    * - R9
      - BIST started during streaming switched ``A_BIST_EN`` while port
        A was written on the fabric clock. After BIST the drain wrote
