@@ -87,8 +87,9 @@ bank_congestion top_congestion: %_congestion:
 # ======================================================================
 
 # One corner a session. FLOW_STAGE names the bank's database: 3_place
-# before the bank is routed, 6_final after, when its GDS and netlist are
-# taken along for the top.
+# or 4_cts before the bank is routed (the top can then place and build
+# its tree), 6_final after, when its GDS and netlist are taken along for
+# the top.
 BANK_VIEWS   = $(JPM_BUILD)/jpm_bank/views/$(FLOW_VARIANT)
 BANK_RESULTS = $(JPM_BUILD)/jpm_bank/results/ihp-sg13g2/jpm_bank/$(FLOW_VARIANT)
 

@@ -71,5 +71,69 @@ Global route then converged with no overflow:
 vertical right; white under 50%, blue to 80%, yellow to 95%, orange to
 100%, red over). The banks are blocked and show orange. The gaps beside
 the buffers and the column's middle reach yellow, and no gcell is over.
-This route used the bank's views written from its placement, so its
-timing is not kept; the top is placed again on the routed bank's views.
+This route used the bank's views written from its placement, with no
+clock tree inside the bank, so its timing was not kept.
+
+Detailed route and first sign-off
+=================================
+
+The bank's views were written again from its clock tree database, whose
+clock latency (1.16 to 2.11 ns at the slow corner) the top's tree then
+balanced. From the top's placement the tree, global route (no overflow)
+and detailed route were run again. The router reached no marker in its
+ninth pass (23,233, 6,035, 5,717, 339, 34, 25, 24, 24, 0), and again
+after a round of antenna repair that put in 193 diodes for 97 nets. A
+second round put in 18 more. This run,
+09c, used seven threads. ``jpm_top_route.png`` is its layout.
+
+Sign-off ran on it in groups, without drc and lvs, power and ir, since
+the bank's GDS did not yet exist. The figures below are from those
+runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - routing
+     - pass, 0 router violations, 3.51 m of signal wire
+   * - placement, grid, macros
+     - pass
+   * - antenna
+     - 2 nets over, ratios 419 and 752 against 200 (Metal4, output
+       buffers)
+   * - setup, func and mbist, slow
+     - -1.813 ns, 93 endpoints (scoreboard drain pointer to the
+       drain's record index); typical +1.944 ns, fast +2.296 ns
+   * - hold, func and mbist
+     - +0.056 ns slow, +0.021 ns typical, +0.014 ns fast
+   * - hold, shift
+     - -2.479 ns slow, -1.585 ns typical, -1.126 ns fast (37 crossing
+       endpoints)
+   * - clocks
+     - port skew 2.4 ns in shift (limit 1.2); 19 pins at 228 ps of
+       slew at typical (limit 150)
+   * - electrical
+     - 53 slew and 31 capacitance pins over at slow
+   * - size, equiv, rtl
+     - pass; 17,332 logic cells, 2,384 registers
+   * - structure
+     - 9 constant bus outputs and 20 unread bus inputs not yet listed
+   * - crossings
+     - 474 crossings not yet listed
+   * - gatesim
+     - synthesized netlist passes all 11 runs from all four starts; the
+       final netlist fails one start (seed3) of each run
+
+In shift, ``test_clk`` runs through both the fabric and the core tree,
+and the fabric tree is 1.3 to 2.4 ns shorter. The flow's mode treats
+the two clocks as unrelated, so the hold of the crossing paths (into
+the synchronizers' first stages) was never repaired, and the fabric's
+port registers sit 2.4 ns before the mean. Delaying the fabric tree's
+root by the difference, which costs nothing in func where the two
+clocks are unrelated, would remove both.
+
+The failing random start is a simulation effect of the reset
+synchronizer: its output stage starts at 0, so the bank's registers
+with an asynchronous reset see no falling edge and keep their random
+state, and the lane register's invariant fires at 161 ns.

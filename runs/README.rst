@@ -246,6 +246,61 @@ decap.
      - 2,330 markers
      - 372,221
      - ``07_bank_route.rst``
+   * - 08a
+     - bank
+     - second RTL
+     - global route, logic column region, pins in thirds
+     - 
+     - 
+     - 
+     - 136
+     - 
+     - 
+     - ``08_bank_channels.rst``
+   * - 08b
+     - bank
+     - second RTL
+     - clock tree, pin band, SRAM gates early
+     - 0.005
+     - 0.000
+     - -0.062 (``sb_addr`` output)
+     - not routed
+     - not routed
+     - 
+     - ``08_bank_channels.rst``
+   * - 08c
+     - bank
+     - second RTL
+     - global route, pin band
+     - 
+     - 
+     - 
+     - 722
+     - 
+     - 
+     - ``08_bank_channels.rst``
+   * - 09a
+     - top
+     - second RTL
+     - global route, first floorplan
+     - -0.943 (before the scan enable fix)
+     - -311.9
+     - 0.052
+     - 15,101
+     - not routed
+     - 
+     - ``09_top_route.rst``
+   * - 09b
+     - top
+     - second RTL
+     - global route, buffers turned, bank pin band
+     - 0.002
+     - 0.000
+     - 0.050
+     - 0
+     - 0 markers (trial route)
+     - 
+     - ``09_top_route.rst``
 
 Run 07g is the bank's current layout, and its views are the top's.
 Run 06 is the top's current placement (``jpm_top_place.png`` is still

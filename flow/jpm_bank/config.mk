@@ -70,6 +70,26 @@ export GRT_ADJUST_METAL3 = 0.10
 export GRT_ADJUST_METAL5 = 0.0
 
 # Global route ended with an overflow of 130 to 170 over some 100
-# gcells of the channel mouths in every floorplan tried, one or two
-# wires over in each. Detailed route is left to clear them.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
+# gcells of the channel mouths with the pins in thirds, and of about 720
+# with the pins in the north band. Detailed route is left to clear them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -allow_congestion -verbose
+
+# With that overflow every incremental route after a repair ran the
+# full round of extra iterations again (over 20 minutes each), so the
+# stage's repairs are left out, and timing is repaired after the tree
+# alone. Antenna repair on the global routes is left out for the same
+# reason.
+export SKIP_INCREMENTAL_REPAIR = 1
+export GRT_ANTENNA_REPAIR      = 0
+
+# ======================================================================
+# Detailed route
+# ======================================================================
+
+# The router did not converge on the channel mouths (16,170, 10,303 and
+# 9,255 markers in its first three passes), so it is held to five
+# passes and the markers that remain are listed as misses. Antenna
+# repair after it would route the whole block again in each of its
+# rounds, so it is left out too, and its misses are listed.
+export DETAILED_ROUTE_END_ITERATION = 5
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

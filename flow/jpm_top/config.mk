@@ -66,3 +66,11 @@ export POST_DETAIL_PLACE_TCL = $(JPM_ROOT)/flow/lib/repair_place.tcl
 # ======================================================================
 
 export PLACE_DENSITY = 0.55
+
+# ======================================================================
+# Detailed route
+# ======================================================================
+
+# Each round of antenna repair after detailed route runs the router's
+# first passes again, about 20 minutes here; two rounds are allowed.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2

@@ -5,9 +5,14 @@
 # Diodes go in with a margin on the ratio, so that the detour a net
 # takes in detailed routing does not break the rule again. The stock
 # repair without a margin is switched off (MAX_REPAIR_ANTENNAS_ITER_GRT).
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+# A level whose global route keeps an overflow leaves the repair to the
+# routed wires (GRT_ANTENNA_REPAIR = 0): each of its passes would route
+# the overflow again.
+if {![info exists ::env(GRT_ANTENNA_REPAIR)] || $::env(GRT_ANTENNA_REPAIR)} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement -verbose
+  check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+}
 
 # Diodes join the supply nets
 global_connect

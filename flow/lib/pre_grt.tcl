@@ -84,3 +84,22 @@ foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1} {
     utl::info FLW 944 "$layer adjusted by $::env($variable)"
   }
 }
+
+# ======================================================================
+# Incremental routes
+# ======================================================================
+
+# The stage's incremental routes after its repairs take no arguments
+# from the flow, so GLOBAL_ROUTE_ARGS' -allow_congestion would not reach
+# them and the stage would stop on the first one. Where the level
+# allows congestion, every incremental end does so too.
+if {[info exists ::env(GLOBAL_ROUTE_ARGS)] && "-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS)
+    && [info commands ::jpm_global_route] eq ""} {
+  rename ::global_route ::jpm_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    return [uplevel 1 [list ::jpm_global_route {*}$args]]
+  }
+}

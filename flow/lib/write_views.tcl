@@ -20,9 +20,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 if {[string match 3_* $stage]} {
   estimate_parasitics -placement
-} else {
+} elseif {[string match 6_* $stage]} {
   set_propagated_clock [all_clocks]
   read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]
 
