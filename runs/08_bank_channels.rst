@@ -96,3 +96,43 @@ south banks. The bank's pins now stand in one band at the north end of
 the edge, 0.84 um apart (the pin placer moved pins placed closer than
 two tracks, and some ended outside the die), from 568.26 um to
 973.14 um.
+
+Routing
+=======
+
+With the pins in the band, global route ended with an overflow of 722,
+spread over the channel mouths and, where wires climbed out of channel
+B onto Metal5 over SRAM 2, along its north edge:
+
+.. code-block:: text
+
+   Metal3          184906         85456           46.22%             7 /  0 / 189
+   Metal4          123970         50425           40.68%             0 /  9 / 215
+   Metal5          260980         34786           13.33%             7 /  0 / 232
+   TopMetal1        32195          1517            4.71%             1 /  2 /  69
+
+Every incremental route that the global route stage runs after a
+repair ran its full round of extra iterations again on that overflow,
+over 20 minutes each, so those repairs and the antenna repair on the
+global routes are left out for the bank, and each incremental end may
+end with congestion (``pre_grt.tcl``). The detailed router did not
+converge. It is held to passes 0 to 5, with no antenna repair after
+it:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 16170.
+   [INFO DRT-0199]   Number of violations = 10303.
+   [INFO DRT-0199]   Number of violations = 9255.
+   [INFO DRT-0199]   Number of violations = 6196.
+   [INFO DRT-0199]   Number of violations = 5942.
+   Viol/Layer      Metal2   Via2 Metal3 Metal4   Via4 Metal5 To..l1
+   Metal Spacing      441      0     47    267      0    114     44
+   Short             1370      1   1047   1252      8   1334     16
+
+Most markers are shorts on Metal2 to Metal5. With the pins in thirds the
+same placement region gave an overflow of 136, so the band at the
+north end, which the top needs, is what crowds the logic column beside
+channel B's mouth. These passes ran at seven threads while the top's
+router ran beside them. The bank's layout is therefore not clean, and
+its sign-off figures are those of a dirty database.
