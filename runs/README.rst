@@ -279,6 +279,17 @@ decap.
      - 
      - 
      - ``08_bank_channels.rst``
+   * - 08d
+     - bank
+     - second RTL
+     - detailed route, held to six passes
+     - 
+     - 
+     - 
+     - 722
+     - 5,942 markers after pass 4
+     - 
+     - ``08_bank_channels.rst``
    * - 09a
      - top
      - second RTL
@@ -301,10 +312,21 @@ decap.
      - 0 markers (trial route)
      - 
      - ``09_top_route.rst``
+   * - 09c
+     - top
+     - second RTL
+     - GDS, sign-off without decks, power and ir
+     - -1.813 (sign-off)
+     - -38.46 (sign-off)
+     - 0.056 (shift -2.479)
+     - 0
+     - 0 markers
+     - 381,173
+     - ``09_top_route.rst``
 
-Run 07g is the bank's current layout, and its views are the top's.
-Run 06 is the top's current placement (``jpm_top_place.png`` is still
-that of run 05e). ``make bank_timing FLOW_STAGE=... TIMING_CORNERS="slow
+Run 08 is the bank's current layout, and run 09c the top's
+(``jpm_top_route.png``); the top used the bank's views from its clock
+tree database. ``make bank_timing FLOW_STAGE=... TIMING_CORNERS="slow
 fast"`` reads a stage of the bank, ``make bank_congestion
 FLOW_STAGE=5_1_grt`` draws its global route usage
 (``jpm_bank_grt_usage.png``), and ``make bank_views FLOW_STAGE=6_final``

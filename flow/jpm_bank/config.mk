@@ -87,8 +87,8 @@ export GRT_ANTENNA_REPAIR      = 0
 # ======================================================================
 
 # The router did not converge on the channel mouths (16,170, 10,303 and
-# 9,255 markers in its first three passes), so it is held to five
-# passes and the markers that remain are listed as misses. Antenna
+# 9,255 markers in its first three passes), so it ends after its sixth
+# pass (iteration 5) and the markers that remain are listed as misses. Antenna
 # repair after it would route the whole block again in each of its
 # rounds, so it is left out too, and its misses are listed.
 export DETAILED_ROUTE_END_ITERATION = 5
