@@ -136,3 +136,53 @@ north end, which the top needs, is what crowds the logic column beside
 channel B's mouth. These passes ran at seven threads while the top's
 router ran beside them. The bank's layout is therefore not clean, and
 its sign-off figures are those of a dirty database.
+
+The sixth pass ended at 5,907 markers. ``jpm_bank_route.png`` is the
+routed bank.
+
+Sign-off
+========
+
+Sign-off ran on this database in groups (``--only``), each with its own
+output folder. Its figures are below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - size, structure, equiv, rtl, crossings
+     - pass; 18,436 logic cells
+   * - placement, grid, macros
+     - pass
+   * - routing
+     - 5,628 violations, mostly shorts and spacing on Metal2 to Metal5
+   * - antenna
+     - 377 nets over the ratio (no repair after the held router)
+   * - power
+     - 28.06 mW over the peak window (clock 6.76 mW, SRAMs 2.57 mW)
+   * - ir
+     - pass, 0.040% (0.485 mV) against the bank's share of 0.5%
+   * - setup, func, slow
+     - -0.704 ns, 183 endpoints in the predictor datapath
+   * - hold, func, slow
+     - -1.060 ns, 239 endpoints, ``sram_din`` registers into the SRAMs'
+       ``A_DIN``
+   * - clocks
+     - port skew 0.80 ns (limit 0.5) at the ``sb_addr`` registers,
+       clock slew 568 ps at typical on 2 pins
+   * - electrical
+     - 94 slew and 15 capacitance pins over at slow
+   * - gatesim
+     - 18 of 22 items; one random start of four fails the bist and
+       status runs on both netlists (register file not cleared)
+   * - lvs
+     - 9 of 10 items pass (the router's shorts)
+   * - drc
+     - not finished when this record was written
+
+No timing repair ran after the tree, so the setup and hold figures are
+those of the tree's repair on placement parasitics, read on the
+extracted wires. The sweep branch's gate climbed too far: its registers
+now launch 0.80 ns before the mean, over the port skew limit, where
+0.21 ns was needed.

@@ -137,3 +137,38 @@ The failing random start is a simulation effect of the reset
 synchronizer: its output stage starts at 0, so the bank's registers
 with an asynchronous reset see no falling edge and keep their random
 state, and the lane register's invariant fires at 161 ns.
+
+Judged with the routed bank
+===========================
+
+Once the bank was routed (run 08), its views were written again from
+its final database and the top's sign-off was run again, with drc,
+lvs, power and ir. The top is unchanged, so it still stands on the
+clock-tree views: its tree balanced a bank latency that differs from
+the routed one, and the LEF it was laid out with differs in its
+obstructions (``macros`` fails on that).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - setup, func and mbist, slow
+     - -1.807 ns, 94 endpoints
+   * - hold, func
+     - -0.056 ns typical, -0.109 ns fast, ``u_bank0`` ``sb_req`` to
+       ``sb_hold``
+   * - power
+     - 23.87 mW over the peak window (clock 10.52 mW)
+   * - ir
+     - pass, 0.354% (4.25 mV) against the top's share of 1.1%
+   * - macros
+     - the bank's LEF differs from the one the top was laid out with
+   * - drc, lvs
+     - not finished when this record was written
+
+Flat timing of the top with the four routed banks
+(``make check_flat_timing``, one extraction per level for every corner)
+gives setup -1.723 ns at the slow corner in func, on the scoreboard
+check through the banks, and hold -0.981 ns in func and -2.496 ns in
+shift.
