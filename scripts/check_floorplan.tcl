@@ -77,20 +77,34 @@ set supply_layers [lsort $supply_layers]
 set wanted [expr {$level eq "jpm_bank" ? {Metal1 Metal5 TopMetal1} : {Metal1 Metal5 TopMetal1 TopMetal2}}]
 rule "supply layers" [expr {$supply_layers eq [lsort $wanted]}] "grid on $supply_layers"
 
-# Signal wires above TopMetal1 (none before routing, and none after)
+# Signal wires above TopMetal1 (none before routing, and none after).
+# The Tcl interface gives no access to a wire's shapes, so a routed
+# stage is read from its DEF, whose NETS section holds the signal wires.
 set high 0
+set routed 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal2"} {
-        incr high
-      }
+}
+if {$routed} {
+  set def $::env(RESULTS_DIR)/$::env(JPM_STAGE).def
+  if {![file exists $def]} {
+    rule "no signal on TopMetal2" 0 "the stage is routed and $def, which holds its wires, does not exist"
+  }
+  set file [open $def]
+  set in_nets 0
+  while {[gets $file line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+      set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+      set in_nets 0
+    } elseif {$in_nets && [string first "TopMetal2" $line] >= 0} {
+      incr high
     }
   }
+  close $file
 }
 rule "no signal on TopMetal2" [expr {$high == 0}] "$high signal shapes on TopMetal2"
 
@@ -404,7 +418,7 @@ proc buffered {net} {
   for {set index 0} {$index < [llength $found]} {incr index} {
     foreach iterm [[lindex $found $index] getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|clkbuf)_} [[$inst getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|clkbuf|dlygate[0-9a-z]*|dlyb)_} [[$inst getMaster] getName]]} {
         set out [[$inst findITerm X] getNet]
         if {$out ne "NULL" && $out ni $found} {
           lappend found $out
@@ -424,7 +438,7 @@ proc source_net {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^sg13g2_(buf|clkbuf)_} [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|clkbuf|dlygate[0-9a-z]*|dlyb)_} [[$driver getMaster] getName]]} {
       return $net
     }
     set net [[$driver findITerm A] getNet]
