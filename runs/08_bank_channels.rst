@@ -177,9 +177,10 @@ output folder. Its figures are below.
      - 18 of 22 items; one random start of four fails the bist and
        status runs on both netlists (register file not cleared)
    * - lvs
-     - 9 of 10 items pass (the router's shorts)
+     - 24 shorts, one of them VDD to VSS
    * - drc
-     - not finished when this record was written
+     - 690 violations, spacing on Metal2 to TopMetal1, at the router's
+       markers
 
 No timing repair ran after the tree, so the setup and hold figures are
 those of the tree's repair on placement parasitics, read on the
