@@ -5,7 +5,8 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# Twice the planned 15,000 cells
+# A ceiling of twice the estimated 15,000 cells, because synthesis
+# settings alone move the count by half
 cells = 30000
 
 # The 2% drop at 1.25 times peak power is 1.6% at peak power, because
@@ -33,3 +34,13 @@ name           = "test_clk"
 modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.0]
+
+# ======================================================================
+# Goals
+# ======================================================================
+
+# Outline at 53% utilization of the core less the SRAMs, 1,351.68 x
+# 975.24 um (1,318,210 um2), with 1% for the grid of the rows
+[[goal]]
+figure = "die_area_um2"
+max    = 1332000

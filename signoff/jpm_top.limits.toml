@@ -5,7 +5,8 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# Twice the planned 13,000 cells of the top's own logic
+# A ceiling of twice the estimated 13,000 cells of the top's own logic,
+# because synthesis settings alone move the count by half
 cells = 26000
 
 # The 2% drop at 1.25 times peak power is 1.6% at peak power, because
@@ -74,3 +75,9 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_sweep_cycles"
 max    = 1600
+
+# Four banks at their 53% outline, the 800 um top column and the ring,
+# 3,550.56 x 2,022.30 um (7,180,300 um2), with 1% for the grid of the rows
+[[goal]]
+figure = "die_area_um2"
+max    = 7255000
