@@ -58,6 +58,22 @@ bank_timing top_timing: %_timing:
 	  done; \
 	done
 
+# Clock insertion delay and skew by sink group, every mode and corner
+CLOCK_MODES   ?= func shift mbist
+CLOCK_CORNERS ?= slow typ fast
+
+.PHONY: bank_clock_report top_clock_report
+bank_clock_report top_clock_report: %_clock_report:
+	mkdir -p $(REPORTS)
+	for corner in $(CLOCK_CORNERS); do \
+	  for mode in $(CLOCK_MODES); do \
+	    report=$(REPORTS)/jpm_$*_$(FLOW_STAGE)_clock_$${mode}_$$corner; \
+	    JPM_LEVEL=jpm_$* JPM_MODE=$$mode JPM_STAGE=$(FLOW_STAGE) JPM_CORNER=$$corner JPM_REPORT=$$report.txt \
+	      $(MAKE) --no-print-directory $*_run RUN_SCRIPT=$(JPM_ROOT)/flow/lib/clock_report.tcl > $$report.log 2>&1 || exit 1; \
+	    cat $$report.txt; \
+	  done; \
+	done
+
 # Strict constraints, check_setup, macros and supplies, every mode
 .PHONY: bank_checks top_checks
 bank_checks top_checks: %_checks:

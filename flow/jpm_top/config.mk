@@ -80,9 +80,33 @@ export TEST_CLOCK_DELAY_PIN   = u_clock_ctrl.u_fabric_mux.u_cell/A1
 export TEST_CLOCK_DELAY_CELL  = sg13g2_dlygate4sd3_1
 export TEST_CLOCK_DELAY_CELLS = 3
 
-# Registers and clock gates more than 500 um from their tree buffer get
-# a chain of repeaters (post_cts.tcl)
+# Registers more than 500 um from their tree buffer get a chain of
+# repeaters, and so do far tree buffers on nets that also clock
+# registers (clock_sinks.tcl)
 export CLOCK_SINK_DISTANCE = 500
+
+# SRAM clock gates taken from the core and fabric trunks ahead of the
+# registers (post_cts.tcl). The tree builder balances each gate against
+# the registers through a chain of delay buffers, so a read clock
+# reached its SRAM with the drain's registers, and with the SRAM's 6.98
+# ns clock to output at slow the read data missed setup into the drain
+# by 0.011 ns after three ECO rounds (run 12). Each read gate joins the
+# trunk twelve buffers up, about 1 ns ahead of the drain. The write
+# gates climb so that the ingest's and the BIST's write data reach the
+# SRAM after its clock with hold to spare.
+export EARLY_CLOCK_GATES = u_clock_ctrl.g_buffer_core[0].u_read_gate.u_cell=12 \
+                           u_clock_ctrl.g_buffer_core[1].u_read_gate.u_cell=12 \
+                           u_clock_ctrl.g_buffer_core[0].u_bist_read_gate.u_cell=12 \
+                           u_clock_ctrl.g_buffer_core[1].u_bist_read_gate.u_cell=12 \
+                           u_clock_ctrl.g_buffer_core[0].u_bist_write_gate.u_cell=6 \
+                           u_clock_ctrl.g_buffer_core[1].u_bist_write_gate.u_cell=6 \
+                           u_clock_ctrl.g_buffer_fabric[0].u_write_gate.u_cell=3 \
+                           u_clock_ctrl.g_buffer_fabric[1].u_write_gate.u_cell=3
+export EARLY_GATE_LEVELS = 0
+
+# The tree builder gave the register file's gated clock a buffer with 16
+# loads, against the fanout limit of 8 (clock_fanout.tcl)
+export CLOCK_FANOUT_SPLIT = 1
 
 # ======================================================================
 # Global route

@@ -8,9 +8,16 @@ source $::env(JPM_ROOT)/flow/lib/jpm.tcl
 # far it is. In run 11 a register of the sweep controller beside the
 # north banks' pins hung on a tree buffer 1 mm south, and its clock pin
 # saw a slew of 297 ps at the typical corner, against 150. Each register
-# or clock gate further than CLOCK_SINK_DISTANCE from its tree buffer is
-# moved onto a chain of repeaters laid along the line between them, at
-# most half that distance apart. Placement legalizes the repeaters later.
+# further than CLOCK_SINK_DISTANCE from its tree buffer is moved onto a
+# chain of repeaters laid along the line between them, at most half that
+# distance apart. Placement legalizes the repeaters later.
+#
+# A tree buffer that far away on a net that also clocks registers gets
+# the same chain, since its wire loads the registers' clock pins too
+# (168 ps of slew on u_ingest.write_addr[2] in run 12, with a leaf
+# buffer 580 um south). Clock gates stay on their tree buffers: a chain
+# ahead of a buffer's SRAM clock gate made the SRAM clock 0.3 ns late
+# and cost its read data that setup time (run 12).
 set distance [jpm::dbu $::env(CLOCK_SINK_DISTANCE)]
 set block  [ord::get_db_block]
 set master [[ord::get_db] findMaster sg13g2_buf_8]
@@ -25,15 +32,28 @@ foreach net [$block getNets] {
     continue
   }
   lassign [$driver getLocation] driver_x driver_y
+  set registers 0
+  set candidates {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set name [[$inst getMaster] getName]
-    if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [string match sg13g2_buf_* $name] || [string match sg13g2_antenna* $name]} {
+    if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [string match sg13g2_antenna* $name] \
+        || [string match sg13g2_*lgcp_* $name]} {
       continue
+    }
+    set buffer [string match sg13g2_buf_* $name]
+    if {!$buffer} {
+      incr registers
     }
     lassign [$inst getLocation] x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > $distance} {
-      lappend far [list $net $iterm $driver_x $driver_y $x $y]
+      lappend candidates [list $buffer [list $net $iterm $driver_x $driver_y $x $y]]
+    }
+  }
+  foreach candidate $candidates {
+    lassign $candidate buffer sink
+    if {!$buffer || $registers > 0} {
+      lappend far $sink
     }
   }
 }

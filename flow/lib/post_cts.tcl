@@ -156,19 +156,60 @@ if {[info exists ::env(EARLY_CLOCK_PORTS)] && $::env(EARLY_CLOCK_PORTS) ne ""} {
 # of the gate and misjudges the weak gate's own delay. The SRAM enable
 # then missed hold by 0.3 ns and the read data lost that time. The gates
 # named in EARLY_CLOCK_GATES climb that chain by EARLY_GATE_LEVELS.
+# Names as in timing reports, where the database escapes brackets
+proc early_find {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 945 "clock gate $name not found"
+  }
+  return $inst
+}
+
 if {[info exists ::env(EARLY_CLOCK_GATES)] && $::env(EARLY_CLOCK_GATES) ne ""} {
   set block  [ord::get_db_block]
   set levels $::env(EARLY_GATE_LEVELS)
   set climbed 0
-  foreach gate $::env(EARLY_CLOCK_GATES) {
-    set inst [$block findInst $gate]
-    if {$inst eq "NULL"} {
-      utl::error FLW 945 "clock gate $gate not found"
+  set gates {}
+
+  # An entry NAME=LEVELS climbs LEVELS buffers in place of EARLY_GATE_LEVELS
+  foreach entry $::env(EARLY_CLOCK_GATES) {
+    lassign [split $entry =] gate gate_levels
+    if {$gate_levels eq ""} {
+      set gate_levels $levels
     }
+    lappend gates $gate
+    set inst [early_find $gate]
     set gate_clock [$inst findITerm CLK]
-    incr climbed [early_move $gate_clock [early_climb [$gate_clock getNet] $levels]]
+    set net [early_climb [$gate_clock getNet] $gate_levels]
+    incr climbed [early_move $gate_clock $net]
+    utl::info FLW 969 "early clock: $gate up to $gate_levels levels, on [$net getName]"
   }
-  utl::info FLW 946 "early clock: $climbed of [llength $::env(EARLY_CLOCK_GATES)] SRAM clock gates climbed $levels levels"
+  utl::info FLW 946 "early clock: $climbed of [llength $gates] SRAM clock gates climbed"
+
+  # Tree buffers that balanced a climbed gate and now drive nothing
+  set removed 1
+  set unloaded 0
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![early_is_buffer $inst]} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [early_load_count $output] > 0} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      incr unloaded
+    }
+  }
+  utl::info FLW 970 "early clock: $unloaded tree buffers left without a load removed"
 
   # The placer put the SRAM gate beside its enable logic in channel A,
   # while the tree's root buffer went to channel B. The gate's weak
@@ -177,8 +218,8 @@ if {[info exists ::env(EARLY_CLOCK_GATES)] && $::env(EARLY_CLOCK_GATES) ne ""} {
   # longer. Each gate with a single buffer as its load is moved beside
   # that buffer, so the long wire is driven by the climbed tree buffer.
   set moved 0
-  foreach gate $::env(EARLY_CLOCK_GATES) {
-    set inst  [$block findInst $gate]
+  foreach gate $gates {
+    set inst  [early_find $gate]
     set loads {}
     foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
       if {[$iterm getInst] ne $inst} {
@@ -193,7 +234,7 @@ if {[info exists ::env(EARLY_CLOCK_GATES)] && $::env(EARLY_CLOCK_GATES) ne ""} {
     $inst setPlacementStatus PLACED
     incr moved
   }
-  utl::info FLW 947 "early clock: $moved of [llength $::env(EARLY_CLOCK_GATES)] SRAM clock gates moved beside their root buffers"
+  utl::info FLW 947 "early clock: $moved of [llength $gates] SRAM clock gates moved beside their root buffers"
   detailed_placement
 }
 
@@ -238,6 +279,14 @@ if {[info exists ::env(TEST_CLOCK_DELAY_PIN)] && $::env(TEST_CLOCK_DELAY_PIN) ne
 
 if {[info exists ::env(CLOCK_SINK_DISTANCE)] && $::env(CLOCK_SINK_DISTANCE) ne ""} {
   source $::env(JPM_ROOT)/flow/lib/clock_sinks.tcl
+}
+
+# ======================================================================
+# Clock buffers over the fanout limit
+# ======================================================================
+
+if {[info exists ::env(CLOCK_FANOUT_SPLIT)] && $::env(CLOCK_FANOUT_SPLIT)} {
+  source $::env(JPM_ROOT)/flow/lib/clock_fanout.tcl
 }
 
 # ======================================================================
