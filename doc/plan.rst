@@ -40,6 +40,10 @@ predictor needs exact rounding and hand-built fast adders to meet the
 core clock. The top's figure is the flow's synthesis with its timing
 settings, where a plain synthesis gave 12,796 cells (run record "Top
 synthesis and scoreboard depth"); the difference has not been analysed.
+The planned sizes are the corrected estimates. The specification's cell
+figure of each level is a ceiling of twice the first estimate, because
+synthesis settings alone move the count by half, and both levels lie
+well under it.
 
 .. list-table::
    :header-rows: 1
@@ -895,8 +899,10 @@ its tree and repair buffers, 57.2% of its core less the SRAMs. At 53%
 the core less the SRAMs is 696,000 um2, and with the SRAM column's
 height of 967.68 um (four SRAMs and two channels of 101.16 um) the core
 is 1,342.08 um wide (2,796 sites). The bank's die is 1,351.68 x
-975.24 um, with a frame of ten sites and one row for the pins and the
-ends of the grid.
+975.24 um (1,318,210 um2), with a frame of ten sites and one row for the
+pins and the ends of the grid. This outline at 53% utilization is the
+specification's die area goal for the bank, which allows 1% more for
+the grid of the rows (1,332,000 um2).
 
 All bank pins lie on the inner edge, the one that faces the
 top column, in a band over its north 42%, in three groups. The rest of
@@ -973,7 +979,11 @@ and the top of run 11.
    * - height: 2 x 975.24 + 26.46 + 2 x 22.68 (ring)
      - 2,022.30
    * - die
-     - 3,550.56 x 2,022.30, 1.76:1, long side north
+     - 3,550.56 x 2,022.30 (7,180,300 um2), 1.76:1, long side north
+
+This outline, four banks at their 53% outline with the column and the
+ring, is the specification's die area goal for the top, which allows 1%
+more for the grid of the rows (7,255,000 um2).
 
 The ports of the top are placed by edge as below.
 
