@@ -83,7 +83,8 @@
       "+test=stalls",
       "+test=chase",
       "+test=buffers",
-      "+test=overdue"
+      "+test=overdue",
+      "+test=flush"
     ]
   },
   "spec": "doc/interface.rst",

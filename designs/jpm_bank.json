@@ -67,7 +67,8 @@
       "+test=stalls",
       "+test=chase",
       "+test=buffers",
-      "+test=overdue"
+      "+test=overdue",
+      "+test=flush"
     ]
   },
   "spec": "doc/interface.rst",

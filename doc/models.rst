@@ -11,9 +11,12 @@ The models' first rules were settled before the RTL of
 ``jpm_axis_ingest``, ``jpm_cmd_cdc``, ``jpm_scoreboard``, ``jpm_drain``
 and ``jpm_bank_ctrl`` was written. The complete model runs came after
 that RTL, and the rules they changed are listed in section 4 with the
-testbench case that holds the RTL to each. Two models cover it. The message model follows records and commands between
-the two clock domains, event by event. The slot model follows one bank's
-read and write slots and its record path, cycle by cycle. Both are run by
+testbench case that holds the RTL to each. Three models cover it. The
+message model follows records and commands between the two clock
+domains, event by event. The slot model follows one bank's read and
+write slots and its record path, cycle by cycle. The flush model follows
+the reset and flush handshake as the RTL builds it, register by register
+and edge by edge (section 8). All three are run by
 ``make model`` with rumur, which turns each model into a C verifier that
 is compiled with ``gcc -O2 -mcx16`` and run with four threads. The
 verifiers, logs and configured copies of the models are written to
@@ -22,7 +25,9 @@ verifiers, logs and configured copies of the models are written to
 The table below lists the models and the configurations that
 ``make model`` runs, with the states explored and the time to check
 them on four threads. Every configuration must end without an error in
-less than 300 s; a timeout or a build failure counts as a failure.
+less than 300 s; a timeout or a build failure counts as a failure. The
+three flush runs at any ratio of the clocks fail on the handshake as
+built, so ``make model`` fails until it is changed.
 Compiling the verifiers adds about 15 s per configuration, so the whole
 target, seeded faults included, takes about 8 minutes.
 
@@ -54,6 +59,19 @@ target, seeded faults included, takes about 8 minutes.
      - 1 particle, crossing of 2, one reset of either domain
      - 4,632,914
      - 105
+   * - flush
+     - ``model/murphi/jpm_flush.m``
+     - core clock faster than the fabric clock, two starts, one fabric
+       reset / one core reset / two fabric resets / two core resets /
+       one of each
+     - 1,337 / 1,017 / 3,197 / 2,651 / 8,762
+     - below 1 each
+   * - flush
+     - ``model/murphi/jpm_flush.m``
+     - any ratio of the clocks, two starts, one fabric reset / one core
+       reset / one of each
+     - fails (section 8.4)
+     - below 1 each
 
 Each model also carries seeded faults, selected by its ``FAULT``
 constant, and ``make model`` checks that each of them is caught (section
@@ -291,10 +309,7 @@ These rules are checked with one reset at any point. A second reset
 during the handshake can still deadlock it (section 4), and that case is
 open. The RTL implements the handshake with reset levels and two flags
 that record that each side has seen the other enter its flush, in place
-of episode toggles. That scheme has not been model-checked. A
-simulation of the RTL with a core reset pulse at 60 points of the flush
-that follows a fabric reset recovered every time, and the same bench
-hung on a copy with the waits removed; the bench was not kept. Sweeps and BIST stop on a core reset and continue
+of episode toggles. The flush model of section 8 checks that scheme. Sweeps and BIST stop on a core reset and continue
 through a fabric reset.
 
 3. Slot model
@@ -494,6 +509,30 @@ Each one fixed or confirmed a rule, and each becomes a testbench case.
        only
      - a core reset pulse in each step of the flush handshake that
        follows a fabric reset
+   * - flush
+     - A reset asserted just before a core edge: the core side enters its
+       flush at that edge, before the fabric side enters its own, and the
+       whole fabric flush passes before the next core edge. The core side
+       never sees the fabric side in flush and stays in its own (liveness)
+     - open; holds only while the core clock is faster than the fabric
+       clock
+     - a fabric reset and a core reset 5 ns before a core edge with the
+       core clock at 1 us
+   * - flush
+     - A second fabric reset during the handshake of the first clears the
+       core side's record that it saw the fabric flush, and the second
+       fabric flush is shorter than a core cycle (liveness)
+     - open, as above
+     - two fabric resets in a row at twelve points, core clock at 1 us
+   * - flush
+     - The core side takes a sweep start at the edge where it enters its
+       flush, and the fabric side clears ``CORE_RESET`` before it sees
+       the sweep busy, because its view of the core flush is held low by
+       its own reset and rises before the core side has seen the reset;
+       a second start is accepted and reaches a busy sweep control
+     - open, as above
+     - a ``SWEEP_START`` four cycles after a fabric reset that followed
+       an accepted start, at 30 points, core clock at 1 us
 
 5. Runs outside make model
 ==========================
@@ -568,6 +607,20 @@ passes only if the model reports the expected error for it.
      - flush clears the entry of an issued bank write
      - stale read: the record's bank write is still in flight
 
+   * - ``flush_fault1``
+     - core flush released without the fabric flush seen
+     - core side leaves its flush before the fabric side has left its
+       own
+   * - ``flush_fault2``
+     - core flush released without waiting for the fabric flush to end
+     - as above
+   * - ``flush_fault3``
+     - ``CORE_RESET`` settles without the core flush seen
+     - sweep start lost
+   * - ``flush_fault4``
+     - crossing write pointer kept through the fabric flush
+     - core takes a crossing entry that holds no new command
+
 Some checks have no seeded fault of their own. The order check, the
 credits check and the check that a running sweep shows busy were never
 seen to fail. The crossing overflow check, the fabric side of the
@@ -593,7 +646,8 @@ out the following, which other checks cover.
   exact two-to-three-edge delay are not modeled. Multi-bit values cross
   either as Gray pointers or as held-stable words and are copied whole.
 - Sizes: one bank, the sizes of sections 2.2 and 3.2, and at most one
-  reset per run in ``make model``. The slot model has one bank write in
+  reset per run in the message model's runs of ``make model``. The flush
+  model leaves out its own items in section 8.5. The slot model has one bank write in
   flight at a time, which the drain's eight words per record ensure.
 - AHB and status detail: refused command writes change nothing and are
   not modeled, nor the ERROR response itself, the result registers
@@ -601,3 +655,103 @@ out the following, which other checks cover.
 - BIST: the March test, ``BIST_EN`` sequencing and the bank contents
   after BIST are left out. A BIST run is a busy period that ends.
 - Clock gating, scan and the four banks' shared write-back bus.
+
+8. Flush model
+==============
+
+8.1 Contents
+------------
+
+The flush model contains the handshake of ``jpm_clock_ctrl`` as built:
+the three-stage reset synchronizers of both clocks with their
+asynchronous capture stages, the two flush level synchronizers and the
+flags that record that each side has seen the other in flush, the
+register file's ``CORE_RESET`` settling and pending bit, the sweep busy
+synchronizer, the command register, the crossing's pointers with the
+core's copy of the write pointer, the crossing's output register and the
+sweep control. One rule is one edge of one clock, and every register of
+that clock is updated from the values before the edge. A reset pin may
+be asserted or released between any two edges, and every asynchronous
+reset then acts at once. Edges of the two clocks interleave freely, so a
+synchronizer's first stage sees a changing input either before or after
+its edge.
+
+8.2 Sizes
+---------
+
+The model runs with two accepted starts and the resets of the table
+below. The constant ``CORE_FASTER`` selects the ratio of the clocks:
+with it, at least one core edge falls between two fabric edges, as at
+115 and 50 MHz; without it, either clock may make any number of edges
+while the other makes none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Resets
+     - Collision reached
+   * - ``flush_fabric``, ``flush_core``
+     - one of one domain
+     - each reset alone at any point of a start's path
+   * - ``flush_fabric_twice``, ``flush_core_twice``
+     - two of one domain
+     - a second reset in any step of the first one's handshake
+   * - ``flush_both``
+     - one of each
+     - both resets overlapping, or in either order
+
+8.3 Checks
+----------
+
+The checks are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Check
+   * - no half-written record
+     - the fabric side leaves its flush only while the core side is in
+       flush and has been since the last reset began; the core side
+       leaves its own only once the fabric side has been in flush since
+       then and has left it. These are the orders on which the data
+       checks of the message model rest
+   * - crossing
+     - the core side takes only entries that the fabric side wrote since
+       they were last taken
+   * - no command lost without ERROR
+     - a start never reaches a busy sweep control; from every state a
+       path exists on which every start accepted with no reset since has
+       run
+   * - deadlock
+     - from every reachable state a path exists on which both resets are
+       released, both sides are out of flush, ``CORE_RESET`` is clear and
+       a new start would be accepted
+
+8.4 Results
+-----------
+
+With the core clock faster than the fabric clock every run ends
+without an error. At any ratio of the clocks each run fails, with the
+three counterexamples of section 4: the core side misses a fabric flush
+that passes between two of its edges, with one reset or two, and a
+start taken as the core side enters its flush meets a second start
+accepted after ``CORE_RESET`` has cleared too early. Each is repeated in
+``+test=flush_slow`` (Dalkeith-JPM test plan, section 3.3), which fails
+on the RTL in all but the core reset case. The handshake therefore holds
+at the nominal clocks only, while the Dalkeith-JPM design plan (section
+6.4) requires it for clocks far apart.
+
+8.5 What the model leaves out
+-----------------------------
+
+The model carries commands, not records. Records, buffers, credits and
+the scoreboard are left out, and "no half-written record" is checked
+through the orders of section 8.3 that the message model's data checks
+assume. BIST starts, the bank write kept through the core's flush, test
+mode and scan are left out. Metastability is modeled only as an input
+seen before or after an edge. The crossing carries one command word per
+entry with 2-bit pointers, enough for two starts, and is never full.
+A sweep ends only after the fabric side has seen it busy, since a sweep
+lasts far longer than the synchronizers.

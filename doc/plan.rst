@@ -558,7 +558,10 @@ and it is held inactive while ``test_mode`` is 1.
 Each side waits to see the other in flush because the clocks may be far
 apart: without the wait, a fabric side on a fast clock could leave its
 flush before a slow core side had entered its own, and then write a
-buffer that the core side still owned. After a fabric reset,
+buffer that the core side still owned. The handshake is verified with
+the core clock faster than the fabric clock, as specified. With a core
+clock far slower it fails (Dalkeith-JPM test plan, section 4), and the
+RTL has not been changed for that case. After a fabric reset,
 ``STATUS.CORE_RESET`` stays set, and commands are refused, until the
 core side has left its flush.
 

@@ -7,7 +7,8 @@ Dalkeith-JPM test plan
 
 The self-checking testbench ``jpm_tb`` drives ``jpm_top`` at its ports
 only, as ``dut``. It is written from the Dalkeith-JPM interface
-specification and does not depend on the RTL's structure. Verilator
+specification and does not depend on the RTL's structure, except for
+the checks of section 3.5, which only a separate build contains. Verilator
 builds it with ``--binary --timing``, and each run is selected by a
 ``+test=NAME`` plusarg. The core clock period is taken from
 ``+period_ns`` (8.695 ns), the fabric clock runs at 20 ns with a 3.7 ns
@@ -33,6 +34,9 @@ The files are listed in the table below.
        checks and the runs, as one class
    * - ``tb/jpm_tb.sv``
      - clocks, the design and the output samples
+   * - ``tb/jpm_tb_internal.sv``
+     - checks on internal nets of the RTL (section 3.5), built only with
+       ``JPM_TB_INTERNAL`` defined
 
 1.1 Stimulus
 ------------
@@ -226,8 +230,32 @@ review.
        at steps 0, 3, 7 and 10
      - R10
 
-The eleven runs take about 20 s of CPU time together on the RTL. The
-run ``+test=workload`` prints the lines below for sign-off.
+   * - ``+test=flush``
+     - a fabric reset alone of 1, 2 and 3 cycles, a ``STATUS`` read in the
+       first cycle after the release, and 0 to 13 cycles later a
+       ``STATUS`` read, a ``SWEEP_START`` and a ``STATUS`` read back to
+       back; ``STATUS`` is 0xC0 in the first cycle, ``CORE_RESET`` falls
+       once and stays clear, and the start is refused only while it is
+       set; core reset pulses with the crossing's pointers away from 0;
+       a 2 us idle window
+     - section 2.2 of the interface specification, the mutants of
+       section 4
+   * - ``+test=flush_slow``
+     - the core clock at 1 us: ``CORE_RESET`` in each of the first eight
+       cycles after a fabric reset; a fabric reset and a core reset
+       5 ns before a core edge; two fabric resets in a row at twelve
+       points; a ``SWEEP_START`` four cycles after a fabric reset that
+       followed an accepted start, at 30 points, which must run
+       (``DUE_COUNT``)
+     - the flush model's counterexamples (section 3.3), section 6.4 of
+       the Dalkeith-JPM design plan. Fails on the RTL (section 4)
+
+Sign-off runs the first twelve, which take about 20 s of CPU time
+together on the RTL. ``+test=flush_slow`` fails on the RTL and is left
+out of the sign-off runs, because the mutation check needs every run to
+pass with no mutant on. ``make bench_internal`` runs it (section 3.5)
+and fails until the RTL is changed. The run ``+test=workload`` prints
+the lines below for sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -348,6 +376,21 @@ after a reset also checks that none was written.
      - ``reset_core``
      - as for two resets close together; a hang shows as ``CORE_RESET``
        or a busy bit that stays, or a burst that is never written
+   * - flush: start taken as the core enters its flush
+     - ``flush_slow``
+     - core clock at 1 us, an accepted ``SWEEP_START``, a fabric reset of
+       one cycle at one of 30 points, and a second ``SWEEP_START`` four
+       cycles after the release; if it is accepted, ``DUE_COUNT`` must
+       be that of its block step
+   * - flush: fabric flush between two core edges
+     - ``flush_slow``
+     - core clock at 1 us, a fabric reset and then a core reset pulse
+       asserted 5 ns before a core edge; the path must recover and take
+       four records
+   * - flush: two fabric resets in a row
+     - ``flush_slow``
+     - core clock at 1 us, the second fabric reset 0 to 1,100 ns after
+       the first one's release; ``CORE_RESET`` must clear
 
 3.4 Test mode
 -------------
@@ -377,6 +420,38 @@ test mode is left, a sweep must return every record unchanged.
 Good records and sweeps are not sent in test mode, because the interface
 specification gives the bank SRAMs no behaviour there. ``test_mode`` is
 0 in functional and memory BIST operation.
+
+3.5 Checks inside the design
+----------------------------
+
+The mutants of section 4 that no port shows are held by checks on
+internal nets of the RTL, in ``tb/jpm_tb_internal.sv``. Sign-off builds
+the bench without them, since its bench may not reach inside the design
+and its mutants are simulated on a netlist without these names.
+``make bench_internal`` builds the bench on the RTL with
+``JPM_TB_INTERNAL`` defined and runs ``workload``, ``reset_core``,
+``reset_fabric``, ``status``, ``chase``, ``flush`` and ``flush_slow``,
+each of which must end with ``BENCH PASS``. The first six pass on the
+RTL and ``flush_slow`` fails (section 4). The checks are listed in the
+table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check
+     - Rule
+   * - crossing synchronizers in a flush
+     - in the middle of every cycle of a fabric flush, the read pointer
+       and release count synchronizers are 0; in a core flush, the write
+       pointer synchronizer is 0
+   * - scoreboard clock gate
+     - no edge of the scoreboard clock while the core side is out of
+       flush, the table is empty and no allocation or close arrives
+   * - branch clocks in the idle window
+     - no edge on any branch clock of the top (scoreboard, drain, BIST,
+       register file, buffer read, write and BIST ports) in the idle
+       windows of ``workload`` and ``flush``
 
 4. Limits
 =========
@@ -415,33 +490,60 @@ a third survivor over all modules, the last row of the table.
        does not return.
    * - crossing, fabric-side synchronizer of read pointer bit 2, output
        flip-flop without reset
-     - No port shows it, so no test is added. The fabric-side flush that
-       resets the synchronizer falls just after a fabric edge and stays
-       low through at least the next three. The mutant keeps its old
-       value only until the first of them, when it loads the first
-       stage, which the flush has already cleared. In that one cycle the
-       pointer reaches only the crossing's room check, and the same
-       flush holds ``s_axis_tready`` and command acceptance at 0. Only
-       ``test_mode`` rising could end the flush before that edge, and
-       the interface specification gives the write-back path no
-       behaviour for that case.
+     - No port shows it (the reason is unchanged: the flush gates every
+       user of the pointer until the first edge, where the mutant loads
+       the cleared first stage). Caught by the check of the crossing
+       synchronizers (section 3.5) in ``flush``, ``reset_core`` and
+       ``reset_fabric``: the synchronizer holds 0100 in the first cycle
+       of a fabric flush. Sign-off's draw still counts it a survivor.
    * - scoreboard branch clock gate, the term for live entries
        (``tail != head``) stuck at 1
-     - No port shows it, so no test is added. The gate then also opens
-       while the table is empty. Every scoreboard register changes only
-       on an allocation or a close, which open the gate themselves, or on
-       a drain take or a release, and an empty table has nothing to
-       drain or release. A bank reports ``wb_done`` two core edges after
-       it registers ``wb_valid``, so a write in flight when a flush
-       begins reports while the scoreboard is still held in reset, for
-       at least three core edges. The open gate therefore clocks only
-       registers that keep their value, which changes power alone. That
-       power is part of the idle figure of the idle and peak power
-       script (Dalkeith-JPM design plan, section 12).
+     - No port shows it, since only idle power changes. Caught by the
+       scoreboard clock gate check (section 3.5) in every run, and by the
+       idle window check in ``workload``. Sign-off's draw still counts
+       it a survivor.
    * - clock control, the fabric view of the core flush
        (``core_flush_seen_n``), the ``fabric_rst_n`` term stuck at 1
-     - Survives the bench in the sign-off of run 12. It has not been
-       analysed yet and has no test. The fabric side's core flush is
-       then not asserted by a fabric reset alone, so the test to add is
-       an access on the fabric side in the first cycles after a fabric
-       reset alone ends.
+     - Not caught, and no correct test can catch it. At the nominal
+       clocks the core side enters its flush within one core cycle of a
+       fabric reset, before the fabric view is sampled, so the mutant
+       changes no port; ``flush`` passes on it. With the core clock
+       slower than about three fabric cycles the RTL clears
+       ``CORE_RESET`` before the core side has even entered its flush,
+       and the mutant keeps it set until the core side has left its
+       flush, as section 2.1 of the interface specification requires.
+       ``flush_slow`` fails on the RTL there and passes on the mutant.
+
+The mutation check of sign-off with ``+test=flush`` added gives 28 of 30
+over all modules and 19 of 20 in control logic, with the same three
+survivors as in run 12. The figures of section 3.5 were seen on copies
+of the RTL with each mutation applied, outside the repository.
+
+The RTL misses the specification in the cases below, all with a core
+clock far slower than the fabric clock, which the Dalkeith-JPM design
+plan (section 6.4) says the handshake must allow. ``+test=flush_slow``
+fails on each of them. They come from the flush model (Dalkeith-JPM
+protocol models, section 4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome on the RTL
+   * - ``STATUS`` after a fabric reset, core clock at 1 us
+     - ``CORE_RESET`` reads 1 in only the first 3 of 8 cycles, and
+       ``STATUS`` then reads 0x80 with ``s_axis_tready`` low
+   * - a reset 5 ns before a core edge, core clock at 1 us
+     - the fabric flush passes between two core edges, the core side
+       never sees it and stays in flush: ``CORE_RESET`` stays 1 and the
+       records sent are never written (fabric reset; the core reset case
+       recovered at the tested phase)
+   * - two fabric resets in a row, core clock at 1 us
+     - ``CORE_RESET`` stays 1 at 2 of 12 points, for the same reason
+   * - ``SWEEP_START`` after a fabric reset that met a start in the
+       crossing
+     - the start is accepted while the core side runs the first one,
+       and reaches the sweep control while it is busy
+       (``jpm_sweep_ctrl`` assertion ``a_start_idle``), so an accepted
+       command is lost

@@ -29,6 +29,19 @@ MODEL_MESSAGE_RUNS := \
   messages_traffic:jpm_messages.m:PARTICLES=2,RESETS=0:pass \
   messages_resets:jpm_messages.m:PARTICLES=1,RESETS=1,FIFO_DEPTH=2:pass
 
+# The flush runs with CORE_FASTER=false let the core clock run at any
+# ratio to the fabric clock. They fail on the handshake as built (Dalkeith-JPM
+# protocol models, section 4) and stay in until it is changed.
+MODEL_FLUSH_RUNS := \
+  flush_fabric:jpm_flush.m:FABRIC_RESETS=1,CORE_RESETS=0,CORE_FASTER=true:pass \
+  flush_core:jpm_flush.m:FABRIC_RESETS=0,CORE_RESETS=1,CORE_FASTER=true:pass \
+  flush_fabric_twice:jpm_flush.m:FABRIC_RESETS=2,CORE_RESETS=0,CORE_FASTER=true:pass \
+  flush_core_twice:jpm_flush.m:FABRIC_RESETS=0,CORE_RESETS=2,CORE_FASTER=true:pass \
+  flush_both:jpm_flush.m:FABRIC_RESETS=1,CORE_RESETS=1,CORE_FASTER=true:pass \
+  flush_fabric_any_ratio:jpm_flush.m:FABRIC_RESETS=1,CORE_RESETS=0,CORE_FASTER=false:pass \
+  flush_core_any_ratio:jpm_flush.m:FABRIC_RESETS=0,CORE_RESETS=1,CORE_FASTER=false:pass \
+  flush_both_any_ratio:jpm_flush.m:FABRIC_RESETS=1,CORE_RESETS=1,CORE_FASTER=false:pass
+
 MODEL_FAULT_RUNS := \
   slots_fault1:jpm_slots.m:ADDRESSES=5,WATCH_RHYTHM=false,FAULT=1:output_register_overwritten \
   slots_fault2:jpm_slots.m:FAULT=2:sweep_ended_with_a_particle_not_sent \
@@ -41,7 +54,11 @@ MODEL_FAULT_RUNS := \
   messages_fault5:jpm_messages.m:PARTICLES=1,RESETS=1,FAULT=5:sweep_pending_only_for_a_sweep \
   messages_fault6:jpm_messages.m:RESETS=0,FAULT=6:BIST_start_with_the_write-back_path_in_use \
   messages_fault7:jpm_messages.m:PARTICLES=1,RESETS=1,FAULT=7:core_leaves_its_flush_before_the_fabric \
-  messages_fault8:jpm_messages.m:PARTICLES=1,RESETS=1,FAULT=8:bank_write_is_still_in_flight
+  messages_fault8:jpm_messages.m:PARTICLES=1,RESETS=1,FAULT=8:bank_write_is_still_in_flight \
+  flush_fault1:jpm_flush.m:FABRIC_RESETS=1,CORE_FASTER=true,FAULT=1:core_side_leaves_its_flush_before \
+  flush_fault2:jpm_flush.m:FABRIC_RESETS=1,COMMANDS=0,CORE_FASTER=true,FAULT=2:core_side_leaves_its_flush_before \
+  flush_fault3:jpm_flush.m:FABRIC_RESETS=1,CORE_FASTER=true,FAULT=3:sweep_start_lost \
+  flush_fault4:jpm_flush.m:FABRIC_RESETS=1,COMMANDS=1,CORE_FASTER=true,FAULT=4:holds_no_new_command
 
 # ----------------------------------------------------------------------
 # Runner
@@ -102,11 +119,11 @@ export model_runner
 # Targets
 # ----------------------------------------------------------------------
 
-.PHONY: model model-slots model-messages model-faults
+.PHONY: model model-slots model-messages model-flush model-faults
 
-model: model-slots model-messages model-faults  ## Murphi models and their seeded faults
+model: model-slots model-messages model-flush model-faults  ## Murphi models and their seeded faults
 
-model-slots model-messages model-faults: model-%:
+model-slots model-messages model-flush model-faults: model-%:
 	@mkdir -p $(MODEL_OUT)
 	@eval "$$model_runner"; \
 	failed=0; \
@@ -117,4 +134,5 @@ model-slots model-messages model-faults: model-%:
 
 MODEL_RUNS_slots    = $(MODEL_SLOT_RUNS)
 MODEL_RUNS_messages = $(MODEL_MESSAGE_RUNS)
+MODEL_RUNS_flush    = $(MODEL_FLUSH_RUNS)
 MODEL_RUNS_faults   = $(MODEL_FAULT_RUNS)

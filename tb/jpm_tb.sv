@@ -159,6 +159,16 @@ module jpm_tb;
     copy_fabric_outputs();
 
   // ===================================================================
+  // Checks inside the design
+  // ===================================================================
+
+  // Built only for runs on the RTL, since a netlist has none of the
+  // names that these checks read
+`ifdef JPM_TB_INTERNAL
+  jpm_tb_internal internal (.bus(bus));
+`endif
+
+  // ===================================================================
   // Tests
   // ===================================================================
 

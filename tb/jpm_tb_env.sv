@@ -80,6 +80,7 @@ package jpm_tb_env;
     endfunction
 
     function void finish_run();
+      error_count += bus.internal_errors;
       if (error_count == 0)
         $display("BENCH PASS");
       else
@@ -1344,7 +1345,9 @@ package jpm_tb_env;
       // Idle: clocks only
       fabric_cycles(10);
       idle_start = $realtime;
+      bus.idle_window = 1'b1;
       #3000;
+      bus.idle_window = 1'b0;
       idle_end = $realtime;
       if (bus.lane_valid != 4'h0 || !stream_idle())
         fail("traffic during the idle window");
@@ -2773,6 +2776,280 @@ package jpm_tb_env;
       end
     endtask
 
+    // ===================================================================
+    // Test: the first cycles after a reset
+    // ===================================================================
+
+    // Two records since the last flush leave the crossing's pointers at
+    // 4 and the release count at 2, so no synchronizer of the crossing is
+    // at its reset value when the next flush begins.
+    task records_since_flush();
+      send_record(particle_index(1, 300), random_record(reg_block_time), 0);
+      send_record(particle_index(2, 301), random_record(reg_block_time), 0);
+      wait_written(2000);
+    endtask
+
+    // Fabric reset alone of width cycles. The first transfer after the
+    // release reads STATUS, and delay cycles later a STATUS read, a
+    // SWEEP_START and a STATUS read follow back to back. CORE_RESET must
+    // read 1 in the first cycle, fall once and stay clear, and the start
+    // must be refused only while it is set. Returns whether it was taken.
+    task fabric_reset_first_cycles(int width, int delay, output bit accepted);
+      logic [31:0] first;
+      logic [31:0] status_before;
+      logic [31:0] status_after;
+      bit          error;
+
+      records_since_flush();
+      fabric_reset_assert();
+      fabric_cycles(width - 1);
+      ahb_claim();
+      transfer_add(1'b0, REG_STATUS, '0);
+      release_fabric_first = 1'b1;
+      ahb_run();
+      first = transfer_rdata[0];
+      fabric_cycles(delay);
+      ahb_claim();
+      transfer_add(1'b0, REG_STATUS, '0);
+      transfer_add(1'b1, REG_COMMAND, 32'h1);
+      transfer_add(1'b0, REG_STATUS, '0);
+      ahb_run();
+      status_before = transfer_rdata[0];
+      error         = transfer_error[1];
+      status_after  = transfer_rdata[2];
+      accepted      = !error;
+
+      if (first != 32'h0000_00C0)
+        fail($sformatf("STATUS in the first cycle after a fabric reset of %0d cycles is %h, expected 000000c0", width, first));
+      if (!status_before[CORE_RESET] && status_after[CORE_RESET])
+        fail($sformatf("CORE_RESET set again %0d cycles after a fabric reset: STATUS %h, then %h", delay, status_before, status_after));
+      if (error && !status_before[CORE_RESET])
+        fail($sformatf("SWEEP_START refused %0d cycles after a fabric reset, with STATUS %h just before", delay, status_before));
+      if (!error && (status_after[CORE_RESET] || !status_after[SWEEP_BUSY]))
+        fail($sformatf("SWEEP_START accepted %0d cycles after a fabric reset, then STATUS %h", delay, status_after));
+
+      if (accepted) begin
+        sweep_begin(reg_block_time, reg_block_step, transfer_address_time[1]);
+        sweep_wait(4000, 1'b1);
+      end
+      path_recovers($sformatf("fabric reset of %0d cycles, start %0d cycles after it", width, delay));
+    endtask
+
+    task test_flush();
+      bit accepted;
+      int refused;
+      int taken;
+
+      bring_up();
+      load_bank_range(0, 64, 12'd0, 0);
+      expect_known = 4 * 64;
+
+      // Fabric reset alone, at every cycle of CORE_RESET's fall
+      for (int width = 1; width <= 3; width++) begin
+        refused = 0;
+        taken   = 0;
+        for (int delay = 0; delay < 14; delay++) begin
+          fabric_reset_first_cycles(width, delay, accepted);
+          if (accepted)
+            taken++;
+          else
+            refused++;
+        end
+        note($sformatf("fabric reset of %0d cycles: SWEEP_START refused at %0d and accepted at %0d of 14 delays", width, refused, taken));
+        if (refused == 0 || taken == 0)
+          fail($sformatf("the starts after a fabric reset of %0d cycles did not meet both values of CORE_RESET", width));
+      end
+
+      // Core reset alone with the crossing's pointers away from 0
+      for (int pulse = 0; pulse < 3; pulse++) begin
+        records_since_flush();
+        core_reset_pulse(5.0 + 40.0 * pulse);
+        path_recovers($sformatf("core reset of %0.0f ns", 5.0 + 40.0 * pulse));
+      end
+
+      // Idle window, every branch clock stopped
+      fabric_cycles(10);
+      bus.idle_window = 1'b1;
+      #2000;
+      bus.idle_window = 1'b0;
+      if (bus.lane_valid != 4'h0 || !stream_idle())
+        fail("traffic during the idle window");
+      sweep_run();
+    endtask
+
+    // ===================================================================
+    // Test: fabric reset with a slow core clock
+    // ===================================================================
+
+    // With the core clock at 1 us the core side enters its flush long
+    // after a fabric reset of one to three cycles has ended (Dalkeith-JPM
+    // design plan, section 6.4). It needs two to three core cycles to act
+    // on the reset, so STATUS must show CORE_RESET in each of the first
+    // eight cycles after the release.
+    task slow_core_status();
+      real nominal_period;
+      int  shown;
+
+      nominal_period = bus.core_period;
+      for (int width = 1; width <= 3; width++) begin
+        bus.core_period = 1000.0;
+        core_cycles(1);
+        fabric_reset_assert();
+        fabric_cycles(width - 1);
+        ahb_claim();
+        for (int transfer = 0; transfer < MAX_TRANSFERS; transfer++)
+          transfer_add(1'b0, REG_STATUS, '0);
+        release_fabric_first = 1'b1;
+        ahb_run();
+        shown = 0;
+        for (int transfer = 0; transfer < MAX_TRANSFERS; transfer++)
+          if (transfer_rdata[transfer][CORE_RESET])
+            shown++;
+        if (shown != MAX_TRANSFERS)
+          fail($sformatf("core clock at 1 us: STATUS shows CORE_RESET in only %0d of the first %0d cycles after a fabric reset of %0d cycles (last read %h)",
+                         shown, MAX_TRANSFERS, width, transfer_rdata[MAX_TRANSFERS - 1]));
+        core_cycles(6);
+        bus.core_period = nominal_period;
+        path_recovers($sformatf("fabric reset of %0d cycles with the core clock at 1 us", width));
+      end
+    endtask
+
+    // Two fabric resets in a row with the core clock at 1 us, the second
+    // at one of twelve points of the first one's handshake. The core side
+    // leaves its flush only after it has seen the fabric side in flush,
+    // and the second flush can be shorter than a core cycle. A design
+    // that hangs is freed by a core reset, so that the next point runs.
+    task slow_core_two_resets();
+      real nominal_period;
+      int  hung;
+      bit  back;
+
+      nominal_period = bus.core_period;
+      hung           = 0;
+      for (int point = 0; point < 12; point++) begin
+        bus.core_period = 1000.0;
+        core_cycles(1);
+        fabric_reset_assert();
+        fabric_reset_release();
+        #(100.0 * point);
+        fabric_reset_assert();
+        fabric_reset_release();
+        core_cycles(6);
+        bus.core_period = nominal_period;
+        core_side_back(200, back);
+        if (!back) begin
+          hung++;
+          core_reset_pulse(20.0);
+        end
+        path_recovers($sformatf("two fabric resets %0.0f ns apart with the core clock at 1 us", 100.0 * point));
+      end
+      if (hung > 0)
+        fail($sformatf("two fabric resets in a row with the core clock at 1 us: CORE_RESET stayed set at %0d of 12 points", hung));
+    endtask
+
+    task core_side_back(int limit_cycles, output bit back);
+      logic [31:0] status;
+      real         started;
+      started = $realtime;
+      read_status(status);
+      while (status[CORE_RESET] && $realtime - started <= limit_cycles * FABRIC_PERIOD)
+        read_status(status);
+      back = !status[CORE_RESET];
+    endtask
+
+    // One reset alone, asserted 5 ns before a core edge with the core
+    // clock at 1 us. The core side enters its flush at that edge, before
+    // the fabric side has entered its own, and the fabric side's whole
+    // flush can then pass between two core edges. Four records must then
+    // be taken and written. A design that hangs is freed by a second core
+    // reset, so that the next case runs.
+    task slow_core_missed_flush();
+      real nominal_period;
+      int  sent [$];
+
+      nominal_period = bus.core_period;
+      for (int kind = 0; kind < 2; kind++) begin
+        bus.core_period = 1000.0;
+        @(posedge bus.core_clk);
+        #(bus.core_period - 5.0);
+        if (kind == 0) begin
+          fabric_reset_apply();
+          fabric_reset_release();
+        end else begin
+          bus.core_rst_n = 1'b0;
+          -> bus.inputs_written;
+          #3.0;
+          core_reset_end();
+        end
+        core_cycles(3);
+        bus.core_period = nominal_period;
+        path_recovers($sformatf("%0s reset 5 ns before a core edge with the core clock at 1 us", kind == 0 ? "fabric" : "core"));
+        sent.delete();
+        for (int entry = 0; entry < 4; entry++)
+          sent.push_back(particle_index(entry, 320 + kind));
+        resend_and_confirm(sent, reg_block_time);
+        core_reset_pulse(20.0);
+        path_recovers("core reset after a slow core case");
+      end
+    endtask
+
+    // A sweep start is accepted with the core clock at 1 us, and a fabric
+    // reset of one cycle follows at one of 30 points. The first start may
+    // run or not, but a start accepted four cycles after the release must
+    // run, which DUE_COUNT shows: the first start has block step 10, at
+    // which every record is due, and the second block step 0. The lanes
+    // are not checked here, since either start may be the one that runs.
+    task slow_core_second_start(int level_zero);
+      real         nominal_period;
+      logic [31:0] status;
+      logic [31:0] due_count;
+      bit          error;
+
+      nominal_period = bus.core_period;
+      monitors_on    = 1'b0;
+      for (int point = 0; point < 30; point++) begin
+        set_block(12'd1024, 4'd10);
+        bus.core_period = 1000.0;
+        core_cycles(1);
+        #(103.0 * point);
+        ahb_write(REG_COMMAND, 32'h1, error);
+        if (error)
+          fail("SWEEP_START refused with the design idle");
+        #(100.0 * point);
+        fabric_reset_assert();
+        fabric_reset_release();
+        fabric_cycles(4);
+        command_and_status(32'h1, error, status);
+        core_cycles(6);
+        bus.core_period = nominal_period;
+        wait_core_side(200);
+        wait_idle_status(8000);
+        if (!error) begin
+          ahb_read(REG_DUE_COUNT, due_count);
+          if (due_count != 32'(level_zero))
+            fail($sformatf("point %0d: SWEEP_START accepted 4 cycles after a fabric reset (STATUS %h) did not run: DUE_COUNT %0d, expected %0d",
+                           point, status, due_count, level_zero));
+        end
+        path_recovers($sformatf("point %0d of a fabric reset after a SWEEP_START with the core clock at 1 us", point));
+      end
+      monitors_on = 1'b1;
+    endtask
+
+    task test_flush_slow();
+      int level_zero;
+
+      bring_up();
+      load_bank_range(0, BANK_DEPTH, 12'd1024, 0);
+      level_zero = 0;
+      for (int index = 0; index < PARTICLES; index++)
+        if (content_value[index][0][LEVEL_LSB +: 4] == 4'd0)
+          level_zero++;
+      slow_core_status();
+      slow_core_missed_flush();
+      slow_core_two_resets();
+      slow_core_second_start(level_zero);
+    endtask
+
     // =================================================================
     // Main
     // =================================================================
@@ -2820,6 +3097,8 @@ package jpm_tb_env;
         "chase":        test_chase();
         "buffers":      test_buffers();
         "overdue":      test_overdue();
+        "flush":        test_flush();
+        "flush_slow":   test_flush_slow();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
       note($sformatf("%0d good and %0d void records accepted, %0d sweeps", good_records, void_records, sweep_number));

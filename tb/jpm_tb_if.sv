@@ -64,4 +64,11 @@ interface jpm_tb_if;
   logic         ahb_hreadyout;
   logic         ahb_hresp;
 
+  // ===================================================================
+  // Checks inside the design
+  // ===================================================================
+
+  bit           idle_window     = 1'b0;
+  int           internal_errors = 0;
+
 endinterface

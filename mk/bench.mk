@@ -1,0 +1,15 @@
+# ----------------------------------------------------------------------
+# bench.mk    testbench runs with checks on internal nets
+# ----------------------------------------------------------------------
+
+# Runs that reach the checks of tb/jpm_tb_internal.sv: the flushes of
+# both resets, the idle window and every scoreboard position. flush_slow
+# fails on the RTL as it stands (test plan, section 4).
+BENCH_INTERNAL_RUNS ?= workload reset_core reset_fabric status chase flush flush_slow
+
+.PHONY: bench_internal
+
+bench_internal: ## testbench on the RTL with its checks on internal nets
+	CHECK_THREADS=$(CHECK_THREADS) CHECK_TIMEOUT=$(CHECK_TIMEOUT) \
+	  BENCH_INTERNAL_OUT=$(or $(BENCH_INTERNAL_OUT),build/checks/bench_internal) \
+	  BENCH_INTERNAL_RUNS="$(BENCH_INTERNAL_RUNS)" scripts/bench_internal.sh
