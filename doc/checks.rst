@@ -241,9 +241,12 @@ through its Liberty view. ``scripts/flat_timing.sh`` times the top with
 the four routed banks as one design in OpenSTA (``sta``). The top's
 final netlist and the bank's final netlist are linked as ``jpm_top``,
 so ``u_bank0`` to ``u_bank3`` are each timed through the bank's own
-cells. The top's SPEF is read once and the bank's SPEF once for each
-instance (``read_spef -path u_bankN``). The bank's Liberty view is not
-read.
+cells. Each corner has its own extraction of each level
+(``6_final_CORNER.spef``, section 5.6). The session's SPEF files are
+read into one set named after the corner, the top's once and the
+bank's once for each instance (``read_spef -name CORNER -path
+u_bankN``), and the corner's scene is then defined on that set. The
+bank's Liberty view is not read.
 
 Each mode and corner is a session of its own, so that only one corner
 is loaded at a time. Two sessions run side by side. The libraries of
@@ -304,6 +307,9 @@ named ``flat_NAME_MODE_CORNER`` with the value in ns.
      - worst slack of the scoreboard check, from ``sb_req`` or
        ``sb_addr`` out of a bank to ``sb_hold`` back into one (func
        and mbist)
+   * - ``bank_setup_ns``, ``bank_hold_ns``
+     - worst slack of a path that ends inside a bank, from the top or
+       from the bank itself
    * - ``u_bankN_latency_offset_ns``
      - mean clock latency of the bank's registers less that of the
        top's registers
@@ -318,8 +324,11 @@ annotation counts, the register that each clock's port budgets count
 from, a table of worst slacks, and the clock latency of the registers
 and SRAMs of each level (mean, earliest and latest). It then gives the
 ten worst setup and hold paths of each path group, one path through
-each of the three worst pins into and out of the banks, and the worst
-scoreboard check, all with the clock paths expanded.
+each of the three worst pins into and out of the banks, the worst
+scoreboard check and the worst setup path that ends inside a bank, all
+with the clock paths expanded. The bank signs off alone with 0.001 ns
+of setup slack, so its own paths are reported even where the top's
+paths are worse.
 
 5.2 Pass and fail
 -----------------
@@ -334,22 +343,22 @@ The check fails when any of the following holds in any session:
   cell or module that is not found,
 - an instance has no Liberty cell, or a bank instance is not linked to
   the bank's netlist,
-- no path crosses the bank boundary, or no scoreboard check is timed
-  in func or mbist,
+- no path crosses the bank boundary, no path ends inside a bank, or
+  no scoreboard check is timed in func or mbist,
 - the session exits with an error, or does not finish within
   ``CHECK_TIMEOUT`` (900 s).
 
-A netlist or SPEF that is missing fails the check before any session
-starts. Drivers with no load (the clock tree's dummy loads and unused
+A netlist or SPEF that is missing, or a corner without a SPEF of
+each level, fails the check before any session starts. No level falls
+back to another corner's SPEF. Drivers with no load (the clock tree's dummy loads and unused
 input ports) need no parasitics and are only counted.
 
 5.3 Not covered
 ---------------
 
 The run judges slack only. Slew, capacitance, fanout and pulse width
-are left to each level's sign-off. The flow extracts once, and the
-script notes when one SPEF serves every corner. The sign-off command's
-extractions of each corner can be given instead (section 5.5). Coupling
+are left to each level's sign-off. The script notes when one SPEF is
+given for every corner. Coupling
 capacitance is grounded as the timer reads it, with no crosstalk. The
 latency offsets count registers only. Clock gates are not sinks, and
 the SRAMs are listed apart in the report.
@@ -400,6 +409,66 @@ its own extraction for each corner, finds met. The scoreboard check
 through the banks has 0.139 ns of setup slack at slow (run 11: -0.456
 ns). The banks' clock latency lies between 0.329 and 0.025 ns below the
 top's mean over all modes and corners.
+
+With each corner's own extraction of both levels (section 5.6) on the
+same netlists, the hold miss is gone and the check fails on setup at
+the slow corner. Its worst slacks in ns are given below, with those of
+the paths that end inside a bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+     - Bank endpoints, setup
+     - Bank endpoints, hold
+   * - func, mbist
+     - slow
+     - -0.277
+     - 0.022
+     - -0.277
+     - 0.147
+   * - func, mbist
+     - typ
+     - 1.950
+     - 0.039
+     - 1.950
+     - 0.108
+   * - func, mbist
+     - fast
+     - 2.547
+     - 0.036
+     - 3.044
+     - 0.080
+   * - shift
+     - slow
+     - 3.075
+     - 0.022
+     - 30.800
+     - 0.224
+   * - shift
+     - typ
+     - 3.837
+     - 0.039
+     - 32.872
+     - 0.128
+   * - shift
+     - fast
+     - 4.255
+     - 0.005
+     - 33.981
+     - 0.080
+
+The setup miss is the scoreboard check, from ``sb_addr[7]`` of
+``u_bank0`` through the top's scoreboard to ``A_MEN`` of the bank's
+``u_sram2``, which had 0.139 ns of slack on the nominal extraction. It
+is also the worst path into a bank in func and mbist at slow. At typ
+and fast the worst path into a bank ends at
+``u_bank1/u_lane.fa_data[1]``, and in shift at slow inside a bank's
+predictor. The fault run passed, each of its five bad inputs failing
+for its own reason.
 
 The first figures below come from a development run, before the top
 was routed.
@@ -524,8 +593,9 @@ development netlists and in func at the fast corner.
 5.5 Variables
 -------------
 
-``make check_flat_timing`` takes the final netlists and SPEF of the
-flow by default. The variables below select other files.
+``make check_flat_timing`` takes the final netlists and each corner's
+extraction of the ECO variant of both levels by default. The variables
+below select other files.
 
 .. list-table::
    :header-rows: 1
@@ -534,11 +604,10 @@ flow by default. The variables below select other files.
      - Default
    * - ``FLAT_TOP_NETLIST``, ``FLAT_BANK_NETLIST``
      - ``6_final.v`` of each level
-   * - ``FLAT_TOP_SPEF``, ``FLAT_BANK_SPEF``
-     - ``6_final.spef`` of each level
    * - ``FLAT_TOP_SPEF_SLOW``, ``_FAST``, ``_TYP``, and the same for
        ``FLAT_BANK_SPEF``
-     - the level's one SPEF, for a sign-off extraction of each corner
+     - ``6_final_slow.spef``, ``6_final_fast.spef`` and
+       ``6_final_typ.spef`` of each level
    * - ``FLAT_MODES``, ``FLAT_CORNERS``
      - ``func shift mbist`` and ``slow fast typ``
    * - ``FLAT_JOBS``
@@ -546,9 +615,9 @@ flow by default. The variables below select other files.
    * - ``FLAT_UNANNOTATED_MAX``
      - 0
 
-``make check_flat_timing_fault`` runs func at the fast corner on four
+``make check_flat_timing_fault`` runs func at the fast corner on five
 bad inputs, each of which must fail for its own reason: the top's SPEF
-missing, a bank netlist with a cell of an unknown type, a bank netlist
+missing, the bank's SPEF of the corner not given, a bank netlist with a cell of an unknown type, a bank netlist
 whose 102 clock tree buffers are swapped for delay cells
 (``sg13g2_dlygate4sd3_1``), and a func SDC with a pin that does not
 exist. The slowed clock demonstrates a timing failure only where
@@ -558,6 +627,65 @@ The script can also be tried on a top that is not routed yet.
 ``FLAT_DEV_TOP_DB`` names a placed database, from which the top's
 netlist is written and its parasitics estimated from placement. Such a
 run gives figures but never passes, and make never sets it.
+
+5.6 Extraction of each corner
+-----------------------------
+
+``make bank_extract`` and ``make top_extract`` extract the level's
+``6_final.odb`` of ``FLOW_VARIANT`` once for each corner, in a session
+of its own (``flow/lib/extract_corners.tcl``, 8 threads), and write
+``6_final_slow.spef``, ``6_final_typ.spef`` and ``6_final_fast.spef``
+beside it. They must run after the level's final stage or ECO, and
+before ``bank_views`` at ``FLOW_STAGE=6_final``, which reads the
+corner's own SPEF.
+
+Every corner is extracted with the platform's rules, as the flow's
+``6_final.spef`` is, and its capacitance is then scaled as given below.
+This is the sign-off command's own extraction of each corner, so the
+flat run and each level's sign-off time the same parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - RC
+     - Capacitance factor
+   * - slow
+     - max
+     - 1.12
+   * - typ
+     - nominal
+     - 1.00
+   * - fast
+     - min
+     - 0.88
+
+The factors are the spread of the kit's OpenRCX rule sets for LibreLane
+(``max``, ``nom`` and ``min``). Their headers name no corner. The max
+set has 10 to 15% more capacitance and 17% more resistance than the
+nominal set, so max is the slow corner's RC. The sets themselves were
+not used, because OpenRCX reads 2.7 times the platform's capacitance
+from the nominal set. With the max set at slow, func missed setup by
+8.24 ns and hold by 1.20 ns.
+
+The wall times of the extraction of run 12's ECO databases, with the
+top's flow running beside them, are given below in seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - slow
+     - typ
+     - fast
+   * - bank
+     - 9
+     - 11
+     - 12
+   * - top
+     - 22
+     - 21
+     - 20
 
 6. Memory BIST on the final netlists
 ====================================

@@ -9,20 +9,17 @@
 FLAT_TOP_RESULTS  ?= build/flow/jpm_top/results/ihp-sg13g2/jpm_top/eco
 FLAT_BANK_RESULTS ?= build/flow/jpm_bank/results/ihp-sg13g2/jpm_bank/eco
 
-# Final netlists and extractions. The flow extracts once (6_final.spef),
-# and sign-off once for each corner (parasitics/CORNER.spef): set the
-# per-corner variables to use the latter.
+# Final netlists and each corner's extraction, as bank_extract and
+# top_extract write them
 FLAT_TOP_NETLIST   ?= $(FLAT_TOP_RESULTS)/6_final.v
-FLAT_TOP_SPEF      ?= $(FLAT_TOP_RESULTS)/6_final.spef
-FLAT_TOP_SPEF_SLOW ?= $(FLAT_TOP_SPEF)
-FLAT_TOP_SPEF_FAST ?= $(FLAT_TOP_SPEF)
-FLAT_TOP_SPEF_TYP  ?= $(FLAT_TOP_SPEF)
+FLAT_TOP_SPEF_SLOW ?= $(FLAT_TOP_RESULTS)/6_final_slow.spef
+FLAT_TOP_SPEF_FAST ?= $(FLAT_TOP_RESULTS)/6_final_fast.spef
+FLAT_TOP_SPEF_TYP  ?= $(FLAT_TOP_RESULTS)/6_final_typ.spef
 
 FLAT_BANK_NETLIST   ?= $(FLAT_BANK_RESULTS)/6_final.v
-FLAT_BANK_SPEF      ?= $(FLAT_BANK_RESULTS)/6_final.spef
-FLAT_BANK_SPEF_SLOW ?= $(FLAT_BANK_SPEF)
-FLAT_BANK_SPEF_FAST ?= $(FLAT_BANK_SPEF)
-FLAT_BANK_SPEF_TYP  ?= $(FLAT_BANK_SPEF)
+FLAT_BANK_SPEF_SLOW ?= $(FLAT_BANK_RESULTS)/6_final_slow.spef
+FLAT_BANK_SPEF_FAST ?= $(FLAT_BANK_RESULTS)/6_final_fast.spef
+FLAT_BANK_SPEF_TYP  ?= $(FLAT_BANK_RESULTS)/6_final_typ.spef
 
 FLAT_MODES           ?= func shift mbist
 FLAT_CORNERS         ?= slow fast typ
@@ -54,7 +51,7 @@ check_flat_timing: ## flat timing of the routed top and banks, every mode and co
 # absorb.
 FLAT_FAULT = build/flat/fault
 
-check_flat_timing_fault: ## flat timing must fail on a missing SPEF, an unknown cell, a slowed bank clock and an unmatched SDC name
+check_flat_timing_fault: ## flat timing must fail on a missing or unset SPEF, an unknown cell, a slowed bank clock and an unmatched SDC name
 	rm -rf $(FLAT_FAULT)
 	mkdir -p $(FLAT_FAULT)/sdc
 	sed -E 's/^ sg13g2_buf_[0-9]+ (clkbuf_)/ sg13g2_dlygate4sd3_1 \1/' $(FLAT_BANK_NETLIST) >$(FLAT_FAULT)/slow_clock.v
@@ -63,6 +60,7 @@ check_flat_timing_fault: ## flat timing must fail on a missing SPEF, an unknown 
 	echo 'set_case_analysis 0 [get_pins u_scoreboard/no_such_pin]' >>$(FLAT_FAULT)/sdc/func.sdc
 	@set -u; failed=0; \
 	for fault in "missing top SPEF|FLAT_TOP_SPEF_FAST=$(FLAT_FAULT)/none.spef|file $(FLAT_FAULT)/none.spef not found" \
+	             "unset bank SPEF|FLAT_BANK_SPEF_FAST=|no bank SPEF for the fast corner" \
 	             "unknown cell|FLAT_BANK_NETLIST=$(FLAT_FAULT)/unknown_cell.v|sg13g2_buf_99" \
 	             "slowed bank clock|FLAT_BANK_NETLIST=$(FLAT_FAULT)/slow_clock.v|FLAT FAIL: (setup|hold) slack" \
 	             "unmatched SDC name|FLAT_SDC_DIR=$(FLAT_FAULT)/sdc|no_such_pin"; do \

@@ -27,14 +27,12 @@ SESSIONS=$OUT/sessions
 rm -rf "$SESSIONS" "$OUT/flat_timing.rpt"
 mkdir -p "$SESSIONS"
 
-# SPEF of one level at one corner: FLAT_<LEVEL>_SPEF_<CORNER>, else the
-# level's one SPEF for every corner
+# SPEF of one level at one corner, FLAT_<LEVEL>_SPEF_<CORNER>
 spef_of() {
   local level=$1
   local corner=$2
   local name="FLAT_${level}_SPEF_${corner^^}"
-  local single="FLAT_${level}_SPEF"
-  echo "${!name:-${!single:-}}"
+  echo "${!name:-}"
 }
 
 # ======================================================================
@@ -61,8 +59,9 @@ write_verilog $dev/jpm_top.v
 EOF
   run_logged "$dev/estimate.log" openroad -no_init -no_splash -threads 1 -exit "$dev/estimate.tcl"
   TOP_NETLIST=$dev/jpm_top.v
-  export FLAT_TOP_SPEF=$dev/jpm_top.spef
-  unset FLAT_TOP_SPEF_SLOW FLAT_TOP_SPEF_FAST FLAT_TOP_SPEF_TYP
+  export FLAT_TOP_SPEF_SLOW=$dev/jpm_top.spef
+  export FLAT_TOP_SPEF_FAST=$dev/jpm_top.spef
+  export FLAT_TOP_SPEF_TYP=$dev/jpm_top.spef
   echo "$CHECK_NAME: development run, top netlist and estimated parasitics from $DEV_TOP_DB"
 fi
 
@@ -84,7 +83,7 @@ for corner in $CORNERS; do
   esac
   for level in TOP BANK; do
     spef=$(spef_of $level "$corner")
-    [ -n "$spef" ] || check_fail "no ${level,,} SPEF for the $corner corner (FLAT_${level}_SPEF or FLAT_${level}_SPEF_${corner^^})"
+    [ -n "$spef" ] || check_fail "no ${level,,} SPEF for the $corner corner (FLAT_${level}_SPEF_${corner^^})"
     need_file "$spef"
   done
 done

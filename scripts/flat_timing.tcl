@@ -41,9 +41,12 @@ set library_corners {
 lassign [dict get $library_corners $corner] cell_corner sram_corner
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
 foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib
+  lappend libraries $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib
+}
+foreach library $libraries {
+  read_liberty $library
 }
 
 # ======================================================================
@@ -177,10 +180,15 @@ puts "FLAT diodes restored $restored"
 
 stage parasitics
 
-read_spef $::env(FLAT_TOP_SPEF)
+# The corner's SPEF files go into one named set, which the corner's
+# scene then takes. In this OpenSTA each read_spef -corner replaces the
+# corner's parasitics, so after the four bank reads only u_bank3 was
+# annotated.
+read_spef -name $corner $::env(FLAT_TOP_SPEF)
 foreach bank $banks {
-  read_spef -path $bank $::env(FLAT_BANK_SPEF)
+  read_spef -name $corner -path $bank $::env(FLAT_BANK_SPEF)
 }
+define_scene $corner -liberty $libraries -spef $corner
 
 # A driver whose net has no load needs no parasitics (the clock tree's
 # dummy loads, unused input ports). Every other driver must be fully
@@ -387,6 +395,45 @@ if {$setup eq "" || $hold eq ""} {
 }
 
 # ======================================================================
+# Paths into bank registers
+# ======================================================================
+
+stage bank_endpoints
+
+# The bank signs off with almost no setup slack, and here its registers
+# see the top's clock tree, so the worst path that ends inside a bank
+# is reported on its own
+set bank_ends {}
+foreach pin [sta::endpoints] {
+  if {[regexp {^u_bank[0-3]/} [sta::get_full_name $pin]]} {
+    lappend bank_ends $pin
+  }
+}
+puts "FLAT bank endpoints [llength $bank_ends]"
+
+# Slack and end pin of the worst path into a bank. A path end found is
+# freed by the next search, so it is read at once.
+proc bank_worst {side} {
+  set path_end [lindex [find_timing_paths -path_delay $side -to $::bank_ends -sort_by_slack] 0]
+  if {$path_end eq ""} {
+    return {}
+  }
+  return [list [get_property $path_end slack] [get_property $path_end endpoint]]
+}
+
+set bank_setup [bank_worst max]
+set bank_hold  [bank_worst min]
+if {![llength $bank_setup] || ![llength $bank_hold]} {
+  fail "no timed path ends inside a bank"
+} else {
+  lassign $bank_setup bank_setup_slack bank_setup_end
+  figure bank_setup_ns $bank_setup_slack
+  figure bank_hold_ns [lindex $bank_hold 0]
+  puts $summary [format "  %-18s %9.3f %9.3f" "bank endpoints" $bank_setup_slack [lindex $bank_hold 0]]
+  puts $summary "Worst setup path into a bank ends at [get_full_name $bank_setup_end]"
+}
+
+# ======================================================================
 # Clock latency
 # ======================================================================
 
@@ -457,6 +504,9 @@ foreach {side pin} $worst_pins {
 }
 foreach side {max min} {
   report_checks -path_delay $side -through $check_out -through $check_in {*}$options >> $report
+}
+if {[info exists bank_setup_end]} {
+  report_checks -path_delay max -to $bank_setup_end {*}$options >> $report
 }
 
 # ======================================================================

@@ -22,7 +22,7 @@ if {[string match 3_* $stage]} {
   estimate_parasitics -placement
 } elseif {[string match 6_* $stage]} {
   set_propagated_clock [all_clocks]
-  read_spef $::env(RESULTS_DIR)/6_final.spef
+  read_spef $::env(RESULTS_DIR)/6_final_$corner.spef
 } else {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
