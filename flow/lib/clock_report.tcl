@@ -48,6 +48,25 @@ proc sink_group {pin} {
   return register
 }
 
+# Insertion delay of a hardened block's view behind its clock pin, from
+# the view's max_clock_tree_path arc
+proc block_insertion {} {
+  foreach lib $::env([string toupper $::corner]_LIB_FILES) {
+    if {![string match */jpm_bank_*.lib $lib]} {
+      continue
+    }
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
+      utl::error FLW 971 "clock report: no max_clock_tree_path in $lib"
+    }
+    return $value
+  }
+  return ""
+}
+set insertion [block_insertion]
+
 set report [open $::env(JPM_REPORT) w]
 puts $report "level $level mode $mode stage $stage corner $corner"
 puts $report [format "%-11s %-9s %6s %8s %8s %8s %8s  %s" clock group sinks min_ns mean_ns max_ns skew_ns "latest pin"]
@@ -86,6 +105,13 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     set last  [lindex $sorted end 0]
     puts $report [format "%-11s %-9s %6d %8.3f %8.3f %8.3f %8.3f  %s" $clock $group [llength $sorted] \
       $first [expr {$total / [llength $sorted]}] $last [expr {$last - $first}] [lindex $sorted end 1]]
+
+    # Bank registers: the pin's arrival and the view's own insertion
+    if {$group eq "bank" && $insertion ne ""} {
+      puts $report [format "%-11s %-9s %6d %8.3f %8.3f %8.3f %8.3f  %s" $clock bank_regs [llength $sorted] \
+        [expr {$first + $insertion}] [expr {$total / [llength $sorted] + $insertion}] [expr {$last + $insertion}] \
+        [expr {$last - $first}] "view insertion $insertion"]
+    }
   }
 }
 close $report
