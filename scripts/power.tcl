@@ -89,7 +89,8 @@ set macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
 puts [format "POWER macros %d" [llength $macros]]
 
 # Each bank's own standard cells are its total less its four SRAMs
-set banks_mw 0.0
+set banks_mw        0.0
+set bank_macros_mw  0.0
 foreach bank $banks {
   set bank_macros {}
   foreach macro $macros {
@@ -97,10 +98,13 @@ foreach bank $banks {
       lappend bank_macros $macro
     }
   }
-  set bank_mw [expr {[total_mw [get_cells $bank]] - [total_mw $bank_macros]}]
+  set sram_mw [total_mw $bank_macros]
+  set bank_mw [expr {[total_mw [get_cells $bank]] - $sram_mw}]
   set banks_mw [expr {$banks_mw + $bank_mw}]
+  set bank_macros_mw [expr {$bank_macros_mw + $sram_mw}]
   puts [format "POWER level %s %.4f" $bank $bank_mw]
   puts [format "POWER sram_macros_in %s %d" $bank [llength $bank_macros]]
+  puts [format "POWER sram_power_in %s %.4f" $bank $sram_mw]
 }
 
 set macros_mw [total_mw $macros]
@@ -108,6 +112,7 @@ set cells_mw  [expr {1e3 * $design - $macros_mw}]
 set top_mw    [expr {$cells_mw - $banks_mw}]
 
 puts [format "POWER level top %.4f" $top_mw]
+puts [format "POWER sram_power_in top %.4f" [expr {$macros_mw - $bank_macros_mw}]]
 puts [format "POWER level banks %.4f" $banks_mw]
 puts [format "POWER cells %.4f" $cells_mw]
 puts [format "POWER sram_macros %.4f" $macros_mw]

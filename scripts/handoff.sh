@@ -1,0 +1,107 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# handoff.sh    GDS, netlists, SPEF and SDC of one level
+# ----------------------------------------------------------------------
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+CHECK_NAME=handoff
+source scripts/check_common.sh
+
+# ======================================================================
+# Inputs
+# ======================================================================
+
+LEVEL=${HANDOFF_LEVEL:?HANDOFF_LEVEL not set}
+RESULTS=${HANDOFF_RESULTS:?HANDOFF_RESULTS not set}
+OUT=${HANDOFF_OUT:?HANDOFF_OUT not set}
+LOGS=${HANDOFF_LOGS:?HANDOFF_LOGS not set}
+CORNERS=${HANDOFF_CORNERS:?HANDOFF_CORNERS not set}
+MODES=${HANDOFF_MODES:?HANDOFF_MODES not set}
+BANK_GDS=${HANDOFF_BANK_GDS:-}
+
+need_tool openroad
+need_file "$RESULTS/6_final.odb" "$RESULTS/6_final.gds" "$RESULTS/6_final.v"
+for corner in $CORNERS; do
+  need_file "$RESULTS/6_final_$corner.spef"
+done
+mkdir -p "$OUT" "$LOGS"
+
+# ======================================================================
+# GDS
+# ======================================================================
+
+# The top's cell jpm_bank must hold the bank's own layout
+if [ "$LEVEL" = jpm_top ]; then
+  [ -n "${PYTHON_EXE:-}" ] || check_fail "PYTHON_EXE, the Python with KLayout's module, is not set"
+  need_tool "$PYTHON_EXE"
+  need_file "$BANK_GDS"
+  run_logged "$LOGS/gds.log" "$PYTHON_EXE" scripts/handoff_gds.py \
+    "$RESULTS/6_final.gds" "$BANK_GDS" jpm_bank "$OUT/$LEVEL.gds"
+  cat "$LOGS/gds.log"
+else
+  cp "$RESULTS/6_final.gds" "$OUT/$LEVEL.gds"
+fi
+
+# ======================================================================
+# Netlists
+# ======================================================================
+
+cp "$RESULTS/6_final.v" "$OUT/$LEVEL.v"
+
+export HANDOFF_DB=$RESULTS/6_final.odb
+export HANDOFF_NETLIST=$OUT/$LEVEL.pg.v
+run_logged "$LOGS/netlist.log" openroad -no_init -no_splash -exit scripts/handoff_netlist.tcl
+need_file "$OUT/$LEVEL.pg.v"
+
+# ======================================================================
+# Parasitics
+# ======================================================================
+
+for corner in $CORNERS; do
+  cp "$RESULTS/6_final_$corner.spef" "$OUT/${LEVEL}_$corner.spef"
+done
+
+# ======================================================================
+# Constraints
+# ======================================================================
+
+# Every project file that a mode sources is put in its place, so that
+# the mode reads from any folder. The helper for the mean clock arrival
+# stays sourced from the sign-off command's install.
+inline_sdc() {
+  local file=$1
+  local line
+  need_file "$file"
+  echo "# ---- $file"
+  while IFS= read -r line || [ -n "$line" ]; do
+    if [[ $line =~ ^source\ +(constraints/[^ ]+\.sdc)\ *$ ]]; then
+      inline_sdc "${BASH_REMATCH[1]}"
+    else
+      printf '%s\n' "$line"
+    fi
+  done <"$file"
+}
+
+for mode in $MODES; do
+  inline_sdc "constraints/$LEVEL/$mode.sdc" >"$OUT/${LEVEL}_$mode.sdc"
+done
+
+# ======================================================================
+# Record
+# ======================================================================
+
+for corner in $CORNERS; do
+  need_file "$OUT/${LEVEL}_$corner.lib"
+done
+need_file "$OUT/$LEVEL.lef"
+
+{
+  echo "level     $LEVEL"
+  echo "commit    $(git rev-parse HEAD)$(git diff --quiet HEAD -- rtl constraints flow scripts || echo ' with local changes')"
+  echo "database  $RESULTS/6_final.odb"
+  echo "sha256    $(sha256sum "$RESULTS/6_final.odb" | cut -d' ' -f1)"
+} >"$OUT/sources.txt"
+cat "$OUT/sources.txt"
+ls -l "$OUT"
+echo "$CHECK_NAME: $LEVEL written to $OUT"
