@@ -227,8 +227,11 @@ The table below lists the ports of ``jpm_top`` by edge of the die.
      - scan chain outputs
 
 ``test_mode`` is 0 in functional and memory BIST operation. When it is 1,
-``test_clk`` clocks every flip-flop of both domains and the resets are
-held inactive. ``scan_en`` selects shift.
+``test_clk`` clocks every flip-flop of both domains and the synchronized
+resets are held inactive. ``fabric_rst_n`` still acts directly on the
+AHB slave, the register file and the framing flag of the ingest, so both
+reset ports must be held high during scan testing. ``scan_en`` selects
+shift.
 
 3.2 Bank partition
 ------------------

@@ -429,7 +429,8 @@ register state in the table below.
 
 In shift, ``test_mode`` selects ``test_clk`` at both clock roots through
 ``jpm_clock_mux`` instances in ``jpm_clock_ctrl``. All flip-flops of
-both domains then shift on one clock, and the resets are held inactive.
+both domains then shift on one clock, and the synchronized resets are
+held inactive. ``fabric_rst_n``, which acts directly, must be held high.
 In mbist the bank engines and the BIST controller of the top run on the
 core clock, and the BIST clock pin of each macro is driven from the core
 clock through a separate clock gate. In func the BIST enables are held
@@ -1107,7 +1108,8 @@ because that stage may feed nothing but the stage after it. Chains are
 balanced at scan insertion, and their lengths are recorded then.
 
 In shift ``test_mode`` selects ``test_clk`` at both roots, the clock
-gates are held open by ``scan_en``, and both resets are held inactive. A
+gates are held open by ``scan_en``, and the synchronized resets are held
+inactive, with both reset ports held high. A
 project script shifts a pattern through each chain of the final
 netlist.
 
