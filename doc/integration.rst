@@ -2,63 +2,104 @@
 Dalkeith-JPM integration notes
 ================================
 
-1. Block
-========
+1. Design
+=========
 
-Dalkeith-JPM is delivered as the hard block ``jpm_top``. It contains four
-placed copies of the hard partition ``jpm_bank``, two buffer SRAMs and
-the top logic, on a die of 3,550.56 x 2,022.30 um with its
-long side north. Its ports lie on the north edge (force-array lanes),
-the south edge (host stream, AHB-Lite, clocks and resets) and the west
-edge (test access). Ports, registers and behaviour are specified in the
-Dalkeith-JPM interface specification. The floorplan, clocking and
+Dalkeith-JPM is the j-particle memory and predictor of an N-body force
+chip in IHP SG13G2. It holds 2,048 particles as 256-bit records and
+streams them, predicted to the current block time, into four lanes of
+the force array at 115 MHz. Corrected records from the host arrive on a
+32-bit AXI4-Stream on the fabric clock, wait in two 512x32 two-port
+buffer SRAMs and are written back into the banks between predictor
+reads. An AHB-Lite slave on the fabric clock sets the block time and
+step and runs memory BIST over all 18 macros.
+
+The block is delivered as the hard block ``jpm_top``. It contains four
+placed copies of the hard partition ``jpm_bank`` (``u_bank0`` to
+``u_bank3``, each with four 512x64 SRAMs), the two buffers and the top
+logic. The die is 3,550.56 x 2,022.30 um with its long side north
+(run 12). The force-array lanes leave on the north edge. The host
+stream, AHB-Lite, clocks and resets are on the south edge, and test
+access is on the west edge. Ports, registers and behaviour are specified
+in the Dalkeith-JPM interface specification. The floorplan, clocking and
 budgets are derived in the Dalkeith-JPM design plan.
+
+The bank partition is signed off. The top is not, and its open items are
+given in section 8. Every measured figure in these notes comes from the
+final databases of run 12 after ECO, and is marked with its run.
 
 1.1 Delivered views
 -------------------
 
-The views below are built by the Makefile from a clean checkout and the
-routed databases, for both levels.
+``make handoff`` writes the views of each level from its final database
+into ``build/handoff/jpm_bank/`` and ``build/handoff/jpm_top/``. The
+files are listed below, with LEVEL standing for the level's name.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - ``jpm_bank``
-     - ``jpm_top``
-     - Notes
+     - File
+     - Contents
    * - GDS
-     - yes
-     - yes
-     - full layout of the level
-   * - LEF abstract
-     - yes
-     - yes
-     - pins, obstructions and supply pins
-   * - Liberty
-     - yes
-     - yes
-     - one per corner: ``slow_1p08V_125C``, ``typ_1p20V_25C``,
-       ``fast_1p32V_m40C``
-   * - netlist
-     - yes
-     - yes
-     - final, with scan
-   * - SPEF
-     - yes
-     - yes
-     - slow corner with maximum RC, fast with minimum RC, typical
-   * - SDC
-     - yes
-     - yes
-     - one per mode: func, shift, mbist
+     - ``LEVEL.gds``
+     - full layout. The top's cell ``jpm_bank`` is checked, as the file
+       is written, to hold exactly the bank's own layout.
+   * - Abstract
+     - ``LEVEL.lef``
+     - outline, signal pins, supply pins ``VDD`` and ``VSS``, and
+       obstructions on every layer that the level uses
+   * - Timing model
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - one per corner (1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and
+       -40 C), each written in a session with that corner alone loaded.
+       Clocks are propagated, and no driving cell, derate or port budget
+       is applied. The top's model carries ``core_clk`` and
+       ``fabric_clk``.
+   * - Netlist
+     - ``LEVEL.v``
+     - final netlist with the scan chains
+   * - Supply netlist
+     - ``LEVEL.pg.v``
+     - final netlist with ``VDD`` and ``VSS`` connections, without fill
+       cells and with antenna diodes, for chip LVS
+   * - Parasitics
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - one per corner, each from that corner's own extraction (maximum
+       RC at slow, nominal at typical, minimum RC at fast)
+   * - Constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_mbist.sdc``
+     - one per mode, with every project file that the mode sources
+       written in place
+   * - Record
+     - ``sources.txt``
+     - commit, database and the database's SHA-256
 
-The block is timed, in the chip, from its Liberty views. For a flat run,
-the netlist of the top is linked with the four bank netlists, and the
-bank SPEF is read on each bank instance.
+The chip is timed with the Liberty views of ``jpm_top`` and applies its
+own derates, since the models contain none. For a flat run the top's
+netlist is linked with the bank's netlist for its four bank instances,
+and the bank's SPEF of the same corner is read on each instance.
 
-2. Clocks and resets
-====================
+The hand-off SDC still sources ``/opt/signoff/sdc.tcl`` from the
+sign-off installation for the procedure ``at_mean_arrival``, which
+refers each port budget to the clock pin of the register nearest the
+mean clock arrival. To read the SDC elsewhere, integration needs that
+file or must replace each call with the numeric latency of the clock at
+the corner (section 8).
+
+``make check_handoff`` compares the views of each level with each
+other. The LEF, both netlists and the Liberty view of every corner must
+have the same signal pins, and the LEF must have supply pins and
+obstructions. The SPEF of every corner must hold every net with two or
+more pins, and the SDC of every mode must create a clock and source no
+project file. Both levels pass on the views of run 12, with 835 signal
+pins at the top and 482 at the bank.
+
+2. Clocks
+=========
+
+2.1 Clocks and resets
+---------------------
 
 The chip must provide the clocks and resets in the table below.
 
@@ -81,119 +122,729 @@ The chip must provide the clocks and resets in the table below.
      - used only while ``test_mode`` is 1
    * - ``core_rst_n``
      - active low, asynchronous
-     - synchronized inside the block. A pulse of any width is seen.
+     - synchronized inside the block, so a pulse of any width is seen
    * - ``fabric_rst_n``
      - active low, released synchronously to ``fabric_clk``
-     - the AHB bus reset. The stream master of the host must share it.
-   * - ``test_mode``, ``scan_en``
-     - 0 in functional and BIST use
-     - change only during scan testing
+     - the AHB bus reset, which the host's stream master must share
 
-3. Port timing
-==============
+2.2 Modes
+---------
 
-The port budgets of the block are given below. Delays count from the
-mean clock arrival at the port registers.
+The block has the three modes below, one SDC each. The memory BIST
+enables of the macros are set by the BIST controller, not by a pin.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Ports
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clock at both roots
+     - Use
+   * - func
+     - 0
+     - 0
+     - ``core_clk`` and ``fabric_clk``
+     - normal operation
+   * - shift
+     - 1
+     - 1
+     - ``test_clk``
+     - scan shift (section 7)
+   * - mbist
+     - 0
+     - 0
+     - ``core_clk`` and ``fabric_clk``
+     - memory BIST, started over AHB (section 6)
+
+2.3 Insertion delay and skew
+----------------------------
+
+The clock arrivals at the sinks of the top are given below in ns for
+run 12, with each corner's own extraction. They are late rising
+arrivals from the clock port with the 5% derate. Each entry gives the
+minimum, mean and maximum, and in parentheses the skew of the group.
+The mbist mode gives the same figures as func. The top's sinks include
+its four lockup latches (section 7.4).
+
+The bank rows add the bank view's maximum insertion delay to the
+arrival at each bank's ``clk`` pin, so their skew is that between the
+four bank pins alone. That insertion is 2.360 ns at slow, 1.537 ns at
+typical and 1.061 ns at fast, and the view's minimum is 1.443 ns,
+0.900 ns and 0.597 ns (run 12). The clock pins of the SRAMs inside the
+banks are not in this report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and sinks
+     - Mode
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk``, top registers (1,980)
+     - func
+     - 4.126 / 4.507 / 5.120 (0.994)
+     - 2.576 / 2.772 / 3.189 (0.612)
+     - 1.734 / 1.817 / 2.148 (0.414)
+   * - ``core_clk``, buffer 0 ``B_CLK``
+     - func
+     - 4.149
+     - 2.588
+     - 1.742
+   * - ``core_clk``, buffer 1 ``B_CLK``
+     - func
+     - 4.913
+     - 3.073
+     - 2.071
+   * - ``core_clk``, bank ``clk`` pins (4)
+     - func
+     - 2.049 / 2.126 / 2.326 (0.276)
+     - 1.259 / 1.307 / 1.426 (0.167)
+     - 0.810 / 0.844 / 0.923 (0.114)
+   * - ``core_clk``, bank registers (4 banks)
+     - func
+     - 4.409 / 4.485 / 4.685 (0.276)
+     - 2.796 / 2.845 / 2.963 (0.167)
+     - 1.870 / 1.905 / 1.984 (0.114)
+   * - ``fabric_clk``, top registers (408)
+     - func
+     - 1.510 / 1.740 / 2.164 (0.654)
+     - 0.933 / 1.078 / 1.361 (0.427)
+     - 0.603 / 0.704 / 0.914 (0.311)
+   * - ``fabric_clk``, buffer 0 ``A_CLK``
+     - func
+     - 1.682
+     - 1.040
+     - 0.682
+   * - ``fabric_clk``, buffer 1 ``A_CLK``
+     - func
+     - 1.699
+     - 1.048
+     - 0.686
+   * - ``test_clk``, top registers (2,388)
+     - shift
+     - 4.510 / 5.227 / 5.941 (1.431)
+     - 2.801 / 3.213 / 3.684 (0.883)
+     - 1.862 / 2.108 / 2.469 (0.607)
+   * - ``test_clk``, buffer 0 ``A_CLK`` and ``B_CLK``
+     - shift
+     - 4.682 and 4.970
+     - 2.908 and 3.083
+     - 1.941 and 2.063
+   * - ``test_clk``, buffer 1 ``A_CLK`` and ``B_CLK``
+     - shift
+     - 4.700 and 5.734
+     - 2.916 and 3.569
+     - 1.945 and 2.392
+   * - ``test_clk``, bank ``clk`` pins (4)
+     - shift
+     - 2.871 / 2.947 / 3.147 (0.276)
+     - 1.755 / 1.803 / 1.922 (0.167)
+     - 1.131 / 1.165 / 1.244 (0.114)
+   * - ``test_clk``, bank registers (4 banks)
+     - shift
+     - 5.230 / 5.306 / 5.506 (0.276)
+     - 3.292 / 3.340 / 3.459 (0.167)
+     - 2.191 / 2.226 / 2.305 (0.114)
+
+3. Ports and budgets
+====================
+
+The pins are read from the top's abstract of run 12. Each signal pin is
+a shape 0.30 um wide and 1.00 um deep at the die edge, and the positions
+below are pin centres. Budgets are delays outside the block, maximum and
+minimum in ns, counted from the mean clock arrival at the top's
+registers. In func and mbist they refer to the clock given, and in shift
+every port refers to ``test_clk`` with the same figures. Every input is
+driven by ``sg13g2_buf_4`` and every output drives 20 fF. The budgets
+are derived in the Dalkeith-JPM timing constraints, section 4.
+
+``faN_valid`` and ``faN_data`` are driven from the lane output register
+of the bank, and ``faN_ready`` reaches only the skid logic of the lane.
+``s_axis_tready`` does not depend on ``s_axis_tvalid``. The AHB slave
+inserts no wait state except one on a write to ``COMMAND``.
+
+3.1 North edge
+--------------
+
+The force-array lanes are on Metal2 at the north edge (y = 2,022.30 um),
+west to east in the order ``fa0``, ``fa1``, ``fa3``, ``fa2``. In each
+lane ``faN_valid``, ``faN_ready`` and bit 0 of ``faN_data`` lie at the
+end nearer the middle of the edge, and bit 167 at the other end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Count
+     - Layer
+     - x (um)
      - Clock
-     - Input and output delay
-   * - force-array lanes
-     - ``fa0_*`` to ``fa3_*``
+     - Budget (ns)
+   * - ``fa0_data[167:0]``
+     - 168
+     - Metal2
+     - 1,385.76 to 1,577.28
      - ``core_clk``
-     - 3.5 ns (adjacent neighbour)
-   * - host stream
-     - ``s_axis_*``
+     - output 3.5 / 0.0
+   * - ``fa0_valid``
+     - 1
+     - Metal2
+     - 1,578.72
+     - ``core_clk``
+     - output 3.5 / 0.0
+   * - ``fa0_ready``
+     - 1
+     - Metal2
+     - 1,579.68
+     - ``core_clk``
+     - input 3.5 / 0.0
+   * - ``fa1_data[167:0]``
+     - 168
+     - Metal2
+     - 1,580.64 to 1,772.64
+     - ``core_clk``
+     - output 3.5 / 0.0
+   * - ``fa1_valid``
+     - 1
+     - Metal2
+     - 1,773.60
+     - ``core_clk``
+     - output 3.5 / 0.0
+   * - ``fa1_ready``
+     - 1
+     - Metal2
+     - 1,774.56
+     - ``core_clk``
+     - input 3.5 / 0.0
+   * - ``fa3_ready``
+     - 1
+     - Metal2
+     - 1,776.00
+     - ``core_clk``
+     - input 3.5 / 0.0
+   * - ``fa3_valid``
+     - 1
+     - Metal2
+     - 1,776.96
+     - ``core_clk``
+     - output 3.5 / 0.0
+   * - ``fa3_data[167:0]``
+     - 168
+     - Metal2
+     - 1,777.92 to 1,969.92
+     - ``core_clk``
+     - output 3.5 / 0.0
+   * - ``fa2_ready``
+     - 1
+     - Metal2
+     - 1,970.88
+     - ``core_clk``
+     - input 3.5 / 0.0
+   * - ``fa2_valid``
+     - 1
+     - Metal2
+     - 1,971.84
+     - ``core_clk``
+     - output 3.5 / 0.0
+   * - ``fa2_data[167:0]``
+     - 168
+     - Metal2
+     - 1,973.28 to 2,164.80
+     - ``core_clk``
+     - output 3.5 / 0.0
+
+3.2 South edge
+--------------
+
+The bus, clocks, resets and host stream are on Metal2 at the south edge
+(y = 0), in the order of the table below from west to east. Within a
+group the ports follow in the order listed, each bus from bit 0 upward.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Count
+     - Layer
+     - x (um)
+     - Clock
+     - Budget (ns)
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
+       ``ahb_hready``
+     - 52
+     - Metal2
+     - 1,437.60 to 1,692.96
      - ``fabric_clk``
-     - 11 ns (the host interface is across the die)
-   * - AHB-Lite
-     - ``ahb_*``
+     - input 10.0 / 0.0
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - 34
+     - Metal2
+     - 1,697.76 to 1,862.88
      - ``fabric_clk``
-     - 10 ns
+     - output 10.0 / 0.0
+   * - ``fabric_rst_n``
+     - 1
+     - Metal2
+     - 1,867.68
+     - ``fabric_clk``
+     - input 10.0 / 0.0, and at most 18.0 into the core clock's reset
+       synchronizer
+   * - ``fabric_clk``
+     - 1
+     - Metal2
+     - 1,872.96
+     - 
+     - clock
+   * - ``core_clk``
+     - 1
+     - Metal2
+     - 1,877.76
+     - 
+     - clock
+   * - ``core_rst_n``
+     - 1
+     - Metal2
+     - 1,883.04
+     - none
+     - at most 5.0 to the reset synchronizers, no hold
+   * - ``s_axis_tdata[31:0]``, ``s_axis_tdest[10:0]``,
+       ``s_axis_tlast``, ``s_axis_tvalid``
+     - 45
+     - Metal2
+     - 1,887.84 to 2,107.68
+     - ``fabric_clk``
+     - input 11.0 / 0.0
+   * - ``s_axis_tready``
+     - 1
+     - Metal2
+     - 2,112.96
+     - ``fabric_clk``
+     - output 11.0 / 0.0
 
-``faN_valid`` and ``faN_data`` are driven from registers, and
-``faN_ready`` reaches only the skid logic of the lane. ``s_axis_tready``
-does not depend on ``s_axis_tvalid``. The AHB slave has no wait states.
+3.3 West edge
+-------------
 
-4. Start-up
-===========
+The test ports are on Metal3 at the west edge (x = 0), in the channel
+between ``u_bank0`` and ``u_bank1``, in the order of the table
+below from south to north.
 
-The block starts as follows.
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Count
+     - Layer
+     - y (um)
+     - Clock
+     - Budget (ns)
+   * - ``test_clk``
+     - 1
+     - Metal3
+     - 1,000.44
+     - 
+     - clock
+   * - ``test_mode``, ``scan_en``
+     - 2
+     - Metal3
+     - 1,001.70 and 1,002.96
+     - ``core_clk``, ``test_clk`` in shift
+     - input 2.0 / 0.0
+   * - ``scan_in[7:0]``
+     - 8
+     - Metal3
+     - 1,004.22 to 1,012.20
+     - ``core_clk``, ``test_clk`` in shift
+     - input 2.0 / 0.0
+   * - ``scan_out[7:0]``
+     - 8
+     - Metal3
+     - 1,013.46 to 1,021.86
+     - ``core_clk``, ``test_clk`` in shift
+     - output 5.0 / 0.0
+
+The abstract obstructs Metal1 to TopMetal2 over the full height and from
+x = 0 to 3,547.54 um (run 12), so no chip wiring may cross the block.
+
+4. Start-up and resets
+======================
+
+4.1 Start-up
+------------
+
+The block is started as follows.
 
 1. Power up with both resets low, ``test_mode`` and ``scan_en`` low, and
-   the clocks running.
+   both functional clocks running. The reset synchronizers apply a reset
+   on edges of the receiving clock, so the clocks must run while the
+   resets are low.
 2. Release ``fabric_rst_n`` synchronously to ``fabric_clk``, and
-   ``core_rst_n`` at any time. The first AHB access after the release of
-   ``fabric_rst_n`` is served.
-3. Wait until ``STATUS.CORE_RESET`` reads 0. ``s_axis_tready`` rises once
-   the fabric side has seen both releases.
-4. Load all 2,048 records over the host stream, since the bank contents
-   are not defined after power-up. Memory BIST, if it is run, comes
-   before the load.
-5. Write ``BLOCK_TIME`` and ``BLOCK_STEP`` and then
-   ``COMMAND.SWEEP_START``, and poll ``STATUS.SWEEP_BUSY`` for the end of
-   the sweep.
+   ``core_rst_n`` at any time. The AHB access in the first fabric cycle
+   after the release of ``fabric_rst_n`` is served.
+3. Wait until ``STATUS.CORE_RESET`` reads 0. ``s_axis_tready`` rises
+   once the fabric side has left its flush.
+4. Run memory BIST if it is wanted (section 6), since it overwrites the
+   banks. Then load all 2,048 records over the host stream, because the
+   bank contents are not defined after power-up.
+5. Write ``BLOCK_TIME`` and ``BLOCK_STEP``, then ``COMMAND.SWEEP_START``,
+   and poll ``STATUS.SWEEP_BUSY`` for the end of the sweep.
 
 A record whose first beat was accepted before the write that starts a
-sweep is seen by that sweep, so the host does not wait for the
+sweep is seen by that sweep, so the host need not wait for the
 write-back path to empty before a start.
 
-5. Host duties
-==============
+4.2 Reset of one domain
+-----------------------
 
-The host and its stream master must:
+Either reset may be applied alone while the other domain runs. What the
+host must do after each is given below. The full behaviour, and the
+state of the ports during a reset, is given in the Dalkeith-JPM
+interface specification, sections 2.1 and 2.2.
 
-- send each record as eight beats with TLAST on the eighth, and the
-  particle index on TDEST of the first beat,
-- after a reset of either domain, resend all records sent since
-  ``STATUS.WB_EMPTY`` last read 1, in the original order, because a
-  record whose bank write had not started is lost and resending a
-  written record is harmless,
-- after a core reset, start the interrupted sweep again and discard its
-  partial results in the force array, since a core reset stops it and
-  the lanes drop ``faN_valid``,
-- after a fabric reset, write ``BLOCK_TIME`` and ``BLOCK_STEP`` again,
-  since the register file is cleared,
-- reload all records after memory BIST, which overwrites them,
-- clear the sticky ``STATUS.VOID`` and ``STATUS.OVERDUE`` bits through
-  ``STATUS_CLEAR`` after handling them.
+.. list-table::
+   :header-rows: 1
 
-What each reset does alone is given in the Dalkeith-JPM interface
-specification, section 2.1, and the outcome of commands that meet a
-running sweep, BIST or reset in section 9.
+   * - Reset
+     - Effect
+     - Host action after the release
+   * - ``core_rst_n`` alone
+     - A running sweep stops and the lanes drop ``faN_valid``. A running
+       BIST stops without a valid result. The write-back path is flushed
+       and pending commands are cleared. The register file is kept.
+     - Wait for ``STATUS.CORE_RESET`` to read 0. Resend every record sent
+       since ``STATUS.WB_EMPTY`` last read 1, in the original order.
+       Start the interrupted sweep again and discard its partial results
+       in the force array.
+   * - ``fabric_rst_n`` alone
+     - The register file and pending commands are cleared. A running
+       sweep or BIST continues, and its result is recorded if it ends
+       after the release. The write-back path is flushed.
+     - Wait for ``STATUS.CORE_RESET`` to read 0, since commands are
+       refused until then. Write ``BLOCK_TIME`` and ``BLOCK_STEP`` again.
+       Resend every record sent since ``STATUS.WB_EMPTY`` last read 1,
+       in the original order.
+
+A record whose bank write had not started is lost, and resending a
+written record is harmless. The reset handshake between the domains is
+verified only with the core clock faster than the fabric clock, as
+specified. With a core clock far slower than the fabric clock it fails
+(Dalkeith-JPM test plan, section 4), as listed in section 8.
+
+4.3 Host stream
+---------------
+
+The host and its stream master must follow the rules below.
+
+- Each record is sent as eight beats, with the particle index on
+  ``s_axis_tdest`` of the first beat and ``s_axis_tlast`` on the eighth.
+- All records are loaded again after memory BIST, which overwrites them,
+  and after scan test, which leaves them undefined.
+- The sticky bits ``STATUS.VOID`` and ``STATUS.OVERDUE`` are cleared
+  through ``STATUS_CLEAR`` after they have been handled.
+
+5. Supply and power
+===================
+
+5.1 Supply taps
+---------------
+
+The block has one supply, ``VDD`` and ``VSS``. Each rail connects to the
+core ring of the chip at five taps, which are its supply pins in the
+abstract. Every tap is a TopMetal2 shape of 20 x 8 um (run 12) on the
+block's ring, over the top column, at 2/5, 1/2 and 3/5 of the width on the south
+edge and at 3/7 and 4/7 on the north edge. The table below gives each
+tap and the current that it feeds at the peak workload of run 12, from
+the static analysis of the sign-off. That analysis ran at 137.52 mW,
+which the rail draws as 114.60 mA at 1.2 V, and the taps of each rail
+add up to that current. The chip's connection at each tap must carry
+the figure at 1.25 times peak.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Edge
+     - Fraction of the width
+     - x (um)
+     - y (um)
+     - Peak (mA)
+     - 1.25 x peak (mA)
+   * - ``VDD``
+     - south
+     - 2/5
+     - 1,420.22
+     - 2.18 to 10.18
+     - 13.75
+     - 17.19
+   * - ``VDD``
+     - south
+     - 1/2
+     - 1,775.28
+     - 2.18 to 10.18
+     - 7.18
+     - 8.98
+   * - ``VDD``
+     - south
+     - 3/5
+     - 2,130.33
+     - 2.18 to 10.18
+     - 20.79
+     - 25.98
+   * - ``VDD``
+     - north
+     - 3/7
+     - 1,521.66
+     - 2,012.12 to 2,020.12
+     - 35.53
+     - 44.41
+   * - ``VDD``
+     - north
+     - 4/7
+     - 2,028.89
+     - 2,012.12 to 2,020.12
+     - 37.35
+     - 46.68
+   * - ``VDD``
+     - all
+     - 
+     - 
+     - 
+     - 114.60
+     - 143.25
+   * - ``VSS``
+     - south
+     - 2/5
+     - 1,420.22
+     - 12.18 to 20.18
+     - 20.03
+     - 25.03
+   * - ``VSS``
+     - south
+     - 1/2
+     - 1,775.28
+     - 12.18 to 20.18
+     - 10.10
+     - 12.62
+   * - ``VSS``
+     - south
+     - 3/5
+     - 2,130.33
+     - 12.18 to 20.18
+     - 15.42
+     - 19.27
+   * - ``VSS``
+     - north
+     - 3/7
+     - 1,521.66
+     - 2,002.12 to 2,010.12
+     - 35.10
+     - 43.88
+   * - ``VSS``
+     - north
+     - 4/7
+     - 2,028.89
+     - 2,002.12 to 2,010.12
+     - 33.95
+     - 42.44
+   * - ``VSS``
+     - all
+     - 
+     - 
+     - 
+     - 114.59
+     - 143.24
+
+The x positions are the tap centres, each 10 um either side. The block
+uses every metal layer up to TopMetal2.
+
+5.2 Power
+---------
+
+Power is computed on the final netlists of run 12 with the activity of
+the testbench's sustained run, at the typical corner. The peak window
+has all four banks sweeping while one buffer drains and the other fills
+at full rate. The idle window has the clocks running with no sweep,
+write-back or bus traffic. The figures are given below in mW. The macro
+figures, and the totals that contain them, rest on the kit's SRAM
+Liberty views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Peak, cells
+     - Peak, macros
+     - Peak
+     - Idle, cells
+     - Idle, macros
+     - Idle
+   * - top logic and buffers
+     - 24.314
+     - 0.756
+     - 25.070
+     - 4.059
+     - 0.001
+     - 4.059
+   * - ``u_bank0``
+     - 25.806
+     - 2.543
+     - 28.349
+     - 0.624
+     - 0.002
+     - 0.625
+   * - ``u_bank1``
+     - 25.825
+     - 2.525
+     - 28.351
+     - 0.622
+     - 0.002
+     - 0.624
+   * - ``u_bank2``
+     - 25.925
+     - 2.528
+     - 28.453
+     - 0.624
+     - 0.002
+     - 0.625
+   * - ``u_bank3``
+     - 25.812
+     - 2.526
+     - 28.338
+     - 0.624
+     - 0.002
+     - 0.625
+   * - block
+     - 127.682
+     - 10.878
+     - 138.561
+     - 6.552
+     - 0.007
+     - 6.559
+
+The idle standard-cell power of the block is 6.552 mW, 5.13% of the
+peak standard-cell power (run 12), against a limit of 15%. The
+sign-off's own power analysis of the same windows gives 28.13 mW for
+the bank and 137.52 mW for the block (run 12). The supply analyses of
+sections 5.1, 5.3 and 5.4 use these two figures.
+
+5.3 IR drop
+-----------
+
+The static drop is measured from the taps, with each level drawing its
+peak-workload power, and scaled to 1.25 times peak. The drop of the bank
+adds to that of the top, so the limit of 2% at 1.25 times peak is shared
+as 0.5% for the bank and 1.1% for the top at peak, 1.6% in all. The
+figures of run 12 are given below as a share of 1.2 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bank at peak
+     - Top at peak
+     - Both at peak
+     - Both at 1.25 x peak
+     - Limit at 1.25 x peak
+   * - ``VDD``
+     - 0.0352% (0.422 mV)
+     - 0.9844% (11.800 mV)
+     - 1.0196% (12.222 mV)
+     - 1.2745%
+     - 2%
+   * - ``VSS``
+     - 0.0310% (0.372 mV)
+     - 0.8646% (10.400 mV)
+     - 0.8956% (10.772 mV)
+     - 1.1195%
+     - 2%
+
+The drop in the ring and pads of the chip comes on top of these figures.
+
+5.4 Current density
+-------------------
+
+The DC current density of every strap and via at 1.25 times peak is held
+to 70% of the limit in the kit's technology LEF. The worst elements of
+run 12 are given below as a share of that limit, for each level and for
+the top's layers that carry the tap currents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Worst share of the LEF limit
+   * - bank
+     - Metal1 (worst of the bank)
+     - 10.18%
+   * - top
+     - Metal1 (worst of the top)
+     - 23.21%
+   * - top
+     - TopMetal2
+     - 17.52%
+   * - top
+     - TopMetal1
+     - 14.83%
+   * - top
+     - TopVia2
+     - 10.72%
 
 6. Memory BIST
 ==============
 
-Memory BIST tests all 18 macros with a March C- test. It is run over AHB
-as follows.
+Memory BIST runs a March C- test over all 18 macros through their BIST
+ports. The four banks test their SRAMs in parallel, and the top's
+controller tests the two buffers. The registers used are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Register
+     - Bits used
+   * - 0x004
+     - ``COMMAND``
+     - bit 1 ``BIST_START``
+   * - 0x008
+     - ``STATUS``
+     - bit 0 ``SWEEP_BUSY``, bit 1 ``BIST_BUSY``, bit 2 ``BIST_DONE``,
+       bit 3 ``BIST_FAIL``, bit 6 ``CORE_RESET``, bit 7 ``WB_EMPTY``
+   * - 0x01C
+     - ``BIST_RESULT``
+     - bits 17:0, bit 4b+k for SRAM k of bank b, bits 16 and 17 for
+       buffers 0 and 1
+
+BIST is run as follows.
 
 1. Stop the host stream at a record boundary and poll ``STATUS`` until
    ``WB_EMPTY`` is 1 and ``SWEEP_BUSY``, ``BIST_BUSY`` and
    ``CORE_RESET`` are 0.
-2. Write ``COMMAND`` with bit 1 set (``BIST_START``). An ERROR response
-   means that the start was refused and nothing changed.
+2. Write ``COMMAND`` with bit 1 set. An ERROR response means that the
+   start was refused and nothing changed.
 3. ``s_axis_tready`` falls in the cycle of the write. Poll ``STATUS``
-   until ``BIST_BUSY`` is 0 and ``BIST_DONE`` is 1, which takes about
-   11 x 512 core cycles, about 49 us (estimate).
-4. Read ``STATUS.BIST_FAIL`` and ``BIST_RESULT``. Bit 4b+k is SRAM k of
-   bank b, and bits 16 and 17 are buffers 0 and 1.
+   until ``BIST_BUSY`` is 0 and ``BIST_DONE`` is 1.
+4. Read ``STATUS.BIST_FAIL`` and ``BIST_RESULT``.
 5. Reload all records before the next sweep.
 
-A core reset during BIST stops it with no valid result. A fabric reset
-lets it finish and discards the result.
+A run is planned at about 11 x 512 core cycles, about 49 us (estimate).
+On the final netlists of run 12 it took 5,676 core cycles, 49.4 us at
+115 MHz, from the write to the ``STATUS`` read that showed
+``BIST_BUSY`` low, with ``STATUS`` polled every 16 fabric cycles. All
+18 macros passed. A core reset during BIST stops it with no valid
+result. A fabric reset lets it finish, and the result is recorded if it
+ends after the release.
 
-7. Scan
-=======
+7. Scan test
+============
 
-The scan interface is on the west edge. It has eight chains, each
-running from ``scan_in[i]`` to ``scan_out[i]``, and chain 2b+c passes
-through chain c of bank b and a segment of top flip-flops. The
-chain lengths are recorded at scan insertion.
+7.1 Ports
+---------
+
+Scan uses muxed scan flip-flops in eight chains on the west edge
+(section 3.3). Their ports are given below.
 
 .. list-table::
    :header-rows: 1
@@ -206,8 +857,8 @@ chain lengths are recorded at scan insertion.
      - shift clock, 25 MHz
    * - ``test_mode``
      - in
-     - 1 selects ``test_clk`` at both clock roots and holds both resets
-       inactive
+     - 1 selects ``test_clk`` at both clock roots and holds the
+       synchronized resets inactive
    * - ``scan_en``
      - in
      - 1 shifts, and holds the clock gates open
@@ -218,73 +869,230 @@ chain lengths are recorded at scan insertion.
      - out
      - chain outputs
 
-Shift is the only timed test mode. Capture paths inside each clock
-domain are covered by the functional timing at 115 MHz. Paths between
-the core and fabric domains are bounded as crossings only, so test
-patterns must not rely on captures across them. The SRAMs are not in the
-chains and are tested by memory BIST. The bank contents are not defined
-after scan testing.
+7.2 Sequence
+------------
 
-8. Supply
-=========
+The clock roots are plain multiplexers (``sg13g2_mux2_2``), so
+``test_mode`` must change only while ``core_clk``, ``fabric_clk`` and
+``test_clk`` are all low. ``test_mode`` and ``scan_en`` are held by case
+analysis in every sign-off mode, so their changes are not timed there.
+Scan test is run as follows.
 
-The block has one supply, VDD and VSS. Each rail connects to the core
-ring of the chip at five taps on the TopMetal2 ring of the block, at the
-places given below for the die of 3,550.56 um. Every tap lies over the
-top column, whose TopMetal1 straps carry the supply north and south.
+1. Hold ``core_rst_n`` and ``fabric_rst_n`` high for the whole test.
+   ``test_mode`` does not block them at the reset synchronizers' capture
+   stages, and ``fabric_rst_n`` reaches the AHB slave, the register file
+   and the ingest directly.
+2. Stop ``core_clk`` and ``fabric_clk`` low, with ``test_clk`` low, and
+   set ``test_mode`` to 1.
+3. Set ``scan_en`` to 1 with ``test_clk`` low, and wait at least one
+   ``test_clk`` period before its next rising edge.
+4. Shift at 25 MHz. The longest chain takes 1,530 cycles (run 12).
+5. For a capture, set ``scan_en`` to 0 as in step 3 and pulse
+   ``test_clk``. Capture paths within each domain are covered by the
+   functional timing at 115 MHz. Paths between the core and fabric
+   domains are bounded as crossings only, so patterns must not rely on
+   captures across them.
+6. To leave, set ``scan_en`` to 0, stop ``test_clk`` low and set
+   ``test_mode`` to 0 with the functional clocks low. Then start the
+   block as in section 4.1, since every register and the bank contents
+   are undefined after scan test.
 
-.. list-table::
-   :header-rows: 1
+The SRAMs are not in the chains and are tested by memory BIST.
 
-   * - Edge
-     - Fraction of the width
-     - x (um)
-   * - south
-     - 2/5, 1/2, 3/5
-     - 1,420, 1,775, 2,130
-   * - north
-     - 3/7, 4/7
-     - 1,522, 2,029
+7.3 Chains
+----------
 
-The static drop of the block is held within 2% per rail at 1.25 times
-its peak-workload power, measured from the taps. The drop in the ring
-and pads of the chip comes on top of it. The block uses all metal layers
-up to TopMetal2, and no chip signal may be routed over it.
-
-The block draws 137.5 mW over the peak window of the workload and 6.6 mW
-of standard-cell power at idle (run 12). The VDD current at each tap at
-that peak is given below, taken from sign-off's static analysis as the
-current that leaves each tap's pin shape along the TopMetal2 ring and
-down its vias. The taps sum to 119.8 mA against 114.6 mA drawn, since a
-segment that crosses a tap's edge counts in full. VSS returns the same
-currents through its own taps. The chip's ring connection at each tap
-must carry 1.25 times these figures.
+Chain 2b+c runs from ``scan_in[2b+c]`` through chain c of bank b and
+then through a segment of top registers to ``scan_out[2b+c]``. Each top
+segment takes the core registers first and the fabric registers last.
+The chains of run 12 are given below. The length is the number of
+``test_clk`` cycles from ``scan_in`` to ``scan_out``, and a lockup latch
+adds none.
 
 .. list-table::
    :header-rows: 1
 
-   * - Tap
-     - VDD current (mA)
-   * - south, 2/5
-     - 13.8
-   * - south, 1/2
-     - 7.2
-   * - south, 3/5
-     - 20.8
-   * - north, 3/7
-     - 40.7
-   * - north, 4/7
-     - 37.4
+   * - Chain
+     - Bank chain
+     - Bank registers
+     - Top registers
+     - Lockup latches
+     - Length
+   * - 0
+     - ``u_bank0`` chain 0
+     - 1,221
+     - 309
+     - 0
+     - 1,530
+   * - 1
+     - ``u_bank0`` chain 1
+     - 1,221
+     - 308
+     - 0
+     - 1,529
+   * - 2
+     - ``u_bank1`` chain 0
+     - 1,221
+     - 272
+     - 1
+     - 1,493
+   * - 3
+     - ``u_bank1`` chain 1
+     - 1,221
+     - 271
+     - 1
+     - 1,492
+   * - 4
+     - ``u_bank2`` chain 0
+     - 1,221
+     - 306
+     - 0
+     - 1,527
+   * - 5
+     - ``u_bank2`` chain 1
+     - 1,221
+     - 306
+     - 0
+     - 1,527
+   * - 6
+     - ``u_bank3`` chain 0
+     - 1,221
+     - 306
+     - 1
+     - 1,527
+   * - 7
+     - ``u_bank3`` chain 1
+     - 1,221
+     - 306
+     - 1
+     - 1,527
+
+The chains hold all 12,152 scan registers of the block, and a shift
+simulation of the final netlists passes on every chain (run 12).
+
+7.4 Lockup latches
+------------------
+
+The fabric registers of the top lie in its south half, so only the
+segments of the south banks change domain. Each such segment has one
+lockup latch (``sg13g2_dllrq_1``) between its last core register and its
+first fabric register. The latch is open while the clock of that core
+register is low, so it holds the bit for half a cycle. The passage from
+a bank chain into the top segment stays on one clock and has no latch.
+The four latches of run 12 are given below, with the placed origin of
+each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Chain
+     - Position (um)
+     - Clock of its gate
+     - Fabric registers after it
+   * - ``scan_lockup_3507``
+     - 2
+     - 1,478.88, 756.00
+     - drain branch
+     - 81
+   * - ``scan_lockup_3535``
+     - 3
+     - 1,424.64, 778.68
+     - drain branch
+     - 55
+   * - ``scan_lockup_3689``
+     - 6
+     - 1,843.20, 774.90
+     - drain branch
+     - 114
+   * - ``scan_lockup_19430``
+     - 7
+     - 1,825.44, 1,013.04
+     - scoreboard branch
+     - 158
+
+8. Known limitations and open items
+===================================
+
+The block is not signed off. The open items of the sign-off, the misses
+of the test plan and the other limits known at run 12 are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure or case
+     - Status
+   * - Top setup, func and mbist, slow corner
+     - -0.011 ns from buffer 1's read data into the drain
+       (``u_buffer1`` ``B_DOUT[16]`` to ``u_drain.word_data[16]``), 4 of
+       6,041 endpoints, 0.028 ns in all (run 12)
+     - open after three ECO rounds
+   * - Top clock slew, typical corner
+     - 167.54 ps against a limit of 150 ps on one clock pin,
+       ``u_ingest.write_addr[2]``, whose tree net also feeds a leaf
+       buffer 580 um south (run 12)
+     - open
+   * - Flat timing of the top with the four banks
+     - hold -0.042 ns at slow in func, shift and mbist, from
+       ``u_ingest.write_data[29]`` into buffer 1's ``A_DIN[29]``, where
+       the top's own sign-off meets hold. Setup is met in every mode
+       and corner (run 12).
+     - open
+   * - Reset handshake with a core clock far slower than the fabric
+       clock
+     - With the core clock at 1 us, ``STATUS.CORE_RESET`` reads 1 in
+       only 3 of the first 8 fabric cycles after a fabric reset, and
+       ``STATUS`` then reads 0x80 with ``s_axis_tready`` low. A reset
+       5 ns before a core edge can pass the whole fabric flush between
+       two core edges and hang the core side in flush. Two fabric resets
+       in a row hang at 2 of 12 points. A second ``SWEEP_START`` accepted
+       after a fabric reset that met a start in the crossing reaches a
+       busy sweep control, and the command is lost.
+     - outside the specified clocks. ``+test=flush_slow`` fails on the
+       RTL, and the flush model fails at any clock ratio (open items
+       ``bench_internal`` and ``model``). Every run with the core clock
+       faster passes.
+   * - Mutation check
+     - Sign-off's mutation check leaves three survivors (run 12). Two
+       are caught by the project's checks on internal nets, which
+       sign-off's bench can't use. The third (``core_flush_seen_n`` with
+       its ``fabric_rst_n`` term stuck at 1) changes no port at the
+       specified clocks, and no test catches it.
+     - listed in the Dalkeith-JPM test plan, section 4
+   * - Hand-off SDC
+     - sources ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``. The
+       mean arrivals of section 2.3 are late arrivals, not the midpoint
+       between early and late that the procedure uses, so they can't
+       replace it as they stand.
+     - integration needs that file or the numeric latencies
+   * - ``scan_en`` and ``test_mode``
+     - held by case analysis in every sign-off mode, so their switching
+       is not signed off. The flow bounds ``scan_en`` to four core
+       periods (34.78 ns).
+     - change them as in section 7.2
+   * - Scan
+     - Only shift is simulated, without delays. Capture is not simulated,
+       and captures between the core and fabric domains are not timed.
+     - hold on the shift paths is left to static timing
+   * - Memory BIST
+     - simulated without delays on the kit's functional SRAM models, so
+       it shows that each macro's March C- reaches its port, not that a
+       defect in the array is found
+     - BIST timing is signed off in the mbist mode
+   * - Power
+     - typical corner only, glitch power not counted, 1,100 of 134,986
+       nets without parasitics (run 12)
+     - estimate
 
 9. Basis of the figures
 =======================
 
-Timing, power and IR drop figures of the block rest on the Liberty and
-LEF views that the IHP SG13G2 PDK provides for
-``RM_IHPSG13_1P_512x64_c2_bm_bist`` and
+Timing, power and IR drop figures rest on the Liberty and LEF views that
+the IHP SG13G2 PDK provides for ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and
 ``RM_IHPSG13_2P_512x32_c2_bm_bist``. The project does not characterise
-the macros itself, and these figures are estimates to that extent. The
-fast SRAM views of the kit are characterised at -55 C and the cells at
--40 C, and the fast corner takes each as given. Each figure in these notes
-that is not marked as taken from the kit is planned or estimated.
-Measured figures are kept in the run records.
+the macros itself, so these figures are estimates to that extent. The
+kit's fast SRAM views are characterised at -55 C and the cells at
+-40 C, and the fast corner takes each as given. Every measured figure in
+these notes comes from run 12. The figures of the design plan are
+planned or estimated, and the run records keep the measured history.
