@@ -15,17 +15,12 @@ ECO_BANK_VIEWS ?= $(JPM_BUILD)/jpm_bank/views/$(ECO_FROM)
 ECO_EDIT_TCL_bank = $(JPM_ROOT)/flow/lib/port_buffers.tcl $(JPM_ROOT)/flow/lib/clock_repeaters.tcl
 ECO_EDIT_TCL_top  = $(JPM_ROOT)/flow/lib/port_buffers.tcl
 
-# The top's second round also joins the buffers' clock gates to their
-# tree buffers again, off the flow's far-sink repeater chains. Its third
-# moves buffer 0's read clock gate up its tree, splits clock buffers
-# over the fanout limit and puts supply pins drawn off the grid onto it.
+# The top's rounds need no netlist edits beyond the port buffers: its
+# SRAM clock gates, far clock sinks and clock fanout are settled when the
+# tree is built (post_cts.tcl)
 ECO_SECOND_EDIT_TCL_bank = $(ECO_EDIT_TCL_bank)
-ECO_SECOND_EDIT_TCL_top  = $(ECO_EDIT_TCL_top) $(JPM_ROOT)/flow/lib/clock_gate_chains.tcl
-ECO_THIRD_EDIT_TCL_top   = $(ECO_EDIT_TCL_top) $(JPM_ROOT)/flow/lib/clock_gate_early.tcl $(JPM_ROOT)/flow/lib/clock_fanout.tcl \
-                           $(JPM_ROOT)/flow/lib/supply_pin_grid.tcl
-
-export ECO_EARLY_GATES       = u_clock_ctrl.g_buffer_core[0].u_read_gate.u_cell
-export ECO_EARLY_GATE_LEVELS = 3
+ECO_SECOND_EDIT_TCL_top  = $(ECO_EDIT_TCL_top)
+ECO_THIRD_EDIT_TCL_top   = $(ECO_EDIT_TCL_top)
 
 eco_results = $(JPM_BUILD)/jpm_$(1)/results/ihp-sg13g2/jpm_$(1)/$(2)
 eco_orfs    = $(MAKE) --no-print-directory $(1)_$(2) FLOW_VARIANT=$(3) BANK_VIEWS=$(ECO_BANK_VIEWS)
