@@ -6,10 +6,14 @@ include  = "signoff/jpm_top.limits.toml"
 design   = "design.json"
 patience = 4
 
+# The final database is the ECO's; -D variant= reads an earlier round
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/jpm_top/results/ihp-sg13g2/jpm_top/base/1_2_yosys.v"
-odb   = "build/flow/jpm_top/results/ihp-sg13g2/jpm_top/eco/6_final.odb"
-gds   = "build/flow/jpm_top/results/ihp-sg13g2/jpm_top/eco/6_final.gds"
+odb   = "build/flow/jpm_top/results/ihp-sg13g2/jpm_top/$variant/6_final.odb"
+gds   = "build/flow/jpm_top/results/ihp-sg13g2/jpm_top/$variant/6_final.gds"
 
 # ======================================================================
 # Macros
