@@ -572,6 +572,90 @@ is given in the Dalkeith-JPM interface specification, sections 2.1 and
 with each sweep start. A core reset alone therefore cannot leave two
 copies that disagree.
 
+6.5 Clock trees of the top
+--------------------------
+
+The core clock enters at the middle of the south edge and reaches the
+core clock mux near the die centre, between the south and the north
+banks' middle groups. From there the tree builder lays the trunk up
+and down the column. Each bank's own tree takes about 2.1 ns at slow
+behind its clock pin (from the bank's view), so the trunk of the top's
+registers runs through a chain of buffers by the mux until those
+registers are clocked with the banks' registers. The fabric tree is
+short and stays at the south of the column, by the front ends and the
+fabric clock mux.
+
+Four kinds of sink are placed by the clock scripts rather than left to
+the tree builder, as listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sink
+     - Placement
+     - Reason
+   * - read clock gates of both buffers (port B), and their BIST read
+       gates
+     - joined to the core trunk twelve buffers above where the tree
+       builder put them
+     - The SRAMs' clock to output is 6.98 ns at slow. Clocked with
+       the drain's registers, buffer 1's read data missed setup into the
+       drain (run 12). Clocked about 1 ns ahead of them, the read data
+       meets setup and the drain's address and enable into the SRAM
+       gain hold.
+   * - write clock gates of both buffers (port A)
+     - three buffers up the fabric trunk
+     - The SRAM is then clocked ahead of the ingest's registers, so the
+       write data meets hold by construction.
+   * - BIST write gates
+     - six buffers up the core trunk
+     - same reason, for the BIST controller's writes
+   * - registers more than 500 um from their tree buffer, and tree
+       buffers that far away on nets that also clock registers
+     - a chain of repeaters along the line to them
+     - A lone register hung on a cluster 1 mm away saw 297 ps of slew
+       (run 11), and a far leaf buffer on a register net loaded its
+       registers' clock pins to 168 ps (run 12), against 150 ps.
+
+Clock gates are never put on such a chain, since the chain delays the
+whole gated branch, and buffers of the tree that are left without a
+load after a gate moves are removed. Tree buffers over the fanout limit
+of 8 are split in two. The insertion delay of each group at the routed
+top before its ECO (run 13b) is given below for the slow corner in the
+func mode, with the banks' registers taken as the clock pin's arrival
+plus the view's insertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - Mean (ns)
+     - Spread (ns)
+   * - core registers of the top
+     - 1,980
+     - 4.62
+     - 4.33 to 5.24
+   * - bank registers
+     - 4 banks
+     - 4.16
+     - 4.06 to 4.36
+   * - buffer SRAM read clocks (B_CLK)
+     - 2
+     - 3.42
+     - 3.30 and 3.54
+   * - fabric registers
+     - 408
+     - 1.88
+     - 1.67 to 2.40
+   * - buffer SRAM write clocks (A_CLK)
+     - 2
+     - 1.64
+     - 1.59 and 1.69
+
+The figures come from ``make top_clock_report``, which gives every mode
+and corner.
+
 7. Budgets and margins
 ======================
 
