@@ -44,10 +44,10 @@ endef
 # paths into the SRAM output registers 0.21 ns short behind the new
 # clock repeaters (run 10). The second round repairs them on the
 # extraction of the first; its edits find nothing left to do. The top
-# takes a third, timed in func again after the second's shift repair.
+# takes four: func, shift, func, and func with margins.
 .PHONY: bank_eco top_eco
 bank_eco: ## repair the bank's routed database (ECO_FROM) in two rounds, ECO_VARIANT1 then ECO_VARIANT
-top_eco:  ## repair the top's routed database (ECO_FROM) in three rounds, ECO_VARIANT1, ECO_VARIANT2, ECO_VARIANT
+top_eco:  ## repair the top's routed database (ECO_FROM) in four rounds, ECO_VARIANT1 to ECO_VARIANT3, then ECO_VARIANT
 bank_eco:
 	$(MAKE) --no-print-directory bank_eco_round ECO_ROUND_FROM=$(ECO_FROM) ECO_ROUND_TO=$(ECO_VARIANT)1 \
 	  ECO_EDIT_TCL="$(ECO_EDIT_TCL_bank)"
@@ -59,8 +59,10 @@ top_eco:
 	  ECO_EDIT_TCL="$(ECO_EDIT_TCL_top)"
 	$(MAKE) --no-print-directory top_eco_round ECO_ROUND_FROM=$(ECO_VARIANT)1 ECO_ROUND_TO=$(ECO_VARIANT)2 \
 	  ECO_EDIT_TCL="$(ECO_SECOND_EDIT_TCL_top)" ECO_SDC=$(ECO_SECOND_SDC_top)
-	$(MAKE) --no-print-directory top_eco_round ECO_ROUND_FROM=$(ECO_VARIANT)2 ECO_ROUND_TO=$(ECO_VARIANT) \
+	$(MAKE) --no-print-directory top_eco_round ECO_ROUND_FROM=$(ECO_VARIANT)2 ECO_ROUND_TO=$(ECO_VARIANT)3 \
 	  ECO_EDIT_TCL="$(ECO_THIRD_EDIT_TCL_top)"
+	$(MAKE) --no-print-directory top_eco_round ECO_ROUND_FROM=$(ECO_VARIANT)3 ECO_ROUND_TO=$(ECO_VARIANT) \
+	  ECO_EDIT_TCL="$(ECO_THIRD_EDIT_TCL_top)" ECO_SDC=$(ECO_FOURTH_SDC_top) SETUP_SLACK_MARGIN=$(ECO_FOURTH_SETUP_MARGIN_top)
 
 # The top's second round is timed in shift. There test_clk drives both
 # the fabric and the core trees, and the fabric side's data into the
@@ -68,6 +70,16 @@ top_eco:
 # paths that the flow's own mode leaves to the crossings' bound.
 ECO_SECOND_SDC_bank =
 ECO_SECOND_SDC_top  = constraints/jpm_top/shift.sdc
+
+# The fourth round is timed in func again. After the third, sign-off
+# read setup -0.026 ns on the scoreboard check (u_bank0 sb_addr to
+# sb_hold), where the round's repair on estimates had reached +0.057, and
+# output hold -0.023 ns at fast on the lanes, which the round's two-corner
+# session read as met (run 13). It repairs setup with the 0.08 ns that
+# the estimates lost as a margin, and the lanes' hold with one of its
+# own (eco_func.sdc).
+ECO_FOURTH_SDC_top          = constraints/jpm_top/eco_func.sdc
+ECO_FOURTH_SETUP_MARGIN_top = 0.1
 
 # One round on its own, from ECO_ROUND_FROM to ECO_ROUND_TO
 .PHONY: bank_eco_round top_eco_round
