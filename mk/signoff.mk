@@ -19,49 +19,85 @@ CHIP_NETLIST = $(TOP_FINAL)/6_final.v $(BANK_FINAL)/6_final.v
 # line of a step's log is kept beside its verdict.
 define signoff_step
 	@echo "== $(1)"
-	@if $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
-	  printf "%-4s  %-26s  %s\n" $$verdict $(1) "$$(tail -n 1 $(SIGNOFF_LOGS)/$(1).log | cut -c1-120)" | tee -a $(SIGNOFF_SUMMARY)
+	@start=$$(date +%s); \
+	  if $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  printf "%-4s  %-18s %6d s  %s\n" $$verdict $(1) $$(($$(date +%s) - start)) \
+	    "$$(tail -n 1 $(SIGNOFF_LOGS)/$(1).log | cut -c1-120)" | tee -a $(SIGNOFF_SUMMARY)
 endef
 
 # ======================================================================
 # Targets
 # ======================================================================
 
-.PHONY: signoff signoff_layout signoff_runs signoff_checks
+# Steps run side by side where neither reads the other's results: the
+# top's layout beside the bank's ECO, the bank's sign-off beside the
+# top's ECO, the checks beside the top's sign-off. Each runs at the
+# flow's pinned thread count.
+SIGNOFF_JOBS ?= 2
 
-signoff: ## both levels from RTL to GDS, sign-off and the project's checks (hours)
+.PHONY: signoff
+signoff: ## both levels from RTL to GDS, sign-off, hand-off views and the project's checks (hours)
 	mkdir -p $(SIGNOFF_LOGS)
 	: > $(SIGNOFF_SUMMARY)
-	$(MAKE) --no-print-directory signoff_layout signoff_runs signoff_checks
+	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) signoff_steps
 	@echo "== summary"
 	@cat $(SIGNOFF_SUMMARY)
 	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
 
-# Bank to GDS and its views, then the top on those views. Each level's
-# routed database then takes its ECO (variant eco), and the top's ECO is
-# timed against the views of the bank's.
-signoff_layout:
+.PHONY: signoff_steps signoff_bank_layout signoff_bank_views signoff_top_layout signoff_bank_eco \
+        signoff_top_eco signoff_bank_run signoff_top_run signoff_checks signoff_handoff
+signoff_steps: signoff_checks signoff_handoff
+
+# Bank to GDS, each corner extracted, and its views for the top
+signoff_bank_layout:
 	$(call signoff_step,bank_layout,$(MAKE) --no-print-directory bank_finish)
+
+signoff_bank_views: signoff_bank_layout
+	$(call signoff_step,bank_extract,$(MAKE) --no-print-directory bank_extract)
 	$(call signoff_step,bank_views,$(MAKE) --no-print-directory bank_views FLOW_STAGE=6_final)
+
+# The top on the bank's views, and beside it the bank's ECO and the
+# views of its result
+signoff_top_layout: signoff_bank_views
 	$(call signoff_step,top_layout,$(MAKE) --no-print-directory top_finish)
+
+signoff_bank_eco: signoff_bank_views
 	$(call signoff_step,bank_eco,$(MAKE) --no-print-directory bank_eco)
+	$(call signoff_step,bank_eco_extract,$(MAKE) --no-print-directory bank_extract FLOW_VARIANT=eco)
 	$(call signoff_step,bank_eco_views,$(MAKE) --no-print-directory bank_views FLOW_VARIANT=eco FLOW_STAGE=6_final)
+
+# The top's ECO is timed against the views of the bank's
+signoff_top_eco: signoff_top_layout signoff_bank_eco
 	$(call signoff_step,top_eco,$(MAKE) --no-print-directory top_eco ECO_BANK_VIEWS=$(CURDIR)/build/flow/jpm_bank/views/eco)
+	$(call signoff_step,top_eco_extract,$(MAKE) --no-print-directory top_extract FLOW_VARIANT=eco)
 
 # Sign-off of each level, the bank first, since the top's check levels
 # reads the bank's report
-signoff_runs:
+signoff_bank_run: signoff_bank_eco
 	$(call signoff_step,signoff_jpm_bank,$(SIGNOFF) run signoff/jpm_bank.toml --record)
+
+signoff_top_run: signoff_top_eco signoff_bank_run
 	$(call signoff_step,signoff_jpm_top,$(SIGNOFF) run signoff/jpm_top.toml --record)
 
 # The project's checks on the final databases and netlists
-signoff_checks:
-	$(call signoff_step,bank_floorplan,$(MAKE) --no-print-directory bank_check_floorplan FLOW_STAGE=6_final)
-	$(call signoff_step,top_floorplan,$(MAKE) --no-print-directory top_check_floorplan FLOW_STAGE=6_final)
+signoff_checks: signoff_top_eco signoff_bank_eco
+	$(call signoff_step,bank_floorplan,$(MAKE) --no-print-directory bank_check_floorplan FLOW_VARIANT=eco FLOW_STAGE=6_final)
+	$(call signoff_step,top_floorplan,$(MAKE) --no-print-directory top_check_floorplan FLOW_VARIANT=eco FLOW_STAGE=6_final \
+	  BANK_VIEWS=$(CURDIR)/build/flow/jpm_bank/views/eco)
+	$(call signoff_step,clock_report,$(MAKE) --no-print-directory top_clock_report FLOW_VARIANT=eco FLOW_STAGE=6_final \
+	  BANK_VIEWS=$(CURDIR)/build/flow/jpm_bank/views/eco)
 	$(call signoff_step,latency,$(MAKE) --no-print-directory check_latency NETLIST="$(CHIP_NETLIST)")
 	$(call signoff_step,fourstate,$(MAKE) --no-print-directory check_fourstate NETLIST="$(CHIP_NETLIST)")
 	$(call signoff_step,scan,$(MAKE) --no-print-directory check_scan SCAN_BANK_NETLIST=$(BANK_FINAL)/6_final.v SCAN_TOP_NETLIST=$(TOP_FINAL)/6_final.v)
 	$(call signoff_step,bist,$(MAKE) --no-print-directory check_bist)
 	$(call signoff_step,power,$(MAKE) --no-print-directory check_power)
-	$(call signoff_step,current_density,$(MAKE) --no-print-directory check_current_density)
 	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory check_flat_timing)
+
+# Hand-off views, and the analyses that read the sign-off runs and the
+# checks' logs
+signoff_handoff: signoff_top_run signoff_checks
+	$(call signoff_step,current_density,$(MAKE) --no-print-directory check_current_density)
+	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
+	$(call signoff_step,check_handoff,$(MAKE) --no-print-directory check_handoff)
+	$(call signoff_step,tap_currents,$(MAKE) --no-print-directory tap_currents)
+	$(call signoff_step,analyses,$(MAKE) --no-print-directory analyses)
