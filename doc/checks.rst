@@ -251,7 +251,9 @@ bank's Liberty view is not read.
 Each mode and corner is a session of its own, so that only one corner
 is loaded at a time. Two sessions run side by side. The libraries of
 each corner are given below. The PDK has no fast standard-cell view at
--55 C, so the fast corner pairs the nearest two, as the flow does.
+-55 C, so the fast corner pairs the nearest two, as the flow does. The
+standard cells are read from the flow platform's copy (revision 0.1.3),
+as the flow and sign-off read them, and the SRAMs from the PDK.
 
 .. list-table::
    :header-rows: 1
@@ -362,6 +364,12 @@ given for every corner. Coupling
 capacitance is grounded as the timer reads it, with no crosstalk. The
 latency offsets count registers only. Clock gates are not sinks, and
 the SRAMs are listed apart in the report.
+
+The PDK's own standard-cell Liberty is a later revision (0.1.4) than the
+platform's. Read with it, the bank alone gave its slowest predictor path
+(``u_predictor.u_datapath/s6_vel_sign`` to ``s7_vel_mantissa[7]``) -0.165
+ns at slow, against +0.085 ns with the platform's copy on the same SPEF
+(run 13). Neither level is closed against revision 0.1.4.
 
 5.4 Results
 -----------
