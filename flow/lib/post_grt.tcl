@@ -9,6 +9,12 @@
 # routed wires (GRT_ANTENNA_REPAIR = 0): each of its passes would route
 # the overflow again.
 if {![info exists ::env(GRT_ANTENNA_REPAIR)] || $::env(GRT_ANTENNA_REPAIR)} {
+
+  # The test nets are kept from the timing repairs alone: a diode on one
+  # of them stopped the stage (ODB-0373, run 13)
+  if {[info exists ::env(GRT_DONT_TOUCH_NETS)] && $::env(GRT_DONT_TOUCH_NETS) ne ""} {
+    unset_dont_touch [get_nets $::env(GRT_DONT_TOUCH_NETS)]
+  }
   repair_antennas -iterations 5 -ratio_margin 30
   check_placement -verbose
   check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
