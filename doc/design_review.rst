@@ -58,7 +58,9 @@ their fixes and the test or run that covers each are given below.
        Block time and step live only in the register file and travel
        with each start.
      - testbench runs test=reset_core and test=reset_fabric, each with
-       an access in the first cycle after release
+       an access in the first cycle after release, and test=flush (a
+       fabric reset alone of one to three cycles, then ``STATUS`` and
+       ``SWEEP_START`` in each of the first 14 cycles)
    * - R4
      - After ``START`` at fabric edge F, busy reached the fabric side
        no earlier than F + 37 ns, so a status read at F + 20 ns showed
@@ -102,7 +104,10 @@ their fixes and the test or run that covers each are given below.
      - idle and peak power script on the final netlist
        (``check_power``): idle 6.23 mW against 126.26 mW of peak,
        4.93%, on the final netlists and SPEF of runs 10 and 11 (5.46%
-       on runs 08 and 09c)
+       on runs 08 and 09c). The bench's internal checks (``make
+       bench_internal``) also fail on any branch clock that toggles in
+       the workload's idle window, and on the scoreboard gate opening
+       with an empty table.
    * - R8
      - A 720 um top column left 17 um beside each buffer, about 358
        vertical tracks for 340 to 360 wires before the column's own
@@ -120,7 +125,8 @@ their fixes and the test or run that covers each are given below.
        run 10 it again ended without overflow, after eight extra
        iterations (run 11). On the grid of run 12, with the TopMetal1
        straps at 36.48 um and two-cut via stacks, the first route had
-       no overflow (``runs/jpm_top_grt_usage.png``).
+       no overflow (``runs/jpm_top_grt_usage.png``), and so had run
+       13's.
    * - R9
      - BIST started during streaming switched ``A_BIST_EN`` while port
        A was written on the fabric clock. After BIST the drain wrote
@@ -216,6 +222,8 @@ specification, as given below.
          resets during bank writes, checked against the reference model
        - ``signoff`` crossings
        - four-state reset simulation
+       - flush handshake model (each reset alone, two in a row, both),
+         with the core clock faster than the fabric clock
    * - S3
      - A sweep counted as ended while particles were still in a stalled
        predictor, so a new ``START`` changed the block time under them
@@ -287,7 +295,8 @@ model of the grid scaled to run 11, not from the layout.
      - None. Sign-off reads 0.98% on VDD and 0.86% on VSS, with the
        rails' via stacks two cuts wide. A wide strap a rail in each gap
        remains the next step if the drop grows.
-     - ``signoff`` ir on run 12
+     - ``signoff`` ir on run 12, and on run 13 (0.93% on VDD, 0.85% on
+       VSS)
    * - T2
      - The south tap at 1/2 lies under buffer 0's x range, where no
        TopMetal1 strap runs, so it does not meet the column's straps as
@@ -300,9 +309,12 @@ model of the grid scaled to run 11, not from the layout.
      - The chip's core ring cannot be sized from the integration notes,
        which give no current per tap.
      - low
-     - The integration notes give the VDD current at each tap from
-       sign-off's per-segment currents, 7.2 to 40.7 mA at peak.
-     - integration notes, run 12
+     - The integration notes give the current at each tap of each rail
+       from sign-off's per-segment currents, written by ``make
+       tap_currents``. The taps sum to the current drawn (114.60 mA on
+       VDD at peak in run 12). An earlier one-off sum gave 40.7 mA on
+       north 3/7 where the pin shape carries 35.53 mA.
+     - ``make tap_currents`` on run 12; integration notes
    * - T4
      - The integration notes and the plan's die table still gave the
        estimated die of 3,240 x 1,910 um, so the tap places did not
@@ -310,3 +322,60 @@ model of the grid scaled to run 11, not from the layout.
      - low
      - Both give the die of run 11, 3,550.56 x 2,022.30 um.
      - plan and integration notes
+
+4. Findings of the closure runs
+===============================
+
+The flush handshake model, flat timing per corner and the top's sign-off
+showed the cases below. Each row gives what was changed and the run or
+test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With the core clock far slower than the fabric clock (1 us
+       against 20 ns), ``STATUS.CORE_RESET`` is set in only 3 of the
+       first 8 fabric cycles after a fabric reset, a fabric reset just
+       before a core edge can pass its whole flush between two core
+       edges and hang the core side, and a second ``SWEEP_START`` after
+       a fabric reset can reach a busy sweep control.
+     - medium
+     - None. The case lies outside the specified clocks (core 115 MHz,
+       fabric 50 MHz), where every case passes. The plan now says what
+       the handshake is verified for.
+     - - flush model runs at any clock ratio, which fail
+       - testbench run test=flush_slow, which fails (open items
+         ``bench_internal`` and ``model``)
+   * - C2
+     - A bank's view gives each input one setup value, net of the
+       bank's internal clock latency, so the top's sign-off derates that
+       latency late where flat timing derates it early. The scoreboard
+       check read -0.026 ns at the top and -0.334 ns flat (run 13).
+     - high
+     - The top's last ECO round holds every path into a bank 0.35 ns
+       beyond the setup uncertainty.
+     - ``make check_flat_timing`` on run 13
+   * - C3
+     - In a session with both corners, the port budgets count from a
+       reference register chosen at the slow corner, so the ECO read the
+       lanes' output hold at fast as met where sign-off read -0.023 ns
+       on 41 outputs (run 13).
+     - medium
+     - The last ECO round repairs the lanes to 0.1 ns of output hold.
+     - ``signoff`` slack on run 13
+   * - C4
+     - Flat timing read the flow's one nominal extraction at every
+       corner, and found hold -0.042 ns at slow into buffer 1's write
+       port that sign-off, extracting each corner, did not see (run 12).
+     - medium
+     - Each level is extracted at each corner, with the platform's rules
+       scaled as sign-off scales them, and flat timing, the bank's
+       views and the hand-off read that corner's SPEF.
+     - ``make check_flat_timing`` on run 13
