@@ -422,9 +422,31 @@ decap.
      - 0 markers, 0 DRC (32 before the pins were put on grid)
      - 462,608
      - ``12_rebuild_top_supply.rst``
+   * - 13a
+     - top
+     - third RTL
+     - GDS on run 12a's routed bank, clock trees set at CTS
+     - -0.824 (sign-off timing)
+     - -6.4 (sign-off timing)
+     - shift -0.643, output hold -0.057 at fast
+     - 0
+     - 0 markers
+     - 444,367
+     - ``13_top_clock_tree.rst``
+   * - 13b
+     - top
+     - third RTL
+     - ECO in four rounds, sign-off
+     - +0.049 (sign-off)
+     - 0.000 (sign-off)
+     - +0.133 (fast +0.069)
+     - 0
+     - 0 markers, 0 DRC
+     - 462,893
+     - ``13_top_clock_tree.rst``
 
 Run 12a is the bank's current layout (``jpm_bank_route.png``), the
-same as run 10c, and run 12c the top's (``jpm_top_route.png``). ``make bank_timing FLOW_STAGE=...
+same as run 10c, and run 13b the top's (``jpm_top_route.png``). ``make bank_timing FLOW_STAGE=...
 TIMING_CORNERS="slow fast"`` reads a stage of the bank, ``make
 bank_congestion FLOW_STAGE=5_1_grt`` draws its global route usage
 (``jpm_bank_grt_usage.png``), ``make bank_views FLOW_STAGE=6_final``
