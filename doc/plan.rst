@@ -621,7 +621,7 @@ Clock gates are never put on such a chain, since the chain delays the
 whole gated branch, and buffers of the tree that are left without a
 load after a gate moves are removed. Tree buffers over the fanout limit
 of 8 are split in two. The insertion delay of each group at the routed
-top before its ECO (run 13b) is given below for the slow corner in the
+top before its ECO (run 13a) is given below for the slow corner in the
 func mode, with the banks' registers taken as the clock pin's arrival
 plus the view's insertion.
 
