@@ -18,15 +18,21 @@ The block is delivered as the hard block ``jpm_top``. It contains four
 placed copies of the hard partition ``jpm_bank`` (``u_bank0`` to
 ``u_bank3``, each with four 512x64 SRAMs), the two buffers and the top
 logic. The die is 3,550.56 x 2,022.30 um with its long side north
-(run 12). The force-array lanes leave on the north edge. The host
+(run 13). The force-array lanes leave on the north edge. The host
 stream, AHB-Lite, clocks and resets are on the south edge, and test
 access is on the west edge. Ports, registers and behaviour are specified
 in the Dalkeith-JPM interface specification. The floorplan, clocking and
 budgets are derived in the Dalkeith-JPM design plan.
 
-The bank partition is signed off. The top is not, and its open items are
-given in section 8. Every measured figure in these notes comes from the
-final databases of run 12 after ECO, and is marked with its run.
+Both levels give SIGNOFF PASS on run 13, and every project check of the
+final databases passes. The block is not yet signed off as a whole,
+since that needs one ``make signoff`` run from a clean checkout, and the
+project's checks of the reset handshake with a core clock far slower
+than specified still fail (section 8). Every measured figure in these notes comes from the final
+databases after ECO, and is marked with its run. The top's database is
+that of run 13, after four ECO rounds. The bank's database is still
+that of run 12, and its views were written again in run 13 from each
+corner's own extraction.
 
 1.1 Delivered views
 -------------------
@@ -92,7 +98,7 @@ other. The LEF, both netlists and the Liberty view of every corner must
 have the same signal pins, and the LEF must have supply pins and
 obstructions. The SPEF of every corner must hold every net with two or
 more pins, and the SDC of every mode must create a clock and source no
-project file. Both levels pass on the views of run 12, with 835 signal
+project file. Both levels pass on the views of run 13, with 835 signal
 pins at the top and 482 at the bank.
 
 2. Clocks
@@ -161,7 +167,7 @@ enables of the macros are set by the BIST controller, not by a pin.
 ----------------------------
 
 The clock arrivals at the sinks of the top are given below in ns for
-run 12, with each corner's own extraction. They are late rising
+run 13, with each corner's own extraction. They are late rising
 arrivals from the clock port with the 5% derate. Each entry gives the
 minimum, mean and maximum, and in parentheses the skew of the group.
 The mbist mode gives the same figures as func. The top's sinks include
@@ -171,7 +177,7 @@ The bank rows add the bank view's maximum insertion delay to the
 arrival at each bank's ``clk`` pin, so their skew is that between the
 four bank pins alone. That insertion is 2.360 ns at slow, 1.537 ns at
 typical and 1.061 ns at fast, and the view's minimum is 1.443 ns,
-0.900 ns and 0.597 ns (run 12). The clock pins of the SRAMs inside the
+0.900 ns and 0.597 ns (run 13). The clock pins of the SRAMs inside the
 banks are not in this report.
 
 .. list-table::
@@ -184,74 +190,74 @@ banks are not in this report.
      - Fast
    * - ``core_clk``, top registers (1,980)
      - func
-     - 4.126 / 4.507 / 5.120 (0.994)
-     - 2.576 / 2.772 / 3.189 (0.612)
-     - 1.734 / 1.817 / 2.148 (0.414)
+     - 4.305 / 4.609 / 5.261 (0.956)
+     - 2.656 / 2.855 / 3.332 (0.676)
+     - 1.739 / 1.885 / 2.272 (0.533)
    * - ``core_clk``, buffer 0 ``B_CLK``
      - func
-     - 4.149
-     - 2.588
-     - 1.742
+     - 3.289
+     - 2.082
+     - 1.418
    * - ``core_clk``, buffer 1 ``B_CLK``
      - func
-     - 4.913
-     - 3.073
-     - 2.071
+     - 3.522
+     - 2.183
+     - 1.459
    * - ``core_clk``, bank ``clk`` pins (4)
      - func
-     - 2.049 / 2.126 / 2.326 (0.276)
-     - 1.259 / 1.307 / 1.426 (0.167)
-     - 0.810 / 0.844 / 0.923 (0.114)
+     - 1.927 / 2.026 / 2.238 (0.311)
+     - 1.197 / 1.265 / 1.388 (0.190)
+     - 0.780 / 0.830 / 0.909 (0.130)
    * - ``core_clk``, bank registers (4 banks)
      - func
-     - 4.409 / 4.485 / 4.685 (0.276)
-     - 2.796 / 2.845 / 2.963 (0.167)
-     - 1.870 / 1.905 / 1.984 (0.114)
+     - 4.287 / 4.386 / 4.598 (0.311)
+     - 2.734 / 2.802 / 2.925 (0.190)
+     - 1.841 / 1.891 / 1.970 (0.130)
    * - ``fabric_clk``, top registers (408)
      - func
-     - 1.510 / 1.740 / 2.164 (0.654)
-     - 0.933 / 1.078 / 1.361 (0.427)
-     - 0.603 / 0.704 / 0.914 (0.311)
+     - 1.634 / 1.839 / 2.379 (0.745)
+     - 1.013 / 1.141 / 1.477 (0.463)
+     - 0.666 / 0.751 / 0.975 (0.309)
    * - ``fabric_clk``, buffer 0 ``A_CLK``
      - func
-     - 1.682
+     - 1.661
      - 1.040
-     - 0.682
+     - 0.688
    * - ``fabric_clk``, buffer 1 ``A_CLK``
      - func
-     - 1.699
-     - 1.048
-     - 0.686
+     - 1.547
+     - 0.943
+     - 0.606
    * - ``test_clk``, top registers (2,388)
      - shift
-     - 4.510 / 5.227 / 5.941 (1.431)
-     - 2.801 / 3.213 / 3.684 (0.883)
-     - 1.862 / 2.108 / 2.469 (0.607)
+     - 4.243 / 5.201 / 6.008 (1.764)
+     - 2.627 / 3.196 / 3.763 (1.137)
+     - 1.745 / 2.093 / 2.535 (0.789)
    * - ``test_clk``, buffer 0 ``A_CLK`` and ``B_CLK``
      - shift
-     - 4.682 and 4.970
-     - 2.908 and 3.083
-     - 1.941 and 2.063
+     - 4.270 and 4.036
+     - 2.654 and 2.513
+     - 1.768 and 1.680
    * - ``test_clk``, buffer 1 ``A_CLK`` and ``B_CLK``
      - shift
-     - 4.700 and 5.734
-     - 2.916 and 3.569
-     - 1.945 and 2.392
+     - 4.157 and 4.269
+     - 2.557 and 2.615
+     - 1.685 and 1.722
    * - ``test_clk``, bank ``clk`` pins (4)
      - shift
-     - 2.871 / 2.947 / 3.147 (0.276)
-     - 1.755 / 1.803 / 1.922 (0.167)
-     - 1.131 / 1.165 / 1.244 (0.114)
+     - 2.674 / 2.773 / 2.985 (0.311)
+     - 1.629 / 1.696 / 1.819 (0.190)
+     - 1.043 / 1.093 / 1.172 (0.130)
    * - ``test_clk``, bank registers (4 banks)
      - shift
-     - 5.230 / 5.306 / 5.506 (0.276)
-     - 3.292 / 3.340 / 3.459 (0.167)
-     - 2.191 / 2.226 / 2.305 (0.114)
+     - 5.033 / 5.132 / 5.344 (0.311)
+     - 3.166 / 3.234 / 3.357 (0.190)
+     - 2.103 / 2.154 / 2.233 (0.130)
 
 3. Ports and budgets
 ====================
 
-The pins are read from the top's abstract of run 12. Each signal pin is
+The pins are read from the top's abstract of run 13. Each signal pin is
 a shape 0.30 um wide and 1.00 um deep at the die edge, and the positions
 below are pin centres. Budgets are delays outside the block, maximum and
 minimum in ns, counted from the mean clock arrival at the top's
@@ -466,7 +472,9 @@ below from south to north.
      - output 5.0 / 0.0
 
 The abstract obstructs Metal1 to TopMetal2 over the full height and from
-x = 0 to 3,547.54 um (run 12), so no chip wiring may cross the block.
+x = 0 to 3,547.54 um (run 13), so no chip wiring may cross the block.
+The last 3.02 um at the east edge, up to x = 3,550.56 um, holds no
+shapes of the block and is not obstructed.
 
 4. Start-up and resets
 ======================
@@ -552,12 +560,12 @@ The host and its stream master must follow the rules below.
 
 The block has one supply, ``VDD`` and ``VSS``. Each rail connects to the
 core ring of the chip at five taps, which are its supply pins in the
-abstract. Every tap is a TopMetal2 shape of 20 x 8 um (run 12) on the
+abstract. Every tap is a TopMetal2 shape of 20 x 8 um (run 13) on the
 block's ring, over the top column, at 2/5, 1/2 and 3/5 of the width on the south
 edge and at 3/7 and 4/7 on the north edge. The table below gives each
-tap and the current that it feeds at the peak workload of run 12, from
-the static analysis of the sign-off. That analysis ran at 137.52 mW,
-which the rail draws as 114.60 mA at 1.2 V, and the taps of each rail
+tap and the current that it feeds at the peak workload of run 13, from
+the static analysis of the sign-off. That analysis ran at 137.17 mW,
+which the rail draws as 114.31 mA at 1.2 V, and the taps of each rail
 add up to that current. The chip's connection at each tap must carry
 the figure at 1.25 times peak.
 
@@ -576,85 +584,85 @@ the figure at 1.25 times peak.
      - 2/5
      - 1,420.22
      - 2.18 to 10.18
-     - 13.75
-     - 17.19
+     - 13.72
+     - 17.16
    * - ``VDD``
      - south
      - 1/2
      - 1,775.28
      - 2.18 to 10.18
-     - 7.18
-     - 8.98
+     - 7.13
+     - 8.92
    * - ``VDD``
      - south
      - 3/5
      - 2,130.33
      - 2.18 to 10.18
-     - 20.79
-     - 25.98
+     - 20.73
+     - 25.91
    * - ``VDD``
      - north
      - 3/7
      - 1,521.66
      - 2,012.12 to 2,020.12
-     - 35.53
-     - 44.41
+     - 35.43
+     - 44.29
    * - ``VDD``
      - north
      - 4/7
      - 2,028.89
      - 2,012.12 to 2,020.12
-     - 37.35
-     - 46.68
+     - 37.29
+     - 46.61
    * - ``VDD``
      - all
      - 
      - 
      - 
-     - 114.60
-     - 143.25
+     - 114.30
+     - 142.88
    * - ``VSS``
      - south
      - 2/5
      - 1,420.22
      - 12.18 to 20.18
-     - 20.03
-     - 25.03
+     - 19.99
+     - 24.98
    * - ``VSS``
      - south
      - 1/2
      - 1,775.28
      - 12.18 to 20.18
-     - 10.10
-     - 12.62
+     - 10.04
+     - 12.56
    * - ``VSS``
      - south
      - 3/5
      - 2,130.33
      - 12.18 to 20.18
-     - 15.42
-     - 19.27
+     - 15.37
+     - 19.21
    * - ``VSS``
      - north
      - 3/7
      - 1,521.66
      - 2,002.12 to 2,010.12
-     - 35.10
-     - 43.88
+     - 35.00
+     - 43.75
    * - ``VSS``
      - north
      - 4/7
      - 2,028.89
      - 2,002.12 to 2,010.12
-     - 33.95
-     - 42.44
+     - 33.90
+     - 42.37
    * - ``VSS``
      - all
      - 
      - 
      - 
-     - 114.59
-     - 143.24
+     - 114.30
+     - 142.88
 
 The x positions are the tap centres, each 10 um either side. The block
 uses every metal layer up to TopMetal2.
@@ -662,7 +670,7 @@ uses every metal layer up to TopMetal2.
 5.2 Power
 ---------
 
-Power is computed on the final netlists of run 12 with the activity of
+Power is computed on the final netlists of run 13 with the activity of
 the testbench's sustained run, at the typical corner. The peak window
 has all four banks sweeping while one buffer drains and the other fills
 at full rate. The idle window has the clocks running with no sweep,
@@ -681,53 +689,54 @@ Liberty views and are estimates.
      - Idle, macros
      - Idle
    * - top logic and buffers
-     - 24.314
+     - 23.969
      - 0.756
-     - 25.070
-     - 4.059
+     - 24.725
+     - 3.910
      - 0.001
-     - 4.059
+     - 3.911
    * - ``u_bank0``
-     - 25.806
+     - 25.791
      - 2.543
-     - 28.349
+     - 28.334
      - 0.624
      - 0.002
      - 0.625
    * - ``u_bank1``
-     - 25.825
+     - 25.829
      - 2.525
-     - 28.351
+     - 28.355
      - 0.622
      - 0.002
      - 0.624
    * - ``u_bank2``
-     - 25.925
+     - 25.907
      - 2.528
-     - 28.453
-     - 0.624
+     - 28.435
+     - 0.623
      - 0.002
      - 0.625
    * - ``u_bank3``
-     - 25.812
+     - 25.817
      - 2.526
-     - 28.338
-     - 0.624
+     - 28.343
+     - 0.623
      - 0.002
      - 0.625
    * - block
-     - 127.682
+     - 127.312
      - 10.878
-     - 138.561
-     - 6.552
+     - 138.191
+     - 6.402
      - 0.007
-     - 6.559
+     - 6.409
 
-The idle standard-cell power of the block is 6.552 mW, 5.13% of the
-peak standard-cell power (run 12), against a limit of 15%. The
+The idle standard-cell power of the block is 6.402 mW, 5.03% of the
+peak standard-cell power (run 13), against a limit of 15%. The
 sign-off's own power analysis of the same windows gives 28.13 mW for
-the bank and 137.52 mW for the block (run 12). The supply analyses of
-sections 5.1, 5.3 and 5.4 use these two figures.
+the bank, on its database of run 12, and 137.17 mW for the block
+(run 13). The supply analyses of sections 5.1, 5.3 and 5.4 use these
+two figures.
 
 5.3 IR drop
 -----------
@@ -736,7 +745,8 @@ The static drop is measured from the taps, with each level drawing its
 peak-workload power, and scaled to 1.25 times peak. The drop of the bank
 adds to that of the top, so the limit of 2% at 1.25 times peak is shared
 as 0.5% for the bank and 1.1% for the top at peak, 1.6% in all. The
-figures of run 12 are given below as a share of 1.2 V.
+figures of run 13 are given below as a share of 1.2 V. The bank's drop
+comes from its database of run 12, which run 13 did not change.
 
 .. list-table::
    :header-rows: 1
@@ -749,15 +759,15 @@ figures of run 12 are given below as a share of 1.2 V.
      - Limit at 1.25 x peak
    * - ``VDD``
      - 0.0352% (0.422 mV)
-     - 0.9844% (11.800 mV)
-     - 1.0196% (12.222 mV)
-     - 1.2745%
+     - 0.9313% (11.200 mV)
+     - 0.9664% (11.622 mV)
+     - 1.2080%
      - 2%
    * - ``VSS``
      - 0.0310% (0.372 mV)
-     - 0.8646% (10.400 mV)
-     - 0.8956% (10.772 mV)
-     - 1.1195%
+     - 0.8468% (10.200 mV)
+     - 0.8778% (10.572 mV)
+     - 1.0972%
      - 2%
 
 The drop in the ring and pads of the chip comes on top of these figures.
@@ -767,8 +777,9 @@ The drop in the ring and pads of the chip comes on top of these figures.
 
 The DC current density of every strap and via at 1.25 times peak is held
 to 70% of the limit in the kit's technology LEF. The worst elements of
-run 12 are given below as a share of that limit, for each level and for
-the top's layers that carry the tap currents.
+run 13 are given below as a share of that limit, for each level and for
+the top's layers that carry the tap currents. The bank's figure comes
+from its database of run 12.
 
 .. list-table::
    :header-rows: 1
@@ -781,16 +792,16 @@ the top's layers that carry the tap currents.
      - 10.18%
    * - top
      - Metal1 (worst of the top)
-     - 23.21%
+     - 21.78%
    * - top
      - TopMetal2
-     - 17.52%
+     - 17.48%
    * - top
      - TopMetal1
-     - 14.83%
+     - 14.81%
    * - top
      - TopVia2
-     - 10.72%
+     - 10.69%
 
 6. Memory BIST
 ==============
@@ -830,7 +841,7 @@ BIST is run as follows.
 5. Reload all records before the next sweep.
 
 A run is planned at about 11 x 512 core cycles, about 49 us (estimate).
-On the final netlists of run 12 it took 5,676 core cycles, 49.4 us at
+On the final netlists of run 13 it took 5,676 core cycles, 49.4 us at
 115 MHz, from the write to the ``STATUS`` read that showed
 ``BIST_BUSY`` low, with ``STATUS`` polled every 16 fabric cycles. All
 18 macros passed. A core reset during BIST stops it with no valid
@@ -886,7 +897,7 @@ Scan test is run as follows.
    set ``test_mode`` to 1.
 3. Set ``scan_en`` to 1 with ``test_clk`` low, and wait at least one
    ``test_clk`` period before its next rising edge.
-4. Shift at 25 MHz. The longest chain takes 1,530 cycles (run 12).
+4. Shift at 25 MHz. The longest chain takes 1,533 cycles (run 13).
 5. For a capture, set ``scan_en`` to 0 as in step 3 and pulse
    ``test_clk``. Capture paths within each domain are covered by the
    functional timing at 115 MHz. Paths between the core and fabric
@@ -905,7 +916,7 @@ The SRAMs are not in the chains and are tested by memory BIST.
 Chain 2b+c runs from ``scan_in[2b+c]`` through chain c of bank b and
 then through a segment of top registers to ``scan_out[2b+c]``. Each top
 segment takes the core registers first and the fabric registers last.
-The chains of run 12 are given below. The length is the number of
+The chains of run 13 are given below. The length is the number of
 ``test_clk`` cycles from ``scan_in`` to ``scan_out``, and a lockup latch
 adds none.
 
@@ -921,27 +932,27 @@ adds none.
    * - 0
      - ``u_bank0`` chain 0
      - 1,221
-     - 309
+     - 312
      - 0
-     - 1,530
+     - 1,533
    * - 1
      - ``u_bank0`` chain 1
      - 1,221
-     - 308
+     - 312
      - 0
-     - 1,529
+     - 1,533
    * - 2
      - ``u_bank1`` chain 0
      - 1,221
-     - 272
+     - 268
      - 1
-     - 1,493
+     - 1,489
    * - 3
      - ``u_bank1`` chain 1
      - 1,221
-     - 271
+     - 268
      - 1
-     - 1,492
+     - 1,489
    * - 4
      - ``u_bank2`` chain 0
      - 1,221
@@ -968,7 +979,7 @@ adds none.
      - 1,527
 
 The chains hold all 12,152 scan registers of the block, and a shift
-simulation of the final netlists passes on every chain (run 12).
+simulation of the final netlists passes on every chain (run 13).
 
 7.4 Lockup latches
 ------------------
@@ -976,11 +987,11 @@ simulation of the final netlists passes on every chain (run 12).
 The fabric registers of the top lie in its south half, so only the
 segments of the south banks change domain. Each such segment has one
 lockup latch (``sg13g2_dllrq_1``) between its last core register and its
-first fabric register. The latch is open while the clock of that core
-register is low, so it holds the bit for half a cycle. The passage from
-a bank chain into the top segment stays on one clock and has no latch.
-The four latches of run 12 are given below, with the placed origin of
-each.
+first fabric register. Its gate is on the clock tree of that core
+register, so the latch is open while that clock is low and holds the
+bit for half a cycle. The passage from a bank chain into the top segment
+stays on one clock and has no latch. The four latches of run 13 are
+given below, with the placed origin of each.
 
 .. list-table::
    :header-rows: 1
@@ -990,32 +1001,34 @@ each.
      - Position (um)
      - Clock of its gate
      - Fabric registers after it
-   * - ``scan_lockup_3507``
+   * - ``scan_lockup_3505``
      - 2
-     - 1,478.88, 756.00
+     - 1,469.28, 763.56
      - drain branch
-     - 81
-   * - ``scan_lockup_3535``
+     - 71
+   * - ``scan_lockup_3536``
      - 3
-     - 1,424.64, 778.68
+     - 1,433.76, 771.12
      - drain branch
      - 55
-   * - ``scan_lockup_3689``
+   * - ``scan_lockup_3124``
      - 6
-     - 1,843.20, 774.90
-     - drain branch
-     - 114
-   * - ``scan_lockup_19430``
+     - 1,792.32, 778.68
+     - ungated core register tree
+     - 128
+   * - ``scan_lockup_19873``
      - 7
-     - 1,825.44, 1,013.04
+     - 1,809.12, 1,005.48
      - scoreboard branch
-     - 158
+     - 154
 
 8. Known limitations and open items
 ===================================
 
-The block is not signed off. The open items of the sign-off, the misses
-of the test plan and the other limits known at run 12 are given below.
+The open items, the misses of the test plan and the other limits known
+at run 13 are given below.
+The top's setup miss into the drain and its clock slew miss of run 12
+are closed in run 13.
 
 .. list-table::
    :header-rows: 1
@@ -1023,22 +1036,18 @@ of the test plan and the other limits known at run 12 are given below.
    * - Item
      - Figure or case
      - Status
-   * - Top setup, func and mbist, slow corner
-     - -0.011 ns from buffer 1's read data into the drain
-       (``u_buffer1`` ``B_DOUT[16]`` to ``u_drain.word_data[16]``), 4 of
-       6,041 endpoints, 0.028 ns in all (run 12)
-     - open after three ECO rounds
-   * - Top clock slew, typical corner
-     - 167.54 ps against a limit of 150 ps on one clock pin,
-       ``u_ingest.write_addr[2]``, whose tree net also feeds a leaf
-       buffer 580 um south (run 12)
-     - open
-   * - Flat timing of the top with the four banks
-     - hold -0.042 ns at slow in func, shift and mbist, from
-       ``u_ingest.write_data[29]`` into buffer 1's ``A_DIN[29]``, where
-       the top's own sign-off meets hold. Setup is met in every mode
-       and corner (run 12).
-     - open
+   * - Standard-cell Liberty revision
+     - The flow, sign-off and flat timing read the platform's copy of the
+       standard-cell Liberty (revision 0.1.3). Flat timing of the top
+       with the four banks passes on it in every mode and corner, with
+       0.056 ns of setup slack at slow and 0.069 ns of hold slack at
+       fast (run 13). With the PDK's later revision 0.1.4, the bank alone
+       gives its slowest predictor path
+       (``u_predictor.u_datapath/s6_vel_sign`` to
+       ``s7_vel_mantissa[7]``) -0.165 ns at slow, against +0.085 ns with
+       revision 0.1.3 on the same SPEF (run 13).
+     - Neither level is closed against revision 0.1.4 (Dalkeith-JPM
+       project checks, section 5.3).
    * - Reset handshake with a core clock far slower than the fabric
        clock
      - With the core clock at 1 us, ``STATUS.CORE_RESET`` reads 1 in
@@ -1054,7 +1063,7 @@ of the test plan and the other limits known at run 12 are given below.
        ``bench_internal`` and ``model``). Every run with the core clock
        faster passes.
    * - Mutation check
-     - Sign-off's mutation check leaves three survivors (run 12). Two
+     - Sign-off's mutation check leaves three survivors (run 13). Two
        are caught by the project's checks on internal nets, which
        sign-off's bench can't use. The third (``core_flush_seen_n`` with
        its ``fabric_rst_n`` term stuck at 1) changes no port at the
@@ -1081,8 +1090,8 @@ of the test plan and the other limits known at run 12 are given below.
        defect in the array is found
      - BIST timing is signed off in the mbist mode
    * - Power
-     - typical corner only, glitch power not counted, 1,100 of 134,986
-       nets without parasitics (run 12)
+     - typical corner only, glitch power not counted, 1,084 of 135,080
+       nets without parasitics (run 13)
      - estimate
 
 9. Basis of the figures
@@ -1094,5 +1103,7 @@ the IHP SG13G2 PDK provides for ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and
 the macros itself, so these figures are estimates to that extent. The
 kit's fast SRAM views are characterised at -55 C and the cells at
 -40 C, and the fast corner takes each as given. Every measured figure in
-these notes comes from run 12. The figures of the design plan are
-planned or estimated, and the run records keep the measured history.
+these notes comes from run 13, except the power, IR drop and current
+density of the bank's own sign-off, which come from its database of
+run 12. The figures of the design plan are planned or estimated, and the
+run records keep the measured history.
