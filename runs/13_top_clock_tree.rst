@@ -53,8 +53,9 @@ join the core trunk twelve buffers up, the write gates three buffers up
 the fabric trunk and the BIST write gates six up the core trunk. Clock
 gates stay off the far-sink repeater chains, and tree buffers more than
 500 um from their driver on a net that also clocks registers get a
-chain (four in this run, for the fabric register file's leaves). The
-register file's root buffer is split at CTS. The 15 delay buffers that
+chain (three in this run, leaves of the register file's fabric tree). Clock
+buffers over the fanout limit are split at CTS, though this run's tree
+had none. The 15 delay buffers that
 the moved gates left without a load are removed.
 
 .. code-block:: text
