@@ -31,9 +31,9 @@ endef
 
 # Steps run side by side where neither reads the other's results: the
 # top's layout beside the bank's ECO, the bank's sign-off beside the
-# top's ECO, the checks beside the top's sign-off. Each runs at the
-# flow's pinned thread count.
-SIGNOFF_JOBS ?= 2
+# top's ECO, the checks and the release run beside the top's sign-off.
+# Each runs at the flow's pinned thread count.
+SIGNOFF_JOBS ?= 3
 
 .PHONY: signoff
 signoff: ## both levels from RTL to GDS, sign-off, hand-off views and the project's checks (hours)
@@ -45,8 +45,9 @@ signoff: ## both levels from RTL to GDS, sign-off, hand-off views and the projec
 	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
 
 .PHONY: signoff_steps signoff_bank_layout signoff_bank_views signoff_top_layout signoff_bank_eco \
-        signoff_top_eco signoff_bank_run signoff_top_run signoff_checks signoff_handoff
-signoff_steps: signoff_checks signoff_handoff
+        signoff_top_eco signoff_bank_run signoff_top_run signoff_bank_release signoff_top_release \
+        signoff_checks signoff_handoff
+signoff_steps: signoff_checks signoff_handoff signoff_bank_release signoff_top_release
 
 # Bank to GDS, each corner extracted, and its views for the top
 signoff_bank_layout:
@@ -78,6 +79,14 @@ signoff_bank_run: signoff_bank_eco
 
 signoff_top_run: signoff_top_eco signoff_bank_run
 	$(call signoff_step,signoff_jpm_top,$(SIGNOFF) run signoff/jpm_top.toml --record)
+
+# Release bars on the same databases. The release run compares its
+# figures with runs/signoff.csv as it stands when the run starts.
+signoff_bank_release: signoff_bank_run
+	$(call signoff_step,release_jpm_bank,$(SIGNOFF) run signoff/jpm_bank.toml --release --out build/signoff/jpm_bank.release)
+
+signoff_top_release: signoff_top_eco signoff_bank_run
+	$(call signoff_step,release_jpm_top,$(SIGNOFF) run signoff/jpm_top.toml --release --out build/signoff/jpm_top.release)
 
 # The project's checks on the final databases and netlists
 signoff_checks: signoff_top_eco signoff_bank_eco
