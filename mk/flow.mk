@@ -8,7 +8,7 @@ export JPM_BUILD := $(CURDIR)/build/flow
 FLOW_VARIANT ?= base
 PLATFORM_COPY = $(JPM_BUILD)/platform/ihp-sg13g2/config.mk
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_VARIANT=$(FLOW_VARIANT)
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_VARIANT=$(FLOW_VARIANT)
 orfs_bank = $(orfs) DESIGN_CONFIG=$(JPM_ROOT)/flow/jpm_bank/config.mk WORK_HOME=$(JPM_BUILD)/jpm_bank
 orfs_top  = $(orfs) DESIGN_CONFIG=$(JPM_ROOT)/flow/jpm_top/config.mk  WORK_HOME=$(JPM_BUILD)/jpm_top
 

@@ -35,6 +35,10 @@ endef
 # Each runs at the flow's pinned thread count.
 SIGNOFF_JOBS ?= 3
 
+# Each step's own make runs serially: the flow's stage rules and the
+# checks' shared intermediates assume it.
+STEP_MAKE = $(MAKE) --no-print-directory -j1
+
 .PHONY: signoff
 signoff: ## both levels from RTL to GDS, sign-off, hand-off views and the project's checks (hours)
 	mkdir -p $(SIGNOFF_LOGS)
@@ -51,26 +55,26 @@ signoff_steps: signoff_checks signoff_handoff signoff_bank_release signoff_top_r
 
 # Bank to GDS, each corner extracted, and its views for the top
 signoff_bank_layout:
-	$(call signoff_step,bank_layout,$(MAKE) --no-print-directory bank_finish)
+	$(call signoff_step,bank_layout,$(STEP_MAKE) bank_finish)
 
 signoff_bank_views: signoff_bank_layout
-	$(call signoff_step,bank_extract,$(MAKE) --no-print-directory bank_extract)
-	$(call signoff_step,bank_views,$(MAKE) --no-print-directory bank_views FLOW_STAGE=6_final)
+	$(call signoff_step,bank_extract,$(STEP_MAKE) bank_extract)
+	$(call signoff_step,bank_views,$(STEP_MAKE) bank_views FLOW_STAGE=6_final)
 
 # The top on the bank's views, and beside it the bank's ECO and the
 # views of its result
 signoff_top_layout: signoff_bank_views
-	$(call signoff_step,top_layout,$(MAKE) --no-print-directory top_finish)
+	$(call signoff_step,top_layout,$(STEP_MAKE) top_finish)
 
 signoff_bank_eco: signoff_bank_views
-	$(call signoff_step,bank_eco,$(MAKE) --no-print-directory bank_eco)
-	$(call signoff_step,bank_eco_extract,$(MAKE) --no-print-directory bank_extract FLOW_VARIANT=eco)
-	$(call signoff_step,bank_eco_views,$(MAKE) --no-print-directory bank_views FLOW_VARIANT=eco FLOW_STAGE=6_final)
+	$(call signoff_step,bank_eco,$(STEP_MAKE) bank_eco)
+	$(call signoff_step,bank_eco_extract,$(STEP_MAKE) bank_extract FLOW_VARIANT=eco)
+	$(call signoff_step,bank_eco_views,$(STEP_MAKE) bank_views FLOW_VARIANT=eco FLOW_STAGE=6_final)
 
 # The top's ECO is timed against the views of the bank's
 signoff_top_eco: signoff_top_layout signoff_bank_eco
-	$(call signoff_step,top_eco,$(MAKE) --no-print-directory top_eco ECO_BANK_VIEWS=$(CURDIR)/build/flow/jpm_bank/views/eco)
-	$(call signoff_step,top_eco_extract,$(MAKE) --no-print-directory top_extract FLOW_VARIANT=eco)
+	$(call signoff_step,top_eco,$(STEP_MAKE) top_eco ECO_BANK_VIEWS=$(CURDIR)/build/flow/jpm_bank/views/eco)
+	$(call signoff_step,top_eco_extract,$(STEP_MAKE) top_extract FLOW_VARIANT=eco)
 
 # Sign-off of each level, the bank first, since the top's check levels
 # reads the bank's report
@@ -90,23 +94,23 @@ signoff_top_release: signoff_top_eco signoff_bank_run
 
 # The project's checks on the final databases and netlists
 signoff_checks: signoff_top_eco signoff_bank_eco
-	$(call signoff_step,bank_floorplan,$(MAKE) --no-print-directory bank_check_floorplan FLOW_VARIANT=eco FLOW_STAGE=6_final)
-	$(call signoff_step,top_floorplan,$(MAKE) --no-print-directory top_check_floorplan FLOW_VARIANT=eco FLOW_STAGE=6_final \
+	$(call signoff_step,bank_floorplan,$(STEP_MAKE) bank_check_floorplan FLOW_VARIANT=eco FLOW_STAGE=6_final)
+	$(call signoff_step,top_floorplan,$(STEP_MAKE) top_check_floorplan FLOW_VARIANT=eco FLOW_STAGE=6_final \
 	  BANK_VIEWS=$(CURDIR)/build/flow/jpm_bank/views/eco)
-	$(call signoff_step,clock_report,$(MAKE) --no-print-directory top_clock_report FLOW_VARIANT=eco FLOW_STAGE=6_final \
+	$(call signoff_step,clock_report,$(STEP_MAKE) top_clock_report FLOW_VARIANT=eco FLOW_STAGE=6_final \
 	  BANK_VIEWS=$(CURDIR)/build/flow/jpm_bank/views/eco)
-	$(call signoff_step,latency,$(MAKE) --no-print-directory check_latency NETLIST="$(CHIP_NETLIST)")
-	$(call signoff_step,fourstate,$(MAKE) --no-print-directory check_fourstate NETLIST="$(CHIP_NETLIST)")
-	$(call signoff_step,scan,$(MAKE) --no-print-directory check_scan SCAN_BANK_NETLIST=$(BANK_FINAL)/6_final.v SCAN_TOP_NETLIST=$(TOP_FINAL)/6_final.v)
-	$(call signoff_step,bist,$(MAKE) --no-print-directory check_bist)
-	$(call signoff_step,power,$(MAKE) --no-print-directory check_power)
-	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory check_flat_timing)
+	$(call signoff_step,latency,$(STEP_MAKE) check_latency NETLIST="$(CHIP_NETLIST)")
+	$(call signoff_step,fourstate,$(STEP_MAKE) check_fourstate NETLIST="$(CHIP_NETLIST)")
+	$(call signoff_step,scan,$(STEP_MAKE) check_scan SCAN_BANK_NETLIST=$(BANK_FINAL)/6_final.v SCAN_TOP_NETLIST=$(TOP_FINAL)/6_final.v)
+	$(call signoff_step,bist,$(STEP_MAKE) check_bist)
+	$(call signoff_step,power,$(STEP_MAKE) check_power)
+	$(call signoff_step,flat_timing,$(STEP_MAKE) check_flat_timing)
 
 # Hand-off views, and the analyses that read the sign-off runs and the
 # checks' logs
 signoff_handoff: signoff_top_run signoff_checks
-	$(call signoff_step,current_density,$(MAKE) --no-print-directory check_current_density)
-	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
-	$(call signoff_step,check_handoff,$(MAKE) --no-print-directory check_handoff)
-	$(call signoff_step,tap_currents,$(MAKE) --no-print-directory tap_currents)
-	$(call signoff_step,analyses,$(MAKE) --no-print-directory analyses)
+	$(call signoff_step,current_density,$(STEP_MAKE) check_current_density)
+	$(call signoff_step,handoff,$(STEP_MAKE) handoff)
+	$(call signoff_step,check_handoff,$(STEP_MAKE) check_handoff)
+	$(call signoff_step,tap_currents,$(STEP_MAKE) tap_currents)
+	$(call signoff_step,analyses,$(STEP_MAKE) analyses)
