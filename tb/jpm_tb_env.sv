@@ -56,6 +56,13 @@ package jpm_tb_env;
 
   localparam int NO_BEAT = 255;
 
+  // Traffic that a core reset and a fabric reset close behind it meet
+  localparam int BOTH_IDLE  = 0;
+  localparam int BOTH_BURST = 1;
+  localparam int BOTH_SWEEP = 2;
+  localparam int BOTH_START = 3;
+  localparam int BOTH_AFTER = 4;
+
   class jpm_tb_bench;
 
     virtual jpm_tb_if bus;
@@ -491,9 +498,12 @@ package jpm_tb_env;
     int           reset_core_edges = 0;
     bit           valid_in_reset_reported = 1'b0;
 
+    longint       core_edges = 0;
+
     task lane_monitor();
       forever begin
         @(bus.core_edge);
+        core_edges++;
         lane_sample();
       end
     endtask
@@ -702,6 +712,9 @@ package jpm_tb_env;
     // ===================================================================
 
     int      reset_fabric_edges    = 0;
+    bit      tready_log_on         = 1'b0;
+    real     tready_log_time  [$];
+    bit      tready_log_value [$];
     bit      bist_watch            = 1'b0;
     real     bist_tready_high_time = 0.0;
     bit      bist_tready_high      = 1'b0;
@@ -732,6 +745,10 @@ package jpm_tb_env;
           fail($sformatf("s_axis_tready is 1 with core_rst_n low for %0d fabric edges", reset_fabric_edges));
           reset_port_reported = 1'b1;
         end
+      end
+      if (tready_log_on) begin
+        tready_log_time.push_back($realtime);
+        tready_log_value.push_back(bus.s_axis_tready);
       end
       if (bist_watch && bus.s_axis_tready && !bist_tready_high) begin
         bist_tready_high      = 1'b1;
@@ -3050,6 +3067,621 @@ package jpm_tb_env;
       slow_core_second_start(level_zero);
     endtask
 
+    // ===================================================================
+    // Test: a fabric reset close behind a core reset
+    // ===================================================================
+
+    // STATUS reads in order, with the edges that sampled their address
+    // phases
+    logic [31:0] status_log      [$];
+    real         status_log_time [$];
+    real         slow_restore_period = 0.0;
+    longint      slow_restore_edge   = 0;
+
+    function void status_log_add();
+      for (int transfer = 0; transfer < transfer_count; transfer++)
+        if (!transfer_write[transfer] && transfer_address[transfer] == REG_STATUS) begin
+          status_log.push_back(transfer_rdata[transfer]);
+          status_log_time.push_back(transfer_address_time[transfer]);
+        end
+    endfunction
+
+    // STATUS in every fabric cycle, in runs of eight transfers
+    task status_reads(int count);
+      int left;
+      int batch;
+      left = count;
+      while (left > 0) begin
+        batch = left < MAX_TRANSFERS ? left : MAX_TRANSFERS;
+        ahb_claim();
+        for (int transfer = 0; transfer < batch; transfer++)
+          transfer_add(1'b0, REG_STATUS, '0);
+        ahb_run();
+        status_log_add();
+        left = left - batch;
+      end
+    endtask
+
+    // A slowed core clock is set back after a number of its own edges
+    function void slow_restore_check();
+      if (slow_restore_period > 0.0 && core_edges >= slow_restore_edge) begin
+        bus.core_period     = slow_restore_period;
+        slow_restore_period = 0.0;
+      end
+    endfunction
+
+    task status_until_clear(real limit_ns, output bit cleared);
+      real started;
+      started = $realtime;
+      cleared = 1'b0;
+      while (!cleared && $realtime - started < limit_ns) begin
+        status_reads(MAX_TRANSFERS);
+        slow_restore_check();
+        cleared = !status_log[status_log.size() - 1][CORE_RESET];
+      end
+      if (cleared)
+        status_reads(MAX_TRANSFERS);
+    endtask
+
+    // From the release of a fabric reset, CORE_RESET reads 1 in the first
+    // cycle, falls once and stays clear, and while it is set every other
+    // bit but WB_EMPTY reads 0. The exception is SWEEP_BUSY of a sweep
+    // that runs on through the fabric reset, which must show again before
+    // CORE_RESET clears. TREADY must be low at every edge up to a cycle
+    // before the address phase of the last read that shows CORE_RESET,
+    // the cycle allowing for the read's own data phase.
+    function void status_log_check(string what, real released, bit sweep_through);
+      real last_set;
+      bit  fell;
+      bit  again_reported;
+      bit  bits_reported;
+      bit  tready_reported;
+
+      last_set        = released;
+      fell            = 1'b0;
+      again_reported  = 1'b0;
+      bits_reported   = 1'b0;
+      tready_reported = 1'b0;
+      if (status_log.size() == 0 || !status_log[0][CORE_RESET])
+        fail($sformatf("%s: STATUS in the first cycle after the fabric reset is %h, without CORE_RESET",
+                       what, status_log.size() == 0 ? 32'h0 : status_log[0]));
+      for (int entry = 0; entry < status_log.size(); entry++) begin
+        if (status_log[entry][CORE_RESET]) begin
+          if (fell && !again_reported) begin
+            fail($sformatf("%s: CORE_RESET set again at %0.1f ns after it had cleared", what, status_log_time[entry]));
+            again_reported = 1'b1;
+          end
+          if ((status_log[entry][5:1] != 5'h0 || (status_log[entry][SWEEP_BUSY] && !sweep_through)) && !bits_reported) begin
+            fail($sformatf("%s: STATUS reads %h at %0.1f ns; while CORE_RESET is set after a fabric reset only WB_EMPTY, or the busy bit of a sweep that ran on, may be set beside it",
+                           what, status_log[entry], status_log_time[entry]));
+            bits_reported = 1'b1;
+          end
+          last_set = status_log_time[entry];
+        end else begin
+          fell = 1'b1;
+        end
+      end
+      for (int entry = 0; entry < tready_log_time.size(); entry++)
+        if (tready_log_value[entry] && tready_log_time[entry] > released - 1.0
+            && tready_log_time[entry] < last_set - FABRIC_PERIOD + 1.0 && !tready_reported) begin
+          fail($sformatf("%s: s_axis_tready is 1 at %0.1f ns, and STATUS reads CORE_RESET until %0.1f ns",
+                         what, tready_log_time[entry], last_set));
+          tready_reported = 1'b1;
+        end
+    endfunction
+
+    // Fabric reset of at least fabric_width cycles. The first transfer
+    // after it reads STATUS, and start_cycle reads later a SWEEP_START and
+    // a STATUS read follow. An accepted start enters the sweep model at
+    // once, since its particles can arrive before the next transfer.
+    bit          late_accepted;
+    int          late_taken   = 0;
+    int          late_refused = 0;
+    int          late_cycle;
+    int          late_first = 1000000;
+    int          late_last  = 0;
+    int          early_whole = 0;
+    int          early_lost  = 0;
+    real         late_released;
+
+    task fabric_reset_then_start(int fabric_width, int start_cycle, string what);
+      tready_log_time.delete();
+      tready_log_value.delete();
+      tready_log_on = 1'b1;
+      late_accepted = 1'b0;
+      fabric_reset_apply();
+      fabric_cycles(fabric_width);
+      ahb_claim();
+      for (int transfer = 0; transfer <= start_cycle; transfer++)
+        transfer_add(1'b0, REG_STATUS, '0);
+      transfer_add(1'b1, REG_COMMAND, 32'h1);
+      transfer_add(1'b0, REG_STATUS, '0);
+      release_fabric_first = 1'b1;
+      ahb_run();
+      late_released = transfer_address_time[0];
+      late_start_result(start_cycle + 1, what);
+    endtask
+
+    // Then STATUS, SWEEP_START and STATUS again until a start is accepted,
+    // so that one is written within a few cycles of CORE_RESET's fall.
+    // The probe ends without a start when a sweep from before the fabric
+    // reset shows busy, or after limit_ns.
+    task start_at_fall(real limit_ns, string what);
+      bit ended;
+      ended = late_accepted;
+      while (!ended) begin
+        ahb_claim();
+        transfer_add(1'b0, REG_STATUS, '0);
+        transfer_add(1'b1, REG_COMMAND, 32'h1);
+        transfer_add(1'b0, REG_STATUS, '0);
+        ahb_run();
+        late_start_result(1, what);
+        slow_restore_check();
+        ended = late_accepted || (!transfer_rdata[0][CORE_RESET] && transfer_rdata[0][SWEEP_BUSY])
+                || $realtime - late_released > limit_ns;
+      end
+      if (late_accepted) begin
+        late_taken++;
+        late_first = late_cycle < late_first ? late_cycle : late_first;
+        late_last  = late_cycle > late_last ? late_cycle : late_last;
+      end else begin
+        late_refused++;
+      end
+    endtask
+
+    // The start at transfer command of the last claim: refused only while
+    // CORE_RESET or a busy bit is set, and if accepted, busy at once
+    task late_start_result(int command, string what);
+      logic [31:0] previous;
+      logic [31:0] next;
+      status_log_add();
+      previous = transfer_rdata[command - 1];
+      next     = transfer_rdata[command + 1];
+      if (!transfer_error[command]) begin
+        late_accepted = 1'b1;
+        late_cycle    = int'((transfer_address_time[command] - late_released) / FABRIC_PERIOD) + 1;
+        if (sweep_running && lanes_delivered() > 0)
+          fail($sformatf("%s: SWEEP_START accepted %0d cycles after the fabric reset while the sweep started before it runs",
+                         what, late_cycle));
+        sweep_begin(reg_block_time, reg_block_step, transfer_address_time[command]);
+        if (next[CORE_RESET] || !next[SWEEP_BUSY])
+          fail($sformatf("%s: SWEEP_START accepted %0d cycles after the fabric reset, then STATUS %h", what, late_cycle, next));
+      end else if (!previous[CORE_RESET] && !previous[SWEEP_BUSY]) begin
+        fail($sformatf("%s: SWEEP_START refused %0.0f ns after the fabric reset, with STATUS %h just before",
+                       what, transfer_address_time[command] - late_released, previous));
+      end
+    endtask
+
+    // One core reset and one fabric reset. The core reset pulse of width
+    // ns meets the traffic of kind, and the fabric reset is asserted
+    // offset ns after it ends (before, if negative). For BOTH_AFTER the
+    // fabric reset follows, by offset ns, the address phase of a start
+    // accepted once CORE_RESET has cleared after the core reset. The core
+    // clock runs at period ns from the core reset to six of its edges
+    // after the fabric reset. A start accepted after the resets must run
+    // whole; one accepted before them is stopped by the core reset, or,
+    // for BOTH_AFTER, runs whole or not at all and shows busy as soon as
+    // CORE_RESET has cleared.
+    task both_resets(int kind, real period, real width, real offset, int fabric_width, int start_cycle, string what);
+      real         nominal_period;
+      bit          stop_sweep;
+      bit          accepted;
+      bit          cleared;
+      bit          back;
+      bit          error;
+      bit          sweep_through;
+      int          stopped_number;
+      int          first_clear;
+      int          voids;
+      int          sent [$];
+      logic [31:0] value;
+
+      nominal_period = bus.core_period;
+      set_block(12'd2048, 4'd4);
+      status_log.delete();
+      status_log_time.delete();
+
+      // Traffic before the resets
+      if (kind == BOTH_BURST) begin
+        for (int entry = 0; entry < 4; entry++) begin
+          sent.push_back(particle_index(entry, 140 + random_below(20)));
+          send_record(sent[entry], random_record(12'd2048), 0);
+        end
+        wait_beats(11 + random_below(12));
+      end
+      if (kind == BOTH_SWEEP) begin
+        sweep_start_ok();
+        core_cycles(100 + random_below(300));
+      end
+      if (kind == BOTH_START) begin
+        ahb_write(REG_COMMAND, 32'h1, error);
+        if (error)
+          fail($sformatf("%s: SWEEP_START refused with the design idle", what));
+        else
+          sweep_begin(reg_block_time, reg_block_step, transfer_address_time[0]);
+        #(real'(random_below(20)));
+      end
+      bus.core_period = period;
+
+      // Off the fabric edges, so that no reset changes in an edge's time step
+      #(0.37);
+
+      // The two resets
+      if (kind == BOTH_AFTER) begin
+        core_reset_pulse(width);
+        core_side_back(400, back);
+        if (!back)
+          fail($sformatf("%s: CORE_RESET still set 8 us after a core reset alone", what));
+        sweep_command(accepted);
+        if (!accepted)
+          fail($sformatf("%s: SWEEP_START refused once CORE_RESET had cleared after the core reset", what));
+        if ($realtime < command_time + offset)
+          #(command_time + offset - $realtime);
+        sweep_through = sweep_running;
+        voids         = void_records;
+        fabric_reset_then_start(fabric_width, start_cycle, what);
+      end else begin
+        sweep_through  = 1'b0;
+        voids          = void_records;
+        stop_sweep     = sweep_running;
+        stopped_number = sweep_number;
+        fork
+          begin
+            bus.core_rst_n = 1'b0;
+            -> bus.inputs_written;
+            #(width);
+            core_reset_end();
+          end
+          begin
+            #(width + offset);
+            fabric_reset_then_start(fabric_width, start_cycle, what);
+          end
+          if (stop_sweep) begin
+            core_cycles(4);
+            if (sweep_number == stopped_number)
+              sweep_running = 1'b0;
+          end
+        join
+      end
+      if (period != nominal_period) begin
+        slow_restore_period = nominal_period;
+        slow_restore_edge   = core_edges + 6;
+      end
+
+      // A start at CORE_RESET's fall, then CORE_RESET and TREADY from the
+      // release
+      start_at_fall(12.0 * period + 4000.0, what);
+      status_until_clear(12.0 * period + 4000.0, cleared);
+      if (!cleared)
+        fail($sformatf("%s: CORE_RESET still set %0.0f ns after the fabric reset", what, $realtime - late_released));
+      status_log_check(what, late_released, sweep_through && !late_accepted);
+      if (sweep_through && late_accepted)
+        early_lost++;
+      tready_log_on = 1'b0;
+      while (slow_restore_period > 0.0) begin
+        @(bus.core_edge);
+        slow_restore_check();
+      end
+
+      // The fabric reset cleared the register file, and no run has ended
+      // since
+      if (!(sweep_running && lanes_delivered() == 4 * BANK_DEPTH)) begin
+        ahb_expect(REG_DUE_COUNT, 32'h0, $sformatf("%s: DUE_COUNT", what));
+        ahb_expect(REG_SWEEP_CYCLES, 32'h0, $sformatf("%s: SWEEP_CYCLES", what));
+        ahb_expect(REG_BIST_RESULT, 32'h0, $sformatf("%s: BIST_RESULT", what));
+        value = status_log[status_log.size() - 1];
+        if (value[OVERDUE] || value[BIST_DONE] || value[BIST_FAIL] || (value[VOID] && void_records == voids))
+          fail($sformatf("%s: STATUS %h after the resets, with a sticky or BIST bit set", what, value));
+      end
+
+      // The start taken before the fabric reset shows busy as soon as
+      // CORE_RESET has cleared, or never runs
+      if (sweep_running && !late_accepted) begin
+        first_clear = 0;
+        while (first_clear < status_log.size() - 1 && status_log[first_clear][CORE_RESET])
+          first_clear++;
+        value = status_log[first_clear];
+        if (!value[SWEEP_BUSY]) begin
+          if (lanes_delivered() > 0)
+            fail($sformatf("%s: STATUS %h at %0.1f ns, once CORE_RESET has cleared, while the sweep started before the fabric reset runs",
+                           what, value, status_log_time[first_clear]));
+          sweep_running = 1'b0;
+          early_lost++;
+        end else begin
+          early_whole++;
+        end
+      end
+      if (sweep_running)
+        sweep_wait(6000, 1'b1);
+      lanes_quiet(40);
+
+      // Then the path takes traffic again
+      path_recovers(what);
+      if (kind == BOTH_BURST)
+        resend_and_confirm(sent, 12'd2048);
+    endtask
+
+    function void late_clear();
+      late_taken   = 0;
+      late_refused = 0;
+      late_first   = 1000000;
+      late_last    = 0;
+    endfunction
+
+    function void late_note(string what, int points);
+      if (late_taken == 0)
+        note($sformatf("%s: no SWEEP_START accepted after the fabric reset at any of %0d points", what, points));
+      else
+        note($sformatf("%s: SWEEP_START accepted at %0d of %0d points, %0d to %0d cycles after the release",
+                       what, late_taken, points, late_first, late_last));
+    endfunction
+
+    task test_flush_both();
+      int  kinds [4] = '{BOTH_IDLE, BOTH_BURST, BOTH_SWEEP, BOTH_START};
+      int  slow_kinds [8] = '{BOTH_IDLE, BOTH_BURST, BOTH_SWEEP, BOTH_AFTER, BOTH_IDLE, BOTH_BURST, BOTH_SWEEP, BOTH_AFTER};
+      real slow_width [8] = '{20.0, 1500.0, 20.0, 20.0, 20.0, 20.0, 1500.0, 1500.0};
+      real slow_offset [8] = '{200.0, -10.0, 1500.0, 100.0, 3000.0, 800.0, 2500.0, 2000.0};
+      real handshake;
+      real started;
+      real width;
+      real offset;
+
+      bring_up();
+      load_bank_range(0, 160, 12'd2048, 0);
+      expect_known = 4 * 160;
+
+      // Core reset alone: time from its end to TREADY
+      core_reset_pulse(20.0);
+      started = $realtime;
+      while (bus.s_axis_tready && $realtime - started < 200.0)
+        @(bus.fabric_edge);
+      while (!bus.s_axis_tready && $realtime - started < 2000.0)
+        @(bus.fabric_edge);
+      handshake = $realtime - started;
+      note($sformatf("s_axis_tready returns %0.1f ns after the core reset ends", handshake));
+      if (!bus.s_axis_tready)
+        fail("s_axis_tready not back 2 us after a core reset");
+      path_recovers("core reset alone");
+
+      // Fabric reset from inside the core reset to past TREADY's return
+      late_clear();
+      for (int point = 0; point < 40; point++) begin
+        width  = point % 3 == 0 ? 3.0 : (point % 3 == 1 ? 17.0 : 52.0);
+        offset = -0.8 * width + (handshake + 60.0 + 0.8 * width) * real'(point) / 39.0;
+        both_resets(kinds[point % 4], bus.core_period, width, offset, 1 + (point / 3) % 3, point % 6,
+                    $sformatf("point %0d, core reset of %0.0f ns, fabric reset %0.1f ns after its end", point, width, offset));
+        if (point % 4 == 3)
+          sweep_run();
+      end
+      late_note("fabric reset in the core flush", 40);
+
+      // Fabric reset after a start taken between the two resets
+      late_clear();
+      for (int point = 0; point < 16; point++) begin
+        offset = 45.3 + 25.0 * real'(point);
+        width  = point % 2 == 0 ? 5.0 : 40.0;
+        both_resets(BOTH_AFTER, bus.core_period, width, offset, 1 + point % 3, point % 6,
+                    $sformatf("start after a core reset of %0.0f ns, fabric reset %0.1f ns after it", width, offset));
+        if (point % 4 == 3)
+          sweep_run();
+      end
+      late_note("fabric reset after a start", 16);
+
+      // Core clock at 1 us
+      late_clear();
+      for (int point = 0; point < 8; point++) begin
+        both_resets(slow_kinds[point], 1000.0, slow_width[point], slow_offset[point], 1 + point % 3, point % 6,
+                    $sformatf("core clock at 1 us, core reset of %0.0f ns, fabric reset %0.0f ns after it",
+                              slow_width[point], slow_offset[point]));
+        if (point % 2 == 1)
+          sweep_run();
+      end
+      late_note("core clock at 1 us", 8);
+      note($sformatf("a sweep started between the two resets ran whole at %0d points and never at %0d", early_whole, early_lost));
+    endtask
+
+    // ===================================================================
+    // Test: core reset in a sweep and in BIST, with a slow core clock
+    // ===================================================================
+
+    // A core reset pulse of width ns, phase ns after a core edge, stops a
+    // running sweep or BIST, with the core clock at period ns from two
+    // core edges before the pulse to about ten after. STATUS is read in
+    // every cycle meanwhile. From the fifth fabric edge after core_rst_n
+    // falls, the busy bit of the stopped run must read 0, since its
+    // pending bit has cleared and the core's busy level is taken again
+    // only after the flush. The stopped run must not be recorded:
+    // BIST_DONE stays 0, and DUE_COUNT, SWEEP_CYCLES, BIST_RESULT and
+    // STATUS.OVERDUE keep the values of the last completed runs.
+    task core_reset_in_run(bit bist, real period, real phase, real width, string what);
+      real         nominal_period;
+      real         asserted;
+      real         started;
+      int          busy_bit;
+      int          stopped_number;
+      bit          busy_reported;
+      bit          done_reported;
+      int          reset_reads;
+      real         idle_seen;
+      logic [31:0] earlier [4];
+      logic [31:0] later   [4];
+
+      nominal_period = bus.core_period;
+      busy_bit       = bist ? BIST_BUSY : SWEEP_BUSY;
+      read_status(earlier[0]);
+      ahb_read(REG_DUE_COUNT, earlier[1]);
+      ahb_read(REG_SWEEP_CYCLES, earlier[2]);
+      ahb_read(REG_BIST_RESULT, earlier[3]);
+
+      // Every record is overdue at block time 3072, and step 0 gives a
+      // due count far from the 2,048 of step 10
+      if (bist) begin
+        bist_start_checked(1'b0);
+        core_cycles(800 + random_below(1200));
+      end else begin
+        set_block(12'd3072, 4'd0);
+        sweep_start_ok();
+        core_cycles(200 + random_below(600));
+        if (lanes_delivered() == 0)
+          fail($sformatf("%s: no particle delivered before the core reset", what));
+      end
+
+      bus.core_period = period;
+      core_cycles(2);
+      status_log.delete();
+      status_log_time.delete();
+      stopped_number = sweep_number;
+      asserted       = 0.0;
+      started        = $realtime;
+      fork
+        begin
+          @(posedge bus.core_clk);
+          #(phase);
+          asserted       = $realtime;
+          bus.core_rst_n = 1'b0;
+          -> bus.inputs_written;
+          #(width);
+          core_reset_end();
+        end
+        begin
+          @(posedge bus.core_clk);
+          #(phase + 0.01);
+          core_cycles(4);
+          if (sweep_number == stopped_number)
+            sweep_running = 1'b0;
+        end
+        while ($realtime - started < 11.0 * period + phase + width)
+          status_reads(MAX_TRANSFERS);
+      join
+      bus.core_period = nominal_period;
+      bist_watch      = 1'b0;
+
+      // STATUS while the core side was in reset and in its flush
+      reset_reads   = 0;
+      idle_seen     = -1.0;
+      busy_reported = 1'b0;
+      done_reported = 1'b0;
+      for (int entry = 0; entry < status_log.size(); entry++) begin
+        if (status_log[entry][CORE_RESET])
+          reset_reads++;
+        if (idle_seen < 0.0 && status_log_time[entry] > asserted && !status_log[entry][busy_bit])
+          idle_seen = status_log_time[entry] - asserted;
+        if (status_log_time[entry] > asserted + 4.0 * FABRIC_PERIOD && status_log[entry][busy_bit] && !busy_reported) begin
+          fail($sformatf("%s: STATUS %h at %0.1f ns, %0.0f ns after core_rst_n fell, shows the stopped %0s busy",
+                         what, status_log[entry], status_log_time[entry], status_log_time[entry] - asserted, bist ? "BIST" : "sweep"));
+          busy_reported = 1'b1;
+        end
+        if (((bist && status_log[entry][BIST_DONE]) || status_log[entry][OVERDUE] != earlier[0][OVERDUE]) && !done_reported) begin
+          fail($sformatf("%s: STATUS %h at %0.1f ns records the stopped %0s (STATUS %h before it)",
+                         what, status_log[entry], status_log_time[entry], bist ? "BIST" : "sweep", earlier[0]));
+          done_reported = 1'b1;
+        end
+      end
+      if (reset_reads == 0)
+        fail($sformatf("%s: STATUS.CORE_RESET not seen in %0d reads", what, status_log.size()));
+      note($sformatf("%s: busy bit clear in the read %0.1f ns after core_rst_n fell, CORE_RESET in %0d of %0d reads",
+                     what, idle_seen, reset_reads, status_log.size()));
+
+      // Nothing recorded once the core side is back
+      wait_core_side(200);
+      wait_idle_status(400);
+      lanes_quiet(40);
+      read_status(later[0]);
+      ahb_read(REG_DUE_COUNT, later[1]);
+      ahb_read(REG_SWEEP_CYCLES, later[2]);
+      ahb_read(REG_BIST_RESULT, later[3]);
+      if (later[0][BIST_DONE] != (bist ? 1'b0 : earlier[0][BIST_DONE]) || later[0][BIST_FAIL] != (bist ? 1'b0 : earlier[0][BIST_FAIL])
+          || later[0][OVERDUE] != earlier[0][OVERDUE])
+        fail($sformatf("%s: STATUS %h after the core reset, %h before the stopped %0s", what, later[0], earlier[0], bist ? "BIST" : "sweep"));
+      if (later[1] != earlier[1] || later[2] != earlier[2] || later[3] != earlier[3])
+        fail($sformatf("%s: the stopped %0s was recorded: DUE_COUNT %0d, SWEEP_CYCLES %0d, BIST_RESULT %h, against %0d, %0d, %h before it",
+                       what, bist ? "BIST" : "sweep", later[1], later[2], later[3], earlier[1], earlier[2], earlier[3]));
+      path_recovers(what);
+    endtask
+
+    // A core reset pulse alone with the core clock at 1 us, and a
+    // SWEEP_START written again and again from its release until one is
+    // accepted. CORE_RESET can clear before the core side has had an edge,
+    // and a start accepted then must still run whole.
+    task start_after_slow_core_reset(real phase, real width, string what);
+      real nominal_period;
+
+      nominal_period  = bus.core_period;
+      bus.core_period = 1000.0;
+      core_cycles(2);
+      status_log.delete();
+      status_log_time.delete();
+      @(posedge bus.core_clk);
+      #(phase);
+      bus.core_rst_n = 1'b0;
+      -> bus.inputs_written;
+      #(width);
+      core_reset_end();
+      late_released = $realtime;
+      late_accepted = 1'b0;
+      late_clear();
+      start_at_fall(20000.0, what);
+      if (!late_accepted)
+        fail($sformatf("%s: no SWEEP_START accepted in 20 us", what));
+      else
+        note($sformatf("%s: SWEEP_START accepted %0d fabric cycles after core_rst_n rose", what, late_cycle));
+      core_cycles(6);
+      bus.core_period = nominal_period;
+      if (sweep_running)
+        sweep_wait(8000, 1'b1);
+      path_recovers(what);
+    endtask
+
+    task test_flush_core_slow();
+      real sweep_period [6] = '{8.695, 1000.0, 1000.0, 1000.0, 1000.0, 1000.0};
+      real sweep_phase  [6] = '{2.0, 5.0, 300.0, 700.0, 960.0, 400.0};
+      real sweep_width  [6] = '{20.0, 20.0, 20.0, 150.0, 60.0, 2500.0};
+      real bist_period  [5] = '{8.695, 1000.0, 1000.0, 1000.0, 1000.0};
+      real bist_phase   [5] = '{2.0, 5.0, 500.0, 960.0, 400.0};
+      real bist_width   [5] = '{20.0, 20.0, 20.0, 60.0, 2500.0};
+
+      bring_up();
+      load_bank_range(0, BANK_DEPTH, 12'd1024, 0);
+      expect_known = PARTICLES;
+      clear_sticky();
+
+      // Sweeps stopped, each after a completed sweep at step 10
+      for (int point = 0; point < 6; point++) begin
+        set_block(12'd1024, 4'd10);
+        sweep_run();
+        ahb_expect(REG_DUE_COUNT, 32'd2048, "DUE_COUNT of a sweep at step 10");
+        core_reset_in_run(1'b0, sweep_period[point], sweep_phase[point], sweep_width[point],
+                          $sformatf("sweep, core clock at %0.3f ns, core reset of %0.0f ns at %0.0f ns after a core edge",
+                                    sweep_period[point], sweep_width[point], sweep_phase[point]));
+      end
+      set_block(12'd1024, 4'd10);
+      sweep_run();
+
+      // A start once CORE_RESET has cleared, the core side still in reset
+      for (int point = 0; point < 4; point++) begin
+        set_block(12'd1024, 4'(3 * point));
+        start_after_slow_core_reset(5.0 + 320.0 * real'(point), point == 3 ? 2500.0 : 20.0,
+                                    $sformatf("start after a core reset of %0.0f ns at %0.0f ns after a core edge, core clock at 1 us",
+                                              point == 3 ? 2500.0 : 20.0, 5.0 + 320.0 * real'(point)));
+      end
+
+      // BIST runs stopped, after one that completed
+      bist_start_checked(1'b0);
+      bist_wait(1'b1);
+      for (int point = 0; point < 5; point++)
+        core_reset_in_run(1'b1, bist_period[point], bist_phase[point], bist_width[point],
+                          $sformatf("BIST, core clock at %0.3f ns, core reset of %0.0f ns at %0.0f ns after a core edge",
+                                    bist_period[point], bist_width[point], bist_phase[point]));
+
+      // A whole run and a sweep afterwards
+      bist_start_checked(1'b0);
+      bist_wait(1'b1);
+      load_bank_range(0, 64, 12'd1024, 0);
+      expect_known = 4 * 64;
+      set_block(12'd1024, 4'd10);
+      sweep_run();
+    endtask
+
     // =================================================================
     // Main
     // =================================================================
@@ -3086,20 +3718,22 @@ package jpm_tb_env;
         test_name = "workload";
       note($sformatf("test %s, core period %0.3f ns", test_name, bus.core_period));
       case (test_name)
-        "workload":     test_workload();
-        "vectors":      test_vectors();
-        "bist":         test_bist();
-        "reset_core":   test_reset_core();
-        "reset_fabric": test_reset_fabric();
-        "framing":      test_framing();
-        "status":       test_status();
-        "stalls":       test_stalls();
-        "chase":        test_chase();
-        "buffers":      test_buffers();
-        "overdue":      test_overdue();
-        "flush":        test_flush();
-        "flush_slow":   test_flush_slow();
-        default:        fail($sformatf("unknown test %s", test_name));
+        "workload":        test_workload();
+        "vectors":         test_vectors();
+        "bist":            test_bist();
+        "reset_core":      test_reset_core();
+        "reset_fabric":    test_reset_fabric();
+        "framing":         test_framing();
+        "status":          test_status();
+        "stalls":          test_stalls();
+        "chase":           test_chase();
+        "buffers":         test_buffers();
+        "overdue":         test_overdue();
+        "flush":           test_flush();
+        "flush_slow":      test_flush_slow();
+        "flush_both":      test_flush_both();
+        "flush_core_slow": test_flush_core_slow();
+        default:           fail($sformatf("unknown test %s", test_name));
       endcase
       note($sformatf("%0d good and %0d void records accepted, %0d sweeps", good_records, void_records, sweep_number));
       if (ahb_wait_states > 0)
