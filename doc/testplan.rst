@@ -249,6 +249,27 @@ review.
        (``DUE_COUNT``)
      - the flush model's counterexamples (section 3.3), section 6.4 of
        the Dalkeith-JPM design plan. Fails on the RTL (section 4)
+   * - ``+test=flush_both``
+     - a core reset of 3, 17 or 52 ns followed by a fabric reset of 1 to
+       3 cycles, asserted from inside the core pulse to 60 ns after
+       ``s_axis_tready`` returns, against an idle stream, a burst, a
+       running sweep or a ``SWEEP_START`` just written (40 points), a
+       start accepted between the two resets (16 points) and the core
+       clock at 1 us (8 points); ``STATUS`` every cycle, ``CORE_RESET``
+       falls once, ``s_axis_tready`` low while it is set, a start at its
+       fall must run whole, no record half-written
+     - the flush model's two-domain case (Dalkeith-JPM protocol models,
+       section 4). Run by ``make bench_internal`` only; fails on the RTL
+       at 1 us (section 4)
+   * - ``+test=flush_core_slow``
+     - a core reset that stops a sweep (6 points) or a BIST run (5
+       points), at the nominal core clock and at 1 us, at several
+       phases and widths; from the fifth fabric edge after
+       ``core_rst_n`` falls the stopped run must not read busy, and
+       ``DUE_COUNT``, ``SWEEP_CYCLES``, ``BIST_RESULT`` and ``OVERDUE``
+       must keep the values of the last completed run
+     - section 2.1 of the interface specification. Run by ``make
+       bench_internal`` only; fails on the RTL at 1 us (section 4)
 
 Sign-off runs the first twelve, which take about 20 s of CPU time
 together on the RTL. ``+test=flush_slow`` fails on the RTL and is left
@@ -430,9 +451,10 @@ the bench without them, since its bench may not reach inside the design
 and its mutants are simulated on a netlist without these names.
 ``make bench_internal`` builds the bench on the RTL with
 ``JPM_TB_INTERNAL`` defined and runs ``workload``, ``reset_core``,
-``reset_fabric``, ``status``, ``chase``, ``flush`` and ``flush_slow``,
-each of which must end with ``BENCH PASS``. The first six pass on the
-RTL and ``flush_slow`` fails (section 4). The checks are listed in the
+``reset_fabric``, ``status``, ``chase``, ``flush``, ``flush_slow``,
+``flush_both`` and ``flush_core_slow``, each of which must end with
+``BENCH PASS``. The first six pass on the RTL. The last three fail on
+the RTL, each only where the core clock is 1 us (section 4). The checks are listed in the
 table below.
 
 .. list-table::
@@ -521,9 +543,13 @@ of the RTL with each mutation applied, outside the repository.
 
 The RTL misses the specification in the cases below, all with a core
 clock far slower than the fabric clock, which the Dalkeith-JPM design
-plan (section 6.4) says the handshake must allow. ``+test=flush_slow``
-fails on each of them. They come from the flush model (Dalkeith-JPM
-protocol models, section 4).
+plan (section 6.4) says the handshake must allow. ``+test=flush_slow``,
+``flush_both`` and ``flush_core_slow`` fail on them. They come from the
+flush model (Dalkeith-JPM protocol models, section 4). The branch
+``reset-handshake`` holds a handshake in which the fabric flush ends only
+after the core side has acknowledged it. On that RTL all three runs and
+every run of the flush model pass, but it has not been through the
+physical flow or sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -547,3 +573,12 @@ protocol models, section 4).
        and reaches the sweep control while it is busy
        (``jpm_sweep_ctrl`` assertion ``a_start_idle``), so an accepted
        command is lost
+   * - a fabric reset 10 ns before the end of a 1,500 ns core reset,
+       core clock at 1 us (``flush_both``)
+     - ``CORE_RESET`` stays set for 32 us, the stream is not drained and
+       the next ``SWEEP_START`` is refused
+   * - a core reset that stops a sweep, core clock at 1 us
+       (``flush_core_slow``)
+     - ``STATUS`` shows the stopped sweep busy 126 ns after
+       ``core_rst_n`` falls, ``DUE_COUNT`` and ``SWEEP_CYCLES`` read 0 in
+       place of 2,048 and 1,548, and a later sweep stays busy
