@@ -10,9 +10,12 @@ ECO_BANK_VIEWS ?= $(JPM_BUILD)/jpm_bank/views/$(ECO_FROM)
 
 # Buffers on the ports that the scan stitching left without one, and in
 # the bank repeaters on clock nets that the tree builder laid across the
-# SRAMs. The top's long clock nets are its trunks between the banks,
-# whose balance the repeaters would upset.
-ECO_EDIT_TCL_bank = $(JPM_ROOT)/flow/lib/port_buffers.tcl $(JPM_ROOT)/flow/lib/clock_repeaters.tcl
+# SRAMs and stronger drivers for register clock nets with a far leaf.
+# The top's long clock nets are its trunks between the banks, whose
+# balance the repeaters would upset, and its far sinks are settled when
+# the tree is built.
+ECO_EDIT_TCL_bank = $(JPM_ROOT)/flow/lib/port_buffers.tcl $(JPM_ROOT)/flow/lib/clock_repeaters.tcl \
+                    $(JPM_ROOT)/flow/lib/clock_far_leaves.tcl
 ECO_EDIT_TCL_top  = $(JPM_ROOT)/flow/lib/port_buffers.tcl
 
 # The top's rounds need no netlist edits beyond the port buffers: its

@@ -110,17 +110,27 @@ BANK_VIEWS   = $(JPM_BUILD)/jpm_bank/views/$(FLOW_VARIANT)
 BANK_RESULTS = $(JPM_BUILD)/jpm_bank/results/ihp-sg13g2/jpm_bank/$(FLOW_VARIANT)
 
 .PHONY: bank_views
+# The views are written beside the old ones, and a file replaces its old
+# copy only where their contents differ. The top's flow stages read the
+# views, so views written again with the same contents leave the top's
+# layout up to date.
 bank_views: ## abstract LEF, slow, typical and fast timing models, GDS and netlist of the bank
-	mkdir -p $(BANK_VIEWS)
-	rm -f $(BANK_VIEWS)/jpm_bank.gds $(BANK_VIEWS)/jpm_bank.v
+	rm -rf $(BANK_VIEWS).new
+	mkdir -p $(BANK_VIEWS) $(BANK_VIEWS).new
 	for corner in slow typ fast; do \
-	  JPM_CORNER=$$corner JPM_STAGE=$(FLOW_STAGE) JPM_VIEWS=$(BANK_VIEWS) \
+	  JPM_CORNER=$$corner JPM_STAGE=$(FLOW_STAGE) JPM_VIEWS=$(BANK_VIEWS).new \
 	    $(MAKE) --no-print-directory bank_run RUN_SCRIPT=$(JPM_ROOT)/flow/lib/write_views.tcl > $(BANK_VIEWS)-$$corner.log 2>&1 || exit 1; \
 	done
 	if [ $(FLOW_STAGE) = 6_final ]; then \
-	  cp $(BANK_RESULTS)/6_final.gds $(BANK_VIEWS)/jpm_bank.gds && \
-	  cp $(BANK_RESULTS)/6_final.v $(BANK_VIEWS)/jpm_bank.v; \
+	  cp $(BANK_RESULTS)/6_final.gds $(BANK_VIEWS).new/jpm_bank.gds && \
+	  cp $(BANK_RESULTS)/6_final.v $(BANK_VIEWS).new/jpm_bank.v; \
+	else \
+	  rm -f $(BANK_VIEWS)/jpm_bank.gds $(BANK_VIEWS)/jpm_bank.v; \
 	fi
+	for file in $(BANK_VIEWS).new/*; do \
+	  cmp -s $$file $(BANK_VIEWS)/$${file##*/} && echo "unchanged $${file##*/}" || mv $$file $(BANK_VIEWS)/; \
+	done
+	rm -rf $(BANK_VIEWS).new
 	ls $(BANK_VIEWS)
 
 # ======================================================================
