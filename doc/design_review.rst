@@ -347,12 +347,15 @@ test that covers it.
        edges and hang the core side, and a second ``SWEEP_START`` after
        a fabric reset can reach a busy sweep control.
      - medium
-     - None. The case lies outside the specified clocks (core 115 MHz,
-       fabric 50 MHz), where every case passes. The plan now says what
-       the handshake is verified for.
+     - None in this RTL. The case lies outside the specified clocks
+       (core 115 MHz, fabric 50 MHz), where every case passes. The plan
+       says what the handshake is verified for. The branch
+       ``reset-handshake`` holds an acknowledged handshake that passes
+       every case below on the RTL, not yet built.
      - - flush model runs at any clock ratio, which fail
-       - testbench run test=flush_slow, which fails (open items
-         ``bench_internal`` and ``model``)
+       - testbench runs test=flush_slow, test=flush_both and
+         test=flush_core_slow, which fail at a core clock of 1 us (open
+         items ``bench_internal`` and ``model``)
    * - C2
      - A bank's view gives each input one setup value, net of the
        bank's internal clock latency, so the top's sign-off derates that
