@@ -47,10 +47,11 @@ endef
 # paths into the SRAM output registers 0.21 ns short behind the new
 # clock repeaters (run 10). The second round repairs them on the
 # extraction of the first; its edits find nothing left to do. The top
-# takes four: func, shift, func, and func with margins.
+# takes five: func, shift, func, func with margins, and func with
+# margins after the edits of clock_port_sinks.tcl and scan_ends.tcl.
 .PHONY: bank_eco top_eco
 bank_eco: ## repair the bank's routed database (ECO_FROM) in two rounds, ECO_VARIANT1 then ECO_VARIANT
-top_eco:  ## repair the top's routed database (ECO_FROM) in four rounds, ECO_VARIANT1 to ECO_VARIANT3, then ECO_VARIANT
+top_eco:  ## repair the top's routed database (ECO_FROM) in five rounds, ECO_VARIANT1 to ECO_VARIANT4, then ECO_VARIANT
 bank_eco:
 	$(MAKE) --no-print-directory bank_eco_round ECO_ROUND_FROM=$(ECO_FROM) ECO_ROUND_TO=$(ECO_VARIANT)1 \
 	  ECO_EDIT_TCL="$(ECO_EDIT_TCL_bank)"
@@ -64,8 +65,10 @@ top_eco:
 	  ECO_EDIT_TCL="$(ECO_SECOND_EDIT_TCL_top)" ECO_SDC=$(ECO_SECOND_SDC_top)
 	$(MAKE) --no-print-directory top_eco_round ECO_ROUND_FROM=$(ECO_VARIANT)2 ECO_ROUND_TO=$(ECO_VARIANT)3 \
 	  ECO_EDIT_TCL="$(ECO_THIRD_EDIT_TCL_top)"
-	$(MAKE) --no-print-directory top_eco_round ECO_ROUND_FROM=$(ECO_VARIANT)3 ECO_ROUND_TO=$(ECO_VARIANT) \
+	$(MAKE) --no-print-directory top_eco_round ECO_ROUND_FROM=$(ECO_VARIANT)3 ECO_ROUND_TO=$(ECO_VARIANT)4 \
 	  ECO_EDIT_TCL="$(ECO_THIRD_EDIT_TCL_top)" ECO_SDC=$(ECO_FOURTH_SDC_top) SETUP_SLACK_MARGIN=$(ECO_FOURTH_SETUP_MARGIN_top)
+	$(MAKE) --no-print-directory top_eco_round ECO_ROUND_FROM=$(ECO_VARIANT)4 ECO_ROUND_TO=$(ECO_VARIANT) \
+	  ECO_EDIT_TCL="$(ECO_FIFTH_EDIT_TCL_top)" ECO_SDC=$(ECO_FOURTH_SDC_top) SETUP_SLACK_MARGIN=$(ECO_FOURTH_SETUP_MARGIN_top)
 
 # The top's second round is timed in shift. There test_clk drives both
 # the fabric and the core trees, and the fabric side's data into the
@@ -83,6 +86,13 @@ ECO_SECOND_SDC_top  = constraints/jpm_top/shift.sdc
 # own (eco_func.sdc).
 ECO_FOURTH_SDC_top          = constraints/jpm_top/eco_func.sdc
 ECO_FOURTH_SETUP_MARGIN_top = 0.1
+
+# The fifth round mends two faults that sign-off found after the fourth
+# in run 14: a port register on a far-sink chain, 0.64 ns after the
+# fabric registers' mean against a port skew limit of 0.6 ns, and scan
+# chain 3 ending on a crossing's source register. It is timed as the
+# fourth, with its margins, so that the nets it changes keep them.
+ECO_FIFTH_EDIT_TCL_top = $(ECO_EDIT_TCL_top) $(JPM_ROOT)/flow/lib/clock_port_sinks.tcl $(JPM_ROOT)/flow/lib/scan_ends.tcl
 
 # One round on its own, from ECO_ROUND_FROM to ECO_ROUND_TO
 .PHONY: bank_eco_round top_eco_round
