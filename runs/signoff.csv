@@ -6,18 +6,18 @@ jpm_bank,bench_idle_start_ns,345734
 jpm_bank,bench_peak_end_ns,342409
 jpm_bank,bench_peak_start_ns,328854
 jpm_bank,bench_sweep_cycles,1560
-jpm_bank,cell_area_um2,371625
+jpm_bank,cell_area_um2,371965
 jpm_bank,core_area_um2,1.2987e+06
 jpm_bank,die_area_um2,1.31821e+06
 jpm_bank,excepted_endpoints,0
 jpm_bank,exceptions,4
-jpm_bank,hold_slack_ns,0.019243
+jpm_bank,hold_slack_ns,0.019292
 jpm_bank,period_ns,8.695
-jpm_bank,power_mw,28.1287
-jpm_bank,setup_slack_ns,0.000774
+jpm_bank,power_mw,28.1269
+jpm_bank,setup_slack_ns,0.006572
 jpm_bank,synth_cells,19431
 jpm_bank,timed_endpoints,16366
-jpm_bank,wire_length_um,1.42657e+06
+jpm_bank,wire_length_um,1.42568e+06
 jpm_top,bench_bist_cycles,5681
 jpm_top,bench_chase_cycles,1559
 jpm_top,bench_idle_end_ns,348734
