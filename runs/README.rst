@@ -444,9 +444,53 @@ decap.
      - 0 markers, 0 DRC
      - 462,893
      - ``13_top_clock_tree.rst``
+   * - 14a
+     - bank
+     - third RTL
+     - GDS from RTL in an empty build folder, ECO in two rounds, sign-off
+     - +0.011 (sign-off)
+     - 0.000 (sign-off)
+     - +0.102 (fast +0.021); clock slew 162.27 ps at typical on one pin
+     - 0
+     - 0 markers
+     - 371,856
+     - ``14_clean_rebuild.rst``
+   * - 14b
+     - bank
+     - third RTL
+     - ECO with stronger drivers on register clock nets with a far leaf, sign-off
+     - +0.007 (sign-off)
+     - 0.000 (sign-off)
+     - +0.096 (fast +0.019)
+     - 0
+     - 0 markers, 0 DRC
+     - 371,965
+     - ``14_clean_rebuild.rst``
+   * - 14c
+     - top
+     - third RTL
+     - GDS on run 14a's bank, ECO in four rounds on run 14b's views
+     - +0.037 (ECO session)
+     - 0.000 (ECO session)
+     - +0.189 (fast +0.048); sign-off failed crossings and fabric port skew
+     - 0
+     - 0 markers
+     - not read
+     - ``14_clean_rebuild.rst``
+   * - 14d
+     - top
+     - third RTL
+     - fifth ECO round, sign-off
+     - +0.182 (sign-off)
+     - 0.000 (sign-off)
+     - +0.190 (fast +0.069)
+     - 0
+     - 0 markers, 0 DRC
+     - 463,806
+     - ``14_clean_rebuild.rst``
 
-Run 12a is the bank's current layout (``jpm_bank_route.png``), the
-same as run 10c, and run 13b the top's (``jpm_top_route.png``). ``make bank_timing FLOW_STAGE=...
+Run 14b is the bank's current layout (``jpm_bank_route.png``) and run
+14d the top's (``jpm_top_route.png``). ``make bank_timing FLOW_STAGE=...
 TIMING_CORNERS="slow fast"`` reads a stage of the bank, ``make
 bank_congestion FLOW_STAGE=5_1_grt`` draws its global route usage
 (``jpm_bank_grt_usage.png``), ``make bank_views FLOW_STAGE=6_final``
