@@ -326,8 +326,8 @@ model of the grid scaled to run 11, not from the layout.
 4. Findings of the closure runs
 ===============================
 
-The flush handshake model, flat timing per corner and the top's sign-off
-showed the cases below. Each row gives what was changed and the run or
+The flush handshake model, flat timing per corner and the sign-off of
+both levels showed the cases below. Each row gives what was changed and the run or
 test that covers it.
 
 .. list-table::
@@ -382,3 +382,20 @@ test that covers it.
        scaled as sign-off scales them, and flat timing, the bank's
        views and the hand-off read that corner's SPEF.
      - ``make check_flat_timing`` on run 13
+   * - C5
+     - A bank clock net that clocks registers also fed a leaf buffer
+       456 um away, and its register pins read 162.27 ps of slew at
+       typical against 150 (run 14, first call).
+     - medium
+     - The bank's ECO gives every such net an sg13g2_buf_16 driver.
+     - ``signoff`` clocks on run 14
+   * - C6
+     - A stream port register hung on a far-sink repeater chain read
+       0.64 ns of fabric port skew against 0.6, and scan chain 3 ended
+       on a crossing's Gray-coded source register, which then reached
+       ``scan_out[3]`` (run 14, second call).
+     - medium
+     - A fifth ECO round of the top moves port registers off the chains
+       onto a near leaf of their tree and moves each chain's end off a
+       crossing's source.
+     - ``signoff`` clocks and crossings on run 14
