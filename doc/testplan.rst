@@ -467,6 +467,10 @@ table below.
      - in the middle of every cycle of a fabric flush, the read pointer
        and release count synchronizers are 0; in a core flush, the write
        pointer synchronizer is 0
+   * - fabric view of the core flush
+     - 1 ns after ``fabric_rst_n`` falls, both capture stages of the
+       synchronizer of the core flush into the fabric domain are 0,
+       before the core side can have entered its own flush
    * - scoreboard clock gate
      - no edge of the scoreboard clock while the core side is out of
        flush, the table is empty and no allocation or close arrives
@@ -526,15 +530,13 @@ a third survivor over all modules, the last row of the table.
        it a survivor.
    * - clock control, the fabric view of the core flush
        (``core_flush_seen_n``), the ``fabric_rst_n`` term stuck at 1
-     - Not caught, and no correct test can catch it. At the nominal
-       clocks the core side enters its flush within one core cycle of a
-       fabric reset, before the fabric view is sampled, so the mutant
-       changes no port; ``flush`` passes on it. With the core clock
-       slower than about three fabric cycles the RTL clears
-       ``CORE_RESET`` before the core side has even entered its flush,
-       and the mutant keeps it set until the core side has left its
-       flush, as section 2.1 of the interface specification requires.
-       ``flush_slow`` fails on the RTL there and passes on the mutant.
+     - No port shows it at the specified clocks, since the core side
+       enters its flush within one core cycle of a fabric reset and the
+       synchronizer's output stage moves only on a fabric edge. Caught
+       by the check of the fabric view of the core flush (section 3.5)
+       in ``flush``, ``reset_core`` and ``reset_fabric``: its capture
+       stages stay at 1 for up to a core cycle after the fabric reset
+       asserts. Sign-off's draw still counts it a survivor.
 
 The mutation check of sign-off with ``+test=flush`` added gives 28 of 30
 over all modules and 19 of 20 in control logic, with the same three

@@ -42,6 +42,18 @@ module jpm_tb_internal (jpm_tb_if bus);
       fail($sformatf("crossing write pointer synchronizer holds %b in a core flush", dut.u_cdc.write_gray_sync));
   end
 
+  // Fabric view of the core flush
+  // A fabric reset must clear its capture stages at once, before the core
+  // side has taken the reset into its own flush. Checked 1 ns after the
+  // reset asserts, which is sooner than any core edge can bring the core
+  // flush down.
+  always @(negedge dut.fabric_rst_n) begin
+    #1;
+    if (started && !dut.fabric_rst_n
+        && (dut.u_clock_ctrl.u_fabric_core_flush.stage1 || dut.u_clock_ctrl.u_fabric_core_flush.stage2))
+      fail("fabric view of the core flush is not cleared by a fabric reset");
+  end
+
   // ===================================================================
   // Scoreboard clock gate
   // ===================================================================
