@@ -42,7 +42,9 @@ handoff: ## hand-off views of bank and top: GDS, LEF, Liberty, netlists, SPEF an
 	$(MAKE) --no-print-directory handoff_bank
 	$(MAKE) --no-print-directory handoff_top
 
-# Each corner's timing model reads that corner's extraction, which the
+# The port budgets' reference pins are chosen in a session of each
+# mode, with the slow and fast extractions, and written into that mode's
+# SDC. Each corner's timing model reads that corner's extraction, which the
 # level's extract target writes beside the final database. One corner a
 # session, as for the bank views of the flow. The top's sessions read
 # the bank views of the same variant.
@@ -59,6 +61,12 @@ handoff_bank handoff_top: handoff_%:
 	  JPM_CORNER=$$corner JPM_STAGE=6_final JPM_VIEWS=$(abspath $(HANDOFF)/jpm_$*) HANDOFF_CLOCKS="$(HANDOFF_CLOCKS_$*)" \
 	    $(MAKE) --no-print-directory $*_run FLOW_VARIANT=$(HANDOFF_VARIANT) RUN_LOG_NAME_STEM=handoff_$$corner \
 	    RUN_SCRIPT=$(JPM_ROOT)/scripts/handoff_views.tcl > $$log 2>&1 || { tail -5 $$log; echo "handoff: FAIL: see $$log"; exit 1; }; \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	  log=$(HANDOFF_LOGS)/jpm_$*/references_$$mode.log; \
+	  HANDOFF_MODE=$$mode HANDOFF_REFERENCES=$(abspath $(HANDOFF_LOGS)/jpm_$*/references_$$mode.txt) \
+	    $(MAKE) --no-print-directory $*_run FLOW_VARIANT=$(HANDOFF_VARIANT) RUN_LOG_NAME_STEM=handoff_references_$$mode \
+	    RUN_SCRIPT=$(JPM_ROOT)/scripts/handoff_references.tcl > $$log 2>&1 || { tail -5 $$log; echo "handoff: FAIL: see $$log"; exit 1; }; \
 	done
 	HANDOFF_LEVEL=jpm_$* HANDOFF_RESULTS=$(call handoff_results,$*) \
 	  HANDOFF_OUT=$(HANDOFF)/jpm_$* HANDOFF_LOGS=$(HANDOFF_LOGS)/jpm_$* HANDOFF_BANK_GDS=$(call handoff_results,bank)/6_final.gds \
@@ -82,13 +90,14 @@ check_handoff: ## each level's LEF, netlists, Liberty, SPEF and SDC against each
 # a spoiled file is always written anew.
 HANDOFF_FAULT = $(HANDOFF)/fault
 
-check_handoff_fault: ## check_handoff must fail on a LEF pin, a corner's Liberty and a SPEF net removed
+check_handoff_fault: ## check_handoff must fail on a LEF pin, a corner's Liberty and a SPEF net removed, and an SDC that sources a helper
 	rm -rf $(HANDOFF_FAULT)
 	@set -u; failed=0; \
 	for fault in "untouched||PASS" \
 	             "LEF pin|lef|LEF lacks 1 of the netlist's pins" \
 	             "Liberty corner|liberty|corner fast: no Liberty" \
-	             "SPEF net|spef|corner slow: SPEF jpm_bank_slow.spef lacks 1 of the netlist's nets"; do \
+	             "SPEF net|spef|corner slow: SPEF jpm_bank_slow.spef lacks 1 of the netlist's nets" \
+	             "SDC helper|sdc|still sources a file or calls the mean arrival helper"; do \
 	  IFS='|' read -r name spoil reason <<<"$$fault"; \
 	  views=$(HANDOFF_FAULT)/$${name// /_}/jpm_bank; \
 	  log=$(HANDOFF_FAULT)/$${name// /_}.log; \
@@ -99,6 +108,8 @@ check_handoff_fault: ## check_handoff must fail on a LEF pin, a corner's Liberty
 	                  skip == "" { print } skip != "" && $$1 == "END" && $$2 == skip { skip = ""; done = 1 }' \
 	               $(HANDOFF)/jpm_bank/jpm_bank.lef > $$views/jpm_bank.lef.new && mv $$views/jpm_bank.lef.new $$views/jpm_bank.lef ;; \
 	    liberty) rm $$views/jpm_bank_fast.lib ;; \
+	    sdc)     sed 's|^set reference_pins {|source /opt/signoff/sdc.tcl\n&|' $(HANDOFF)/jpm_bank/jpm_bank_func.sdc \
+	               > $$views/jpm_bank_func.sdc.new && mv $$views/jpm_bank_func.sdc.new $$views/jpm_bank_func.sdc ;; \
 	    spef)    awk '/^\*D_NET / && !done { block = $$0 "\n"; inside = 1; pins = 0; next } \
 	                  inside { block = block $$0 "\n"; if ($$1 == "*P" || $$1 == "*I") pins++; \
 	                           if ($$1 == "*END") { inside = 0; if (pins >= 2) done = 1; else printf "%s", block } next } \

@@ -267,6 +267,8 @@ def judge(args: argparse.Namespace) -> int:
             problems.append(f"mode {mode}: {sdc} creates no clock")
         elif re.search(r"^\s*source\s+constraints/", sdc.read_text(), re.M):
             problems.append(f"mode {mode}: {sdc} still sources project files")
+        elif re.search(r"^\s*source\s|at_mean_arrival", sdc.read_text(), re.M):
+            problems.append(f"mode {mode}: {sdc} still sources a file or calls the mean arrival helper")
 
     # Ports
     netlist = attempt("netlist", lambda: Netlist(views / f"{level}.v", level))

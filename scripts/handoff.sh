@@ -67,8 +67,9 @@ done
 # ======================================================================
 
 # Every project file that a mode sources is put in its place, so that
-# the mode reads from any folder. The helper for the mean clock arrival
-# stays sourced from the sign-off command's install.
+# the mode reads from any folder. The sign-off command's helper for the
+# mean clock arrival is left out: each port clock's reference pin, as
+# that helper chose it on the final database, is written in its place.
 inline_sdc() {
   local file=$1
   local line
@@ -77,6 +78,19 @@ inline_sdc() {
   while IFS= read -r line || [ -n "$line" ]; do
     if [[ $line =~ ^source\ +(constraints/[^ ]+\.sdc)\ *$ ]]; then
       inline_sdc "${BASH_REMATCH[1]}"
+    elif [[ $line =~ ^source\ +/opt/signoff/sdc\.tcl\ *$ ]]; then
+      echo "# Routed clock trees"
+      echo "set_propagated_clock [all_clocks]"
+      echo ""
+      echo "# Register clock pins nearest the mean clock arrival at slow and fast"
+      echo "set reference_pins {"
+      while IFS= read -r reference; do
+        echo "  $reference"
+      done <"$references"
+      echo "}"
+    elif [[ $line =~ ^(.*)\[at_mean_arrival\ +(\$[A-Za-z_]+)\](.*)$ ]]; then
+      printf '%s[list -clock %s -reference_pin [get_pins [dict get $reference_pins %s]]]%s\n' \
+        "${BASH_REMATCH[1]}" "${BASH_REMATCH[2]}" "${BASH_REMATCH[2]}" "${BASH_REMATCH[3]}"
     else
       printf '%s\n' "$line"
     fi
@@ -84,7 +98,12 @@ inline_sdc() {
 }
 
 for mode in $MODES; do
+  references=$LOGS/references_$mode.txt
+  need_file "$references"
   inline_sdc "constraints/$LEVEL/$mode.sdc" >"$OUT/${LEVEL}_$mode.sdc"
+  if grep -q -e 'at_mean_arrival' -e '/opt/signoff' "$OUT/${LEVEL}_$mode.sdc"; then
+    check_fail "${LEVEL}_$mode.sdc still calls the sign-off command's helper"
+  fi
 done
 
 # ======================================================================
