@@ -86,12 +86,12 @@ own derates, since the models contain none. For a flat run the top's
 netlist is linked with the bank's netlist for its four bank instances,
 and the bank's SPEF of the same corner is read on each instance.
 
-The hand-off SDC still sources ``/opt/signoff/sdc.tcl`` from the
-sign-off installation for the procedure ``at_mean_arrival``, which
-refers each port budget to the clock pin of the register nearest the
-mean clock arrival. To read the SDC elsewhere, integration needs that
-file or must replace each call with the numeric latency of the clock at
-the corner (section 8).
+Each port budget counts from the clock pin of the register nearest the
+mean clock arrival. The hand-off SDC of each mode names that pin for
+each port clock, as chosen on the final database with the slow and fast
+extractions read, and propagates the clocks, so it reads in any STA
+session with the level's netlist. On the bank's routed database its
+port slacks at slow agreed with the sign-off SDC's within 0.01 ns.
 
 ``make check_handoff`` compares the views of each level with each
 other. The LEF, both netlists and the Liberty view of every corner must
@@ -1076,12 +1076,6 @@ check, and the fifth round closes both.
        its ``fabric_rst_n`` term stuck at 1) changes no port at the
        specified clocks, and no test catches it.
      - listed in the Dalkeith-JPM test plan, section 4
-   * - Hand-off SDC
-     - sources ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``. The
-       mean arrivals of section 2.3 are late arrivals, not the midpoint
-       between early and late that the procedure uses, so they can't
-       replace it as they stand.
-     - integration needs that file or the numeric latencies
    * - ``scan_en`` and ``test_mode``
      - held by case analysis in every sign-off mode, so their switching
        is not signed off. The flow bounds ``scan_en`` to four core
