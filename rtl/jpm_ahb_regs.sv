@@ -37,6 +37,7 @@ module jpm_ahb_regs (
   output logic        command_hold,
 
   // Core status, held by the core while its busy flag is low
+  input  logic        fabric_core_status_n,
   input  logic        sweep_active,
   input  logic        sweep_overdue,
   input  logic [11:0] sweep_due_count,
@@ -117,23 +118,24 @@ module jpm_ahb_regs (
   logic bist_finished;
 
   // These follow the core through a fabric reset, so that a run that
-  // continues shows busy at once and is recorded at its end.
+  // continues shows busy at once and is recorded at its end. After a
+  // core reset they wait until the core side has cleared its busy levels.
   jpm_sync u_sweep_sync (
     .clk      (clk),
-    .rst_n    (fabric_core_reset_n),
+    .rst_n    (fabric_core_status_n),
     .async_in (sweep_active),
     .sync_out (sweep_running)
   );
 
   jpm_sync u_bist_sync (
     .clk      (clk),
-    .rst_n    (fabric_core_reset_n),
+    .rst_n    (fabric_core_status_n),
     .async_in (bist_active),
     .sync_out (bist_running)
   );
 
-  always_ff @(posedge clk or negedge fabric_core_reset_n) begin
-    if (!fabric_core_reset_n) begin
+  always_ff @(posedge clk or negedge fabric_core_status_n) begin
+    if (!fabric_core_status_n) begin
       sweep_running_q <= 1'b0;
       bist_running_q  <= 1'b0;
     end else begin

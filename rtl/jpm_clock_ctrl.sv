@@ -21,6 +21,7 @@ module jpm_clock_ctrl (
   output logic       core_flush_n,
   output logic       fabric_flush_n,
   output logic       fabric_core_reset_n,
+  output logic       fabric_core_status_n,
   output logic       fabric_core_flush_n,
 
   // Core branch enables
@@ -84,64 +85,6 @@ module jpm_clock_ctrl (
     .sync_rst_n  (core_reset_n)
   );
 
-  // Fabric view of the core reset
-  jpm_reset_sync u_fabric_core_reset (
-    .clk         (fabric_root_clk),
-    .async_rst_n (core_rst_n),
-    .test_mode   (test_mode),
-    .sync_rst_n  (fabric_core_reset_n)
-  );
-
-  // Fabric view of the core flush, also low through a fabric reset
-  logic core_flush_seen_n;
-
-  assign core_flush_seen_n = core_flush_n & fabric_rst_n;
-
-  jpm_reset_sync u_fabric_core_flush (
-    .clk         (fabric_root_clk),
-    .async_rst_n (core_flush_seen_n),
-    .test_mode   (test_mode),
-    .sync_rst_n  (fabric_core_flush_n)
-  );
-
-  // Write-back flush, fabric side
-  // The fabric side leaves its flush only once it has seen the core side
-  // in flush since the reset began. Until then the core side's pointers,
-  // toggles and release count keep their old values, and a slow core
-  // clock can take longer than the fabric's own flush to get there.
-  logic core_flush_sync_n;
-  logic core_flush_entered;
-  logic fabric_flush_async_n;
-
-  jpm_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_core_flush_sync (
-    .clk      (fabric_root_clk),
-    .rst_n    (both_rst_n),
-    .async_in (core_flush_n),
-    .sync_out (core_flush_sync_n)
-  );
-
-  always_ff @(posedge fabric_root_clk or negedge both_rst_n) begin
-    if (!both_rst_n) begin
-      core_flush_entered <= 1'b0;
-    end else if (!core_flush_sync_n) begin
-      core_flush_entered <= 1'b1;
-    end
-  end
-
-  // In test mode the handshake registers are scan registers, so their
-  // shifted bits must not clear the flush synchronizers. Only the reset
-  // pins reach them there.
-  assign fabric_flush_async_n = both_rst_n & (core_flush_entered | test_mode);
-
-  jpm_reset_sync u_fabric_flush (
-    .clk         (fabric_root_clk),
-    .async_rst_n (fabric_flush_async_n),
-    .test_mode   (test_mode),
-    .sync_rst_n  (fabric_flush_n)
-  );
-
   // Write-back flush, core side
   // Two synchronizers in series hold the core side in flush for at least
   // five core periods. It also waits until it has seen the fabric side in
@@ -175,7 +118,9 @@ module jpm_clock_ctrl (
     end
   end
 
-  // Test mode as on the fabric side
+  // In test mode the handshake registers are scan registers, so their
+  // shifted bits must not clear the flush synchronizers. Only the reset
+  // pins reach them there.
   assign core_flush_async_n = both_rst_n & core_flush_first_n & (fabric_flush_entered | test_mode) & fabric_flush_n;
 
   jpm_reset_sync u_core_flush (
@@ -183,6 +128,79 @@ module jpm_clock_ctrl (
     .async_rst_n (core_flush_async_n),
     .test_mode   (test_mode),
     .sync_rst_n  (core_flush_n)
+  );
+
+  // Write-back flush, fabric side
+  // The core side's record that it has seen the fabric flush is its
+  // acknowledgement, and the fabric side stays in flush until that
+  // arrives. The core side has entered its own flush by then, and a
+  // fabric flush shorter than a core period can never pass unseen.
+  logic fabric_flush_ack;
+  logic fabric_flush_async_n;
+
+  jpm_sync u_fabric_flush_ack_sync (
+    .clk      (fabric_root_clk),
+    .rst_n    (both_rst_n),
+    .async_in (fabric_flush_entered),
+    .sync_out (fabric_flush_ack)
+  );
+
+  // Test mode as on the core side
+  assign fabric_flush_async_n = both_rst_n & (fabric_flush_ack | test_mode);
+
+  jpm_reset_sync u_fabric_flush (
+    .clk         (fabric_root_clk),
+    .async_rst_n (fabric_flush_async_n),
+    .test_mode   (test_mode),
+    .sync_rst_n  (fabric_flush_n)
+  );
+
+  // Fabric view of the core reset
+  jpm_reset_sync u_fabric_core_reset (
+    .clk         (fabric_root_clk),
+    .async_rst_n (core_rst_n),
+    .test_mode   (test_mode),
+    .sync_rst_n  (fabric_core_reset_n)
+  );
+
+  // Fabric view of the core status
+  // Released only after the acknowledgement of the flush that the core
+  // reset began. A slow core clock keeps its sweep and BIST busy levels
+  // for up to a core period after core_rst_n falls, and the register
+  // file must not take them again before the core side has cleared them.
+  logic core_reset_done;
+  logic core_status_async_n;
+
+  always_ff @(posedge fabric_root_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_reset_done <= 1'b0;
+    end else if (fabric_flush_ack) begin
+      core_reset_done <= 1'b1;
+    end
+  end
+
+  // Test mode as for the flush synchronizers
+  assign core_status_async_n = core_rst_n & (core_reset_done | test_mode);
+
+  jpm_reset_sync u_fabric_core_status (
+    .clk         (fabric_root_clk),
+    .async_rst_n (core_status_async_n),
+    .test_mode   (test_mode),
+    .sync_rst_n  (fabric_core_status_n)
+  );
+
+  // Fabric view of the core flush
+  // Also low through the fabric flush, so that it rises only once the
+  // core side has left the flush that it acknowledged.
+  logic core_flush_seen_n;
+
+  assign core_flush_seen_n = core_flush_n & fabric_flush_n & fabric_rst_n;
+
+  jpm_reset_sync u_fabric_core_flush (
+    .clk         (fabric_root_clk),
+    .async_rst_n (core_flush_seen_n),
+    .test_mode   (test_mode),
+    .sync_rst_n  (fabric_core_flush_n)
   );
 
   // ===================================================================

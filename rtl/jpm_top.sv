@@ -67,6 +67,7 @@ module jpm_top #(
   logic       core_flush_n;
   logic       fabric_flush_n;
   logic       fabric_core_reset_n;
+  logic       fabric_core_status_n;
   logic       fabric_core_flush_n;
   logic       scoreboard_clk;
   logic       drain_clk;
@@ -99,6 +100,7 @@ module jpm_top #(
     .core_flush_n             (core_flush_n),
     .fabric_flush_n           (fabric_flush_n),
     .fabric_core_reset_n      (fabric_core_reset_n),
+    .fabric_core_status_n     (fabric_core_status_n),
     .fabric_core_flush_n      (fabric_core_flush_n),
     .scoreboard_enable        (scoreboard_enable),
     .drain_enable             (drain_enable),
@@ -139,36 +141,37 @@ module jpm_top #(
   logic [17:0] bist_fail;
 
   jpm_ahb_regs u_regs (
-    .clk                 (fabric_root_clk),
-    .regs_clk            (regs_clk),
-    .rst_n               (fabric_rst_n),
-    .regs_enable         (regs_enable),
-    .ahb_hsel            (ahb_hsel),
-    .ahb_haddr           (ahb_haddr[11:2]),
-    .ahb_htrans          (ahb_htrans),
-    .ahb_hwrite          (ahb_hwrite),
-    .ahb_hwdata          (ahb_hwdata),
-    .ahb_hready          (ahb_hready),
-    .ahb_hrdata          (ahb_hrdata),
-    .ahb_hreadyout       (ahb_hreadyout),
-    .ahb_hresp           (ahb_hresp),
-    .command_sweep       (command_sweep),
-    .command_bist        (command_bist),
-    .command_time        (command_time),
-    .command_step        (command_step),
-    .command_taken       (command_taken),
-    .fabric_core_reset_n (fabric_core_reset_n),
-    .fabric_core_flush_n (fabric_core_flush_n),
-    .wb_empty            (wb_empty),
-    .void_event          (void_event),
-    .stream_hold         (stream_hold),
-    .command_hold        (command_hold),
-    .sweep_active        (sweep_active),
-    .sweep_overdue       (sweep_overdue),
-    .sweep_due_count     (sweep_due_count),
-    .sweep_cycle_count   (sweep_cycle_count),
-    .bist_active         (bist_active),
-    .bist_fail           (bist_fail)
+    .clk                  (fabric_root_clk),
+    .regs_clk             (regs_clk),
+    .rst_n                (fabric_rst_n),
+    .regs_enable          (regs_enable),
+    .ahb_hsel             (ahb_hsel),
+    .ahb_haddr            (ahb_haddr[11:2]),
+    .ahb_htrans           (ahb_htrans),
+    .ahb_hwrite           (ahb_hwrite),
+    .ahb_hwdata           (ahb_hwdata),
+    .ahb_hready           (ahb_hready),
+    .ahb_hrdata           (ahb_hrdata),
+    .ahb_hreadyout        (ahb_hreadyout),
+    .ahb_hresp            (ahb_hresp),
+    .command_sweep        (command_sweep),
+    .command_bist         (command_bist),
+    .command_time         (command_time),
+    .command_step         (command_step),
+    .command_taken        (command_taken),
+    .fabric_core_reset_n  (fabric_core_reset_n),
+    .fabric_core_flush_n  (fabric_core_flush_n),
+    .wb_empty             (wb_empty),
+    .void_event           (void_event),
+    .stream_hold          (stream_hold),
+    .command_hold         (command_hold),
+    .fabric_core_status_n (fabric_core_status_n),
+    .sweep_active         (sweep_active),
+    .sweep_overdue        (sweep_overdue),
+    .sweep_due_count      (sweep_due_count),
+    .sweep_cycle_count    (sweep_cycle_count),
+    .bist_active          (bist_active),
+    .bist_fail            (bist_fail)
   );
 
   // ===================================================================
