@@ -104,30 +104,30 @@ sdc  = ["constraints/jpm_top/mbist.sdc"]
 # section 6). The reset entries hold in func and mbist, where test_mode
 # is 0 and the reset synchronizers are live. Shift is not searched.
 
-# Flush levels for the flags
+# Fabric flush level and its acknowledgement
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_clock_ctrl.u_core_flush.stage3", "u_clock_ctrl.u_fabric_flush.stage3"]
-to     = ["u_clock_ctrl.u_core_flush_sync.stage1", "u_clock_ctrl.u_fabric_flush_sync.stage1"]
-reason = "flush level of each side, a register output, into a two-flop synchronizer that sets the other side's flag"
+from   = ["u_clock_ctrl.u_fabric_flush.stage3", "u_clock_ctrl.fabric_flush_entered"]
+to     = ["u_clock_ctrl.u_fabric_flush_sync.stage1", "u_clock_ctrl.u_fabric_flush_ack_sync.stage1"]
+reason = "the fabric flush level, a register output, into a two-flop synchronizer that sets the core side's flag, and that flag back into a two-flop synchronizer as the core side's acknowledgement"
 
 # Resets and flushes
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "fabric_rst_n", "u_clock_ctrl.u_core_flush.stage3", "u_clock_ctrl.u_fabric_flush.stage3"]
-to     = ["u_clock_ctrl.u_core_reset.*", "u_clock_ctrl.u_fabric_core_reset.*", "u_clock_ctrl.u_core_flush_first.*",
-          "u_clock_ctrl.u_core_flush.*", "u_clock_ctrl.u_fabric_flush.*", "u_clock_ctrl.u_fabric_core_flush.*",
-          "u_clock_ctrl.u_core_flush_sync.*", "u_clock_ctrl.u_fabric_flush_sync.*"]
+to     = ["u_clock_ctrl.u_core_reset.*", "u_clock_ctrl.u_fabric_core_reset.*", "u_clock_ctrl.u_fabric_core_status.*",
+          "u_clock_ctrl.u_core_flush_first.*", "u_clock_ctrl.u_core_flush.*", "u_clock_ctrl.u_fabric_flush.*",
+          "u_clock_ctrl.u_fabric_core_flush.*", "u_clock_ctrl.u_fabric_flush_sync.*", "u_clock_ctrl.u_fabric_flush_ack_sync.*"]
 modes  = ["func", "mbist"]
-reason = "both raw resets, and each side's flush at the other side, reach only reset synchronizers of the receiving clock and the flush level synchronizers"
+reason = "both raw resets, and each side's flush at the other side, reach only reset synchronizers of the receiving clock and the flush level and acknowledgement synchronizers"
 
 # Flush handshake flags
 [[crossing]]
 scheme = "other"
 from   = ["core_rst_n", "fabric_rst_n"]
-to     = ["u_clock_ctrl.core_flush_entered", "u_clock_ctrl.fabric_flush_entered"]
+to     = ["u_clock_ctrl.fabric_flush_entered", "u_clock_ctrl.core_reset_done"]
 modes  = ["func", "mbist"]
-reason = "either raw reset clears the flag, which is set only from a two-flop synchronizer that the same reset holds at its inactive value, so its input equals its reset value at release"
+reason = "a raw reset clears the flag, which is set only from a two-flop synchronizer that the same reset holds at its inactive value, so its input equals its reset value at release"
 
 # Bus reset in its own domain
 # Once an entry names fabric_rst_n for the core side, it counts as
