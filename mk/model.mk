@@ -30,8 +30,7 @@ MODEL_MESSAGE_RUNS := \
   messages_resets:jpm_messages.m:PARTICLES=1,RESETS=1,FIFO_DEPTH=2:pass
 
 # The flush runs with CORE_FASTER=false let the core clock run at any
-# ratio to the fabric clock. They fail on the handshake as built (Dalkeith-JPM
-# protocol models, section 4) and stay in until it is changed.
+# ratio to the fabric clock.
 MODEL_FLUSH_RUNS := \
   flush_fabric:jpm_flush.m:FABRIC_RESETS=1,CORE_RESETS=0,CORE_FASTER=true:pass \
   flush_core:jpm_flush.m:FABRIC_RESETS=0,CORE_RESETS=1,CORE_FASTER=true:pass \
@@ -40,6 +39,8 @@ MODEL_FLUSH_RUNS := \
   flush_both:jpm_flush.m:FABRIC_RESETS=1,CORE_RESETS=1,CORE_FASTER=true:pass \
   flush_fabric_any_ratio:jpm_flush.m:FABRIC_RESETS=1,CORE_RESETS=0,CORE_FASTER=false:pass \
   flush_core_any_ratio:jpm_flush.m:FABRIC_RESETS=0,CORE_RESETS=1,CORE_FASTER=false:pass \
+  flush_fabric_twice_any_ratio:jpm_flush.m:FABRIC_RESETS=2,CORE_RESETS=0,CORE_FASTER=false:pass \
+  flush_core_twice_any_ratio:jpm_flush.m:FABRIC_RESETS=0,CORE_RESETS=2,CORE_FASTER=false:pass \
   flush_both_any_ratio:jpm_flush.m:FABRIC_RESETS=1,CORE_RESETS=1,CORE_FASTER=false:pass
 
 MODEL_FAULT_RUNS := \
@@ -58,7 +59,10 @@ MODEL_FAULT_RUNS := \
   flush_fault1:jpm_flush.m:FABRIC_RESETS=1,CORE_FASTER=true,FAULT=1:core_side_leaves_its_flush_before \
   flush_fault2:jpm_flush.m:FABRIC_RESETS=1,COMMANDS=0,CORE_FASTER=true,FAULT=2:core_side_leaves_its_flush_before \
   flush_fault3:jpm_flush.m:FABRIC_RESETS=1,CORE_FASTER=true,FAULT=3:sweep_start_lost \
-  flush_fault4:jpm_flush.m:FABRIC_RESETS=1,COMMANDS=1,CORE_FASTER=true,FAULT=4:holds_no_new_command
+  flush_fault4:jpm_flush.m:FABRIC_RESETS=1,COMMANDS=1,CORE_FASTER=true,FAULT=4:holds_no_new_command \
+  flush_fault5:jpm_flush.m:FABRIC_RESETS=1,CORE_FASTER=false,FAULT=5:fabric_side_leaves_its_flush_before \
+  flush_fault6:jpm_flush.m:FABRIC_RESETS=0,CORE_RESETS=1,CORE_FASTER=false,FAULT=6:stopped_by_a_core_reset_recorded \
+  flush_fault7:jpm_flush.m:FABRIC_RESETS=1,CORE_FASTER=false,FAULT=7:sweep_start_lost
 
 # ----------------------------------------------------------------------
 # Runner

@@ -1,5 +1,5 @@
 -- ---------------------------------------------------------------------
--- jpm_flush.m    level-based reset and flush handshake, as built
+-- jpm_flush.m    acknowledged reset and flush handshake, as built
 -- ---------------------------------------------------------------------
 
 -- ---------------------------------------------------------------------
@@ -20,6 +20,9 @@ const
   --   2  core flush released without waiting for the fabric flush to end
   --   3  CORE_RESET settles without the core flush seen
   --   4  crossing write pointer kept through the fabric flush
+  --   5  fabric flush released without the core's acknowledgement
+  --   6  busy synchronizer released on core_rst_n alone
+  --   7  fabric view of the core flush without the fabric flush
   FAULT         : 0;
 
 type
@@ -33,13 +36,14 @@ var
   core_left     : 0..CORE_RESETS;
 
   -- fabric clock: reset synchronizers (stage 1, 2, 3)
-  fabric_core_reset : array [1..3] of boolean;   -- input core_rst_n
-  fabric_core_flush : array [1..3] of boolean;   -- input core flush & fabric_rst_n
-  fabric_flush      : array [1..3] of boolean;   -- input both & core flush entered
+  fabric_core_reset  : array [1..3] of boolean;  -- input core_rst_n
+  fabric_core_status : array [1..3] of boolean;  -- input core_rst_n & core reset done
+  fabric_core_flush  : array [1..3] of boolean;  -- input core flush & fabric flush & fabric_rst_n
+  fabric_flush       : array [1..3] of boolean;  -- input both & acknowledgement
 
-  -- fabric clock: core flush level synchronizer and flag
-  core_flush_sync    : array [1..2] of boolean;
-  core_flush_entered : boolean;
+  -- fabric clock: acknowledgement synchronizer and core reset flag
+  ack_sync        : array [1..2] of boolean;
+  core_reset_done : boolean;
 
   -- core clock: reset synchronizers
   core_reset        : array [1..3] of boolean;   -- input core_rst_n
@@ -55,7 +59,7 @@ var
   flush_seen    : boolean;
   pending       : boolean;
   command       : boolean;
-  sweep_sync    : array [1..2] of boolean;      -- reset by the fabric view of core_rst_n
+  sweep_sync    : array [1..2] of boolean;      -- reset by the fabric view of the core status
   running       : boolean;
   commands_left : 0..COMMANDS;
 
@@ -75,6 +79,7 @@ var
   core_clean    : boolean;    -- core side in flush since the last reset
   fabric_clean  : boolean;    -- fabric side in flush since the last reset
   owed          : boolean;    -- an accepted start with no reset since
+  stopped       : boolean;    -- the last sweep was stopped by a core reset
 
 -- ---------------------------------------------------------------------
 -- Levels
@@ -98,7 +103,26 @@ end;
 
 function fabric_flush_input(): boolean;
 begin
-  return both_n() & core_flush_entered;
+  if FAULT = 5 then
+    return both_n();
+  end;
+  return both_n() & ack_sync[2];
+end;
+
+function core_flush_view_input(): boolean;
+begin
+  if FAULT = 7 then
+    return core_flush[3] & fabric_rst_n;
+  end;
+  return core_flush[3] & fabric_flush[3] & fabric_rst_n;
+end;
+
+function core_status_input(): boolean;
+begin
+  if FAULT = 6 then
+    return core_rst_n;
+  end;
+  return core_rst_n & core_reset_done;
 end;
 
 function core_reset_status(): boolean;
@@ -122,17 +146,21 @@ begin
   if !core_rst_n then
     fabric_core_reset[1] := false;
     fabric_core_reset[2] := false;
+    core_reset_done := false;
     core_reset[1] := false;
     core_reset[2] := false;
   end;
-  if !(core_flush[3] & fabric_rst_n) then
+  if !core_status_input() then
+    fabric_core_status[1] := false;
+    fabric_core_status[2] := false;
+  end;
+  if !core_flush_view_input() then
     fabric_core_flush[1] := false;
     fabric_core_flush[2] := false;
   end;
   if !both_n() then
-    core_flush_sync[1] := true;
-    core_flush_sync[2] := true;
-    core_flush_entered := false;
+    ack_sync[1] := false;
+    ack_sync[2] := false;
     fabric_flush_sync[1] := true;
     fabric_flush_sync[2] := true;
     fabric_flush_entered := false;
@@ -153,7 +181,7 @@ begin
     pending    := false;
     command    := false;
   end;
-  if !fabric_core_reset[3] then
+  if !fabric_core_status[3] then
     sweep_sync[1] := false;
     sweep_sync[2] := false;
     running       := false;
@@ -172,6 +200,9 @@ begin
     core_clean    := true;
   end;
   if !core_reset[3] then
+    if active then
+      stopped := true;
+    end;
     active := false;
   end;
 end;
@@ -233,18 +264,20 @@ rule "fabric edge"
 ==>
 var
   reset_old   : array [1..3] of boolean;
+  status_old  : array [1..3] of boolean;
   view_old    : array [1..3] of boolean;
   flush_old   : array [1..3] of boolean;
-  sync_old    : array [1..2] of boolean;
+  ack_old     : array [1..2] of boolean;
   busy_old    : array [1..2] of boolean;
   running_old : boolean;
   accept      : boolean;
   taken       : boolean;
 begin
   reset_old   := fabric_core_reset;
+  status_old  := fabric_core_status;
   view_old    := fabric_core_flush;
   flush_old   := fabric_flush;
-  sync_old    := core_flush_sync;
+  ack_old     := ack_sync;
   busy_old    := sweep_sync;
   running_old := running;
 
@@ -252,16 +285,19 @@ begin
   fabric_core_reset[1] := true;
   fabric_core_reset[2] := reset_old[1];
   fabric_core_reset[3] := reset_old[2];
+  fabric_core_status[1] := true;
+  fabric_core_status[2] := status_old[1];
+  fabric_core_status[3] := status_old[2];
   fabric_core_flush[1] := true;
   fabric_core_flush[2] := view_old[1];
   fabric_core_flush[3] := view_old[2];
   fabric_flush[1] := true;
   fabric_flush[2] := flush_old[1];
   fabric_flush[3] := flush_old[2];
-  core_flush_sync[1] := core_flush[3];
-  core_flush_sync[2] := sync_old[1];
-  if !sync_old[2] then
-    core_flush_entered := true;
+  ack_sync[1] := fabric_flush_entered;
+  ack_sync[2] := ack_old[1];
+  if ack_old[2] then
+    core_reset_done := true;
   end;
   sweep_sync[1] := active;
   sweep_sync[2] := busy_old[1];
@@ -270,6 +306,9 @@ begin
 
   -- register file and the write side of the crossing
   if fabric_rst_n then
+    if running_old & !busy_old[2] then
+      assert !stopped "sweep stopped by a core reset recorded as ended";
+    end;
     if !view_old[3] then
       flush_seen := true;
     end;
@@ -370,8 +409,9 @@ begin
       active := false;
     elsif start_old then
       assert !active "sweep start lost: the core side is already running a sweep";
-      active := true;
-      owed   := false;
+      active  := true;
+      owed    := false;
+      stopped := false;
     end;
   end;
 
@@ -395,20 +435,21 @@ begin
   fabric_left   := FABRIC_RESETS;
   core_left     := CORE_RESETS;
   for i: 1..3 do
-    fabric_core_reset[i] := true;
-    fabric_core_flush[i] := true;
-    fabric_flush[i]      := true;
-    core_reset[i]        := true;
-    core_flush_first[i]  := true;
-    core_flush[i]        := true;
+    fabric_core_reset[i]  := true;
+    fabric_core_status[i] := true;
+    fabric_core_flush[i]  := true;
+    fabric_flush[i]       := true;
+    core_reset[i]         := true;
+    core_flush_first[i]   := true;
+    core_flush[i]         := true;
   end;
   for i: 1..2 do
-    core_flush_sync[i]   := true;
+    ack_sync[i]          := true;
     fabric_flush_sync[i] := true;
     sweep_sync[i]        := false;
     write_copy[i]        := 0;
   end;
-  core_flush_entered   := true;
+  core_reset_done      := true;
   fabric_flush_entered := true;
   settling      := false;
   flush_seen    := true;
@@ -427,6 +468,7 @@ begin
   core_clean    := true;
   fabric_clean  := true;
   owed          := false;
+  stopped       := false;
 end;
 
 -- ---------------------------------------------------------------------
