@@ -43,6 +43,43 @@ module jpm_tb_internal (jpm_tb_if bus);
   end
 
   // ===================================================================
+  // Fabric flush acknowledgement
+  // ===================================================================
+
+  // Read at the edge where the fabric flush ends, before it updates. The
+  // core side must have acknowledged the flush and still be in its own.
+  always @(posedge dut.fabric_root_clk) begin
+    if (started && !dut.test_mode && !dut.fabric_flush_n && dut.u_clock_ctrl.u_fabric_flush.stage2) begin
+      if (!dut.u_clock_ctrl.fabric_flush_ack)
+        fail("fabric flush ends without the acknowledgement of the core side");
+      if (dut.core_flush_n)
+        fail("fabric flush ends with the core side out of its flush");
+    end
+  end
+
+  // ===================================================================
+  // Core status synchronizers in a core reset
+  // ===================================================================
+
+  // From the first fabric edge after core_rst_n falls until the core side
+  // has acknowledged the flush that it began, the core status reset and
+  // the busy synchronizers behind it hold 0 through every fabric cycle.
+  bit core_status_held = 1'b0;
+
+  always @(posedge dut.fabric_root_clk)
+    core_status_held <= !dut.test_mode && !dut.u_clock_ctrl.core_status_async_n;
+
+  always @(negedge dut.fabric_root_clk) begin
+    if (started && core_status_held) begin
+      if (dut.fabric_core_status_n)
+        fail("core status reset released in a fabric cycle after its input was low");
+      if (dut.u_regs.sweep_running || dut.u_regs.bist_running)
+        fail($sformatf("busy synchronizers hold sweep %b and BIST %b before the core side has acknowledged its reset",
+                       dut.u_regs.sweep_running, dut.u_regs.bist_running));
+    end
+  end
+
+  // ===================================================================
   // Scoreboard clock gate
   // ===================================================================
 
