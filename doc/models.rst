@@ -25,11 +25,9 @@ verifiers, logs and configured copies of the models are written to
 The table below lists the models and the configurations that
 ``make model`` runs, with the states explored and the time to check
 them on four threads. Every configuration must end without an error in
-less than 300 s; a timeout or a build failure counts as a failure. The
-three flush runs at any ratio of the clocks fail on the handshake as
-built, so ``make model`` fails until it is changed.
-Compiling the verifiers adds about 15 s per configuration, so the whole
-target, seeded faults included, takes about 8 minutes.
+less than 300 s; a timeout or a build failure counts as a failure.
+Compiling the verifiers adds a few seconds per configuration, and the
+whole target, seeded faults included, took 4 minutes on its last run.
 
 .. list-table::
    :header-rows: 1
@@ -64,13 +62,13 @@ target, seeded faults included, takes about 8 minutes.
      - core clock faster than the fabric clock, two starts, one fabric
        reset / one core reset / two fabric resets / two core resets /
        one of each
-     - 1,337 / 1,017 / 3,197 / 2,651 / 8,762
+     - 1,162 / 1,252 / 2,765 / 3,517 / 9,893
      - below 1 each
    * - flush
      - ``model/murphi/jpm_flush.m``
      - any ratio of the clocks, two starts, one fabric reset / one core
-       reset / one of each
-     - fails (section 8.4)
+       reset / two fabric resets / two core resets / one of each
+     - 1,265 / 1,639 / 2,908 / 4,368 / 11,530
      - below 1 each
 
 Each model also carries seeded faults, selected by its ``FAULT``
@@ -278,8 +276,11 @@ is cleared once the synchronized busy level is seen high, and the
 results are taken at the edge where it falls. This is sound only
 because a sweep keeps its busy level for at least 1,536 core cycles
 (over 600 fabric cycles), and a BIST run for longer, far beyond the
-synchronizers' latency, so the fabric sees every run's rise and fall. The model does not cover this
-scheme, and no model run checks it.
+synchronizers' latency, so the fabric sees every run's rise and fall. The message model does not
+cover this scheme. After a core reset both synchronizers are held at 0
+until the core side has acknowledged its flush, because a slow core
+clock keeps a stopped run's busy level until its next edge. The flush
+model of section 8 checks that part for the sweep.
 
 Reset handshake. Each side has a flush flag. Its own reset, or the other
 side's reset captured asynchronously and applied at one of its own
@@ -307,10 +308,11 @@ its flush before then.
 
 These rules are checked with one reset at any point. A second reset
 during the handshake can still deadlock it (section 4), and that case is
-open. The RTL implements the handshake with reset levels and two flags
-that record that each side has seen the other enter its flush, in place
-of episode toggles. The flush model of section 8 checks that scheme. Sweeps and BIST stop on a core reset and continue
-through a fabric reset.
+open. The RTL implements the handshake with reset levels in place of
+episode toggles. The core side keeps a flag that it has seen the fabric
+flush, and that flag returns to the fabric side as its acknowledgement.
+The flush model of section 8 checks that scheme. Sweeps and BIST stop on
+a core reset and continue through a fabric reset.
 
 3. Slot model
 =============
@@ -514,15 +516,16 @@ Each one fixed or confirmed a rule, and each becomes a testbench case.
        flush at that edge, before the fabric side enters its own, and the
        whole fabric flush passes before the next core edge. The core side
        never sees the fabric side in flush and stays in its own (liveness)
-     - open; holds only while the core clock is faster than the fabric
-       clock
+     - the fabric side leaves its flush only on the core side's
+       acknowledgement that it has seen it
      - a fabric reset and a core reset 5 ns before a core edge with the
        core clock at 1 us
    * - flush
      - A second fabric reset during the handshake of the first clears the
        core side's record that it saw the fabric flush, and the second
        fabric flush is shorter than a core cycle (liveness)
-     - open, as above
+     - as above, and the second reset clears the acknowledgement, so
+       the fabric flush waits for a new one
      - two fabric resets in a row at twelve points, core clock at 1 us
    * - flush
      - The core side takes a sweep start at the edge where it enters its
@@ -530,9 +533,19 @@ Each one fixed or confirmed a rule, and each becomes a testbench case.
        the sweep busy, because its view of the core flush is held low by
        its own reset and rises before the core side has seen the reset;
        a second start is accepted and reaches a busy sweep control
-     - open, as above
+     - the fabric view of the core flush is also held low by the fabric
+       flush, so ``CORE_RESET`` clears only after the core side has left
+       the flush that it acknowledged
      - a ``SWEEP_START`` four cycles after a fabric reset that followed
        an accepted start, at 30 points, core clock at 1 us
+   * - flush
+     - A core reset pulse ends before the next edge of a slow core clock.
+       The fabric side takes the core side's busy level again, which the
+       core side has not yet cleared, and records the stopped sweep as
+       ended when the core reset reaches it
+     - the busy synchronizers of the fabric side are held until the core
+       side has acknowledged the flush that the core reset began
+     - a core reset that stops a sweep or a BIST run, core clock at 1 us
 
 5. Runs outside make model
 ==========================
@@ -620,13 +633,26 @@ passes only if the model reports the expected error for it.
    * - ``flush_fault4``
      - crossing write pointer kept through the fabric flush
      - core takes a crossing entry that holds no new command
+   * - ``flush_fault5``
+     - fabric flush released without the core side's acknowledgement
+     - fabric side leaves its flush before the core side has been in
+       flush
+   * - ``flush_fault6``
+     - busy synchronizers released on ``core_rst_n`` alone
+     - sweep stopped by a core reset recorded as ended
+   * - ``flush_fault7``
+     - fabric view of the core flush without the fabric flush term
+     - sweep start lost
 
 Some checks have no seeded fault of their own. The order check, the
 credits check and the check that a running sweep shows busy were never
 seen to fail. The crossing overflow check, the fabric side of the
 handshake check and the deadlock check of the message model failed on
 the counterexamples of section 4 while the model was developed. The
-slot model's liveness check was not seen to fail.
+slot model's liveness check was not seen to fail. Faults 5 to 7 are run
+with the clocks at any ratio. With the core clock faster than the fabric
+clock none of them is caught, because the core side then enters its
+flush within a fabric cycle of either reset.
 
 7. What the models leave out
 ============================
@@ -664,10 +690,12 @@ out the following, which other checks cover.
 
 The flush model contains the handshake of ``jpm_clock_ctrl`` as built:
 the three-stage reset synchronizers of both clocks with their
-asynchronous capture stages, the two flush level synchronizers and the
-flags that record that each side has seen the other in flush, the
-register file's ``CORE_RESET`` settling and pending bit, the sweep busy
-synchronizer, the command register, the crossing's pointers with the
+asynchronous capture stages, the fabric flush level synchronizer on the
+core clock and the core side's flag that it has seen the fabric flush,
+the acknowledgement synchronizer that carries that flag back, the flag
+that the core reset has been acknowledged and the core status reset
+that follows it, the register file's ``CORE_RESET`` settling and pending
+bit, the sweep busy synchronizer, the command register, the crossing's pointers with the
 core's copy of the write pointer, the crossing's output register and the
 sweep control. One rule is one edge of one clock, and every register of
 that clock is updated from the values before the edge. A reset pin may
@@ -683,7 +711,8 @@ The model runs with two accepted starts and the resets of the table
 below. The constant ``CORE_FASTER`` selects the ratio of the clocks:
 with it, at least one core edge falls between two fabric edges, as at
 115 and 50 MHz; without it, either clock may make any number of edges
-while the other makes none.
+while the other makes none. Each run of the table is made with it and
+again without it, under the same name ending in ``_any_ratio``.
 
 .. list-table::
    :header-rows: 1
@@ -724,6 +753,9 @@ The checks are given below.
      - a start never reaches a busy sweep control; from every state a
        path exists on which every start accepted with no reset since has
        run
+   * - no stopped run recorded
+     - the fabric side never sees the busy level of a sweep fall, with
+       ``fabric_rst_n`` high, when a core reset stopped that sweep
    * - deadlock
      - from every reachable state a path exists on which both resets are
        released, both sides are out of flush, ``CORE_RESET`` is clear and
@@ -732,16 +764,15 @@ The checks are given below.
 8.4 Results
 -----------
 
-With the core clock faster than the fabric clock every run ends
-without an error. At any ratio of the clocks each run fails, with the
-three counterexamples of section 4: the core side misses a fabric flush
-that passes between two of its edges, with one reset or two, and a
-start taken as the core side enters its flush meets a second start
-accepted after ``CORE_RESET`` has cleared too early. Each is repeated in
-``+test=flush_slow`` (Dalkeith-JPM test plan, section 3.3), which fails
-on the RTL in all but the core reset case. The handshake therefore holds
-at the nominal clocks only, while the Dalkeith-JPM design plan (section
-6.4) requires it for clocks far apart.
+Every run ends without an error, at the nominal ratio of the clocks
+and at any ratio, with the states of section 1. The counterexamples of
+section 4 that the earlier level-based handshake gave at any ratio (a
+fabric flush that passes between two core edges, with one reset or two,
+a second start accepted after ``CORE_RESET`` has cleared too early, and
+a stopped sweep recorded) no longer occur. Seeded faults 5 to 7 put each
+of them back. Each case is repeated in ``+test=flush_slow``,
+``flush_both`` and ``flush_core_slow`` with the core clock at 1 us
+(Dalkeith-JPM test plan, section 3.3), and all three pass on the RTL.
 
 8.5 What the model leaves out
 -----------------------------
@@ -749,7 +780,8 @@ at the nominal clocks only, while the Dalkeith-JPM design plan (section
 The model carries commands, not records. Records, buffers, credits and
 the scoreboard are left out, and "no half-written record" is checked
 through the orders of section 8.3 that the message model's data checks
-assume. BIST starts, the bank write kept through the core's flush, test
+assume. BIST starts, the BIST busy synchronizer, which has the same
+reset as the sweep's, the bank write kept through the core's flush, test
 mode and scan are left out. Metastability is modeled only as an input
 seen before or after an edge. The crossing carries one command word per
 entry with 2-bit pointers, enough for two starts, and is never full.

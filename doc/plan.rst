@@ -540,31 +540,57 @@ and it is held inactive while ``test_mode`` is 1.
    * - ``core_rst_n``
      - pending bits and ``STATUS.CORE_RESET`` on the fabric side
      - ``jpm_reset_sync`` on the fabric clock
+   * - ``core_rst_n``
+     - sweep and BIST busy synchronizers of the register file
+     - ``jpm_reset_sync`` on the fabric clock (``u_fabric_core_status``),
+       released only after the core side has acknowledged the flush that
+       the reset began
    * - ``fabric_rst_n``
      - AHB slave, register file, framing flag of the ingest
      - directly, since the bus releases it synchronously to
        ``fabric_clk``
-   * - either reset
-     - fabric side of the write-back path (ingest, buffer port A, write
-       side of the crossing)
-     - ``jpm_reset_sync`` on the fabric clock, released only after the
-       fabric side has seen the core side enter its flush
    * - either reset
      - core side of the write-back path (read side of the crossing,
        scoreboard, drain)
      - ``jpm_reset_sync`` on the core clock, released only after the
        core side has seen the fabric side enter its flush and then leave
        it
+   * - either reset
+     - fabric side of the write-back path (ingest, buffer port A, write
+       side of the crossing)
+     - ``jpm_reset_sync`` on the fabric clock, released only after the
+       core side's acknowledgement has passed ``u_fabric_flush_ack_sync``
+   * - either reset
+     - end of ``STATUS.CORE_RESET`` after a fabric reset
+     - ``jpm_reset_sync`` on the fabric clock (``u_fabric_core_flush``),
+       whose input is also held low by the fabric flush, so it is
+       released only after the core side has left its flush
 
 Each side waits to see the other in flush because the clocks may be far
-apart: without the wait, a fabric side on a fast clock could leave its
+apart. Without the wait, a fabric side on a fast clock could leave its
 flush before a slow core side had entered its own, and then write a
-buffer that the core side still owned. The handshake is verified with
-the core clock faster than the fabric clock, as specified. With a core
-clock far slower it fails (Dalkeith-JPM test plan, section 4), and the
-RTL has not been changed for that case. After a fabric reset,
-``STATUS.CORE_RESET`` stays set, and commands are refused, until the
-core side has left its flush.
+buffer that the core side still owned. The core side sets a flag once it
+has seen the fabric flush, and that flag is its acknowledgement. It is
+in its own flush by then and stays there until the fabric flush has
+ended. The fabric side leaves its flush only when the acknowledgement
+has crossed back, so a fabric flush can never pass unseen between two
+core edges. A second reset during the handshake clears the flag and its
+synchronizer, and the handshake starts again.
+
+A slow core clock keeps its sweep and BIST busy levels until its first
+edge after ``core_rst_n`` falls. The busy synchronizers on the fabric
+side are therefore held at 0 from a core reset until its
+acknowledgement, so a run that the reset stopped never shows busy again
+and is never recorded. ``STATUS.CORE_RESET`` follows ``core_rst_n``
+alone after a core reset, and a command accepted once it has cleared
+waits in the command register until the fabric flush ends.
+After a fabric reset, ``STATUS.CORE_RESET`` stays set, and commands are
+refused, until the core side has left its flush. At the specified
+clocks ``s_axis_tready`` returns about 130 ns after a core reset ends and
+about 210 ns after a fabric reset ends. The flush model checks the
+handshake at any ratio of the clocks (Dalkeith-JPM protocol models,
+section 8), and the testbench repeats its cases with the core clock at
+1 us (Dalkeith-JPM test plan, section 3.3).
 
 What each reset does alone, and the state of the ports during a reset,
 is given in the Dalkeith-JPM interface specification, sections 2.1 and

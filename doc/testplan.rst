@@ -248,7 +248,7 @@ review.
        followed an accepted start, at 30 points, which must run
        (``DUE_COUNT``)
      - the flush model's counterexamples (section 3.3), section 6.4 of
-       the Dalkeith-JPM design plan. Fails on the RTL (section 4)
+       the Dalkeith-JPM design plan. Run by ``make bench_internal`` only
    * - ``+test=flush_both``
      - a core reset of 3, 17 or 52 ns followed by a fabric reset of 1 to
        3 cycles, asserted from inside the core pulse to 60 ns after
@@ -259,8 +259,7 @@ review.
        falls once, ``s_axis_tready`` low while it is set, a start at its
        fall must run whole, no record half-written
      - the flush model's two-domain case (Dalkeith-JPM protocol models,
-       section 4). Run by ``make bench_internal`` only; fails on the RTL
-       at 1 us (section 4)
+       section 4). Run by ``make bench_internal`` only
    * - ``+test=flush_core_slow``
      - a core reset that stops a sweep (6 points) or a BIST run (5
        points), at the nominal core clock and at 1 us, at several
@@ -268,15 +267,14 @@ review.
        ``core_rst_n`` falls the stopped run must not read busy, and
        ``DUE_COUNT``, ``SWEEP_CYCLES``, ``BIST_RESULT`` and ``OVERDUE``
        must keep the values of the last completed run
-     - section 2.1 of the interface specification. Run by ``make
-       bench_internal`` only; fails on the RTL at 1 us (section 4)
+     - section 2.1 of the interface specification, the flush model's
+       stopped sweep case. Run by ``make bench_internal`` only
 
 Sign-off runs the first twelve, which take about 20 s of CPU time
-together on the RTL. ``+test=flush_slow`` fails on the RTL and is left
-out of the sign-off runs, because the mutation check needs every run to
-pass with no mutant on. ``make bench_internal`` runs it (section 3.5)
-and fails until the RTL is changed. The run ``+test=workload`` prints
-the lines below for sign-off.
+together on the RTL, and it takes no more than twelve. The three runs
+with the core clock at 1 us are therefore run by ``make
+bench_internal`` (section 3.5). The run ``+test=workload`` prints the
+lines below for sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -453,9 +451,8 @@ and its mutants are simulated on a netlist without these names.
 ``JPM_TB_INTERNAL`` defined and runs ``workload``, ``reset_core``,
 ``reset_fabric``, ``status``, ``chase``, ``flush``, ``flush_slow``,
 ``flush_both`` and ``flush_core_slow``, each of which must end with
-``BENCH PASS``. The first six pass on the RTL. The last three fail on
-the RTL, each only where the core clock is 1 us (section 4). The checks are listed in the
-table below.
+``BENCH PASS``, and all nine pass on the RTL. The checks are listed in
+the table below.
 
 .. list-table::
    :header-rows: 1
@@ -467,6 +464,15 @@ table below.
      - in the middle of every cycle of a fabric flush, the read pointer
        and release count synchronizers are 0; in a core flush, the write
        pointer synchronizer is 0
+   * - fabric flush acknowledgement
+     - at the fabric edge where the fabric flush ends, the
+       acknowledgement synchronizer (``u_fabric_flush_ack_sync``) reads
+       1 and the core side is in flush
+   * - core status synchronizers in a core reset
+     - in the middle of every fabric cycle that follows a fabric edge at
+       which the input of ``u_fabric_core_status`` was low, its output
+       and the sweep and BIST busy synchronizers of the register file
+       are 0
    * - scoreboard clock gate
      - no edge of the scoreboard clock while the core side is out of
        flush, the table is empty and no allocation or close arrives
@@ -491,12 +497,13 @@ see ``wb_valid`` either, so the reset after a bank write is placed by
 time from the record's last beat, over a span wide enough to include the
 write, and a stale read is caught through the next sweep.
 
-Sign-off's mutation check at commit a7ed126, run with the bench as it
-was before the test mode phase, caught 28 of 30 mutants over all modules
-(a 31st was proved equivalent) and 19 of 20 in control logic. The three
-survivors are listed in the table below. With the test mode phase the
-same draw gives 29 of 30 and 19 of 20. The sign-off of run 12 reports
-a third survivor over all modules, the last row of the table.
+Sign-off's mutation check on the RTL with the acknowledged flush
+handshake, with the twelve sign-off runs, catches 28 of 30 mutants over
+all modules (a 31st was proved equivalent) and 19 of 20 in control
+logic. Its three survivors are the second, third and last rows of the
+table below. The first and fourth rows are survivors of earlier draws
+(commit a7ed126, before the test mode phase, and run 12), kept with
+their outcome on this RTL.
 
 .. list-table::
    :header-rows: 1
@@ -526,30 +533,36 @@ a third survivor over all modules, the last row of the table.
        it a survivor.
    * - clock control, the fabric view of the core flush
        (``core_flush_seen_n``), the ``fabric_rst_n`` term stuck at 1
-     - Not caught, and no correct test can catch it. At the nominal
-       clocks the core side enters its flush within one core cycle of a
-       fabric reset, before the fabric view is sampled, so the mutant
-       changes no port; ``flush`` passes on it. With the core clock
-       slower than about three fabric cycles the RTL clears
-       ``CORE_RESET`` before the core side has even entered its flush,
-       and the mutant keeps it set until the core side has left its
-       flush, as section 2.1 of the interface specification requires.
-       ``flush_slow`` fails on the RTL there and passes on the mutant.
+     - Not caught, and no correct test can catch it. The fabric flush
+       term of the same gate falls at the first fabric edge of a fabric
+       reset and holds the view low until the core side has left its
+       flush. The mutant only delays the view's fall by that one edge,
+       while the register file is still in its own reset. Every run of
+       ``make bench_internal`` passes on it.
+   * - clock control, core status reset synchronizer
+       (``u_fabric_core_status``), second stage without reset
+     - No port shows it. The status reset falls at the second fabric
+       edge after ``core_rst_n`` in place of the first. The busy
+       synchronizers need two edges to show the stopped run's end, so
+       the reset still clears them before an end can be recorded, and
+       the busy bit clears in time. Caught by the check of the core status
+       synchronizers (section 3.5) in ``reset_core``, ``flush``,
+       ``flush_slow``, ``flush_both`` and ``flush_core_slow``: the reset
+       reads 1 in the first fabric cycle after a core reset. Sign-off's
+       draw still counts it a survivor.
 
-The mutation check of sign-off with ``+test=flush`` added gives 28 of 30
-over all modules and 19 of 20 in control logic, with the same three
-survivors as in run 12. The figures of section 3.5 were seen on copies
-of the RTL with each mutation applied, outside the repository.
+The figures of section 3.5 were seen on copies of the RTL with each
+mutation applied, outside the repository.
 
-The RTL misses the specification in the cases below, all with a core
-clock far slower than the fabric clock, which the Dalkeith-JPM design
-plan (section 6.4) says the handshake must allow. ``+test=flush_slow``,
-``flush_both`` and ``flush_core_slow`` fail on them. They come from the
-flush model (Dalkeith-JPM protocol models, section 4). The branch
-``reset-handshake`` holds a handshake in which the fabric flush ends only
-after the core side has acknowledged it. On that RTL all three runs and
-every run of the flush model pass, but it has not been through the
-physical flow or sign-off.
+The cases below have a core clock far slower than the fabric clock,
+which the Dalkeith-JPM design plan (section 6.4) says the handshake must
+allow. They come from the flush model (Dalkeith-JPM protocol models,
+section 4), and ``+test=flush_slow``, ``flush_both`` and
+``flush_core_slow`` repeat them with the core clock at 1 us. The
+level-based handshake failed every case. All of them pass on the RTL
+with the acknowledged handshake, which has been through sign-off's
+lock, design, bench and mutants checks but not yet through the physical
+flow.
 
 .. list-table::
    :header-rows: 1
@@ -558,27 +571,26 @@ physical flow or sign-off.
    * - Case
      - Outcome on the RTL
    * - ``STATUS`` after a fabric reset, core clock at 1 us
-     - ``CORE_RESET`` reads 1 in only the first 3 of 8 cycles, and
-       ``STATUS`` then reads 0x80 with ``s_axis_tready`` low
+     - ``CORE_RESET`` reads 1 in each of the first 8 cycles and until
+       the core side has left its flush
    * - a reset 5 ns before a core edge, core clock at 1 us
-     - the fabric flush passes between two core edges, the core side
-       never sees it and stays in flush: ``CORE_RESET`` stays 1 and the
-       records sent are never written (fabric reset; the core reset case
-       recovered at the tested phase)
+     - the fabric flush lasts until the core side has acknowledged it,
+       and the path takes four records after a fabric reset and after a
+       core reset
    * - two fabric resets in a row, core clock at 1 us
-     - ``CORE_RESET`` stays 1 at 2 of 12 points, for the same reason
+     - ``CORE_RESET`` clears at all 12 points
    * - ``SWEEP_START`` after a fabric reset that met a start in the
        crossing
-     - the start is accepted while the core side runs the first one,
-       and reaches the sweep control while it is busy
-       (``jpm_sweep_ctrl`` assertion ``a_start_idle``), so an accepted
-       command is lost
+     - a second start four cycles after the release is refused while
+       the first one runs, and wherever it is accepted it runs with its
+       own block step
    * - a fabric reset 10 ns before the end of a 1,500 ns core reset,
        core clock at 1 us (``flush_both``)
-     - ``CORE_RESET`` stays set for 32 us, the stream is not drained and
-       the next ``SWEEP_START`` is refused
-   * - a core reset that stops a sweep, core clock at 1 us
+     - ``CORE_RESET`` clears, the stream drains and a ``SWEEP_START`` is
+       accepted at all 8 points of the 1 us clock
+   * - a core reset that stops a sweep or a BIST run, core clock at 1 us
        (``flush_core_slow``)
-     - ``STATUS`` shows the stopped sweep busy 126 ns after
-       ``core_rst_n`` falls, ``DUE_COUNT`` and ``SWEEP_CYCLES`` read 0 in
-       place of 2,048 and 1,548, and a later sweep stays busy
+     - the stopped run reads idle from the fifth fabric edge after
+       ``core_rst_n`` falls, ``DUE_COUNT``, ``SWEEP_CYCLES`` and
+       ``BIST_RESULT`` keep the values of the last completed run, and
+       the next sweep runs whole

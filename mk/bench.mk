@@ -4,9 +4,8 @@
 
 # Runs that reach the checks of tb/jpm_tb_internal.sv: the flushes of
 # both resets, the idle window and every scoreboard position. The last
-# two run only here, since sign-off takes twelve runs at most. The runs
-# with a core clock of 1 us fail on the RTL as it stands (test plan,
-# section 4).
+# three slow the core clock to 1 us and pass on the RTL. They run only
+# here, since sign-off takes twelve runs at most.
 BENCH_INTERNAL_RUNS ?= workload reset_core reset_fabric status chase flush flush_slow \
                        flush_both flush_core_slow
 
