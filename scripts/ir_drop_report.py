@@ -84,6 +84,7 @@ def read_run(run: pathlib.Path, root: pathlib.Path) -> dict:
         percent, limit, millivolts, instance, x, y = found.groups()
         layer, x, y = worst_point(run / "ir" / f"{net}.voltage.csv", instance, x, y)
         rails[net] = {"percent": float(percent), "limit": float(limit), "millivolts": float(millivolts),
+                      "millivolts_text": millivolts,
                       "instance": instance, "x": x, "y": y, "layer": layer}
     if not rails:
         raise CheckFailure(f"{report_path} has no drop item")
@@ -145,6 +146,7 @@ def main() -> int:
     for net in nets:
         total = 0.0
         millivolts = 0.0
+        decimals = None
         for level, run in runs.items():
             rail = run["rails"].get(net)
             if rail is None:
@@ -153,9 +155,12 @@ def main() -> int:
             scaled = rail["percent"] * args.margin
             total += scaled
             millivolts += rail["millivolts"]
-            print(f"  {level:<9} {net:<5} {rail['percent']:>9.4f} {rail['millivolts']:>10.3f} {rail['limit']:>10g} "
+            places = len(rail["millivolts_text"].partition(".")[2])
+            decimals = places if decimals is None else min(decimals, places)
+            print(f"  {level:<9} {net:<5} {rail['percent']:>9.4f} {rail['millivolts_text']:>10} {rail['limit']:>10g} "
                   f"{scaled:>16.4f}  {rail['instance']} ({rail['x']:.3f}, {rail['y']:.3f}) {rail['layer']}")
-        print(f"  {'both':<9} {net:<5} {total / args.margin:>9.4f} {millivolts:>10.3f} "
+        # Sign-off prints each drop in mV rounded, so the sum keeps the fewest digits
+        print(f"  {'both':<9} {net:<5} {total / args.margin:>9.4f} {millivolts:>10.{decimals or 0}f} "
               f"{args.limit_pct / args.margin:>10g} {total:>16.4f}  limit {args.limit_pct:g}% at {args.margin:g} x peak")
         if total > args.limit_pct:
             problems.append(f"{net}: {total:.4f}% at {args.margin:g} times peak power, above {args.limit_pct:g}%")
