@@ -488,6 +488,28 @@ decap.
      - 0 markers, 0 DRC
      - 463,806
      - ``14_clean_rebuild.rst``
+   * - 15a
+     - bank
+     - third RTL
+     - one ``make signoff`` call from an empty folder, sign-off
+     - +0.007 (sign-off)
+     - 0.000 (sign-off)
+     - +0.096 (fast +0.019)
+     - 0
+     - 0 markers, 0 DRC
+     - 371,965
+     - ``15_single_call.rst``
+   * - 15b
+     - top
+     - third RTL
+     - the same call, five ECO rounds, sign-off
+     - +0.182 (sign-off)
+     - 0.000 (sign-off)
+     - +0.190 (fast +0.069)
+     - 0
+     - 0 markers, 0 DRC
+     - 463,806
+     - ``15_single_call.rst``
 
 Run 14b is the bank's current layout (``jpm_bank_route.png``) and run
 14d the top's (``jpm_top_route.png``). ``make bank_timing FLOW_STAGE=...
