@@ -85,11 +85,12 @@ signoff_top_run: signoff_top_eco signoff_bank_run
 	$(call signoff_step,signoff_jpm_top,$(SIGNOFF) run signoff/jpm_top.toml --record)
 
 # Release bars on the same databases. The release run compares its
-# figures with runs/signoff.csv as it stands when the run starts.
+# figures with runs/signoff.csv as it stands when the run starts, so it
+# follows the level's own record run.
 signoff_bank_release: signoff_bank_run
 	$(call signoff_step,release_jpm_bank,$(SIGNOFF) run signoff/jpm_bank.toml --release --out build/signoff/jpm_bank.release)
 
-signoff_top_release: signoff_top_eco signoff_bank_run
+signoff_top_release: signoff_top_run
 	$(call signoff_step,release_jpm_top,$(SIGNOFF) run signoff/jpm_top.toml --release --out build/signoff/jpm_top.release)
 
 # The project's checks on the final databases and netlists
