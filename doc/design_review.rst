@@ -347,15 +347,17 @@ test that covers it.
        edges and hang the core side, and a second ``SWEEP_START`` after
        a fabric reset can reach a busy sweep control.
      - medium
-     - None in this RTL. The case lies outside the specified clocks
-       (core 115 MHz, fabric 50 MHz), where every case passes. The plan
-       says what the handshake is verified for. The branch
-       ``reset-handshake`` holds an acknowledged handshake that passes
-       every case below on the RTL, not yet built.
-     - - flush model runs at any clock ratio, which fail
+     - The fabric flush ends only on the core side's acknowledgement
+       (``u_fabric_flush_ack_sync``), the fabric view of the core flush
+       also waits for the fabric flush, and the register file's busy
+       synchronizers are held until the core side has acknowledged a
+       core reset (``u_fabric_core_status``). The RTL changed for this
+       at commit 67bf6b2.
+     - - flush model runs at any clock ratio, two resets in a row and
+         seeded faults 5 to 7
        - testbench runs test=flush_slow, test=flush_both and
-         test=flush_core_slow, which fail at a core clock of 1 us (open
-         items ``bench_internal`` and ``model``)
+         test=flush_core_slow with the core clock at 1 us
+       - run 16, both levels rebuilt and signed off on this RTL
    * - C2
      - A bank's view gives each input one setup value, net of the
        bank's internal clock latency, so the top's sign-off derates that

@@ -510,9 +510,31 @@ decap.
      - 0 markers, 0 DRC
      - 463,806
      - ``15_single_call.rst``
+   * - 16a
+     - bank
+     - third RTL
+     - one ``make signoff`` call from an empty folder, sign-off
+     - +0.007 (sign-off)
+     - 0.000 (sign-off)
+     - +0.096 (fast +0.019)
+     - 0
+     - 0 markers, 0 DRC
+     - 371,965
+     - ``16_reset_handshake.rst``
+   * - 16b
+     - top
+     - fourth RTL (acknowledged reset handshake)
+     - the same call, five ECO rounds, sign-off
+     - +0.372 (sign-off)
+     - 0.000 (sign-off)
+     - +0.069 (fast +0.067)
+     - 0
+     - 0 markers, 0 DRC
+     - 456,496
+     - ``16_reset_handshake.rst``
 
-Run 14b is the bank's current layout (``jpm_bank_route.png``) and run
-14d the top's (``jpm_top_route.png``). ``make bank_timing FLOW_STAGE=...
+Run 16a is the bank's current layout (``jpm_bank_route.png``, the same
+as runs 14b and 15a) and run 16b the top's (``jpm_top_route.png``). ``make bank_timing FLOW_STAGE=...
 TIMING_CORNERS="slow fast"`` reads a stage of the bank, ``make
 bank_congestion FLOW_STAGE=5_1_grt`` draws its global route usage
 (``jpm_bank_grt_usage.png``), ``make bank_views FLOW_STAGE=6_final``

@@ -25,16 +25,16 @@ jpm_top,bench_idle_start_ns,345734
 jpm_top,bench_peak_end_ns,342409
 jpm_top,bench_peak_start_ns,328854
 jpm_top,bench_sweep_cycles,1560
-jpm_top,cell_area_um2,463806
+jpm_top,cell_area_um2,456496
 jpm_top,core_area_um2,6.92625e+06
 jpm_top,die_area_um2,7.1803e+06
-jpm_top,excepted_endpoints,842
+jpm_top,excepted_endpoints,854
 jpm_top,exceptions,11
-jpm_top,hold_slack_ns,0.055963
+jpm_top,hold_slack_ns,0.049515
 jpm_top,max_delays_ns,31
 jpm_top,period_ns,8.695
-jpm_top,power_mw,137.367
-jpm_top,setup_slack_ns,0.181982
-jpm_top,synth_cells,20070
-jpm_top,timed_endpoints,22246
-jpm_top,wire_length_um,3.45462e+06
+jpm_top,power_mw,136.619
+jpm_top,setup_slack_ns,0.372111
+jpm_top,synth_cells,20122
+jpm_top,timed_endpoints,22268
+jpm_top,wire_length_um,3.3303e+06
