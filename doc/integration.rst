@@ -18,21 +18,19 @@ The block is delivered as the hard block ``jpm_top``. It contains four
 placed copies of the hard partition ``jpm_bank`` (``u_bank0`` to
 ``u_bank3``, each with four 512x64 SRAMs), the two buffers and the top
 logic. The die is 3,550.56 x 2,022.30 um with its long side north
-(run 14). The force-array lanes leave on the north edge. The host
+(run 16). The force-array lanes leave on the north edge. The host
 stream, AHB-Lite, clocks and resets are on the south edge, and test
 access is on the west edge. Ports, registers and behaviour are specified
 in the Dalkeith-JPM interface specification. The floorplan, clocking and
 budgets are derived in the Dalkeith-JPM design plan.
 
-Both levels give SIGNOFF PASS on run 14, and every project check of the
-final databases passes. The block is not yet signed off as a whole,
-since that needs one ``make signoff`` run from a clean checkout, and the
-project's checks of the reset handshake with a core clock far slower
-than specified still fail (section 8). Every measured figure in these
+Both levels give SIGNOFF PASS in run 16, which is one ``make signoff``
+call from an empty build folder at commit 67bf6b2, and every project
+check of the final databases passes. Every measured figure in these
 notes comes from the final databases after ECO, and is marked with its
-run. Run 14 rebuilt both levels. The top's database is that of run 14
-after five ECO rounds, and the bank's that of run 14 after two. The
-views of each level are written from each corner's own extraction.
+run. The top's database is that of run 16 after five ECO rounds, and
+the bank's that of run 16 after two. The views of each level are
+written from each corner's own extraction.
 
 1.1 Delivered views
 -------------------
@@ -98,7 +96,7 @@ other. The LEF, both netlists and the Liberty view of every corner must
 have the same signal pins, and the LEF must have supply pins and
 obstructions. The SPEF of every corner must hold every net with two or
 more pins, and the SDC of every mode must create a clock and source no
-project file. Both levels pass on the views of run 14, with 835 signal
+project file. Both levels pass on the views of run 16, with 835 signal
 pins at the top and 482 at the bank.
 
 2. Clocks
@@ -167,7 +165,7 @@ enables of the macros are set by the BIST controller, not by a pin.
 ----------------------------
 
 The clock arrivals at the sinks of the top are given below in ns for
-run 14, with each corner's own extraction. They are late rising
+run 16, with each corner's own extraction. They are late rising
 arrivals from the clock port with the 5% derate. Each entry gives the
 minimum, mean and maximum, and in parentheses the skew of the group.
 The mbist mode gives the same figures as func. The top's sinks include
@@ -177,7 +175,7 @@ The bank rows add the bank view's maximum insertion delay to the
 arrival at each bank's ``clk`` pin, so their skew is that between the
 four bank pins alone. That insertion is 2.123 ns at slow, 1.372 ns at
 typical and 0.943 ns at fast, and the view's minimum is 1.439 ns,
-0.898 ns and 0.597 ns (run 14). The clock pins of the SRAMs inside the
+0.898 ns and 0.597 ns (run 16). The clock pins of the SRAMs inside the
 banks are not in this report.
 
 .. list-table::
@@ -190,74 +188,74 @@ banks are not in this report.
      - Fast
    * - ``core_clk``, top registers (1,980)
      - func
-     - 4.188 / 4.403 / 5.260 (1.072)
-     - 2.555 / 2.698 / 3.269 (0.714)
-     - 1.653 / 1.762 / 2.180 (0.527)
+     - 4.469 / 4.730 / 5.876 (1.407)
+     - 2.786 / 2.910 / 3.732 (0.947)
+     - 1.816 / 1.913 / 2.547 (0.731)
    * - ``core_clk``, buffer 0 ``B_CLK``
      - func
-     - 3.130
-     - 1.961
-     - 1.319
+     - 3.459
+     - 2.152
+     - 1.444
    * - ``core_clk``, buffer 1 ``B_CLK``
      - func
-     - 3.328
-     - 2.044
-     - 1.350
+     - 3.457
+     - 2.148
+     - 1.439
    * - ``core_clk``, bank ``clk`` pins (4)
      - func
-     - 1.807 / 1.877 / 2.043 (0.236)
-     - 1.104 / 1.150 / 1.245 (0.142)
-     - 0.701 / 0.735 / 0.799 (0.098)
+     - 2.151 / 2.272 / 2.469 (0.317)
+     - 1.307 / 1.396 / 1.508 (0.201)
+     - 0.839 / 0.908 / 0.979 (0.140)
    * - ``core_clk``, bank registers (4 banks)
      - func
-     - 3.930 / 4.000 / 4.166 (0.236)
-     - 2.476 / 2.522 / 2.617 (0.142)
-     - 1.644 / 1.678 / 1.742 (0.098)
-   * - ``fabric_clk``, top registers (408)
+     - 4.274 / 4.395 / 4.592 (0.317)
+     - 2.679 / 2.768 / 2.880 (0.201)
+     - 1.782 / 1.851 / 1.921 (0.140)
+   * - ``fabric_clk``, top registers (411)
      - func
-     - 1.353 / 1.750 / 2.209 (0.857)
-     - 0.835 / 1.096 / 1.414 (0.579)
-     - 0.544 / 0.725 / 0.958 (0.414)
+     - 1.699 / 2.147 / 2.478 (0.779)
+     - 1.051 / 1.341 / 1.576 (0.525)
+     - 0.686 / 0.886 / 1.060 (0.374)
    * - ``fabric_clk``, buffer 0 ``A_CLK``
      - func
-     - 1.398
-     - 0.883
-     - 0.583
+     - 1.871
+     - 1.181
+     - 0.789
    * - ``fabric_clk``, buffer 1 ``A_CLK``
      - func
-     - 1.289
-     - 0.783
-     - 0.496
-   * - ``test_clk``, top registers (2,388)
+     - 1.755
+     - 1.067
+     - 0.686
+   * - ``test_clk``, top registers (2,391)
      - shift
-     - 4.263 / 5.147 / 6.104 (1.841)
-     - 2.634 / 3.158 / 3.783 (1.149)
-     - 1.746 / 2.070 / 2.517 (0.771)
+     - 4.472 / 5.401 / 6.647 (2.174)
+     - 2.777 / 3.326 / 4.203 (1.426)
+     - 1.849 / 2.187 / 2.849 (0.999)
    * - ``test_clk``, buffer 0 ``A_CLK`` and ``B_CLK``
      - shift
-     - 4.308 and 3.974
-     - 2.682 and 2.475
-     - 1.785 and 1.656
+     - 4.644 and 4.230
+     - 2.907 and 2.622
+     - 1.953 and 1.745
    * - ``test_clk``, buffer 1 ``A_CLK`` and ``B_CLK``
      - shift
-     - 4.199 and 4.172
-     - 2.582 and 2.558
-     - 1.699 and 1.687
+     - 4.529 and 4.228
+     - 2.793 and 2.618
+     - 1.850 and 1.740
    * - ``test_clk``, bank ``clk`` pins (4)
      - shift
-     - 2.650 / 2.721 / 2.887 (0.236)
-     - 1.618 / 1.664 / 1.760 (0.142)
-     - 1.038 / 1.072 / 1.136 (0.098)
+     - 2.922 / 3.043 / 3.239 (0.317)
+     - 1.778 / 1.867 / 1.979 (0.201)
+     - 1.141 / 1.210 / 1.281 (0.140)
    * - ``test_clk``, bank registers (4 banks)
      - shift
-     - 4.773 / 4.844 / 5.010 (0.236)
-     - 2.990 / 3.036 / 3.132 (0.142)
-     - 1.981 / 2.015 / 2.079 (0.098)
+     - 5.045 / 5.166 / 5.362 (0.317)
+     - 3.150 / 3.239 / 3.351 (0.201)
+     - 2.083 / 2.152 / 2.223 (0.140)
 
 3. Ports and budgets
 ====================
 
-The pins are read from the top's abstract of run 14. Each signal pin is
+The pins are read from the top's abstract of run 16. Each signal pin is
 a shape 0.30 um wide and 1.00 um deep at the die edge, and the positions
 below are pin centres. Budgets are delays outside the block, maximum and
 minimum in ns, counted from the mean clock arrival at the top's
@@ -472,7 +470,7 @@ below from south to north.
      - output 5.0 / 0.0
 
 The abstract obstructs Metal1 to TopMetal2 over the full height and from
-x = 0 to 3,547.54 um (run 14), so no chip wiring may cross the block.
+x = 0 to 3,547.54 um (run 16), so no chip wiring may cross the block.
 The last 3.02 um at the east edge, up to x = 3,550.56 um, holds no
 shapes of the block and is not obstructed.
 
@@ -535,10 +533,10 @@ interface specification, sections 2.1 and 2.2.
        in the original order.
 
 A record whose bank write had not started is lost, and resending a
-written record is harmless. The reset handshake between the domains is
-verified only with the core clock faster than the fabric clock, as
-specified. With a core clock far slower than the fabric clock it fails
-(Dalkeith-JPM test plan, section 4), as listed in section 8.
+written record is harmless. The fabric side leaves its flush only once
+the core side has acknowledged it, so the handshake holds at any ratio
+of the two clocks. It is simulated with the core clock at 1 us as well
+as at the specified clocks (Dalkeith-JPM test plan, section 4).
 
 4.3 Host stream
 ---------------
@@ -560,12 +558,12 @@ The host and its stream master must follow the rules below.
 
 The block has one supply, ``VDD`` and ``VSS``. Each rail connects to the
 core ring of the chip at five taps, which are its supply pins in the
-abstract. Every tap is a TopMetal2 shape of 20 x 8 um (run 14) on the
+abstract. Every tap is a TopMetal2 shape of 20 x 8 um (run 16) on the
 block's ring, over the top column, at 2/5, 1/2 and 3/5 of the width on the south
 edge and at 3/7 and 4/7 on the north edge. The table below gives each
-tap and the current that it feeds at the peak workload of run 14, from
-the static analysis of the sign-off. That analysis ran at 137.37 mW,
-which the rail draws as 114.47 mA at 1.2 V, and the taps of each rail
+tap and the current that it feeds at the peak workload of run 16, from
+the static analysis of the sign-off. That analysis ran at 136.62 mW,
+which the rail draws as 113.85 mA at 1.2 V, and the taps of each rail
 add up to that current. The chip's connection at each tap must carry
 the figure at 1.25 times peak.
 
@@ -584,85 +582,85 @@ the figure at 1.25 times peak.
      - 2/5
      - 1,420.22
      - 2.18 to 10.18
-     - 13.73
-     - 17.17
+     - 13.74
+     - 17.18
    * - ``VDD``
      - south
      - 1/2
      - 1,775.28
      - 2.18 to 10.18
      - 7.16
-     - 8.94
+     - 8.95
    * - ``VDD``
      - south
      - 3/5
      - 2,130.33
      - 2.18 to 10.18
-     - 20.76
-     - 25.95
+     - 20.77
+     - 25.96
    * - ``VDD``
      - north
      - 3/7
      - 1,521.66
      - 2,012.12 to 2,020.12
-     - 35.49
-     - 44.36
+     - 35.19
+     - 43.99
    * - ``VDD``
      - north
      - 4/7
      - 2,028.89
      - 2,012.12 to 2,020.12
-     - 37.34
-     - 46.67
+     - 36.98
+     - 46.23
    * - ``VDD``
      - all
      - 
      - 
      - 
-     - 114.47
-     - 143.09
+     - 113.84
+     - 142.30
    * - ``VSS``
      - south
      - 2/5
      - 1,420.22
      - 12.18 to 20.18
-     - 20.00
-     - 25.00
+     - 20.02
+     - 25.02
    * - ``VSS``
      - south
      - 1/2
      - 1,775.28
      - 12.18 to 20.18
-     - 10.06
-     - 12.57
+     - 10.04
+     - 12.55
    * - ``VSS``
      - south
      - 3/5
      - 2,130.33
      - 12.18 to 20.18
-     - 15.41
-     - 19.26
+     - 15.42
+     - 19.28
    * - ``VSS``
      - north
      - 3/7
      - 1,521.66
      - 2,002.12 to 2,010.12
-     - 35.05
-     - 43.82
+     - 34.76
+     - 43.45
    * - ``VSS``
      - north
      - 4/7
      - 2,028.89
      - 2,002.12 to 2,010.12
-     - 33.94
-     - 42.43
+     - 33.60
+     - 42.01
    * - ``VSS``
      - all
      - 
      - 
      - 
-     - 114.46
-     - 143.08
+     - 113.85
+     - 142.31
 
 The x positions are the tap centres, each 10 um either side. The block
 uses every metal layer up to TopMetal2.
@@ -670,7 +668,7 @@ uses every metal layer up to TopMetal2.
 5.2 Power
 ---------
 
-Power is computed on the final netlists of run 14 with the activity of
+Power is computed on the final netlists of run 16 with the activity of
 the testbench's sustained run, at the typical corner. The peak window
 has all four banks sweeping while one buffer drains and the other fills
 at full rate. The idle window has the clocks running with no sweep,
@@ -689,30 +687,30 @@ Liberty views and are estimates.
      - Idle, macros
      - Idle
    * - top logic and buffers
-     - 24.176
+     - 23.393
      - 0.756
-     - 24.932
-     - 3.793
+     - 24.149
+     - 3.797
      - 0.001
-     - 3.794
+     - 3.798
    * - ``u_bank0``
-     - 25.788
+     - 25.779
      - 2.543
-     - 28.331
+     - 28.322
      - 0.626
      - 0.002
      - 0.627
    * - ``u_bank1``
-     - 25.826
+     - 25.829
      - 2.525
-     - 28.351
+     - 28.355
      - 0.624
      - 0.002
      - 0.626
    * - ``u_bank2``
-     - 25.899
+     - 25.895
      - 2.528
-     - 28.427
+     - 28.423
      - 0.626
      - 0.002
      - 0.627
@@ -720,21 +718,21 @@ Liberty views and are estimates.
      - 25.814
      - 2.526
      - 28.340
-     - 0.626
+     - 0.625
      - 0.002
      - 0.627
    * - block
-     - 127.503
+     - 126.710
      - 10.878
-     - 138.382
-     - 6.294
+     - 137.589
+     - 6.298
      - 0.007
-     - 6.301
+     - 6.305
 
-The idle standard-cell power of the block is 6.294 mW, 4.94% of the
-peak standard-cell power (run 14), against a limit of 15%. The
+The idle standard-cell power of the block is 6.298 mW, 4.97% of the
+peak standard-cell power (run 16), against a limit of 15%. The
 sign-off's own power analysis of the same windows gives 28.13 mW for
-the bank and 137.37 mW for the block (run 14). The supply analyses of
+the bank and 136.62 mW for the block (run 16). The supply analyses of
 sections 5.1, 5.3 and 5.4 use these two figures.
 
 5.3 IR drop
@@ -744,7 +742,7 @@ The static drop is measured from the taps, with each level drawing its
 peak-workload power, and scaled to 1.25 times peak. The drop of the bank
 adds to that of the top, so the limit of 2% at 1.25 times peak is shared
 as 0.5% for the bank and 1.1% for the top at peak, 1.6% in all. The
-figures of run 14 are given below as a share of 1.2 V.
+figures of run 16 are given below as a share of 1.2 V.
 
 .. list-table::
    :header-rows: 1
@@ -757,15 +755,15 @@ figures of run 14 are given below as a share of 1.2 V.
      - Limit at 1.25 x peak
    * - ``VDD``
      - 0.0347% (0.416 mV)
-     - 0.9306% (11.200 mV)
-     - 0.9652% (11.616 mV)
-     - 1.2066%
+     - 0.9312% (11.200 mV)
+     - 0.9658% (11.616 mV)
+     - 1.2073%
      - 2%
    * - ``VSS``
      - 0.0312% (0.375 mV)
-     - 0.8260% (9.910 mV)
-     - 0.8572% (10.285 mV)
-     - 1.0716%
+     - 0.8153% (9.780 mV)
+     - 0.8466% (10.155 mV)
+     - 1.0582%
      - 2%
 
 The drop in the ring and pads of the chip comes on top of these figures.
@@ -775,7 +773,7 @@ The drop in the ring and pads of the chip comes on top of these figures.
 
 The DC current density of every strap and via at 1.25 times peak is held
 to 70% of the limit in the kit's technology LEF. The worst elements of
-run 14 are given below as a share of that limit, for each level and for
+run 16 are given below as a share of that limit, for each level and for
 the top's layers that carry the tap currents.
 
 .. list-table::
@@ -789,13 +787,13 @@ the top's layers that carry the tap currents.
      - 10.28%
    * - top
      - Metal1 (worst of the top)
-     - 23.05%
+     - 28.31%
    * - top
      - TopMetal2
-     - 17.51%
+     - 17.39%
    * - top
      - TopMetal1
-     - 14.82%
+     - 14.83%
    * - top
      - TopVia2
      - 10.70%
@@ -838,7 +836,7 @@ BIST is run as follows.
 5. Reload all records before the next sweep.
 
 A run is planned at about 11 x 512 core cycles, about 49 us (estimate).
-On the final netlists of run 14 it took 5,676 core cycles, 49.4 us at
+On the final netlists of run 16 it took 5,676 core cycles, 49.4 us at
 115 MHz, from the write to the ``STATUS`` read that showed
 ``BIST_BUSY`` low, with ``STATUS`` polled every 16 fabric cycles. All
 18 macros passed. A core reset during BIST stops it with no valid
@@ -894,7 +892,7 @@ Scan test is run as follows.
    set ``test_mode`` to 1.
 3. Set ``scan_en`` to 1 with ``test_clk`` low, and wait at least one
    ``test_clk`` period before its next rising edge.
-4. Shift at 25 MHz. The longest chain takes 1,534 cycles (run 14).
+4. Shift at 25 MHz. The longest chain takes 1,550 cycles (run 16).
 5. For a capture, set ``scan_en`` to 0 as in step 3 and pulse
    ``test_clk``. Capture paths within each domain are covered by the
    functional timing at 115 MHz. Paths between the core and fabric
@@ -913,7 +911,7 @@ The SRAMs are not in the chains and are tested by memory BIST.
 Chain 2b+c runs from ``scan_in[2b+c]`` through chain c of bank b and
 then through a segment of top registers to ``scan_out[2b+c]``. Each top
 segment takes the core registers first and the fabric registers last.
-The chains of run 14 are given below. The length is the number of
+The chains of run 16 are given below. The length is the number of
 ``test_clk`` cycles from ``scan_in`` to ``scan_out``, and a lockup latch
 adds none.
 
@@ -929,54 +927,54 @@ adds none.
    * - 0
      - ``u_bank0`` chain 0
      - 1,221
-     - 313
+     - 329
      - 0
-     - 1,534
+     - 1,550
    * - 1
      - ``u_bank0`` chain 1
      - 1,221
-     - 312
+     - 328
      - 0
-     - 1,533
+     - 1,549
    * - 2
      - ``u_bank1`` chain 0
+     - 1,221
+     - 266
+     - 1
+     - 1,487
+   * - 3
+     - ``u_bank1`` chain 1
      - 1,221
      - 265
      - 1
      - 1,486
-   * - 3
-     - ``u_bank1`` chain 1
-     - 1,221
-     - 264
-     - 1
-     - 1,485
    * - 4
      - ``u_bank2`` chain 0
      - 1,221
-     - 310
+     - 297
      - 0
-     - 1,531
+     - 1,518
    * - 5
      - ``u_bank2`` chain 1
      - 1,221
-     - 309
+     - 297
      - 0
-     - 1,530
+     - 1,518
    * - 6
      - ``u_bank3`` chain 0
      - 1,221
-     - 306
+     - 303
      - 1
-     - 1,527
+     - 1,524
    * - 7
      - ``u_bank3`` chain 1
      - 1,221
-     - 305
+     - 302
      - 1
-     - 1,526
+     - 1,523
 
-The chains hold all 12,152 scan registers of the block, and a shift
-simulation of the final netlists passes on every chain (run 14).
+The chains hold all 12,155 scan registers of the block, and a shift
+simulation of the final netlists passes on every chain (run 16).
 
 7.4 Lockup latches
 ------------------
@@ -987,7 +985,7 @@ lockup latch (``sg13g2_dllrq_1``) between its last core register and its
 first fabric register. Its gate is on the clock tree of that core
 register, so the latch is open while that clock is low and holds the
 bit for half a cycle. The passage from a bank chain into the top segment
-stays on one clock and has no latch. The four latches of run 14 are
+stays on one clock and has no latch. The four latches of run 16 are
 given below, with the placed origin of each.
 
 .. list-table::
@@ -998,32 +996,32 @@ given below, with the placed origin of each.
      - Position (um)
      - Clock of its gate
      - Fabric registers after it
-   * - ``scan_lockup_3695``
+   * - ``scan_lockup_3523``
      - 2
-     - 1,452.48, 627.48
+     - 1,463.04, 744.66
      - drain branch
-     - 68
-   * - ``scan_lockup_3535``
+     - 79
+   * - ``scan_lockup_3552``
      - 3
-     - 1,426.08, 774.90
+     - 1,421.28, 763.56
      - drain branch
-     - 55
-   * - ``scan_lockup_3694``
+     - 47
+   * - ``scan_lockup_3853``
      - 6
-     - 1,827.36, 778.68
-     - drain branch
-     - 128
-   * - ``scan_lockup_19491``
+     - 1,803.36, 619.92
+     - ungated core clock
+     - 158
+   * - ``scan_lockup_18697``
      - 7
-     - 1,818.72, 1,005.48
+     - 1,815.36, 1,009.26
      - scoreboard branch
-     - 157
+     - 127
 
 8. Known limitations and open items
 ===================================
 
 The open items, the misses of the test plan and the other limits known
-at run 14 are given below. In run 14 the top's fourth ECO round
+at run 16 are given below. In run 14 the top's fourth ECO round
 exceeded the fabric port skew limit at slow and failed one crossing
 check, and the fifth round closes both.
 
@@ -1037,44 +1035,20 @@ check, and the fifth round closes both.
      - The flow, sign-off and flat timing read the platform's copy of the
        standard-cell Liberty (revision 0.1.3). Flat timing of the top
        with the four banks passes on it in every mode and corner, with
-       0.019 ns of setup slack at slow and 0.002 ns of hold slack at
-       fast in shift (run 14). In run 13, with the PDK's later revision
+       0.019 ns of setup slack at slow and 0.044 ns of hold slack at
+       fast in shift (run 16). In run 13, with the PDK's later revision
        0.1.4, the bank of run 12 alone gave its slowest predictor path
        (``u_predictor.u_datapath/s6_vel_sign`` to
        ``s7_vel_mantissa[7]``) -0.165 ns at slow, against +0.085 ns with
        revision 0.1.3 on the same SPEF. This comparison has not been
-       repeated on the bank of run 14.
+       repeated on the bank of run 16.
      - Neither level is closed against revision 0.1.4 (Dalkeith-JPM
        project checks, section 5.3).
-   * - Reset handshake with a core clock far slower than the fabric
-       clock
-     - With the core clock at 1 us, ``STATUS.CORE_RESET`` reads 1 in
-       only 3 of the first 8 fabric cycles after a fabric reset, and
-       ``STATUS`` then reads 0x80 with ``s_axis_tready`` low. A reset
-       5 ns before a core edge can pass the whole fabric flush between
-       two core edges and hang the core side in flush. A fabric reset
-       10 ns before the end of a 1,500 ns core reset leaves
-       ``CORE_RESET`` set for 32 us and the stream undrained. A core
-       reset that stops a sweep still shows it busy in ``STATUS`` 126 ns
-       later and clears ``DUE_COUNT`` and ``SWEEP_CYCLES``, and a later
-       sweep hangs. Two fabric resets in a row hang at 2 of 12 points. A
-       second ``SWEEP_START`` accepted after a fabric reset that met a
-       start in the crossing reaches a busy sweep control, and the
-       command is lost.
-     - outside the specified clocks. ``+test=flush_slow``,
-       ``+test=flush_both`` and ``+test=flush_core_slow`` fail on the
-       RTL, and the flush model fails at any clock ratio (open items
-       ``bench_internal`` and ``model``). At the specified clocks
-       ``+test=flush`` passes, as do the points of ``flush_both`` and
-       ``flush_core_slow`` and every run with the core clock faster. An
-       acknowledged handshake, kept on the branch ``reset-handshake``,
-       passes all three runs but has not been built.
    * - Mutation check
-     - Sign-off's mutation check leaves three survivors (run 14). Two
-       are caught by the project's checks on internal nets, which
-       sign-off's bench can't use. The third (``core_flush_seen_n`` with
-       its ``fabric_rst_n`` term stuck at 1) changes no port at the
-       specified clocks, and no test catches it.
+     - Sign-off's mutation check leaves three survivors on the RTL of
+       run 16. No port shows them, and each is caught by one of the
+       project's checks on internal nets, which sign-off's bench can't
+       use.
      - listed in the Dalkeith-JPM test plan, section 4
    * - ``scan_en`` and ``test_mode``
      - held by case analysis in every sign-off mode, so their switching
@@ -1091,8 +1065,8 @@ check, and the fifth round closes both.
        defect in the array is found
      - BIST timing is signed off in the mbist mode
    * - Power
-     - typical corner only, glitch power not counted, 1,102 of 135,057
-       nets without parasitics (run 14)
+     - typical corner only, glitch power not counted, 1,108 of 134,873
+       nets without parasitics (run 16)
      - estimate
 
 9. Basis of the figures
@@ -1104,7 +1078,7 @@ the IHP SG13G2 PDK provides for ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and
 the macros itself, so these figures are estimates to that extent. The
 kit's fast SRAM views are characterised at -55 C and the cells at
 -40 C, and the fast corner takes each as given. Every measured figure in
-these notes comes from run 14, which rebuilt both levels, except the
+these notes comes from run 16, which rebuilt both levels, except the
 comparison of Liberty revisions in section 8, which was made on the
 bank of run 12. The figures of the design plan are planned or estimated,
 and the run records keep the measured history.
