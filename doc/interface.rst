@@ -672,7 +672,9 @@ writes to it or to a read-only register are ignored.
 7.2 Register map
 ----------------
 
-The register map is given below.
+The register map is given below. Release 1.1 is revision 2 of the
+design. It adds ``STATUS`` bit 8 (section 7.3) and reads its revision in
+``ID``. Everything else is the same in both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -685,8 +687,8 @@ The register map is given below.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4A504D01
-     - identification
+     - 0x4A504D01, revision 2: 0x4A504D02
+     - identification, bits 7:0 the revision
    * - 0x004
      - ``COMMAND``
      - WO
@@ -767,6 +769,24 @@ The ``STATUS`` bits are given below.
      - ``WB_EMPTY``
      - the ingest is between records, both buffers are on the fabric side
        and empty, and every scoreboard credit is back
+   * - 8
+     - ``CREDIT_STALL``
+     - revision 2, sticky: the host stream waited for a scoreboard credit
+
+``CREDIT_STALL`` is set in any fabric cycle in which the ingest is
+between records (its framing flag is clear), ``s_axis_tvalid`` is 1 and
+the ingest's own credit count has no free credit, whatever else holds
+``s_axis_tready`` low. A credit becomes free on the fabric side only
+once its release has crossed from the core side, two to three fabric
+cycles after the bank write, so the bit follows that count and not the
+bank write. ``STATUS`` shows the bit from the next AHB transfer. A 1 in
+bit 8 of ``STATUS_CLEAR`` and a fabric reset clear it, and a core reset
+leaves it as it is. With the scoreboard depth of 96, the bit shows that
+the stream was held back because 96 records were in flight.
+
+The sticky bits ``OVERDUE``, ``VOID`` and ``CREDIT_STALL`` keep their
+value through a write of 0 to their ``STATUS_CLEAR`` bit, and a clear of
+one of them leaves the others.
 
 7.4 Commands
 ------------
@@ -847,6 +867,9 @@ address or resource.
      - lost; the pending bit clears and the next command is accepted
    * - A record framing error
      - as in section 5.2
+   * - A sticky ``STATUS`` bit (``OVERDUE``, ``VOID``, ``CREDIT_STALL``)
+       set in the cycle that a ``STATUS_CLEAR`` write clears it
+     - the set wins, and the bit reads 1
    * - An AHB read of ``STATUS`` right after a command write
      - shows the command busy
    * - A read held by the scoreboard and retried
