@@ -290,6 +290,20 @@ the filling buffer has a free record slot. It sends an allocation through
 through the same channel. The beats go into the filling buffer through
 its port A on the fabric clock.
 
+Release 1.1 (revision 2, ``ID`` reads 0x4A504D02) adds the sticky flag
+``STATUS.CREDIT_STALL`` (bit 8) to the register file. It is set in any
+fabric cycle in which the ingest is between records, ``s_axis_tvalid``
+is high and the ingest's credit count has no free credit, whatever else
+holds ``s_axis_tready`` low. A credit is counted free on the fabric side
+only once its release has crossed from the core side, which is some
+fabric cycles after the bank write. The flag therefore follows that
+count and not the bank write. A 1 in bit 8 of ``STATUS_CLEAR`` or a
+fabric reset clears it, and a core reset leaves it as it is. When a set
+and a clear meet in one cycle, the set wins, as for ``OVERDUE`` and
+``VOID``. In release 1.0 (revision 1, ``ID`` reads 0x4A504D01) bit 8 of
+``STATUS`` reads 0. The flag is specified in the Dalkeith-JPM interface
+specification, section 7.3.
+
 The buffers alternate. At a record boundary only, the filling buffer is
 handed to the core side when it holds 64 records, or when it holds at
 least one record and the other buffer is back and empty. ``jpm_drain``
