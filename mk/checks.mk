@@ -25,13 +25,21 @@ SCAN_BANK_NETLIST ?=
 SCAN_TOP_NETLIST  ?=
 SCAN_LEVELS       ?= jpm_bank jpm_top
 
+# Instance names of the ECO's spare cells, a glob on the whole name
+# within its level. Spare scan registers are on no chain, so the scan
+# and floorplan checks count them apart.
+SPARE_PATTERN ?= spare_*
+
 CHECK_ENV = CHECK_THREADS=$(CHECK_THREADS) CHECK_TIMEOUT=$(CHECK_TIMEOUT)
+SCAN_ENV  = $(CHECK_ENV) SCAN_BANK_DB=$(SCAN_BANK_DB) SCAN_TOP_DB=$(SCAN_TOP_DB) \
+            SCAN_BANK_NETLIST="$(SCAN_BANK_NETLIST)" SCAN_TOP_NETLIST="$(SCAN_TOP_NETLIST)" \
+            SCAN_LEVELS="$(SCAN_LEVELS)" SCAN_SPARE_PATTERN="$(SPARE_PATTERN)"
 
 # ======================================================================
 # Targets
 # ======================================================================
 
-.PHONY: checks check_latency check_fourstate check_scan
+.PHONY: checks check_latency check_fourstate check_scan check_scan_fault
 
 checks: check_latency check_fourstate check_scan ## the project's own checks
 
@@ -45,6 +53,31 @@ check_fourstate: ## Icarus run, no unknown control value after reset (NETLIST= f
 	  scripts/fourstate.sh
 
 check_scan: ## scan shift through every chain of the placed bank and top
-	$(CHECK_ENV) SCAN_BANK_DB=$(SCAN_BANK_DB) SCAN_TOP_DB=$(SCAN_TOP_DB) \
-	  SCAN_BANK_NETLIST="$(SCAN_BANK_NETLIST)" SCAN_TOP_NETLIST="$(SCAN_TOP_NETLIST)" \
-	  SCAN_LEVELS="$(SCAN_LEVELS)" scripts/scan_shift.sh
+	$(SCAN_ENV) scripts/scan_shift.sh
+
+# Bad inputs of the scan check, run on the bank alone, each of which
+# must fail it: a scan register that is on no chain and not named as a
+# spare, planted in a copy of the bank's final netlist, and a spare
+# pattern that takes in the BIST engine's registers, which are on the
+# chains
+SCAN_FAULT          = build/checks/scan_fault
+SCAN_FAULT_NETLIST ?= $(FINAL_BANK_DIR)/6_final.v
+SCAN_FAULT_REGISTER = loose_scan_register
+SCAN_FAULT_PATTERN  = u_*bist*
+
+check_scan_fault: ## check_scan must fail on a scan register off every chain and a spare pattern that takes in chain registers
+	rm -rf $(SCAN_FAULT)
+	mkdir -p $(SCAN_FAULT)
+	awk '/^module jpm_bank / { inside = 1 } \
+	     inside && /^endmodule/ { print " sg13g2_sdfrbpq_1 $(SCAN_FAULT_REGISTER) (.CLK(clk), .RESET_B(rst_n), .Q());"; inside = 0 } \
+	     { print }' $(SCAN_FAULT_NETLIST) > $(SCAN_FAULT)/register.v
+	grep -q '^ sg13g2_sdfrbpq_1 $(SCAN_FAULT_REGISTER) ' $(SCAN_FAULT)/register.v
+	@status=0; \
+	scripts/expect_failure.sh "check_scan_fault: $(SCAN_FAULT_REGISTER)" $(SCAN_FAULT)/register.log "registers on chains, but" \
+	  env $(SCAN_ENV) SCAN_LEVELS=jpm_bank SCAN_BANK_NETLIST=$(SCAN_FAULT)/register.v SCAN_OUT=$(SCAN_FAULT)/register \
+	  scripts/scan_shift.sh || status=1; \
+	scripts/expect_failure.sh "check_scan_fault: spare pattern $(SCAN_FAULT_PATTERN)" $(SCAN_FAULT)/pattern.log "registers on chains, but" \
+	  env $(SCAN_ENV) SCAN_LEVELS=jpm_bank SCAN_BANK_NETLIST=$(SCAN_FAULT_NETLIST) SCAN_SPARE_PATTERN='$(SCAN_FAULT_PATTERN)' \
+	  SCAN_OUT=$(SCAN_FAULT)/pattern scripts/scan_shift.sh || status=1; \
+	[ $$status -eq 0 ] || { echo "check_scan_fault: FAIL"; exit 1; }; \
+	echo "check_scan_fault: PASS"

@@ -21,6 +21,7 @@ BANK_DB=${SCAN_BANK_DB:?SCAN_BANK_DB not set}
 TOP_DB=${SCAN_TOP_DB:?SCAN_TOP_DB not set}
 BANK_NETLIST=${SCAN_BANK_NETLIST:-}
 TOP_NETLIST=${SCAN_TOP_NETLIST:-}
+SPARE_PATTERN=${SCAN_SPARE_PATTERN:?SCAN_SPARE_PATTERN not set}
 
 need_tool verilator yosys
 need_file tests/scan/jpm_scan_driver.sv tests/scan/jpm_scan_bank_tb.sv tests/scan/jpm_scan_top_tb.sv
@@ -49,6 +50,19 @@ count_cells() {
   grep -cE "^ *($2) " "$1" || true
 }
 
+# Scan registers whose instance names match the spare pattern (a glob on
+# the whole name within its own netlist)
+count_spares() {
+  local name
+  local count=0
+  while read -r name; do
+    if [[ $name == $SPARE_PATTERN ]]; then
+      count=$((count + 1))
+    fi
+  done < <(sed -nE "s/^ *($scan_pattern) +\\\\?([^ ]+) .*/\2/p" "$1")
+  echo "$count"
+}
+
 bank=$(netlist_of jpm_bank "$BANK_DB" "$BANK_NETLIST")
 grep -q '^module jpm_bank ' "$bank" || check_fail "$bank holds no module jpm_bank"
 liberty_models "$OUT/cells/sg13g2_cells.v"
@@ -62,7 +76,9 @@ models="$OUT/cells/sg13g2_cells.v tests/models/sg13g2_slgcp_1.v"
 scan_pattern='sg13g2_sdf[a-z0-9]*_[0-9]+'
 plain_pattern='sg13g2_df[a-z0-9]*_[0-9]+|sg13g2_dl[hl][a-z0-9]*_[0-9]+'
 
-bank_scan=$(count_cells "$bank" "$scan_pattern")
+# Spare scan registers are on no chain, and they are counted apart
+bank_spares=$(count_spares "$bank")
+bank_scan=$(( $(count_cells "$bank" "$scan_pattern") - bank_spares ))
 bank_plain=$(count_cells "$bank" "$plain_pattern")
 [ "$bank_scan" -gt 0 ] || check_fail "no scan register in $bank"
 
@@ -76,6 +92,8 @@ for level in $LEVELS; do
     jpm_bank)
       sources="$bank"
       registers=$bank_scan
+      spares=$bank_spares
+      spare_note="$bank_spares spare scan registers"
       others=$bank_plain
       chains=2
       ;;
@@ -84,7 +102,10 @@ for level in $LEVELS; do
       instances=$(grep -cE '^ *jpm_bank ' "$top" || true)
       [ "$instances" -eq 4 ] || check_fail "$top has $instances bank instances, not 4"
       sources="$bank $top"
-      registers=$(( $(count_cells "$top" "$scan_pattern") + 4 * bank_scan ))
+      top_spares=$(count_spares "$top")
+      registers=$(( $(count_cells "$top" "$scan_pattern") - top_spares + 4 * bank_scan ))
+      spares=$(( top_spares + 4 * bank_spares ))
+      spare_note="$spares spare scan registers ($top_spares in the top, $bank_spares in each bank)"
       others=$(( $(count_cells "$top" "$plain_pattern") + 4 * bank_plain ))
       chains=8
       ;;
@@ -94,7 +115,7 @@ for level in $LEVELS; do
   esac
 
   # Every register and latch counted, so no chain can be longer
-  bound=$(( registers + others ))
+  bound=$(( registers + spares + others ))
   dir=$OUT/$level
   rm -rf "$dir"
   # shellcheck disable=SC2086
@@ -111,14 +132,14 @@ for level in $LEVELS; do
     lengths+=("$length")
     total=$(( total + length ))
   done
-  echo "$level: chain lengths ${lengths[*]}, $total registers on chains, $registers scan registers, $others registers and latches without scan"
+  echo "$level: chain lengths ${lengths[*]}, $total registers on chains, $registers scan registers besides $spare_note, $others registers and latches without scan"
   grep '^SCAN ERROR' "$dir/run.log" || true
 
   if ! grep -q '^SCAN PASS$' "$dir/run.log"; then
     echo "$CHECK_NAME: $level: the pattern did not pass every chain"
     status=1
   elif [ "$total" -ne "$registers" ]; then
-    echo "$CHECK_NAME: $level: $total registers on chains, but the netlist has $registers scan registers"
+    echo "$CHECK_NAME: $level: $total registers on chains, but the netlist has $registers scan registers that are not spares ($SPARE_PATTERN)"
     status=1
   fi
 done
