@@ -86,9 +86,42 @@ bank_checks top_checks: %_checks:
 # Floorplan, pins, keep-outs and scan chains against the plan
 .PHONY: bank_check_floorplan top_check_floorplan
 bank_check_floorplan top_check_floorplan: %_check_floorplan:
-	JPM_LEVEL=jpm_$* JPM_STAGE=$(FLOW_STAGE) \
+	JPM_LEVEL=jpm_$* JPM_STAGE=$(FLOW_STAGE) JPM_SPARE_PATTERN="$(SPARE_PATTERN)" \
 	  $(MAKE) --no-print-directory $*_run RUN_SCRIPT=$(JPM_ROOT)/scripts/check_floorplan.tcl 2>&1 | grep -E "^(PASS|FAIL) |check passed|ERROR"; \
 	test $${PIPESTATUS[0]} -eq 0
+
+# Bad inputs of the floorplan check, each of which must fail it: a copy
+# of the level's database with a scan register that is on no chain and
+# not named as a spare, and the database itself with a spare pattern
+# that takes in the BIST engines' registers, which are on the chains
+FLOORPLAN_FAULT_VARIANT  = floorplan_fault
+FLOORPLAN_FAULT_REGISTER = loose_scan_register
+FLOORPLAN_FAULT_PATTERN  = u_*bist*
+FLOORPLAN_FAULT_LOGS     = $(REPORTS)/floorplan_fault
+
+.PHONY: bank_check_floorplan_fault top_check_floorplan_fault
+bank_check_floorplan_fault: ## bank_check_floorplan must fail on a scan register off every chain and a spare pattern that takes in chain registers
+top_check_floorplan_fault:  ## top_check_floorplan must fail on the same two bad inputs
+bank_check_floorplan_fault top_check_floorplan_fault: %_check_floorplan_fault:
+	rm -rf $(JPM_BUILD)/jpm_$*/results/ihp-sg13g2/jpm_$*/$(FLOORPLAN_FAULT_VARIANT) $(FLOORPLAN_FAULT_LOGS)/jpm_$*
+	mkdir -p $(JPM_BUILD)/jpm_$*/results/ihp-sg13g2/jpm_$*/$(FLOORPLAN_FAULT_VARIANT) $(FLOORPLAN_FAULT_LOGS)/jpm_$*
+	JPM_STAGE=$(FLOW_STAGE) JPM_FAULT_REGISTER=$(FLOORPLAN_FAULT_REGISTER) \
+	  JPM_FAULT_DB=$(JPM_BUILD)/jpm_$*/results/ihp-sg13g2/jpm_$*/$(FLOORPLAN_FAULT_VARIANT)/$(FLOW_STAGE).odb \
+	  $(MAKE) --no-print-directory $*_run RUN_SCRIPT=$(JPM_ROOT)/scripts/plant_scan_register.tcl \
+	  > $(FLOORPLAN_FAULT_LOGS)/jpm_$*/plant.log 2>&1
+	if [ -f $(JPM_BUILD)/jpm_$*/results/ihp-sg13g2/jpm_$*/$(FLOW_VARIANT)/$(FLOW_STAGE).def ]; then \
+	  ln -s $$(readlink -f $(JPM_BUILD)/jpm_$*/results/ihp-sg13g2/jpm_$*/$(FLOW_VARIANT)/$(FLOW_STAGE).def) \
+	    $(JPM_BUILD)/jpm_$*/results/ihp-sg13g2/jpm_$*/$(FLOORPLAN_FAULT_VARIANT)/; \
+	fi
+	@status=0; \
+	scripts/expect_failure.sh "$*_check_floorplan_fault: $(FLOORPLAN_FAULT_REGISTER)" $(FLOORPLAN_FAULT_LOGS)/jpm_$*/register.log \
+	  "^FAIL +every register chained" \
+	  $(MAKE) --no-print-directory $*_check_floorplan FLOW_VARIANT=$(FLOORPLAN_FAULT_VARIANT) BANK_VIEWS=$(BANK_VIEWS) || status=1; \
+	scripts/expect_failure.sh "$*_check_floorplan_fault: spare pattern $(FLOORPLAN_FAULT_PATTERN)" $(FLOORPLAN_FAULT_LOGS)/jpm_$*/pattern.log \
+	  "^FAIL +spares off the chains" \
+	  $(MAKE) --no-print-directory $*_check_floorplan SPARE_PATTERN='$(FLOORPLAN_FAULT_PATTERN)' || status=1; \
+	[ $$status -eq 0 ] || { echo "$*_check_floorplan_fault: FAIL"; exit 1; }; \
+	echo "$*_check_floorplan_fault: PASS"
 
 # Global route usage per gcell, as a table and a map (FLOW_STAGE=5_1_grt)
 .PHONY: bank_congestion top_congestion

@@ -479,13 +479,22 @@ proc chain_from {net} {
   return [list $path $reach]
 }
 
+# Spare scan registers of the ECO are on no chain, and are counted apart
+set spare_pattern $::env(JPM_SPARE_PATTERN)
 set registers 0
+set spares 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match $spare_pattern [$inst getName]]} {
+    incr spares
+  } else {
     incr registers
   }
 }
 set chained 0
+set spares_chained {}
 set chain_count [expr {$level eq "jpm_bank" ? 2 : 8}]
 set enable_net [[$block findBTerm scan_en] getNet]
 set banks [instances_of jpm_bank]
@@ -526,6 +535,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       continue
     }
     incr flops
+    if {[string match $spare_pattern [$element getName]]} {
+      lappend spares_chained [$element getName]
+    }
     if {[source_net [[$element findITerm SCE] getNet]] ne $enable_net && $broken eq ""} {
       set broken "[$element getName] not on scan_en"
     }
@@ -558,6 +570,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [expr {$broken ne "" ? $broken : ($out_ok ? "$flops registers$through, $latches lockup latches, to scan_out\[$chain\]" : "does not reach scan_out\[$chain\]")}]
 }
 rule "every register chained" [expr {$chained == $registers}] "$chained of $registers scan registers"
+rule "spares off the chains" [expr {![llength $spares_chained]}] \
+  [expr {[llength $spares_chained] ? "[llength $spares_chained] on chains, first [lindex $spares_chained 0]" : "$spares spare scan registers ($spare_pattern)"}]
 
 # ======================================================================
 # Verdict
