@@ -17,6 +17,10 @@ CHECK_TIMEOUT ?= 900
 LATENCY_BUFFER_TO_BANK := 6
 LATENCY_READ_TO_LANE   := 16
 
+# ID register value that the latency and BIST benches expect, in hex.
+# Release 1.0 reads 4A504D01, release 1.1 reads 4A504D02.
+EXPECTED_ID ?= 4A504D01
+
 # Placed databases with scan chains. SCAN_BANK_NETLIST and
 # SCAN_TOP_NETLIST take netlists instead.
 SCAN_BANK_DB      ?= build/flow/jpm_bank/results/ihp-sg13g2/jpm_bank/base/3_place.odb
@@ -46,7 +50,7 @@ checks: check_latency check_fourstate check_scan ## the project's own checks
 check_latency: ## buffer-to-bank and read-to-lane latency (NETLIST= for a netlist)
 	$(CHECK_ENV) NETLIST="$(NETLIST)" CELL_MODELS="$(CELL_MODELS)" \
 	  LATENCY_BUFFER_TO_BANK=$(LATENCY_BUFFER_TO_BANK) LATENCY_READ_TO_LANE=$(LATENCY_READ_TO_LANE) \
-	  scripts/latency.sh
+	  EXPECTED_ID=$(EXPECTED_ID) scripts/latency.sh
 
 check_fourstate: ## Icarus run, no unknown control value after reset (NETLIST= for a netlist)
 	$(CHECK_ENV) NETLIST="$(NETLIST)" CELL_MODELS="$(CELL_MODELS)" \

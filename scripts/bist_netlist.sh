@@ -19,6 +19,7 @@ BANK_GIVEN=${BIST_BANK_NETLIST:?BIST_BANK_NETLIST not set}
 FAULT=${BIST_FAULT:-}
 FAULT_BIT=${BIST_FAULT_BIT:-0}
 FAULT_VALUE=${BIST_FAULT_VALUE:-1}
+ID=${EXPECTED_ID:?EXPECTED_ID not set}
 MACROS=18
 
 need_tool verilator yosys
@@ -48,9 +49,9 @@ if [ ! -x "$OUT/obj/sim" ] || [ "$(cat "$OUT/build.stamp" 2>/dev/null)" != "$sta
   echo "$stamp" > "$OUT/build.stamp"
 fi
 
-plusargs=()
+plusargs=("+expected_id=$ID")
 if [ -n "$FAULT" ]; then
-  plusargs=("+bist_fault=$FAULT" "+bist_fault_bit=$FAULT_BIT" "+bist_fault_value=$FAULT_VALUE")
+  plusargs+=("+bist_fault=$FAULT" "+bist_fault_bit=$FAULT_BIT" "+bist_fault_value=$FAULT_VALUE")
   echo "$CHECK_NAME: A_DOUT[$FAULT_BIT] of $FAULT stuck at $FAULT_VALUE"
 fi
 log=$OUT/run${FAULT:+_fault}.log

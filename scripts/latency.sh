@@ -18,6 +18,7 @@ NETLIST=${NETLIST:-}
 CELL_MODELS=${CELL_MODELS:-}
 BUFFER_LIMIT=${LATENCY_BUFFER_TO_BANK:?limit LATENCY_BUFFER_TO_BANK not set}
 LANE_LIMIT=${LATENCY_READ_TO_LANE:?limit LATENCY_READ_TO_LANE not set}
+ID=${EXPECTED_ID:?EXPECTED_ID not set}
 
 if [ -z "$NETLIST" ]; then
   design=$(design_files)
@@ -42,7 +43,7 @@ need_file $design $models $(sram_models) $bench
 rm -rf "$OUT/obj" "$OUT/run.log"
 # shellcheck disable=SC2086
 verilator_build "$OUT" jpm_latency_tb $models $(sram_models) $design $bench
-run_logged "$OUT/run.log" "$OUT/obj/sim" "+buffer_limit=$BUFFER_LIMIT" "+lane_limit=$LANE_LIMIT"
+run_logged "$OUT/run.log" "$OUT/obj/sim" "+buffer_limit=$BUFFER_LIMIT" "+lane_limit=$LANE_LIMIT" "+expected_id=$ID"
 
 # ======================================================================
 # Verdict

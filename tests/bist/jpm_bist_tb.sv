@@ -44,7 +44,6 @@ module jpm_bist_tb;
   localparam logic [11:0] REG_STATUS      = 12'h008;
   localparam logic [11:0] REG_BIST_RESULT = 12'h01C;
 
-  localparam logic [31:0] ID_VALUE        = 32'h4A50_4D01;
   localparam logic [31:0] BIST_START      = 32'h0000_0002;
 
   localparam int BIST_BUSY  = 1;
@@ -165,6 +164,7 @@ module jpm_bist_tb;
 
   logic [31:0] status;
   logic [31:0] result;
+  logic [31:0] expected_id = 'x;
   real         started;
   int          cycles;
   int          passed;
@@ -196,6 +196,9 @@ module jpm_bist_tb;
   endfunction
 
   initial begin
+    if (!$value$plusargs("expected_id=%h", expected_id))
+      fail("the ID value +expected_id is not given");
+
     // Reset, fabric released first
     repeat (6) @(posedge fabric_clk);
     @(negedge fabric_clk);
@@ -209,8 +212,8 @@ module jpm_bist_tb;
       ahb_read(REG_STATUS, status);
     end
     ahb_read(REG_ID, status);
-    if (status !== ID_VALUE)
-      fail($sformatf("ID reads %h", status));
+    if (status !== expected_id)
+      fail($sformatf("ID reads %h, not %h", status, expected_id));
     foreach (probe_errors[index])
       fail(probe_errors[index]);
     if (probe_count != MACROS)

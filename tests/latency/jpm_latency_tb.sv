@@ -364,12 +364,15 @@ module jpm_latency_tb;
   // Run
   // ===================================================================
 
-  int buffer_limit = -1;
-  int lane_limit   = -1;
+  int          buffer_limit = -1;
+  int          lane_limit   = -1;
+  logic [31:0] expected_id  = 'x;
 
   initial begin
     if (!$value$plusargs("buffer_limit=%d", buffer_limit) || !$value$plusargs("lane_limit=%d", lane_limit))
       fail("the limits +buffer_limit and +lane_limit are not given");
+    if (!$value$plusargs("expected_id=%h", expected_id))
+      fail("the ID value +expected_id is not given");
 
     // Resets
     repeat (6) @(negedge fabric_clk);
@@ -378,8 +381,8 @@ module jpm_latency_tb;
     core_rst_n = 1'b1;
     wait_status(32'h1 << CORE_RESET, 32'h0);
     host.ahb_transfer(1'b0, REG_ID, 32'h0);
-    if (host.ahb_read_data != 32'h4A50_4D01)
-      fail($sformatf("ID reads %h", host.ahb_read_data));
+    if (host.ahb_read_data != expected_id)
+      fail($sformatf("ID reads %h, not %h", host.ahb_read_data, expected_id));
     if (probe_count != 18)
       fail($sformatf("%0d macro probes bound, 18 expected", probe_count));
 
