@@ -77,3 +77,21 @@ check_flat_timing_fault: ## flat timing must fail on a missing or unset SPEF, an
 	done; \
 	[ $$failed -eq 0 ] || { echo "check_flat_timing_fault: FAIL"; exit 1; }; \
 	echo "check_flat_timing_fault: PASS"
+
+# ======================================================================
+# Liberty revisions
+# ======================================================================
+
+# The flow platform's standard-cell Liberty, which the flow and sign-off
+# read, against the PDK's own later revision, on the same netlists and
+# SPEF. Analysis only: the design is not closed against the later one.
+LIBERTY_FLOW_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+LIBERTY_PDK_DIR  ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+LIBERTY_MODES    ?= func shift mbist
+LIBERTY_CORNERS  ?= slow fast
+LIBERTY_JOBS     ?= 4
+
+.PHONY: liberty_compare
+liberty_compare: ## worst setup and hold of flat timing with the platform's and the PDK's standard-cell Liberty, side by side
+	$(FLAT_ENV) FLAT_JOBS=$(LIBERTY_JOBS) LIBERTY_DIRS="$(LIBERTY_FLOW_DIR) $(LIBERTY_PDK_DIR)" \
+	  LIBERTY_MODES="$(LIBERTY_MODES)" LIBERTY_CORNERS="$(LIBERTY_CORNERS)" scripts/liberty_compare.sh

@@ -21,6 +21,7 @@ UNANNOTATED_MAX=${FLAT_UNANNOTATED_MAX:-0}
 TOP_NETLIST=${FLAT_TOP_NETLIST:?FLAT_TOP_NETLIST not set}
 BANK_NETLIST=${FLAT_BANK_NETLIST:?FLAT_BANK_NETLIST not set}
 DEV_TOP_DB=${FLAT_DEV_TOP_DB:-}
+CELL_LIBRARY_DIR=${FLAT_CELL_LIBRARY_DIR:-${FLOW_HOME:?FLOW_HOME is not set}/platforms/ihp-sg13g2/lib}
 
 need_tool sta timeout
 SESSIONS=$OUT/sessions
@@ -99,6 +100,10 @@ for mode in $MODES; do
   need_file "$SDC_DIR/$mode.sdc"
 done
 
+if ! ls "$CELL_LIBRARY_DIR"/sg13g2_stdcell_*.lib >/dev/null 2>&1; then
+  check_fail "no standard-cell Liberty in $CELL_LIBRARY_DIR"
+fi
+
 # ======================================================================
 # Sessions
 # ======================================================================
@@ -110,7 +115,7 @@ run_session() {
   local corner=$2
   local log=$SESSIONS/${mode}_${corner}.log
   local status=0
-  FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SDC_DIR=$SDC_DIR \
+  FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SDC_DIR=$SDC_DIR FLAT_CELL_LIBRARY_DIR=$CELL_LIBRARY_DIR \
     FLAT_TOP_NETLIST=$TOP_NETLIST FLAT_BANK_NETLIST=$BANK_NETLIST \
     FLAT_TOP_SPEF=$(spef_of TOP "$corner") FLAT_BANK_SPEF=$(spef_of BANK "$corner") \
     FLAT_UNANNOTATED_MAX=$UNANNOTATED_MAX FLAT_REPORT=$SESSIONS/${mode}_${corner}.rpt \

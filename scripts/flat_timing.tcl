@@ -42,16 +42,25 @@ lassign [dict get $library_corners $corner] cell_corner sram_corner
 
 # The standard cells' Liberty is the flow platform's, as the flow and
 # sign-off read it (revision 0.1.3). The PDK's own copy is a later
-# revision (0.1.4), on which the bank's slowest predictor path read
-# 0.25 ns slower at slow (run 13); the design is not closed against it.
+# revision (0.1.4), which the design is not closed against. It is read
+# only where FLAT_CELL_LIBRARY_DIR names it (make liberty_compare).
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set libraries [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib]
+set libraries [list $::env(FLAT_CELL_LIBRARY_DIR)/sg13g2_stdcell_$cell_corner.lib]
 foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
   lappend libraries $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib
 }
 foreach library $libraries {
   read_liberty $library
 }
+
+# Revision of the standard cells
+set stream [open [lindex $libraries 0]]
+set header [read $stream 4000]
+close $stream
+if {![regexp {\$Revision: ([0-9.]+) \$} $header -> revision]} {
+  set revision unknown
+}
+puts "FLAT cell library revision $revision"
 
 # ======================================================================
 # Netlists
