@@ -50,13 +50,18 @@ The scripts are listed below.
      - ``scripts/current_density.sh``
      - OpenROAD, Python
      - sign-off's ir results and the routed databases
-   * - ``bank_check_floorplan``
+   * - ``bank_check_floorplan``, ``top_check_floorplan``
      - ``scripts/check_floorplan.tcl``
      - OpenROAD
-     - a bank database, utilization among its rules
+     - a database of either level, utilization among its rules
+   * - ``liberty_compare``
+     - ``scripts/liberty_compare.sh``
+     - OpenSTA
+     - final netlists and SPEF of both levels, two Liberty revisions
 
 ``make checks`` runs the first three on the RTL and the placed
-databases, and ``make signoff`` runs them all on the final databases.
+databases, and ``make signoff`` runs all but the last on the final
+databases.
 Scratch files go to ``build/checks/``.
 The kit's SRAM models are used with ``FUNCTIONAL`` defined. The RTL
 instantiates two kit cells, the clock gate ``sg13g2_slgcp_1`` and the
@@ -122,7 +127,9 @@ and particle of the run as a ``FIGURE`` line. The check fails when
 either maximum is above its limit, when a particle is not read and
 delivered exactly once, when a bank write does not reach all four
 macros at one edge, when a write does not match its record, or when
-the counts of records, last-word reads and bank writes differ.
+the counts of records, last-word reads and bank writes differ. It also
+fails when ``ID`` does not read ``EXPECTED_ID`` (section 11) after the
+resets.
 
 2.3 Not covered
 ---------------
@@ -219,8 +226,17 @@ first one reaches ``scan_out``. From there on, every bit at
 ``scan_out`` must equal the bit shifted in that many cycles before. A
 chain fails when its pattern never arrives or when any bit differs, so
 a broken, swapped or inverting chain fails. The level then fails unless
-the lengths add up to the number of scan registers in its netlists,
-which shows that every scan register is on a chain.
+the lengths add up to the number of scan registers in its netlists
+that are not spares, which shows that every such register is on a
+chain. The lengths come from the run itself, so a chain that gains a
+register passes with its new length, and the script prints every one.
+
+Spares are the ECO's spare cells, whose instance names match
+``SPARE_PATTERN`` (``spare_*``). The pattern is a glob on the whole
+instance name within its own level. Spare scan registers are on no
+chain, so they are counted apart and printed for each level. The top's
+count takes the bank's four times, once for each of ``u_bank0`` to
+``u_bank3``.
 
 4.3 Not covered
 ---------------
@@ -229,6 +245,19 @@ Only shift is simulated, not capture. The databases are those of
 placement, without a clock tree, and the cells have no delay, so hold on
 shift paths is left to static timing. Latches count toward the bound
 but not toward a chain's length, since a lockup latch adds no cycle.
+A spare on a chain and a register of the same count off it would
+balance, so which registers are on a chain is left to the floorplan
+check (section 12).
+
+4.4 Bad inputs
+--------------
+
+``make check_scan_fault`` runs the bank alone on two bad inputs, each of
+which must fail the check. The first is a copy of the bank's final
+netlist with one more ``sg13g2_sdfrbpq_1`` (``loose_scan_register``) on
+no chain. The second is the final netlist itself with ``SPARE_PATTERN``
+set to ``u_*bist*``, which takes in the 27 registers of the BIST
+engine, all of them on the chains.
 
 5. Flat timing
 ==============
@@ -366,10 +395,8 @@ latency offsets count registers only. Clock gates are not sinks, and
 the SRAMs are listed apart in the report.
 
 The PDK's own standard-cell Liberty is a later revision (0.1.4) than the
-platform's. Read with it, the bank alone gave its slowest predictor path
-(``u_predictor.u_datapath/s6_vel_sign`` to ``s7_vel_mantissa[7]``) -0.165
-ns at slow, against +0.085 ns with the platform's copy on the same SPEF
-(run 13). Neither level is closed against revision 0.1.4.
+platform's, and neither level is closed against it. Section 5.7 compares
+the two.
 
 5.4 Results
 -----------
@@ -695,6 +722,80 @@ top's flow running beside them, are given below in seconds.
      - 21
      - 20
 
+5.7 Liberty revisions
+---------------------
+
+``make liberty_compare`` runs ``scripts/flat_timing.sh`` twice on the
+same netlists and SPEF, once with the flow platform's standard-cell
+Liberty and once with the PDK's own (``FLAT_CELL_LIBRARY_DIR``), in
+func, shift and mbist at the slow and fast corners. A mode without an
+SDC is left out and named. Each session prints the revision in its
+Liberty's header, and the script writes the worst setup and hold slack
+of both runs side by side to ``build/flat/liberty/liberty_compare.rpt``.
+Flat timing's own verdict is not the comparison's, since the design is
+not closed against the later revision. The comparison fails when a
+session did not finish or lacks its revision or a figure. It was seen
+to fail with an empty Liberty folder and with a time-out of 20 s.
+
+On the final netlists and SPEF of run 16 (release 1.0) the two runs took
+261 s with four sessions at a time. The worst slacks are given below in
+ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, 0.1.3
+     - Setup, 0.1.4
+     - Hold, 0.1.3
+     - Hold, 0.1.4
+   * - func
+     - slow
+     - 0.019
+     - -0.224
+     - 0.074
+     - 0.018
+   * - shift
+     - slow
+     - 3.432
+     - 3.415
+     - 0.064
+     - 0.018
+   * - mbist
+     - slow
+     - 0.019
+     - -0.224
+     - 0.064
+     - 0.018
+   * - func
+     - fast
+     - 2.471
+     - 2.467
+     - 0.067
+     - 0.033
+   * - shift
+     - fast
+     - 4.382
+     - 4.371
+     - 0.044
+     - 0.001
+   * - mbist
+     - fast
+     - 2.471
+     - 2.467
+     - 0.062
+     - 0.033
+
+The figures of revision 0.1.3 equal those of run 16's flat timing. With
+revision 0.1.4 flat timing fails on setup at slow in func and mbist. The
+worst path lies in ``u_bank0``'s predictor, from
+``u_predictor.record_valid`` to ``u_predictor.u_datapath/s1_overdue``.
+Hold stays met, down to 0.001 ns in shift at fast. In run 13 the bank of
+run 12 alone gave its slowest predictor path (``s6_vel_sign`` to
+``s7_vel_mantissa[7]``) -0.165 ns at slow with revision 0.1.4, against
++0.085 ns with 0.1.3.
+
 6. Memory BIST on the final netlists
 ====================================
 
@@ -744,10 +845,11 @@ condition below holds.
    * - buffers
      - at least 512 reads on port B
 
-The run fails as a whole when ``BIST_START`` is refused, when
-``BIST_BUSY`` is not seen right after it, when BIST is still busy after
-four times 11 x 512 core cycles, when ``BIST_DONE`` is 0 at the end,
-when ``STATUS.BIST_FAIL`` disagrees with ``BIST_RESULT``, or when the
+The run fails as a whole when ``ID`` does not read ``EXPECTED_ID``
+(section 11), when ``BIST_START`` is refused, when ``BIST_BUSY`` is not
+seen right after it, when BIST is still busy after four times 11 x 512
+core cycles, when ``BIST_DONE`` is 0 at the end, when
+``STATUS.BIST_FAIL`` disagrees with ``BIST_RESULT``, or when the
 netlists do not hold exactly 18 macros. The script prints
 ``FIGURE bist_macros_passed`` and passes only when it is 18.
 
@@ -1330,6 +1432,13 @@ The variables below select netlists. Paths are from the project's root.
    * - ``SCAN_LEVELS``
      - scan
      - ``jpm_bank``, ``jpm_top`` or both
+   * - ``SPARE_PATTERN``
+     - scan, floorplan
+     - instance names of spare cells (``spare_*``)
+   * - ``EXPECTED_ID``
+     - latency, BIST
+     - value that ``ID`` must read, in hex (``4A504D01`` for release
+       1.0, ``4A504D02`` for release 1.1)
    * - ``CHECK_THREADS``, ``CHECK_TIMEOUT``
      - all
      - Verilator build threads (3) and the time-out of each step (900 s)
@@ -1337,3 +1446,76 @@ The variables below select netlists. Paths are from the project's root.
 For example, the final netlists are checked with
 ``make check_latency NETLIST="bank.v top.v"`` and
 ``make check_scan SCAN_BANK_DB=... SCAN_TOP_DB=...``.
+
+Both ID checks pass with the default on release 1.0, the latency check
+on the RTL and the BIST check on the final netlists of run 16. With
+``EXPECTED_ID=4A504D02`` both fail on the same inputs (``ID reads
+4a504d01, not 4a504d02``). The latency check passes with that value on
+a copy of the RTL whose ``ID`` reads 0x4A504D02, made outside the
+repository.
+
+12. Floorplan and chains
+========================
+
+``make bank_check_floorplan`` and ``make top_check_floorplan`` read the
+level's database of ``FLOW_VARIANT`` at ``FLOW_STAGE`` and print one
+line for each rule of the floorplan, the pins, the supply grid and the
+scan chains. Each chain is walked from its ``scan_in`` port along the
+scan inputs, and its rule gives its register count and lockup latches.
+At the top the count is that of the top's own segment after the bank's
+chain. Every scan register whose name does not match ``SPARE_PATTERN``
+must be on a chain, and no spare may be. The spares are counted for the
+level, and at the top that count covers the top's own cells, since the
+bank is an abstract there.
+
+``make bank_check_floorplan_fault`` and ``make top_check_floorplan_fault``
+give the check two bad inputs, each of which must fail it. The first is
+a copy of the database with one more ``sg13g2_sdfrbpq_1``
+(``loose_scan_register``, written by ``scripts/plant_scan_register.tcl``
+to the variant ``floorplan_fault``), which fails the rule that every
+register is on a chain. The second is the database itself with
+``SPARE_PATTERN`` set to ``u_*bist*``, which takes in chain registers
+and fails the rule that spares are off the chains.
+
+The table below gives the runs on the final databases of run 16
+(release 1.0), and on copies with spare cells tied off, made outside
+the repository. The copies hold three spare scan registers in the bank
+and five in the top, and the top's copy holds one more register in
+chain 2 ahead of ``u_regs.bist_done``, which stands in for the
+``CREDIT_STALL`` register of release 1.1. The scan check ran on netlists
+made the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bank
+     - Top
+     - Result
+   * - floorplan, run 16
+     - chains of 1,221 and 1,221, no spare
+     - segments of 329, 328, 266, 265, 297, 297, 303 and 302, no spare
+     - pass
+   * - floorplan, with spares
+     - chains of 1,221 and 1,221, 3 spares
+     - chain 2 segment 267, the others unchanged, 5 spares
+     - pass
+   * - scan, run 16
+     - 1,221 and 1,221
+     - 1,550, 1,549, 1,487, 1,486, 1,518, 1,518, 1,524 and 1,523
+     - pass
+   * - scan, with spares
+     - 1,221 and 1,221, 3 spares
+     - chain 2 at 1,488, the others unchanged, 17 spares (5 in the top
+       and 3 in each bank)
+     - pass
+   * - ``check_scan_fault``
+     - 2,443 and 2,415 registers off the spare pattern against 2,442 on
+       chains
+     - not run
+     - both fail, target passes
+   * - floorplan fault targets
+     - 2,442 of 2,443 chained, and 27 spares on chains
+     - 2,387 of 2,388 chained, and 155 spares on chains
+     - all fail, targets pass
+

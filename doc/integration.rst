@@ -1036,14 +1036,13 @@ check, and the fifth round closes both.
        standard-cell Liberty (revision 0.1.3). Flat timing of the top
        with the four banks passes on it in every mode and corner, with
        0.019 ns of setup slack at slow and 0.044 ns of hold slack at
-       fast in shift (run 16). In run 13, with the PDK's later revision
-       0.1.4, the bank of run 12 alone gave its slowest predictor path
-       (``u_predictor.u_datapath/s6_vel_sign`` to
-       ``s7_vel_mantissa[7]``) -0.165 ns at slow, against +0.085 ns with
-       revision 0.1.3 on the same SPEF. This comparison has not been
-       repeated on the bank of run 16.
+       fast in shift (run 16). With the PDK's later revision 0.1.4 on
+       the same netlists and SPEF, setup at slow in func and mbist is
+       -0.224 ns, on a path inside ``u_bank0``'s predictor
+       (``u_predictor.record_valid`` to
+       ``u_predictor.u_datapath/s1_overdue``), and hold stays met.
      - Neither level is closed against revision 0.1.4 (Dalkeith-JPM
-       project checks, section 5.3).
+       project checks, section 5.7).
    * - Mutation check
      - Sign-off's mutation check leaves three survivors on the RTL of
        run 16. No port shows them, and each is caught by one of the
