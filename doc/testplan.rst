@@ -565,9 +565,11 @@ allow. They come from the flush model (Dalkeith-JPM protocol models,
 section 4), and ``+test=flush_slow``, ``flush_both`` and
 ``flush_core_slow`` repeat them with the core clock at 1 us. The
 level-based handshake failed every case. All of them pass on the RTL
-with the acknowledged handshake, which has been through sign-off's
-lock, design, bench and mutants checks but not yet through the physical
-flow.
+with the acknowledged handshake. Run 16 took that RTL (commit 67bf6b2)
+through the physical flow in one ``make signoff`` call, and both levels
+gave SIGNOFF PASS on their final databases, with every project check
+passing. The runs with the core clock at 1 us are RTL runs of ``make
+bench_internal`` and are not part of that call.
 
 .. list-table::
    :header-rows: 1
