@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------------
+# spares.mk    spare cell table, pictures and nearest spares
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Settings
+# ======================================================================
+
+SPARE_VARIANT ?= rev2
+SPARE_DB_bank ?= build/flow/jpm_bank/results/ihp-sg13g2/jpm_bank/$(SPARE_VARIANT)/6_final.odb
+SPARE_DB_top  ?= build/flow/jpm_top/results/ihp-sg13g2/jpm_top/$(SPARE_VARIANT)/6_final.odb
+SPARE_BUILD   ?= build/spares
+SPARE_RUNS    ?= runs
+PYTHON_EXE    ?= python3
+
+# The place to search from, as x and y in um (make spare_nearest
+# SPARE_LEVEL=top SPARE_AT="1700 680")
+SPARE_LEVEL ?= bank
+SPARE_AT    ?=
+SPARE_COUNT ?= 3
+
+# ======================================================================
+# Targets
+# ======================================================================
+
+.PHONY: spare_layout_bank spare_layout_top spare_table spare_nearest spare_nearest_fault
+
+# Spare cells and outline of a level's final database
+spare_layout_bank spare_layout_top: spare_layout_%:
+	@test -f $(SPARE_DB_$*) || { echo "spare_layout_$*: $(SPARE_DB_$*) not found"; exit 1; }
+	mkdir -p $(SPARE_BUILD)
+	SPARE_DB=$(SPARE_DB_$*) SPARE_OUTLINE=$(SPARE_BUILD)/jpm_$*_outline.json SPARE_CELLS=$(SPARE_BUILD)/jpm_$*_cells.csv \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/spare_layout.tcl > $(SPARE_BUILD)/jpm_$*_layout.log 2>&1 || \
+	  { tail -5 $(SPARE_BUILD)/jpm_$*_layout.log; exit 1; }
+	@grep '^spare_layout:' $(SPARE_BUILD)/jpm_$*_layout.log
+
+spare_table: spare_layout_bank spare_layout_top ## table and pictures of both levels' spare groups under runs/, from their final databases
+	$(PYTHON_EXE) scripts/spare_table.py --out $(SPARE_RUNS) \
+	  --source "$(SPARE_DB_bank) and $(SPARE_DB_top)" $(SPARE_BUILD)/jpm_bank $(SPARE_BUILD)/jpm_top
+
+spare_nearest: spare_layout_$(SPARE_LEVEL) ## free spares of each type nearest SPARE_AT (x y in um) in SPARE_LEVEL
+	@test -n "$(SPARE_AT)" || { echo "spare_nearest: give the place as SPARE_AT=\"x y\" in um"; exit 1; }
+	python3 scripts/spare_nearest.py --count $(SPARE_COUNT) $(SPARE_BUILD)/jpm_$(SPARE_LEVEL) $(SPARE_AT)
+
+# The search must fail on a place outside the die, for that reason
+SPARE_OUTSIDE = -20 -20
+
+spare_nearest_fault: spare_layout_$(SPARE_LEVEL) ## spare_nearest must fail on a place outside the die
+	@log=$(SPARE_BUILD)/spare_nearest_fault.log; \
+	if python3 scripts/spare_nearest.py $(SPARE_BUILD)/jpm_$(SPARE_LEVEL) -- $(SPARE_OUTSIDE) >$$log 2>&1; then \
+	  echo "spare_nearest_fault: ($(SPARE_OUTSIDE)) passed, but must fail"; exit 1; \
+	elif ! grep -q 'lies outside the die' $$log; then \
+	  echo "spare_nearest_fault: failed without 'lies outside the die' (log $$log)"; exit 1; \
+	fi; \
+	echo "spare_nearest_fault: fails as it must: $$(cat $$log)"; \
+	echo "spare_nearest_fault: PASS"
