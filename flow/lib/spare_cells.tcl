@@ -115,6 +115,39 @@ proc spare::nearest {x y width first last} {
   return $best
 }
 
+# Free sites, and gaps of at least wide sites, of rows first to last
+# between x0 and x1 (database units)
+proc spare::capacity {x0 x1 first last wide} {
+  variable by_row
+  variable free
+  set sites 0
+  set gaps 0
+  for {set row $first} {$row <= $last} {incr row} {
+    if {![info exists by_row($row)]} {
+      continue
+    }
+    foreach segment $by_row($row) {
+      lassign $segment index row_index y x site_width
+      set start_site [expr {($x0 - $x) / $site_width}]
+      set end_site   [expr {($x1 - $x) / $site_width}]
+      foreach interval $free($index) {
+        lassign $interval start end
+        if {$start >= $end_site} {
+          break
+        }
+        set length [expr {min($end, $end_site) - max($start, $start_site)}]
+        if {$length > 0} {
+          incr sites $length
+          if {$length >= $wide} {
+            incr gaps
+          }
+        }
+      }
+    }
+  }
+  return [list $sites $gaps]
+}
+
 # Places inst in the free place nearest to x, y within rows first to
 # last, in the row's orientation, and takes its sites
 proc spare::place {inst x y first last} {
@@ -199,8 +232,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Inputs, size in cells and sites, and the widest cell of one group
 set inputs 0
 set group_size 0
+set group_sites 0
+set flop_sites 0
+set flops 0
 foreach {kind master_name count} $group_cells {
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
@@ -211,10 +248,17 @@ foreach {kind master_name count} $group_cells {
       incr inputs $count
     }
   }
+  set width [expr {[$master getWidth] / [[$master getSite] getWidth]}]
   incr group_size $count
+  incr group_sites [expr {$count * $width}]
+  if {$kind eq "flop"} {
+    set flops $count
+    set flop_sites $width
+  }
 }
 set ties_per_group [expr {($inputs + $tie_fanout - 1) / $tie_fanout}]
 incr group_size $ties_per_group
+incr group_sites [expr {$ties_per_group * [$tie_master getWidth] / [[$tie_master getSite] getWidth]}]
 set groups [expr {max(1, round($cells * $percent / 100.0 / $group_size))}]
 utl::info FLW 981 [format "spare cells: %s has %d standard cells without fillers, taps, decaps and antenna diodes, %d groups of %d make %d spares (%.2f%%)" \
   $level $cells $groups $group_size [expr {$groups * $group_size}] [expr {100.0 * $groups * $group_size / $cells}]]
@@ -382,33 +426,49 @@ set held {}
 foreach entry [lsort -integer -index 0 $chosen] {
   lassign $entry tile prefix
   set name [format "spare_g%02d" $group]
-  set x [expr {[$core xMin] + ($tile % $columns) * $pitch + $pitch / 2}]
-  set y [expr {[$core yMin] + ($tile / $columns) * $pitch + $pitch / 2}]
+  set x [expr {min([$core xMin] + ($tile % $columns) * $pitch + $pitch / 2, [$core xMax])}]
+  set y [expr {min([$core yMin] + ($tile / $columns) * $pitch + $pitch / 2, [$core yMax])}]
 
-  # The nearest run of at least min_rows rows free of kept-clear rows,
-  # so that no tie wire of the group crosses one
-  set anchor [expr {min(max(($y - [$core yMin]) / $spare::row_height, 0), $row_count - 1)}]
-  set best {}
+  # The group's middle is the place nearest the grid point, up to three
+  # pitches off, whose window of 50 um by five rows has room for the
+  # group half as large again, with a gap for each flop. Without it a
+  # group near the bank's dense north edge spread over 100 um and mixed
+  # with its neighbours. The group keeps to the run of rows that holds
+  # its middle, so that no tie wire crosses a kept-clear row.
+  set window [jpm::dbu 25]
+  set reach [expr {3 * $pitch}]
+  set step [jpm::dbu 8]
+  set candidates {}
   foreach run $runs {
     lassign $run first last
-    set distance [expr {$anchor < $first ? $first - $anchor : ($anchor > $last ? $anchor - $last : 0)}]
-    if {![llength $best] || $distance < [lindex $best 2]} {
-      set best [list $first $last $distance]
+    for {set row $first} {$row <= $last} {incr row} {
+      set row_y [expr {[$core yMin] + $row * $spare::row_height + $spare::row_height / 2}]
+      if {abs($row_y - $y) > $reach} {
+        continue
+      }
+      for {set offset [expr {-$reach}]} {$offset <= $reach} {incr offset $step} {
+        lappend candidates [list [expr {abs($offset) + abs($row_y - $y)}] [expr {$x + $offset}] $row_y $row $first $last]
+      }
     }
   }
-  if {![llength $best]} {
-    utl::error FLW 985 "spare cells: no run of $min_rows rows free of kept-clear rows"
+  set found 0
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate cost target_x target_y row first last
+    lassign [spare::capacity [expr {$target_x - $window}] [expr {$target_x + $window}] \
+      [expr {max($first, $row - 2)}] [expr {min($last, $row + 2)}] $flop_sites] sites gaps
+    if {$sites >= 1.5 * $group_sites && $gaps >= $flops} {
+      set found 1
+      break
+    }
   }
-  lassign $best first last
+  if {!$found} {
+    utl::error FLW 988 "spare cells: no room for $name within [jpm::um $reach] um of its grid point"
+  }
 
-  # Logic cells, largest first, then one tie a chunk of inputs. The
-  # first flop goes nearest the grid point and each later cell nearest
-  # the middle of those already placed, which keeps a group together
-  # where the only gap wide enough for a flop lies some way off.
+  # Logic cells, largest first, then one tie a chunk of inputs. Each
+  # cell after the first goes nearest the middle of those placed.
   set members {}
   set rows {}
-  set target_x $x
-  set target_y $y
   foreach {kind master_name count} $group_cells {
     set master [[ord::get_db] findMaster $master_name]
     for {set number 0} {$number < $count} {incr number} {
