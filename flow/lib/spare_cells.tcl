@@ -348,7 +348,6 @@ foreach row [lsort -integer [dict keys $clear_rows]] {
 # ranks the tiles by how many of its cells they hold. The units take
 # turns to claim their best tile still free. Where the units' tiles run
 # out before every group has one, the pitch is halved.
-set row_count [expr {([$core yMax] - [$core yMin]) / $spare::row_height}]
 while {1} {
   set columns [expr {([$core xMax] - [$core xMin] + $pitch - 1) / $pitch}]
   set tiles [dict create]
@@ -396,6 +395,9 @@ while {1} {
   if {[llength $chosen] == $groups} {
     break
   }
+  if {$pitch < [jpm::dbu 20]} {
+    utl::error FLW 984 "spare cells: the cells of [join $near ", "] lie in too few places for $groups groups"
+  }
   set pitch [expr {$pitch / 2}]
 }
 utl::info FLW 983 [format "spare cells: grid pitch %.1f um, groups near %s" [jpm::um $pitch] [join $near ", "]]
@@ -405,6 +407,7 @@ utl::info FLW 983 [format "spare cells: grid pitch %.1f um, groups near %s" [jpm
 # ======================================================================
 
 # Runs of rows between kept-clear rows that are tall enough for a group
+set row_count [expr {([$core yMax] - [$core yMin]) / $spare::row_height}]
 set min_rows [spare::setting SPARE_MIN_ROWS 4]
 set runs {}
 set first 0
