@@ -14,4 +14,5 @@ BENCH_INTERNAL_RUNS ?= workload reset_core reset_fabric status chase flush flush
 bench_internal: ## testbench on the RTL with its checks on internal nets
 	CHECK_THREADS=$(CHECK_THREADS) CHECK_TIMEOUT=$(CHECK_TIMEOUT) \
 	  BENCH_INTERNAL_OUT=$(or $(BENCH_INTERNAL_OUT),build/checks/bench_internal) \
+	  BENCH_INTERNAL_SOURCE=$(or $(BENCH_INTERNAL_SOURCE),.) \
 	  BENCH_INTERNAL_RUNS="$(BENCH_INTERNAL_RUNS)" scripts/bench_internal.sh

@@ -16,8 +16,11 @@ OUT=${BENCH_INTERNAL_OUT:-build/checks/bench_internal}
 RUNS=${BENCH_INTERNAL_RUNS:?runs BENCH_INTERNAL_RUNS not set}
 PERIOD=8.695
 
-design=$(design_files)
-bench="$(bench_files) tb/jpm_tb_internal.sv"
+# Release 1.1's patched copy holds the same files under its own root
+SOURCE=${BENCH_INTERNAL_SOURCE:-.}
+
+design=$(design_files | sed "s|[^ ]*|$SOURCE/&|g")
+bench="$(bench_files | sed "s|[^ ]*|$SOURCE/&|g") $SOURCE/tb/jpm_tb_internal.sv"
 models="tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_mux2_2.v"
 
 # shellcheck disable=SC2086
