@@ -38,6 +38,13 @@ The files are listed in the table below.
      - checks on internal nets of the RTL (section 3.5), built only with
        ``JPM_TB_INTERNAL`` defined
 
+These files are release 1.0's bench and stay as they are. Release 1.1
+(revision 2) adds ``STATUS.CREDIT_STALL`` and reads 0x4A504D02 in
+``ID``. Its bench, reference model and model tests are the files above
+and ``model/`` with ``eco/rev2/02_bench.patch`` applied, which ``make
+rev2_sources`` does in ``build/eco/rev2`` after the RTL patch. The rows
+marked release 1.1 below hold only for that bench.
+
 1.1 Stimulus
 ------------
 
@@ -127,6 +134,12 @@ The checks in the table below run on every clock edge of every run.
      - an accepted start reads busy in the next transfer (review R4)
    * - watchdog
      - the run ends within 4 ms of simulated time
+   * - ``STATUS.CREDIT_STALL``, release 1.1
+     - reads 1 only after a fabric cycle, since its last clear or fabric
+       reset, in which the stream waited between records with at least
+       96 first beats taken since the path was last seen empty or
+       flushed; once read 1 it stays 1 until a clear or a fabric reset
+       (section 3.6)
 
 3. Runs
 =======
@@ -148,6 +161,11 @@ review.
        rate, a 3 us idle window, and a second sweep on the corrected
        records; prints the sweep cycles and the peak and idle windows
      - sweep time goal, peak and idle power windows, R6
+   * - ``+test=workload``, release 1.1
+     - ``ID`` reads 0x4A504D02 (in every run); prints
+       ``credit_stall after workload: N`` from a ``STATUS`` read at the
+       end, which is recorded and not judged
+     - whether the peak workload waits for a credit
    * - ``+test=vectors``
      - the 512 vectors of ``tests/cases/predict_vectors.hex``, compared
        bit for bit at the lanes and with the bench's reference
@@ -174,6 +192,10 @@ review.
        pulses shorter than a core cycle and core reset pulses inside the
        flush handshake of a fabric reset (section 3.3)
      - R2, R3, S1, S2, S4
+   * - ``+test=reset_core``, release 1.1
+     - a credit burst (section 3.6) sets ``CREDIT_STALL``, and it reads 1
+       after the core reset in mid-record, beside ``VOID``
+     - section 7.3 of the interface specification
    * - ``+test=reset_fabric``
      - fabric reset in mid-record with an AHB write and the first beat
        of a resend in the first cycle after release; registers cleared;
@@ -184,6 +206,10 @@ review.
        points around a bank write that a sweep waits for (section 3.3);
        during BIST, which runs on with ``s_axis_tready`` low
      - R2, R3, S2
+   * - ``+test=reset_fabric``, release 1.1
+     - a credit burst sets ``CREDIT_STALL``, and the ``STATUS`` read in
+       the first cycle after the fabric reset in mid-record shows it 0
+     - section 7.3 of the interface specification
    * - ``+test=framing``
      - ``TLAST`` on beats 1 to 7, missing ``TLAST`` with 1, 5 and 9
        extra beats, void records between good records of one particle,
@@ -201,12 +227,23 @@ review.
        ``STATUS``; after BIST, a sweep start behind a full crossing
        (section 3.3)
      - R4, sections 3.1 and 7 of the interface specification
+   * - ``+test=status``, release 1.1
+     - ``OVERDUE``, ``VOID`` and ``CREDIT_STALL`` set together by an
+       overdue particle, a void record and a credit burst; a
+       ``STATUS_CLEAR`` of 0 and one of 0xFFFFFECF keep all three; 0x30
+       clears ``OVERDUE`` and ``VOID`` and keeps ``CREDIT_STALL``; 0x100
+       clears ``CREDIT_STALL`` and keeps a ``VOID`` set again
+     - sections 7.3 and 9 of the interface specification
    * - ``+test=stalls``
      - lane ready low in each phase of the three-cycle read rhythm,
        periodic and random patterns, a 400-cycle stall in mid-sweep, and
        a stall over the last particles with sweep and BIST starts
        refused until the lanes drain
      - R5, S3, S5
+   * - ``+test=stalls``, release 1.1
+     - the stream never waits between records in this run, and
+       ``CREDIT_STALL`` must read 0 at its end
+     - section 7.3 of the interface specification
    * - ``+test=chase``
      - bank 0 records streamed in ascending index while a sweep started
        200 records behind; every particle in its allowed version; the
@@ -222,6 +259,14 @@ review.
        free, with the stream held back; random gaps; a sweep over every
        record
      - R1, R11
+   * - ``+test=buffers``, release 1.1
+     - with the core clock at 1 us the stream is held with at most 12
+       records in flight, and ``CREDIT_STALL`` stays 0; then a credit
+       burst with a ``STATUS_CLEAR`` of bit 8 and a ``STATUS`` read back
+       to back throughout, where some read right after a clear must show
+       the bit (the set wins), and a clear once the stream is idle must
+       clear it
+     - sections 7.3 and 9 of the interface specification
    * - ``+test=overdue``
      - all records last updated before the time wrap to block time 0,
        none overdue, ``dt`` of exactly 2^L included; then one particle at
@@ -484,6 +529,64 @@ the table below.
      - no edge on any branch clock of the top (scoreboard, drain, BIST,
        register file, buffer read, write and BIST ports) in the idle
        windows of ``workload`` and ``flush``
+   * - credit stall flag, cycle by cycle, release 1.1
+     - the flag is followed from the ingest's framing flag, its
+       ``credit_free`` and ``s_axis_tvalid``. It is set at the edge that
+       ends a cycle of waiting between records with no free credit,
+       cleared at the edge that ends the data phase of a
+       ``STATUS_CLEAR`` write of bit 8 unless a wait ends there too, and
+       0 in a fabric reset. Every ``STATUS`` read must show the value
+       that it took at the edge of the read's address phase
+
+For release 1.1 the same target runs on the patched copy with
+``BENCH_INTERNAL_SOURCE=build/eco/rev2``, which takes the RTL and bench
+files from that folder. ``buffers`` and ``stalls`` are added to its runs
+there, since the credit burst with clears is in ``buffers``.
+
+3.6 Scoreboard credits (release 1.1)
+------------------------------------
+
+``CREDIT_STALL`` is set in a fabric cycle in which the ingest is between
+records, ``s_axis_tvalid`` is 1 and the ingest's own credit count has no
+free credit (section 7.3 of the interface specification). That count is
+not seen at the ports, because a release crosses from the core side at
+a phase that the bench does not know. No more credits can be in use,
+though, than first beats taken since a ``STATUS`` read last showed
+``WB_EMPTY`` or a reset flushed the path. The bench counts them, and
+judges every ``STATUS`` read by that bound (section 2).
+
+The count cannot reach 96 with no release crossing. The first buffer
+goes to the core side after its first record, since the other one is
+back and empty, and the other then takes at most 64. Allocations also
+leave the crossing only on core edges, and a core side that runs drains
+and releases. A run with the core clock slowed until no release crosses
+is therefore held by the buffer slots or the crossing, at 65 records or
+fewer. The credit burst instead slows the core clock to 60 ns and sends
+256 records at full rate. The drain reads one 32-bit word per core
+cycle, so a record takes at least 480 ns to write against 160 ns to
+arrive, and the crossing keeps up. The stream is first held either
+because the credits have run out, or because a full buffer has gone to
+the core side while the other one drains. In the second case the next
+48 records into the other buffer use up the credits before it is full.
+The bit must therefore read 1 once the burst has ended.
+
+On the patched RTL, in each burst without clears the first cycle that
+held the stream with 96 first beats taken and the first ``STATUS`` read
+that showed the bit fall on the same edge (in ``reset_core`` at
+104,133.7 ns). The ports cannot show that the credits ran out in that
+cycle rather than later, so the cycle itself is checked only by the
+internal check of section 3.5, on every ``STATUS`` read.
+
+A credit wait in the burst lasts at least the 480 ns between two
+releases, less one record. The clears written back to back with
+``STATUS`` reads in ``+test=buffers`` therefore meet some waits, and in
+each of those the set must win (section 9 of the interface
+specification). Of 1,109 reads right after a clear on the patched RTL,
+186 showed the bit.
+
+The sustained run ``+test=workload`` held the stream between records
+for one cycle, with fewer than 96 first beats taken, and never with 96.
+It prints ``credit_stall after workload: 0``.
 
 4. Limits
 =========
@@ -558,6 +661,50 @@ their outcome on this RTL.
 
 The figures of section 3.5 were seen on copies of the RTL with each
 mutation applied, outside the repository.
+
+On release 1.0's RTL every run fails on ``ID``, and ``buffers``,
+``status``, ``reset_core`` and ``reset_fabric`` also fail on bit 8. The
+release 1.1 checks were also run on copies of the patched RTL with the
+changes in the table below. Where the RTL's own assertions stopped the
+run first, they were taken out of the copy, so that the bench's checks
+were seen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change to the patched RTL
+     - Caught by
+   * - bit set whenever the stream waits between records
+     - the judgement of section 2 in eight runs, the hold with credits
+       free in ``buffers``
+   * - bit set without the credit term
+     - the judgement in all twelve runs, the end check of ``stalls``
+   * - bit set without the framing term
+     - the judgement in ``buffers``, ``status``, ``reset_core`` and
+       ``reset_fabric``, the internal check
+   * - bit set one cycle after the wait
+     - the judgement after a clear in ``buffers``, the internal check
+   * - clear wins over a set in the same cycle
+     - ``buffers``, where no read after a clear shows the bit
+   * - bit not sticky
+     - the judgement and the end of the burst in ``status``,
+       ``reset_core`` and ``reset_fabric``
+   * - bit cleared by a core reset
+     - ``reset_core``
+   * - bit kept by a fabric reset
+     - ``reset_fabric``, and the judgement in ``reset_core``
+   * - ``STATUS_CLEAR`` bit 8 also clears ``VOID``
+     - ``status`` and ``framing``
+   * - release 1.0's register file, bit 8 always 0
+     - every check that expects the bit, and the internal check
+
+The model tests fail on release 1.0's reference model and on one whose
+clear wins over a credit wait. In ``build/eco/rev2`` two of the 92 model
+tests (``test_generated_from_header_command`` and
+``test_seed_changes_random_part``) end in an import error, because the
+copy holds no ``scripts/`` and they load ``scripts/gen_vectors.py``. With
+the checkout's ``scripts`` on ``PYTHONPATH`` all 92 pass.
 
 The cases below have a core clock far slower than the fabric clock,
 which the Dalkeith-JPM design plan (section 6.4) says the handshake must
