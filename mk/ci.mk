@@ -13,7 +13,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci_function ci_flow ci_early
 
-ci: refmodel-test ci_function ci_flow ci_early ## everything CI runs on a landing
+ci: refmodel-test ci_function ci_flow ci_early ci_rev2 ## everything CI runs on a landing
 
 ci_function: ## signoff function checks of both levels
 	$(SIGNOFF) run signoff/jpm_top.toml  --only $(FUNCTION_CHECKS) --out $(CI_OUT)/jpm_top.function
@@ -27,3 +27,18 @@ ci_early: ## signoff early runs: bank on its placed database, top on its netlist
 	$(MAKE) --no-print-directory bank_views
 	$(MAKE) --no-print-directory top_synth
 	$(SIGNOFF) run signoff/jpm_top.toml --early $(TOP_SYNTH)
+
+# Release 1.1: the reference model's tests, the function checks and the
+# early run of the top on the patched sources. The copy holds no
+# scripts, so the vector generator that the model's tests import is
+# taken from the checkout. Its bank runs the same
+# RTL as release 1.0's, with release 1.1's bench.
+REV2_TOP_SYNTH := build/flow/jpm_top/results/ihp-sg13g2/jpm_top/rev2/1_2_yosys.v
+
+.PHONY: ci_rev2
+ci_rev2: rev2_sources ## release 1.1's model tests, function checks and early run
+	cd $(REV2_SOURCE) && PYTHONPATH=$(CURDIR)/scripts $(REFMODEL_ENV) $(PYTHON) -m unittest discover -s model -p 'test_*.py'
+	$(SIGNOFF) run signoff/jpm_top_rev2.toml  --only $(FUNCTION_CHECKS) --out $(CI_OUT)/jpm_top-rev2.function
+	$(SIGNOFF) run signoff/jpm_bank_rev2.toml --only lock,design,bench,coverage --out $(CI_OUT)/jpm_bank-rev2.function
+	$(MAKE) --no-print-directory rev2_synth REV2_SYNTH_VIEWS=$(CURDIR)/build/flow/jpm_bank/views/base
+	$(SIGNOFF) run signoff/jpm_top_rev2.toml --early $(REV2_TOP_SYNTH)

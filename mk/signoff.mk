@@ -8,8 +8,14 @@
 
 SIGNOFF_LOGS    = build/signoff/make
 SIGNOFF_SUMMARY = $(SIGNOFF_LOGS)/summary.txt
-BANK_FINAL      = build/flow/jpm_bank/results/ihp-sg13g2/jpm_bank/eco
-TOP_FINAL       = build/flow/jpm_top/results/ihp-sg13g2/jpm_top/eco
+
+# The project's checks, the hand-off views and the analyses take the
+# final release, 1.1. Release 1.0 is rebuilt as its start and signed off.
+BANK_FINAL      = build/flow/jpm_bank/results/ihp-sg13g2/jpm_bank/rev2
+TOP_FINAL       = build/flow/jpm_top/results/ihp-sg13g2/jpm_top/rev2
+REV2_VIEWS      = $(CURDIR)/build/flow/jpm_bank/views/rev2
+REV2_CHECK_ENV  = FINAL_BANK_DIR=$(BANK_FINAL) FINAL_TOP_DIR=$(TOP_FINAL) \
+                  FLAT_BANK_RESULTS=$(BANK_FINAL) FLAT_TOP_RESULTS=$(TOP_FINAL) EXPECTED_ID=4A504D02
 
 # Both levels' final netlists, for the simulations of the whole chip
 CHIP_NETLIST = $(TOP_FINAL)/6_final.v $(BANK_FINAL)/6_final.v
@@ -33,7 +39,7 @@ endef
 # top's layout beside the bank's ECO, the bank's sign-off beside the
 # top's ECO, the checks and the release run beside the top's sign-off.
 # Each runs at the flow's pinned thread count.
-SIGNOFF_JOBS ?= 3
+SIGNOFF_JOBS ?= 4
 
 # Each step's own make runs serially: the flow's stage rules and the
 # checks' shared intermediates assume it.
@@ -51,7 +57,8 @@ signoff: ## both levels from RTL to GDS, sign-off, hand-off views and the projec
 .PHONY: signoff_steps signoff_bank_layout signoff_bank_views signoff_top_layout signoff_bank_eco \
         signoff_top_eco signoff_bank_run signoff_top_run signoff_bank_release signoff_top_release \
         signoff_checks signoff_handoff
-signoff_steps: signoff_checks signoff_handoff signoff_bank_release signoff_top_release
+signoff_steps: signoff_checks signoff_handoff signoff_bank_release signoff_top_release \
+               signoff_rev2_bank_release signoff_rev2_top_release
 
 # Bank to GDS, each corner extracted, and its views for the top
 signoff_bank_layout:
@@ -93,25 +100,69 @@ signoff_bank_release: signoff_bank_run
 signoff_top_release: signoff_top_run
 	$(call signoff_step,release_jpm_top,$(SIGNOFF) run signoff/jpm_top.toml --release --out build/signoff/jpm_top.release)
 
+# ======================================================================
+# Release 1.1
+# ======================================================================
+
+.PHONY: signoff_rev2_sources signoff_rev2_bank_eco signoff_rev2_top_eco signoff_rev2_bank_run \
+        signoff_rev2_top_run signoff_rev2_bank_release signoff_rev2_top_release
+
+signoff_rev2_sources:
+	$(call signoff_step,rev2_sources,$(STEP_MAKE) rev2_sources)
+
+# Spare cells on the bank's final database, beside the top's layout
+signoff_rev2_bank_eco: signoff_bank_eco
+	$(call signoff_step,rev2_bank_eco,$(STEP_MAKE) rev2_bank_eco)
+	$(call signoff_step,rev2_bank_extract,$(STEP_MAKE) bank_extract FLOW_VARIANT=rev2)
+	$(call signoff_step,rev2_bank_views,$(STEP_MAKE) bank_views FLOW_VARIANT=rev2 FLOW_STAGE=6_final)
+
+# The functional change and spare cells on the top's final database,
+# timed against the views of the bank's release 1.1
+signoff_rev2_top_eco: signoff_top_eco signoff_rev2_bank_eco signoff_rev2_sources
+	$(call signoff_step,rev2_top_eco,$(STEP_MAKE) rev2_top_eco REV2_BANK_VIEWS=$(REV2_VIEWS))
+	$(call signoff_step,rev2_top_extract,$(STEP_MAKE) top_extract FLOW_VARIANT=rev2)
+
+# Each record run follows the other level's and release's, since every
+# one of them rewrites runs/signoff.csv at its end
+signoff_rev2_bank_run: signoff_rev2_bank_eco signoff_rev2_sources signoff_bank_run
+	$(call signoff_step,signoff_jpm_bank-rev2,$(SIGNOFF) run signoff/jpm_bank_rev2.toml --record)
+
+signoff_rev2_top_run: signoff_rev2_top_eco signoff_rev2_bank_run signoff_top_run
+	$(call signoff_step,signoff_jpm_top-rev2,$(SIGNOFF) run signoff/jpm_top_rev2.toml --record)
+
+signoff_rev2_bank_release: signoff_rev2_bank_run
+	$(call signoff_step,release_jpm_bank-rev2,$(SIGNOFF) run signoff/jpm_bank_rev2.toml --release --out build/signoff/jpm_bank-rev2.release)
+
+signoff_rev2_top_release: signoff_rev2_top_run
+	$(call signoff_step,release_jpm_top-rev2,$(SIGNOFF) run signoff/jpm_top_rev2.toml --release --out build/signoff/jpm_top-rev2.release)
+
+# ======================================================================
+# Project checks, hand-off views and analyses of release 1.1
+# ======================================================================
+
 # The project's checks on the final databases and netlists
-signoff_checks: signoff_top_eco signoff_bank_eco
-	$(call signoff_step,bank_floorplan,$(STEP_MAKE) bank_check_floorplan FLOW_VARIANT=eco FLOW_STAGE=6_final)
-	$(call signoff_step,top_floorplan,$(STEP_MAKE) top_check_floorplan FLOW_VARIANT=eco FLOW_STAGE=6_final \
-	  BANK_VIEWS=$(CURDIR)/build/flow/jpm_bank/views/eco)
-	$(call signoff_step,clock_report,$(STEP_MAKE) top_clock_report FLOW_VARIANT=eco FLOW_STAGE=6_final \
-	  BANK_VIEWS=$(CURDIR)/build/flow/jpm_bank/views/eco)
-	$(call signoff_step,latency,$(STEP_MAKE) check_latency NETLIST="$(CHIP_NETLIST)")
-	$(call signoff_step,fourstate,$(STEP_MAKE) check_fourstate NETLIST="$(CHIP_NETLIST)")
+signoff_checks: signoff_rev2_top_eco signoff_rev2_bank_eco
+	$(call signoff_step,bank_floorplan,$(STEP_MAKE) bank_check_floorplan FLOW_VARIANT=rev2 FLOW_STAGE=6_final)
+	$(call signoff_step,top_floorplan,$(STEP_MAKE) top_check_floorplan FLOW_VARIANT=rev2 FLOW_STAGE=6_final \
+	  BANK_VIEWS=$(REV2_VIEWS))
+	$(call signoff_step,clock_report,$(STEP_MAKE) top_clock_report FLOW_VARIANT=rev2 FLOW_STAGE=6_final \
+	  BANK_VIEWS=$(REV2_VIEWS))
+	$(call signoff_step,latency,$(STEP_MAKE) check_latency NETLIST="$(CHIP_NETLIST)" $(REV2_CHECK_ENV))
+	$(call signoff_step,fourstate,$(STEP_MAKE) check_fourstate NETLIST="$(CHIP_NETLIST)" $(REV2_CHECK_ENV))
 	$(call signoff_step,scan,$(STEP_MAKE) check_scan SCAN_BANK_NETLIST=$(BANK_FINAL)/6_final.v SCAN_TOP_NETLIST=$(TOP_FINAL)/6_final.v)
-	$(call signoff_step,bist,$(STEP_MAKE) check_bist)
-	$(call signoff_step,power,$(STEP_MAKE) check_power)
-	$(call signoff_step,flat_timing,$(STEP_MAKE) check_flat_timing)
+	$(call signoff_step,bist,$(STEP_MAKE) check_bist $(REV2_CHECK_ENV))
+	$(call signoff_step,power,$(STEP_MAKE) check_power $(REV2_CHECK_ENV))
+	$(call signoff_step,flat_timing,$(STEP_MAKE) check_flat_timing $(REV2_CHECK_ENV))
+	$(call signoff_step,liberty_compare,$(STEP_MAKE) liberty_compare $(REV2_CHECK_ENV))
 
 # Hand-off views, and the analyses that read the sign-off runs and the
 # checks' logs
-signoff_handoff: signoff_top_run signoff_checks
-	$(call signoff_step,current_density,$(STEP_MAKE) check_current_density)
-	$(call signoff_step,handoff,$(STEP_MAKE) handoff)
-	$(call signoff_step,check_handoff,$(STEP_MAKE) check_handoff)
-	$(call signoff_step,tap_currents,$(STEP_MAKE) tap_currents)
-	$(call signoff_step,analyses,$(STEP_MAKE) analyses)
+REV2_ANALYSES = HANDOFF_VARIANT=rev2 ANALYSES_BANK_RUN=build/signoff/jpm_bank-rev2 ANALYSES_TOP_RUN=build/signoff/jpm_top-rev2 \
+                CURRENT_BANK_IR=build/signoff/jpm_bank-rev2/ir CURRENT_TOP_IR=build/signoff/jpm_top-rev2/ir
+
+signoff_handoff: signoff_rev2_top_run signoff_checks
+	$(call signoff_step,current_density,$(STEP_MAKE) check_current_density $(REV2_ANALYSES))
+	$(call signoff_step,handoff,$(STEP_MAKE) handoff $(REV2_ANALYSES))
+	$(call signoff_step,check_handoff,$(STEP_MAKE) check_handoff $(REV2_ANALYSES))
+	$(call signoff_step,tap_currents,$(STEP_MAKE) tap_currents $(REV2_ANALYSES))
+	$(call signoff_step,analyses,$(STEP_MAKE) analyses $(REV2_ANALYSES))
