@@ -108,7 +108,7 @@ $flop setPlacementStatus PLACED
 set inputs [dict create \
   data_valid    [rev2_register u_regs.data_valid] \
   data_write    [rev2_register u_regs.data_write] \
-  response_data [rev2_register {u_regs.response[0]}] \
+  response_data_n [rev2_register {u_regs.response[0]}] \
   hwdata_clear  [rev2_input {ahb_hwdata[8]}] \
   credit_stall  $flag_net \
   framing       [rev2_register u_ingest.framing] \

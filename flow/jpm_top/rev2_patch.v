@@ -10,7 +10,7 @@ module jpm_top_rev2_patch (
   // Register file
   input  wire       data_valid,
   input  wire       data_write,
-  input  wire       response_data,
+  input  wire       response_data_n,
   input  wire [9:0] data_addr,
   input  wire       hwdata_clear,
   input  wire       credit_stall,
@@ -46,7 +46,9 @@ module jpm_top_rev2_patch (
   // Sticky flag, set before clear
   wire clear;
 
-  assign clear             = data_valid & data_write & response_data & (data_addr == 10'h003) & hwdata_clear;
+  // The data response's one-hot bit resets to 1, so synthesis keeps its
+  // inverse in a flop that resets to 0
+  assign clear             = data_valid & data_write & ~response_data_n & (data_addr == 10'h003) & hwdata_clear;
   assign credit_stall_next = credit_wait | (credit_stall & ~clear);
 
   // Read data: STATUS bit 8, and ID 0x4A504D02 in place of 0x4A504D01
