@@ -82,7 +82,7 @@ define rev2_eco
 	$(call eco_orfs,$(1),do-6_report,rev2)
 	cp $(call rev2_results,$(1))/6_1_fill.sdc $(call rev2_results,$(1))/6_final.sdc
 	$(call eco_orfs,$(1),do-gds,rev2)
-	grep -E 'FLW-09(7|8)[0-9]' $(call rev2_logs,$(1))/rev2_eco.log
+	grep -E 'FLW-(098[0-9]|10[0-2][0-9])' $(call rev2_logs,$(1))/rev2_eco.log
 endef
 
 .PHONY: rev2_bank_eco rev2_top_eco

@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 proc rev2_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
-    utl::error FLW 970 "no instance $name"
+    utl::error FLW 1010 "no instance $name"
   }
   return $inst
 }
@@ -23,7 +23,7 @@ proc rev2_inst {name} {
 proc rev2_pin_net {inst pin} {
   set net [[$inst findITerm $pin] getNet]
   if {$net eq "NULL"} {
-    utl::error FLW 971 "[$inst getName]/$pin is not connected"
+    utl::error FLW 1011 "[$inst getName]/$pin is not connected"
   }
   return $net
 }
@@ -39,7 +39,7 @@ proc rev2_register {name} {
     }
   }
   if {[llength $matches] != 1} {
-    utl::error FLW 972 "register $name matches [llength $matches] instances"
+    utl::error FLW 1012 "register $name matches [llength $matches] instances"
   }
   return [rev2_pin_net [rev2_inst [lindex $matches 0]] Q]
 }
@@ -50,7 +50,7 @@ proc rev2_input {port} {
   set loads [$net getITerms]
   set buffer [[lindex $loads 0] getInst]
   if {[llength $loads] != 1 || ![string match "sg13g2_buf_*" [[$buffer getMaster] getName]]} {
-    utl::error FLW 973 "input $port has no port buffer"
+    utl::error FLW 1013 "input $port has no port buffer"
   }
   return [rev2_pin_net $buffer X]
 }
@@ -65,7 +65,7 @@ proc rev2_output_buffer {port} {
     }
   }
   if {[llength $drivers] != 1 || ![string match "sg13g2_buf_*" [[[lindex $drivers 0] getMaster] getName]]} {
-    utl::error FLW 974 "output $port has no port buffer"
+    utl::error FLW 1014 "output $port has no port buffer"
   }
   return [lindex $drivers 0]
 }
@@ -82,7 +82,7 @@ set neighbour      [rev2_inst $neighbour_name]
 # The flop takes the register's name from release 1.1's synthesis
 set synthesis [open $::env(REV2_SYNTH)]
 if {![regexp {u_regs\.credit_stall_sticky\$[A-Za-z0-9_]*} [read $synthesis] flop_name]} {
-  utl::error FLW 976 "no register u_regs.credit_stall_sticky in $::env(REV2_SYNTH)"
+  utl::error FLW 1016 "no register u_regs.credit_stall_sticky in $::env(REV2_SYNTH)"
 }
 close $synthesis
 set flop [odb::dbInst_create $block [$db findMaster [[$neighbour getMaster] getName]] $flop_name]
@@ -138,4 +138,4 @@ foreach {index buffer} $read_buffers {
 }
 patch_place $created
 
-utl::info FLW 975 "release 1.1 patch: [llength $created] cells and register [$flop getName] after [$neighbour getName] on its chain"
+utl::info FLW 1015 "release 1.1 patch: [llength $created] cells and register [$flop getName] after [$neighbour getName] on its chain"

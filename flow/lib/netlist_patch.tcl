@@ -17,7 +17,7 @@ proc patch_build {prefix inputs} {
     lassign $port name direction bit
     if {$direction eq "input"} {
       if {![dict exists $inputs $name]} {
-        utl::error FLW 960 "patch input $name has no net"
+        utl::error FLW 1000 "patch input $name has no net"
       }
       dict set nets $bit [dict get $inputs $name]
     } else {
@@ -27,7 +27,7 @@ proc patch_build {prefix inputs} {
     }
   }
   if {[dict size $inputs] != [llength $::patch_ports] - [dict size $outputs]} {
-    utl::error FLW 961 "patch inputs given for ports that the patch does not have"
+    utl::error FLW 1001 "patch inputs given for ports that the patch does not have"
   }
 
   # Cells
@@ -36,7 +36,7 @@ proc patch_build {prefix inputs} {
     lassign $cell master_name pins
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
-      utl::error FLW 962 "patch cell $master_name not in the libraries"
+      utl::error FLW 1002 "patch cell $master_name not in the libraries"
     }
     set inst [odb::dbInst_create $block $master "${prefix}_[llength $created]"]
     foreach {pin bit} $pins {
@@ -95,6 +95,6 @@ proc patch_place {insts} {
     set pending $unplaced
   }
   if {[llength $pending] > 0} {
-    utl::error FLW 963 "[llength $pending] patch cells have no placed neighbour"
+    utl::error FLW 1003 "[llength $pending] patch cells have no placed neighbour"
   }
 }

@@ -9,6 +9,8 @@ source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
 # Procedures
 # ======================================================================
 
+# These follow eco.tcl's, which stays as it built release 1.0
+
 proc rev2_ns {seconds} {
   return [format "%.3f" [expr {$seconds * 1e9}]]
 }
@@ -16,11 +18,11 @@ proc rev2_ns {seconds} {
 proc rev2_timing {stage} {
   foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
-    utl::info FLW 980 [format "%-6s %-4s setup wns %7s tns %8s  hold wns %7s tns %8s" $stage $corner \
+    utl::info FLW 1020 [format "%-6s %-4s setup wns %7s tns %8s  hold wns %7s tns %8s" $stage $corner \
       [rev2_ns [sta::worst_slack_scene $scene max]] [rev2_ns [sta::total_negative_slack_scene_cmd $scene max]] \
       [rev2_ns [sta::worst_slack_scene $scene min]] [rev2_ns [sta::total_negative_slack_scene_cmd $scene min]]]
   }
-  utl::info FLW 981 [format "%-6s endpoints over setup %d hold %d, pins over slew %d capacitance %d" $stage \
+  utl::info FLW 1021 [format "%-6s endpoints over setup %d hold %d, pins over slew %d capacitance %d" $stage \
     [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
@@ -138,9 +140,9 @@ foreach inst [$block getInsts] {
   }
 }
 set removed [expr {[dict size $cells_before] + [tcl::mathop::+ 0 {*}[dict values $added]] - [llength [$block getInsts]]}]
-utl::info FLW 982 "[tcl::mathop::+ 0 {*}[dict values $added]] cells added, $removed removed"
+utl::info FLW 1022 "[tcl::mathop::+ 0 {*}[dict values $added]] cells added, $removed removed"
 dict for {master count} $added {
-  utl::info FLW 982 "  $count x $master"
+  utl::info FLW 1022 "  $count x $master"
 }
 
 # ======================================================================
@@ -155,7 +157,7 @@ foreach name $touched {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 983 "[llength $touched] nets to route"
+utl::info FLW 1023 "[llength $touched] nets to route"
 
 global_route -end_incremental
 global_connect
@@ -179,7 +181,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
 set markers [regexp -all -line {^violation type} [read $report]]
 close $report
-utl::info FLW 984 "$markers router markers after the reroute"
+utl::info FLW 1024 "$markers router markers after the reroute"
 
 # ======================================================================
 # Fill and result
