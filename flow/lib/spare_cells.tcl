@@ -234,6 +234,7 @@ foreach inst [$block getInsts] {
 
 # Inputs, size in cells and sites, and the widest cell of one group
 set inputs 0
+set widest_inputs 0
 set group_size 0
 set group_sites 0
 set flop_sites 0
@@ -243,11 +244,14 @@ foreach {kind master_name count} $group_cells {
   if {$master eq "NULL"} {
     utl::error FLW 984 "spare cells: no master $master_name"
   }
+  set pins 0
   foreach mterm [$master getMTerms] {
     if {[$mterm getIoType] eq "INPUT"} {
       incr inputs $count
+      incr pins
     }
   }
+  set widest_inputs [expr {max($widest_inputs, $pins)}]
   set width [expr {[$master getWidth] / [[$master getSite] getWidth]}]
   incr group_size $count
   incr group_sites [expr {$count * $width}]
@@ -256,7 +260,11 @@ foreach {kind master_name count} $group_cells {
     set flop_sites $width
   }
 }
-set ties_per_group [expr {($inputs + $tie_fanout - 1) / $tie_fanout}]
+# No two inputs of one cell share a tie. Where they did, the router
+# joined one to the other through the cell's own pin shape, and the
+# extraction left it off the net's RC tree (three bank tie nets read as
+# partially extracted at sign-off).
+set ties_per_group [expr {max(($inputs + $tie_fanout - 1) / $tie_fanout, $widest_inputs)}]
 incr group_size $ties_per_group
 incr group_sites [expr {$ties_per_group * [$tie_master getWidth] / [[$tie_master getSite] getWidth]}]
 set groups [expr {max(1, round($cells * $percent / 100.0 / $group_size))}]
@@ -502,9 +510,14 @@ foreach entry [lsort -integer -index 0 $chosen] {
   # Every input is held low, the flops' RESET_B and CLK too. The flops
   # then hold a known 0 from power-up without a clock edge, so gate
   # simulation shows no unknown and equivalence sees a constant.
+  # A cell's pins come together in the sorted list, so dealing the
+  # loads out in turn gives each of them a tie of its own
   set loads [lsort -integer -index 1 [lsort -integer -index 0 $loads]]
   for {set number 0} {$number < $ties_per_group} {incr number} {
-    set chunk [lrange $loads [expr {$number * $tie_fanout}] [expr {($number + 1) * $tie_fanout - 1}]]
+    set chunk {}
+    for {set index $number} {$index < [llength $loads]} {incr index $ties_per_group} {
+      lappend chunk [lindex $loads $index]
+    }
     set sum_x 0
     set sum_y 0
     foreach load $chunk {
