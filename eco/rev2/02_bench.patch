@@ -1,6 +1,6 @@
 diff -ruN a/model/jpm_ref.py b/model/jpm_ref.py
---- a/model/jpm_ref.py	2026-12-23 00:17:37.966480267 +0000
-+++ b/model/jpm_ref.py	2026-12-23 00:33:33.967532544 +0000
+--- a/model/jpm_ref.py	2026-12-23 00:51:59.290917270 +0000
++++ b/model/jpm_ref.py	2026-12-23 00:51:59.310057072 +0000
 @@ -309,20 +309,21 @@
  REG_BIST_RESULT  = 0x01C
  REG_SWEEP_CYCLES = 0x020
@@ -92,8 +92,8 @@ diff -ruN a/model/jpm_ref.py b/model/jpm_ref.py
  
      def fabric_reset_release(self) -> None:
 diff -ruN a/model/test_jpm_ref.py b/model/test_jpm_ref.py
---- a/model/test_jpm_ref.py	2026-12-23 00:17:37.966772404 +0000
-+++ b/model/test_jpm_ref.py	2026-12-23 00:20:27.632647230 +0000
+--- a/model/test_jpm_ref.py	2026-12-23 00:51:59.291264811 +0000
++++ b/model/test_jpm_ref.py	2026-12-23 00:51:59.310518877 +0000
 @@ -668,7 +668,7 @@
          self.assertEqual(self.send(index(0, 100), 100), 0)
          self.settle()
@@ -207,9 +207,23 @@ diff -ruN a/model/test_jpm_ref.py b/model/test_jpm_ref.py
          self.assertTrue(model.send_beat(0, 0, False))
  
      def test_first_access_after_core_reset(self):
+diff -ruN a/tb/jpm_tb.sv b/tb/jpm_tb.sv
+--- a/tb/jpm_tb.sv	2026-12-23 00:51:59.288719634 +0000
++++ b/tb/jpm_tb.sv	2026-12-23 00:56:21.256385069 +0000
+@@ -158,6 +158,10 @@
+   always @(posedge bus.test_clk)
+     copy_fabric_outputs();
+ 
++  // TREADY in the middle of the cycle, which the next edge samples
++  always @(negedge bus.fabric_clk)
++    bus.s_axis_tready_now = tready;
++
+   // ===================================================================
+   // Checks inside the design
+   // ===================================================================
 diff -ruN a/tb/jpm_tb_env.sv b/tb/jpm_tb_env.sv
---- a/tb/jpm_tb_env.sv	2026-12-23 00:17:37.966158785 +0000
-+++ b/tb/jpm_tb_env.sv	2026-12-23 00:24:22.745358413 +0000
+--- a/tb/jpm_tb_env.sv	2026-12-23 00:51:59.288798602 +0000
++++ b/tb/jpm_tb_env.sv	2026-12-23 00:56:21.252534869 +0000
 @@ -20,17 +20,18 @@
    localparam logic [11:0] REG_BIST_RESULT  = 12'h01C;
    localparam logic [11:0] REG_SWEEP_CYCLES = 12'h020;
@@ -334,7 +348,15 @@ diff -ruN a/tb/jpm_tb_env.sv b/tb/jpm_tb_env.sv
      // Stream master
      // ===================================================================
  
-@@ -651,6 +734,8 @@
+@@ -638,6 +721,7 @@
+     int      stream_pause_left = 0;
+     bit      stream_paused     = 1'b0;
+     bit      stream_taken      = 1'b0;
++    bit      first_beat_gated  = 1'b0;
+ 
+     task stream_master();
+       forever begin
+@@ -651,6 +735,8 @@
      endtask
  
      function void stream_sample();
@@ -343,7 +365,16 @@ diff -ruN a/tb/jpm_tb_env.sv b/tb/jpm_tb_env.sv
        stream_taken = bus.s_axis_tvalid && bus.s_axis_tready;
        if (stream_taken) begin
          ingest_accept(bus.s_axis_tdata, bus.s_axis_tdest, bus.s_axis_tlast, $realtime);
-@@ -852,6 +937,7 @@
+@@ -694,6 +780,8 @@
+         stream_pause_left--;
+         return;
+       end
++      if (first_beat_gated && stream_beat == 0 && !bus.s_axis_tready_now)
++        return;
+       if (random_below(100) < int'(stream_packet.gap_percent))
+         return;
+       bus.s_axis_tvalid = 1'b1;
+@@ -852,6 +940,7 @@
            transfer_rdata[ahb_data]     = bus.ahb_hrdata;
            transfer_error[ahb_data]     = response;
            transfer_done_time[ahb_data] = $realtime;
@@ -351,7 +382,7 @@ diff -ruN a/tb/jpm_tb_env.sv b/tb/jpm_tb_env.sv
            ahb_data = -1;
          end else if (!response) begin
            // A COMMAND write may take exactly one wait state before its
-@@ -880,6 +966,17 @@
+@@ -880,6 +969,17 @@
        ahb_done = ahb_data < 0 && ahb_next >= transfer_count;
      endfunction
  
@@ -369,7 +400,7 @@ diff -ruN a/tb/jpm_tb_env.sv b/tb/jpm_tb_env.sv
      // Runs the claimed transfers back to back: each address phase goes out
      // in the data phase of the one before, as a pipelined master does.
      task ahb_run();
-@@ -1206,6 +1303,7 @@
+@@ -1206,6 +1306,7 @@
        bus.core_rst_n = 1'b1;
        -> bus.inputs_written;
        pending_flush();
@@ -377,7 +408,7 @@ diff -ruN a/tb/jpm_tb_env.sv b/tb/jpm_tb_env.sv
        last_reset_mid_record = ingest_in_record;
        if (ingest_in_record) begin
          ingest_in_record = 1'b0;
-@@ -1247,6 +1345,8 @@
+@@ -1247,6 +1348,8 @@
        bus.fabric_rst_n = 1'b0;
        -> bus.inputs_written;
        pending_flush();
@@ -386,7 +417,7 @@ diff -ruN a/tb/jpm_tb_env.sv b/tb/jpm_tb_env.sv
        cut                 = ingest_in_record;
        ingest_in_record    = 1'b0;
        ingest_dropping     = 1'b0;
-@@ -1333,6 +1433,7 @@
+@@ -1333,6 +1436,7 @@
        real         idle_start;
        real         idle_end;
        int          cycles;
@@ -394,7 +425,7 @@ diff -ruN a/tb/jpm_tb_env.sv b/tb/jpm_tb_env.sv
  
        block_time = 12'd1032;
        block_step = 4'd3;
-@@ -1373,6 +1474,13 @@
+@@ -1373,6 +1477,13 @@
  
        // The corrected records are all in place
        sweep_run();
@@ -408,7 +439,7 @@ diff -ruN a/tb/jpm_tb_env.sv b/tb/jpm_tb_env.sv
      endtask
  
      // ===================================================================
-@@ -1624,7 +1732,9 @@
+@@ -1624,7 +1735,9 @@
        load_bank_range(0, 128, 12'd2048, 0);
        expect_known = 4 * 128;
  
@@ -419,7 +450,7 @@ diff -ruN a/tb/jpm_tb_env.sv b/tb/jpm_tb_env.sv
        send_packet(particle_index(3, 400), random_record(12'd2048), 3, 2, 0, NO_BEAT, 0);
        stream_wait(200);
  
-@@ -1639,8 +1749,8 @@
+@@ -1639,8 +1752,8 @@
          fail("the core reset did not land in the middle of a record");
        wait_core_side(40);
        read_status(status);
@@ -430,7 +461,7 @@ diff -ruN a/tb/jpm_tb_env.sv b/tb/jpm_tb_env.sv
        ahb_expect(REG_BLOCK_TIME, 32'd2048, "BLOCK_TIME after a core reset");
        ahb_expect(REG_BLOCK_STEP, 32'd4, "BLOCK_STEP after a core reset");
        stream_wait(4000);
-@@ -1776,6 +1886,7 @@
+@@ -1776,6 +1889,7 @@
        set_block(12'd1536, 4'd9);
        load_bank_range(0, 128, 12'd1536, 0);
        expect_known = 4 * 128;
@@ -438,7 +469,7 @@ diff -ruN a/tb/jpm_tb_env.sv b/tb/jpm_tb_env.sv
  
        // Mid-record. The first access after the release is a write, and
        // the first beat is the start of a resend.
-@@ -1799,7 +1910,7 @@
+@@ -1799,7 +1913,7 @@
          fail($sformatf("the write in the first cycle after the fabric reset was lost: BLOCK_TIME reads %h", transfer_rdata[1]));
        if (transfer_rdata[2] != ID_VALUE)
          fail($sformatf("ID reads %h right after the fabric reset", transfer_rdata[2]));
@@ -447,7 +478,7 @@ diff -ruN a/tb/jpm_tb_env.sv b/tb/jpm_tb_env.sv
          fail($sformatf("after a fabric reset STATUS is %h, BLOCK_STEP %h, DUE_COUNT %h; sticky bits and registers must clear",
                         transfer_rdata[3], transfer_rdata[4], transfer_rdata[5]));
        stream_wait(6000);
-@@ -2056,6 +2167,8 @@
+@@ -2056,6 +2170,8 @@
        // Then a sweep start behind a full crossing
        expect_known = 12;
        command_into_full_crossing();
@@ -456,7 +487,7 @@ diff -ruN a/tb/jpm_tb_env.sv b/tb/jpm_tb_env.sv
      endtask
  
      // ===================================================================
-@@ -2176,6 +2289,14 @@
+@@ -2176,6 +2292,14 @@
        lane_periodic(3, 9, 8, 0);
        sweep_wait(6000, 1'b1);
        lanes_always_ready();
@@ -471,13 +502,15 @@ diff -ruN a/tb/jpm_tb_env.sv b/tb/jpm_tb_env.sv
      endtask
  
      // ===================================================================
-@@ -2356,6 +2477,152 @@
+@@ -2356,6 +2480,300 @@
        wait_written(4000);
        expect_known = address + 4 * 60;
        sweep_run();
 +
-+      // Credits: held with credits free, then run out with clears
++      // Credits: held with credits free, the exact cycle of a credit wait,
++      // then run out with clears
 +      credit_free_hold();
++      credit_exact_cycle();
 +      credit_burst(0, 1'b1);
 +      sweep_run();
 +    endtask
@@ -555,6 +588,152 @@ diff -ruN a/tb/jpm_tb_env.sv b/tb/jpm_tb_env.sv
 +      wait_written(8000);
 +    endtask
 +
++    // The burst of credit_burst again, with each first beat offered only
++    // in a cycle where TREADY is already high, so that the stream never
++    // waits between records and the bit has no cycle in which to set.
++    // TREADY does not depend on TVALID, so this master cannot lock the
++    // port. The core clock stops once the stream has been held, has taken
++    // one record and is held again, as a returned credit lets it. No
++    // release can then cross, and a first beat offered next is held with
++    // the credits spent. The bit must set at the edge that ends that first
++    // cycle: the STATUS read whose data phase is that cycle reads 0, and
++    // the one whose address phase is that cycle reads 1. Were the stream
++    // held by a buffer slot or the crossing instead, the bit would stay 0
++    // and the check would fail, never pass.
++    task credit_exact_cycle();
++      logic [31:0] status;
++      real         nominal_period;
++      real         hold_time;
++      real         last_zero;
++      real         first_one;
++      real         tready_high;
++      int          mark_allocations;
++      longint      mark_edges;
++      longint      mark_beats;
++      int          stage;
++      int          quiet;
++      int          cycles;
++      bit          held;
++      bit          was_held;
++      bit          expected;
++
++      wait_written(4000);
++      ahb_write_ok(REG_STATUS_CLEAR, 32'h100);
++      read_status(status);
++      if (status[CREDIT_STALL])
++        fail($sformatf("CREDIT_STALL still set after its clear with the stream idle (STATUS %h)", status));
++
++      // Climb with no wait between records
++      nominal_period   = bus.core_period;
++      bus.core_period  = 60.0;
++      first_beat_gated = 1'b1;
++      queue_bank_range(0, 64, reg_block_time, 0);
++      stage            = 0;
++      mark_allocations = 0;
++      was_held         = 1'b0;
++      cycles           = 0;
++      while (stage < 2 && cycles < 8000) begin
++        @(negedge bus.fabric_clk);
++        #2;
++        cycles++;
++        held = stream_active && stream_beat == 0 && !bus.s_axis_tvalid && !bus.s_axis_tready_now;
++        if (held && !was_held && credit_taken >= SB_DEPTH) begin
++          if (stage == 1 && allocations == mark_allocations + 1) begin
++            stage = 2;
++          end else begin
++            stage            = 1;
++            mark_allocations = allocations;
++          end
++        end
++        was_held = held;
++      end
++      if (stage < 2)
++        fail($sformatf("exact credit cycle: the stream never took one record between two holds with %0d first beats taken", SB_DEPTH));
++
++      // Core clock stopped for 10 us
++      bus.core_period = 20000.0;
++      quiet           = 0;
++      mark_edges      = core_edges;
++      while (quiet < 8 && cycles < 9000) begin
++        @(negedge bus.fabric_clk);
++        #2;
++        cycles++;
++        held = stream_active && stream_beat == 0 && !bus.s_axis_tvalid && !bus.s_axis_tready_now;
++        if (core_edges != mark_edges || !held) begin
++          quiet      = 0;
++          mark_edges = core_edges;
++        end else begin
++          quiet++;
++        end
++      end
++      if (quiet < 8)
++        fail("exact credit cycle: the stream was not held with the core clock stopped");
++
++      // First beat among STATUS reads
++      tready_log_time.delete();
++      tready_log_value.delete();
++      tready_log_on     = 1'b1;
++      mark_beats        = beats_accepted;
++      credit_burst_hold = -1.0;
++      fork
++        begin
++          ahb_claim();
++          for (int transfer = 0; transfer < MAX_TRANSFERS; transfer++)
++            transfer_add(1'b0, REG_STATUS, '0);
++          ahb_run();
++        end
++        begin
++          fabric_cycles(3);
++          first_beat_gated = 1'b0;
++        end
++      join
++      tready_log_on = 1'b0;
++      hold_time     = credit_burst_hold;
++
++      // Reads around the held cycle
++      last_zero = -1.0;
++      first_one = -1.0;
++      if (hold_time < 0.0)
++        fail($sformatf("exact credit cycle: the first beat offered with the core clock stopped was not held with %0d first beats taken", SB_DEPTH));
++      for (int transfer = 0; transfer < MAX_TRANSFERS && hold_time >= 0.0; transfer++) begin
++        expected = transfer_address_time[transfer] > hold_time - 0.5;
++        if (transfer_rdata[transfer][CREDIT_STALL] !== expected)
++          fail($sformatf("exact credit cycle: STATUS read with its address phase sampled at %0.1f ns reads %h, but the held cycle ends at %0.1f ns, so CREDIT_STALL must read %b",
++                         transfer_address_time[transfer], transfer_rdata[transfer], hold_time, expected));
++        if (!transfer_rdata[transfer][CREDIT_STALL])
++          last_zero = transfer_address_time[transfer];
++        else if (first_one < 0.0)
++          first_one = transfer_address_time[transfer];
++      end
++      if (hold_time >= 0.0 && (transfer_address_time[0] > hold_time - FABRIC_PERIOD + 0.5
++                               || transfer_address_time[MAX_TRANSFERS - 1] < hold_time - 0.5))
++        fail($sformatf("exact credit cycle: the STATUS reads from %0.1f to %0.1f ns do not cover the held cycle ending at %0.1f ns",
++                       transfer_address_time[0], transfer_address_time[MAX_TRANSFERS - 1], hold_time));
++
++      // Stop seen at the ports
++      if (core_edges != mark_edges)
++        fail("exact credit cycle: a core clock edge fell inside the check, so a release could have crossed");
++      if (beats_accepted != mark_beats)
++        fail("exact credit cycle: a beat was taken inside the check");
++      tready_high = -1.0;
++      for (int entry = 0; entry < tready_log_time.size(); entry++)
++        if (tready_log_value[entry] && tready_high < 0.0)
++          tready_high = tready_log_time[entry];
++      if (tready_high >= 0.0)
++        fail($sformatf("exact credit cycle: TREADY high at %0.1f ns inside the check", tready_high));
++      note($sformatf("exact credit cycle: held in the cycle ending at %0.1f ns, last STATUS read of 0 with its address phase at %0.1f ns, first read of 1 at %0.1f ns",
++                     hold_time, last_zero, first_one));
++
++      // Burst to its end
++      bus.core_period = 60.0;
++      stream_wait(20000);
++      bus.core_period = nominal_period;
++      wait_written(8000);
++      read_status(status);
++      if (!status[CREDIT_STALL])
++        fail($sformatf("CREDIT_STALL lost after the exact credit cycle (STATUS %h)", status));
++    endtask
++
 +    // The core clock at 1 us lets few items through the crossing, so the
 +    // stream is held with at most twelve records in flight. Whatever holds
 +    // TREADY low, the bit stays clear while credits are free.
@@ -624,7 +803,7 @@ diff -ruN a/tb/jpm_tb_env.sv b/tb/jpm_tb_env.sv
      endtask
  
      // ===================================================================
-@@ -3736,6 +4003,8 @@
+@@ -3736,6 +4154,8 @@
          default:           fail($sformatf("unknown test %s", test_name));
        endcase
        note($sformatf("%0d good and %0d void records accepted, %0d sweeps", good_records, void_records, sweep_number));
@@ -633,9 +812,20 @@ diff -ruN a/tb/jpm_tb_env.sv b/tb/jpm_tb_env.sv
        if (ahb_wait_states > 0)
          note($sformatf("%0d AHB wait states in all", ahb_wait_states));
        finish_run();
+diff -ruN a/tb/jpm_tb_if.sv b/tb/jpm_tb_if.sv
+--- a/tb/jpm_tb_if.sv	2026-12-23 00:51:59.288950697 +0000
++++ b/tb/jpm_tb_if.sv	2026-12-23 00:52:13.416429147 +0000
+@@ -49,6 +49,7 @@
+   logic         s_axis_tlast  = 1'b0;
+   logic         s_axis_tvalid = 1'b0;
+   logic         s_axis_tready;
++  logic         s_axis_tready_now;
+ 
+   // ===================================================================
+   // AHB-Lite
 diff -ruN a/tb/jpm_tb_internal.sv b/tb/jpm_tb_internal.sv
---- a/tb/jpm_tb_internal.sv	2026-12-23 00:17:37.966315478 +0000
-+++ b/tb/jpm_tb_internal.sv	2026-12-23 00:20:48.811969058 +0000
+--- a/tb/jpm_tb_internal.sv	2026-12-23 00:51:59.289003185 +0000
++++ b/tb/jpm_tb_internal.sv	2026-12-23 00:51:59.312179136 +0000
 @@ -105,6 +105,45 @@
    end
  
