@@ -54,8 +54,10 @@ ERROR response of a refused write, and it fails on any wait state. The
 stream master sends records of eight beats with optional idle cycles,
 and can end a packet early, send it past beat 8 without ``TLAST``, or
 pause inside it. It drives random values on ``s_axis_tdest`` after the
-first beat. Each lane's ready is always high, random, periodic or held
-low, and can be changed while a sweep runs.
+first beat. In release 1.1's bench it can also hold each first beat back
+until ``s_axis_tready`` is high (section 3.6). Each lane's ready is always
+high, random, periodic or held low, and can be changed while a sweep
+runs.
 
 Inputs change at the falling edge of their clock or 1 ns after it, and
 ``core_rst_n`` and the assertion of ``fabric_rst_n`` also between edges.
@@ -261,11 +263,14 @@ review.
      - R1, R11
    * - ``+test=buffers``, release 1.1
      - with the core clock at 1 us the stream is held with at most 12
-       records in flight, and ``CREDIT_STALL`` stays 0; then a credit
-       burst with a ``STATUS_CLEAR`` of bit 8 and a ``STATUS`` read back
-       to back throughout, where some read right after a clear must show
-       the bit (the set wins), and a clear once the stream is idle must
-       clear it
+       records in flight, and ``CREDIT_STALL`` stays 0; a credit burst
+       that never waits between records, then the core clock stopped
+       with the credits spent, where the bit must set at the edge that
+       ends the first cycle with ``s_axis_tvalid`` high and not before
+       (section 3.6); then a credit burst with a ``STATUS_CLEAR`` of bit
+       8 and a ``STATUS`` read back to back throughout, where some read
+       right after a clear must show the bit (the set wins), and a clear
+       once the stream is idle must clear it
      - sections 7.3 and 9 of the interface specification
    * - ``+test=overdue``
      - all records last updated before the time wrap to block time 0,
@@ -541,7 +546,8 @@ the table below.
 For release 1.1 the same target runs on the patched copy with
 ``BENCH_INTERNAL_SOURCE=build/eco/rev2``, which takes the RTL and bench
 files from that folder. ``buffers`` and ``stalls`` are added to its runs
-there, since the credit burst with clears is in ``buffers``.
+there, since the credit burst with clears and the exact-cycle run are
+in ``buffers``.
 
 3.6 Scoreboard credits (release 1.1)
 ------------------------------------
@@ -555,27 +561,54 @@ though, than first beats taken since a ``STATUS`` read last showed
 ``WB_EMPTY`` or a reset flushed the path. The bench counts them, and
 judges every ``STATUS`` read by that bound (section 2).
 
-The count cannot reach 96 with no release crossing. The first buffer
-goes to the core side after its first record, since the other one is
-back and empty, and the other then takes at most 64. Allocations also
-leave the crossing only on core edges, and a core side that runs drains
-and releases. A run with the core clock slowed until no release crosses
-is therefore held by the buffer slots or the crossing, at 65 records or
-fewer. The credit burst instead slows the core clock to 60 ns and sends
-256 records at full rate. The drain reads one 32-bit word per core
-cycle, so a record takes at least 480 ns to write against 160 ns to
-arrive, and the crossing keeps up. The stream is first held either
-because the credits have run out, or because a full buffer has gone to
-the core side while the other one drains. In the second case the next
-48 records into the other buffer use up the credits before it is full.
-The bit must therefore read 1 once the burst has ended.
+The count cannot be brought to 96 at a value that the ports show. Every
+record sends two items through the crossing to the core side, and with
+the core clock stopped the crossing holds the stream after four records.
+Each core edge that moves an item on also lets the drain read one word
+of the buffer that the core side holds, so a record is released about
+every nine core cycles while the last credits are taken. One record and
+then 64 into the other buffer, with the core clock slow enough that the
+first buffer stays on the core side, is held by the crossing after four
+records and never fills the second buffer. The credit burst therefore
+slows the core clock to 60 ns and sends 256 records at full rate. The
+drain reads one 32-bit word per core cycle, so a record takes at least
+480 ns to write against 160 ns to arrive, and the crossing keeps up.
+The stream is first held either because the credits have run out, or
+because a full buffer has gone to the core side while the other one
+drains. In the second case the next 48 records into the other buffer
+use up the credits before it is full. The bit must therefore read 1
+once the burst has ended.
 
-On the patched RTL, in each burst without clears the first cycle that
-held the stream with 96 first beats taken and the first ``STATUS`` read
-that showed the bit fall on the same edge (in ``reset_core`` at
-104,133.7 ns). The ports cannot show that the credits ran out in that
-cycle rather than later, so the cycle itself is checked only by the
-internal check of section 3.5, on every ``STATUS`` read.
+The exact cycle is checked at the ports in ``+test=buffers`` by
+stopping the core clock once the credits are spent, so that the count
+stays where it is during the check. The burst is sent again at 60 ns,
+but the stream master offers each first beat only in a cycle where
+``s_axis_tready`` is already high. The stream then never waits between
+records, no cycle meets the condition and the bit must stay 0. This
+master cannot lock the port, because ``s_axis_tready`` does not depend
+on ``s_axis_tvalid``. Once 96 first beats have been taken and the stream
+has been held, has taken exactly one record and is held again, as one
+returned credit lets it, the core clock period is set to 20 us. When the
+stream has been held for eight fabric cycles with no core edge, no
+release can cross. A first beat is then offered while eight ``STATUS``
+reads run back to back. The read whose data phase is the first cycle
+with ``s_axis_tvalid`` high must read 0, and the read whose address
+phase is that cycle must read 1, as must every later read. From the
+stop to the last read the run also checks at the ports what it relies
+on: no core edge, no beat taken and ``s_axis_tready`` low throughout.
+The core clock then runs at 60 ns until the burst ends, and the bit must
+still read 1.
+
+The ports cannot show that the credits, and not a buffer slot or the
+crossing, hold the stream at the stop. Had either held it with a credit
+free, the bit would stay 0 and the check would fail, so a wrong cause
+can make the run miss but never pass. On the patched RTL the stream is
+held in the cycle that ends at 125,493.7 ns. The read with its address
+phase at 125,473.7 ns reads 0, and the read with its address phase at
+125,493.7 ns reads 1. The internal check of section 3.5 adds the exact
+cycle on every ``STATUS`` read of its runs, clears included, from the
+ingest's own framing flag and credit count, and it passes on
+``buffers``.
 
 A credit wait in the burst lasts at least the 480 ns between two
 releases, less one record. The clears written back to back with
@@ -679,12 +712,14 @@ were seen.
      - the judgement of section 2 in eight runs, the hold with credits
        free in ``buffers``
    * - bit set without the credit term
-     - the judgement in all twelve runs, the end check of ``stalls``
+     - the judgement in all twelve runs, the end check of ``stalls``,
+       the exact-cycle run in ``buffers``
    * - bit set without the framing term
      - the judgement in ``buffers``, ``status``, ``reset_core`` and
        ``reset_fabric``, the internal check
    * - bit set one cycle after the wait
-     - the judgement after a clear in ``buffers``, the internal check
+     - the exact-cycle run and the judgement after a clear in
+       ``buffers``, the internal check
    * - clear wins over a set in the same cycle
      - ``buffers``, where no read after a clear shows the bit
    * - bit not sticky
