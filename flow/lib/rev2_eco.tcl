@@ -104,21 +104,75 @@ foreach script $::env(REV2_EDIT_TCL) {
 # ======================================================================
 
 # Every start cell is locked, so that legalization moves only new cells
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc rev2_legalize {block cells_before} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
+
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+rev2_legalize $block $cells_before
+
+# ======================================================================
+# Slew and capacitance of the new logic
+# ======================================================================
+
+# The patch joins registers up to 580 um apart, and its first build left
+# a NAND4 driving a 520 um net at 4.67 ns of slew against 2.51. Design
+# repair may size the patch's own cells and buffer the nets that they
+# drive: every start cell and spare, and every other net, is dont_touch
+# while it runs.
+set patch_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] && ![string match spare_* $name]} {
+    lappend patch_cells $inst
+  }
 }
-check_placement -verbose
+set free_nets {}
+foreach inst $patch_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      dict set free_nets [$net getName] 1
+    }
+  }
+}
+set held_insts {}
+set held_nets {}
+foreach inst [$block getInsts] {
+  if {$inst ni $patch_cells && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_insts $inst
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $free_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+
+est::set_parasitics_src placement
+repair_design
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+rev2_legalize $block $cells_before
 
 # Nets that are new or whose pins changed or moved. The estimator
 # crashes on them here (computeAverageCutResistance), so they are timed
