@@ -34,7 +34,11 @@ SCAN_LEVELS       ?= jpm_bank jpm_top
 # and floorplan checks count them apart.
 SPARE_PATTERN ?= spare_*
 
-CHECK_ENV = CHECK_THREADS=$(CHECK_THREADS) CHECK_TIMEOUT=$(CHECK_TIMEOUT)
+# Design file of the RTL and testbench that the checks run: release
+# 1.1's is designs/jpm_top_rev2.json, on the patched copy
+CHECK_DESIGN ?= design.json
+
+CHECK_ENV = CHECK_THREADS=$(CHECK_THREADS) CHECK_TIMEOUT=$(CHECK_TIMEOUT) CHECK_DESIGN=$(CHECK_DESIGN)
 SCAN_ENV  = $(CHECK_ENV) SCAN_BANK_DB=$(SCAN_BANK_DB) SCAN_TOP_DB=$(SCAN_TOP_DB) \
             SCAN_BANK_NETLIST="$(SCAN_BANK_NETLIST)" SCAN_TOP_NETLIST="$(SCAN_TOP_NETLIST)" \
             SCAN_LEVELS="$(SCAN_LEVELS)" SCAN_SPARE_PATTERN="$(SPARE_PATTERN)"

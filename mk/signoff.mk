@@ -15,7 +15,8 @@ BANK_FINAL      = build/flow/jpm_bank/results/ihp-sg13g2/jpm_bank/rev2
 TOP_FINAL       = build/flow/jpm_top/results/ihp-sg13g2/jpm_top/rev2
 REV2_VIEWS      = $(CURDIR)/build/flow/jpm_bank/views/rev2
 REV2_CHECK_ENV  = FINAL_BANK_DIR=$(BANK_FINAL) FINAL_TOP_DIR=$(TOP_FINAL) \
-                  FLAT_BANK_RESULTS=$(BANK_FINAL) FLAT_TOP_RESULTS=$(TOP_FINAL) EXPECTED_ID=4A504D02
+                  FLAT_BANK_RESULTS=$(BANK_FINAL) FLAT_TOP_RESULTS=$(TOP_FINAL) EXPECTED_ID=4A504D02 \
+                  CHECK_DESIGN=designs/jpm_top_rev2.json
 
 # Both levels' final netlists, for the simulations of the whole chip
 CHIP_NETLIST = $(TOP_FINAL)/6_final.v $(BANK_FINAL)/6_final.v

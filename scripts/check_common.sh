@@ -54,10 +54,14 @@ run_logged() {
 
 [ -n "${PDK_ROOT:-}" ] || check_fail "PDK_ROOT is not set"
 
-# RTL files of the top, in design.json's order
+# The design file whose RTL and testbench the checks run, release 1.0's
+# unless CHECK_DESIGN names release 1.1's
+CHECK_DESIGN=${CHECK_DESIGN:-design.json}
+
+# RTL files of the top, in the design file's order
 design_files() {
-  python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' \
-    || check_fail "design.json cannot be read"
+  python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$CHECK_DESIGN" \
+    || check_fail "$CHECK_DESIGN cannot be read"
 }
 
 # Behavioural models of the two macros, selected by FUNCTIONAL
@@ -153,8 +157,8 @@ netlist_cell_models() {
   echo "$dir/sg13g2_cells.v tests/models/sg13g2_slgcp_1.v"
 }
 
-# Testbench files of the sign-off run, in design.json's order
+# Testbench files of the sign-off run, in the design file's order
 bench_files() {
-  python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' \
-    || check_fail "design.json cannot be read"
+  python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$CHECK_DESIGN" \
+    || check_fail "$CHECK_DESIGN cannot be read"
 }
