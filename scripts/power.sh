@@ -182,9 +182,9 @@ fi
 
 # A SPEF of another netlist leaves most nets without parasitics
 for window in peak idle; do
-  read -r bare nets <<< "$(sed -n 's/^POWER parasitics unannotated \([0-9]*\) nets \([0-9]*\)$/\1 \2/p' "$OUT/$window.power.log")"
+  read -r bare spares nets <<< "$(sed -n 's/^POWER parasitics unannotated \([0-9]*\) spare \([0-9]*\) nets \([0-9]*\)$/\1 \2 \3/p' "$OUT/$window.power.log")"
   [ -n "${nets:-}" ] || check_fail "no parasitic annotation count in $OUT/$window.power.log"
-  echo "$window: $bare of $nets nets driven without parasitics"
+  echo "$window: $bare of $nets nets driven without parasitics, besides $spares open spare outputs"
   if [ -n "$TOP_SPEF" ] && [ $(( 100 * bare )) -gt "$nets" ]; then
     echo "$CHECK_NAME: $window: $bare of $nets nets have no parasitics, more than 1%"
     status=1

@@ -35,13 +35,31 @@ foreach bank $banks {
 }
 
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set parasitics [sta::redirect_string_end]
-puts $parasitics
 
-set unannotated_drivers 0
-regexp {Found ([0-9]+) unannotated drivers} $parasitics -> unannotated_drivers
-puts [format "POWER parasitics unannotated %d nets %d" $unannotated_drivers [llength [get_nets -hierarchical *]]]
+# Spare cells' outputs are open, so their nets have no wire. They are
+# counted apart from the drivers that should have parasitics.
+set spare_pattern [expr {[info exists ::env(SPARE_PATTERN)] ? $::env(SPARE_PATTERN) : "spare_*"}]
+set unannotated_drivers -1
+set spare_drivers 0
+set section none
+foreach line [split $parasitics "\n"] {
+  if {[regexp {^Found ([0-9]+) unannotated drivers} $line -> count]} {
+    set unannotated_drivers $count
+    set section unannotated
+  } elseif {[regexp {^Found [0-9]+ partially} $line]} {
+    set section partial
+  } elseif {$section eq "unannotated" && [string match "$spare_pattern" [lindex [split [string trim $line] /] end-1]]} {
+    incr spare_drivers
+  }
+}
+if {$unannotated_drivers < 0} {
+  puts "POWER parasitics report has no count of unannotated drivers"
+  exit 1
+}
+puts [format "POWER parasitics unannotated %d spare %d nets %d" [expr {$unannotated_drivers - $spare_drivers}] \
+  $spare_drivers [llength [get_nets -hierarchical *]]]
 
 # ======================================================================
 # Activity
