@@ -933,7 +933,8 @@ The check prints ``FIGURE power_peak_mw``, ``FIGURE power_idle_mw`` and
      - an unannotated pin would take a default activity
    * - no top SPEF given, or a SPEF that is named but missing
      - the figures would lack parasitics
-   * - more than 1% of the nets without parasitics, with a top SPEF given
+   * - more than 1% of the nets without parasitics, with a top SPEF given,
+       besides the open outputs of spare cells
      - a SPEF of another netlist
    * - the workload run does not pass, or a window check of section 8.1
        fails
@@ -970,9 +971,19 @@ the project's root.
      - ``u_bank2.u_sram1``, 17 and 1
    * - ``GATES_TIMEOUT``
      - 3,600 s for each step, in place of ``CHECK_TIMEOUT``
+   * - ``CHECK_DESIGN``
+     - ``design.json``, whose testbench the power check's workload run
+       takes. Release 1.1's checks take ``designs/jpm_top_rev2.json``.
+   * - ``SPARE_PATTERN``
+     - ``spare_*``, the spare cells whose open outputs are counted apart
 
 An empty ``POWER_TOP_SPEF`` runs the top without parasitics, and the
-check then fails. Scratch files go to ``build/checks/bist/`` and
+check then fails. Spare cells' outputs drive no wire, so their nets have
+no parasitics. On release 1.1's netlists 1,380 of them are counted apart
+from the 1,108 other drivers without parasitics (0.82% of 135,520 nets,
+as on release 1.0). With a spare pattern that matches nothing
+(``SPARE_PATTERN=none_*``) the check fails on 2,488 of 135,520 nets, as
+it must. Scratch files go to ``build/checks/bist/`` and
 ``build/checks/power/``, and a build is kept while the netlists, the
 bench and the script are unchanged.
 

@@ -401,3 +401,78 @@ test that covers it.
        onto a near leaf of their tree and moves each chain's end off a
        crossing's source.
      - ``signoff`` clocks and crossings on run 14
+
+5. Findings on the release 1.1 change
+=====================================
+
+Release 1.1 adds ``STATUS.CREDIT_STALL`` and the ID's revision 2 as a
+functional ECO on release 1.0's layout, with spare cells at both levels.
+The change and its ECO method were reviewed against the requirements,
+the released design and the sign-off tool's documentation before the
+work. The findings, their fixes and the test or run that covers each
+are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The host writes ``STATUS_CLEAR`` bit 8 while ``s_axis_tvalid``
+       waits for a credit. The bit reads 1 or 0 depending on which
+       request wins, and a test of the clear passes or fails on a guess.
+     - high
+     - The set wins, as for ``OVERDUE`` and ``VOID``. The case is a row
+       of the Dalkeith-JPM interface specification, section 9.
+     - testbench run test=buffers (clears during the credit waits and
+       after them)
+   * - E2
+     - The ingest frees a credit only once the release has crossed from
+       the core side, two to three fabric cycles after the bank write. A
+       testbench that counts credits from the bank write expects the bit
+       clear where the RTL sets it.
+     - high
+     - The bit is defined on the fabric side's own credit count with the
+       framing flag clear, and ``STATUS`` shows it from the next AHB
+       transfer (interface specification, section 7.3).
+     - testbench run test=buffers (the credits spent, then the core
+       clock stopped and a first beat offered among back-to-back
+       ``STATUS`` reads) and ``make bench_internal`` on release 1.1's
+       copy (every ``STATUS`` read against the ingest's own count)
+   * - E3
+     - A release 1.1 sign-off configuration that kept release 1.0's
+       design file would read ``rtl/``, so its rtl, bench, coverage,
+       mutants and gate simulation checks would fail on the new register
+       and ID.
+     - high
+     - Release 1.1 has its own design files, which name the patched
+       copy of the RTL and testbench, and make applies the patches
+       before every run of it, CI included.
+     - ``signoff`` jpm_top-rev2, with rtl and equiv passed (runs 18 and 19)
+   * - E4
+     - Spare scan flip-flops lie on no chain, and the top sees the
+       bank's four times. The scan and floorplan checks counted every
+       scan flip-flop against the chains and would fail.
+     - high
+     - Both checks leave out the spare name pattern (``spare_*``) and
+       report the spares apart. Each was seen to fail again on a
+       register off every chain and on a pattern that takes in chain
+       registers.
+     - ``make check_scan`` and the floorplan checks on release 1.1's
+       final netlists (runs 18 and 19); ``make check_scan_fault``,
+       ``bank_check_floorplan_fault`` and ``top_check_floorplan_fault``
+   * - E5
+     - The bank has +0.007 ns of setup at its ports and +0.019 ns of
+       hold. Spare groups and their tie nets on the rows of those paths
+       would add coupling and detours, and a frozen placement leaves no
+       legal repair.
+     - medium
+     - The bank's spare groups stay off the rows of every path within
+       50 ps of zero (36 rows on release 1.0's layout). A repair may
+       only resize a cell in place, and a cell that legalization would
+       move is a named exception.
+     - ``signoff`` jpm_bank-rev2 (runs 18 and 19)

@@ -532,6 +532,28 @@ decap.
      - 0 markers, 0 DRC
      - 456,496
      - ``16_reset_handshake.rst``
+   * - 17a
+     - bank
+     - release 1.0's RTL, release 1.1's bench
+     - ECO on run 16's final database: spare cells, sign-off
+     - +0.008 (sign-off)
+     - 0.000 (sign-off)
+     - +0.099 (fast +0.020)
+     - 0
+     - 0 markers, 0 DRC
+     - 377,473
+     - ``17_release11_eco.rst``
+   * - 17b
+     - top
+     - release 1.1 (``CREDIT_STALL``, ID revision 2)
+     - ECO on run 16's final database: patch, spare cells, sign-off
+     - +0.372 (sign-off)
+     - 0.000 (sign-off)
+     - +0.069 (fast +0.068)
+     - 0
+     - 0 markers, 0 DRC
+     - 463,998
+     - ``17_release11_eco.rst``
 
 Run 16a is the bank's current layout (``jpm_bank_route.png``, the same
 as runs 14b and 15a) and run 16b the top's (``jpm_top_route.png``). ``make bank_timing FLOW_STAGE=...
@@ -539,4 +561,7 @@ TIMING_CORNERS="slow fast"`` reads a stage of the bank, ``make
 bank_congestion FLOW_STAGE=5_1_grt`` draws its global route usage
 (``jpm_bank_grt_usage.png``), ``make bank_views FLOW_STAGE=6_final``
 writes the views from the routed bank, and ``make bank_eco`` and
-``make top_eco`` run the ECO stage on a routed level.
+``make top_eco`` run the ECO stage on a routed level. Runs 17a and 17b
+are release 1.1, release 1.0's layouts with the ECO of flow variant
+``rev2`` (``make rev2_bank_eco``, ``make rev2_top_eco``), whose spare
+cells ``spare_cells.rst`` lists.
