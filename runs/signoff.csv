@@ -18,6 +18,25 @@ jpm_bank,setup_slack_ns,0.006572
 jpm_bank,synth_cells,19431
 jpm_bank,timed_endpoints,16366
 jpm_bank,wire_length_um,1.42568e+06
+jpm_bank-rev2,bench_bist_cycles,5681
+jpm_bank-rev2,bench_chase_cycles,1559
+jpm_bank-rev2,bench_idle_end_ns,348734
+jpm_bank-rev2,bench_idle_start_ns,345734
+jpm_bank-rev2,bench_peak_end_ns,342409
+jpm_bank-rev2,bench_peak_start_ns,328854
+jpm_bank-rev2,bench_sweep_cycles,1560
+jpm_bank-rev2,cell_area_um2,377473
+jpm_bank-rev2,core_area_um2,1.2987e+06
+jpm_bank-rev2,die_area_um2,1.31821e+06
+jpm_bank-rev2,excepted_endpoints,0
+jpm_bank-rev2,exceptions,4
+jpm_bank-rev2,hold_slack_ns,0.019587
+jpm_bank-rev2,period_ns,8.695
+jpm_bank-rev2,power_mw,28.13
+jpm_bank-rev2,setup_slack_ns,0.007619
+jpm_bank-rev2,synth_cells,19431
+jpm_bank-rev2,timed_endpoints,16366
+jpm_bank-rev2,wire_length_um,1.43007e+06
 jpm_top,bench_bist_cycles,5681
 jpm_top,bench_chase_cycles,1559
 jpm_top,bench_idle_end_ns,348734
@@ -38,3 +57,23 @@ jpm_top,setup_slack_ns,0.372111
 jpm_top,synth_cells,20122
 jpm_top,timed_endpoints,22268
 jpm_top,wire_length_um,3.3303e+06
+jpm_top-rev2,bench_bist_cycles,5681
+jpm_top-rev2,bench_chase_cycles,1559
+jpm_top-rev2,bench_idle_end_ns,348734
+jpm_top-rev2,bench_idle_start_ns,345734
+jpm_top-rev2,bench_peak_end_ns,342409
+jpm_top-rev2,bench_peak_start_ns,328854
+jpm_top-rev2,bench_sweep_cycles,1560
+jpm_top-rev2,cell_area_um2,463998
+jpm_top-rev2,core_area_um2,6.92625e+06
+jpm_top-rev2,die_area_um2,7.1803e+06
+jpm_top-rev2,excepted_endpoints,854
+jpm_top-rev2,exceptions,11
+jpm_top-rev2,hold_slack_ns,0.050289
+jpm_top-rev2,max_delays_ns,31
+jpm_top-rev2,period_ns,8.695
+jpm_top-rev2,power_mw,136.646
+jpm_top-rev2,setup_slack_ns,0.372106
+jpm_top-rev2,synth_cells,20128
+jpm_top-rev2,timed_endpoints,22277
+jpm_top-rev2,wire_length_um,3.35103e+06
