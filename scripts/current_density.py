@@ -557,9 +557,15 @@ def judge(args: argparse.Namespace) -> int:
     status = report.get("checks", {}).get("ir", {}).get("status")
     if status not in ("pass", "fail", "open"):
         raise CheckFailure(f"the ir check of {report_path} did not run to its end (status {status})")
+    # An ECO's run also names its frozen start. The layout is the input
+    # whose contents equal the run's own copy of it, which ir read.
     databases = [name for name in report.get("inputs", {}) if name.endswith(".odb")]
+    copy = out / "layout" / "final.odb"
+    if len(databases) > 1 and copy.is_file():
+        copy_digest = hashlib.sha256(copy.read_bytes()).hexdigest()
+        databases = [name for name in databases if report["inputs"][name] == copy_digest]
     if len(databases) != 1:
-        raise CheckFailure(f"{report_path} names {len(databases)} databases among its inputs")
+        raise CheckFailure(f"{report_path} names {len(databases)} databases among its inputs that ir could have read")
     odb = pathlib.Path(args.root) / databases[0]
     if not odb.is_file():
         raise CheckFailure(f"database {odb} not found")
