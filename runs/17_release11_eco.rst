@@ -29,7 +29,7 @@ of the patch's own nets, and routes only the nets that changed.
 Faults found on the way
 =======================
 
-Four faults were found on the way, each on run 16's databases, and
+Five faults were found on the way, each on run 16's databases, and
 each fix is in the committed stage.
 
 .. list-table::
@@ -65,6 +65,12 @@ each fix is in the committed stage.
        0x4A504D01.
      - ``CHECK_DESIGN`` names the design file whose testbench the checks
        run, and ``make signoff`` gives release 1.1's.
+   * - ``check_current_density``, ``tap_currents`` and ``analyses``:
+       the run ``names 2 databases among its inputs``
+     - An ECO's sign-off run also names its frozen start, and these
+       scripts took the run's only database as its layout.
+     - They take the input whose contents equal the run's own copy of
+       the layout (``scripts/run_database.py``).
 
 
 Sign-off
@@ -157,6 +163,12 @@ The table below compares the main figures with release 1.0's (run 16).
    * - chain 2 (``scan_out[2]``)
      - 1,487 registers
      - 1,488 registers
+
+The structure check needed no entry for the spares. Their inputs are
+driven by tie cells and their open outputs are not among the items it
+judges, so it passes at both levels with the lists of release 1.0
+(top: 4 latches, 9 constant outputs and 26 unread inputs, each with its
+reason in ``signoff/jpm_top.common.toml``).
 
 Sign-off's draw of mutants on the patched RTL leaves the three
 survivors of release 1.0 (the read pointer synchronizer's bit 2 without

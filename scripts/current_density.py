@@ -8,7 +8,6 @@ from __future__ import annotations
 import argparse
 import collections
 import csv
-import hashlib
 import json
 import math
 import os
@@ -16,6 +15,8 @@ import pathlib
 import re
 import subprocess
 import sys
+
+from run_database import run_database
 
 CHECK_NAME    = "check_current_density"
 POWER_MARGIN  = 1.25
@@ -557,21 +558,7 @@ def judge(args: argparse.Namespace) -> int:
     status = report.get("checks", {}).get("ir", {}).get("status")
     if status not in ("pass", "fail", "open"):
         raise CheckFailure(f"the ir check of {report_path} did not run to its end (status {status})")
-    # An ECO's run also names its frozen start. The layout is the input
-    # whose contents equal the run's own copy of it, which ir read.
-    databases = [name for name in report.get("inputs", {}) if name.endswith(".odb")]
-    copy = out / "layout" / "final.odb"
-    if len(databases) > 1 and copy.is_file():
-        copy_digest = hashlib.sha256(copy.read_bytes()).hexdigest()
-        databases = [name for name in databases if report["inputs"][name] == copy_digest]
-    if len(databases) != 1:
-        raise CheckFailure(f"{report_path} names {len(databases)} databases among its inputs that ir could have read")
-    odb = pathlib.Path(args.root) / databases[0]
-    if not odb.is_file():
-        raise CheckFailure(f"database {odb} not found")
-    digest = hashlib.sha256(odb.read_bytes()).hexdigest()
-    if digest != report["inputs"][databases[0]]:
-        raise CheckFailure(f"{odb} has changed since the ir run")
+    odb = run_database(out, report, pathlib.Path(args.root), CheckFailure)
 
     limits = read_limits(pathlib.Path(args.lef))
     layout = read_layout(dump_layout(odb, pathlib.Path(args.work)))
@@ -582,7 +569,7 @@ def judge(args: argparse.Namespace) -> int:
     factor, basis, power_problems = power_basis(out, report, nets)
     problems.extend(power_problems)
 
-    print(f"{CHECK_NAME}: {args.level}: {report.get('name')} at {databases[0]}, ir files in {ir}")
+    print(f"{CHECK_NAME}: {args.level}: {report.get('name')} at {odb}, ir files in {ir}")
     for line in basis:
         print(f"  {line}")
     print(f"  limits from {args.lef}, as given there (the LEF states no temperature)")

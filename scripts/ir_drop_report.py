@@ -13,11 +13,12 @@ from __future__ import annotations
 
 import argparse
 import csv
-import hashlib
 import json
 import pathlib
 import re
 import sys
+
+from run_database import run_database
 
 NAME       = "ir_drop"
 WINDOW_NS  = 1.0
@@ -42,14 +43,7 @@ def read_run(run: pathlib.Path, root: pathlib.Path) -> dict:
         raise CheckFailure(f"the ir check of {report_path} did not run to its end (status {ir.get('status')})")
 
     # Database of the run
-    databases = [name for name in report.get("inputs", {}) if name.endswith(".odb")]
-    if len(databases) != 1:
-        raise CheckFailure(f"{report_path} names {len(databases)} databases among its inputs")
-    odb = root / databases[0]
-    if not odb.is_file():
-        raise CheckFailure(f"database {odb} not found")
-    if hashlib.sha256(odb.read_bytes()).hexdigest() != report["inputs"][databases[0]]:
-        raise CheckFailure(f"{odb} has changed since the sign-off run")
+    odb = run_database(run, report, root, CheckFailure)
 
     # Power window
     command = run / "activity" / "run.log.cmd"

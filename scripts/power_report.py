@@ -59,12 +59,13 @@ def window_power(path: pathlib.Path) -> dict:
         summed = sum(level[kind] for level in levels.values())
         if abs(summed - block[kind]) > TOLERANCE:
             raise CheckFailure(f"{path}: the levels' {kind} add up to {summed:.4f} mW, the block's to {block[kind]:.4f} mW")
-    parasitics = re.search(r"^POWER parasitics unannotated (\d+) nets (\d+)$", text, re.M)
+    parasitics = re.search(r"^POWER parasitics unannotated (\d+) spare (\d+) nets (\d+)$", text, re.M)
     annotation = re.search(r"^POWER annotation saif (\d+) unannotated (\d+)$", text, re.M)
     if not parasitics or not annotation:
         raise CheckFailure(f"{path} gives no annotation counts")
     return {"levels": levels, "block": block,
-            "bare_nets": int(parasitics.group(1)), "nets": int(parasitics.group(2)),
+            "bare_nets": int(parasitics.group(1)), "spare_nets": int(parasitics.group(2)),
+            "nets": int(parasitics.group(3)),
             "unannotated_pins": int(annotation.group(2))}
 
 
@@ -158,7 +159,7 @@ def main() -> int:
               f"{at_idle['cells'] + at_idle['macros']:>9.3f}")
     share = 100.0 * idle["block"]["cells"] / peak["block"]["cells"]
     print(f"  idle standard-cell power {share:.2f}% of peak (limit {args.idle_limit_pct:g}%)")
-    print(f"  {peak['bare_nets']} of {peak['nets']} nets without parasitics, "
+    print(f"  {peak['bare_nets']} of {peak['nets']} nets without parasitics besides {peak['spare_nets']} open spare outputs, "
           f"{peak['unannotated_pins'] + idle['unannotated_pins']} pins without activity")
 
     # Each level's own run

@@ -14,13 +14,14 @@ from __future__ import annotations
 
 import argparse
 import csv
-import hashlib
 import json
 import os
 import pathlib
 import re
 import subprocess
 import sys
+
+from run_database import run_database
 
 NAME        = "tap_currents"
 TOLERANCE   = 0.01
@@ -63,14 +64,7 @@ def sign_off_database(run: pathlib.Path, root: pathlib.Path) -> tuple[pathlib.Pa
     status = report.get("checks", {}).get("ir", {}).get("status")
     if status not in ("pass", "fail", "open"):
         raise CheckFailure(f"the ir check of {report_path} did not run to its end (status {status})")
-    databases = [name for name in report.get("inputs", {}) if name.endswith(".odb")]
-    if len(databases) != 1:
-        raise CheckFailure(f"{report_path} names {len(databases)} databases among its inputs")
-    odb = root / databases[0]
-    if not odb.is_file():
-        raise CheckFailure(f"database {odb} not found")
-    if hashlib.sha256(odb.read_bytes()).hexdigest() != report["inputs"][databases[0]]:
-        raise CheckFailure(f"{odb} has changed since the sign-off run")
+    odb = run_database(run, report, root, CheckFailure)
     return odb, report
 
 
