@@ -737,8 +737,8 @@ not closed against the later revision. The comparison fails when a
 session did not finish or lacks its revision or a figure. It was seen
 to fail with an empty Liberty folder and with a time-out of 20 s.
 
-On the final netlists and SPEF of run 16 (release 1.0) the two runs took
-261 s with four sessions at a time. The worst slacks are given below in
+On the final netlists and SPEF of run 17 (release 1.1) the two runs took
+276 s with four sessions at a time. The worst slacks are given below in
 ns.
 
 .. list-table::
@@ -758,40 +758,42 @@ ns.
      - 0.018
    * - shift
      - slow
-     - 3.432
-     - 3.415
-     - 0.064
+     - 3.442
+     - 3.424
+     - 0.074
      - 0.018
    * - mbist
      - slow
      - 0.019
      - -0.224
-     - 0.064
+     - 0.074
      - 0.018
    * - func
      - fast
      - 2.471
-     - 2.467
-     - 0.067
-     - 0.033
+     - 2.468
+     - 0.068
+     - 0.034
    * - shift
      - fast
-     - 4.382
-     - 4.371
+     - 4.385
+     - 4.374
      - 0.044
      - 0.001
    * - mbist
      - fast
      - 2.471
-     - 2.467
-     - 0.062
-     - 0.033
+     - 2.468
+     - 0.068
+     - 0.034
 
-The figures of revision 0.1.3 equal those of run 16's flat timing. With
+The figures of revision 0.1.3 equal those of run 17's flat timing. With
 revision 0.1.4 flat timing fails on setup at slow in func and mbist. The
-worst path lies in ``u_bank0``'s predictor, from
+worst path is the same in the predictor of every bank, from
 ``u_predictor.record_valid`` to ``u_predictor.u_datapath/s1_overdue``.
-Hold stays met, down to 0.001 ns in shift at fast. In run 13 the bank of
+Hold stays met, down to 0.001 ns in shift at fast. On the final
+netlists of run 16 (release 1.0) every figure was within 0.010 ns of
+these, with the same -0.224 ns of setup at slow. In run 13 the bank of
 run 12 alone gave its slowest predictor path (``s6_vel_sign`` to
 ``s7_vel_mantissa[7]``) -0.165 ns at slow with revision 0.1.4, against
 +0.085 ns with 0.1.3.
@@ -1463,7 +1465,8 @@ on the RTL and the BIST check on the final netlists of run 16. With
 ``EXPECTED_ID=4A504D02`` both fail on the same inputs (``ID reads
 4a504d01, not 4a504d02``). The latency check passes with that value on
 a copy of the RTL whose ``ID`` reads 0x4A504D02, made outside the
-repository.
+repository, and both checks pass with it on the final netlists of run 17
+(release 1.1).
 
 12. Floorplan and chains
 ========================
@@ -1489,8 +1492,8 @@ register is on a chain. The second is the database itself with
 and fails the rule that spares are off the chains.
 
 The table below gives the runs on the final databases of run 16
-(release 1.0), and on copies with spare cells tied off, made outside
-the repository. The copies hold three spare scan registers in the bank
+(release 1.0) and run 17 (release 1.1), and on copies with spare cells
+tied off, made outside the repository. The copies hold three spare scan registers in the bank
 and five in the top, and the top's copy holds one more register in
 chain 2 ahead of ``u_regs.bist_done``, which stands in for the
 ``CREDIT_STALL`` register of release 1.1. The scan check ran on netlists
@@ -1507,6 +1510,10 @@ made the same way.
      - chains of 1,221 and 1,221, no spare
      - segments of 329, 328, 266, 265, 297, 297, 303 and 302, no spare
      - pass
+   * - floorplan, run 17
+     - chains of 1,221 and 1,221, 44 spares
+     - segments of 329, 328, 267, 265, 297, 297, 303 and 302, 54 spares
+     - pass
    * - floorplan, with spares
      - chains of 1,221 and 1,221, 3 spares
      - chain 2 segment 267, the others unchanged, 5 spares
@@ -1514,6 +1521,11 @@ made the same way.
    * - scan, run 16
      - 1,221 and 1,221
      - 1,550, 1,549, 1,487, 1,486, 1,518, 1,518, 1,524 and 1,523
+     - pass
+   * - scan, run 17
+     - 1,221 and 1,221, 44 spares
+     - 1,550, 1,549, 1,488, 1,486, 1,518, 1,518, 1,524 and 1,523, 230
+       spares (54 in the top and 44 in each bank)
      - pass
    * - scan, with spares
      - 1,221 and 1,221, 3 spares

@@ -165,17 +165,19 @@ enables of the macros are set by the BIST controller, not by a pin.
 ----------------------------
 
 The clock arrivals at the sinks of the top are given below in ns for
-run 16, with each corner's own extraction. They are late rising
+run 17, with each corner's own extraction. They are late rising
 arrivals from the clock port with the 5% derate. Each entry gives the
 minimum, mean and maximum, and in parentheses the skew of the group.
 The mbist mode gives the same figures as func. The top's sinks include
-its four lockup latches (section 7.4).
+its four lockup latches (section 7.4) and the ``CREDIT_STALL`` register
+on the fabric clock. The spare flip-flops have their clock pins tied
+low and are not sinks.
 
 The bank rows add the bank view's maximum insertion delay to the
 arrival at each bank's ``clk`` pin, so their skew is that between the
-four bank pins alone. That insertion is 2.123 ns at slow, 1.372 ns at
+four bank pins alone. That insertion is 2.124 ns at slow, 1.372 ns at
 typical and 0.943 ns at fast, and the view's minimum is 1.439 ns,
-0.898 ns and 0.597 ns (run 16). The clock pins of the SRAMs inside the
+0.898 ns and 0.597 ns (run 17). The clock pins of the SRAMs inside the
 banks are not in this report.
 
 .. list-table::
@@ -188,9 +190,9 @@ banks are not in this report.
      - Fast
    * - ``core_clk``, top registers (1,980)
      - func
-     - 4.469 / 4.730 / 5.876 (1.407)
-     - 2.786 / 2.910 / 3.732 (0.947)
-     - 1.816 / 1.913 / 2.547 (0.731)
+     - 4.471 / 4.732 / 5.905 (1.434)
+     - 2.786 / 2.910 / 3.751 (0.965)
+     - 1.816 / 1.914 / 2.561 (0.745)
    * - ``core_clk``, buffer 0 ``B_CLK``
      - func
      - 3.459
@@ -203,38 +205,38 @@ banks are not in this report.
      - 1.439
    * - ``core_clk``, bank ``clk`` pins (4)
      - func
-     - 2.151 / 2.272 / 2.469 (0.317)
-     - 1.307 / 1.396 / 1.508 (0.201)
+     - 2.152 / 2.272 / 2.469 (0.317)
+     - 1.307 / 1.396 / 1.509 (0.201)
      - 0.839 / 0.908 / 0.979 (0.140)
    * - ``core_clk``, bank registers (4 banks)
      - func
-     - 4.274 / 4.395 / 4.592 (0.317)
-     - 2.679 / 2.768 / 2.880 (0.201)
-     - 1.782 / 1.851 / 1.921 (0.140)
-   * - ``fabric_clk``, top registers (411)
+     - 4.275 / 4.396 / 4.592 (0.317)
+     - 2.680 / 2.769 / 2.881 (0.201)
+     - 1.782 / 1.851 / 1.922 (0.140)
+   * - ``fabric_clk``, top registers (412)
      - func
-     - 1.699 / 2.147 / 2.478 (0.779)
-     - 1.051 / 1.341 / 1.576 (0.525)
-     - 0.686 / 0.886 / 1.060 (0.374)
+     - 1.700 / 2.147 / 2.485 (0.785)
+     - 1.051 / 1.342 / 1.580 (0.528)
+     - 0.686 / 0.886 / 1.063 (0.377)
    * - ``fabric_clk``, buffer 0 ``A_CLK``
      - func
-     - 1.871
-     - 1.181
-     - 0.789
+     - 1.872
+     - 1.182
+     - 0.790
    * - ``fabric_clk``, buffer 1 ``A_CLK``
      - func
      - 1.755
      - 1.067
      - 0.686
-   * - ``test_clk``, top registers (2,391)
+   * - ``test_clk``, top registers (2,392)
      - shift
-     - 4.472 / 5.401 / 6.647 (2.174)
-     - 2.777 / 3.326 / 4.203 (1.426)
-     - 1.849 / 2.187 / 2.849 (0.999)
+     - 4.474 / 5.403 / 6.676 (2.202)
+     - 2.778 / 3.327 / 4.222 (1.444)
+     - 1.850 / 2.187 / 2.863 (1.013)
    * - ``test_clk``, buffer 0 ``A_CLK`` and ``B_CLK``
      - shift
-     - 4.644 and 4.230
-     - 2.907 and 2.622
+     - 4.646 and 4.230
+     - 2.908 and 2.622
      - 1.953 and 1.745
    * - ``test_clk``, buffer 1 ``A_CLK`` and ``B_CLK``
      - shift
@@ -243,14 +245,14 @@ banks are not in this report.
      - 1.850 and 1.740
    * - ``test_clk``, bank ``clk`` pins (4)
      - shift
-     - 2.922 / 3.043 / 3.239 (0.317)
+     - 2.923 / 3.043 / 3.240 (0.317)
      - 1.778 / 1.867 / 1.979 (0.201)
      - 1.141 / 1.210 / 1.281 (0.140)
    * - ``test_clk``, bank registers (4 banks)
      - shift
-     - 5.045 / 5.166 / 5.362 (0.317)
-     - 3.150 / 3.239 / 3.351 (0.201)
-     - 2.083 / 2.152 / 2.223 (0.140)
+     - 5.046 / 5.167 / 5.363 (0.317)
+     - 3.151 / 3.239 / 3.352 (0.201)
+     - 2.084 / 2.153 / 2.224 (0.140)
 
 3. Ports and budgets
 ====================
@@ -547,8 +549,9 @@ The host and its stream master must follow the rules below.
   ``s_axis_tdest`` of the first beat and ``s_axis_tlast`` on the eighth.
 - All records are loaded again after memory BIST, which overwrites them,
   and after scan test, which leaves them undefined.
-- The sticky bits ``STATUS.VOID`` and ``STATUS.OVERDUE`` are cleared
-  through ``STATUS_CLEAR`` after they have been handled.
+- The sticky bits ``STATUS.VOID``, ``STATUS.OVERDUE`` and
+  ``STATUS.CREDIT_STALL`` are cleared through ``STATUS_CLEAR`` after
+  they have been handled.
 
 5. Supply and power
 ===================
@@ -836,8 +839,8 @@ BIST is run as follows.
 5. Reload all records before the next sweep.
 
 A run is planned at about 11 x 512 core cycles, about 49 us (estimate).
-On the final netlists of run 16 it took 5,676 core cycles, 49.4 us at
-115 MHz, from the write to the ``STATUS`` read that showed
+On the final netlists of run 17 it took 5,676 core cycles, 49.4 us at
+115 MHz as in run 16, from the write to the ``STATUS`` read that showed
 ``BIST_BUSY`` low, with ``STATUS`` polled every 16 fabric cycles. All
 18 macros passed. A core reset during BIST stops it with no valid
 result. A fabric reset lets it finish, and the result is recorded if it
@@ -892,7 +895,8 @@ Scan test is run as follows.
    set ``test_mode`` to 1.
 3. Set ``scan_en`` to 1 with ``test_clk`` low, and wait at least one
    ``test_clk`` period before its next rising edge.
-4. Shift at 25 MHz. The longest chain takes 1,550 cycles (run 16).
+4. Shift at 25 MHz. The longest chain takes 1,550 cycles (run 17, the
+   same as run 16).
 5. For a capture, set ``scan_en`` to 0 as in step 3 and pulse
    ``test_clk``. Capture paths within each domain are covered by the
    functional timing at 115 MHz. Paths between the core and fabric
@@ -911,9 +915,10 @@ The SRAMs are not in the chains and are tested by memory BIST.
 Chain 2b+c runs from ``scan_in[2b+c]`` through chain c of bank b and
 then through a segment of top registers to ``scan_out[2b+c]``. Each top
 segment takes the core registers first and the fabric registers last.
-The chains of run 16 are given below. The length is the number of
+The chains of run 17 are given below. The length is the number of
 ``test_clk`` cycles from ``scan_in`` to ``scan_out``, and a lockup latch
-adds none.
+adds none. Release 1.1 lengthens chain 2 by one register and leaves the
+others as in run 16.
 
 .. list-table::
    :header-rows: 1
@@ -939,9 +944,9 @@ adds none.
    * - 2
      - ``u_bank1`` chain 0
      - 1,221
-     - 266
+     - 267
      - 1
-     - 1,487
+     - 1,488
    * - 3
      - ``u_bank1`` chain 1
      - 1,221
@@ -973,8 +978,18 @@ adds none.
      - 1
      - 1,523
 
-The chains hold all 12,155 scan registers of the block, and a shift
-simulation of the final netlists passes on every chain (run 16).
+The ``CREDIT_STALL`` register (``u_regs.credit_stall_sticky``) is
+placed in chain 2 just ahead of ``VOID``'s register
+(``u_regs.void_sticky``). It is the 24th of the chain's 80 fabric
+registers after the lockup latch, and the 1,432nd register from
+``scan_in[2]``, so 56 registers lie between it and ``scan_out[2]``.
+Patterns made for release 1.0 must be made again for chain 2.
+
+The chains hold all 12,156 scan registers of the block, and a shift
+simulation of the final netlists passes on every chain (run 17). The
+spare flip-flops (``spare_*``, 54 in the top and 44 in each bank) are on
+no chain. Their scan inputs, clock and reset are tied low like every
+other input of a spare.
 
 7.4 Lockup latches
 ------------------
@@ -985,8 +1000,9 @@ lockup latch (``sg13g2_dllrq_1``) between its last core register and its
 first fabric register. Its gate is on the clock tree of that core
 register, so the latch is open while that clock is low and holds the
 bit for half a cycle. The passage from a bank chain into the top segment
-stays on one clock and has no latch. The four latches of run 16 are
-given below, with the placed origin of each.
+stays on one clock and has no latch. The four latches of run 17 are
+given below, with the placed origin of each. Release 1.1 moved none of
+them.
 
 .. list-table::
    :header-rows: 1
@@ -1000,7 +1016,7 @@ given below, with the placed origin of each.
      - 2
      - 1,463.04, 744.66
      - drain branch
-     - 79
+     - 80
    * - ``scan_lockup_3552``
      - 3
      - 1,421.28, 763.56
@@ -1021,7 +1037,7 @@ given below, with the placed origin of each.
 ===================================
 
 The open items, the misses of the test plan and the other limits known
-at run 16 are given below. In run 14 the top's fourth ECO round
+at run 17 are given below. In run 14 the top's fourth ECO round
 exceeded the fabric port skew limit at slow and failed one crossing
 check, and the fifth round closes both.
 
@@ -1036,19 +1052,39 @@ check, and the fifth round closes both.
        standard-cell Liberty (revision 0.1.3). Flat timing of the top
        with the four banks passes on it in every mode and corner, with
        0.019 ns of setup slack at slow and 0.044 ns of hold slack at
-       fast in shift (run 16). With the PDK's later revision 0.1.4 on
-       the same netlists and SPEF, setup at slow in func and mbist is
-       -0.224 ns, on a path inside ``u_bank0``'s predictor
+       fast in shift (run 17, the same as run 16). With the PDK's later
+       revision 0.1.4 on the same netlists and SPEF of release 1.1,
+       setup at slow in func and mbist is -0.224 ns, as on release 1.0.
+       The path is the same in the predictor of every bank
        (``u_predictor.record_valid`` to
-       ``u_predictor.u_datapath/s1_overdue``), and hold stays met.
+       ``u_predictor.u_datapath/s1_overdue``). Hold stays met, down to
+       0.001 ns in shift at fast.
      - Neither level is closed against revision 0.1.4 (Dalkeith-JPM
        project checks, section 5.7).
    * - Mutation check
      - Sign-off's mutation check leaves three survivors on the RTL of
-       run 16. No port shows them, and each is caught by one of the
-       project's checks on internal nets, which sign-off's bench can't
-       use.
+       release 1.1 (run 17), the same three as on release 1.0: the
+       crossing's fabric-side synchronizer of read pointer bit 2
+       without reset (``u_cdc``), the second stage of
+       ``u_fabric_core_status`` without reset, and the live-entry term
+       of the scoreboard's clock enable stuck at 1. None is in the
+       logic that release 1.1 adds. No port shows them, and each is
+       caught by one of the project's checks on internal nets, which
+       sign-off's bench can't use.
      - listed in the Dalkeith-JPM test plan, section 4
+   * - ``CREDIT_STALL`` cycle
+     - The credit count that sets the bit is not seen at the ports, so
+       the bench bounds it from the first beats taken. The exact cycle
+       of the set is checked at the ports only in ``+test=buffers``,
+       with the core clock stopped once the credits are spent, and on
+       every ``STATUS`` read by the internal check of the ingest's own
+       credit count.
+     - Dalkeith-JPM test plan, section 3.6
+   * - Spare flip-flops
+     - Their clock pins are tied low, so OpenROAD's ``check_setup``
+       lists the spare flip-flops (``spare_*``) as unclocked, with a
+       constant 0 on the clock.
+     - expected, since a spare holds no state until a fix connects it
    * - ``scan_en`` and ``test_mode``
      - held by case analysis in every sign-off mode, so their switching
        is not signed off. The flow bounds ``scan_en`` to four core
