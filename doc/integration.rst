@@ -14,25 +14,121 @@ buffer SRAMs and are written back into the banks between predictor
 reads. An AHB-Lite slave on the fabric clock sets the block time and
 step and runs memory BIST over all 18 macros.
 
-The block is delivered as the hard block ``jpm_top``. It contains four
-placed copies of the hard partition ``jpm_bank`` (``u_bank0`` to
-``u_bank3``, each with four 512x64 SRAMs), the two buffers and the top
-logic. The die is 3,550.56 x 2,022.30 um with its long side north
-(run 16). The force-array lanes leave on the north edge. The host
-stream, AHB-Lite, clocks and resets are on the south edge, and test
-access is on the west edge. Ports, registers and behaviour are specified
+The block is delivered as the hard block ``jpm_top``, here in release
+1.1 (revision 2). It contains four placed copies of the hard partition
+``jpm_bank`` (``u_bank0`` to ``u_bank3``, each with four 512x64 SRAMs),
+the two buffers and the top logic. The die is 3,550.56 x 2,022.30 um
+with its long side north (run 16, unchanged in run 17). The force-array
+lanes leave on the north edge. The host stream, AHB-Lite, clocks and
+resets are on the south edge, and test access is on the west edge. Ports, registers and behaviour are specified
 in the Dalkeith-JPM interface specification. The floorplan, clocking and
 budgets are derived in the Dalkeith-JPM design plan.
 
-Both levels give SIGNOFF PASS in run 16, which is one ``make signoff``
-call from an empty build folder at commit 67bf6b2, and every project
-check of the final databases passes. Every measured figure in these
-notes comes from the final databases after ECO, and is marked with its
-run. The top's database is that of run 16 after five ECO rounds, and
-the bank's that of run 16 after two. The views of each level are
-written from each corner's own extraction.
+Release 1.1 is built as an ECO on the final databases of release 1.0.
+Release 1.0 is run 16, one ``make signoff`` call from an empty build
+folder at commit 67bf6b2, in which both levels gave SIGNOFF PASS. Its
+top database is that of run 16 after five ECO rounds, and its bank
+database that of run 16 after two. Run 17 applied release 1.1's ECO to
+copies of those databases, and both levels give SIGNOFF PASS in it with
+release 1.1's own sign-off configurations. Every project check of the
+final databases passes except the power check, which fails on its rule
+for nets without parasitics (section 8). Every measured figure in these notes comes from
+the final databases of release 1.1 and is marked with its run. The views
+of each level are written from each corner's own extraction.
 
-1.1 Delivered views
+1.1 Release 1.1
+---------------
+
+Release 1.1 adds the sticky status bit ``CREDIT_STALL``, which shows
+that the host stream has waited for a scoreboard credit, and reads its
+revision in ``ID``. The ports and every other register are as in
+release 1.0. The changes are given below, and are specified in the
+Dalkeith-JPM interface specification, sections 7.2, 7.3 and 9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Register and bits
+     - Release 1.0
+     - Release 1.1
+   * - 0x000
+     - ``ID``
+     - 0x4A504D01
+     - 0x4A504D02
+   * - 0x008
+     - ``STATUS`` bit 8, ``CREDIT_STALL``
+     - reads 0
+     - set in a fabric cycle in which the ingest is between records,
+       ``s_axis_tvalid`` is 1 and the fabric side's own credit count
+       has no free credit. A fabric reset clears it, and a core reset
+       keeps it.
+   * - 0x00C
+     - ``STATUS_CLEAR`` bit 8
+     - no effect
+     - a 1 clears ``CREDIT_STALL``, and a set in the same cycle wins
+
+The flow variant ``rev2`` builds release 1.1. The RTL, testbench and
+flow scripts of release 1.0 are left as they are, so that ``make``
+still rebuilds its databases, and the ECO works on copies of its final
+databases. At the top the patch logic is mapped from the patched RTL
+and built into the routed netlist. The ``CREDIT_STALL`` register
+(``u_regs.credit_stall_sticky``) is a scan flip-flop
+(``sg13g2_sdfrbpq_1``) placed beside ``VOID``'s register on the same
+clock leaf, reset and scan enable, and it joins that register's chain
+(section 7.3). The 56 cells of the patch logic are legalized with every
+start cell locked. Design repair then adds 15 buffers on the patch's
+own nets, and only the nets that the edits make or change are routed
+again. The bank gains no logic.
+
+Both levels also receive groups of spare cells beside the logic that a
+fix is likely to touch, so that a later fix can be made in the metal
+layers alone. The top has 459 spare cells in 27 groups and the bank 374
+in 22 groups. Every input of a spare is tied low, the flip-flops' clock
+and reset too, and no spare is on a scan chain. The bank's groups stay
+off the 36 rows that hold paths within 50 ps of zero slack (rows 65, 67
+to 72, 74, 96, 123, 129, 139, 196 to 200, 202, 203, 205 to 208, 214 to
+218, 220, 224 to 226, 229, 233, 243 and 245), because a frozen
+placement leaves no legal repair there. The groups and their places
+are given in the run records under Spare cells, sections 1 and 2.
+
+Sign-off compares each level's final database with its start. Its
+figures for run 17 are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells added
+     - Cells removed
+     - Cells resized
+     - Cells moved
+     - Nets rerouted
+   * - ``jpm_bank``
+     - 374
+     - 0
+     - 0
+     - 0
+     - 204
+   * - ``jpm_top``
+     - 531
+     - 0
+     - 0
+     - 0
+     - 443
+
+The top's 531 cells are the ``CREDIT_STALL`` register, the 56 patch
+cells, the 15 repair buffers and the 459 spares.
+
+The testbench's sustained workload run (``+test=workload``) reads
+``CREDIT_STALL`` as 0 at its end in run 17. The full-rate stream never
+waited for a scoreboard credit while all four banks swept, so the
+scoreboard depth of 96 does not hold back the full-rate stream in that
+run. The bit is set only in the credit burst of ``+test=buffers``,
+which slows the core clock to 60 ns (Dalkeith-JPM test plan,
+section 3.6).
+
+1.2 Delivered views
 -------------------
 
 ``make handoff`` writes the views of each level from its final database
@@ -671,7 +767,7 @@ uses every metal layer up to TopMetal2.
 5.2 Power
 ---------
 
-Power is computed on the final netlists of run 16 with the activity of
+Power is computed on the final netlists of run 17 with the activity of
 the testbench's sustained run, at the typical corner. The peak window
 has all four banks sweeping while one buffer drains and the other fills
 at full rate. The idle window has the clocks running with no sweep,
@@ -690,52 +786,52 @@ Liberty views and are estimates.
      - Idle, macros
      - Idle
    * - top logic and buffers
-     - 23.393
+     - 23.408
      - 0.756
-     - 24.149
-     - 3.797
+     - 24.164
+     - 3.801
      - 0.001
-     - 3.798
+     - 3.801
    * - ``u_bank0``
-     - 25.779
+     - 25.782
      - 2.543
-     - 28.322
+     - 28.325
      - 0.626
      - 0.002
-     - 0.627
+     - 0.628
    * - ``u_bank1``
-     - 25.829
+     - 25.832
      - 2.525
-     - 28.355
+     - 28.358
      - 0.624
      - 0.002
      - 0.626
    * - ``u_bank2``
-     - 25.895
+     - 25.898
      - 2.528
-     - 28.423
+     - 28.426
      - 0.626
      - 0.002
      - 0.627
    * - ``u_bank3``
-     - 25.814
+     - 25.817
      - 2.526
-     - 28.340
+     - 28.343
      - 0.625
      - 0.002
      - 0.627
    * - block
-     - 126.710
+     - 126.737
      - 10.878
-     - 137.589
-     - 6.298
+     - 137.616
+     - 6.302
      - 0.007
-     - 6.305
+     - 6.309
 
-The idle standard-cell power of the block is 6.298 mW, 4.97% of the
-peak standard-cell power (run 16), against a limit of 15%. The
+The idle standard-cell power of the block is 6.302 mW, 4.97% of the
+peak standard-cell power (run 17), against a limit of 15%. The
 sign-off's own power analysis of the same windows gives 28.13 mW for
-the bank and 136.62 mW for the block (run 16). The supply analyses of
+the bank and 136.65 mW for the block (run 17). The supply analyses of
 sections 5.1, 5.3 and 5.4 use these two figures.
 
 5.3 IR drop
@@ -1100,9 +1196,12 @@ check, and the fifth round closes both.
        defect in the array is found
      - BIST timing is signed off in the mbist mode
    * - Power
-     - typical corner only, glitch power not counted, 1,108 of 134,873
-       nets without parasitics (run 16)
-     - estimate
+     - typical corner only, glitch power not counted. In run 17, 2,488
+       of 135,520 nets have no parasitics, against the 1% that the power
+       check allows, so the check fails. They are nets without a load.
+       1,380 of them are the open outputs of the spare cells, and the
+       other 1,108 were without parasitics in run 16 as well.
+     - estimate, and a miss of the power check
 
 9. Basis of the figures
 =======================
@@ -1112,8 +1211,16 @@ the IHP SG13G2 PDK provides for ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and
 ``RM_IHPSG13_2P_512x32_c2_bm_bist``. The project does not characterise
 the macros itself, so these figures are estimates to that extent. The
 kit's fast SRAM views are characterised at -55 C and the cells at
--40 C, and the fast corner takes each as given. Every measured figure in
-these notes comes from run 16, which rebuilt both levels, except the
-comparison of Liberty revisions in section 8, which was made on the
-bank of run 12. The figures of the design plan are planned or estimated,
-and the run records keep the measured history.
+-40 C, and the fast corner takes each as given.
+
+Every measured figure in these notes comes from run 17, which built
+release 1.1 as the flow variant ``rev2`` on copies of run 16's final
+databases (variant ``eco`` of each level). Its final databases are
+``jpm_bank/rev2/6_final.odb`` and ``jpm_top/rev2/6_final.odb`` in each
+level's results folder, and the top is timed with the bank's views of
+the same variant. Run 17 signs off both levels with release 1.1's
+configurations, which keep the limits of release 1.0, hold the
+placement, pins and outline of the start database, and allow no cell to
+be moved or removed. Run 16 rebuilt both levels from the RTL of commit
+67bf6b2. The figures of the design plan are planned or estimated, and
+the run records keep the measured history.
