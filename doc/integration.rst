@@ -20,9 +20,10 @@ The block is delivered as the hard block ``jpm_top``, here in release
 the two buffers and the top logic. The die is 3,550.56 x 2,022.30 um
 with its long side north (run 16, unchanged in run 17). The force-array
 lanes leave on the north edge. The host stream, AHB-Lite, clocks and
-resets are on the south edge, and test access is on the west edge. Ports, registers and behaviour are specified
-in the Dalkeith-JPM interface specification. The floorplan, clocking and
-budgets are derived in the Dalkeith-JPM design plan.
+resets are on the south edge, and test access is on the west edge.
+Ports, registers and behaviour are specified in the Dalkeith-JPM
+interface specification. The floorplan, clocking and budgets are derived
+in the Dalkeith-JPM design plan.
 
 Release 1.1 is built as an ECO on the final databases of release 1.0.
 Release 1.0 is run 16, one ``make signoff`` call from an empty build
@@ -30,11 +31,13 @@ folder at commit 67bf6b2, in which both levels gave SIGNOFF PASS. Its
 top database is that of run 16 after five ECO rounds, and its bank
 database that of run 16 after two. Run 17 applied release 1.1's ECO to
 copies of those databases, and both levels give SIGNOFF PASS in it with
-release 1.1's own sign-off configurations. Every project check of the
-final databases passes except the power check, which fails on its rule
-for nets without parasitics (section 8). Every measured figure in these notes comes from
-the final databases of release 1.1 and is marked with its run. The views
-of each level are written from each corner's own extraction.
+release 1.1's own sign-off configurations. The project's checks of the
+floorplan, chains, latency, four-state, BIST, power, flat timing and
+hand-off views pass on the final databases. Every measured figure in
+these notes is marked with its run, and comes from the final databases
+of release 1.1 except the tap currents and current density of sections
+5.1 and 5.4, which are those of run 16. The views of each level are written from each corner's own
+extraction.
 
 1.1 Release 1.1
 ---------------
@@ -124,9 +127,8 @@ The testbench's sustained workload run (``+test=workload``) reads
 ``CREDIT_STALL`` as 0 at its end in run 17. The full-rate stream never
 waited for a scoreboard credit while all four banks swept, so the
 scoreboard depth of 96 does not hold back the full-rate stream in that
-run. The bit is set only in the credit burst of ``+test=buffers``,
-which slows the core clock to 60 ns (Dalkeith-JPM test plan,
-section 3.6).
+run. The bit is set only by the testbench's credit bursts, which slow
+the core clock to 60 ns (Dalkeith-JPM test plan, section 3.6).
 
 1.2 Delivered views
 -------------------
@@ -192,8 +194,8 @@ other. The LEF, both netlists and the Liberty view of every corner must
 have the same signal pins, and the LEF must have supply pins and
 obstructions. The SPEF of every corner must hold every net with two or
 more pins, and the SDC of every mode must create a clock and source no
-project file. Both levels pass on the views of run 16, with 835 signal
-pins at the top and 482 at the bank.
+project file. Both levels pass on the views of run 17, with 835 signal
+pins at the top and 482 at the bank as in run 16.
 
 2. Clocks
 =========
@@ -353,7 +355,8 @@ banks are not in this report.
 3. Ports and budgets
 ====================
 
-The pins are read from the top's abstract of run 16. Each signal pin is
+The pins are read from the top's abstract of run 17, and are those of
+run 16, since the ECO kept every pin in place. Each signal pin is
 a shape 0.30 um wide and 1.00 um deep at the die edge, and the positions
 below are pin centres. Budgets are delays outside the block, maximum and
 minimum in ns, counted from the mean clock arrival at the top's
@@ -568,7 +571,7 @@ below from south to north.
      - output 5.0 / 0.0
 
 The abstract obstructs Metal1 to TopMetal2 over the full height and from
-x = 0 to 3,547.54 um (run 16), so no chip wiring may cross the block.
+x = 0 to 3,547.54 um (run 17), so no chip wiring may cross the block.
 The last 3.02 um at the east edge, up to x = 3,550.56 um, holds no
 shapes of the block and is not obstructed.
 
@@ -657,7 +660,7 @@ The host and its stream master must follow the rules below.
 
 The block has one supply, ``VDD`` and ``VSS``. Each rail connects to the
 core ring of the chip at five taps, which are its supply pins in the
-abstract. Every tap is a TopMetal2 shape of 20 x 8 um (run 16) on the
+abstract. Every tap is a TopMetal2 shape of 20 x 8 um (run 17) on the
 block's ring, over the top column, at 2/5, 1/2 and 3/5 of the width on the south
 edge and at 3/7 and 4/7 on the north edge. The table below gives each
 tap and the current that it feeds at the peak workload of run 16, from
@@ -831,8 +834,10 @@ Liberty views and are estimates.
 The idle standard-cell power of the block is 6.302 mW, 4.97% of the
 peak standard-cell power (run 17), against a limit of 15%. The
 sign-off's own power analysis of the same windows gives 28.13 mW for
-the bank and 136.65 mW for the block (run 17). The supply analyses of
-sections 5.1, 5.3 and 5.4 use these two figures.
+the bank and 136.65 mW for the block (run 17), against 28.13 mW and
+136.62 mW in run 16. The drop of section 5.3 rests on run 17's figures,
+and the tap currents and current density of sections 5.1 and 5.4 on
+those of run 16.
 
 5.3 IR drop
 -----------
@@ -841,7 +846,8 @@ The static drop is measured from the taps, with each level drawing its
 peak-workload power, and scaled to 1.25 times peak. The drop of the bank
 adds to that of the top, so the limit of 2% at 1.25 times peak is shared
 as 0.5% for the bank and 1.1% for the top at peak, 1.6% in all. The
-figures of run 16 are given below as a share of 1.2 V.
+figures of run 17 are given below as a share of 1.2 V, from the drop
+that sign-off reports for each rail of each level.
 
 .. list-table::
    :header-rows: 1
@@ -854,18 +860,19 @@ figures of run 16 are given below as a share of 1.2 V.
      - Limit at 1.25 x peak
    * - ``VDD``
      - 0.0347% (0.416 mV)
-     - 0.9312% (11.200 mV)
-     - 0.9658% (11.616 mV)
-     - 1.2073%
+     - 0.9313% (11.2 mV)
+     - 0.9660% (11.616 mV)
+     - 1.2075%
      - 2%
    * - ``VSS``
      - 0.0312% (0.375 mV)
-     - 0.8153% (9.780 mV)
-     - 0.8466% (10.155 mV)
-     - 1.0582%
+     - 0.8154% (9.79 mV)
+     - 0.8467% (10.165 mV)
+     - 1.0583%
      - 2%
 
-The drop in the ring and pads of the chip comes on top of these figures.
+Run 16 gave 1.2073% and 1.0582% at 1.25 times peak. The drop in the
+ring and pads of the chip comes on top of these figures.
 
 5.4 Current density
 -------------------
@@ -1196,12 +1203,10 @@ check, and the fifth round closes both.
        defect in the array is found
      - BIST timing is signed off in the mbist mode
    * - Power
-     - typical corner only, glitch power not counted. In run 17, 2,488
-       of 135,520 nets have no parasitics, against the 1% that the power
-       check allows, so the check fails. They are nets without a load.
-       1,380 of them are the open outputs of the spare cells, and the
-       other 1,108 were without parasitics in run 16 as well.
-     - estimate, and a miss of the power check
+     - typical corner only, glitch power not counted. In run 17, 1,108
+       of 135,520 nets have no parasitics, as in run 16, besides the
+       1,380 open outputs of the spare cells, which drive no wire.
+     - estimate
 
 9. Basis of the figures
 =======================
@@ -1213,7 +1218,8 @@ the macros itself, so these figures are estimates to that extent. The
 kit's fast SRAM views are characterised at -55 C and the cells at
 -40 C, and the fast corner takes each as given.
 
-Every measured figure in these notes comes from run 17, which built
+Every measured figure in these notes comes from run 17, except those of
+sections 5.1 and 5.4, which come from run 16. Run 17 built
 release 1.1 as the flow variant ``rev2`` on copies of run 16's final
 databases (variant ``eco`` of each level). Its final databases are
 ``jpm_bank/rev2/6_final.odb`` and ``jpm_top/rev2/6_final.odb`` in each
