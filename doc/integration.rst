@@ -30,14 +30,12 @@ Release 1.0 is run 16, one ``make signoff`` call from an empty build
 folder at commit 67bf6b2, in which both levels gave SIGNOFF PASS. Its
 top database is that of run 16 after five ECO rounds, and its bank
 database that of run 16 after two. Run 17 applied release 1.1's ECO to
-copies of those databases, and both levels give SIGNOFF PASS in it with
-release 1.1's own sign-off configurations. The project's checks of the
-floorplan, chains, latency, four-state, BIST, power, flat timing and
-hand-off views pass on the final databases. Every measured figure in
-these notes is marked with its run, and comes from the final databases
-of release 1.1 except the tap currents and current density of sections
-5.1 and 5.4, which are those of run 16. The views of each level are written from each corner's own
-extraction.
+copies of those databases. Both levels give SIGNOFF PASS in it with
+release 1.1's own sign-off configurations, in the record run and in the
+release run, and every project check of the final databases passes.
+Every measured figure in these notes comes from the final databases of
+release 1.1 and is marked with its run. The views of each level are
+written from each corner's own extraction.
 
 1.1 Release 1.1
 ---------------
@@ -663,9 +661,9 @@ core ring of the chip at five taps, which are its supply pins in the
 abstract. Every tap is a TopMetal2 shape of 20 x 8 um (run 17) on the
 block's ring, over the top column, at 2/5, 1/2 and 3/5 of the width on the south
 edge and at 3/7 and 4/7 on the north edge. The table below gives each
-tap and the current that it feeds at the peak workload of run 16, from
-the static analysis of the sign-off. That analysis ran at 136.62 mW,
-which the rail draws as 113.85 mA at 1.2 V, and the taps of each rail
+tap and the current that it feeds at the peak workload of run 17, from
+the static analysis of the sign-off. That analysis ran at 136.65 mW,
+which the rail draws as 113.87 mA at 1.2 V, and the taps of each rail
 add up to that current. The chip's connection at each tap must carry
 the figure at 1.25 times peak.
 
@@ -684,15 +682,15 @@ the figure at 1.25 times peak.
      - 2/5
      - 1,420.22
      - 2.18 to 10.18
-     - 13.74
+     - 13.75
      - 17.18
    * - ``VDD``
      - south
      - 1/2
      - 1,775.28
      - 2.18 to 10.18
-     - 7.16
-     - 8.95
+     - 7.17
+     - 8.96
    * - ``VDD``
      - south
      - 3/5
@@ -712,29 +710,29 @@ the figure at 1.25 times peak.
      - 4/7
      - 2,028.89
      - 2,012.12 to 2,020.12
-     - 36.98
-     - 46.23
+     - 37.00
+     - 46.25
    * - ``VDD``
      - all
      - 
      - 
      - 
-     - 113.84
-     - 142.30
+     - 113.88
+     - 142.34
    * - ``VSS``
      - south
      - 2/5
      - 1,420.22
      - 12.18 to 20.18
      - 20.02
-     - 25.02
+     - 25.03
    * - ``VSS``
      - south
      - 1/2
      - 1,775.28
      - 12.18 to 20.18
-     - 10.04
-     - 12.55
+     - 10.05
+     - 12.56
    * - ``VSS``
      - south
      - 3/5
@@ -754,15 +752,15 @@ the figure at 1.25 times peak.
      - 4/7
      - 2,028.89
      - 2,002.12 to 2,010.12
-     - 33.60
-     - 42.01
+     - 33.62
+     - 42.02
    * - ``VSS``
      - all
      - 
      - 
      - 
-     - 113.85
-     - 142.31
+     - 113.88
+     - 142.35
 
 The x positions are the tap centres, each 10 um either side. The block
 uses every metal layer up to TopMetal2.
@@ -835,9 +833,8 @@ The idle standard-cell power of the block is 6.302 mW, 4.97% of the
 peak standard-cell power (run 17), against a limit of 15%. The
 sign-off's own power analysis of the same windows gives 28.13 mW for
 the bank and 136.65 mW for the block (run 17), against 28.13 mW and
-136.62 mW in run 16. The drop of section 5.3 rests on run 17's figures,
-and the tap currents and current density of sections 5.1 and 5.4 on
-those of run 16.
+136.62 mW in run 16. The supply analyses of sections 5.1, 5.3 and 5.4
+use the two figures of run 17.
 
 5.3 IR drop
 -----------
@@ -846,8 +843,7 @@ The static drop is measured from the taps, with each level drawing its
 peak-workload power, and scaled to 1.25 times peak. The drop of the bank
 adds to that of the top, so the limit of 2% at 1.25 times peak is shared
 as 0.5% for the bank and 1.1% for the top at peak, 1.6% in all. The
-figures of run 17 are given below as a share of 1.2 V, from the drop
-that sign-off reports for each rail of each level.
+figures of run 17 are given below as a share of 1.2 V.
 
 .. list-table::
    :header-rows: 1
@@ -861,13 +857,13 @@ that sign-off reports for each rail of each level.
    * - ``VDD``
      - 0.0347% (0.416 mV)
      - 0.9313% (11.2 mV)
-     - 0.9660% (11.616 mV)
+     - 0.9660% (11.6 mV)
      - 1.2075%
      - 2%
    * - ``VSS``
      - 0.0312% (0.375 mV)
      - 0.8154% (9.79 mV)
-     - 0.8467% (10.165 mV)
+     - 0.8467% (10.16 mV)
      - 1.0583%
      - 2%
 
@@ -879,7 +875,7 @@ ring and pads of the chip comes on top of these figures.
 
 The DC current density of every strap and via at 1.25 times peak is held
 to 70% of the limit in the kit's technology LEF. The worst elements of
-run 16 are given below as a share of that limit, for each level and for
+run 17 are given below as a share of that limit, for each level and for
 the top's layers that carry the tap currents.
 
 .. list-table::
@@ -893,13 +889,13 @@ the top's layers that carry the tap currents.
      - 10.28%
    * - top
      - Metal1 (worst of the top)
-     - 28.31%
+     - 28.30%
    * - top
      - TopMetal2
      - 17.39%
    * - top
      - TopMetal1
-     - 14.83%
+     - 14.84%
    * - top
      - TopVia2
      - 10.70%
@@ -1218,8 +1214,7 @@ the macros itself, so these figures are estimates to that extent. The
 kit's fast SRAM views are characterised at -55 C and the cells at
 -40 C, and the fast corner takes each as given.
 
-Every measured figure in these notes comes from run 17, except those of
-sections 5.1 and 5.4, which come from run 16. Run 17 built
+Every measured figure in these notes comes from run 17, which built
 release 1.1 as the flow variant ``rev2`` on copies of run 16's final
 databases (variant ``eco`` of each level). Its final databases are
 ``jpm_bank/rev2/6_final.odb`` and ``jpm_top/rev2/6_final.odb`` in each
