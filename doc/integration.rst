@@ -938,9 +938,10 @@ BIST is run as follows.
 5. Reload all records before the next sweep.
 
 A run is planned at about 11 x 512 core cycles, about 49 us (estimate).
-On the final netlists of run 17 it took 5,676 core cycles, 49.4 us at
-115 MHz as in run 16, from the write to the ``STATUS`` read that showed
-``BIST_BUSY`` low, with ``STATUS`` polled every 16 fabric cycles. All
+On the final netlists of run 17 it took 5,676 core cycles (49.4 us at
+115 MHz), as in run 16, from the write to the ``STATUS`` read that
+showed ``BIST_BUSY`` low, with ``STATUS`` polled every 16 fabric
+cycles. All
 18 macros passed. A core reset during BIST stops it with no valid
 result. A fabric reset lets it finish, and the result is recorded if it
 ends after the release.
@@ -1182,7 +1183,8 @@ check, and the fifth round closes both.
    * - Spare flip-flops
      - Their clock pins are tied low, so OpenROAD's ``check_setup``
        lists the spare flip-flops (``spare_*``) as unclocked, with a
-       constant 0 on the clock.
+       constant 0 on the clock. The chip's own timing will list them in
+       the same way.
      - expected, since a spare holds no state until a fix connects it
    * - ``scan_en`` and ``test_mode``
      - held by case analysis in every sign-off mode, so their switching
@@ -1200,8 +1202,9 @@ check, and the fifth round closes both.
      - BIST timing is signed off in the mbist mode
    * - Power
      - typical corner only, glitch power not counted. In run 17, 1,108
-       of 135,520 nets have no parasitics, as in run 16, besides the
-       1,380 open outputs of the spare cells, which drive no wire.
+       of 135,520 nets have no parasitics (1,108 of 134,873 in run 16),
+       besides the 1,380 open outputs of the spare cells, which drive no
+       wire.
      - estimate
 
 9. Basis of the figures
