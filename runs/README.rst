@@ -564,4 +564,7 @@ writes the views from the routed bank, and ``make bank_eco`` and
 ``make top_eco`` run the ECO stage on a routed level. Runs 17a and 17b
 are release 1.1, release 1.0's layouts with the ECO of flow variant
 ``rev2`` (``make rev2_bank_eco``, ``make rev2_top_eco``), whose spare
-cells ``spare_cells.rst`` lists.
+cells ``spare_cells.rst`` lists. Run 18 (``18_single_call.rst``) is one
+``make signoff`` call that rebuilt both releases from an empty folder,
+with every step passing and every recorded figure equal to runs 16 and
+17.
