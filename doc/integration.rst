@@ -920,6 +920,9 @@ controller tests the two buffers. The registers used are given below.
      - ``STATUS``
      - bit 0 ``SWEEP_BUSY``, bit 1 ``BIST_BUSY``, bit 2 ``BIST_DONE``,
        bit 3 ``BIST_FAIL``, bit 6 ``CORE_RESET``, bit 7 ``WB_EMPTY``
+   * - 0x00C
+     - ``STATUS_CLEAR``
+     - revision 3 (release 1.2): bit 2 clears ``BIST_DONE``
    * - 0x01C
      - ``BIST_RESULT``
      - bits 17:0, bit 4b+k for SRAM k of bank b, bits 16 and 17 for
@@ -933,9 +936,23 @@ BIST is run as follows.
 2. Write ``COMMAND`` with bit 1 set. An ERROR response means that the
    start was refused and nothing changed.
 3. ``s_axis_tready`` falls in the cycle of the write. Poll ``STATUS``
-   until ``BIST_BUSY`` is 0 and ``BIST_DONE`` is 1.
-4. Read ``STATUS.BIST_FAIL`` and ``BIST_RESULT``.
-5. Reload all records before the next sweep.
+   until ``BIST_BUSY`` is 0.
+4. Read ``STATUS`` once more and take ``BIST_DONE`` and ``BIST_FAIL``
+   from that read, then read ``BIST_RESULT``. ``BIST_DONE`` 0 there means
+   that the run did not complete (a core reset stopped it) or that a
+   ``STATUS_CLEAR`` write with bit 2 set came after the run; in either
+   case the result is not taken.
+5. From release 1.2, write ``STATUS_CLEAR`` with only bit 2 set to
+   acknowledge the result, so that a later poll does not take it for a
+   fresh one. ``BIST_RESULT`` keeps the flags until the next run.
+6. Reload all records before the next sweep.
+
+The procedure waits for ``BIST_BUSY`` and not for ``BIST_DONE``, since
+from release 1.2 a ``STATUS_CLEAR`` write with bit 2 set clears
+``BIST_DONE``: a host that clears another sticky bit by writing ones to
+every bit but the one it keeps (0xFFFF_FFDF) would clear it after the run
+ends, and a poll that waits for ``BIST_DONE`` 1 would never end. A
+``STATUS_CLEAR`` write carries a 1 only in the bits to be cleared.
 
 A run is planned at about 11 x 512 core cycles, about 49 us (estimate).
 On the final netlists of run 17 it took 5,676 core cycles (49.4 us at

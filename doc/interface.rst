@@ -674,7 +674,9 @@ writes to it or to a read-only register are ignored.
 
 The register map is given below. Release 1.1 is revision 2 of the
 design. It adds ``STATUS`` bit 8 (section 7.3) and reads its revision in
-``ID``. Everything else is the same in both revisions.
+``ID``. Release 1.2 is revision 3. In it a 1 in bit 2 of
+``STATUS_CLEAR`` also clears ``BIST_DONE`` (section 7.3), and ``ID``
+reads revision 3. Everything else is the same in all three revisions.
 
 .. list-table::
    :header-rows: 1
@@ -687,7 +689,7 @@ design. It adds ``STATUS`` bit 8 (section 7.3) and reads its revision in
    * - 0x000
      - ``ID``
      - RO
-     - 0x4A504D01, revision 2: 0x4A504D02
+     - 0x4A504D01, revision 2: 0x4A504D02, revision 3: 0x4A504D03
      - identification, bits 7:0 the revision
    * - 0x004
      - ``COMMAND``
@@ -703,7 +705,8 @@ design. It adds ``STATUS`` bit 8 (section 7.3) and reads its revision in
      - ``STATUS_CLEAR``
      - W1C
      - 0
-     - a 1 clears the sticky ``STATUS`` bit of the same position
+     - a 1 clears the sticky ``STATUS`` bit of the same position: bits 4,
+       5 and 8, and in revision 3 also bit 2
    * - 0x010
      - ``BLOCK_TIME``
      - RW
@@ -751,7 +754,8 @@ The ``STATUS`` bits are given below.
      - a BIST command is pending or BIST runs
    * - 2
      - ``BIST_DONE``
-     - the last BIST run completed; cleared by an accepted BIST start
+     - the last BIST run completed; cleared by an accepted BIST start,
+       and in revision 3 also by a 1 in bit 2 of ``STATUS_CLEAR``
    * - 3
      - ``BIST_FAIL``
      - ``BIST_DONE`` and some bit of ``BIST_RESULT`` is 1
@@ -788,6 +792,25 @@ The sticky bits ``OVERDUE``, ``VOID`` and ``CREDIT_STALL`` keep their
 value through a write of 0 to their ``STATUS_CLEAR`` bit, and a clear of
 one of them leaves the others.
 
+In revision 3 a 1 in bit 2 of ``STATUS_CLEAR`` clears ``BIST_DONE``, so
+that the host can acknowledge a BIST result and tell a fresh result from
+a stale one. ``BIST_FAIL`` is ``BIST_DONE`` with some bit of
+``BIST_RESULT`` set, so it reads 0 with it. ``BIST_RESULT`` keeps the
+last run's flags. A write of 0 to bit 2 leaves ``BIST_DONE`` as it is.
+The end of a BIST run sets ``BIST_DONE`` at the fabric clock edge at
+which ``BIST_BUSY`` falls; a clear whose data phase is in the cycle that
+ends at that edge leaves ``BIST_DONE`` 1 (section 9), so the next
+``STATUS`` read shows ``BIST_DONE`` 1 and ``BIST_BUSY`` 0. A clear of
+bit 2 leaves ``OVERDUE``, ``VOID`` and ``CREDIT_STALL``, and their
+clears leave ``BIST_DONE``. An accepted ``BIST_START`` still clears
+``BIST_DONE``, and fabric reset clears it as before.
+
+A write to ``STATUS_CLEAR`` carries a 1 only in the bits to be cleared.
+In revision 2 a 1 in bit 2 did nothing; in revision 3 it clears
+``BIST_DONE``, so a host that writes ones to every bit but the one it
+means to keep also clears ``BIST_DONE``. Bits that clear no ``STATUS``
+bit in a revision are ignored in it.
+
 7.4 Commands
 ------------
 
@@ -808,6 +831,10 @@ changes nothing.
    * - ``BIST_START``
      - ``SWEEP_BUSY`` or ``BIST_BUSY`` is 1, ``CORE_RESET`` is 1, or
        ``WB_EMPTY`` is 0
+
+In revision 3 a ``STATUS_CLEAR`` write can also clear ``BIST_DONE``
+(section 7.3). The refusal rules above are the same in every revision:
+``BIST_DONE`` plays no part in them.
 
 An accepted command sets its pending bit in the cycle of the write, so a
 ``STATUS`` read in the next transfer shows busy. An accepted BIST start
@@ -870,6 +897,10 @@ address or resource.
    * - A sticky ``STATUS`` bit (``OVERDUE``, ``VOID``, ``CREDIT_STALL``)
        set in the cycle that a ``STATUS_CLEAR`` write clears it
      - the set wins, and the bit reads 1
+   * - Revision 3: a BIST run that ends (``BIST_BUSY`` falls) at the edge
+       that ends the data phase of a ``STATUS_CLEAR`` write with bit 2 set
+     - the set wins: ``BIST_DONE`` reads 1, and ``BIST_FAIL`` as
+       ``BIST_RESULT`` gives
    * - An AHB read of ``STATUS`` right after a command write
      - shows the command busy
    * - A read held by the scoreboard and retried
