@@ -6,12 +6,19 @@
 # Settings
 # ======================================================================
 
-SPARE_VARIANT ?= rev2
-SPARE_DB_bank ?= build/flow/jpm_bank/results/ihp-sg13g2/jpm_bank/$(SPARE_VARIANT)/6_final.odb
-SPARE_DB_top  ?= build/flow/jpm_top/results/ihp-sg13g2/jpm_top/$(SPARE_VARIANT)/6_final.odb
-SPARE_BUILD   ?= build/spares
-SPARE_RUNS    ?= runs
-PYTHON_EXE    ?= python3
+# SPARE_VARIANT picks the top's release. Release 1.2 changes the top's
+# metal alone, so the bank stays at release 1.1 (rev2) unless told.
+SPARE_VARIANT      ?= rev2
+SPARE_VARIANT_bank ?= rev2
+SPARE_VARIANT_top  ?= $(SPARE_VARIANT)
+SPARE_DB_bank      ?= build/flow/jpm_bank/results/ihp-sg13g2/jpm_bank/$(SPARE_VARIANT_bank)/6_final.odb
+SPARE_DB_top       ?= build/flow/jpm_top/results/ihp-sg13g2/jpm_top/$(SPARE_VARIANT_top)/6_final.odb
+SPARE_BUILD        ?= build/spares
+SPARE_RUNS         ?= runs
+PYTHON_EXE         ?= python3
+
+# Cells that a release's fixes use, as LEVEL/INSTANCE (none in release 1.1)
+SPARE_EXPECT_USED ?=
 
 # The place to search from, as x and y in um (make spare_nearest
 # SPARE_LEVEL=top SPARE_AT="1700 680")
@@ -23,7 +30,7 @@ SPARE_COUNT ?= 3
 # Targets
 # ======================================================================
 
-.PHONY: spare_layout_bank spare_layout_top spare_table spare_nearest spare_nearest_fault
+.PHONY: spare_layout_bank spare_layout_top spare_table spare_check spare_nearest spare_nearest_fault spare_used_fault
 
 # Spare cells and outline of a level's final database
 spare_layout_bank spare_layout_top: spare_layout_%:
@@ -37,6 +44,9 @@ spare_layout_bank spare_layout_top: spare_layout_%:
 spare_table: spare_layout_bank spare_layout_top ## table and pictures of both levels' spare groups under runs/, from their final databases
 	$(PYTHON_EXE) scripts/spare_table.py --out $(SPARE_RUNS) \
 	  --source "$(SPARE_DB_bank) and $(SPARE_DB_top)" $(SPARE_BUILD)/jpm_bank $(SPARE_BUILD)/jpm_top
+
+spare_check: spare_layout_bank spare_layout_top ## the used spares of both levels must be exactly SPARE_EXPECT_USED
+	$(PYTHON_EXE) scripts/spare_table.py --expect-used "$(SPARE_EXPECT_USED)" $(SPARE_BUILD)/jpm_bank $(SPARE_BUILD)/jpm_top
 
 spare_nearest: spare_layout_$(SPARE_LEVEL) ## free spares of each type nearest SPARE_AT (x y in um) in SPARE_LEVEL
 	@test -n "$(SPARE_AT)" || { echo "spare_nearest: give the place as SPARE_AT=\"x y\" in um"; exit 1; }
@@ -54,3 +64,19 @@ spare_nearest_fault: spare_layout_$(SPARE_LEVEL) ## spare_nearest must fail on a
 	fi; \
 	echo "spare_nearest_fault: fails as it must: $$(cat $$log)"; \
 	echo "spare_nearest_fault: PASS"
+
+# A copy of the top with four spares of one group taken, each in its
+# own way, and the first tie of the next group lent to one of them
+SPARE_FAULT_GROUP ?= spare_g07
+SPARE_FAULT_OTHER ?= spare_g08
+SPARE_FAULT       := $(SPARE_BUILD)/used_fault
+
+spare_used_fault: spare_layout_bank ## spare_nearest, spare_table and spare_check must see planted used spares in a copy of the top
+	mkdir -p $(SPARE_FAULT)
+	SPARE_DB=$(SPARE_DB_top) SPARE_FAULT_DB=$(SPARE_FAULT)/jpm_top.odb SPARE_FAULT_LIST=$(SPARE_FAULT)/planted \
+	  SPARE_FAULT_GROUP=$(SPARE_FAULT_GROUP) SPARE_FAULT_OTHER=$(SPARE_FAULT_OTHER) \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/plant_used_spare.tcl > $(SPARE_FAULT)/plant.log 2>&1 || \
+	  { tail -5 $(SPARE_FAULT)/plant.log; exit 1; }
+	@grep '^planted:' $(SPARE_FAULT)/plant.log
+	$(MAKE) --no-print-directory spare_layout_top SPARE_DB_top=$(SPARE_FAULT)/jpm_top.odb SPARE_BUILD=$(SPARE_FAULT)
+	PYTHON_EXE=$(PYTHON_EXE) scripts/spare_used_fault.sh $(SPARE_BUILD)/jpm_bank $(SPARE_FAULT)

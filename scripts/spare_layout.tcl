@@ -53,27 +53,96 @@ close $outline
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-# An output that reaches no other pin and no port is free for a fix
+# A field with a comma or quote is quoted, as CSV readers expect
+proc csv_field {text} {
+  if {[string first , $text] < 0 && [string first \" $text] < 0} {
+    return $text
+  }
+  return "\"[string map {\" \"\"} $text]\""
+}
+
+# Pins and ports on a net other than the driver. Antenna diodes are
+# left out, since the router can add one to any net.
+proc net_loads {net driver} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$iterm eq $driver || [[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      continue
+    }
+    lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend loads "port [$bterm getName]"
+  }
+  return $loads
+}
+
+# Group whose tie drives a net, or none
+proc tie_group {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[$inst getMaster] getName]] \
+        && [regexp {^(spare_g[0-9]+)_tie_[0-9]+$} [$inst getName] -> group]} {
+      return $group
+    }
+  }
+  return ""
+}
+
+# A spare is free while every input sits on a net of its own group's
+# ties and its output reaches no load. A tie is lent out, and counted
+# used, once its net reaches a pin outside its group.
 set spares [open $::env(SPARE_CELLS) w]
-puts $spares "level,group,instance,master,x_um,y_um,width_um,height_um,row,loads"
+puts $spares "level,group,instance,master,x_um,y_um,width_um,height_um,row,loads,status,inputs,drives"
 set count 0
+set used  0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {^(spare_g[0-9]+)_} $name -> group]} {
     continue
   }
-  set loads 0
+  set is_tie [string match sg13g2_tie* [[$inst getMaster] getName]]
+
+  set inputs {}
+  set loads  {}
+  set drives {}
   foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+    set mterm [$iterm getMTerm]
+    set net   [$iterm getNet]
+    if {[$mterm getSigType] in {POWER GROUND}} {
       continue
     }
-    set net [$iterm getNet]
-    incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    if {[$mterm getIoType] eq "INPUT"} {
+      if {$net eq "NULL"} {
+        lappend inputs "[$mterm getName]=open"
+      } elseif {[tie_group $net] ne $group} {
+        lappend inputs "[$mterm getName]=[$net getName]"
+      }
+    } elseif {$net ne "NULL"} {
+      lappend loads {*}[net_loads $net $iterm]
+    }
   }
+  foreach load $loads {
+    if {!$is_tie || ![string match ${group}_* $load]} {
+      lappend drives $load
+    }
+  }
+
+  if {[llength $inputs] || [llength $drives]} {
+    set status used
+    incr used
+  } elseif {$is_tie} {
+    set status tie
+  } else {
+    set status free
+  }
+
   set box [$inst getBBox]
-  puts $spares [join [list $level $group $name [[$inst getMaster] getName] [microns [$box xMin]] [microns [$box yMin]] \
+  set fields [list $level $group $name [[$inst getMaster] getName] [microns [$box xMin]] [microns [$box yMin]] \
     [microns [expr {[$box xMax] - [$box xMin]}]] [microns [expr {[$box yMax] - [$box yMin]}]] \
-    [expr {([$box yMin] - [$core yMin]) / $row_height}] $loads] ,]
+    [expr {([$box yMin] - [$core yMin]) / $row_height}] [llength $loads] $status [join $inputs "; "] [join $drives "; "]]
+  puts $spares [join [lmap field $fields {csv_field $field}] ,]
   incr count
 }
 close $spares
@@ -82,4 +151,4 @@ if {$count == 0} {
   puts stderr "spare_layout: $::env(SPARE_DB) holds no spare_g* cell"
   exit 1
 }
-puts "spare_layout: $level, $count spare cells, $cells standard cells of its own logic"
+puts "spare_layout: $level, $count spare cells, $used used, $cells standard cells of its own logic"

@@ -5,7 +5,8 @@
 
 # Reads what spare_layout.tcl wrote for a level (LEVEL_outline.json and
 # LEVEL_cells.csv). Distances are Manhattan, from the place to the
-# middle of each cell, as a fix's new wires would run.
+# middle of each cell, as a fix's new wires would run. Only cells that
+# spare_layout.tcl found free are offered.
 
 from __future__ import annotations
 
@@ -43,11 +44,14 @@ def main() -> int:
         if not cells:
             raise PlaceError(f"{cells_file} lists no spare cell")
 
-        # Tie cells hold their group's inputs and are never free
+        # Tie cells hold their group's inputs and are never offered
         by_master: dict[str, list[tuple[float, dict]]] = collections.defaultdict(list)
+        used = 0
         for cell in cells:
             if "tie" in cell["master"]:
                 continue
+            if cell["status"] != "free":
+                used += 1
             middle_x = float(cell["x_um"]) + float(cell["width_um"]) / 2
             middle_y = float(cell["y_um"]) + float(cell["height_um"]) / 2
             distance = abs(middle_x - args.x) + abs(middle_y - args.y)
@@ -56,10 +60,10 @@ def main() -> int:
         print(f"spare_nearest: {error}", file=sys.stderr)
         return 1
 
-    print(f"Free spare cells of {outline['level']} nearest ({args.x:g}, {args.y:g}) um")
+    print(f"Free spare cells of {outline['level']} nearest ({args.x:g}, {args.y:g}) um, {used} used cells left out")
     print(f"{'master':<18} {'instance':<22} {'x_um':>9} {'y_um':>9} {'row':>5} {'distance_um':>12}")
     for master in sorted(by_master):
-        free = sorted((entry for entry in by_master[master] if entry[1]["loads"] == "0"), key=lambda entry: entry[0])
+        free = sorted((entry for entry in by_master[master] if entry[1]["status"] == "free"), key=lambda entry: entry[0])
         if not free:
             print(f"{master:<18} none free")
             continue

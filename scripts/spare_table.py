@@ -6,6 +6,8 @@
 # Reads what spare_layout.tcl wrote for each level (LEVEL_outline.json
 # and LEVEL_cells.csv) and writes spare_cells.rst and one picture a
 # level. The pictures need KLayout's Python module ($PYTHON_EXE).
+# With --expect-used it also fails unless the used spares are exactly
+# those listed.
 
 from __future__ import annotations
 
@@ -19,6 +21,7 @@ import textwrap
 
 LEVEL_TITLES = {"jpm_bank": "Bank partition", "jpm_top": "Top level"}
 PICTURE_WIDTH = 1000
+DRIVES_SHOWN  = 4
 
 # Layer, fill and frame colours of the picture
 ROW_LAYER   = (1, 0xe4e4e4, 0xe4e4e4)
@@ -26,6 +29,8 @@ MACRO_LAYER = (2, 0xa8a8a8, 0x606060)
 DIE_LAYER   = (3, None, 0x303030)
 GROUP_LAYER = (4, 0xd00000, 0xd00000)
 LABEL_LAYER = (5, 0x000000, 0x000000)
+USED_LAYER  = (6, 0x0050e0, 0x0050e0)
+LAYERS      = (ROW_LAYER, MACRO_LAYER, DIE_LAYER, GROUP_LAYER, LABEL_LAYER, USED_LAYER)
 
 
 class TableError(Exception):
@@ -62,7 +67,29 @@ def extent(members: list[dict]) -> tuple[float, float, float, float]:
 
 
 def is_free(cell: dict) -> bool:
-    return cell["loads"] == "0" and "tie" not in cell["master"]
+    return cell["status"] == "free"
+
+
+def is_used(cell: dict) -> bool:
+    return cell["status"] == "used"
+
+
+def is_tie(cell: dict) -> bool:
+    return "tie" in cell["master"]
+
+
+def inputs_text(cell: dict) -> str:
+    pins = [pin.strip().split("=", 1) for pin in cell["inputs"].split(";") if pin.strip()]
+    return ", ".join(f"``{pin}`` on ``{net}``" if net != "open" else f"``{pin}`` open" for pin, net in pins) or "none"
+
+
+def drives_text(cell: dict) -> str:
+    loads = [load.strip() for load in cell["drives"].split(";") if load.strip()]
+    if not loads:
+        return "nothing"
+    shown = ", ".join(f"``{load}``" for load in loads[:DRIVES_SHOWN])
+    more = len(loads) - DRIVES_SHOWN
+    return shown + (f" and {more} more" if more > 0 else "")
 
 
 def paragraph(text: str) -> list[str]:
@@ -95,15 +122,18 @@ def level_section(number: int, outline: dict, cells: list[dict]) -> list[str]:
     per_group = {name: collections.Counter(cell["master"] for cell in members) for name, members in groups.items()}
     totals = collections.Counter(cell["master"] for cell in cells)
     free = collections.Counter(cell["master"] for cell in cells if is_free(cell))
+    used = collections.Counter(cell["master"] for cell in cells if is_used(cell))
     same = len({tuple(sorted(counter.items())) for counter in per_group.values()}) == 1
     first = next(iter(per_group.values()))
-    header = ["Cell", "Per group", "In all", "Free"] if same else ["Cell", "In all", "Free"]
+    header = ["Cell", "Per group", "In all", "Used", "Free"] if same else ["Cell", "In all", "Used", "Free"]
     rows = []
     for master in sorted(totals):
         counts = [str(first[master])] if same else []
-        rows.append([f"``{master}``", *counts, str(totals[master]), str(free[master]) if "tie" not in master else "-"])
-    lines += paragraph("The groups contain the cells below. A cell is free while its output drives nothing, "
-                       "and the tie cells hold the inputs of their group.")
+        rows.append([f"``{master}``", *counts, str(totals[master]), str(used[master]),
+                     "-" if "tie" in master else str(free[master])])
+    lines += paragraph("The groups contain the cells below. A cell is free while every input is on a tie of "
+                       "its own group and its output drives nothing, and used otherwise. A tie is counted used "
+                       "once it drives a pin outside its group.")
     lines += list_table(header, rows)
 
     rows = []
@@ -112,13 +142,24 @@ def level_section(number: int, outline: dict, cells: list[dict]) -> list[str]:
         row_numbers = [int(cell["row"]) for cell in members]
         rows.append([name, f"{(x0 + x1) / 2:.1f}", f"{(y0 + y1) / 2:.1f}",
                      f"{min(row_numbers)} to {max(row_numbers)}", str(len(members)),
-                     str(sum(is_free(cell) for cell in members))])
+                     str(sum(is_used(cell) for cell in members)), str(sum(is_free(cell) for cell in members))])
     lines += paragraph("Each group is placed as listed below, at the middle of its cells' box, with its rows "
                        "counted from the bottom of the core.")
-    lines += list_table(["Group", "x (um)", "y (um)", "Rows", "Cells", "Free"], rows)
+    lines += list_table(["Group", "x (um)", "y (um)", "Rows", "Cells", "Used", "Free"], rows)
+
+    taken = [cell for cell in cells if is_used(cell)]
+    if taken:
+        rows = [[cell["group"], f"``{cell['instance']}``", f"``{cell['master']}``",
+                 inputs_text(cell),
+                 drives_text(cell)] for cell in sorted(taken, key=lambda cell: cell["instance"])]
+        lines += paragraph(f"The {len(taken)} used cells are listed below, with each input that is not on a "
+                           "tie of the cell's own group and the pins that its output drives.")
+        lines += list_table(["Group", "Instance", "Cell", "Inputs off the ties", "Drives"], rows)
+    else:
+        lines += paragraph("No spare cell of the level is used.")
 
     lines += paragraph("The groups are shown in red over the level's rows (light grey) and macros (grey), "
-                       "each labelled with its number.")
+                       "each labelled with its number. A group that holds a used cell is shown in blue.")
     lines += [f".. image:: spare_cells_{level}.png", f"   :alt: spare groups of {level}", ""]
     return lines
 
@@ -138,7 +179,7 @@ def picture(outline: dict, cells: list[dict], path: pathlib.Path) -> None:
     layout.dbu = 0.001
     top = layout.create_cell(outline["level"])
     layers = {}
-    for number, fill, frame in (ROW_LAYER, MACRO_LAYER, DIE_LAYER, GROUP_LAYER, LABEL_LAYER):
+    for number, fill, frame in LAYERS:
         layers[number] = layout.layer(number, 0)
 
     for box in outline["rows"]:
@@ -165,13 +206,14 @@ def picture(outline: dict, cells: list[dict], path: pathlib.Path) -> None:
     for name, members in groups_of(cells).items():
         box = db.DBox(*extent(members))
         box = box.enlarged(max(0, (least - box.width()) / 2), max(0, (least - box.height()) / 2))
-        top.shapes(layers[GROUP_LAYER[0]]).insert(box)
+        layer = USED_LAYER if any(map(is_used, members)) else GROUP_LAYER
+        top.shapes(layers[layer[0]]).insert(box)
         label(name.removeprefix("spare_g"), box.right + least / 4, box.bottom, 1.4 * least)
 
     view = lay.LayoutView()
     view.show_layout(layout, False)
     view.max_hier_levels = 1
-    for number, fill, frame in (ROW_LAYER, MACRO_LAYER, DIE_LAYER, GROUP_LAYER, LABEL_LAYER):
+    for number, fill, frame in LAYERS:
         properties = lay.LayerPropertiesNode()
         properties.source = f"{number}/0@1"
         properties.frame_color = frame
@@ -194,32 +236,52 @@ def picture(outline: dict, cells: list[dict], path: pathlib.Path) -> None:
 
 def main() -> int:
     parser = argparse.ArgumentParser(description="table and pictures of the spare groups")
-    parser.add_argument("--out", required=True, type=pathlib.Path, help="folder of spare_cells.rst and the pictures")
-    parser.add_argument("--source", required=True, help="where the databases came from, for the table's first lines")
+    parser.add_argument("--out", type=pathlib.Path, help="folder of spare_cells.rst and the pictures, none if not given")
+    parser.add_argument("--source", default="", help="where the databases came from, for the table's first lines")
+    parser.add_argument("--expect-used", help="the only cells that may be used, as LEVEL/INSTANCE separated by spaces")
     parser.add_argument("levels", nargs="+", type=pathlib.Path, help="prefix of each level's files, e.g. build/spares/jpm_bank")
     args = parser.parse_args()
 
     try:
         levels = [read_level(prefix) for prefix in args.levels]
-        args.out.mkdir(parents=True, exist_ok=True)
         title = "Spare cells"
         lines = [f".. Generated by make spare_table (scripts/spare_layout.tcl, scripts/spare_table.py)",
                  f".. from {args.source}. Do not edit.", "",
                  "=" * len(title), title, "=" * len(title), ""]
         lines += paragraph("Each level carries groups of spare cells in free sites of its rows, beside the logic "
                            "that a fix is likely to touch, so that a later fix can be made in the metal layers "
-                           "alone. Every input of a spare is tied low, the flip-flops' reset and clock too, and "
-                           "every output is open until a fix uses it.")
+                           "alone. Every input of a free spare is tied low, the flip-flops' reset and clock too, "
+                           "and its output is open until a fix uses it.")
         for number, (outline, cells) in enumerate(levels, start=1):
+            level = outline["level"]
             lines += level_section(number, outline, cells)
-            picture(outline, cells, args.out / f"spare_cells_{outline['level']}.png")
-            print(f"spare_table: {outline['level']}: {len(groups_of(cells))} groups, {len(cells)} cells, "
-                  f"{sum(map(is_free, cells))} free")
-        (args.out / "spare_cells.rst").write_text("\n".join(lines).rstrip() + "\n")
+            if args.out:
+                args.out.mkdir(parents=True, exist_ok=True)
+                picture(outline, cells, args.out / f"spare_cells_{level}.png")
+            print(f"spare_table: {level}: {len(groups_of(cells))} groups, {len(cells)} cells, "
+                  f"{sum(map(is_used, cells))} used, {sum(map(is_free, cells))} free")
+            for name, members in groups_of(cells).items():
+                if any(map(is_used, members)):
+                    print(f"spare_table: {level}: {name}: {sum(map(is_used, members))} used, "
+                          f"{sum(map(is_free, members))} free")
+        if args.out:
+            (args.out / "spare_cells.rst").write_text("\n".join(lines).rstrip() + "\n")
+            print(f"spare_table: {args.out / 'spare_cells.rst'}")
     except (TableError, OSError, KeyError, ValueError) as error:
         print(f"spare_table: {error}", file=sys.stderr)
         return 1
-    print(f"spare_table: {args.out / 'spare_cells.rst'}")
+
+    if args.expect_used is None:
+        return 0
+    expected = set(args.expect_used.split())
+    found = {f"{outline['level']}/{cell['instance']}" for outline, cells in levels for cell in cells if is_used(cell)}
+    for name in sorted(found - expected):
+        print(f"spare_table: {name} is used, but not expected", file=sys.stderr)
+    for name in sorted(expected - found):
+        print(f"spare_table: {name} is expected used, but is not", file=sys.stderr)
+    if found != expected:
+        return 1
+    print(f"spare_table: PASS: {len(found)} used cells, as expected")
     return 0
 
 
