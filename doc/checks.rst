@@ -1542,3 +1542,96 @@ made the same way.
      - 2,387 of 2,388 chained, and 155 spares on chains
      - all fail, targets pass
 
+
+13. Spare cells
+===============
+
+13.1 Used and free cells
+------------------------
+
+``scripts/spare_layout.tcl`` reads a level's final database and writes
+one row for each spare cell (``spare_gNN_*``) with its place and state.
+A cell is free when every input is on a net driven by a tie of its own
+group and its output reaches no load. Antenna diodes are not counted as
+loads, because the router can add one to any net. Every other cell is
+used, and its row gives each input that is not on its group's ties,
+with the net, and the pins and ports that its output drives. A tie is
+used once its net reaches a pin outside its group, since a fix has then
+taken its constant. ``make spare_table`` gives the used and free cells
+of each level and group, and ``make spare_nearest`` offers free cells
+alone.
+
+``make spare_check`` fails unless the used cells of both levels are
+exactly those in ``SPARE_EXPECT_USED``, given as LEVEL/INSTANCE and
+separated by spaces. The list is empty by default. ``SPARE_VARIANT``
+chooses the top's database, and the bank stays at ``rev2`` unless
+``SPARE_VARIANT_bank`` is given, because release 1.2 changes the top's
+metal alone. Release 1.2 is therefore checked with
+``SPARE_VARIANT=rev3`` and the list of the spares that its fix takes.
+
+13.2 Bad input
+--------------
+
+``make spare_used_fault`` writes a copy of the top's database with
+``scripts/plant_used_spare.tcl``, in which four cells of ``spare_g07``
+are taken, each in its own way. The design nets are the two nearest the
+group that have a load on a logic cell. The edits change connections
+alone and leave the wires as they were, so the copy serves this check
+and no other. The cells taken are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Change
+     - Part of the test that must see it
+   * - ``spare_g07_inv_0``
+     - ``A`` on the first design net, ``Y`` driving a pin taken off
+       that net
+     - inputs and output
+   * - ``spare_g07_nand2_0``
+     - ``B`` on the first design net, ``Y`` open
+     - inputs
+   * - ``spare_g07_nor2_0``
+     - inputs tied, ``Y`` driving a pin taken off the second design net
+     - output
+   * - ``spare_g07_buf_0``
+     - ``A`` on the net of ``spare_g08_tie_0``
+     - own group's ties
+   * - ``spare_g08_tie_0``
+     - lent to ``spare_g07_buf_0``
+     - ties
+
+The target lists every free cell of the copy near the group's middle
+and requires that none of the four is offered and that the group's
+other eight are. ``spare_table`` must count five used cells at the top
+and list each of them, and ``spare_check`` must fail with none expected,
+naming all five, and pass with the five expected.
+
+13.3 Results
+------------
+
+On release 1.1's final databases (run 17) both levels have every spare
+free, 264 of 374 cells in the bank and 324 of 459 at the top, the rest
+being ties, and ``make spare_check`` passes with none expected. The
+results of the bad input are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Outcome
+   * - ``make spare_used_fault``
+     - 8 free cells of ``spare_g07`` offered and none of the four, 5 used
+       cells at the top, ``spare_check`` fails on
+       ``jpm_top/spare_g07_buf_0 is used, but not expected`` and passes
+       with the five expected, target passes in 6 s
+   * - the same, with the used test reading the output alone
+     - ``spare_nearest offers spare_g07_nand2_0, which is used``, fail
+   * - the same, with the used test reading the inputs alone
+     - ``spare_nearest offers spare_g07_nor2_0, which is used``, fail
+   * - the same, with a tie of any group accepted
+     - ``spare_nearest offers spare_g07_buf_0, which is used``, fail
+
+The three weakened tests were scratch edits of ``spare_layout.tcl`` and
+are not kept.
