@@ -58,11 +58,16 @@ The scripts are listed below.
      - ``scripts/liberty_compare.sh``
      - OpenSTA
      - final netlists and SPEF of both levels, two Liberty revisions
+   * - ``spare_check``
+     - ``scripts/spare_layout.tcl``, ``scripts/spare_table.py``
+     - OpenROAD, Python
+     - final databases of both levels
 
 ``make checks`` runs the first three on the RTL and the placed
-databases, and ``make signoff`` runs all but the last on the final
+databases, and ``make signoff`` runs all but the last two on the final
 databases.
-Scratch files go to ``build/checks/``.
+Scratch files go to ``build/checks/``, and those of the spare check to
+``build/spares/``.
 The kit's SRAM models are used with ``FUNCTIONAL`` defined. The RTL
 instantiates two kit cells, the clock gate ``sg13g2_slgcp_1`` and the
 clock mux ``sg13g2_mux2_2``, and ``tests/models/`` holds simulation
