@@ -994,6 +994,16 @@ it must. Scratch files go to ``build/checks/bist/`` and
 ``build/checks/power/``, and a build is kept while the netlists, the
 bench and the script are unchanged.
 
+``make power_unannotated`` (``scripts/power_unannotated.tcl``) reads the
+same netlists and SPEF in OpenSTA and sorts the drivers without
+parasitics by kind. On release 1.1 the 1,108 are 1,066 clock tree dummy
+loads (306 in the top and 190 in each bank), 26 input ports that reach
+no logic and the open ends of 16 buffer chains in the top. None of them
+has a load, so none has a wire to extract. The script also lists the 61
+top buffers that drive only open outputs or each other, and gives the
+57 drivers that OpenSTA reads as partially annotated, which the check
+does not judge. It writes to ``build/checks/power_unannotated/``.
+
 8. Current density
 ==================
 

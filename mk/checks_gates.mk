@@ -40,7 +40,7 @@ POWER_ENV = $(CHECK_ENV) SPARE_PATTERN="$(SPARE_PATTERN)" CHECK_TIMEOUT=$(GATES_
 # Targets
 # ======================================================================
 
-.PHONY: check_bist check_bist_fault check_power
+.PHONY: check_bist check_bist_fault check_power power_unannotated
 
 check_bist: ## memory BIST of all 18 macros on the final netlists
 	$(BIST_ENV) scripts/bist_netlist.sh
@@ -51,3 +51,18 @@ check_bist_fault: ## check_bist must fail on a stuck-at macro output
 
 check_power: ## idle and peak standard-cell power on the final netlists
 	$(POWER_ENV) scripts/power.sh
+
+# Drivers of the power check's netlists that carry no parasitics, sorted
+# by kind, with the cells that drive only open outputs
+UNANNOTATED_OUT ?= build/checks/power_unannotated
+
+power_unannotated: ## drivers without parasitics in the power check's netlists and SPEF, by kind
+	mkdir -p $(UNANNOTATED_OUT)
+	JPM_POWER_TOP=$(POWER_TOP_NETLIST) JPM_POWER_BANK=$(POWER_BANK_NETLIST) \
+	  JPM_POWER_TOP_SPEF=$(POWER_TOP_SPEF) JPM_POWER_BANK_SPEF=$(POWER_BANK_SPEF) SPARE_PATTERN="$(SPARE_PATTERN)" \
+	  UNANNOTATED_LIST=$(UNANNOTATED_OUT)/drivers.txt \
+	  sta -no_init -exit scripts/power_unannotated.tcl > $(UNANNOTATED_OUT)/power_unannotated.log 2>&1 || \
+	  { tail -5 $(UNANNOTATED_OUT)/power_unannotated.log; exit 1; }
+	@grep -q '^power_unannotated: [0-9]* drivers partially' $(UNANNOTATED_OUT)/power_unannotated.log || \
+	  { grep -v '^Warning' $(UNANNOTATED_OUT)/power_unannotated.log | tail -5; exit 1; }
+	@sed -n '/^kind /,$$p' $(UNANNOTATED_OUT)/power_unannotated.log | grep -v '^UNANNOTATED '
