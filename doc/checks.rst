@@ -1621,7 +1621,11 @@ The target lists every free cell of the copy near the group's middle
 and requires that none of the four is offered and that the group's
 other eight are. ``spare_table`` must count five used cells at the top
 and list each of them, and ``spare_check`` must fail with none expected,
-naming all five, and pass with the five expected.
+naming all five, and pass with the five expected. Cells that the
+database's own fixes use are read from it first and stay expected, so
+the target also runs on release 1.2's top with a group that its fixes
+leave free (``SPARE_FAULT_GROUP`` and ``SPARE_FAULT_OTHER``). The plant
+fails on a group whose cells drive a net already.
 
 13.3 Results
 ------------
@@ -1641,6 +1645,11 @@ results of the bad input are given below.
        cells at the top, ``spare_check`` fails on
        ``jpm_top/spare_g07_buf_0 is used, but not expected`` and passes
        with the five expected, target passes in 6 s
+   * - the same on the copy above, with ``SPARE_FAULT_GROUP=spare_g10``
+       and ``SPARE_FAULT_OTHER=spare_g11``
+     - 10 used cells at the top, 5 of them before, target passes
+   * - the same on the copy above, with the default groups
+     - ``spare_g07_inv_0 drives a net already``, plant fails
    * - the same, with the used test reading the output alone
      - ``spare_nearest offers spare_g07_nand2_0, which is used``, fail
    * - the same, with the used test reading the inputs alone
@@ -1648,5 +1657,6 @@ results of the bad input are given below.
    * - the same, with a tie of any group accepted
      - ``spare_nearest offers spare_g07_buf_0, which is used``, fail
 
-The three weakened tests were scratch edits of ``spare_layout.tcl`` and
-are not kept.
+The three weakened tests were scratch edits of ``spare_layout.tcl``,
+and the copy stood in for a release whose fixes use spares. Neither is
+kept.

@@ -71,7 +71,7 @@ SPARE_FAULT_GROUP ?= spare_g07
 SPARE_FAULT_OTHER ?= spare_g08
 SPARE_FAULT       := $(SPARE_BUILD)/used_fault
 
-spare_used_fault: spare_layout_bank ## spare_nearest, spare_table and spare_check must see planted used spares in a copy of the top
+spare_used_fault: spare_layout_bank spare_layout_top ## spare_nearest, spare_table and spare_check must see planted used spares in a copy of the top
 	mkdir -p $(SPARE_FAULT)
 	SPARE_DB=$(SPARE_DB_top) SPARE_FAULT_DB=$(SPARE_FAULT)/jpm_top.odb SPARE_FAULT_LIST=$(SPARE_FAULT)/planted \
 	  SPARE_FAULT_GROUP=$(SPARE_FAULT_GROUP) SPARE_FAULT_OTHER=$(SPARE_FAULT_OTHER) \
@@ -79,4 +79,4 @@ spare_used_fault: spare_layout_bank ## spare_nearest, spare_table and spare_chec
 	  { tail -5 $(SPARE_FAULT)/plant.log; exit 1; }
 	@grep '^planted:' $(SPARE_FAULT)/plant.log
 	$(MAKE) --no-print-directory spare_layout_top SPARE_DB_top=$(SPARE_FAULT)/jpm_top.odb SPARE_BUILD=$(SPARE_FAULT)
-	PYTHON_EXE=$(PYTHON_EXE) scripts/spare_used_fault.sh $(SPARE_BUILD)/jpm_bank $(SPARE_FAULT)
+	PYTHON_EXE=$(PYTHON_EXE) scripts/spare_used_fault.sh $(SPARE_BUILD)/jpm_bank $(SPARE_BUILD)/jpm_top $(SPARE_FAULT)

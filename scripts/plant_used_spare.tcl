@@ -20,6 +20,11 @@ proc spare_inst {name} {
   if {$inst eq "NULL"} {
     utl::error FLW 962 "no instance $name"
   }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      utl::error FLW 962 "$name drives a net already, so choose another group"
+    }
+  }
   $inst setDoNotTouch 0
   return $inst
 }

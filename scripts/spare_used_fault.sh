@@ -4,10 +4,12 @@
 # ----------------------------------------------------------------------
 set -uo pipefail
 
-# Arguments: the bank's files from spare_layout.tcl, then the folder
-# that holds the planted copy's files and its list (plant_used_spare.tcl)
+# Arguments: the bank's and the top's files from spare_layout.tcl, then
+# the folder that holds the planted copy's files and its list
+# (plant_used_spare.tcl)
 bank=$1
-fault=$2
+top=$2
+fault=$3
 python=${PYTHON_EXE:-python3}
 name=spare_used_fault
 
@@ -17,11 +19,19 @@ fail() {
 }
 
 [ -f "$fault/planted" ] || fail "$fault/planted not found"
+[ -f "${top}_cells.csv" ] || fail "${top}_cells.csv not found"
 read -r x y < "$fault/planted"
 spares=$(sed -n 2p "$fault/planted")
 tie=$(sed -n 3p "$fault/planted")
 [ -n "$spares" ] && [ -n "$tie" ] || fail "$fault/planted lists no spare or no tie"
-expected=$(for cell in $spares $tie; do printf 'jpm_top/%s ' "$cell"; done)
+
+# Cells that a release's own fixes use stay used in the copy. The
+# fields ahead of the state hold no comma.
+before=$(awk -F, 'NR > 1 && $11 == "used" { print $3 }' "${top}_cells.csv")
+for cell in $spares $tie; do
+  ! grep -qx "$cell" <<< "$before" || fail "$cell is used already, so choose another SPARE_FAULT_GROUP or SPARE_FAULT_OTHER"
+done
+expected=$(for cell in $before $spares $tie; do printf 'jpm_top/%s ' "$cell"; done)
 
 # ======================================================================
 # Nearest
@@ -46,11 +56,12 @@ echo "$name: spare_nearest offers $offered free cells of $group and none of $spa
 "$python" scripts/spare_table.py --out "$fault/runs" --source "$fault/jpm_top.odb" "$bank" "$fault/jpm_top" \
   > "$fault/table.log" 2>&1 || fail "spare_table failed (log $fault/table.log)"
 used=$(sed -n 's/^spare_table: jpm_top: .*cells, \([0-9]*\) used.*/\1/p' "$fault/table.log")
-[ "$used" = "$(echo $expected | wc -w)" ] || fail "spare_table counts ${used:-no} used cells at the top, not $(echo $expected | wc -w)"
+wanted=$(wc -w <<< "$expected")
+[ "$used" = "$wanted" ] || fail "spare_table counts ${used:-no} used cells at the top, not $wanted"
 for cell in $spares $tie; do
   grep -q "\`\`$cell\`\`" "$fault/runs/spare_cells.rst" || fail "$fault/runs/spare_cells.rst does not list $cell as used"
 done
-echo "$name: spare_table counts $used used cells at the top and lists each"
+echo "$name: spare_table counts $used used cells at the top, $(wc -w <<< "$before") of them before, and lists each"
 
 scripts/expect_failure.sh "$name: spare_check with none expected" "$fault/check_none.log" "is used, but not expected" \
   "$python" scripts/spare_table.py --expect-used "" "$bank" "$fault/jpm_top" || exit 1
