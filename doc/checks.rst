@@ -1645,17 +1645,18 @@ results of the bad input are given below.
        cells at the top, ``spare_check`` fails on
        ``jpm_top/spare_g07_buf_0 is used, but not expected`` and passes
        with the five expected, target passes in 6 s
-   * - the same on the copy above, with ``SPARE_FAULT_GROUP=spare_g10``
-       and ``SPARE_FAULT_OTHER=spare_g11``
-     - 10 used cells at the top, 5 of them before, target passes
-   * - the same on the copy above, with the default groups
-     - ``spare_g07_inv_0 drives a net already``, plant fails
    * - the same, with the used test reading the output alone
      - ``spare_nearest offers spare_g07_nand2_0, which is used``, fail
    * - the same, with the used test reading the inputs alone
      - ``spare_nearest offers spare_g07_nor2_0, which is used``, fail
    * - the same, with a tie of any group accepted
      - ``spare_nearest offers spare_g07_buf_0, which is used``, fail
+   * - ``make spare_used_fault`` with the planted copy as
+       ``SPARE_DB_top``, ``SPARE_FAULT_GROUP=spare_g10`` and
+       ``SPARE_FAULT_OTHER=spare_g11``
+     - 10 used cells at the top, 5 of them before, target passes
+   * - the same, with the default groups
+     - ``spare_g07_inv_0 drives a net already``, plant fails
 
 The three weakened tests were scratch edits of ``spare_layout.tcl``,
 and the copy stood in for a release whose fixes use spares. Neither is
