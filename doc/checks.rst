@@ -1247,6 +1247,7 @@ bank's run and are not kept.
      - no current file for VSS, fail
    * - no ir folder for the top
      - folder not found, fail
+
 9. Results of latency, four-state and scan runs
 ===============================================
 
