@@ -74,10 +74,6 @@ def is_used(cell: dict) -> bool:
     return cell["status"] == "used"
 
 
-def is_tie(cell: dict) -> bool:
-    return "tie" in cell["master"]
-
-
 def inputs_text(cell: dict) -> str:
     pins = [pin.strip().split("=", 1) for pin in cell["inputs"].split(";") if pin.strip()]
     return ", ".join(f"``{pin}`` on ``{net}``" if net != "open" else f"``{pin}`` open" for pin, net in pins) or "none"
@@ -150,8 +146,7 @@ def level_section(number: int, outline: dict, cells: list[dict]) -> list[str]:
     taken = [cell for cell in cells if is_used(cell)]
     if taken:
         rows = [[cell["group"], f"``{cell['instance']}``", f"``{cell['master']}``",
-                 inputs_text(cell),
-                 drives_text(cell)] for cell in sorted(taken, key=lambda cell: cell["instance"])]
+                 inputs_text(cell), drives_text(cell)] for cell in sorted(taken, key=lambda cell: cell["instance"])]
         lines += paragraph(f"The {len(taken)} used cells are listed below, with each input that is not on a "
                            "tie of the cell's own group and the pins that its output drives.")
         lines += list_table(["Group", "Instance", "Cell", "Inputs off the ties", "Drives"], rows)
