@@ -58,11 +58,16 @@ The scripts are listed below.
      - ``scripts/liberty_compare.sh``
      - OpenSTA
      - final netlists and SPEF of both levels, two Liberty revisions
+   * - ``spare_check``
+     - ``scripts/spare_layout.tcl``, ``scripts/spare_table.py``
+     - OpenROAD, Python
+     - final databases of both levels
 
 ``make checks`` runs the first three on the RTL and the placed
-databases, and ``make signoff`` runs all but the last on the final
+databases, and ``make signoff`` runs all but the last two on the final
 databases.
-Scratch files go to ``build/checks/``.
+Scratch files go to ``build/checks/``, and those of the spare check to
+``build/spares/``.
 The kit's SRAM models are used with ``FUNCTIONAL`` defined. The RTL
 instantiates two kit cells, the clock gate ``sg13g2_slgcp_1`` and the
 clock mux ``sg13g2_mux2_2``, and ``tests/models/`` holds simulation
@@ -989,6 +994,16 @@ it must. Scratch files go to ``build/checks/bist/`` and
 ``build/checks/power/``, and a build is kept while the netlists, the
 bench and the script are unchanged.
 
+``make power_unannotated`` (``scripts/power_unannotated.tcl``) reads the
+same netlists and SPEF in OpenSTA and sorts the drivers without
+parasitics by kind. On release 1.1 the 1,108 are 1,066 clock tree dummy
+loads (306 in the top and 190 in each bank), 26 input ports that reach
+no logic and the open ends of 16 buffer chains in the top. None of them
+has a load, so none has a wire to extract. The script also lists the 61
+top buffers that drive only open outputs or each other, and gives the
+57 drivers that OpenSTA reads as partially annotated, which the check
+does not judge. It writes to ``build/checks/power_unannotated/``.
+
 8. Current density
 ==================
 
@@ -1232,6 +1247,7 @@ bank's run and are not kept.
      - no current file for VSS, fail
    * - no ir folder for the top
      - folder not found, fail
+
 9. Results of latency, four-state and scan runs
 ===============================================
 
@@ -1542,3 +1558,107 @@ made the same way.
      - 2,387 of 2,388 chained, and 155 spares on chains
      - all fail, targets pass
 
+
+13. Spare cells
+===============
+
+13.1 Used and free cells
+------------------------
+
+``scripts/spare_layout.tcl`` reads a level's final database and writes
+one row for each spare cell (``spare_gNN_*``) with its place and state.
+A cell is free when every input is on a net driven by a tie of its own
+group and its output reaches no load. Antenna diodes are not counted as
+loads, because the router can add one to any net. Every other cell is
+used, and its row gives each input that is not on its group's ties,
+with the net, and the pins and ports that its output drives. A tie is
+used once its net reaches a pin outside its group, since a fix has then
+taken its constant. ``make spare_table`` gives the used and free cells
+of each level and group, and ``make spare_nearest`` offers free cells
+alone.
+
+``make spare_check`` fails unless the used cells of both levels are
+exactly those in ``SPARE_EXPECT_USED``, given as LEVEL/INSTANCE and
+separated by spaces. The list is empty by default. ``SPARE_VARIANT``
+chooses the top's database, and the bank stays at ``rev2`` unless
+``SPARE_VARIANT_bank`` is given, because release 1.2 changes the top's
+metal alone. Release 1.2 is therefore checked with
+``SPARE_VARIANT=rev3`` and the list of the spares that its fix takes.
+
+13.2 Bad input
+--------------
+
+``make spare_used_fault`` writes a copy of the top's database with
+``scripts/plant_used_spare.tcl``, in which four cells of ``spare_g07``
+are taken, each in its own way. The design nets are the two nearest the
+group that have a load on a logic cell. The edits change connections
+alone and leave the wires as they were, so the copy serves this check
+and no other. The cells taken are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Change
+     - Part of the test that must see it
+   * - ``spare_g07_inv_0``
+     - ``A`` on the first design net, ``Y`` driving a pin taken off
+       that net
+     - inputs and output
+   * - ``spare_g07_nand2_0``
+     - ``B`` on the first design net, ``Y`` open
+     - inputs
+   * - ``spare_g07_nor2_0``
+     - inputs tied, ``Y`` driving a pin taken off the second design net
+     - output
+   * - ``spare_g07_buf_0``
+     - ``A`` on the net of ``spare_g08_tie_0``
+     - own group's ties
+   * - ``spare_g08_tie_0``
+     - lent to ``spare_g07_buf_0``
+     - ties
+
+The target lists every free cell of the copy near the group's middle
+and requires that none of the four is offered and that the group's
+other eight are. ``spare_table`` must count five used cells at the top
+and list each of them, and ``spare_check`` must fail with none expected,
+naming all five, and pass with the five expected. Cells that the
+database's own fixes use are read from it first and stay expected, so
+the target also runs on release 1.2's top with a group that its fixes
+leave free (``SPARE_FAULT_GROUP`` and ``SPARE_FAULT_OTHER``). The plant
+fails on a group whose cells drive a net already.
+
+13.3 Results
+------------
+
+On release 1.1's final databases (run 17) both levels have every spare
+free, 264 of 374 cells in the bank and 324 of 459 at the top, the rest
+being ties, and ``make spare_check`` passes with none expected. The
+results of the bad input are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Outcome
+   * - ``make spare_used_fault``
+     - 8 free cells of ``spare_g07`` offered and none of the four, 5 used
+       cells at the top, ``spare_check`` fails on
+       ``jpm_top/spare_g07_buf_0 is used, but not expected`` and passes
+       with the five expected, target passes in 6 s
+   * - the same, with the used test reading the output alone
+     - ``spare_nearest offers spare_g07_nand2_0, which is used``, fail
+   * - the same, with the used test reading the inputs alone
+     - ``spare_nearest offers spare_g07_nor2_0, which is used``, fail
+   * - the same, with a tie of any group accepted
+     - ``spare_nearest offers spare_g07_buf_0, which is used``, fail
+   * - ``make spare_used_fault`` with the planted copy as
+       ``SPARE_DB_top``, ``SPARE_FAULT_GROUP=spare_g10`` and
+       ``SPARE_FAULT_OTHER=spare_g11``
+     - 10 used cells at the top, 5 of them before, target passes
+   * - the same, with the default groups
+     - ``spare_g07_inv_0 drives a net already``, plant fails
+
+The three weakened tests were scratch edits of ``spare_layout.tcl``,
+and the copy stood in for a release whose fixes use spares. Neither is
+kept.
