@@ -476,3 +476,80 @@ are given below.
        only resize a cell in place, and a cell that legalization would
        move is a named exception.
      - ``signoff`` jpm_bank-rev2 (runs 18 and 19)
+
+6. Findings on the release 1.2 change
+=====================================
+
+Release 1.2 lets ``STATUS_CLEAR`` bit 2 clear ``BIST_DONE`` and reads
+revision 3 in ``ID``, as a metal-only ECO on release 1.1's top with its
+spare cells. The findings on the change and its method, their fixes and
+the test or run that covers each are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Only the project's BIST bench can make a macro fail, by forcing a
+       read bit inside the SRAM model. Sign-off's bench may not reach
+       inside the design and already has its twelve runs, so
+       ``BIST_RESULT`` is always 0 there, and a copy whose clear also
+       clears ``BIST_RESULT`` passes every sign-off run.
+     - high
+     - The cases that the ports show join existing runs. The failing
+       run and its clear are a project check on the BIST bench, on the
+       RTL and on the final netlists, and the test plan names it.
+     - ``make check_bist_clear`` on release 1.2's RTL and final
+       netlists; ``make check_bist_clear_fault`` (a copy whose clear
+       also clears ``BIST_RESULT``)
+   * - M2
+     - Revision 2 ignored bit 2 of ``STATUS_CLEAR``, and the testbench
+       clears ``VOID`` with 0xFFFF_FFDF. A driver that writes such a
+       value after a BIST run has ended and before its poll clears
+       ``BIST_DONE``, and a poll that waits for ``BIST_DONE`` 1 never
+       ends.
+     - high
+     - The interface specification (section 7.3) says that a write
+       carries a 1 only in the bits to be cleared. The BIST procedure of
+       the integration notes (section 6) polls until ``BIST_BUSY`` is 0
+       and then reads ``BIST_DONE`` and ``BIST_FAIL`` once. The README's
+       release 1.2 section names the change for host drivers.
+     - testbench run test=status (an all-ones write less the bit kept)
+   * - M3
+     - The end of a run reaches ``BIST_DONE`` through the core-to-fabric
+       synchronizer. With reads in cycles N and N+2 and the clear in
+       N+1, both orders can read 0, so a bench that accepts either passes
+       a copy whose clear wins, and one that expects 1 fails the correct
+       design when the phase slips.
+     - high
+     - The clock phases are held fixed. A first run finds the cycle in
+       which ``BIST_BUSY`` falls, and an identical second run puts the
+       clear's data phase in that cycle and requires ``BIST_DONE`` 1 in
+       the next read.
+     - testbench run test=bist (the exact-cycle case), seen to fail on
+       a copy whose clear wins (``make rev3_bench_faults``)
+   * - M4
+     - Every run checks ``ID`` 0x4A504D03, so on release 1.1's RTL it
+       stops at its first read whether or not the clear checks work.
+     - medium
+     - Release 1.1's RTL is run with the bench's expected ``ID`` set
+       back to revision 2, and each new check must fail with its own
+       message.
+     - ``make rev3_bench_faults``, with the bad inputs and messages in
+       the test plan
+
+The lesser points were carried into the ECO itself. The new path from
+``ahb_hwdata[2]`` has no minimum input delay, and no delay cell may be
+added, so its hold at the fast corner is checked after the edits and
+before the nets are routed. No two inputs of one spare share a net, and
+a tapped design net stays within the fanout limit of 8 (both checked by
+the edit script, which stops otherwise). ``clock_tree`` is kept in the
+``[frozen]`` table. Sign-off's count of rerouted nets includes the
+neighbours that the router moved, so the run record gives it beside the
+ECO's own count. Test patterns must be generated again from release
+1.2's netlist.

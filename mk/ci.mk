@@ -13,7 +13,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci_function ci_flow ci_early
 
-ci: refmodel-test ci_function ci_flow ci_early ci_rev2 ## everything CI runs on a landing
+ci: refmodel-test ci_function ci_flow ci_early ci_rev2 ci_rev3 ## everything CI runs on a landing
 
 ci_function: ## signoff function checks of both levels
 	$(SIGNOFF) run signoff/jpm_top.toml  --only $(FUNCTION_CHECKS) --out $(CI_OUT)/jpm_top.function
@@ -42,3 +42,14 @@ ci_rev2: rev2_sources ## release 1.1's model tests, function checks and early ru
 	$(SIGNOFF) run signoff/jpm_bank_rev2.toml --only lock,design,bench,coverage --out $(CI_OUT)/jpm_bank-rev2.function
 	$(MAKE) --no-print-directory rev2_synth REV2_SYNTH_VIEWS=$(CURDIR)/build/flow/jpm_bank/views/base
 	$(SIGNOFF) run signoff/jpm_top_rev2.toml --early $(REV2_TOP_SYNTH)
+
+# Release 1.2, the same on its patched sources. Its bank is release
+# 1.1's, signed off by ci_rev2's bank run.
+REV3_TOP_SYNTH := build/flow/jpm_top/results/ihp-sg13g2/jpm_top/rev3/1_2_yosys.v
+
+.PHONY: ci_rev3
+ci_rev3: rev3_sources ## release 1.2's model tests, function checks and early run
+	cd $(REV3_SOURCE) && PYTHONPATH=$(CURDIR)/scripts $(REFMODEL_ENV) $(PYTHON) -m unittest discover -s model -p 'test_*.py'
+	$(SIGNOFF) run signoff/jpm_top_rev3.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/jpm_top-rev3.function
+	$(MAKE) --no-print-directory rev3_synth REV2_SYNTH_VIEWS=$(CURDIR)/build/flow/jpm_bank/views/base
+	$(SIGNOFF) run signoff/jpm_top_rev3.toml --early $(REV3_TOP_SYNTH)

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# signoff.mk    rebuild and sign-off of both levels
+# signoff.mk    rebuild and sign-off of every release
 # ----------------------------------------------------------------------
 
 # ======================================================================
@@ -10,13 +10,14 @@ SIGNOFF_LOGS    = build/signoff/make
 SIGNOFF_SUMMARY = $(SIGNOFF_LOGS)/summary.txt
 
 # The project's checks, the hand-off views and the analyses take the
-# final release, 1.1. Release 1.0 is rebuilt as its start and signed off.
+# final release, 1.2: release 1.1's bank and release 1.2's top. Releases
+# 1.0 and 1.1 are rebuilt as its starts and signed off.
 BANK_FINAL      = build/flow/jpm_bank/results/ihp-sg13g2/jpm_bank/rev2
-TOP_FINAL       = build/flow/jpm_top/results/ihp-sg13g2/jpm_top/rev2
+TOP_FINAL       = build/flow/jpm_top/results/ihp-sg13g2/jpm_top/rev3
 REV2_VIEWS      = $(CURDIR)/build/flow/jpm_bank/views/rev2
-REV2_CHECK_ENV  = FINAL_BANK_DIR=$(BANK_FINAL) FINAL_TOP_DIR=$(TOP_FINAL) \
-                  FLAT_BANK_RESULTS=$(BANK_FINAL) FLAT_TOP_RESULTS=$(TOP_FINAL) EXPECTED_ID=4A504D02 \
-                  CHECK_DESIGN=designs/jpm_top_rev2.json
+FINAL_CHECK_ENV = FINAL_BANK_DIR=$(BANK_FINAL) FINAL_TOP_DIR=$(TOP_FINAL) \
+                  FLAT_BANK_RESULTS=$(BANK_FINAL) FLAT_TOP_RESULTS=$(TOP_FINAL) EXPECTED_ID=4A504D03 \
+                  CHECK_DESIGN=designs/jpm_top_rev3.json
 
 # Both levels' final netlists, for the simulations of the whole chip
 CHIP_NETLIST = $(TOP_FINAL)/6_final.v $(BANK_FINAL)/6_final.v
@@ -59,7 +60,7 @@ signoff: ## both levels from RTL to GDS, sign-off, hand-off views and the projec
         signoff_top_eco signoff_bank_run signoff_top_run signoff_bank_release signoff_top_release \
         signoff_checks signoff_handoff
 signoff_steps: signoff_checks signoff_handoff signoff_bank_release signoff_top_release \
-               signoff_rev2_bank_release signoff_rev2_top_release
+               signoff_rev2_bank_release signoff_rev2_top_release signoff_rev3_top_release
 
 # Bank to GDS, each corner extracted, and its views for the top
 signoff_bank_layout:
@@ -138,32 +139,61 @@ signoff_rev2_top_release: signoff_rev2_top_run
 	$(call signoff_step,release_jpm_top-rev2,$(SIGNOFF) run signoff/jpm_top_rev2.toml --release --out build/signoff/jpm_top-rev2.release)
 
 # ======================================================================
-# Project checks, hand-off views and analyses of release 1.1
+# Release 1.2
+# ======================================================================
+
+.PHONY: signoff_rev3_sources signoff_rev3_top_eco signoff_rev3_top_run signoff_rev3_top_release
+
+# The patched RTL and its synthesis, which equiv and rtl read, once
+# release 1.1's top is built
+signoff_rev3_sources: signoff_rev2_top_eco
+	$(call signoff_step,rev3_sources,$(STEP_MAKE) rev3_sources)
+	$(call signoff_step,rev3_synth,$(STEP_MAKE) rev3_synth REV2_SYNTH_VIEWS=$(CURDIR)/build/flow/jpm_bank/views/eco)
+
+# Spare cells wired in the metal layers of release 1.1's final top, and
+# the bank's rev3 variant linked to release 1.1's bank
+signoff_rev3_top_eco: signoff_rev2_top_eco signoff_rev3_sources
+	$(call signoff_step,rev3_bank,$(STEP_MAKE) rev3_bank)
+	$(call signoff_step,rev3_top_eco,$(STEP_MAKE) rev3_top_eco REV2_BANK_VIEWS=$(REV2_VIEWS))
+	$(call signoff_step,rev3_top_extract,$(STEP_MAKE) top_extract FLOW_VARIANT=rev3 BANK_VIEWS=$(REV2_VIEWS))
+
+signoff_rev3_top_run: signoff_rev3_top_eco signoff_rev2_bank_run signoff_rev2_top_run
+	$(call signoff_step,signoff_jpm_top-rev3,$(SIGNOFF) run signoff/jpm_top_rev3.toml --record)
+
+signoff_rev3_top_release: signoff_rev3_top_run
+	$(call signoff_step,release_jpm_top-rev3,$(SIGNOFF) run signoff/jpm_top_rev3.toml --release --out build/signoff/jpm_top-rev3.release)
+
+# ======================================================================
+# Project checks, hand-off views and analyses of release 1.2
 # ======================================================================
 
 # The project's checks on the final databases and netlists
-signoff_checks: signoff_rev2_top_eco signoff_rev2_bank_eco
+signoff_checks: signoff_rev3_top_eco signoff_rev2_bank_eco
 	$(call signoff_step,bank_floorplan,$(STEP_MAKE) bank_check_floorplan FLOW_VARIANT=rev2 FLOW_STAGE=6_final)
-	$(call signoff_step,top_floorplan,$(STEP_MAKE) top_check_floorplan FLOW_VARIANT=rev2 FLOW_STAGE=6_final \
+	$(call signoff_step,top_floorplan,$(STEP_MAKE) top_check_floorplan FLOW_VARIANT=rev3 FLOW_STAGE=6_final \
 	  BANK_VIEWS=$(REV2_VIEWS))
-	$(call signoff_step,clock_report,$(STEP_MAKE) top_clock_report FLOW_VARIANT=rev2 FLOW_STAGE=6_final \
+	$(call signoff_step,clock_report,$(STEP_MAKE) top_clock_report FLOW_VARIANT=rev3 FLOW_STAGE=6_final \
 	  BANK_VIEWS=$(REV2_VIEWS))
-	$(call signoff_step,latency,$(STEP_MAKE) check_latency NETLIST="$(CHIP_NETLIST)" $(REV2_CHECK_ENV))
-	$(call signoff_step,fourstate,$(STEP_MAKE) check_fourstate NETLIST="$(CHIP_NETLIST)" $(REV2_CHECK_ENV))
+	$(call signoff_step,latency,$(STEP_MAKE) check_latency NETLIST="$(CHIP_NETLIST)" $(FINAL_CHECK_ENV))
+	$(call signoff_step,fourstate,$(STEP_MAKE) check_fourstate NETLIST="$(CHIP_NETLIST)" $(FINAL_CHECK_ENV))
 	$(call signoff_step,scan,$(STEP_MAKE) check_scan SCAN_BANK_NETLIST=$(BANK_FINAL)/6_final.v SCAN_TOP_NETLIST=$(TOP_FINAL)/6_final.v)
-	$(call signoff_step,bist,$(STEP_MAKE) check_bist $(REV2_CHECK_ENV))
-	$(call signoff_step,power,$(STEP_MAKE) check_power $(REV2_CHECK_ENV))
-	$(call signoff_step,flat_timing,$(STEP_MAKE) check_flat_timing $(REV2_CHECK_ENV))
-	$(call signoff_step,liberty_compare,$(STEP_MAKE) liberty_compare $(REV2_CHECK_ENV))
+	$(call signoff_step,bist,$(STEP_MAKE) check_bist $(FINAL_CHECK_ENV))
+	$(call signoff_step,bist_fault,$(STEP_MAKE) check_bist_fault $(FINAL_CHECK_ENV))
+	$(call signoff_step,bist_clear,$(STEP_MAKE) check_bist_clear $(FINAL_CHECK_ENV))
+	$(call signoff_step,bist_clear_fault,$(STEP_MAKE) check_bist_clear_fault $(FINAL_CHECK_ENV))
+	$(call signoff_step,spares,$(STEP_MAKE) rev3_spare_check)
+	$(call signoff_step,power,$(STEP_MAKE) check_power $(FINAL_CHECK_ENV))
+	$(call signoff_step,flat_timing,$(STEP_MAKE) check_flat_timing $(FINAL_CHECK_ENV))
+	$(call signoff_step,liberty_compare,$(STEP_MAKE) liberty_compare $(FINAL_CHECK_ENV))
 
 # Hand-off views, and the analyses that read the sign-off runs and the
 # checks' logs
-REV2_ANALYSES = HANDOFF_VARIANT=rev2 ANALYSES_BANK_RUN=build/signoff/jpm_bank-rev2 ANALYSES_TOP_RUN=build/signoff/jpm_top-rev2 \
-                CURRENT_BANK_IR=build/signoff/jpm_bank-rev2/ir CURRENT_TOP_IR=build/signoff/jpm_top-rev2/ir
+FINAL_ANALYSES = HANDOFF_VARIANT=rev3 ANALYSES_BANK_RUN=build/signoff/jpm_bank-rev2 ANALYSES_TOP_RUN=build/signoff/jpm_top-rev3 \
+                 CURRENT_BANK_IR=build/signoff/jpm_bank-rev2/ir CURRENT_TOP_IR=build/signoff/jpm_top-rev3/ir
 
-signoff_handoff: signoff_rev2_top_run signoff_checks
-	$(call signoff_step,current_density,$(STEP_MAKE) check_current_density $(REV2_ANALYSES))
-	$(call signoff_step,handoff,$(STEP_MAKE) handoff $(REV2_ANALYSES))
-	$(call signoff_step,check_handoff,$(STEP_MAKE) check_handoff $(REV2_ANALYSES))
-	$(call signoff_step,tap_currents,$(STEP_MAKE) tap_currents $(REV2_ANALYSES))
-	$(call signoff_step,analyses,$(STEP_MAKE) analyses $(REV2_ANALYSES))
+signoff_handoff: signoff_rev3_top_run signoff_checks
+	$(call signoff_step,current_density,$(STEP_MAKE) check_current_density $(FINAL_ANALYSES))
+	$(call signoff_step,handoff,$(STEP_MAKE) handoff $(FINAL_ANALYSES))
+	$(call signoff_step,check_handoff,$(STEP_MAKE) check_handoff $(FINAL_ANALYSES))
+	$(call signoff_step,tap_currents,$(STEP_MAKE) tap_currents $(FINAL_ANALYSES))
+	$(call signoff_step,analyses,$(STEP_MAKE) analyses $(FINAL_ANALYSES))
