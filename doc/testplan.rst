@@ -45,19 +45,29 @@ and ``model/`` with ``eco/rev2/02_bench.patch`` applied, which ``make
 rev2_sources`` does in ``build/eco/rev2`` after the RTL patch. The rows
 marked release 1.1 below hold only for that bench.
 
+Release 1.2 (revision 3) lets a 1 in bit 2 of ``STATUS_CLEAR`` clear
+``STATUS.BIST_DONE`` and reads 0x4A504D03 in ``ID``. Its bench, reference
+model and model tests are release 1.1's with ``eco/rev3/02_bench.patch``
+applied after ``eco/rev2/02_bench.patch``, which ``make rev3_sources``
+does in ``build/eco/rev3`` after both RTL patches. That bench keeps the
+release 1.1 rows with the ID of revision 3, and the rows marked release
+1.2 below hold only for it.
+
 1.1 Stimulus
 ------------
 
 The AHB-Lite master pipelines its transfers, so a ``STATUS`` read can
 follow a command write in the very next transfer. It checks the two-cycle
-ERROR response of a refused write, and it fails on any wait state. The
-stream master sends records of eight beats with optional idle cycles,
-and can end a packet early, send it past beat 8 without ``TLAST``, or
-pause inside it. It drives random values on ``s_axis_tdest`` after the
-first beat. In release 1.1's bench it can also hold each first beat back
-until ``s_axis_tready`` is high (section 3.6). Each lane's ready is always
-high, random, periodic or held low, and can be changed while a sweep
-runs.
+ERROR response of a refused write, and it fails on any wait state. In
+release 1.2's bench it can also send a window of up to 128 transfers
+back to back, with the first address phase at a given fabric edge
+(section 3.7). The stream master sends records of eight beats with
+optional idle cycles, and can end a packet early, send it past beat 8
+without ``TLAST``, or pause inside it. It drives random values on
+``s_axis_tdest`` after the first beat. In release 1.1's bench it can
+also hold each first beat back until ``s_axis_tready`` is high (section
+3.6). Each lane's ready is always high, random, periodic or held low,
+and can be changed while a sweep runs.
 
 Inputs change at the falling edge of their clock or 1 ns after it, and
 ``core_rst_n`` and the assertion of ``fabric_rst_n`` also between edges.
@@ -142,13 +152,22 @@ The checks in the table below run on every clock edge of every run.
        96 first beats taken since the path was last seen empty or
        flushed; once read 1 it stays 1 until a clear or a fabric reset
        (section 3.6)
+   * - ``STATUS.BIST_DONE`` and ``BIST_FAIL``, release 1.2
+     - ``BIST_FAIL`` reads 0, since no macro fails in this bench, and
+       ``BIST_DONE`` reads 0 beside ``BIST_BUSY``. Otherwise
+       ``BIST_DONE`` holds the value that the bench's last event gives:
+       0 after an accepted ``BIST_START``, a ``STATUS_CLEAR`` with bit
+       2 or a fabric reset, and 1 from the first read without
+       ``BIST_BUSY`` after a start. Where a clear or a reset falls
+       between the last read with ``BIST_BUSY`` and that read, either
+       value is taken and then held (section 3.7)
 
 3. Runs
 =======
 
 The runs and what each covers are given in the table below. The review
 findings R1 to R11 and S1 to S6 are those of the Dalkeith-JPM design
-review.
+review, and M2 and M3 those of its review of the release 1.2 change.
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +187,12 @@ review.
        ``credit_stall after workload: N`` from a ``STATUS`` read at the
        end, which is recorded and not judged
      - whether the peak workload waits for a credit
+   * - every run, release 1.2
+     - ``ID`` reads 0x4A504D03, and every ``STATUS`` read is judged on
+       ``BIST_DONE`` (section 2). In ``+test=reset_fabric`` this takes
+       in a BIST run that goes on through a fabric reset, which must be
+       recorded
+     - sections 7.2 and 7.3 of the interface specification
    * - ``+test=vectors``
      - the 512 vectors of ``tests/cases/predict_vectors.hex``, compared
        bit for bit at the lanes and with the bench's reference
@@ -181,6 +206,18 @@ review.
        on all 18 macros; a sweep on records written after BIST; a
        command with both start bits refused
      - R4, R9, S6
+   * - ``+test=bist``, release 1.2
+     - after the run cut by a core reset, two runs with the core clock
+       locked at 10 ns: the first finds the edge at which ``BIST_BUSY``
+       falls, and in the second a ``STATUS_CLEAR`` of bit 2 has its data
+       phase in the cycle that ends at that edge, where the next read
+       must show ``BIST_DONE`` 1 and ``BIST_BUSY`` 0 (section 3.7). Then,
+       each followed by a ``STATUS`` read in the next transfer, a
+       ``STATUS_CLEAR`` of 0, of 0x130 and of 0xFFFFFFFB must keep
+       ``BIST_DONE``, and one of 0x4 must clear it with ``BIST_FAIL`` 0
+       and ``BIST_RESULT`` unchanged. The third run starts after that
+       clear and must be accepted and complete
+     - sections 7.3, 7.4 and 9 of the interface specification, M3
    * - ``+test=reset_core``
      - core reset in mid-record with the rest of the packet dropped and
        the burst sent again; between records with the next record
@@ -236,6 +273,16 @@ review.
        clears ``OVERDUE`` and ``VOID`` and keeps ``CREDIT_STALL``; 0x100
        clears ``CREDIT_STALL`` and keeps a ``VOID`` set again
      - sections 7.3 and 9 of the interface specification
+   * - ``+test=status``, release 1.2
+     - in place of the release 1.1 sequence, whose 0xFFFFFECF would now
+       clear ``BIST_DONE``: ``BIST_DONE`` from the BIST run before,
+       ``OVERDUE``, ``VOID`` and ``CREDIT_STALL`` set together; a
+       ``STATUS_CLEAR`` of 0 and one of 0xFFFFFECB keep all four; 0x10,
+       0x20, 0x100 and 0x4 each clear their own bit and leave the
+       others. Then another BIST run, all four set again, and
+       0xFFFFFFDF, which must clear ``BIST_DONE``, ``OVERDUE`` and
+       ``CREDIT_STALL`` and keep ``VOID``
+     - sections 7.3 and 9 of the interface specification, M2
    * - ``+test=stalls``
      - lane ready low in each phase of the three-cycle read rhythm,
        periodic and random patterns, a 400-cycle stall in mid-sweep, and
@@ -547,7 +594,8 @@ For release 1.1 the same target runs on the patched copy with
 ``BENCH_INTERNAL_SOURCE=build/eco/rev2``, which takes the RTL and bench
 files from that folder. ``buffers`` and ``stalls`` are added to its runs
 there, since the credit burst with clears and the exact-cycle run are
-in ``buffers``.
+in ``buffers``. For release 1.2 it runs on ``build/eco/rev3`` in the
+same way with ``bist`` added, and all twelve runs pass.
 
 3.6 Scoreboard credits (release 1.1)
 ------------------------------------
@@ -620,6 +668,58 @@ specification). Of 1,109 reads right after a clear on the patched RTL,
 The sustained run ``+test=workload`` held the stream between records
 for one cycle, with fewer than 96 first beats taken, and never with 96.
 It prints ``credit_stall after workload: 0``.
+
+3.7 Clear of BIST_DONE (release 1.2)
+------------------------------------
+
+In revision 3 a 1 in bit 2 of ``STATUS_CLEAR`` clears ``BIST_DONE``.
+The end of a BIST run sets the bit at the fabric edge at which
+``BIST_BUSY`` falls, and wins over a clear whose data phase ends at that
+edge (section 9 of the interface specification). The end reaches the
+fabric side through a synchronizer, so the bench cannot place that edge
+from the start alone. With ``STATUS`` reads in cycles N and N+2 and the
+clear in N+1, a clear that wins and a run that ends one cycle earlier
+both read 0, so a check that accepts either outcome passes a copy whose
+clear wins.
+
+``+test=bist`` therefore finds the edge in one run and meets it in a
+second, alike in every clock edge. The core clock is set to 10 ns, and
+one half period is stretched once so that its edges lie 2.5 ns from the
+fabric clock's. Every fabric cycle then sees the core clock at the same
+phase, and the bench sends nothing else meanwhile. The first run reads
+``STATUS`` in a window of 128 back-to-back transfers, placed by the
+length of the earlier run of the test, and takes the edge of the first
+read without ``BIST_BUSY``. That read must also be the first with
+``BIST_DONE``. The second run is started the same way, and a
+``STATUS_CLEAR`` of bit 2 has its address phase at the edge before the
+one found, so its data phase ends there. The read right after must show
+``BIST_DONE`` 1 and ``BIST_BUSY`` 0, the three reads before the clear
+must show ``BIST_BUSY``, and the two after it ``BIST_DONE``.
+
+On the release 1.2 RTL ``BIST_BUSY`` fell 2,825 fabric cycles after the
+end of the ``BIST_START`` write in both runs. The first run's edge was
+at 143,633.7 ns. In the second run the clear's data phase ended at
+201,593.7 ns, and the read with its address phase there showed
+``STATUS`` 0x94. A second run that ended a cycle early would also read
+``BIST_DONE`` 0 after the clear, so a moved end makes the check fail and
+never pass.
+
+Elsewhere the bench does not know the edge of the end. Where a clear or
+a reset falls between the last read with ``BIST_BUSY`` and the first one
+without it, the judgement of section 2 takes either value and then holds
+the one read. It still finds a clear of bit 2 that does nothing, a
+``STATUS_CLEAR`` without bit 2 that clears ``BIST_DONE`` and a start that
+leaves it set (section 4).
+
+Sign-off's bench cannot make a macro fail. Only the project's BIST
+bench can, by forcing a read bit inside the SRAM model, and sign-off's
+bench may not reach inside the design and already has its twelve runs.
+``BIST_RESULT`` therefore reads 0 after every run here, and a copy whose
+clear of bit 2 also clears ``BIST_RESULT`` passes all twelve runs. The
+clear after a failing run, where ``BIST_FAIL`` must fall with
+``BIST_DONE`` and ``BIST_RESULT`` must keep its flags, is covered by the
+project's BIST check, ``make check_bist_clear``, and not by this
+testbench.
 
 4. Limits
 =========
@@ -740,6 +840,97 @@ tests (``test_generated_from_header_command`` and
 ``test_seed_changes_random_part``) end in an import error, because the
 copy holds no ``scripts/`` and they load ``scripts/gen_vectors.py``. With
 the checkout's ``scripts`` on ``PYTHONPATH`` all 92 pass.
+
+On release 1.2's RTL and bench (``build/eco/rev3``) sign-off's mutation
+check caught 28 of 30 mutants over all modules (a 31st was proved
+equivalent) and 19 of 20 in control logic, as on release 1.0, and left
+the same three survivors: the second, third and last rows of the table
+above. No mutant of the draw lies in the new logic, the clear of
+``BIST_DONE`` and the ID, and the bad inputs below stand in for those
+mutants. Two more draws (``--seed 2`` and ``--seed 3``) also passed,
+with 28 and 27 of 30 and 19 and 16 of 20 caught, and none of their
+survivors is in the new logic. One of seed 3's, ``bist_finished``
+inverted as the enable of ``BIST_RESULT``, shows only when a macro
+fails, which this bench cannot make happen (section 3.7).
+
+The release 1.2 checks were run on the bad inputs in the table below.
+Each is a file of ``tests/cases/rev3_bench`` that gives the RTL it
+starts from, its patch and the messages it must produce. ``make
+rev3_bench_faults`` builds each copy in ``build/rev3_bench_faults``,
+runs sign-off's bench on it through a design file that names the copy,
+and passes only if the bench fails with every listed message. With
+``REV3_FAULT_CLEAN=1`` it builds every copy without its fault, and it
+then fails, since each case passes. Release 1.1's RTL stops every run
+on the ID, so its second case uses the bench with the ID of revision 2.
+The RTL's own assertion of the set was taken out of the copy whose
+clear wins, so that the bench's check is seen. The last row is a miss
+of this bench and not one of the target's cases: a copy with that change
+passed all twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Bad input
+     - Failing runs
+     - Messages (one of each check)
+   * - release 1.1's RTL (``rev2_id``)
+     - all twelve
+     - ``identification: register 000 reads 4a504d02, expected
+       4a504d03``
+   * - release 1.1's RTL, bench with the ID of revision 2
+       (``rev2_rtl``)
+     - ``bist``, ``status``
+     - ``STATUS read right after a STATUS_CLEAR of bit 2 after a
+       passing BIST run is 00000084``; ``BIST_DONE is 1, but the
+       STATUS_CLEAR of bit 2 at 202133.7 ns left it 0``; ``after
+       STATUS_CLEAR of BIST_DONE: STATUS 000000a4``; ``after
+       STATUS_CLEAR of ones in every bit but VOID's: STATUS 000000a4``
+   * - the clear wins over the end of a run (``clear_wins``)
+     - ``bist``
+     - ``exact BIST cycle: a STATUS_CLEAR of bit 2 with its data phase
+       ending at 201593.7 ns, where BIST_BUSY falls, left BIST_DONE 0
+       (STATUS 00000090): the clear won over the end of the run, or the
+       end came a cycle early``
+   * - every ``STATUS_CLEAR`` write clears ``BIST_DONE``
+       (``clear_any_write``)
+     - ``bist``, ``status``
+     - ``STATUS read right after a STATUS_CLEAR of 0 is 00000090``;
+       ``BIST_DONE is 0, but the STATUS read at 201593.7 ns left it 1``;
+       ``after a write of 0 to STATUS_CLEAR``; ``after STATUS_CLEAR with
+       bits 2, 4, 5 and 8 at 0``
+   * - a 1 in bit 4, 5 or 8 also clears ``BIST_DONE``
+       (``sticky_clears_done``)
+     - ``bist``, ``status``
+     - ``STATUS read right after a STATUS_CLEAR of OVERDUE, VOID and
+       CREDIT_STALL is 00000080``; ``... of ones in every bit but bit 2
+       is 00000080``; ``after STATUS_CLEAR of OVERDUE: STATUS
+       000001a0``
+   * - a 1 in bit 2 also clears ``VOID`` (``done_clears_void``)
+     - ``status``, ``framing``
+     - ``after STATUS_CLEAR of BIST_DONE: STATUS 00000080``;
+       ``STATUS_CLEAR cleared VOID with a 0 in bit 5``
+   * - an accepted ``BIST_START`` leaves ``BIST_DONE`` set
+       (``start_keeps_done``)
+     - ``bist``
+     - ``BIST_DONE is set beside BIST_BUSY``; ``STATUS read right after
+       BIST_START is 00000096``
+   * - a clear of bit 2 makes ``BIST_START`` refused until a fabric
+       reset (``clear_blocks_start``)
+     - ``bist``, ``status``
+     - ``BIST_START refused after a STATUS_CLEAR of BIST_DONE with
+       STATUS 00000080``
+   * - a clear of bit 2 also clears ``BIST_RESULT``
+     - none
+     - none: every run passes (section 3.7). The project's BIST check,
+       ``make check_bist_clear``, covers it
+
+In ``build/eco/rev3`` all 102 model tests pass with the checkout's
+``scripts`` on ``PYTHONPATH``. Seven fail on release 1.1's reference
+model. On a model whose clear wins over the end of a run
+``test_end_in_cycle_of_clear_sets_done`` fails, and on one whose clear
+also clears ``BIST_RESULT`` ``test_clear_after_failing_run_keeps_result``
+fails.
 
 The cases below have a core clock far slower than the fabric clock,
 which the Dalkeith-JPM design plan (section 6.4) says the handshake must
