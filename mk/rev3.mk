@@ -87,7 +87,7 @@ rev3_bank: ## release 1.2's bank: links to release 1.1's bank results and views
 # ======================================================================
 
 # The spares that rev3_edit.tcl wires, which must be the only used ones
-REV3_SPARES_USED = spare_g07_nor2_0 spare_g07_nand2_0 spare_g07_nand2_1
+REV3_SPARES_USED = jpm_top/spare_g07_nor2_0 jpm_top/spare_g07_nand2_0 jpm_top/spare_g07_nand2_1
 
 .PHONY: rev3_spare_check
 rev3_spare_check: ## release 1.2's used spares are exactly those of its ECO
