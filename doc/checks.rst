@@ -42,6 +42,10 @@ The scripts are listed below.
      - ``scripts/bist_netlist.sh``
      - Verilator
      - final netlists of both levels
+   * - ``check_bist_clear``
+     - ``scripts/bist_clear.sh``
+     - Verilator
+     - release 1.2's RTL, and final netlists of both levels
    * - ``check_power``
      - ``scripts/power.sh``
      - Verilator, OpenSTA
@@ -60,8 +64,9 @@ The scripts are listed below.
      - final netlists and SPEF of both levels, two Liberty revisions
 
 ``make checks`` runs the first three on the RTL and the placed
-databases, and ``make signoff`` runs all but the last on the final
-databases.
+databases, and ``make signoff`` runs all but ``check_bist_clear`` on
+release 1.1's final databases. ``check_bist_clear`` belongs to release
+1.2 (section 13).
 Scratch files go to ``build/checks/``.
 The kit's SRAM models are used with ``FUNCTIONAL`` defined. The RTL
 instantiates two kit cells, the clock gate ``sg13g2_slgcp_1`` and the
@@ -1449,9 +1454,10 @@ The variables below select netlists. Paths are from the project's root.
      - scan, floorplan
      - instance names of spare cells (``spare_*``)
    * - ``EXPECTED_ID``
-     - latency, BIST
+     - latency, BIST, BIST clear
      - value that ``ID`` must read, in hex (``4A504D01`` for release
-       1.0, ``4A504D02`` for release 1.1)
+       1.0, ``4A504D02`` for release 1.1, ``4A504D03`` for release 1.2
+       and by default in ``check_bist_clear``)
    * - ``CHECK_THREADS``, ``CHECK_TIMEOUT``
      - all
      - Verilator build threads (3) and the time-out of each step (900 s)
@@ -1542,3 +1548,209 @@ made the same way.
      - 2,387 of 2,388 chained, and 155 spares on chains
      - all fail, targets pass
 
+
+13. Clear of BIST_DONE after a failing run
+==========================================
+
+13.1 Run
+--------
+
+From release 1.2 a 1 in bit 2 of ``STATUS_CLEAR`` clears ``BIST_DONE``,
+so ``BIST_FAIL`` reads 0 with it, while ``BIST_RESULT`` keeps the last
+run's flags (section 7.3 of the interface specification). The sign-off
+testbench cannot make a macro fail, so ``BIST_RESULT`` is 0 in all of
+its runs, and a clear that also cleared ``BIST_RESULT`` would pass them.
+``make check_bist_clear`` checks the clear after a failing run with the
+BIST bench of section 6, which can stick a macro's output bit.
+
+Release 1.2's bench is release 1.0's with ``eco/rev3/03_bist.patch``
+applied in the patched copy (``build/eco/rev3/tests/bist``), and
+``tests/bist`` stays as it is for releases 1.0 and 1.1. The patched
+bench follows the BIST procedure of the integration notes (section 6).
+It polls ``STATUS`` until ``BIST_BUSY`` is 0, reads ``STATUS`` once
+more and then ``BIST_RESULT``, writes ``STATUS_CLEAR`` with only bit 2
+set, and reads ``STATUS`` and ``BIST_RESULT`` again. Every run of the
+check sticks ``A_DOUT`` bit ``BIST_FAULT_BIT`` of ``BIST_FAULT_MACRO`` at
+``BIST_FAULT_VALUE``, as in section 6.3, so the run fails on that macro.
+
+The check makes the runs given below, selected by ``BIST_CLEAR_RUNS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Cell models
+   * - ``rtl``
+     - the RTL of ``CHECK_DESIGN``, by default release 1.2's patched copy
+       with the bank RTL (``designs/jpm_top_rev3.json``)
+     - ``tests/models``
+   * - ``netlist``
+     - ``BIST_TOP_NETLIST`` and ``BIST_BANK_NETLIST``, by default release
+       1.2's final top netlist (``rev3``) and release 1.1's final bank
+       netlist (``rev2``)
+     - those of section 2.3
+
+Each run is built in ``build/checks/bist_clear/RUN/`` and the build is
+kept while its sources are unchanged.
+
+13.2 Pass and fail
+------------------
+
+The bench checks the reads below, and each check prints its own line
+``BIST ERROR`` followed by the message given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read
+     - Condition
+     - Message
+   * - ``STATUS`` after the poll
+     - ``BIST_DONE`` is 1
+     - ``STATUS ... at the end, without BIST_DONE``
+   * - ``STATUS`` after the poll
+     - ``BIST_FAIL`` is 1 exactly when ``BIST_RESULT`` is not 0
+     - ``STATUS.BIST_FAIL ... disagrees with BIST_RESULT ...``
+   * - ``BIST_RESULT``
+     - the faulty macro's bit is 1
+     - ``BIST_RESULT ... without the bit of the faulty ...``
+   * - ``STATUS_CLEAR`` write
+     - OKAY response
+     - ``STATUS_CLEAR answered ERROR``
+   * - ``STATUS`` after the clear
+     - ``BIST_DONE`` is 0
+     - ``after the clear: STATUS ... with BIST_DONE``
+   * - ``STATUS`` after the clear
+     - ``BIST_FAIL`` is 0
+     - ``after the clear: STATUS ... with BIST_FAIL``
+   * - ``STATUS`` after the clear
+     - every other bit as before the clear
+     - ``after the clear: STATUS ..., not ... in its other bits``
+   * - ``BIST_RESULT`` after the clear
+     - as before the clear
+     - ``after the clear: BIST_RESULT ..., not ... as before``
+
+A run passes when the fault was applied, all 18 macros have a verdict
+of section 6.2, the faulty macro fails and no other does, the bench
+reached the clear, and the bench reports no error. The errors of section
+6.2, ``ID`` included, count as well. A failed run names the number of
+bench errors and the first of them, for example ``netlist: bench errors
+2, the first: after the clear: STATUS 0000008c with BIST_DONE``. The
+check passes when every run passes.
+
+13.3 Bad inputs
+---------------
+
+``make check_bist_clear_fault`` requires the check to fail on each bad
+input below with the message given. ``EXPECTED_ID`` is set to the
+revision of each input, so that the run reaches the clear and does not
+stop at ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Run
+     - Required message
+   * - a copy of release 1.2's RTL whose clear also clears
+       ``BIST_RESULT``
+     - ``rtl``
+     - ``bench errors 1, the first: after the clear: BIST_RESULT``
+   * - release 1.1's RTL (``designs/jpm_top_rev2.json``), whose clear
+       does nothing, ``ID`` 0x4A504D02
+     - ``rtl``
+     - ``bench errors 2, the first: after the clear: STATUS ... with
+       BIST_DONE``
+   * - release 1.1's final netlists of both levels, ``ID`` 0x4A504D02
+     - ``netlist``
+     - as for release 1.1's RTL
+
+The copy is written to ``build/checks/bist_clear_fault/rtl/`` from the
+patched copy by one added line in the register file, with a design file
+beside it that names it in place of the patched file. The netlists are
+those of ``FINAL_TOP_DIR`` and ``FINAL_BANK_DIR``, by default the
+``rev2`` results of each level, and are run only when
+``BIST_CLEAR_RUNS`` holds ``netlist``.
+
+13.4 Not covered
+----------------
+
+The clear is written well after the run has ended. A clear in the cycle
+in which ``BIST_BUSY`` falls, where the set must win (section 9 of the
+interface specification), is left to the sign-off testbench. So are a
+clear of other bits, which must leave ``BIST_DONE``, and a reset during
+the run. Only one stuck-at fault is injected. A netlist run has no
+delays, as in section 6.4.
+
+13.5 Settings
+-------------
+
+The make variables of the check and their defaults are given below.
+Values given on the command line take precedence.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``BIST_CLEAR_RUNS``
+     - ``rtl netlist``
+   * - ``CHECK_DESIGN``
+     - ``designs/jpm_top_rev3.json``
+   * - ``EXPECTED_ID``
+     - ``4A504D03``
+   * - ``FINAL_TOP_DIR``, ``FINAL_BANK_DIR``
+     - the ``rev3`` results of the top and the ``rev2`` results of the
+       bank, which give ``BIST_TOP_NETLIST`` and ``BIST_BANK_NETLIST``
+   * - ``BIST_FAULT_MACRO``, ``BIST_FAULT_BIT``, ``BIST_FAULT_VALUE``
+     - as in section 7.5
+   * - ``BIST_CLEAR_OUT``
+     - ``build/checks/bist_clear``
+
+13.6 Results
+------------
+
+The runs below were made on release 1.2's RTL as patched by
+``eco/rev3/01_rtl.patch``, and with ``BIST_CLEAR_OUT`` and the netlists
+given on the command line. Release 1.2's final top netlist did not
+exist yet, so the netlist run took release 1.2's synthesized top
+(``rev3/1_2_yosys.v``) with release 1.1's final bank netlist. It stands
+in for no run on the final netlist. Every build took three threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Figures
+     - Result
+     - Time
+   * - ``rtl``, release 1.2
+     - ``STATUS`` 0x08C before and 0x080 after the clear,
+       ``BIST_RESULT`` 0x00200 both times, 5,676 core cycles
+     - pass
+     - 3 min, nearly all of it the build
+   * - ``netlist``, release 1.2's synthesized top, release 1.1's bank
+     - as on the RTL
+     - pass
+     - 4 min, nearly all of it the build
+
+The bad inputs failed as the table below gives, and
+``check_bist_clear_fault`` passed in 10 min, of which the three builds
+took nearly all. Both runs of ``check_bist_clear`` together took 7 min.
+With the default netlists the netlist run fails, because release 1.2's
+final top netlist does not exist yet (``file ... not found``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Outcome
+   * - copy whose clear also clears ``BIST_RESULT``
+     - ``STATUS`` 0x080 after the clear, but ``BIST_RESULT 00000000, not
+       00000200 as before``, fail
+   * - release 1.1's RTL
+     - ``STATUS 0000008c with BIST_DONE`` and ``with BIST_FAIL`` after
+       the clear, ``BIST_RESULT`` kept, fail
+   * - release 1.1's final netlists (run 17)
+     - as on its RTL, fail

@@ -51,3 +51,69 @@ check_bist_fault: ## check_bist must fail on a stuck-at macro output
 
 check_power: ## idle and peak standard-cell power on the final netlists
 	$(POWER_ENV) scripts/power.sh
+
+# ======================================================================
+# BIST_DONE clear of release 1.2
+# ======================================================================
+
+# Only this bench can make a macro fail, so the clear after a failing
+# run is checked here and not in sign-off's testbench. The bench is
+# release 1.2's, from the patched copy. The defaults are release 1.2's
+# RTL, its final top netlist and release 1.1's bank netlist.
+BIST_CLEAR_RUNS ?= rtl netlist
+BIST_CLEAR_OUT  ?= build/checks/bist_clear
+
+BIST_CLEAR_ENV = $(CHECK_ENV) CHECK_TIMEOUT=$(GATES_TIMEOUT) BIST_TOP_NETLIST=$(BIST_TOP_NETLIST) BIST_BANK_NETLIST=$(BIST_BANK_NETLIST) \
+                 EXPECTED_ID=$(EXPECTED_ID) BIST_FAULT=$(BIST_FAULT_MACRO) BIST_FAULT_BIT=$(BIST_FAULT_BIT) \
+                 BIST_FAULT_VALUE=$(BIST_FAULT_VALUE) BIST_CLEAR_RUNS="$(BIST_CLEAR_RUNS)" BIST_CLEAR_BENCH=$(REV3_SOURCE) \
+                 BIST_CLEAR_OUT=$(BIST_CLEAR_OUT)
+
+check_bist_clear: CHECK_DESIGN   = designs/jpm_top_rev3.json
+check_bist_clear: EXPECTED_ID    = 4A504D03
+check_bist_clear: FINAL_BANK_DIR = build/flow/jpm_bank/results/ihp-sg13g2/jpm_bank/rev2
+check_bist_clear: FINAL_TOP_DIR  = build/flow/jpm_top/results/ihp-sg13g2/jpm_top/rev3
+
+.PHONY: check_bist_clear check_bist_clear_fault
+
+check_bist_clear: rev3_sources ## STATUS_CLEAR of BIST_DONE after a failing BIST run, RTL and final netlists
+	$(BIST_CLEAR_ENV) scripts/bist_clear.sh
+
+# Bad inputs, each of which must fail the check with its own message: a
+# copy of release 1.2's RTL whose clear also clears BIST_RESULT, and
+# release 1.1's RTL and final netlists, whose clear does nothing. The
+# last is run only when BIST_CLEAR_RUNS holds netlist.
+BIST_CLEAR_FAULT = build/checks/bist_clear_fault
+
+check_bist_clear_fault: FINAL_BANK_DIR = build/flow/jpm_bank/results/ihp-sg13g2/jpm_bank/rev2
+check_bist_clear_fault: FINAL_TOP_DIR  = build/flow/jpm_top/results/ihp-sg13g2/jpm_top/rev2
+
+check_bist_clear_fault: rev2_sources rev3_sources ## check_bist_clear must fail on a clear of BIST_RESULT and on release 1.1
+	rm -rf $(BIST_CLEAR_FAULT)/rtl
+	mkdir -p $(BIST_CLEAR_FAULT)/rtl
+	awk '{ print } \
+	     /^ *bist_result <= bist_fail;$$/ { getline; \
+	       print "      end else if (status_clear & ahb_hwdata[2]) begin"; \
+	       print "        bist_result <= \0470;"; \
+	       print }' \
+	  $(REV3_SOURCE)/rtl/jpm_ahb_regs.sv > $(BIST_CLEAR_FAULT)/rtl/jpm_ahb_regs.sv
+	grep -q "bist_result <= '0;" $(BIST_CLEAR_FAULT)/rtl/jpm_ahb_regs.sv
+	sed 's|$(REV3_SOURCE)/rtl/jpm_ahb_regs.sv|$(BIST_CLEAR_FAULT)/rtl/jpm_ahb_regs.sv|' designs/jpm_top_rev3.json \
+	  > $(BIST_CLEAR_FAULT)/design.json
+	grep -q '$(BIST_CLEAR_FAULT)/rtl/jpm_ahb_regs.sv' $(BIST_CLEAR_FAULT)/design.json
+	@status=0; \
+	scripts/expect_failure.sh "check_bist_clear_fault: clear of BIST_RESULT" $(BIST_CLEAR_FAULT)/result.log \
+	  "bench errors 1, the first: after the clear: BIST_RESULT [0-9a-f]+, not" \
+	  env $(BIST_CLEAR_ENV) BIST_CLEAR_RUNS=rtl CHECK_DESIGN=$(BIST_CLEAR_FAULT)/design.json EXPECTED_ID=4A504D03 \
+	  BIST_CLEAR_OUT=$(BIST_CLEAR_FAULT)/result scripts/bist_clear.sh || status=1; \
+	scripts/expect_failure.sh "check_bist_clear_fault: release 1.1 RTL" $(BIST_CLEAR_FAULT)/rev2_rtl.log \
+	  "bench errors 2, the first: after the clear: STATUS [0-9a-f]+ with BIST_DONE" \
+	  env $(BIST_CLEAR_ENV) BIST_CLEAR_RUNS=rtl CHECK_DESIGN=designs/jpm_top_rev2.json EXPECTED_ID=4A504D02 \
+	  BIST_CLEAR_OUT=$(BIST_CLEAR_FAULT)/rev2 scripts/bist_clear.sh || status=1; \
+	if [ -n "$(filter netlist,$(BIST_CLEAR_RUNS))" ]; then \
+	  scripts/expect_failure.sh "check_bist_clear_fault: release 1.1 netlists" $(BIST_CLEAR_FAULT)/rev2_netlist.log \
+	    "bench errors 2, the first: after the clear: STATUS [0-9a-f]+ with BIST_DONE" \
+	    env $(BIST_CLEAR_ENV) BIST_CLEAR_RUNS=netlist EXPECTED_ID=4A504D02 \
+	    BIST_CLEAR_OUT=$(BIST_CLEAR_FAULT)/rev2 scripts/bist_clear.sh || status=1; \
+	fi; \
+	[ $$status -eq 0 ] || { echo "check_bist_clear_fault: FAIL"; exit 1; }; \
+	echo "check_bist_clear_fault: PASS"
