@@ -719,7 +719,14 @@ clear of bit 2 also clears ``BIST_RESULT`` passes all twelve runs. The
 clear after a failing run, where ``BIST_FAIL`` must fall with
 ``BIST_DONE`` and ``BIST_RESULT`` must keep its flags, is covered by the
 project's BIST check, ``make check_bist_clear``, and not by this
-testbench.
+testbench. That check sticks bit 17 of ``A_DOUT`` of ``u_bank2.u_sram1``
+at 1. Once ``BIST_BUSY`` has fallen, ``BIST_DONE`` and ``BIST_FAIL`` must
+read 1 and ``BIST_RESULT`` 0x00200. After a ``STATUS_CLEAR`` write with
+only bit 2 set, ``BIST_DONE`` and ``BIST_FAIL`` must read 0, the other
+``STATUS`` bits as before, and ``BIST_RESULT`` still 0x00200. It runs on
+release 1.2's RTL and final netlists, and fails on a copy of the RTL
+whose clear also clears ``BIST_RESULT`` and on release 1.1's RTL and
+final netlists (Dalkeith-JPM project checks, section 14).
 
 4. Limits
 =========
