@@ -1594,8 +1594,9 @@ metal alone. Release 1.2 is therefore checked with
 --------------
 
 ``make spare_used_fault`` writes a copy of the top's database with
-``scripts/plant_used_spare.tcl``, in which four cells of ``spare_g07``
-are taken, each in its own way. The design nets are the two nearest the
+``scripts/plant_used_spare.tcl``, in which four cells of one group
+(``SPARE_FAULT_GROUP``, by default ``spare_g09``, which release 1.2
+leaves free) are taken, each in its own way. The design nets are the two nearest the
 group that have a load on a logic cell. The edits change connections
 alone and leave the wires as they were, so the copy serves this check
 and no other. The cells taken are given below.
@@ -1606,21 +1607,21 @@ and no other. The cells taken are given below.
    * - Cell
      - Change
      - Part of the test that must see it
-   * - ``spare_g07_inv_0``
+   * - ``spare_g09_inv_0``
      - ``A`` on the first design net, ``Y`` driving a pin taken off
        that net
      - inputs and output
-   * - ``spare_g07_nand2_0``
+   * - ``spare_g09_nand2_0``
      - ``B`` on the first design net, ``Y`` open
      - inputs
-   * - ``spare_g07_nor2_0``
+   * - ``spare_g09_nor2_0``
      - inputs tied, ``Y`` driving a pin taken off the second design net
      - output
-   * - ``spare_g07_buf_0``
-     - ``A`` on the net of ``spare_g08_tie_0``
+   * - ``spare_g09_buf_0``
+     - ``A`` on the net of ``spare_g10_tie_0``
      - own group's ties
-   * - ``spare_g08_tie_0``
-     - lent to ``spare_g07_buf_0``
+   * - ``spare_g10_tie_0``
+     - lent to ``spare_g09_buf_0``
      - ties
 
 The target lists every free cell of the copy near the group's middle
@@ -1638,8 +1639,12 @@ fails on a group whose cells drive a net already.
 
 On release 1.1's final databases (run 17) both levels have every spare
 free, 264 of 374 cells in the bank and 324 of 459 at the top, the rest
-being ties, and ``make spare_check`` passes with none expected. The
-results of the bad input are given below.
+being ties, and ``make spare_check`` passes with none expected. On
+release 1.2's (run 19) the top has 3 used cells, all in ``spare_g07``,
+and 321 free, and ``make rev3_spare_check`` passes with those three
+expected. The results of the bad input are given below. The first six
+rows were run on release 1.1's top, when the target's groups were
+``spare_g07`` and ``spare_g08``.
 
 .. list-table::
    :header-rows: 1
@@ -1663,6 +1668,15 @@ results of the bad input are given below.
      - 10 used cells at the top, 5 of them before, target passes
    * - the same, with the default groups
      - ``spare_g07_inv_0 drives a net already``, plant fails
+   * - ``make spare_used_fault`` on release 1.2's top (run 19), groups
+       ``spare_g09`` and ``spare_g10``
+     - 8 used cells at the top, 3 of them before, ``spare_check`` fails
+       on ``jpm_top/spare_g07_nand2_0 is used, but not expected`` with
+       none expected and passes with the planted cells expected, target
+       passes
+   * - the same with ``spare_g07``, whose cells release 1.2 uses
+     - ``spare_g07_nand2_0 drives a net already, so choose another
+       group``, plant fails
 
 The three weakened tests were scratch edits of ``spare_layout.tcl``,
 and the copy stood in for a release whose fixes use spares. Neither is

@@ -15,27 +15,30 @@ reads. An AHB-Lite slave on the fabric clock sets the block time and
 step and runs memory BIST over all 18 macros.
 
 The block is delivered as the hard block ``jpm_top``, here in release
-1.1 (revision 2). It contains four placed copies of the hard partition
+1.2 (revision 3). It contains four placed copies of the hard partition
 ``jpm_bank`` (``u_bank0`` to ``u_bank3``, each with four 512x64 SRAMs),
 the two buffers and the top logic. The die is 3,550.56 x 2,022.30 um
-with its long side north (run 16, unchanged in run 17). The force-array
+with its long side north (run 16, unchanged in runs 17 and 19). The force-array
 lanes leave on the north edge. The host stream, AHB-Lite, clocks and
 resets are on the south edge, and test access is on the west edge.
 Ports, registers and behaviour are specified in the Dalkeith-JPM
 interface specification. The floorplan, clocking and budgets are derived
 in the Dalkeith-JPM design plan.
 
-Release 1.1 is built as an ECO on the final databases of release 1.0.
-Release 1.0 is run 16, one ``make signoff`` call from an empty build
-folder at commit 67bf6b2, in which both levels gave SIGNOFF PASS. Its
-top database is that of run 16 after five ECO rounds, and its bank
-database that of run 16 after two. Run 17 applied release 1.1's ECO to
-copies of those databases. Both levels give SIGNOFF PASS in it with
-release 1.1's own sign-off configurations, in the record run and in the
-release run, and every project check of the final databases passes.
-Every measured figure in these notes comes from the final databases of
-release 1.1 and is marked with its run. The views of each level are
-written from each corner's own extraction.
+Release 1.1 is built as an ECO on the final databases of release 1.0,
+and release 1.2 as a metal-only ECO on release 1.1's top. Release 1.0 is
+run 16, one ``make signoff`` call from an empty build folder at commit
+67bf6b2, in which both levels gave SIGNOFF PASS. Its top database is
+that of run 16 after five ECO rounds, and its bank database that of run
+16 after two. Run 17 applied release 1.1's ECO to copies of those
+databases, and run 18 rebuilt releases 1.0 and 1.1 in one ``make
+signoff`` call. Run 19 applied release 1.2's ECO to a copy of run 18's
+release 1.1 top. Release 1.2's top gives SIGNOFF PASS with its own
+sign-off configuration, in the record run and in the release run, and
+every project check of the final databases passes. Every measured
+figure in these notes comes from the final databases of release 1.2
+(release 1.1's bank and release 1.2's top) and is marked with its run.
+The views of each level are written from each corner's own extraction.
 
 1.1 Release 1.1
 ---------------
@@ -128,7 +131,119 @@ scoreboard depth of 96 does not hold back the full-rate stream in that
 run. The bit is set only by the testbench's credit bursts, which slow
 the core clock to 60 ns (Dalkeith-JPM test plan, section 3.6).
 
-1.2 Delivered views
+1.2 Release 1.2
+---------------
+
+Release 1.2 lets the host acknowledge a BIST result, so that a status
+poll can tell a fresh result from a stale one, and reads revision 3 in
+``ID``. The ports and every other register are as in release 1.1. The
+changes are given below, and are specified in the Dalkeith-JPM
+interface specification, sections 7.2 to 7.4 and 9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Register and bits
+     - Release 1.1
+     - Release 1.2
+   * - 0x000
+     - ``ID``
+     - 0x4A504D02
+     - 0x4A504D03
+   * - 0x00C
+     - ``STATUS_CLEAR`` bit 2
+     - no effect
+     - a 1 clears ``BIST_DONE``, so ``BIST_FAIL`` reads 0 with it, and
+       ``BIST_RESULT`` keeps its flags. The end of a BIST run in the
+       same cycle wins.
+
+A host driver must write a 1 only in the ``STATUS_CLEAR`` bits that it
+means to clear. A driver that clears ``VOID`` by writing 0xFFFF_FFDF
+clears ``BIST_DONE`` as well in release 1.2, so the BIST procedure of
+section 6 waits for ``BIST_BUSY`` to fall and not for ``BIST_DONE``.
+
+Release 1.2 is a metal-only change to release 1.1's top (flow variant
+``rev3``). Every cell keeps its master, place and orientation, fillers,
+decaps, diodes and spares included. The new logic is built from three
+free spare cells of group ``spare_g07``, whose inputs leave their tie
+cells for design nets, and two existing pins are moved to new nets. The
+bank is release 1.1's, unchanged. The spares used are given below, with
+the routed length of each net that the ECO made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Function
+     - Inputs
+     - Output net, routed length
+   * - ``spare_g07_nor2_0``
+     - ``STATUS_CLEAR`` write decode
+     - ``_0901_`` (address and response term, inverted) and ``_1030_``
+       (address bits 1:0, inverted), both from ``VOID``'s clear
+     - ``eco_rev3_status_clear``, 2.3 um
+   * - ``spare_g07_nand2_0``
+     - clear of ``BIST_DONE``, inverted
+     - ``eco_rev3_status_clear`` and ``ahb_hwdata[2]`` after its port
+       buffers (``net26659``)
+     - ``eco_rev3_done_clear_n``, 5.8 um
+   * - ``spare_g07_nand2_1``
+     - ``BIST_DONE`` kept, inverted
+     - ``u_regs.bist_done`` and ``eco_rev3_done_clear_n``
+     - ``eco_rev3_done_kept_n`` to ``_6027_/A1``, 104.8 um
+
+The gate of ``BIST_DONE``'s next state (``_6027_``, an O21AI) read
+``!bist_done`` on its pin A1, and now reads ``!bist_done | clear``, so a
+clear takes effect only where the end of a run does not set the bit.
+Read data bit 0 had been forced to 0 during an ``ID`` read by release
+1.1's AND2 ``eco_rev2_12``. The port buffer ``output2056`` now takes
+release 1.0's bit 0 (``net19012``) again, which reads 1 for ``ID`` and
+is unchanged for every other register, and the AND2 keeps its inputs
+with its output left open. No register is added, so every scan chain
+keeps its length, and test patterns made from release 1.1's netlist
+must be generated again from release 1.2's.
+
+The ECO routed only the 13 nets whose pins changed: the three new nets,
+the four tapped design nets (``_0901_`` 53.2 um, ``_1030_`` 47.8 um,
+``net26659`` 759.7 um of which 624.5 um on TopMetal1, and
+``u_regs.bist_done`` 136.0 um), ``net19012`` (105.3 um), ``_1115_``,
+which lost a load, and four tie nets of ``spare_g07``. The router left no
+marker and no antenna violation, so no diode, buffer or delay cell was
+needed. The tapped nets drive at most 4 inputs, against the fanout limit
+of 8, and no two inputs of a spare share a net. ``make rev3_top_eco``
+prints the lengths (``scripts/rev3_nets.py``).
+
+The new logic is in the fabric domain. ``ahb_hwdata[2]`` arrives 10 ns
+into the 20 ns cycle, and its minimum input delay of 0 counts from a
+clock arrival of 0.783 ns at the fast corner. The worst paths through
+the new pins, from the ECO's own extraction, are given below against
+the whole top's (run 19).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Setup at slow (ns)
+     - Hold at fast (ns)
+   * - ``ahb_hwdata[2]`` to ``BIST_DONE``
+     - +7.614
+     - +0.371
+   * - ``BIST_DONE`` to itself through ``spare_g07_nand2_1``
+     - +18.020
+     - +0.339
+   * - read data bit 0 to ``ahb_hrdata[0]``
+     - +4.976
+     - +0.495
+   * - whole top
+     - +0.372
+     - +0.068
+
+Before routing, with the new nets unrouted and the tapped nets' old
+extraction, the path from ``ahb_hwdata[2]`` had +0.335 ns of hold at
+fast, which is pessimistic since wires only add delay there.
+
+1.3 Delivered views
 -------------------
 
 ``make handoff`` writes the views of each level from its final database
@@ -192,8 +307,8 @@ other. The LEF, both netlists and the Liberty view of every corner must
 have the same signal pins, and the LEF must have supply pins and
 obstructions. The SPEF of every corner must hold every net with two or
 more pins, and the SDC of every mode must create a clock and source no
-project file. Both levels pass on the views of run 17, with 835 signal
-pins at the top and 482 at the bank as in run 16.
+project file. Both levels pass on the views of run 19, with 835 signal
+pins at the top and 482 at the bank as in runs 16 and 17.
 
 2. Clocks
 =========
@@ -261,7 +376,7 @@ enables of the macros are set by the BIST controller, not by a pin.
 ----------------------------
 
 The clock arrivals at the sinks of the top are given below in ns for
-run 17, with each corner's own extraction. They are late rising
+run 19, with each corner's own extraction. They are late rising
 arrivals from the clock port with the 5% derate. Each entry gives the
 minimum, mean and maximum, and in parentheses the skew of the group.
 The mbist mode gives the same figures as func. The top's sinks include
@@ -273,7 +388,7 @@ The bank rows add the bank view's maximum insertion delay to the
 arrival at each bank's ``clk`` pin, so their skew is that between the
 four bank pins alone. That insertion is 2.124 ns at slow, 1.372 ns at
 typical and 0.943 ns at fast, and the view's minimum is 1.439 ns,
-0.898 ns and 0.597 ns (run 17). The clock pins of the SRAMs inside the
+0.898 ns and 0.597 ns (release 1.1's bank, runs 17 to 19). The clock pins of the SRAMs inside the
 banks are not in this report.
 
 .. list-table::
@@ -287,7 +402,7 @@ banks are not in this report.
    * - ``core_clk``, top registers (1,980)
      - func
      - 4.471 / 4.732 / 5.905 (1.434)
-     - 2.786 / 2.910 / 3.751 (0.965)
+     - 2.787 / 2.910 / 3.752 (0.965)
      - 1.816 / 1.914 / 2.561 (0.745)
    * - ``core_clk``, buffer 0 ``B_CLK``
      - func
@@ -301,18 +416,18 @@ banks are not in this report.
      - 1.439
    * - ``core_clk``, bank ``clk`` pins (4)
      - func
-     - 2.152 / 2.272 / 2.469 (0.317)
-     - 1.307 / 1.396 / 1.509 (0.201)
+     - 2.152 / 2.273 / 2.469 (0.317)
+     - 1.308 / 1.396 / 1.509 (0.201)
      - 0.839 / 0.908 / 0.979 (0.140)
    * - ``core_clk``, bank registers (4 banks)
      - func
-     - 4.275 / 4.396 / 4.592 (0.317)
+     - 4.275 / 4.396 / 4.593 (0.317)
      - 2.680 / 2.769 / 2.881 (0.201)
      - 1.782 / 1.851 / 1.922 (0.140)
    * - ``fabric_clk``, top registers (412)
      - func
-     - 1.700 / 2.147 / 2.485 (0.785)
-     - 1.051 / 1.342 / 1.580 (0.528)
+     - 1.700 / 2.147 / 2.485 (0.784)
+     - 1.051 / 1.341 / 1.580 (0.528)
      - 0.686 / 0.886 / 1.063 (0.377)
    * - ``fabric_clk``, buffer 0 ``A_CLK``
      - func
@@ -323,7 +438,7 @@ banks are not in this report.
      - func
      - 1.755
      - 1.067
-     - 0.686
+     - 0.687
    * - ``test_clk``, top registers (2,392)
      - shift
      - 4.474 / 5.403 / 6.676 (2.202)
@@ -332,29 +447,29 @@ banks are not in this report.
    * - ``test_clk``, buffer 0 ``A_CLK`` and ``B_CLK``
      - shift
      - 4.646 and 4.230
-     - 2.908 and 2.622
+     - 2.908 and 2.623
      - 1.953 and 1.745
    * - ``test_clk``, buffer 1 ``A_CLK`` and ``B_CLK``
      - shift
      - 4.529 and 4.228
-     - 2.793 and 2.618
-     - 1.850 and 1.740
+     - 2.793 and 2.619
+     - 1.850 and 1.741
    * - ``test_clk``, bank ``clk`` pins (4)
      - shift
-     - 2.923 / 3.043 / 3.240 (0.317)
+     - 2.923 / 3.044 / 3.240 (0.317)
      - 1.778 / 1.867 / 1.979 (0.201)
      - 1.141 / 1.210 / 1.281 (0.140)
    * - ``test_clk``, bank registers (4 banks)
      - shift
-     - 5.046 / 5.167 / 5.363 (0.317)
-     - 3.151 / 3.239 / 3.352 (0.201)
+     - 5.046 / 5.167 / 5.364 (0.317)
+     - 3.151 / 3.240 / 3.352 (0.201)
      - 2.084 / 2.153 / 2.224 (0.140)
 
 3. Ports and budgets
 ====================
 
-The pins are read from the top's abstract of run 17, and are those of
-run 16, since the ECO kept every pin in place. Each signal pin is
+The pins are read from the top's abstract of run 19, and are those of
+run 16, since both ECOs kept every pin in place. Each signal pin is
 a shape 0.30 um wide and 1.00 um deep at the die edge, and the positions
 below are pin centres. Budgets are delays outside the block, maximum and
 minimum in ns, counted from the mean clock arrival at the top's
@@ -569,7 +684,7 @@ below from south to north.
      - output 5.0 / 0.0
 
 The abstract obstructs Metal1 to TopMetal2 over the full height and from
-x = 0 to 3,547.54 um (run 17), so no chip wiring may cross the block.
+x = 0 to 3,547.54 um (run 19), so no chip wiring may cross the block.
 The last 3.02 um at the east edge, up to x = 3,550.56 um, holds no
 shapes of the block and is not obstructed.
 
@@ -658,10 +773,10 @@ The host and its stream master must follow the rules below.
 
 The block has one supply, ``VDD`` and ``VSS``. Each rail connects to the
 core ring of the chip at five taps, which are its supply pins in the
-abstract. Every tap is a TopMetal2 shape of 20 x 8 um (run 17) on the
+abstract. Every tap is a TopMetal2 shape of 20 x 8 um (run 19) on the
 block's ring, over the top column, at 2/5, 1/2 and 3/5 of the width on the south
 edge and at 3/7 and 4/7 on the north edge. The table below gives each
-tap and the current that it feeds at the peak workload of run 17, from
+tap and the current that it feeds at the peak workload of run 19, from
 the static analysis of the sign-off. That analysis ran at 136.65 mW,
 which the rail draws as 113.87 mA at 1.2 V, and the taps of each rail
 add up to that current. The chip's connection at each tap must carry
@@ -768,7 +883,7 @@ uses every metal layer up to TopMetal2.
 5.2 Power
 ---------
 
-Power is computed on the final netlists of run 17 with the activity of
+Power is computed on the final netlists of run 19 with the activity of
 the testbench's sustained run, at the typical corner. The peak window
 has all four banks sweeping while one buffer drains and the other fills
 at full rate. The idle window has the clocks running with no sweep,
@@ -787,10 +902,10 @@ Liberty views and are estimates.
      - Idle, macros
      - Idle
    * - top logic and buffers
-     - 23.408
+     - 23.407
      - 0.756
-     - 24.164
-     - 3.801
+     - 24.163
+     - 3.800
      - 0.001
      - 3.801
    * - ``u_bank0``
@@ -830,11 +945,30 @@ Liberty views and are estimates.
      - 6.309
 
 The idle standard-cell power of the block is 6.302 mW, 4.97% of the
-peak standard-cell power (run 17), against a limit of 15%. The
+peak standard-cell power (run 19), against a limit of 15%. The
 sign-off's own power analysis of the same windows gives 28.13 mW for
-the bank and 136.65 mW for the block (run 17), against 28.13 mW and
-136.62 mW in run 16. The supply analyses of sections 5.1, 5.3 and 5.4
-use the two figures of run 17.
+the bank (release 1.1's bank, run 17) and 136.65 mW for the block (run
+19, as in run 17), against 28.13 mW and 136.62 mW in run 16. The supply
+analyses of sections 5.1, 5.3 and 5.4 use these two figures.
+
+The power check finds 1,109 drivers without parasitics in release 1.2
+(run 19), besides the 1,377 open outputs of the free spare cells. None
+of them drives a load, so the extraction has no wire to write and the power
+figures lose nothing. They are the outputs of the 1,066 dummy loads that
+clock tree synthesis adds to balance the tree (306 in the top and 190 in
+each bank), 26 top input ports that reach no logic (``ahb_haddr[1:0]``,
+``ahb_hsize[2:0]``, ``ahb_htrans[0]`` and ``ahb_hwdata[31:12]``), and
+the open ends of 16 buffer chains in the top, and the open output of
+release 1.1's AND2 ``eco_rev2_12``, which release 1.2 no longer uses
+(section 1.2). Releases 1.0 and 1.1 have the other 1,108. The chains are 59
+buffers that timing-driven placement put on the nets between the banks'
+scan pins and the top's scan ports before the chains were stitched,
+which then moved those pins and ports onto the chains and left the
+buffers driving nothing. With two fanout buffers of release 1.0's ECO
+rounds that drive only antenna diodes, 61 top buffers serve no
+function. They draw 0.04 mW in the peak window and nothing measurable
+at idle. A rebuild could remove them, and a metal-only release cannot.
+``make power_unannotated`` lists the drivers by kind.
 
 5.3 IR drop
 -----------
@@ -843,7 +977,8 @@ The static drop is measured from the taps, with each level drawing its
 peak-workload power, and scaled to 1.25 times peak. The drop of the bank
 adds to that of the top, so the limit of 2% at 1.25 times peak is shared
 as 0.5% for the bank and 1.1% for the top at peak, 1.6% in all. The
-figures of run 17 are given below as a share of 1.2 V.
+figures of run 19 (release 1.2's top with release 1.1's bank) are given
+below as a share of 1.2 V.
 
 .. list-table::
    :header-rows: 1
@@ -867,7 +1002,8 @@ figures of run 17 are given below as a share of 1.2 V.
      - 1.0583%
      - 2%
 
-Run 16 gave 1.2073% and 1.0582% at 1.25 times peak. The drop in the
+Run 17 gave the same figures, and run 16 1.2073% and 1.0582% at 1.25
+times peak. The drop in the
 ring and pads of the chip comes on top of these figures.
 
 5.4 Current density
@@ -875,7 +1011,7 @@ ring and pads of the chip comes on top of these figures.
 
 The DC current density of every strap and via at 1.25 times peak is held
 to 70% of the limit in the kit's technology LEF. The worst elements of
-run 17 are given below as a share of that limit, for each level and for
+run 19, the same as run 17's, are given below as a share of that limit, for each level and for
 the top's layers that carry the tap currents.
 
 .. list-table::
@@ -955,8 +1091,8 @@ ends, and a poll that waits for ``BIST_DONE`` 1 would never end. A
 ``STATUS_CLEAR`` write carries a 1 only in the bits to be cleared.
 
 A run is planned at about 11 x 512 core cycles, about 49 us (estimate).
-On the final netlists of run 17 it took 5,676 core cycles (49.4 us at
-115 MHz), as in run 16, from the write to the ``STATUS`` read that
+On the final netlists of run 19 it took 5,676 core cycles (49.4 us at
+115 MHz), as in runs 16 and 17, from the write to the ``STATUS`` read that
 showed ``BIST_BUSY`` low, with ``STATUS`` polled every 16 fabric
 cycles. All
 18 macros passed. A core reset during BIST stops it with no valid
@@ -1012,8 +1148,8 @@ Scan test is run as follows.
    set ``test_mode`` to 1.
 3. Set ``scan_en`` to 1 with ``test_clk`` low, and wait at least one
    ``test_clk`` period before its next rising edge.
-4. Shift at 25 MHz. The longest chain takes 1,550 cycles (run 17, the
-   same as run 16).
+4. Shift at 25 MHz. The longest chain takes 1,550 cycles (run 19, the
+   same as runs 16 and 17).
 5. For a capture, set ``scan_en`` to 0 as in step 3 and pulse
    ``test_clk``. Capture paths within each domain are covered by the
    functional timing at 115 MHz. Paths between the core and fabric
@@ -1032,10 +1168,12 @@ The SRAMs are not in the chains and are tested by memory BIST.
 Chain 2b+c runs from ``scan_in[2b+c]`` through chain c of bank b and
 then through a segment of top registers to ``scan_out[2b+c]``. Each top
 segment takes the core registers first and the fabric registers last.
-The chains of run 17 are given below. The length is the number of
+The chains of run 19 are given below. The length is the number of
 ``test_clk`` cycles from ``scan_in`` to ``scan_out``, and a lockup latch
 adds none. Release 1.1 lengthens chain 2 by one register and leaves the
-others as in run 16.
+others as in run 16, and release 1.2 adds no register and leaves every
+chain as in release 1.1. Test patterns made from release 1.1's netlist
+must still be generated again from release 1.2's, whose logic differs.
 
 .. list-table::
    :header-rows: 1
@@ -1103,7 +1241,7 @@ registers after the lockup latch, and the 1,432nd register from
 Patterns made for release 1.0 must be made again for chain 2.
 
 The chains hold all 12,156 scan registers of the block, and a shift
-simulation of the final netlists passes on every chain (run 17). The
+simulation of the final netlists passes on every chain (run 19). The
 spare flip-flops (``spare_*``, 54 in the top and 44 in each bank) are on
 no chain. Their scan inputs, clock and reset are tied low like every
 other input of a spare.
@@ -1117,8 +1255,8 @@ lockup latch (``sg13g2_dllrq_1``) between its last core register and its
 first fabric register. Its gate is on the clock tree of that core
 register, so the latch is open while that clock is low and holds the
 bit for half a cycle. The passage from a bank chain into the top segment
-stays on one clock and has no latch. The four latches of run 17 are
-given below, with the placed origin of each. Release 1.1 moved none of
+stays on one clock and has no latch. The four latches of run 19 are
+given below, with the placed origin of each. Neither ECO moved any of
 them.
 
 .. list-table::
@@ -1154,7 +1292,7 @@ them.
 ===================================
 
 The open items, the misses of the test plan and the other limits known
-at run 17 are given below. In run 14 the top's fourth ECO round
+at run 19 are given below. In run 14 the top's fourth ECO round
 exceeded the fabric port skew limit at slow and failed one crossing
 check, and the fifth round closes both.
 
@@ -1169,9 +1307,10 @@ check, and the fifth round closes both.
        standard-cell Liberty (revision 0.1.3). Flat timing of the top
        with the four banks passes on it in every mode and corner, with
        0.019 ns of setup slack at slow and 0.044 ns of hold slack at
-       fast in shift (run 17, the same as run 16). With the PDK's later
-       revision 0.1.4 on the same netlists and SPEF of release 1.1,
-       setup at slow in func and mbist is -0.224 ns, as on release 1.0.
+       fast in shift (run 19, the same as runs 16 and 17). With the
+       PDK's later revision 0.1.4 on the same netlists and SPEF of
+       release 1.2, setup at slow in func and mbist is -0.224 ns, as on
+       releases 1.0 and 1.1.
        The path is the same in the predictor of every bank
        (``u_predictor.record_valid`` to
        ``u_predictor.u_datapath/s1_overdue``). Hold stays met, down to
@@ -1180,12 +1319,16 @@ check, and the fifth round closes both.
        project checks, section 5.7).
    * - Mutation check
      - Sign-off's mutation check leaves three survivors on the RTL of
-       release 1.1 (run 17), the same three as on release 1.0: the
+       release 1.2 (run 19), the same three as on releases 1.0 and 1.1:
+       the
        crossing's fabric-side synchronizer of read pointer bit 2
        without reset (``u_cdc``), the second stage of
        ``u_fabric_core_status`` without reset, and the live-entry term
        of the scoreboard's clock enable stuck at 1. None is in the
-       logic that release 1.1 adds. No port shows them, and each is
+       logic that releases 1.1 and 1.2 add. Two draws with other seeds
+       on release 1.2 leave two more in the BIST result path, which only
+       a failing macro shows (``bist_finished`` inverted as the enable
+       of ``BIST_RESULT``, and ``buffer_fail`` inverted). No port shows them, and each is
        caught by one of the project's checks on internal nets, which
        sign-off's bench can't use.
      - listed in the Dalkeith-JPM test plan, section 4
@@ -1218,11 +1361,78 @@ check, and the fifth round closes both.
        defect in the array is found
      - BIST timing is signed off in the mbist mode
    * - Power
-     - typical corner only, glitch power not counted. In run 17, 1,108
-       of 135,520 nets have no parasitics (1,108 of 134,873 in run 16),
-       besides the 1,380 open outputs of the spare cells, which drive no
-       wire.
+     - typical corner only, glitch power not counted. 1,109 drivers have
+       no parasitics in release 1.2 (1,108 in releases 1.0 and 1.1),
+       besides the open outputs of the spare cells (section 5.2). None of them drives a
+       load. 57 drivers are read as partially annotated, 46 of them on
+       nets with antenna diodes, since the power check reads the SPEF
+       without putting the diodes back as flat timing does, and the
+       check does not judge them.
      - estimate
+   * - Bank spares and the predictor
+     - The bank's spare groups lie near ``u_ctrl`` and ``u_lane`` only.
+       The predictor, 17,000 of the bank's 25,448 logic cells east of
+       the SRAMs, has none within 180 um of its densest place and none
+       within 600 um of its south-east corner (table below), on paths of
+       almost no slack, so a metal-only fix there would need long wires.
+     - open for the next release that may add cells
+   * - Dead cells of release 1.2
+     - Release 1.1's AND2 ``eco_rev2_12``, which forced read data bit 0
+       to 0 for ``ID``, keeps its inputs with its output open, since a
+       metal-only change removes no cell.
+     - expected in a metal-only release
+   * - ``BIST_DONE`` set-wins cycle
+     - The exact cycle at the ports is checked with the core clock locked
+       at 10 ns and its phase fixed (Dalkeith-JPM test plan, section
+       3.7). Elsewhere the bench accepts either value where a clear
+       falls between the last busy read and the first idle one.
+     - Dalkeith-JPM test plan, section 3.7
+
+The distances from places in the bank's predictor to the nearest free
+spares are given below (``make spare_nearest SPARE_LEVEL=bank``,
+Manhattan, to each cell's middle, on release 1.1's bank). P1 is the mean
+place of the predictor's cells, and P2 to P5 the mean places of the
+cells in its four densest 50 um tiles that lie at least 200 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - x, y (um)
+     - Cells in tile
+     - Nearest group
+     - Flip-flop (um)
+     - Gates (um)
+   * - P1, mean of the predictor
+     - 1071, 375
+     - n/a
+     - ``spare_g06``
+     - 447.5
+     - 447.8 to 460.6
+   * - P2, densest tile
+     - 924, 674
+     - 196
+     - ``spare_g11``
+     - 196.2
+     - 179.5 to 190.8
+   * - P3
+     - 927, 176
+     - 183
+     - ``spare_g06``
+     - 243.9
+     - 230.6 to 243.7
+   * - P4
+     - 1273, 118
+     - 168
+     - ``spare_g20``
+     - 615.4
+     - 605.8 to 622.8
+   * - P5
+     - 1025, 528
+     - 161
+     - ``spare_g20``
+     - 411.6
+     - 413.1 to 425.0
 
 9. Basis of the figures
 =======================
@@ -1234,14 +1444,16 @@ the macros itself, so these figures are estimates to that extent. The
 kit's fast SRAM views are characterised at -55 C and the cells at
 -40 C, and the fast corner takes each as given.
 
-Every measured figure in these notes comes from run 17, which built
-release 1.1 as the flow variant ``rev2`` on copies of run 16's final
-databases (variant ``eco`` of each level). Its final databases are
-``jpm_bank/rev2/6_final.odb`` and ``jpm_top/rev2/6_final.odb`` in each
-level's results folder, and the top is timed with the bank's views of
-the same variant. Run 17 signs off both levels with release 1.1's
-configurations, which keep the limits of release 1.0, hold the
-placement, pins and outline of the start database, and allow no cell to
-be moved or removed. Run 16 rebuilt both levels from the RTL of commit
+Every measured figure in these notes comes from run 19, which built
+release 1.2 as the flow variant ``rev3`` on a copy of run 18's release
+1.1 top, unless it is marked as release 1.1's bank. Its final databases
+are ``jpm_bank/rev2/6_final.odb`` and ``jpm_top/rev3/6_final.odb`` in
+each level's results folder, and the top is timed with the bank's
+release 1.1 views. Run 19 signs off the top with release 1.2's
+configuration, which keeps the limits of release 1.0, holds the base
+layers, clock tree, pins and outline of release 1.1's top and allows no
+cell to be added, moved or removed. Run 17 built release 1.1 on run
+16's final databases, run 18 rebuilt releases 1.0 and 1.1 in one ``make
+signoff`` call, and run 16 rebuilt both levels from the RTL of commit
 67bf6b2. The figures of the design plan are planned or estimated, and
 the run records keep the measured history.

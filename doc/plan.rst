@@ -361,6 +361,11 @@ scoreboard and drain RTL is written (Dalkeith-JPM model checking).
    falls in the cycle of the AHB write and stays low until the result is
    in ``BIST_RESULT``. The BIST enable of a macro changes only while its
    enables are low and its clocks are gated for a cycle on each side.
+   The end of a run sets ``STATUS.BIST_DONE`` at the fabric edge at which
+   ``BIST_BUSY`` falls. An accepted start clears it, and from release
+   1.2 (revision 3, ``ID`` reads 0x4A504D03) so does a 1 in bit 2 of
+   ``STATUS_CLEAR``, which leaves ``BIST_RESULT`` as it is. The end of a
+   run wins over a clear in the same cycle.
 8. A command write sets its fabric-side pending bit in the cycle of the
    write. The acknowledge from the core side clears it, as does a core
    reset seen on the fabric side. Both ends of the acknowledge return to

@@ -8,7 +8,7 @@
 
 # SPARE_VARIANT picks the top's release. Release 1.2 changes the top's
 # metal alone, so the bank stays at release 1.1 (rev2) unless told.
-SPARE_VARIANT      ?= rev2
+SPARE_VARIANT      ?= rev3
 SPARE_VARIANT_bank ?= rev2
 SPARE_VARIANT_top  ?= $(SPARE_VARIANT)
 SPARE_DB_bank      ?= build/flow/jpm_bank/results/ihp-sg13g2/jpm_bank/$(SPARE_VARIANT_bank)/6_final.odb
@@ -66,9 +66,10 @@ spare_nearest_fault: spare_layout_$(SPARE_LEVEL) ## spare_nearest must fail on a
 	echo "spare_nearest_fault: PASS"
 
 # A copy of the top with four spares of one group taken, each in its
-# own way, and the first tie of the next group lent to one of them
-SPARE_FAULT_GROUP ?= spare_g07
-SPARE_FAULT_OTHER ?= spare_g08
+# own way, and the first tie of the next group lent to one of them. The
+# group is one that release 1.2 leaves free.
+SPARE_FAULT_GROUP ?= spare_g09
+SPARE_FAULT_OTHER ?= spare_g10
 SPARE_FAULT       := $(SPARE_BUILD)/used_fault
 
 spare_used_fault: spare_layout_bank spare_layout_top ## spare_nearest, spare_table and spare_check must see planted used spares in a copy of the top

@@ -554,9 +554,21 @@ decap.
      - 0 markers, 0 DRC
      - 463,998
      - ``17_release11_eco.rst``
+   * - 19
+     - top
+     - release 1.2 (``BIST_DONE`` clear, ID revision 3)
+     - metal-only ECO on run 18's release 1.1 top: three spare cells
+       wired, 13 nets routed, sign-off
+     - +0.372 (sign-off)
+     - 0.000 (sign-off)
+     - +0.069 (fast +0.068)
+     - 0
+     - 0 markers, 0 DRC
+     - 463,998
+     - ``19_release12_metal_eco.rst``
 
-Run 16a is the bank's current layout (``jpm_bank_route.png``, the same
-as runs 14b and 15a) and run 16b the top's (``jpm_top_route.png``). ``make bank_timing FLOW_STAGE=...
+``jpm_bank_route.png`` shows run 16a's bank (the same as runs 14b and
+15a), and ``jpm_top_route.png`` run 19's top. ``make bank_timing FLOW_STAGE=...
 TIMING_CORNERS="slow fast"`` reads a stage of the bank, ``make
 bank_congestion FLOW_STAGE=5_1_grt`` draws its global route usage
 (``jpm_bank_grt_usage.png``), ``make bank_views FLOW_STAGE=6_final``
@@ -567,4 +579,5 @@ are release 1.1, release 1.0's layouts with the ECO of flow variant
 cells ``spare_cells.rst`` lists. Run 18 (``18_single_call.rst``) is one
 ``make signoff`` call that rebuilt both releases from an empty folder,
 with every step passing and every recorded figure equal to runs 16 and
-17.
+17. Run 19 is release 1.2, release 1.1's top with the metal-only ECO of
+flow variant ``rev3`` (``make rev3_top_eco``).

@@ -77,3 +77,23 @@ jpm_top-rev2,setup_slack_ns,0.372106
 jpm_top-rev2,synth_cells,20128
 jpm_top-rev2,timed_endpoints,22277
 jpm_top-rev2,wire_length_um,3.35103e+06
+jpm_top-rev3,bench_bist_cycles,5681
+jpm_top-rev3,bench_chase_cycles,1559
+jpm_top-rev3,bench_idle_end_ns,348734
+jpm_top-rev3,bench_idle_start_ns,345734
+jpm_top-rev3,bench_peak_end_ns,342409
+jpm_top-rev3,bench_peak_start_ns,328854
+jpm_top-rev3,bench_sweep_cycles,1560
+jpm_top-rev3,cell_area_um2,463998
+jpm_top-rev3,core_area_um2,6.92625e+06
+jpm_top-rev3,die_area_um2,7.1803e+06
+jpm_top-rev3,excepted_endpoints,854
+jpm_top-rev3,exceptions,11
+jpm_top-rev3,hold_slack_ns,0.049574
+jpm_top-rev3,max_delays_ns,31
+jpm_top-rev3,period_ns,8.695
+jpm_top-rev3,power_mw,136.646
+jpm_top-rev3,setup_slack_ns,0.372104
+jpm_top-rev3,synth_cells,20091
+jpm_top-rev3,timed_endpoints,22277
+jpm_top-rev3,wire_length_um,3.35111e+06

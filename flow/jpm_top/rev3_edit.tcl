@@ -91,6 +91,15 @@ proc rev3_loads {net} {
   return $loads
 }
 
+# An output port's buffer
+proc rev3_output_buffer {port} {
+  set driver [rev3_driver [[[ord::get_db_block] findBTerm $port] getNet]]
+  if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    utl::error FLW 1037 "output $port has no port buffer"
+  }
+  return $driver
+}
+
 # A spare is free while every input is on its group's tie nets and its
 # output is open
 proc rev3_spare_free {inst} {
@@ -167,13 +176,6 @@ while {[llength [rev3_loads $hwdata_net]] == 1} {
 
 # Read data bit 0: release 1.1's AND2 forces it to 0 while ID is read.
 # The other input, shared with bit 1's gate, is the inverted ID select.
-proc rev3_output_buffer {port} {
-  set driver [rev3_driver [[[ord::get_db_block] findBTerm $port] getNet]]
-  if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-    utl::error FLW 1037 "output $port has no port buffer"
-  }
-  return $driver
-}
 set bit0_buffer [rev3_output_buffer {ahb_hrdata[0]}]
 set bit0_gate   [rev3_driver [rev3_pin_net $bit0_buffer A]]
 set bit1_gate   [rev3_driver [rev3_pin_net [rev3_output_buffer {ahb_hrdata[1]}] A]]
