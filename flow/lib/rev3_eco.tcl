@@ -9,6 +9,8 @@ source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
 # Procedures
 # ======================================================================
 
+# These follow rev2_eco.tcl's, which stays as it built release 1.1
+
 proc rev3_ns {seconds} {
   return [format "%.3f" [expr {$seconds * 1e9}]]
 }
