@@ -35,8 +35,11 @@ databases, and run 18 rebuilt releases 1.0 and 1.1 in one ``make
 signoff`` call. Run 19 applied release 1.2's ECO to a copy of run 18's
 release 1.1 top. Release 1.2's top gives SIGNOFF PASS with its own
 sign-off configuration, in the record run and in the release run, and
-every project check of the final databases passes. Every measured
-figure in these notes comes from the final databases of release 1.2
+every project check of the final databases passes. Run 20 rebuilt all
+three releases in one ``make signoff`` call from an empty build folder
+at commit c3e2299, with every step passing, the same recorded figures
+and release 1.2's netlist and DEF byte for byte those of run 19. Every
+measured figure in these notes comes from the final databases of release 1.2
 (release 1.1's bank and release 1.2's top) and is marked with its run.
 The views of each level are written from each corner's own extraction.
 

@@ -52,8 +52,8 @@ own extraction. The flow's final report and GDS follow.
 
 After sign-off, a procedure of the edit script was moved among the
 others and the stage was run again. It gave the same final DEF and
-netlist byte for byte. The GDS file differs, and its layout was not
-compared then.
+netlist byte for byte, and a GDS whose records equal those of run 20's
+one by one except for the dates in the library and structure headers.
 
 The first build tapped ``ahb_hwdata[2]`` at the port buffer's own output
 at the south edge, since the walk along its buffer chain counted the

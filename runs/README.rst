@@ -580,4 +580,7 @@ cells ``spare_cells.rst`` lists. Run 18 (``18_single_call.rst``) is one
 ``make signoff`` call that rebuilt both releases from an empty folder,
 with every step passing and every recorded figure equal to runs 16 and
 17. Run 19 is release 1.2, release 1.1's top with the metal-only ECO of
-flow variant ``rev3`` (``make rev3_top_eco``).
+flow variant ``rev3`` (``make rev3_top_eco``). Run 20
+(``20_single_call.rst``) is one ``make signoff`` call that rebuilt all
+three releases from an empty folder at commit c3e2299, with every step
+passing and every recorded figure equal to runs 16, 17 and 19.
