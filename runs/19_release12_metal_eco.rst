@@ -1,6 +1,6 @@
-==========================================
+============================================
 19 Release 1.2 as a metal-only ECO on run 18
-==========================================
+============================================
 
 Release 1.2 lets ``STATUS_CLEAR`` bit 2 clear ``BIST_DONE`` and reads
 revision 3 in ``ID``. It is built from release 1.1's spare cells in the
