@@ -61,10 +61,10 @@
   "bench": {
     "top": "jpm_tb",
     "files": [
-      "tb/jpm_tb_ref.sv",
-      "tb/jpm_tb_if.sv",
-      "tb/jpm_tb_env.sv",
-      "tb/jpm_tb.sv"
+      "tb_release10/jpm_tb_ref.sv",
+      "tb_release10/jpm_tb_if.sv",
+      "tb_release10/jpm_tb_env.sv",
+      "tb_release10/jpm_tb.sv"
     ],
     "inc": [],
     "data": [

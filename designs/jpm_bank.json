@@ -44,10 +44,10 @@
       "rtl/jpm_sweep_ctrl.sv",
       "rtl/jpm_mbist_ctrl.sv",
       "rtl/jpm_top.sv",
-      "tb/jpm_tb_ref.sv",
-      "tb/jpm_tb_if.sv",
-      "tb/jpm_tb_env.sv",
-      "tb/jpm_tb.sv"
+      "tb_release10/jpm_tb_ref.sv",
+      "tb_release10/jpm_tb_if.sv",
+      "tb_release10/jpm_tb_env.sv",
+      "tb_release10/jpm_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -24,21 +24,24 @@ The files are listed in the table below.
 
    * - File
      - Contents
-   * - ``tb/jpm_tb_ref.sv``
+   * - ``tb_release10/jpm_tb_ref.sv``
      - reference prediction, due and overdue rules, written from
        sections 4.4 and 4.5 of the interface specification
-   * - ``tb/jpm_tb_if.sv``
+   * - ``tb_release10/jpm_tb_if.sv``
      - the bench's view of the ports
-   * - ``tb/jpm_tb_env.sv``
+   * - ``tb_release10/jpm_tb_env.sv``
      - AHB-Lite master, AXI4-Stream master, lane drivers, models,
        checks and the runs, as one class
-   * - ``tb/jpm_tb.sv``
+   * - ``tb_release10/jpm_tb.sv``
      - clocks, the design and the output samples
-   * - ``tb/jpm_tb_internal.sv``
+   * - ``tb_release10/jpm_tb_internal.sv``
      - checks on internal nets of the RTL (section 3.5), built only with
        ``JPM_TB_INTERNAL`` defined
 
-These files are release 1.0's bench and stay as they are. Release 1.1
+These files are release 1.0's bench and stay as they are. Release 1.2's
+bench, the files above with both releases' patches applied, is kept
+unchanged in ``tb/`` with the predictor vectors, since it is the bench
+that the 125 MHz speed grade is judged by. Release 1.1
 (revision 2) adds ``STATUS.CREDIT_STALL`` and reads 0x4A504D02 in
 ``ID``. Its bench, reference model and model tests are the files above
 and ``model/`` with ``eco/rev2/02_bench.patch`` applied, which ``make
@@ -541,7 +544,7 @@ specification gives the bank SRAMs no behaviour there. ``test_mode`` is
 ----------------------------
 
 The mutants of section 4 that no port shows are held by checks on
-internal nets of the RTL, in ``tb/jpm_tb_internal.sv``. Sign-off builds
+internal nets of the RTL, in ``tb_release10/jpm_tb_internal.sv``. Sign-off builds
 the bench without them, since its bench may not reach inside the design
 and its mutants are simulated on a netlist without these names.
 ``make bench_internal`` builds the bench on the RTL with
@@ -591,11 +594,11 @@ the table below.
        that it took at the edge of the read's address phase
 
 For release 1.1 the same target runs on the patched copy with
-``BENCH_INTERNAL_SOURCE=build/eco/rev2``, which takes the RTL and bench
-files from that folder. ``buffers`` and ``stalls`` are added to its runs
+``CHECK_DESIGN=designs/jpm_top_rev2.json``, which takes the RTL and bench
+files, and the internal checks beside the bench, from that design file. ``buffers`` and ``stalls`` are added to its runs
 there, since the credit burst with clears and the exact-cycle run are
-in ``buffers``. For release 1.2 it runs on ``build/eco/rev3`` in the
-same way with ``bist`` added, and all twelve runs pass.
+in ``buffers``. For release 1.2 it runs with
+``designs/jpm_top_rev3.json`` in the same way with ``bist`` added, and all twelve runs pass.
 
 3.6 Scoreboard credits (release 1.1)
 ------------------------------------

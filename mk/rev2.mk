@@ -13,13 +13,19 @@
 # that read it are not run again for a new date alone.
 REV2_SOURCE  := build/eco/rev2
 REV2_PATCHES := $(sort $(wildcard eco/rev2/*.patch))
-REV2_TREES   := rtl tb tests model
+REV2_TREES   := rtl tests model
+
+# Release 1.0's bench lies in tb_release10/, since tb/ holds the speed
+# grade's locked bench. The copies take it as tb/, where the patches
+# expect it.
+REV2_BENCH   := tb_release10
 
 .PHONY: rev2_sources
 rev2_sources: ## release 1.1 sources: the frozen RTL, testbench and model with eco/rev2 applied
 	rm -rf $(REV2_SOURCE).new
 	mkdir -p $(REV2_SOURCE).new $(REV2_SOURCE)
 	cp -r $(REV2_TREES) $(REV2_SOURCE).new/
+	cp -r $(REV2_BENCH) $(REV2_SOURCE).new/tb
 	for patch in $(REV2_PATCHES); do \
 	  patch -p1 -s -N -d $(REV2_SOURCE).new < $$patch || exit 1; \
 	done

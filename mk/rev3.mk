@@ -18,6 +18,7 @@ rev3_sources: ## release 1.2 sources: the frozen RTL, testbench and model with e
 	rm -rf $(REV3_SOURCE).new
 	mkdir -p $(REV3_SOURCE).new $(REV3_SOURCE)
 	cp -r $(REV2_TREES) $(REV3_SOURCE).new/
+	cp -r $(REV2_BENCH) $(REV3_SOURCE).new/tb
 	for patch in $(REV3_PATCHES); do \
 	  patch -p1 -s -N -d $(REV3_SOURCE).new < $$patch || exit 1; \
 	done

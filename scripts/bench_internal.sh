@@ -16,11 +16,12 @@ OUT=${BENCH_INTERNAL_OUT:-build/checks/bench_internal}
 RUNS=${BENCH_INTERNAL_RUNS:?runs BENCH_INTERNAL_RUNS not set}
 PERIOD=8.695
 
-# Release 1.1's patched copy holds the same files under its own root
-SOURCE=${BENCH_INTERNAL_SOURCE:-.}
-
-design=$(design_files | sed "s|[^ ]*|$SOURCE/&|g")
-bench="$(bench_files | sed "s|[^ ]*|$SOURCE/&|g") $SOURCE/tb/jpm_tb_internal.sv"
+# The design file names the release: its RTL and bench, and beside the
+# bench the internal checks
+design=$(design_files)
+bench=$(bench_files)
+bench_dir=$(dirname "${bench%% *}")
+bench="$bench $bench_dir/jpm_tb_internal.sv"
 models="tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_mux2_2.v"
 
 # shellcheck disable=SC2086

@@ -158,6 +158,10 @@ module jpm_tb;
   always @(posedge bus.test_clk)
     copy_fabric_outputs();
 
+  // TREADY in the middle of the cycle, which the next edge samples
+  always @(negedge bus.fabric_clk)
+    bus.s_axis_tready_now = tready;
+
   // ===================================================================
   // Checks inside the design
   // ===================================================================

@@ -20,29 +20,34 @@ package jpm_tb_env;
   localparam logic [11:0] REG_BIST_RESULT  = 12'h01C;
   localparam logic [11:0] REG_SWEEP_CYCLES = 12'h020;
 
-  localparam logic [31:0] ID_VALUE     = 32'h4A50_4D01;
+  localparam logic [31:0] ID_VALUE     = 32'h4A50_4D03;
   localparam logic [31:0] STATUS_RESET = 32'h0000_0080;
 
-  localparam int SWEEP_BUSY = 0;
-  localparam int BIST_BUSY  = 1;
-  localparam int BIST_DONE  = 2;
-  localparam int BIST_FAIL  = 3;
-  localparam int OVERDUE    = 4;
-  localparam int VOID       = 5;
-  localparam int CORE_RESET = 6;
-  localparam int WB_EMPTY   = 7;
+  localparam int SWEEP_BUSY   = 0;
+  localparam int BIST_BUSY    = 1;
+  localparam int BIST_DONE    = 2;
+  localparam int BIST_FAIL    = 3;
+  localparam int OVERDUE      = 4;
+  localparam int VOID         = 5;
+  localparam int CORE_RESET   = 6;
+  localparam int WB_EMPTY     = 7;
+  localparam int CREDIT_STALL = 8;
 
   localparam int PARTICLES     = 2048;
   localparam int BANK_DEPTH    = 512;
   localparam int VERSIONS      = 16;
   localparam int CONTENT_KEPT  = 8;
   localparam int MAX_TRANSFERS = 8;
+  localparam int BIST_WINDOW   = 128;
   localparam int SB_DEPTH      = 96;
 
   localparam int SWEEP_READS_CYCLES = 3 * BANK_DEPTH;
   localparam int BIST_CYCLES        = 11 * BANK_DEPTH;
 
   localparam real FABRIC_PERIOD = 20.0;
+
+  // Core period while locked to the fabric clock's phase
+  localparam real LOCKED_PERIOD = 10.0;
 
   typedef struct packed {
     logic [10:0]  dest;
@@ -581,6 +586,7 @@ package jpm_tb_env;
       end
       if (!ingest_in_record) begin
         allocations++;
+        credit_take(now);
         ingest_in_record  = 1'b1;
         ingest_beat       = 0;
         ingest_dest       = dest;
@@ -600,6 +606,194 @@ package jpm_tb_env;
         record_void(int'(ingest_dest), ingest_first_time);
       end else begin
         ingest_beat++;
+      end
+    endfunction
+
+    // ===================================================================
+    // Credit stall judgement
+    // ===================================================================
+
+    // The fabric side's credit count is not seen at the ports, because a
+    // release crosses at a phase that the bench does not know. No more
+    // credits can be in use, though, than first beats taken since the
+    // path was last seen empty (WB_EMPTY) or flushed. Every STATUS read
+    // is judged on CREDIT_STALL by that bound: the bit may read 1 only
+    // after a cycle, since its last clear, in which the stream waited
+    // between records with at least SB_DEPTH first beats taken, and once
+    // it has read 1 it stays 1 until a clear or a fabric reset. The tests
+    // judge their other STATUS bits one by one, and compare whole words
+    // only after a fabric reset and before any record, where bit 8 is 0.
+    int      credit_taken          = 0;
+    bit      credit_flush_pending  = 1'b0;
+    real     credit_last_taken     = -1.0;
+    real     credit_epoch          = 0.0;
+    real     credit_first_possible = -1.0;
+    real     credit_last_possible  = -1.0;
+    bit      credit_read_set       = 1'b0;
+    real     credit_first_set      = -1.0;
+    bit      credit_reported       = 1'b0;
+    longint  credit_holds          = 0;
+    longint  credit_free_holds     = 0;
+    real     credit_burst_hold     = -1.0;
+
+    // A first beat taken. After a core reset the fabric side has flushed
+    // before it takes one, so the count starts again there.
+    function void credit_take(real now);
+      if (credit_flush_pending)
+        credit_taken = 0;
+      credit_flush_pending = 1'b0;
+      credit_taken++;
+      credit_last_taken = now;
+    endfunction
+
+    // The stream waits between records at this edge
+    function void credit_hold(real now);
+      if (credit_taken < SB_DEPTH) begin
+        credit_free_holds++;
+        return;
+      end
+      credit_holds++;
+      credit_last_possible = now;
+      if (credit_burst_hold < 0.0)
+        credit_burst_hold = now;
+      if (credit_first_possible < credit_epoch - 0.5)
+        credit_first_possible = now;
+    endfunction
+
+    // A clear that takes effect at this edge, or a fabric reset. A wait in
+    // the same cycle as the clear still counts, since the set wins.
+    function void credit_restart(real now);
+      credit_epoch          = now;
+      credit_first_possible = credit_last_possible > now - 0.5 ? credit_last_possible : -1.0;
+      credit_read_set       = 1'b0;
+      credit_first_set      = -1.0;
+    endfunction
+
+    function void credit_judge(logic [31:0] value, real address_time);
+      bit possible;
+      possible = credit_first_possible > credit_epoch - 0.5 && credit_first_possible < address_time + 0.5;
+      if (value[CREDIT_STALL] && !possible && !credit_reported) begin
+        fail($sformatf("STATUS reads %h at %0.1f ns: CREDIT_STALL is set, but since its last clear at %0.1f ns the stream never waited between records with %0d first beats taken",
+                       value, address_time, credit_epoch, SB_DEPTH));
+        credit_reported = 1'b1;
+      end
+      if (!value[CREDIT_STALL] && credit_read_set && !credit_reported) begin
+        fail($sformatf("STATUS reads %h at %0.1f ns: CREDIT_STALL fell with no clear or fabric reset since it read 1 at %0.1f ns",
+                       value, address_time, credit_first_set));
+        credit_reported = 1'b1;
+      end
+      if (value[CREDIT_STALL] && !credit_read_set) begin
+        credit_read_set  = 1'b1;
+        credit_first_set = address_time;
+      end
+      if (value[WB_EMPTY])
+        credit_taken = credit_last_taken > address_time + 0.5 ? 1 : 0;
+    endfunction
+
+    // ===================================================================
+    // BIST_DONE judgement
+    // ===================================================================
+
+    // Every STATUS read is judged on BIST_DONE from the bench's own
+    // transfers: an accepted BIST_START, a STATUS_CLEAR with bit 2 and a
+    // fabric reset clear it, the end of a run sets it at the edge where
+    // BIST_BUSY falls, and nothing else moves it. The bench sees that end
+    // only as the first read without BIST_BUSY. Where a clear or a reset
+    // lies between the last read with BIST_BUSY and that read, either
+    // value is allowed, and the value read is then held. The bist run
+    // checks the clear at the exact edge of the end. No macro fails in
+    // this bench, so BIST_FAIL must read 0.
+    bit      done_known      = 1'b1;
+    bit      done_value      = 1'b0;
+    string   done_cause      = "the reset at the start of the run";
+    real     done_cause_time = 0.0;
+    bit      done_run_open   = 1'b0;
+    bit      done_run_cut    = 1'b0;
+    real     done_busy_seen  = -1.0;
+    real     done_disturbed  = -1.0;
+    bit      done_reported   = 1'b0;
+    bit      done_fail_seen  = 1'b0;
+    int      done_judged     = 0;
+    int      done_either     = 0;
+
+    function void done_set(bit known, bit value, string cause, real now);
+      done_known      = known;
+      done_value      = value;
+      done_cause      = cause;
+      done_cause_time = now;
+    endfunction
+
+    // Accepted BIST_START, completed at this edge
+    function void done_start(real now);
+      done_set(1'b1, 1'b0, "the accepted BIST_START", now);
+      done_run_open  = 1'b1;
+      done_run_cut   = 1'b0;
+      done_busy_seen = now;
+      done_disturbed = -1.0;
+    endfunction
+
+    // STATUS_CLEAR with bit 2, its data phase ending at this edge. While a
+    // run is open the clear may meet its end, which is judged once the end
+    // is seen.
+    function void done_clear(real now);
+      if (done_run_open)
+        done_disturbed = now;
+      else
+        done_set(1'b1, 1'b0, "the STATUS_CLEAR of bit 2", now);
+    endfunction
+
+    // A run that goes on through a fabric reset is recorded only if it
+    // ends after the release
+    function void done_fabric_reset(real now);
+      done_set(1'b1, 1'b0, "the fabric reset", now);
+      if (done_run_open)
+        done_disturbed = now;
+    endfunction
+
+    // A core reset stops an open run, unless it has just ended. The run
+    // still reads busy for a few cycles.
+    function void done_core_reset();
+      if (done_run_open)
+        done_run_cut = 1'b1;
+    endfunction
+
+    function void done_judge(logic [31:0] value, real address_time);
+      if (value[BIST_FAIL] && !done_fail_seen) begin
+        fail($sformatf("STATUS reads %h at %0.1f ns: BIST_FAIL is set, but no macro can fail in this bench",
+                       value, address_time));
+        done_fail_seen = 1'b1;
+      end
+
+      if (value[BIST_BUSY]) begin
+        if (value[BIST_DONE] && !done_reported) begin
+          fail($sformatf("STATUS reads %h at %0.1f ns: BIST_DONE is set beside BIST_BUSY", value, address_time));
+          done_reported = 1'b1;
+        end
+        if (done_run_open)
+          done_busy_seen = address_time;
+        return;
+      end
+
+      // End of the run seen
+      if (done_run_open) begin
+        done_run_open = 1'b0;
+        if (done_run_cut || done_disturbed > done_busy_seen + 0.5) begin
+          done_set(1'b0, 1'b0, "", address_time);
+          done_either++;
+        end else begin
+          done_set(1'b1, 1'b1, "the end of the BIST run seen in the read", address_time);
+        end
+      end
+
+      if (!done_known) begin
+        done_set(1'b1, value[BIST_DONE], "the STATUS read", address_time);
+        return;
+      end
+      done_judged++;
+      if (value[BIST_DONE] !== done_value && !done_reported) begin
+        fail($sformatf("STATUS reads %h at %0.1f ns: BIST_DONE is %b, but %s at %0.1f ns left it %b and nothing has moved it since",
+                       value, address_time, value[BIST_DONE], done_cause, done_cause_time, done_value));
+        done_reported = 1'b1;
       end
     endfunction
 
@@ -638,6 +832,7 @@ package jpm_tb_env;
     int      stream_pause_left = 0;
     bit      stream_paused     = 1'b0;
     bit      stream_taken      = 1'b0;
+    bit      first_beat_gated  = 1'b0;
 
     task stream_master();
       forever begin
@@ -651,6 +846,8 @@ package jpm_tb_env;
     endtask
 
     function void stream_sample();
+      if (bus.s_axis_tvalid && !bus.s_axis_tready && !ingest_in_record && !ingest_dropping)
+        credit_hold($realtime);
       stream_taken = bus.s_axis_tvalid && bus.s_axis_tready;
       if (stream_taken) begin
         ingest_accept(bus.s_axis_tdata, bus.s_axis_tdest, bus.s_axis_tlast, $realtime);
@@ -694,6 +891,8 @@ package jpm_tb_env;
         stream_pause_left--;
         return;
       end
+      if (first_beat_gated && stream_beat == 0 && !bus.s_axis_tready_now)
+        return;
       if (random_below(100) < int'(stream_packet.gap_percent))
         return;
       bus.s_axis_tvalid = 1'b1;
@@ -773,17 +972,19 @@ package jpm_tb_env;
     // AHB-Lite master
     // ===================================================================
 
+    // Room for the window of back-to-back STATUS reads that finds the end
+    // of a BIST run. Other transfers go in runs of eight at most.
     int          transfer_count = 0;
-    bit          transfer_write   [MAX_TRANSFERS];
-    logic [11:0] transfer_address [MAX_TRANSFERS];
-    logic [31:0] transfer_wdata   [MAX_TRANSFERS];
-    logic [1:0]  transfer_trans   [MAX_TRANSFERS];
-    logic [2:0]  transfer_size    [MAX_TRANSFERS];
-    bit          transfer_select  [MAX_TRANSFERS];
-    logic [31:0] transfer_rdata   [MAX_TRANSFERS];
-    bit          transfer_error   [MAX_TRANSFERS];
-    real         transfer_address_time [MAX_TRANSFERS];
-    real         transfer_done_time    [MAX_TRANSFERS];
+    bit          transfer_write   [BIST_WINDOW];
+    logic [11:0] transfer_address [BIST_WINDOW];
+    logic [31:0] transfer_wdata   [BIST_WINDOW];
+    logic [1:0]  transfer_trans   [BIST_WINDOW];
+    logic [2:0]  transfer_size    [BIST_WINDOW];
+    bit          transfer_select  [BIST_WINDOW];
+    logic [31:0] transfer_rdata   [BIST_WINDOW];
+    bit          transfer_error   [BIST_WINDOW];
+    real         transfer_address_time [BIST_WINDOW];
+    real         transfer_done_time    [BIST_WINDOW];
     bit          ahb_in_use            = 1'b0;
     bit          release_fabric_first  = 1'b0;
 
@@ -813,8 +1014,8 @@ package jpm_tb_env;
     // locals of a suspended task that leaves a loop early.
     int   ahb_next;
     int   ahb_data;
-    bit   ahb_error_first [MAX_TRANSFERS];
-    int   ahb_waits       [MAX_TRANSFERS];
+    bit   ahb_error_first [BIST_WINDOW];
+    int   ahb_waits       [BIST_WINDOW];
     bit   ahb_done;
     int   ahb_wait_states = 0;
 
@@ -852,6 +1053,8 @@ package jpm_tb_env;
           transfer_rdata[ahb_data]     = bus.ahb_hrdata;
           transfer_error[ahb_data]     = response;
           transfer_done_time[ahb_data] = $realtime;
+          credit_transfer(ahb_data);
+          done_transfer(ahb_data);
           ahb_data = -1;
         end else if (!response) begin
           // A COMMAND write may take exactly one wait state before its
@@ -880,10 +1083,34 @@ package jpm_tb_env;
       ahb_done = ahb_data < 0 && ahb_next >= transfer_count;
     endfunction
 
+    // STATUS reads are judged on CREDIT_STALL, and a clear of it starts
+    // the judgement again from the edge that ends its data phase
+    function void credit_transfer(int slot);
+      if (!transfer_select[slot] || !transfer_trans[slot][1] || transfer_error[slot] || !bus.fabric_rst_n)
+        return;
+      if (!transfer_write[slot] && transfer_address[slot][11:2] == REG_STATUS[11:2])
+        credit_judge(transfer_rdata[slot], transfer_address_time[slot]);
+      if (transfer_write[slot] && transfer_address[slot][11:2] == REG_STATUS_CLEAR[11:2] && transfer_wdata[slot][CREDIT_STALL])
+        credit_restart($realtime);
+    endfunction
+
+    // Accepted BIST starts, clears of bit 2 and STATUS reads, for the
+    // BIST_DONE judgement
+    function void done_transfer(int slot);
+      if (!transfer_select[slot] || !transfer_trans[slot][1] || transfer_error[slot] || !bus.fabric_rst_n)
+        return;
+      if (!transfer_write[slot] && transfer_address[slot][11:2] == REG_STATUS[11:2])
+        done_judge(transfer_rdata[slot], transfer_address_time[slot]);
+      if (transfer_write[slot] && transfer_address[slot][11:2] == REG_COMMAND[11:2] && transfer_wdata[slot][1])
+        done_start($realtime);
+      if (transfer_write[slot] && transfer_address[slot][11:2] == REG_STATUS_CLEAR[11:2] && transfer_wdata[slot][BIST_DONE])
+        done_clear($realtime);
+    endfunction
+
     // Runs the claimed transfers back to back: each address phase goes out
     // in the data phase of the one before, as a pipelined master does.
     task ahb_run();
-      for (int slot = 0; slot < MAX_TRANSFERS; slot++) begin
+      for (int slot = 0; slot < BIST_WINDOW; slot++) begin
         ahb_error_first[slot] = 1'b0;
         ahb_waits[slot]       = 0;
       end
@@ -1206,6 +1433,7 @@ package jpm_tb_env;
       bus.core_rst_n = 1'b1;
       -> bus.inputs_written;
       pending_flush();
+      credit_flush_pending = 1'b1;
       last_reset_mid_record = ingest_in_record;
       if (ingest_in_record) begin
         ingest_in_record = 1'b0;
@@ -1247,6 +1475,9 @@ package jpm_tb_env;
       bus.fabric_rst_n = 1'b0;
       -> bus.inputs_written;
       pending_flush();
+      credit_taken = 0;
+      credit_restart($realtime);
+      done_fabric_reset($realtime);
       cut                 = ingest_in_record;
       ingest_in_record    = 1'b0;
       ingest_dropping     = 1'b0;
@@ -1275,6 +1506,15 @@ package jpm_tb_env;
       end
       if (status[SWEEP_BUSY] || status[BIST_BUSY])
         fail($sformatf("STATUS %h still busy after a cut command", status));
+    endtask
+
+    // Core resets, from whichever test applies them
+    task reset_watch();
+      forever begin
+        @(bus.inputs_written);
+        if (!bus.core_rst_n)
+          done_core_reset();
+      end
     endtask
 
     task lanes_quiet(int count);
@@ -1333,6 +1573,7 @@ package jpm_tb_env;
       real         idle_start;
       real         idle_end;
       int          cycles;
+      logic [31:0] status;
 
       block_time = 12'd1032;
       block_step = 4'd3;
@@ -1373,6 +1614,13 @@ package jpm_tb_env;
 
       // The corrected records are all in place
       sweep_run();
+
+      // Recorded, not judged: whether the sustained stream waited for a
+      // credit
+      read_status(status);
+      $display("credit_stall after workload: %0d", status[CREDIT_STALL]);
+      note($sformatf("workload: %0d fabric cycles waited between records with %0d first beats taken, %0d with fewer",
+                     credit_holds, SB_DEPTH, credit_free_holds));
     endtask
 
     // ===================================================================
@@ -1445,7 +1693,7 @@ package jpm_tb_env;
     // Starts BIST with a STATUS read in the next transfer. A first beat
     // may be queued just after the address phase goes out, so that it is
     // presented in the data phase of the write, where it must wait.
-    task bist_start_checked(bit beat_in_write_cycle);
+    task bist_start_checked(bit beat_in_write_cycle, string when = "");
       bit          error;
       logic [31:0] status;
       longint      beats_before;
@@ -1467,7 +1715,7 @@ package jpm_tb_env;
       status            = transfer_rdata[1];
       bist_started_time = transfer_done_time[0];
       if (error) begin
-        fail($sformatf("BIST_START refused with STATUS %h", status));
+        fail($sformatf("BIST_START refused%s with STATUS %h", when, status));
       end else begin
         bist_watch = 1'b1;
         content_forget_all();
@@ -1518,6 +1766,7 @@ package jpm_tb_env;
       logic [31:0] status;
       real         nominal_period;
       bit          error;
+      int          first_cycles;
 
       bring_up();
       ahb_expect(REG_BIST_RESULT, 32'h0, "BIST_RESULT after reset");
@@ -1560,6 +1809,7 @@ package jpm_tb_env;
       bist_refused("while BIST runs");
       bist_wait(1'b1);
       $display("FIGURE bist_cycles %0d", bist_cycles);
+      first_cycles = bist_cycles;
       wait_written(2000);
 
       // Second run is cut by a core reset: stopped and not done
@@ -1572,8 +1822,15 @@ package jpm_tb_env;
       if (status[BIST_DONE] || status[BIST_BUSY])
         fail($sformatf("after a core reset in BIST, STATUS is %h; BIST_BUSY and BIST_DONE must be 0", status));
 
-      // Third run completes, then a sweep on records written since
-      bist_start_checked(1'b0);
+      // End of a run against a clear, at its exact edge
+      bist_clear_at_end(first_cycles);
+
+      // Clears after a passing run
+      bist_done_clears();
+
+      // Third run, started after the clear, completes; then a sweep on
+      // records written since
+      bist_start_checked(1'b0, " after a STATUS_CLEAR of BIST_DONE");
       bist_wait(1'b1);
       load_bank_range(0, 96, 12'd64, 10);
       expect_known = 4 * 96;
@@ -1585,6 +1842,175 @@ package jpm_tb_env;
       read_status(status);
       if (status[SWEEP_BUSY] || status[BIST_BUSY] || !status[BIST_DONE])
         fail($sformatf("a refused double command left STATUS %h", status));
+    endtask
+
+    // ===================================================================
+    // Exact cycle of the end of a BIST run
+    // ===================================================================
+
+    // The core clock at 10 ns with its edges 2.5 ns from the fabric
+    // clock's, so that every fabric cycle sees the same core phase. One
+    // half period is stretched once to reach that phase.
+    task core_clock_lock();
+      real fabric_time;
+      real offset;
+      real shift;
+
+      bus.core_period = LOCKED_PERIOD;
+      @(bus.fabric_edge);
+      fabric_time = $realtime;
+      core_cycles(2);
+      offset = half_period_phase($realtime - fabric_time);
+      shift  = offset > 0.25 * LOCKED_PERIOD ? 0.75 * LOCKED_PERIOD - offset : 0.25 * LOCKED_PERIOD - offset;
+      bus.core_period = LOCKED_PERIOD + 2.0 * shift;
+      @(negedge bus.core_clk);
+      bus.core_period = LOCKED_PERIOD;
+
+      core_cycles(3);
+      offset = half_period_phase($realtime - fabric_time);
+      if (offset < 0.25 * LOCKED_PERIOD - 0.01 || offset > 0.25 * LOCKED_PERIOD + 0.01)
+        fail($sformatf("core clock lock: a core edge at %0.3f ns lies %0.3f ns after a fabric edge, not %0.1f ns",
+                       $realtime, offset, 0.25 * LOCKED_PERIOD));
+    endtask
+
+    // Both clocks have an edge every half core period when locked
+    function real half_period_phase(real delay);
+      return delay - 0.5 * LOCKED_PERIOD * $floor(delay / (0.5 * LOCKED_PERIOD));
+    endfunction
+
+    // Two BIST runs alike in every clock edge. The first finds the fabric
+    // edge at which BIST_BUSY falls, with a window of back-to-back STATUS
+    // reads placed by the length of a full run in core cycles. The second
+    // starts in the same phase, and a STATUS_CLEAR of bit 2 has its data
+    // phase in the cycle that ends at that edge. The end wins (interface
+    // section 9), so the read right after must show BIST_DONE 1 and
+    // BIST_BUSY 0. A clear that won reads BIST_DONE 0 there, and so would
+    // a run that ended a cycle early, so a moved end fails the check and
+    // never passes it.
+    task bist_clear_at_end(int run_cycles);
+      real         nominal_period;
+      real         window_start;
+      real         end_time;
+      real         clear_time;
+      int          end_cycles;
+      int          first_idle;
+      logic [31:0] value;
+
+      nominal_period = bus.core_period;
+      core_clock_lock();
+
+      // First run: the edge
+      bist_start_checked(1'b0);
+      window_start = bist_started_time + FABRIC_PERIOD * $floor(run_cycles * LOCKED_PERIOD / FABRIC_PERIOD) - 80.0 * FABRIC_PERIOD;
+      status_window(window_start, BIST_WINDOW);
+      first_idle = -1;
+      for (int transfer = 0; transfer < BIST_WINDOW && first_idle < 0; transfer++)
+        if (!transfer_rdata[transfer][BIST_BUSY])
+          first_idle = transfer;
+      if (first_idle <= 0) begin
+        if (first_idle == 0)
+          fail($sformatf("exact BIST cycle: BIST_BUSY is already 0 in the first read of the window, at %0.1f ns, so the end was not found",
+                         transfer_address_time[0]));
+        else
+          fail($sformatf("exact BIST cycle: BIST_BUSY is 1 in every read of the window from %0.1f to %0.1f ns, so the end was not found",
+                         transfer_address_time[0], transfer_address_time[BIST_WINDOW - 1]));
+        bist_wait(1'b0);
+        bus.core_period = nominal_period;
+        return;
+      end
+      end_time   = transfer_address_time[first_idle];
+      end_cycles = int'((end_time - bist_started_time) / FABRIC_PERIOD);
+      value      = transfer_rdata[first_idle];
+      if (!value[BIST_DONE] || transfer_rdata[first_idle - 1][BIST_DONE])
+        fail($sformatf("exact BIST cycle: BIST_DONE is %b in the read at %0.1f ns and %b in the first read without BIST_BUSY, at %0.1f ns; it must rise at the edge where BIST_BUSY falls",
+                       transfer_rdata[first_idle - 1][BIST_DONE], transfer_address_time[first_idle - 1], value[BIST_DONE], end_time));
+      note($sformatf("exact BIST cycle: BIST_BUSY fell at the edge at %0.1f ns, %0d fabric cycles after the BIST_START write ended",
+                     end_time, end_cycles));
+      bist_wait(1'b1);
+
+      // Second run: the clear's data phase in the cycle ending at the edge
+      bist_start_checked(1'b0);
+      end_time   = bist_started_time + end_cycles * FABRIC_PERIOD;
+      clear_time = end_time - FABRIC_PERIOD;
+      wait_edge(clear_time - 3.0 * FABRIC_PERIOD);
+      ahb_claim();
+      for (int transfer = 0; transfer < 3; transfer++)
+        transfer_add(1'b0, REG_STATUS, '0);
+      transfer_add(1'b1, REG_STATUS_CLEAR, 32'h4);
+      for (int transfer = 0; transfer < 3; transfer++)
+        transfer_add(1'b0, REG_STATUS, '0);
+      ahb_run();
+      if (transfer_address_time[3] < clear_time - 0.5 || transfer_address_time[3] > clear_time + 0.5)
+        fail($sformatf("exact BIST cycle: the STATUS_CLEAR address phase went out at %0.1f ns, not at %0.1f ns",
+                       transfer_address_time[3], clear_time));
+      for (int transfer = 0; transfer < 3; transfer++)
+        if (!transfer_rdata[transfer][BIST_BUSY])
+          fail($sformatf("exact BIST cycle: STATUS reads %h at %0.1f ns, without BIST_BUSY, before the edge at %0.1f ns where the first run's BIST_BUSY fell",
+                         transfer_rdata[transfer], transfer_address_time[transfer], end_time));
+      value = transfer_rdata[4];
+      if (value[BIST_BUSY])
+        fail($sformatf("exact BIST cycle: STATUS reads %h at %0.1f ns, still BIST_BUSY, after the edge where the first run's BIST_BUSY fell",
+                       value, transfer_address_time[4]));
+      else if (!value[BIST_DONE])
+        fail($sformatf("exact BIST cycle: a STATUS_CLEAR of bit 2 with its data phase ending at %0.1f ns, where BIST_BUSY falls, left BIST_DONE 0 (STATUS %h): the clear won over the end of the run, or the end came a cycle early",
+                       end_time, value));
+      for (int transfer = 5; transfer < 7; transfer++)
+        if (transfer_rdata[transfer][BIST_BUSY] || !transfer_rdata[transfer][BIST_DONE])
+          fail($sformatf("exact BIST cycle: STATUS reads %h at %0.1f ns after the end met the clear; BIST_DONE must stay 1",
+                         transfer_rdata[transfer], transfer_address_time[transfer]));
+      if (!value[BIST_BUSY] && value[BIST_DONE])
+        note($sformatf("exact BIST cycle: the clear ending at %0.1f ns met the end, and the next read shows STATUS %h",
+                       end_time, value));
+      bist_wait(1'b1);
+      bus.core_period = nominal_period;
+    endtask
+
+    // Back-to-back STATUS reads from the fabric edge at start
+    task status_window(real start, int count);
+      wait_edge(start);
+      ahb_claim();
+      for (int transfer = 0; transfer < count; transfer++)
+        transfer_add(1'b0, REG_STATUS, '0);
+      ahb_run();
+      if (transfer_address_time[0] < start - 0.5 || transfer_address_time[0] > start + 0.5)
+        fail($sformatf("STATUS window: the first address phase went out at %0.1f ns, not at %0.1f ns", transfer_address_time[0], start));
+    endtask
+
+    // Returns at the fabric edge one cycle before the given one, so that a
+    // run of transfers started at once has its first address phase there
+    task wait_edge(real edge_time);
+      while ($realtime < edge_time - FABRIC_PERIOD - 0.5)
+        @(bus.fabric_edge);
+    endtask
+
+    // After a passing run: a write of 0, the clears of the three sticky
+    // bits and ones in every bit but bit 2 leave BIST_DONE; a 1 in bit 2
+    // clears it for the very next transfer, and BIST_RESULT keeps its flags
+    task bist_done_clears();
+      logic [31:0] status;
+
+      read_status(status);
+      if (!status[BIST_DONE])
+        fail($sformatf("STATUS %h after a passing BIST run, without BIST_DONE", status));
+      done_expect(32'h0, 1'b1, "a STATUS_CLEAR of 0");
+      done_expect(32'h130, 1'b1, "a STATUS_CLEAR of OVERDUE, VOID and CREDIT_STALL");
+      done_expect(32'hFFFF_FFFB, 1'b1, "a STATUS_CLEAR of ones in every bit but bit 2");
+      done_expect(32'h4, 1'b0, "a STATUS_CLEAR of bit 2 after a passing BIST run");
+      ahb_expect(REG_BIST_RESULT, 32'h0, "BIST_RESULT after a STATUS_CLEAR of bit 2");
+      done_expect(32'h4, 1'b0, "a second STATUS_CLEAR of bit 2");
+    endtask
+
+    // A STATUS_CLEAR write and a STATUS read in the next transfer
+    task done_expect(logic [31:0] clear, bit expected, string what);
+      logic [31:0] status;
+      ahb_claim();
+      transfer_add(1'b1, REG_STATUS_CLEAR, clear);
+      transfer_add(1'b0, REG_STATUS, '0);
+      ahb_run();
+      status = transfer_rdata[1];
+      if (status[BIST_DONE] !== expected || status[BIST_FAIL] || status[BIST_BUSY])
+        fail($sformatf("STATUS read right after %s is %h; BIST_DONE must be %b, and BIST_FAIL and BIST_BUSY 0",
+                       what, status, expected));
     endtask
 
     // ===================================================================
@@ -1624,7 +2050,9 @@ package jpm_tb_env;
       load_bank_range(0, 128, 12'd2048, 0);
       expect_known = 4 * 128;
 
-      // Sticky VOID and the register file survive a core reset
+      // The sticky VOID and CREDIT_STALL and the register file survive a
+      // core reset
+      credit_burst(0, 1'b0);
       send_packet(particle_index(3, 400), random_record(12'd2048), 3, 2, 0, NO_BEAT, 0);
       stream_wait(200);
 
@@ -1639,8 +2067,8 @@ package jpm_tb_env;
         fail("the core reset did not land in the middle of a record");
       wait_core_side(40);
       read_status(status);
-      if (!status[VOID])
-        fail($sformatf("STATUS.VOID lost by a core reset (STATUS %h)", status));
+      if (!status[VOID] || !status[CREDIT_STALL])
+        fail($sformatf("STATUS.VOID or CREDIT_STALL lost by a core reset (STATUS %h)", status));
       ahb_expect(REG_BLOCK_TIME, 32'd2048, "BLOCK_TIME after a core reset");
       ahb_expect(REG_BLOCK_STEP, 32'd4, "BLOCK_STEP after a core reset");
       stream_wait(4000);
@@ -1776,6 +2204,7 @@ package jpm_tb_env;
       set_block(12'd1536, 4'd9);
       load_bank_range(0, 128, 12'd1536, 0);
       expect_known = 4 * 128;
+      credit_burst(0, 1'b0);
 
       // Mid-record. The first access after the release is a write, and
       // the first beat is the start of a resend.
@@ -1799,7 +2228,7 @@ package jpm_tb_env;
         fail($sformatf("the write in the first cycle after the fabric reset was lost: BLOCK_TIME reads %h", transfer_rdata[1]));
       if (transfer_rdata[2] != ID_VALUE)
         fail($sformatf("ID reads %h right after the fabric reset", transfer_rdata[2]));
-      if (transfer_rdata[3][VOID] || transfer_rdata[4] != 32'h0 || transfer_rdata[5] != 32'h0)
+      if (transfer_rdata[3][VOID] || transfer_rdata[3][CREDIT_STALL] || transfer_rdata[4] != 32'h0 || transfer_rdata[5] != 32'h0)
         fail($sformatf("after a fabric reset STATUS is %h, BLOCK_STEP %h, DUE_COUNT %h; sticky bits and registers must clear",
                        transfer_rdata[3], transfer_rdata[4], transfer_rdata[5]));
       stream_wait(6000);
@@ -2056,6 +2485,8 @@ package jpm_tb_env;
       // Then a sweep start behind a full crossing
       expect_known = 12;
       command_into_full_crossing();
+
+      sticky_clears();
     endtask
 
     // ===================================================================
@@ -2176,6 +2607,14 @@ package jpm_tb_env;
       lane_periodic(3, 9, 8, 0);
       sweep_wait(6000, 1'b1);
       lanes_always_ready();
+
+      // No cycle of this run held the stream between records, so none met
+      // the credit condition
+      read_status(status);
+      if (credit_holds + credit_free_holds != 0)
+        fail($sformatf("the stream waited %0d fabric cycles between records in a run meant never to wait", credit_holds + credit_free_holds));
+      if (status[CREDIT_STALL])
+        fail($sformatf("CREDIT_STALL set in a run whose stream never waited between records (STATUS %h)", status));
     endtask
 
     // ===================================================================
@@ -2356,6 +2795,322 @@ package jpm_tb_env;
       wait_written(4000);
       expect_known = address + 4 * 60;
       sweep_run();
+
+      // Credits: held with credits free, the exact cycle of a credit wait,
+      // then run out with clears
+      credit_free_hold();
+      credit_exact_cycle();
+      credit_burst(0, 1'b1);
+      sweep_run();
+    endtask
+
+    // ===================================================================
+    // Scoreboard credits
+    // ===================================================================
+
+    // Runs the scoreboard out of credits. With the core clock at 60 ns the
+    // drain, one 32-bit word per core cycle, takes at least 480 ns for a
+    // record that arrives in 160 ns, and the crossing still keeps up. The
+    // stream of 256 records is first held either because the credits have
+    // run out or because a full buffer has gone to the core side while
+    // the other one drains. In the second case the next 48 records into
+    // the other buffer use up the 96 credits before it is full, so the bit
+    // is set before the burst ends.
+    //
+    // With clears on, a STATUS_CLEAR of bit 8 and a STATUS read go out
+    // back to back while the burst lasts. A credit wait then lasts at
+    // least the 480 ns between two releases less one record, so some
+    // clear meets one. The set wins, and the read after it shows the bit.
+    task credit_burst(int first_address, bit clears);
+      logic [31:0] status;
+      real         nominal_period;
+      longint      holds_before;
+      int          clears_lost;
+      int          clears_kept;
+
+      wait_written(4000);
+      ahb_write_ok(REG_STATUS_CLEAR, 32'h100);
+      read_status(status);
+      if (status[CREDIT_STALL])
+        fail($sformatf("CREDIT_STALL still set after its clear with the stream idle (STATUS %h)", status));
+
+      nominal_period    = bus.core_period;
+      bus.core_period   = 60.0;
+      holds_before      = credit_holds;
+      credit_burst_hold = -1.0;
+      clears_lost       = 0;
+      clears_kept       = 0;
+      queue_bank_range(first_address, 64, reg_block_time, 0);
+      while (!stream_idle()) begin
+        ahb_claim();
+        if (clears)
+          transfer_add(1'b1, REG_STATUS_CLEAR, 32'h100);
+        for (int transfer = 0; transfer < (clears ? 1 : MAX_TRANSFERS); transfer++)
+          transfer_add(1'b0, REG_STATUS, '0);
+        ahb_run();
+        if (clears && transfer_rdata[1][CREDIT_STALL])
+          clears_kept++;
+        else if (clears)
+          clears_lost++;
+      end
+      bus.core_period = nominal_period;
+      note($sformatf("credit burst: %0d fabric cycles waited between records with %0d first beats taken, the first at %0.1f ns",
+                     credit_holds - holds_before, SB_DEPTH, credit_burst_hold));
+      if (credit_holds == holds_before)
+        fail("the credit burst never waited between records with 96 first beats taken");
+
+      // Once the stream is idle no cycle can set the bit
+      if (clears) begin
+        note($sformatf("credit burst: %0d reads right after a clear showed CREDIT_STALL, %0d did not", clears_kept, clears_lost));
+        if (clears_kept == 0)
+          fail("no STATUS read right after a clear during the credit burst showed CREDIT_STALL, so a clear won over a credit wait");
+        ahb_write_ok(REG_STATUS_CLEAR, 32'h100);
+        read_status(status);
+        if (status[CREDIT_STALL])
+          fail($sformatf("STATUS_CLEAR did not clear CREDIT_STALL after the credit burst (STATUS %h)", status));
+      end else begin
+        note($sformatf("credit burst: CREDIT_STALL first read 1 in the transfer whose address phase was at %0.1f ns", credit_first_set));
+        read_status(status);
+        if (!status[CREDIT_STALL])
+          fail($sformatf("CREDIT_STALL not set after a burst that ran out of credits (STATUS %h)", status));
+      end
+      wait_written(8000);
+    endtask
+
+    // The burst of credit_burst again, with each first beat offered only
+    // in a cycle where TREADY is already high, so that the stream never
+    // waits between records and the bit has no cycle in which to set.
+    // TREADY does not depend on TVALID, so this master cannot lock the
+    // port. The core clock stops once the stream has been held, has taken
+    // one record and is held again, as a returned credit lets it. No
+    // release can then cross, and a first beat offered next is held with
+    // the credits spent. The bit must set at the edge that ends that first
+    // cycle: the STATUS read whose data phase is that cycle reads 0, and
+    // the one whose address phase is that cycle reads 1. Were the stream
+    // held by a buffer slot or the crossing instead, the bit would stay 0
+    // and the check would fail, never pass.
+    task credit_exact_cycle();
+      logic [31:0] status;
+      real         nominal_period;
+      real         hold_time;
+      real         last_zero;
+      real         first_one;
+      real         tready_high;
+      int          mark_allocations;
+      longint      mark_edges;
+      longint      mark_beats;
+      int          stage;
+      int          quiet;
+      int          cycles;
+      bit          held;
+      bit          was_held;
+      bit          expected;
+
+      wait_written(4000);
+      ahb_write_ok(REG_STATUS_CLEAR, 32'h100);
+      read_status(status);
+      if (status[CREDIT_STALL])
+        fail($sformatf("CREDIT_STALL still set after its clear with the stream idle (STATUS %h)", status));
+
+      // Climb with no wait between records
+      nominal_period   = bus.core_period;
+      bus.core_period  = 60.0;
+      first_beat_gated = 1'b1;
+      queue_bank_range(0, 64, reg_block_time, 0);
+      stage            = 0;
+      mark_allocations = 0;
+      was_held         = 1'b0;
+      cycles           = 0;
+      while (stage < 2 && cycles < 8000) begin
+        @(negedge bus.fabric_clk);
+        #2;
+        cycles++;
+        held = stream_active && stream_beat == 0 && !bus.s_axis_tvalid && !bus.s_axis_tready_now;
+        if (held && !was_held && credit_taken >= SB_DEPTH) begin
+          if (stage == 1 && allocations == mark_allocations + 1) begin
+            stage = 2;
+          end else begin
+            stage            = 1;
+            mark_allocations = allocations;
+          end
+        end
+        was_held = held;
+      end
+      if (stage < 2)
+        fail($sformatf("exact credit cycle: the stream never took one record between two holds with %0d first beats taken", SB_DEPTH));
+
+      // Core clock stopped for 10 us
+      bus.core_period = 20000.0;
+      quiet           = 0;
+      mark_edges      = core_edges;
+      while (quiet < 8 && cycles < 9000) begin
+        @(negedge bus.fabric_clk);
+        #2;
+        cycles++;
+        held = stream_active && stream_beat == 0 && !bus.s_axis_tvalid && !bus.s_axis_tready_now;
+        if (core_edges != mark_edges || !held) begin
+          quiet      = 0;
+          mark_edges = core_edges;
+        end else begin
+          quiet++;
+        end
+      end
+      if (quiet < 8)
+        fail("exact credit cycle: the stream was not held with the core clock stopped");
+
+      // First beat among STATUS reads
+      tready_log_time.delete();
+      tready_log_value.delete();
+      tready_log_on     = 1'b1;
+      mark_beats        = beats_accepted;
+      credit_burst_hold = -1.0;
+      fork
+        begin
+          ahb_claim();
+          for (int transfer = 0; transfer < MAX_TRANSFERS; transfer++)
+            transfer_add(1'b0, REG_STATUS, '0);
+          ahb_run();
+        end
+        begin
+          fabric_cycles(3);
+          first_beat_gated = 1'b0;
+        end
+      join
+      tready_log_on = 1'b0;
+      hold_time     = credit_burst_hold;
+
+      // Reads around the held cycle
+      last_zero = -1.0;
+      first_one = -1.0;
+      if (hold_time < 0.0)
+        fail($sformatf("exact credit cycle: the first beat offered with the core clock stopped was not held with %0d first beats taken", SB_DEPTH));
+      for (int transfer = 0; transfer < MAX_TRANSFERS && hold_time >= 0.0; transfer++) begin
+        expected = transfer_address_time[transfer] > hold_time - 0.5;
+        if (transfer_rdata[transfer][CREDIT_STALL] !== expected)
+          fail($sformatf("exact credit cycle: STATUS read with its address phase sampled at %0.1f ns reads %h, but the held cycle ends at %0.1f ns, so CREDIT_STALL must read %b",
+                         transfer_address_time[transfer], transfer_rdata[transfer], hold_time, expected));
+        if (!transfer_rdata[transfer][CREDIT_STALL])
+          last_zero = transfer_address_time[transfer];
+        else if (first_one < 0.0)
+          first_one = transfer_address_time[transfer];
+      end
+      if (hold_time >= 0.0 && (transfer_address_time[0] > hold_time - FABRIC_PERIOD + 0.5
+                               || transfer_address_time[MAX_TRANSFERS - 1] < hold_time - 0.5))
+        fail($sformatf("exact credit cycle: the STATUS reads from %0.1f to %0.1f ns do not cover the held cycle ending at %0.1f ns",
+                       transfer_address_time[0], transfer_address_time[MAX_TRANSFERS - 1], hold_time));
+
+      // Stop seen at the ports
+      if (core_edges != mark_edges)
+        fail("exact credit cycle: a core clock edge fell inside the check, so a release could have crossed");
+      if (beats_accepted != mark_beats)
+        fail("exact credit cycle: a beat was taken inside the check");
+      tready_high = -1.0;
+      for (int entry = 0; entry < tready_log_time.size(); entry++)
+        if (tready_log_value[entry] && tready_high < 0.0)
+          tready_high = tready_log_time[entry];
+      if (tready_high >= 0.0)
+        fail($sformatf("exact credit cycle: TREADY high at %0.1f ns inside the check", tready_high));
+      note($sformatf("exact credit cycle: held in the cycle ending at %0.1f ns, last STATUS read of 0 with its address phase at %0.1f ns, first read of 1 at %0.1f ns",
+                     hold_time, last_zero, first_one));
+
+      // Burst to its end
+      bus.core_period = 60.0;
+      stream_wait(20000);
+      bus.core_period = nominal_period;
+      wait_written(8000);
+      read_status(status);
+      if (!status[CREDIT_STALL])
+        fail($sformatf("CREDIT_STALL lost after the exact credit cycle (STATUS %h)", status));
+    endtask
+
+    // The core clock at 1 us lets few items through the crossing, so the
+    // stream is held with at most twelve records in flight. Whatever holds
+    // TREADY low, the bit stays clear while credits are free.
+    task credit_free_hold();
+      logic [31:0] status;
+      real         nominal_period;
+      longint      holds_before;
+
+      wait_written(4000);
+      ahb_write_ok(REG_STATUS_CLEAR, 32'h100);
+      holds_before    = credit_free_holds;
+      nominal_period  = bus.core_period;
+      bus.core_period = 1000.0;
+      queue_bank_range(300, 3, reg_block_time, 0);
+      wait_beats(8 * 6);
+      fabric_cycles(40);
+      read_status(status);
+      bus.core_period = nominal_period;
+      if (credit_free_holds == holds_before)
+        fail("the stream was never held with the core clock at 1 us");
+      if (status[CREDIT_STALL])
+        fail($sformatf("CREDIT_STALL set with at most 12 records in flight (STATUS %h)", status));
+      wait_written(4000);
+      read_status(status);
+      if (status[CREDIT_STALL])
+        fail($sformatf("CREDIT_STALL set by a stream held with credits free (STATUS %h)", status));
+    endtask
+
+    // The three sticky bits and BIST_DONE set together, then cleared
+    // (interface section 7.3): a write of 0 and one of ones in every other
+    // bit keep all four, and each bit's clear leaves the others. Then all
+    // four again and a write of ones in every bit but VOID's, which in
+    // revision 3 clears BIST_DONE with OVERDUE and CREDIT_STALL.
+    task sticky_clears();
+      logic [11:0] block_time;
+
+      block_time = reg_block_time;
+      sticky_set_all(block_time);
+      sticky_expect(4'b1111, "with all four set");
+
+      ahb_write_ok(REG_STATUS_CLEAR, 32'h0);
+      sticky_expect(4'b1111, "after a write of 0 to STATUS_CLEAR");
+      ahb_write_ok(REG_STATUS_CLEAR, 32'hFFFF_FECB);
+      sticky_expect(4'b1111, "after STATUS_CLEAR with bits 2, 4, 5 and 8 at 0");
+      ahb_write_ok(REG_STATUS_CLEAR, 32'h10);
+      sticky_expect(4'b1110, "after STATUS_CLEAR of OVERDUE");
+      ahb_write_ok(REG_STATUS_CLEAR, 32'h20);
+      sticky_expect(4'b1100, "after STATUS_CLEAR of VOID");
+
+      send_packet(particle_index(2, 30), random_record(block_time), 5, 4, 0, NO_BEAT, 0);
+      wait_written(2000);
+      sticky_expect(4'b1110, "after a void record");
+      ahb_write_ok(REG_STATUS_CLEAR, 32'h100);
+      sticky_expect(4'b1010, "after STATUS_CLEAR of CREDIT_STALL");
+      ahb_write_ok(REG_STATUS_CLEAR, 32'h4);
+      sticky_expect(4'b0010, "after STATUS_CLEAR of BIST_DONE");
+      ahb_write_ok(REG_STATUS_CLEAR, 32'h20);
+      sticky_expect(4'b0000, "after STATUS_CLEAR of VOID");
+
+      // Ones in every bit but VOID's
+      bist_start_checked(1'b0);
+      bist_wait(1'b1);
+      sticky_set_all(block_time);
+      sticky_expect(4'b1111, "with all four set again");
+      ahb_write_ok(REG_STATUS_CLEAR, 32'hFFFF_FFDF);
+      sticky_expect(4'b0010, "after STATUS_CLEAR of ones in every bit but VOID's");
+      ahb_write_ok(REG_STATUS_CLEAR, 32'h20);
+      sticky_expect(4'b0000, "after STATUS_CLEAR of VOID");
+      overdue_known_clear = 1'b1;
+    endtask
+
+    // CREDIT_STALL by a credit burst, VOID by a void record and OVERDUE by
+    // a sweep over a record at step level 11
+    task sticky_set_all(logic [11:0] block_time);
+      credit_burst(0, 1'b0);
+      send_packet(particle_index(2, 30), random_record(block_time), 3, 2, 0, NO_BEAT, 0);
+      send_record(particle_index(3, 31), record_with(random_record(block_time), 4'd11, block_time), 0);
+      wait_written(2000);
+      sweep_run();
+    endtask
+
+    // Bits in the order BIST_DONE, CREDIT_STALL, VOID, OVERDUE
+    task sticky_expect(logic [3:0] expected, string when);
+      logic [31:0] status;
+      read_status(status);
+      if ({status[BIST_DONE], status[CREDIT_STALL], status[VOID], status[OVERDUE]} != expected)
+        fail($sformatf("%s: STATUS %h, expected BIST_DONE %b, CREDIT_STALL %b, VOID %b and OVERDUE %b",
+                       when, status, expected[3], expected[2], expected[1], expected[0]));
     endtask
 
     // ===================================================================
@@ -3712,6 +4467,7 @@ package jpm_tb_env;
         lane_monitor();
         stream_master();
         fabric_monitor();
+        reset_watch();
       join_none
 
       if ($value$plusargs("test=%s", test_name) == 0)
@@ -3736,6 +4492,10 @@ package jpm_tb_env;
         default:           fail($sformatf("unknown test %s", test_name));
       endcase
       note($sformatf("%0d good and %0d void records accepted, %0d sweeps", good_records, void_records, sweep_number));
+      note($sformatf("%0d fabric cycles waited between records with %0d or more first beats taken, %0d with fewer",
+                     credit_holds, SB_DEPTH, credit_free_holds));
+      note($sformatf("%0d STATUS reads without BIST_BUSY judged on BIST_DONE, %0d run ends met by a clear or a reset",
+                     done_judged, done_either));
       if (ahb_wait_states > 0)
         note($sformatf("%0d AHB wait states in all", ahb_wait_states));
       finish_run();

@@ -49,6 +49,7 @@ interface jpm_tb_if;
   logic         s_axis_tlast  = 1'b0;
   logic         s_axis_tvalid = 1'b0;
   logic         s_axis_tready;
+  logic         s_axis_tready_now;
 
   // ===================================================================
   // AHB-Lite
