@@ -2,7 +2,7 @@
 # jpm_bank.toml    bank partition sign-off configuration
 # ----------------------------------------------------------------------
 
-include = ["signoff/jpm_bank.limits.toml", "signoff/jpm_bank.common.toml"]
+include = ["signoff/jpm_bank.limits.toml", "signoff/jpm_bank.common.toml", "signoff/jpm_bank.grade115.toml"]
 design  = "designs/jpm_bank.json"
 
 [files]

@@ -2,7 +2,7 @@
 # jpm_bank_rev2.toml    release 1.1 bank sign-off configuration
 # ----------------------------------------------------------------------
 
-include = ["signoff/jpm_bank.limits.toml", "signoff/jpm_bank.common.toml"]
+include = ["signoff/jpm_bank.limits.toml", "signoff/jpm_bank.common.toml", "signoff/jpm_bank.grade115.toml"]
 name    = "jpm_bank-rev2"
 design  = "designs/jpm_bank_rev2.json"
 

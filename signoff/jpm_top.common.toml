@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# jpm_top.common.toml    top-level sign-off settings of both releases
+# jpm_top.common.toml    top-level sign-off settings of every release
 # ----------------------------------------------------------------------
 
 # ======================================================================
@@ -55,28 +55,12 @@ names  = ["ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]"
 reason = "write data bits above BLOCK_TIME's bits 11:0, the highest field of any written register"
 
 # ======================================================================
-# Modes
-# ======================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/jpm_top/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/jpm_top/shift.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc  = ["constraints/jpm_top/mbist.sdc"]
-
-# ======================================================================
 # Clock-domain crossings
 # ======================================================================
 
 # The core and fabric clocks are asynchronous, and every path between
-# them is bounded to 8 ns, below one core period (timing constraints,
-# section 6). The reset entries hold in func and mbist, where test_mode
+# them is bounded below one core period, to 8 ns at 115 MHz and 6 ns at
+# 125 MHz (timing constraints, section 6). The reset entries hold in func and mbist, where test_mode
 # is 0 and the reset synchronizers are live. Shift is not searched.
 
 # Fabric flush level and its acknowledgement

@@ -2,7 +2,7 @@
 # jpm_top.toml    top-level sign-off configuration
 # ----------------------------------------------------------------------
 
-include  = ["signoff/jpm_top.limits.toml", "signoff/jpm_top.common.toml"]
+include  = ["signoff/jpm_top.limits.toml", "signoff/jpm_top.common.toml", "signoff/jpm_top.grade115.toml"]
 design   = "design.json"
 patience = 4
 

@@ -2,7 +2,7 @@
 # jpm_top_rev2.toml    release 1.1 top-level sign-off configuration
 # ----------------------------------------------------------------------
 
-include  = ["signoff/jpm_top.limits.toml", "signoff/jpm_top.common.toml"]
+include  = ["signoff/jpm_top.limits.toml", "signoff/jpm_top.common.toml", "signoff/jpm_top.grade115.toml"]
 name     = "jpm_top-rev2"
 design   = "designs/jpm_top_rev2.json"
 patience = 4

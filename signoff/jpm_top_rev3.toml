@@ -2,7 +2,7 @@
 # jpm_top_rev3.toml    release 1.2 top-level sign-off configuration
 # ----------------------------------------------------------------------
 
-include  = ["signoff/jpm_top.limits.toml", "signoff/jpm_top.common.toml"]
+include  = ["signoff/jpm_top.limits.toml", "signoff/jpm_top.common.toml", "signoff/jpm_top.grade115.toml"]
 name     = "jpm_top-rev3"
 design   = "designs/jpm_top_rev3.json"
 patience = 4

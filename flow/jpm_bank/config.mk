@@ -13,8 +13,8 @@ include $(JPM_ROOT)/flow/lib/common.mk
 # Synthesis
 # ======================================================================
 
-export VERILOG_FILES ?= $(sort $(wildcard $(JPM_ROOT)/rtl/*.sv))
-export SDC_FILE       = $(JPM_ROOT)/constraints/jpm_bank/implement.sdc
+export VERILOG_FILES ?= $(sort $(wildcard $(JPM_RTL)/*.sv))
+export SDC_FILE       = $(JPM_CONSTRAINTS)/implement.sdc
 
 # ======================================================================
 # Floorplan

@@ -29,8 +29,8 @@ export SYNTH_BLACKBOXES      = jpm_bank
 # Synthesis
 # ======================================================================
 
-export VERILOG_FILES ?= $(sort $(wildcard $(JPM_ROOT)/rtl/*.sv))
-export SDC_FILE       = $(JPM_ROOT)/constraints/jpm_top/implement.sdc
+export VERILOG_FILES ?= $(sort $(wildcard $(JPM_RTL)/*.sv))
+export SDC_FILE       = $(JPM_CONSTRAINTS)/implement.sdc
 
 # ======================================================================
 # Floorplan

@@ -32,7 +32,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     return $found
   }]
 }
-set sdc $::env(JPM_ROOT)/constraints/$level/$mode.sdc
+set sdc $::env(JPM_CONSTRAINTS)/$mode.sdc
 if {[info exists ::env(JPM_SDC)]} {
   set sdc $::env(JPM_SDC)
 }
@@ -52,7 +52,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 # clock of some mode of this level, or when a set_max_delay bounds the
 # paths from it (an asynchronous input), as the sign-off reads it.
 set exempt {}
-foreach file [glob $::env(JPM_ROOT)/constraints/$level/*.sdc] {
+foreach file [glob $::env(JPM_CONSTRAINTS)/*.sdc] {
   set handle [open $file]
   set text [read $handle]
   close $handle

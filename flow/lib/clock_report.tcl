@@ -27,7 +27,7 @@ if {[string match 6_* $stage]} {
   estimate_parasitics -placement
 }
 set ::clock_tree_built 1
-read_sdc $::env(JPM_ROOT)/constraints/$level/$mode.sdc
+read_sdc $::env(JPM_CONSTRAINTS)/$mode.sdc
 
 # ======================================================================
 # Sinks by group

@@ -11,6 +11,22 @@ export PLATFORM_HOME = $(JPM_BUILD)/platform
 export NUM_CORES     = 8
 
 # ======================================================================
+# Speed grade
+# ======================================================================
+
+# GRADE=125 builds the 125 MHz grade from its own RTL and constraints.
+# Its results belong in a flow variant of their own.
+GRADE ?= 115
+
+JPM_SUFFIX_115 =
+JPM_SUFFIX_125 = _125
+JPM_PERIOD_115 = 8695
+JPM_PERIOD_125 = 8000
+
+export JPM_RTL         = $(JPM_ROOT)/rtl$(JPM_SUFFIX_$(GRADE))
+export JPM_CONSTRAINTS = $(JPM_ROOT)/constraints/$(DESIGN_NAME)$(JPM_SUFFIX_$(GRADE))
+
+# ======================================================================
 # Libraries
 # ======================================================================
 
@@ -39,7 +55,7 @@ export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 2000
 export ABC_AREA                = 1
 export REMOVE_ABC_BUFFERS      = 1
-export ABC_CLOCK_PERIOD_IN_PS  = 8695
+export ABC_CLOCK_PERIOD_IN_PS  = $(JPM_PERIOD_$(GRADE))
 
 # ======================================================================
 # Floorplan and placement

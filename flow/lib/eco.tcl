@@ -96,7 +96,7 @@ set ::clock_tree_built 1
 if {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""} {
   read_sdc $::env(JPM_ROOT)/$::env(ECO_SDC)
 } else {
-  read_sdc $::env(JPM_ROOT)/constraints/$::env(DESIGN_NAME)/implement.sdc
+  read_sdc $::env(JPM_CONSTRAINTS)/implement.sdc
 }
 set_propagated_clock [all_clocks]
 eco_timing before

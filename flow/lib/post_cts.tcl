@@ -298,7 +298,7 @@ if {[info exists ::env(CLOCK_FANOUT_SPLIT)] && $::env(CLOCK_FANOUT_SPLIT)} {
 # with the tree marked built before timing is repaired. SDC_FILE is no
 # longer set at this stage, so the path is formed here.
 set ::clock_tree_built 1
-read_sdc $::env(JPM_ROOT)/constraints/$::env(DESIGN_NAME)/implement.sdc
+read_sdc $::env(JPM_CONSTRAINTS)/implement.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -30,7 +30,7 @@ if {[string match 6_* $stage]} {
 if {![string match 3_* $stage]} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(JPM_ROOT)/constraints/$level/$mode.sdc
+read_sdc $::env(JPM_CONSTRAINTS)/$mode.sdc
 
 # ======================================================================
 # Procedures

@@ -64,7 +64,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(OBJECTS_DIR)/eco_before_$corner.spef
 }
 set ::clock_tree_built 1
-read_sdc $::env(JPM_ROOT)/constraints/$::env(DESIGN_NAME)/implement.sdc
+read_sdc $::env(JPM_CONSTRAINTS)/implement.sdc
 set_propagated_clock [all_clocks]
 rev2_timing before
 

@@ -15,7 +15,7 @@ read_db $::env(RESULTS_DIR)/$stage.odb
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-source $::env(JPM_ROOT)/constraints/$::env(DESIGN_NAME)/clock_core.sdc
+source $::env(JPM_CONSTRAINTS)/clock_core.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 if {[string match 3_* $stage]} {

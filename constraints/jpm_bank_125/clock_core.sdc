@@ -1,0 +1,9 @@
+# ----------------------------------------------------------------------
+# clock_core.sdc    bank core clock on port clk, 125 MHz grade
+# ----------------------------------------------------------------------
+
+create_clock -name core_clk -period 8.0 [get_ports clk]
+set_clock_uncertainty -setup 0.26 [get_clocks core_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks core_clk]
+
+set port_clock core_clk

@@ -1,0 +1,42 @@
+# ----------------------------------------------------------------------
+# jpm_top_125.toml    top-level sign-off configuration, 125 MHz grade
+# ----------------------------------------------------------------------
+
+include  = ["signoff/jpm_top_125.limits.toml", "signoff/jpm_top.common.toml"]
+design   = "designs/jpm_top_125.json"
+patience = 4
+
+[files]
+synth = "build/flow/jpm_top/results/ihp-sg13g2/jpm_top/grade125/1_2_yosys.v"
+odb   = "build/flow/jpm_top/results/ihp-sg13g2/jpm_top/grade125_eco/6_final.odb"
+gds   = "build/flow/jpm_top/results/ihp-sg13g2/jpm_top/grade125_eco/6_final.gds"
+
+# ======================================================================
+# Modes
+# ======================================================================
+
+# Shift runs on the test clock alone, as in the 115 MHz releases
+[[mode]]
+name = "func"
+sdc  = ["constraints/jpm_top_125/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/jpm_top/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/jpm_top_125/mbist.sdc"]
+
+# ======================================================================
+# Bank partition
+# ======================================================================
+
+# The speed grade's bank, hardened once and placed four times, with the
+# views and GDS of its final database
+[[macro]]
+name   = "jpm_bank"
+lef    = "build/flow/jpm_bank/views/grade125_eco/jpm_bank.lef"
+gds    = "build/flow/jpm_bank/results/ihp-sg13g2/jpm_bank/grade125_eco/6_final.gds"
+lib    = { slow = "build/flow/jpm_bank/views/grade125_eco/jpm_bank_slow.lib", typical = "build/flow/jpm_bank/views/grade125_eco/jpm_bank_typ.lib", fast = "build/flow/jpm_bank/views/grade125_eco/jpm_bank_fast.lib" }
+report = "build/signoff/jpm_bank_125/report.json"
