@@ -2,6 +2,7 @@
   "top": "jpm_bank",
   "files": [
     "rtl_125/jpm_clock_gate.sv",
+    "rtl_125/jpm_reset_release.sv",
     "rtl_125/jpm_sram_1p.sv",
     "rtl_125/jpm_pred_adder.sv",
     "rtl_125/jpm_pred_csa.sv",

@@ -5,6 +5,7 @@
     "rtl_125/jpm_clock_mux.sv",
     "rtl_125/jpm_sync.sv",
     "rtl_125/jpm_reset_sync.sv",
+    "rtl_125/jpm_reset_release.sv",
     "rtl_125/jpm_sram_1p.sv",
     "rtl_125/jpm_sram_2p.sv",
     "rtl_125/jpm_pred_adder.sv",

@@ -83,12 +83,25 @@ module jpm_bank (
   assign path_busy = predictor_busy | lane_busy;
 
   // ===================================================================
+  // Reset
+  // ===================================================================
+
+  logic local_rst_n;
+
+  jpm_reset_release u_reset (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .local_rst_n (local_rst_n)
+  );
+
+  // ===================================================================
   // Control
   // ===================================================================
 
   jpm_bank_ctrl u_ctrl (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (local_rst_n),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .ctl_start    (ctl_start),
@@ -208,7 +221,7 @@ module jpm_bank (
 
   jpm_predictor u_predictor (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (local_rst_n),
     .scan_en          (scan_en),
     .sweep_active     (sweeping),
     .block_time       (block_time),
@@ -226,7 +239,7 @@ module jpm_bank (
 
   jpm_lane_out u_lane (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (local_rst_n),
     .scan_en     (scan_en),
     .in_valid    (particle_valid),
     .in_data     (particle),
@@ -247,7 +260,7 @@ module jpm_bank (
 
   jpm_bank_bist u_bist (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (local_rst_n),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .bist_start   (bist_start),

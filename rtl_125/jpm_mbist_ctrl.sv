@@ -228,49 +228,65 @@ module jpm_mbist_ctrl (
   // ===================================================================
 
   // Read data is registered at the macro in the cycle after the read and
-  // compared one cycle later.
-  logic        read_check;
-  logic        check_valid;
+  // compared one cycle later. Each port has its own capture register, so
+  // that nothing but wire lies between the macro's read data and its
+  // register in the cycle of the SRAM's clock-to-output.
+  logic        check_port_a;
   logic        check_port_b;
   logic        check_expect;
-  logic        compare_valid;
+  logic        compare_port_a;
+  logic        compare_port_b;
   logic        compare_expect;
   logic [31:0] buffer0_word;
   logic [31:0] buffer1_word;
-
-  assign read_check = (a_bist_men & read_now) | b_bist_men;
+  logic [31:0] buffer0_b_word;
+  logic [31:0] buffer1_b_word;
+  logic [31:0] compare_word0;
+  logic [31:0] compare_word1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      check_valid    <= 1'b0;
+      check_port_a   <= 1'b0;
       check_port_b   <= 1'b0;
       check_expect   <= 1'b0;
-      compare_valid  <= 1'b0;
+      compare_port_a <= 1'b0;
+      compare_port_b <= 1'b0;
       compare_expect <= 1'b0;
     end else begin
-      check_valid    <= read_check;
+      check_port_a   <= a_bist_men & read_now;
       check_port_b   <= b_bist_men;
       check_expect   <= a_bist_men & read_expect;
-      compare_valid  <= check_valid;
+      compare_port_a <= check_port_a;
+      compare_port_b <= check_port_b;
       compare_expect <= check_expect;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (check_valid) begin
-      buffer0_word <= check_port_b ? buffer0_b_dout : buffer0_a_dout;
-      buffer1_word <= check_port_b ? buffer1_b_dout : buffer1_a_dout;
+    if (check_port_a) begin
+      buffer0_word <= buffer0_a_dout;
+      buffer1_word <= buffer1_a_dout;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (check_port_b) begin
+      buffer0_b_word <= buffer0_b_dout;
+      buffer1_b_word <= buffer1_b_dout;
+    end
+  end
+
+  assign compare_word0 = compare_port_b ? buffer0_b_word : buffer0_word;
+  assign compare_word1 = compare_port_b ? buffer1_b_word : buffer1_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_fail <= '0;
     end else if ((state == STATE_IDLE) & start) begin
       buffer_fail <= '0;
-    end else if (compare_valid) begin
-      buffer_fail[0] <= buffer_fail[0] | (buffer0_word != {32{compare_expect}});
-      buffer_fail[1] <= buffer_fail[1] | (buffer1_word != {32{compare_expect}});
+    end else if (compare_port_a | compare_port_b) begin
+      buffer_fail[0] <= buffer_fail[0] | (compare_word0 != {32{compare_expect}});
+      buffer_fail[1] <= buffer_fail[1] | (compare_word1 != {32{compare_expect}});
     end
   end
 
