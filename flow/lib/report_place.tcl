@@ -11,7 +11,14 @@ set stage  $::env(JPM_STAGE)
 set corner [expr {[info exists ::env(JPM_CORNER)] ? $::env(JPM_CORNER) : "slow"}]
 
 read_db $::env(RESULTS_DIR)/$stage.odb
+
+# JPM_CELL_LIBRARY_DIR names another revision of the standard-cell
+# Liberty, read in place of the platform's files of the same names
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  if {[info exists ::env(JPM_CELL_LIBRARY_DIR)] && $::env(JPM_CELL_LIBRARY_DIR) ne ""
+      && [string match sg13g2_stdcell_* [file tail $lib]]} {
+    set lib $::env(JPM_CELL_LIBRARY_DIR)/[file tail $lib]
+  }
   read_liberty $lib
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
