@@ -1,0 +1,62 @@
+# ----------------------------------------------------------------------
+# grade125.mk    release 1.2's RTL placed at the 8.0 ns core clock
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Settings
+# ======================================================================
+
+# Release 1.2's RTL as rev3_sources writes it, with the constraints and
+# ABC period of one grade: trial125 at 8.0 ns, and trial115 at release
+# 1.2's own 8.695 ns for comparison. Both levels are placed, the top on
+# the bank's views at placement.
+TRIAL_FILES   = $(sort $(wildcard $(CURDIR)/$(REV3_SOURCE)/rtl/*.sv))
+TRIAL_MODES   = func mbist
+TRIAL_STAGE   = 3_place
+TRIAL_REPORTS = $(JPM_BUILD)/reports/trial$*
+
+# The PDK's standard-cell Liberty, revision 0.1.4, read in place of the
+# platform's revision 0.1.3, which the flow and sign-off read
+TRIAL_PDK_LIBRARY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+
+trial_make = $(MAKE) --no-print-directory GRADE=$* FLOW_VARIANT=trial$* VERILOG_FILES="$(TRIAL_FILES)"
+
+# ======================================================================
+# Layout
+# ======================================================================
+
+.PHONY: trial125 trial115
+trial125: ## release 1.2's RTL at 8.0 ns through placement of both levels, timed with both Liberty revisions
+trial115: ## the same at release 1.2's 8.695 ns
+trial125 trial115: trial%:
+	$(MAKE) --no-print-directory trial$*_layout
+	$(MAKE) --no-print-directory trial$*_reports
+
+trial%_layout: rev3_sources
+	$(trial_make) bank_place
+	$(trial_make) bank_views FLOW_STAGE=$(TRIAL_STAGE)
+	$(trial_make) top_place
+
+# ======================================================================
+# Reports
+# ======================================================================
+
+# The flow's own timing report and the worst path of each path group,
+# at the slow corner, once with each revision
+trial%_reports:
+	$(trial_make) bank_timing top_timing bank_groups top_groups MODES="$(TRIAL_MODES)" \
+	  FLOW_STAGE=$(TRIAL_STAGE) REPORTS=$(TRIAL_REPORTS)/platform
+	$(trial_make) bank_timing top_timing bank_groups top_groups MODES="$(TRIAL_MODES)" \
+	  FLOW_STAGE=$(TRIAL_STAGE) REPORTS=$(TRIAL_REPORTS)/pdk JPM_CELL_LIBRARY_DIR=$(TRIAL_PDK_LIBRARY)
+
+.PHONY: bank_groups top_groups
+bank_groups: ## worst setup path and failing endpoints of each path group of the bank at FLOW_STAGE, slow corner
+top_groups:  ## the same for the top, on the bank's views
+bank_groups top_groups: %_groups:
+	mkdir -p $(REPORTS)
+	for mode in $(MODES); do \
+	  report=$(REPORTS)/jpm_$*_$(FLOW_STAGE)_groups_$${mode}_slow; \
+	  JPM_LEVEL=jpm_$* JPM_MODE=$$mode JPM_STAGE=$(FLOW_STAGE) JPM_REPORT=$$report.txt \
+	    $(MAKE) --no-print-directory $*_run RUN_SCRIPT=$(JPM_ROOT)/flow/lib/report_groups.tcl > $$report.log 2>&1 || exit 1; \
+	  cat $$report.txt; \
+	done
