@@ -566,6 +566,50 @@ decap.
      - 0 markers, 0 DRC
      - 463,998
      - ``19_release12_metal_eco.rst``
+   * - 21a
+     - bank
+     - release 1.2's RTL at 8.0 ns
+     - placement, setup repair
+     - -0.252
+     - -0.775
+     - not read
+     - not routed
+     - not routed
+     - 339,442
+     - ``21_grade125_trial.rst``
+   * - 21b
+     - top
+     - release 1.2's RTL at 8.0 ns, on run 21a's views
+     - placement, setup repair
+     - -1.939
+     - -106.653
+     - not read
+     - not routed
+     - not routed
+     - 411,056
+     - ``21_grade125_trial.rst``
+   * - 21c
+     - bank
+     - release 1.2's RTL at 8.695 ns
+     - placement, setup repair
+     - -0.017
+     - -0.031
+     - not read
+     - not routed
+     - not routed
+     - 337,052
+     - ``21_grade125_trial.rst``
+   * - 21d
+     - top
+     - release 1.2's RTL at 8.695 ns, on run 21c's views
+     - placement, setup repair
+     - +0.410
+     - 0.000
+     - not read
+     - not routed
+     - not routed
+     - 413,687
+     - ``21_grade125_trial.rst``
 
 ``jpm_bank_route.png`` shows run 16a's bank (the same as runs 14b and
 15a), and ``jpm_top_route.png`` run 19's top. ``make bank_timing FLOW_STAGE=...
@@ -583,4 +627,9 @@ with every step passing and every recorded figure equal to runs 16 and
 flow variant ``rev3`` (``make rev3_top_eco``). Run 20
 (``20_single_call.rst``) is one ``make signoff`` call that rebuilt all
 three releases from an empty folder at commit c3e2299, with every step
-passing and every recorded figure equal to runs 16, 17 and 19.
+passing and every recorded figure equal to runs 16, 17 and 19. Run 21
+(``21_grade125_trial.rst``) is release 1.2's RTL placed with the 8.0 ns
+grade's constraints (``make trial125``, variant ``trial125``) and with
+its own at 8.695 ns (``make trial115``), timed with the standard-cell
+Liberty of revisions 0.1.3 and 0.1.4. The table gives its figures with
+revision 0.1.3.
