@@ -484,27 +484,26 @@ module jpm_pred_datapath (
   end
 
   // ===================================================================
-  // Stage 7: velocity magnitude and normalization
+  // Stage 7: velocity magnitude and byte alignment
   // ===================================================================
 
-  logic [5:0] vel_lead_zeros;
-  logic [8:0] vel_mantissa;
-  logic       vel_round_bit;
-  logic       vel_zero;
+  logic [17:0] vel_window;
+  logic [2:0]  vel_first_byte;
+  logic        vel_zero;
 
   jpm_pred_normalize u_normalize (
-    .magnitude  (s6_vel_sign ? s6_vel_negated : s6_vel_total),
-    .lead_zeros (vel_lead_zeros),
-    .mantissa   (vel_mantissa),
-    .round      (vel_round_bit),
+    .sign       (s6_vel_sign),
+    .total      (s6_vel_total),
+    .negated    (s6_vel_negated),
+    .window     (vel_window),
+    .first_byte (vel_first_byte),
     .zero       (vel_zero)
   );
 
   logic [31:0] s7_position;
   logic        s7_vel_sign;
-  logic [5:0]  s7_vel_lead_zeros;
-  logic [8:0]  s7_vel_mantissa;
-  logic        s7_vel_round;
+  logic [17:0] s7_vel_window;
+  logic [2:0]  s7_vel_first_byte;
   logic        s7_vel_zero;
   logic        s7_due;
   logic        s7_overdue;
@@ -513,9 +512,8 @@ module jpm_pred_datapath (
   always_ff @(posedge clk) begin
     s7_position       <= s6_position;
     s7_vel_sign       <= s6_vel_sign;
-    s7_vel_lead_zeros <= vel_lead_zeros;
-    s7_vel_mantissa   <= vel_mantissa;
-    s7_vel_round      <= vel_round_bit;
+    s7_vel_window     <= vel_window;
+    s7_vel_first_byte <= vel_first_byte;
     s7_vel_zero       <= vel_zero;
     s7_due            <= s6_due;
     s7_overdue        <= s6_overdue;
@@ -528,9 +526,8 @@ module jpm_pred_datapath (
 
   jpm_pred_pack u_pack (
     .sign       (s7_vel_sign),
-    .lead_zeros (s7_vel_lead_zeros),
-    .mantissa   (s7_vel_mantissa),
-    .round      (s7_vel_round),
+    .first_byte (s7_vel_first_byte),
+    .window     (s7_vel_window),
     .zero       (s7_vel_zero),
     .velocity   (velocity)
   );

@@ -1,55 +1,61 @@
 // ---------------------------------------------------------------------
-// jpm_pred_normalize.sv    leading-one search of the velocity sum
+// jpm_pred_normalize.sv    byte alignment of the velocity magnitude
 // ---------------------------------------------------------------------
 
 module jpm_pred_normalize (
-  input  logic [62:0] magnitude,
-  output logic [5:0]  lead_zeros,
-  output logic [8:0]  mantissa,
-  output logic        round,
+  input  logic        sign,
+  input  logic [62:0] total,
+  input  logic [62:0] negated,
+  output logic [17:0] window,
+  output logic [2:0]  first_byte,
   output logic        zero
 );
 
-  logic [63:0] padded;
-  logic [7:0]  byte_zero;
-  logic [2:0]  byte_lead [8];
-  logic [2:0]  first_byte;
-  logic [9:0]  normalized;
-
-  // Count per byte
   // Bytes are taken from the top of the magnitude, byte 0 holding bits
   // 62 to 55. The last byte has only seven bits and is padded with a
-  // zero below, which leaves its count unchanged.
-  assign padded = {magnitude, 1'b0};
+  // zero below.
+  logic [73:0] extended;
+  logic [63:0] total_padded;
+  logic [63:0] negated_padded;
+  logic [7:0]  total_zero;
+  logic [7:0]  negated_zero;
+  logic [7:0]  byte_zero;
+  logic [7:0]  first;
 
+  assign extended       = {sign ? negated : total, 11'd0};
+  assign total_padded   = {total, 1'b0};
+  assign negated_padded = {negated, 1'b0};
+
+  // Zero bytes of both sums
+  // The sign picks eight flags here rather than steering the search, so
+  // its fanout to 63 bits stays off the path through the search.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      byte_zero[b] = padded[63 - 8 * b -: 8] == 8'd0;
-      byte_lead[b] = 3'd7;
-      for (int i = 0; i < 8; i++) begin
-        if (padded[56 - 8 * b + i]) begin
-          byte_lead[b] = 3'(7 - i);
-        end
-      end
+      total_zero[b]   = total_padded[63 - 8 * b -: 8] == 8'd0;
+      negated_zero[b] = negated_padded[63 - 8 * b -: 8] == 8'd0;
     end
   end
+
+  assign byte_zero = sign ? negated_zero : total_zero;
+  assign zero      = &byte_zero;
 
   // First byte holding a one
-  always_comb begin
-    first_byte = 3'd7;
-    for (int b = 7; b >= 0; b--) begin
-      if (!byte_zero[b]) begin
-        first_byte = 3'(b);
-      end
-    end
+  assign first[0] = ~byte_zero[0];
+
+  for (genvar b = 1; b < 8; b++) begin : g_first
+    assign first[b] = ~byte_zero[b] & (&byte_zero[b-1:0]);
   end
 
-  assign lead_zeros = {first_byte, byte_lead[first_byte]};
-  assign zero       = &byte_zero;
+  assign first_byte[0] = first[1] | first[3] | first[5] | first[7];
+  assign first_byte[1] = first[2] | first[3] | first[6] | first[7];
+  assign first_byte[2] = first[4] | first[5] | first[6] | first[7];
 
-  // Nine bits below the leading one and the rounding bit
-  assign normalized = 10'((magnitude << lead_zeros) >> 52);
-  assign mantissa   = normalized[9:1];
-  assign round      = normalized[0];
+  // Eighteen bits from the top of the first byte holding a one
+  always_comb begin
+    window = '0;
+    for (int b = 0; b < 8; b++) begin
+      window = window | ({18{first[b]}} & extended[73 - 8 * b -: 18]);
+    end
+  end
 
 endmodule
