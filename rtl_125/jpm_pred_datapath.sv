@@ -10,6 +10,7 @@ module jpm_pred_datapath (
   input  logic [3:0]  block_step,
 
   // axis taken from the record path
+  input  logic        axis_first,
   input  logic [71:0] axis_fields,
   input  logic [11:0] update_time,
   input  logic [3:0]  step_level,
@@ -24,16 +25,24 @@ module jpm_pred_datapath (
 );
 
   // ===================================================================
-  // Stage 1: time step, flags and significands
+  // Stage 1: time step, due flag and significands
   // ===================================================================
 
-  logic [11:0] take_dt;
-  logic        take_due;
-  logic        take_overdue;
+  logic [11:0] s1_dt;
+  logic [3:0]  s1_level;
+  logic        s1_due;
 
-  assign take_dt      = block_time - update_time;
-  assign take_due     = step_level <= block_step;
-  assign take_overdue = (step_level > 4'd10) | ({5'd0, take_dt} > (17'd1 << step_level));
+  // Time and level are common to the three axes. Only the x axis forms
+  // them from the record, and y and z take them back from stage 1, which
+  // holds the same particle's previous axis. This keeps the record
+  // path's select off the subtraction.
+  logic [11:0] take_dt;
+  logic [3:0]  take_level;
+  logic        take_due;
+
+  assign take_dt    = axis_first ? block_time - update_time : s1_dt;
+  assign take_level = axis_first ? step_level : s1_level;
+  assign take_due   = axis_first ? step_level <= block_step : s1_due;
 
   // Significands with the hidden one. A zero exponent field zeroes the
   // significand, which makes every product and term of that field zero.
@@ -55,10 +64,6 @@ module jpm_pred_datapath (
   logic        s1_j_sign;
   logic [5:0]  s1_j_exp;
   logic [3:0]  s1_j_mant;
-  logic [5:0]  s1_j_triple;
-  logic [11:0] s1_dt;
-  logic        s1_due;
-  logic        s1_overdue;
   logic [9:0]  s1_side;
 
   always_ff @(posedge clk) begin
@@ -72,59 +77,52 @@ module jpm_pred_datapath (
     s1_j_sign   <= axis_fields[71];
     s1_j_exp    <= axis_fields[70:65];
     s1_j_mant   <= take_j_mant;
-    s1_j_triple <= {1'b0, take_j_mant, 1'b0} + {2'b00, take_j_mant};
     s1_dt       <= take_dt;
+    s1_level    <= take_level;
     s1_due      <= take_due;
-    s1_overdue  <= take_overdue;
     s1_side     <= side_in;
   end
 
   // ===================================================================
-  // Stage 2: dt squared and products with dt
+  // Stage 2: dt squared, jerk with dt, overdue flag
   // ===================================================================
 
   logic [23:0] dt_square;
-  logic [21:0] v_dt;
-  logic [19:0] a_dt;
   logic [15:0] j_dt;
+  logic [5:0]  j_triple;
+  logic        overdue_flag;
 
-  jpm_pred_multiply #(.A_WIDTH(12), .B_WIDTH(12)) u_dt_square (
-    .a       (s1_dt),
-    .b       (s1_dt),
-    .product (dt_square)
-  );
-
-  jpm_pred_multiply #(.A_WIDTH(10), .B_WIDTH(12)) u_v_dt (
-    .a       (s1_v_mant),
-    .b       (s1_dt),
-    .product (v_dt)
-  );
-
-  jpm_pred_multiply #(.A_WIDTH(8), .B_WIDTH(12)) u_a_dt (
-    .a       (s1_a_mant),
-    .b       (s1_dt),
-    .product (a_dt)
+  jpm_pred_multiply #(.A_WIDTH(12), .B_WIDTH(12), .SQUARE(1'b1)) u_dt_square (
+    .a         (s1_dt),
+    .b         (s1_dt),
+    .product   (dt_square),
+    .sum_row   (),
+    .carry_row ()
   );
 
   jpm_pred_multiply #(.A_WIDTH(12), .B_WIDTH(4)) u_j_dt (
-    .a       (s1_dt),
-    .b       (s1_j_mant),
-    .product (j_dt)
+    .a         (s1_dt),
+    .b         (s1_j_mant),
+    .product   (j_dt),
+    .sum_row   (),
+    .carry_row ()
   );
+
+  assign j_triple     = {1'b0, s1_j_mant, 1'b0} + {2'b00, s1_j_mant};
+  assign overdue_flag = (s1_level > 4'd10) | ({5'd0, s1_dt} > (17'd1 << s1_level));
 
   logic [31:0] s2_position;
   logic        s2_v_sign;
   logic [5:0]  s2_v_exp;
   logic [9:0]  s2_v_mant;
-  logic [21:0] s2_v_dt;
   logic        s2_a_sign;
   logic [5:0]  s2_a_exp;
   logic [7:0]  s2_a_mant;
-  logic [19:0] s2_a_dt;
   logic        s2_j_sign;
   logic [5:0]  s2_j_exp;
   logic [5:0]  s2_j_triple;
   logic [15:0] s2_j_dt;
+  logic [11:0] s2_dt;
   logic [23:0] s2_dt_square;
   logic        s2_due;
   logic        s2_overdue;
@@ -135,76 +133,89 @@ module jpm_pred_datapath (
     s2_v_sign    <= s1_v_sign;
     s2_v_exp     <= s1_v_exp;
     s2_v_mant    <= s1_v_mant;
-    s2_v_dt      <= v_dt;
     s2_a_sign    <= s1_a_sign;
     s2_a_exp     <= s1_a_exp;
     s2_a_mant    <= s1_a_mant;
-    s2_a_dt      <= a_dt;
     s2_j_sign    <= s1_j_sign;
     s2_j_exp     <= s1_j_exp;
-    s2_j_triple  <= s1_j_triple;
+    s2_j_triple  <= j_triple;
     s2_j_dt      <= j_dt;
+    s2_dt        <= s1_dt;
     s2_dt_square <= dt_square;
     s2_due       <= s1_due;
-    s2_overdue   <= s1_overdue;
+    s2_overdue   <= overdue_flag;
     s2_side      <= s1_side;
   end
 
   // ===================================================================
-  // Stage 3: products with each half of dt squared
+  // Stage 3: products with dt squared, acceleration with dt
   // ===================================================================
 
-  // A full 24-bit product does not fit one stage at the slow corner, so
-  // each product with dt squared is formed as two halves here and
-  // joined in stage 4.
+  // A full 24-bit carry-propagate add does not fit this stage at the
+  // slow corner. The products of dt squared with a and 3j are formed as
+  // two halves and joined in stage 4, and the jerk cube leaves in
+  // carry-save form for its add in stage 4.
+  logic [19:0] a_dt;
   logic [19:0] a_low;
   logic [19:0] a_high;
   logic [17:0] j_square_low;
   logic [17:0] j_square_high;
-  logic [27:0] j_cube_low;
-  logic [27:0] j_cube_high;
+  logic [39:0] j_cube_sum;
+  logic [39:0] j_cube_carry;
+
+  jpm_pred_multiply #(.A_WIDTH(12), .B_WIDTH(8)) u_a_dt (
+    .a         (s2_dt),
+    .b         (s2_a_mant),
+    .product   (a_dt),
+    .sum_row   (),
+    .carry_row ()
+  );
 
   jpm_pred_multiply #(.A_WIDTH(12), .B_WIDTH(8)) u_a_low (
-    .a       (s2_dt_square[11:0]),
-    .b       (s2_a_mant),
-    .product (a_low)
+    .a         (s2_dt_square[11:0]),
+    .b         (s2_a_mant),
+    .product   (a_low),
+    .sum_row   (),
+    .carry_row ()
   );
 
   jpm_pred_multiply #(.A_WIDTH(12), .B_WIDTH(8)) u_a_high (
-    .a       (s2_dt_square[23:12]),
-    .b       (s2_a_mant),
-    .product (a_high)
+    .a         (s2_dt_square[23:12]),
+    .b         (s2_a_mant),
+    .product   (a_high),
+    .sum_row   (),
+    .carry_row ()
   );
 
   jpm_pred_multiply #(.A_WIDTH(12), .B_WIDTH(6)) u_j_square_low (
-    .a       (s2_dt_square[11:0]),
-    .b       (s2_j_triple),
-    .product (j_square_low)
+    .a         (s2_dt_square[11:0]),
+    .b         (s2_j_triple),
+    .product   (j_square_low),
+    .sum_row   (),
+    .carry_row ()
   );
 
   jpm_pred_multiply #(.A_WIDTH(12), .B_WIDTH(6)) u_j_square_high (
-    .a       (s2_dt_square[23:12]),
-    .b       (s2_j_triple),
-    .product (j_square_high)
+    .a         (s2_dt_square[23:12]),
+    .b         (s2_j_triple),
+    .product   (j_square_high),
+    .sum_row   (),
+    .carry_row ()
   );
 
-  jpm_pred_multiply #(.A_WIDTH(16), .B_WIDTH(12)) u_j_cube_low (
-    .a       (s2_j_dt),
-    .b       (s2_dt_square[11:0]),
-    .product (j_cube_low)
-  );
-
-  jpm_pred_multiply #(.A_WIDTH(16), .B_WIDTH(12)) u_j_cube_high (
-    .a       (s2_j_dt),
-    .b       (s2_dt_square[23:12]),
-    .product (j_cube_high)
+  jpm_pred_multiply #(.A_WIDTH(24), .B_WIDTH(16)) u_j_cube (
+    .a         (s2_dt_square),
+    .b         (s2_j_dt),
+    .product   (),
+    .sum_row   (j_cube_sum),
+    .carry_row (j_cube_carry)
   );
 
   logic [31:0] s3_position;
   logic        s3_v_sign;
   logic [5:0]  s3_v_exp;
   logic [9:0]  s3_v_mant;
-  logic [21:0] s3_v_dt;
+  logic [11:0] s3_dt;
   logic        s3_a_sign;
   logic [5:0]  s3_a_exp;
   logic [19:0] s3_a_dt;
@@ -214,8 +225,8 @@ module jpm_pred_datapath (
   logic [5:0]  s3_j_exp;
   logic [17:0] s3_j_square_low;
   logic [17:0] s3_j_square_high;
-  logic [27:0] s3_j_cube_low;
-  logic [27:0] s3_j_cube_high;
+  logic [39:0] s3_j_cube_sum;
+  logic [39:0] s3_j_cube_carry;
   logic        s3_due;
   logic        s3_overdue;
   logic [9:0]  s3_side;
@@ -225,30 +236,39 @@ module jpm_pred_datapath (
     s3_v_sign        <= s2_v_sign;
     s3_v_exp         <= s2_v_exp;
     s3_v_mant        <= s2_v_mant;
-    s3_v_dt          <= s2_v_dt;
+    s3_dt            <= s2_dt;
     s3_a_sign        <= s2_a_sign;
     s3_a_exp         <= s2_a_exp;
-    s3_a_dt          <= s2_a_dt;
+    s3_a_dt          <= a_dt;
     s3_a_low         <= a_low;
     s3_a_high        <= a_high;
     s3_j_sign        <= s2_j_sign;
     s3_j_exp         <= s2_j_exp;
     s3_j_square_low  <= j_square_low;
     s3_j_square_high <= j_square_high;
-    s3_j_cube_low    <= j_cube_low;
-    s3_j_cube_high   <= j_cube_high;
+    s3_j_cube_sum    <= j_cube_sum;
+    s3_j_cube_carry  <= j_cube_carry;
     s3_due           <= s2_due;
     s3_overdue       <= s2_overdue;
     s3_side          <= s2_side;
   end
 
   // ===================================================================
-  // Stage 4: join the halves
+  // Stage 4: velocity with dt, joins and the jerk cube add
   // ===================================================================
 
+  logic [21:0] v_dt;
   logic [19:0] a_square_upper;
   logic [17:0] j_square_upper;
-  logic [27:0] j_cube_upper;
+  logic [39:0] j_cube;
+
+  jpm_pred_multiply #(.A_WIDTH(12), .B_WIDTH(10)) u_v_dt (
+    .a         (s3_dt),
+    .b         (s3_v_mant),
+    .product   (v_dt),
+    .sum_row   (),
+    .carry_row ()
+  );
 
   jpm_pred_adder #(.WIDTH(20)) u_a_join (
     .a   ({12'd0, s3_a_low[19:12]}),
@@ -262,10 +282,10 @@ module jpm_pred_datapath (
     .sum (j_square_upper)
   );
 
-  jpm_pred_adder #(.WIDTH(28)) u_j_cube_join (
-    .a   ({12'd0, s3_j_cube_low[27:12]}),
-    .b   (s3_j_cube_high),
-    .sum (j_cube_upper)
+  jpm_pred_adder #(.WIDTH(40)) u_j_cube_add (
+    .a   (s3_j_cube_sum),
+    .b   (s3_j_cube_carry),
+    .sum (j_cube)
   );
 
   logic [31:0] s4_position;
@@ -290,7 +310,7 @@ module jpm_pred_datapath (
     s4_v_sign      <= s3_v_sign;
     s4_v_exp       <= s3_v_exp;
     s4_v_mant      <= s3_v_mant;
-    s4_v_dt        <= s3_v_dt;
+    s4_v_dt        <= v_dt;
     s4_a_sign      <= s3_a_sign;
     s4_a_exp       <= s3_a_exp;
     s4_a_dt        <= s3_a_dt;
@@ -298,7 +318,7 @@ module jpm_pred_datapath (
     s4_j_sign      <= s3_j_sign;
     s4_j_exp       <= s3_j_exp;
     s4_j_dt_square <= {j_square_upper, s3_j_square_low[11:0]};
-    s4_j_dt_cube   <= {j_cube_upper, s3_j_cube_low[11:0]};
+    s4_j_dt_cube   <= j_cube;
     s4_due         <= s3_due;
     s4_overdue     <= s3_overdue;
     s4_side        <= s3_side;

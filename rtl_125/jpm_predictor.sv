@@ -74,8 +74,9 @@ module jpm_predictor (
   // ===================================================================
 
   // The output register is loaded at the edge after a read. Its x words
-  // go straight into the pipeline while y, z and the record's common
-  // fields move into the record register, which must be empty then.
+  // and the record's time and level go straight into the pipeline while
+  // y, z and the mass move into the record register, which must be empty
+  // then. The pipeline keeps time and level for y and z itself.
   assign out_leaves = advance & out_valid & ~record_valid;
   assign out_free   = ~read_pending & (~out_valid | out_leaves);
 
@@ -90,15 +91,11 @@ module jpm_predictor (
   logic [71:0]  record_y;
   logic [71:0]  record_z;
   logic [15:0]  record_mass;
-  logic [11:0]  record_time;
-  logic [3:0]   record_level;
 
   always_ff @(posedge record_clk) begin
-    record_y     <= record_data[143:72];
-    record_z     <= record_data[215:144];
-    record_mass  <= record_data[239:224];
-    record_time  <= record_data[251:240];
-    record_level <= record_data[255:252];
+    record_y    <= record_data[143:72];
+    record_z    <= record_data[215:144];
+    record_mass <= record_data[239:224];
   end
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
@@ -121,28 +118,20 @@ module jpm_predictor (
   // Each axis carries one byte of the mass down the pipeline, so the
   // particle is assembled at the end with no separate mass register.
   logic [71:0] take_fields;
-  logic [11:0] take_time;
-  logic [3:0]  take_level;
   logic [7:0]  take_mass;
   logic [1:0]  take_axis;
 
   always_comb begin
     if (!record_valid) begin
       take_fields = record_data[71:0];
-      take_time   = record_data[251:240];
-      take_level  = record_data[255:252];
       take_mass   = record_data[223:216];
       take_axis   = AXIS_X;
     end else if (!record_on_z) begin
       take_fields = record_y;
-      take_time   = record_time;
-      take_level  = record_level;
       take_mass   = record_mass[7:0];
       take_axis   = AXIS_Y;
     end else begin
       take_fields = record_z;
-      take_time   = record_time;
-      take_level  = record_level;
       take_mass   = record_mass[15:8];
       take_axis   = AXIS_Z;
     end
@@ -171,9 +160,10 @@ module jpm_predictor (
     .clk         (pipe_clk),
     .block_time  (block_time),
     .block_step  (block_step),
+    .axis_first  (~record_valid),
     .axis_fields (take_fields),
-    .update_time (take_time),
-    .step_level  (take_level),
+    .update_time (record_data[251:240]),
+    .step_level  (record_data[255:252]),
     .side_in     ({take_axis, take_mass}),
     .position    (result_position),
     .velocity    (result_velocity),
