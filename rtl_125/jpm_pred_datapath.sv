@@ -84,10 +84,11 @@ module jpm_pred_datapath (
   end
 
   // ===================================================================
-  // Stage 2: dt squared, jerk with dt, overdue flag
+  // Stage 2: dt squared, products with dt, overdue flag
   // ===================================================================
 
   logic [23:0] dt_square;
+  logic [19:0] a_dt;
   logic [15:0] j_dt;
   logic [5:0]  j_triple;
   logic        overdue_flag;
@@ -96,6 +97,14 @@ module jpm_pred_datapath (
     .a         (s1_dt),
     .b         (s1_dt),
     .product   (dt_square),
+    .sum_row   (),
+    .carry_row ()
+  );
+
+  jpm_pred_multiply #(.A_WIDTH(12), .B_WIDTH(8)) u_a_dt (
+    .a         (s1_dt),
+    .b         (s1_a_mant),
+    .product   (a_dt),
     .sum_row   (),
     .carry_row ()
   );
@@ -118,6 +127,7 @@ module jpm_pred_datapath (
   logic        s2_a_sign;
   logic [5:0]  s2_a_exp;
   logic [7:0]  s2_a_mant;
+  logic [19:0] s2_a_dt;
   logic        s2_j_sign;
   logic [5:0]  s2_j_exp;
   logic [5:0]  s2_j_triple;
@@ -136,6 +146,7 @@ module jpm_pred_datapath (
     s2_a_sign    <= s1_a_sign;
     s2_a_exp     <= s1_a_exp;
     s2_a_mant    <= s1_a_mant;
+    s2_a_dt      <= a_dt;
     s2_j_sign    <= s1_j_sign;
     s2_j_exp     <= s1_j_exp;
     s2_j_triple  <= j_triple;
@@ -148,28 +159,19 @@ module jpm_pred_datapath (
   end
 
   // ===================================================================
-  // Stage 3: products with dt squared, acceleration with dt
+  // Stage 3: products with dt squared
   // ===================================================================
 
   // A full 24-bit carry-propagate add does not fit this stage at the
   // slow corner. The products of dt squared with a and 3j are formed as
   // two halves and joined in stage 4, and the jerk cube leaves in
   // carry-save form for its add in stage 4.
-  logic [19:0] a_dt;
   logic [19:0] a_low;
   logic [19:0] a_high;
   logic [17:0] j_square_low;
   logic [17:0] j_square_high;
   logic [39:0] j_cube_sum;
   logic [39:0] j_cube_carry;
-
-  jpm_pred_multiply #(.A_WIDTH(12), .B_WIDTH(8)) u_a_dt (
-    .a         (s2_dt),
-    .b         (s2_a_mant),
-    .product   (a_dt),
-    .sum_row   (),
-    .carry_row ()
-  );
 
   jpm_pred_multiply #(.A_WIDTH(12), .B_WIDTH(8)) u_a_low (
     .a         (s2_dt_square[11:0]),
@@ -239,7 +241,7 @@ module jpm_pred_datapath (
     s3_dt            <= s2_dt;
     s3_a_sign        <= s2_a_sign;
     s3_a_exp         <= s2_a_exp;
-    s3_a_dt          <= a_dt;
+    s3_a_dt          <= s2_a_dt;
     s3_a_low         <= a_low;
     s3_a_high        <= a_high;
     s3_j_sign        <= s2_j_sign;
@@ -504,11 +506,12 @@ module jpm_pred_datapath (
   end
 
   // ===================================================================
-  // Stage 7: velocity magnitude and byte alignment
+  // Stage 7: velocity magnitude and leading-one search
   // ===================================================================
 
   logic [17:0] vel_window;
   logic [2:0]  vel_first_byte;
+  logic [2:0]  vel_fine;
   logic        vel_zero;
 
   jpm_pred_normalize u_normalize (
@@ -517,6 +520,7 @@ module jpm_pred_datapath (
     .negated    (s6_vel_negated),
     .window     (vel_window),
     .first_byte (vel_first_byte),
+    .fine       (vel_fine),
     .zero       (vel_zero)
   );
 
@@ -524,6 +528,7 @@ module jpm_pred_datapath (
   logic        s7_vel_sign;
   logic [17:0] s7_vel_window;
   logic [2:0]  s7_vel_first_byte;
+  logic [2:0]  s7_vel_fine;
   logic        s7_vel_zero;
   logic        s7_due;
   logic        s7_overdue;
@@ -534,6 +539,7 @@ module jpm_pred_datapath (
     s7_vel_sign       <= s6_vel_sign;
     s7_vel_window     <= vel_window;
     s7_vel_first_byte <= vel_first_byte;
+    s7_vel_fine       <= vel_fine;
     s7_vel_zero       <= vel_zero;
     s7_due            <= s6_due;
     s7_overdue        <= s6_overdue;
@@ -547,6 +553,7 @@ module jpm_pred_datapath (
   jpm_pred_pack u_pack (
     .sign       (s7_vel_sign),
     .first_byte (s7_vel_first_byte),
+    .fine       (s7_vel_fine),
     .window     (s7_vel_window),
     .zero       (s7_vel_zero),
     .velocity   (velocity)

@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------
-// jpm_pred_normalize.sv    byte alignment of the velocity magnitude
+// jpm_pred_normalize.sv    leading-one search of the velocity sum
 // ---------------------------------------------------------------------
 
 module jpm_pred_normalize (
@@ -8,6 +8,7 @@ module jpm_pred_normalize (
   input  logic [62:0] negated,
   output logic [17:0] window,
   output logic [2:0]  first_byte,
+  output logic [2:0]  fine,
   output logic        zero
 );
 
@@ -55,6 +56,16 @@ module jpm_pred_normalize (
     window = '0;
     for (int b = 0; b < 8; b++) begin
       window = window | ({18{first[b]}} & extended[73 - 8 * b -: 18]);
+    end
+  end
+
+  // Leading one within the first byte
+  always_comb begin
+    fine = 3'd7;
+    for (int i = 0; i < 8; i++) begin
+      if (window[10 + i]) begin
+        fine = 3'(7 - i);
+      end
     end
   end
 

@@ -5,26 +5,16 @@
 module jpm_pred_pack (
   input  logic        sign,
   input  logic [2:0]  first_byte,
+  input  logic [2:0]  fine,
   input  logic [17:0] window,
   input  logic        zero,
   output logic [15:0] velocity
 );
 
-  // Leading one within the first byte
-  logic [2:0]  fine;
   logic [17:0] aligned;
   logic [5:0]  lead_zeros;
   logic [8:0]  mantissa;
   logic        round;
-
-  always_comb begin
-    fine = 3'd7;
-    for (int i = 0; i < 8; i++) begin
-      if (window[10 + i]) begin
-        fine = 3'(7 - i);
-      end
-    end
-  end
 
   // Nine bits below the leading one and the rounding bit
   assign aligned    = window << fine;
