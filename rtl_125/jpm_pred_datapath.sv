@@ -162,9 +162,9 @@ module jpm_pred_datapath (
   // Stage 3: products with dt squared
   // ===================================================================
 
-  // A full 24-bit carry-propagate add does not fit this stage at the
-  // slow corner. The products of dt squared with a and 3j are formed as
-  // two halves and joined in stage 4, and the jerk cube leaves in
+  // The 30 and 32-bit adds of whole products with dt squared do not fit
+  // this stage at the slow corner. The products with a and 3j are formed
+  // as two halves and joined in stage 4, and the jerk cube leaves in
   // carry-save form for its add in stage 4.
   logic [19:0] a_low;
   logic [19:0] a_high;
