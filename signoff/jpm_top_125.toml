@@ -15,14 +15,13 @@ gds   = "build/flow/jpm_top/results/ihp-sg13g2/jpm_top/grade125_eco/6_final.gds"
 # Modes
 # ======================================================================
 
-# Shift runs on the test clock alone, as in the 115 MHz releases
 [[mode]]
 name = "func"
 sdc  = ["constraints/jpm_top_125/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/jpm_top/shift.sdc"]
+sdc  = ["constraints/jpm_top_125/shift.sdc"]
 
 [[mode]]
 name = "mbist"

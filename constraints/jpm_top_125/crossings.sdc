@@ -19,3 +19,19 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # side's reset synchronizer, where it is asynchronous. That path gets
 # the crossings' bound on top of the reset's own 10 ns input budget.
 set_max_delay 16.0 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get_clocks core_clk]
+
+# Buffer port A read data in BIST
+# Port A is read only by BIST, on the core BIST clock, while the fabric
+# clock gate stays closed. The macro's timing model launches A_DOUT from
+# A_CLK alone, with 6.9 ns of clock to output at slow, so the capture
+# registers of port A are bounded by the core period, as the
+# core-clocked read that it is, and not by the pointers' 6 ns.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks fabric_clk] \
+  -to [get_cells -hierarchical -filter "full_name =~ u_mbist.buffer?_word*"]
+
+# Scan chain ends in func and mbist
+# scan_out is used only in shift, where test_clk drives both roots. In
+# the functional modes a chain that ends on a fabric register reaches
+# it as a crossing into the core clock's 5 ns output budget, which the
+# 6 ns bound would leave 1 ns. Those ends keep release 1's 8 ns bound.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_ports {scan_out[*]}]

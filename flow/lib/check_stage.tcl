@@ -50,12 +50,24 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 
 # An input without an input delay passes when it is the source of a
 # clock of some mode of this level, or when a set_max_delay bounds the
-# paths from it (an asynchronous input), as the sign-off reads it.
+# paths from it (an asynchronous input), as the sign-off reads it. The
+# files that the level's own files source count too, since a speed
+# grade takes its shift clock and reset inputs from release 1's folder.
 set exempt {}
-foreach file [glob $::env(JPM_CONSTRAINTS)/*.sdc] {
+set files [glob $::env(JPM_CONSTRAINTS)/*.sdc]
+set read_files {}
+while {[llength $files]} {
+  set files [lassign $files file]
+  if {$file in $read_files} {
+    continue
+  }
+  lappend read_files $file
   set handle [open $file]
   set text [read $handle]
   close $handle
+  foreach {match path} [regexp -all -inline -line {^source (constraints/\S+\.sdc)} $text] {
+    lappend files $::env(JPM_ROOT)/$path
+  }
   foreach {match port} [regexp -all -inline {create_clock[^\n]*\[get_ports ([^\]]+)\]} $text] {
     lappend exempt $port
   }
