@@ -60,3 +60,37 @@ bank_groups top_groups: %_groups:
 	    $(MAKE) --no-print-directory $*_run RUN_SCRIPT=$(JPM_ROOT)/flow/lib/report_groups.tcl > $$report.log 2>&1 || exit 1; \
 	  cat $$report.txt; \
 	done
+
+# ======================================================================
+# Release 2.0 build
+# ======================================================================
+
+# The speed grade from rtl_125 to GDS in flow variant grade125, and the
+# ECO rounds into grade125_eco, at each level as release 1.0's flow
+# builds it. The top is laid out on the views of the bank's grade125
+# database and repaired against those of its ECO.
+GRADE125_MAKE       = $(MAKE) --no-print-directory GRADE=125
+GRADE125_VIEWS      = $(JPM_BUILD)/jpm_bank/views/grade125
+GRADE125_ECO_VIEWS  = $(JPM_BUILD)/jpm_bank/views/grade125_eco
+GRADE125_ECO_TOP    = ECO_FROM=grade125 ECO_VARIANT=grade125_eco ECO_BANK_VIEWS=$(GRADE125_ECO_VIEWS) \
+                      ECO_FOURTH_SDC_top=constraints/jpm_top_125/eco_func.sdc
+
+.PHONY: grade125_bank grade125_bank_eco grade125_top grade125_top_eco grade125
+grade125: grade125_top_eco ## release 2.0: both levels to GDS with their ECO rounds
+
+grade125_bank: ## release 2.0's bank to GDS, extracted, with its views
+	$(GRADE125_MAKE) bank_finish FLOW_VARIANT=grade125
+	$(GRADE125_MAKE) bank_extract FLOW_VARIANT=grade125
+	$(GRADE125_MAKE) bank_views FLOW_VARIANT=grade125 FLOW_STAGE=6_final
+
+grade125_bank_eco: grade125_bank ## release 2.0's bank ECO rounds (grade125_eco), extracted, with its views
+	$(GRADE125_MAKE) bank_eco ECO_FROM=grade125 ECO_VARIANT=grade125_eco
+	$(GRADE125_MAKE) bank_extract FLOW_VARIANT=grade125_eco
+	$(GRADE125_MAKE) bank_views FLOW_VARIANT=grade125_eco FLOW_STAGE=6_final
+
+grade125_top: grade125_bank ## release 2.0's top to GDS on the bank's grade125 views
+	$(GRADE125_MAKE) top_finish FLOW_VARIANT=grade125 BANK_VIEWS=$(GRADE125_VIEWS)
+
+grade125_top_eco: grade125_top grade125_bank_eco ## release 2.0's top ECO rounds (grade125_eco), extracted
+	$(GRADE125_MAKE) top_eco $(GRADE125_ECO_TOP)
+	$(GRADE125_MAKE) top_extract FLOW_VARIANT=grade125_eco BANK_VIEWS=$(GRADE125_ECO_VIEWS)

@@ -31,39 +31,47 @@ sdc  = ["constraints/jpm_bank_125/mbist.sdc"]
 # ======================================================================
 
 # Derived from the speed grade's floorplan (Dalkeith-JPM constraints,
-# section 3): what the top's wires and logic leave of each core cycle
-# at the pin.
+# section 8): what the top's wires and logic leave of each core cycle at
+# the pin. The entry for every port carries the loosest output budget,
+# the check's next slot, and the registered outputs are held tighter.
 [[timing.port]]
 name      = "*"
 input_ns  = [0.0, 3.0]
-output_ns = [0.0, 6.74]
+output_ns = [0.0, 5.24]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
 
-# Scoreboard answer, after the top's compare
+# Scoreboard answer, from the top's registers
 [[timing.port]]
 name     = "sb_hold"
-input_ns = [0.0, 5.97]
+input_ns = [0.0, 4.6]
 
-# Read request to the top's compare
+# Write-back broadcast from the die centre, and the write report
 [[timing.port]]
-name      = "sb_*"
-output_ns = [0.0, 7.14]
+name      = "wb_*"
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 6.74]
 
-# Write-back broadcast from the die centre
+# Lane register out, ready from the north edge
 [[timing.port]]
-name     = "wb_*"
-input_ns = [0.0, 5.5]
+name      = "fa_*"
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 6.74]
 
-# Lane ready from the north edge
+# Registered status and BIST results
 [[timing.port]]
-name     = "fa_ready"
-input_ns = [0.0, 5.0]
+name      = "ctl_*"
+output_ns = [0.0, 6.74]
 
-# Test controls from the west edge
 [[timing.port]]
-name     = "scan_*"
-input_ns = [0.0, 4.0]
+name      = "bist_*"
+output_ns = [0.0, 6.74]
+
+# Test controls from the west edge, chain ends to the top's segments
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 6.74]
 
 [[timing.port]]
 name     = "test_mode"

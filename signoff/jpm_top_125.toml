@@ -31,11 +31,12 @@ sdc  = ["constraints/jpm_top_125/mbist.sdc"]
 # Bank partition
 # ======================================================================
 
-# The speed grade's bank, hardened once and placed four times, with the
-# views and GDS of its final database
+# The speed grade's bank, hardened once and placed four times. The top
+# is laid out with the abstract of the bank's routed database, and its
+# ECO and sign-off take the timing and the GDS of the bank's ECO.
 [[macro]]
 name   = "jpm_bank"
-lef    = "build/flow/jpm_bank/views/grade125_eco/jpm_bank.lef"
+lef    = "build/flow/jpm_bank/views/grade125/jpm_bank.lef"
 gds    = "build/flow/jpm_bank/results/ihp-sg13g2/jpm_bank/grade125_eco/6_final.gds"
 lib    = { slow = "build/flow/jpm_bank/views/grade125_eco/jpm_bank_slow.lib", typical = "build/flow/jpm_bank/views/grade125_eco/jpm_bank_typ.lib", fast = "build/flow/jpm_bank/views/grade125_eco/jpm_bank_fast.lib" }
 report = "build/signoff/jpm_bank_125/report.json"

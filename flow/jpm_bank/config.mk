@@ -53,6 +53,13 @@ export PLACE_DENSITY = 0.60
 export EARLY_CLOCK_PORTS  = sb_req sb_addr* wb_done
 export EARLY_CLOCK_LEVELS = 1
 
+# In the 125 MHz grade the check's pins carry the next slot, formed by
+# logic from many registers with 2.5 ns of the cycle, so only the write
+# report is clocked early.
+ifeq ($(GRADE),125)
+export EARLY_CLOCK_PORTS = wb_done
+endif
+
 # Clock gates of the SRAMs' functional and BIST clocks, moved beside
 # their root buffers (post_cts.tcl). With the gate there the SRAM clock
 # came 0.79 ns before the mean after a climb of five levels, and the

@@ -104,6 +104,20 @@ export EARLY_CLOCK_GATES = u_clock_ctrl.g_buffer_core[0].u_read_gate.u_cell=12 \
                            u_clock_ctrl.g_buffer_fabric[1].u_write_gate.u_cell=3
 export EARLY_GATE_LEVELS = 0
 
+# At 8.0 ns buffer 0's read data missed setup into the drain by 0.34 ns
+# with ideal clocks at placement (run 21), so the read gates join the
+# trunk five buffers higher, about 0.4 ns earlier.
+ifeq ($(GRADE),125)
+export EARLY_CLOCK_GATES = u_clock_ctrl.g_buffer_core[0].u_read_gate.u_cell=17 \
+                           u_clock_ctrl.g_buffer_core[1].u_read_gate.u_cell=17 \
+                           u_clock_ctrl.g_buffer_core[0].u_bist_read_gate.u_cell=17 \
+                           u_clock_ctrl.g_buffer_core[1].u_bist_read_gate.u_cell=17 \
+                           u_clock_ctrl.g_buffer_core[0].u_bist_write_gate.u_cell=6 \
+                           u_clock_ctrl.g_buffer_core[1].u_bist_write_gate.u_cell=6 \
+                           u_clock_ctrl.g_buffer_fabric[0].u_write_gate.u_cell=3 \
+                           u_clock_ctrl.g_buffer_fabric[1].u_write_gate.u_cell=3
+endif
+
 # The tree builder gave the register file's gated clock a buffer with 16
 # loads, against the fanout limit of 8 (clock_fanout.tcl)
 export CLOCK_FANOUT_SPLIT = 1
