@@ -465,3 +465,120 @@ is a placement of the clock pins and no constraint: the budgets and
 the uncertainty stay as given. Checks of the flow read every mode
 strictly, so that a query that matches nothing stops the run, and
 require ``check_setup`` to report nothing in each mode.
+
+8. 125 MHz speed grade
+======================
+
+Release 2.0 runs the core clock at 8.0 ns in func and mbist, with the
+same uncertainties. Its constraints are in ``constraints/jpm_bank_125/``
+and ``constraints/jpm_top_125/``, which take the files that do not
+depend on the core period (drivers, derates, the test clock, the top's
+port budgets and resets) from release 1's folders. Shift is unchanged.
+
+8.1 Top
+-------
+
+The top's interface budgets stay in nanoseconds: 3.5 ns at the lanes,
+11 ns on the host stream and 10 ns on AHB-Lite. The crossing bound is
+cut from 8 ns to 6 ns. At 8.0 ns less about 0.5 ns of core skew among
+the top's registers a bound of 8 ns would no longer keep a Gray-coded
+pointer from having two bits in flight at a sampling edge, and 6 ns
+leaves 1.5 ns for the skew and the synchronizer's setup. The bus reset
+into the core side's synchronizer gets 16 ns (10 ns input budget and
+the 6 ns bound). The scan enable's bound into the fabric side in the
+implementation mode is four core periods, 32 ns.
+
+Two groups of crossing paths keep 8 ns, each with its reason in
+``crossings.sdc``. Buffer port A's read data reaches its BIST capture
+registers from a macro whose timing model launches ``A_DOUT`` from the
+fabric write clock alone, with 6.9 ns of clock to output at slow. The
+read itself is a core-clocked BIST read while the fabric clock gate is
+closed, so it is bounded by the core period. The scan chain ends at
+``scan_out`` are used only in shift. In func and mbist a chain that ends
+on a fabric register meets the core clock's 5 ns output budget as a
+crossing, and the 6 ns bound would leave it 1 ns.
+
+8.2 Bank ports
+--------------
+
+The budgets are derived again from 7.74 ns (8.0 ns less 0.26 ns) on the
+distances of section 5.1, which the grade's floorplan keeps, with the
+same wire and clock-to-output estimates. The check's two cycles are
+split between the levels as in the Dalkeith-JPM design plan, section
+13.2. The bank forms its next slot from its own registers in at most
+2.5 ns, and the top gets the rest for the wire and the compares. The
+hold comes from the top's registers, and the top gets 4.6 ns for the OR
+of the matches and the wire back, which leaves the bank 3.14 ns to the
+SRAM enables with their setup of up to 0.97 ns. Registered outputs keep
+the bank's share of 1.0 ns, so the top loses the 0.695 ns of the shorter
+cycle. The write port's top share drops from 5.5 ns to 5.0 ns, against
+its estimate of 1.7 ns, which leaves the bank 2.74 ns to the write
+registers in the channels. The budgets are collected below. Minimum
+delays are 0 ns on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Delay outside (ns)
+     - Bank's share (ns)
+   * - ``fa_data``, ``fa_valid``
+     - out
+     - 6.740
+     - 1.0
+   * - ``fa_ready``
+     - in
+     - 5.000
+     - 2.74
+   * - ``wb_data``, ``wb_addr``, ``wb_valid``
+     - in
+     - 5.000
+     - 2.74
+   * - ``wb_done``
+     - out
+     - 6.740
+     - 1.0
+   * - ``sb_req``, ``sb_addr`` (next slot)
+     - out
+     - 5.240
+     - 2.5
+   * - ``sb_hold``
+     - in
+     - 4.600
+     - 3.14
+   * - ``ctl_time``, ``ctl_step``, ``ctl_start``, ``rst_n``
+     - in
+     - 3.000
+     - 4.74
+   * - ``ctl_busy``, ``ctl_due``, ``ctl_overdue``
+     - out
+     - 6.740
+     - 1.0
+   * - ``bist_start``
+     - in
+     - 3.000
+     - 4.74
+   * - ``bist_done``, ``bist_fail``
+     - out
+     - 6.740
+     - 1.0
+   * - ``test_mode``, ``scan_en``, ``scan_in``
+     - in
+     - 4.000
+     - 3.74
+   * - ``scan_out``
+     - out
+     - 6.740
+     - 1.0
+
+``rst_n`` now reaches only the bank's local release stage, so its share
+covers one register's recovery. Only ``wb_done`` is clocked early in the
+bank, since the check's pins no longer leave a register.
+
+8.3 Exceptions
+--------------
+
+The speed grade adds the two crossing bounds of section 8.1 to the
+exceptions of section 6, whose 8 ns and 18 ns bounds become 6 ns and
+16 ns. It has no multicycle path and no false path inside one clock.

@@ -553,3 +553,96 @@ the edit script, which stops otherwise). ``clock_tree`` is kept in the
 neighbours that the router moved, so the run record gives it beside the
 ECO's own count. Test patterns must be generated again from release
 1.2's netlist.
+
+7. Findings on the release 2.0 plan
+===================================
+
+Release 2.0 is the 125 MHz speed grade of release 1.2 (Dalkeith-JPM
+design plan, section 13). The plan, the speed grade's locked limits and
+release 1.2's testbench, which is locked as the grade's bench, were read
+against the requirements and the released design. The locked bench was
+first run by sign-off's design and bench checks on release 1.2's RTL
+with an 8.0 ns core clock, and passed with a sweep of 1,559 cycles. The
+findings, their fixes and the test or run that covers each are given
+below. A cover marked open has not yet been run on release 2.0's final
+databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The check runs from the bank's address register through the
+       top's compare of 96 entries and back to ``A_MEN``, 8.20 ns long
+       in release 1.2, and misses by 0.46 ns at 8.0 ns. A later SRAM
+       clock would give the check time but take the same time from the
+       SRAM's read, which has 6.74 to 7.06 ns of clock to output with
+       the derate.
+     - high
+     - The bank gives the scoreboard its next slot a cycle ahead, each
+       entry registers the compare of its address with its bank's next
+       address, and the hold of the read's cycle is the OR of those
+       matches under that cycle's live bits. The check and the SRAM read
+       share one budget table with the SRAM clock offset as a planned
+       figure (design plan, section 13.2).
+     - ``make check_scoreboard`` (a proof that the hold equals the
+       direct compare against every live entry) and its bad input
+       ``check_scoreboard_fault``; flat timing of both path groups with
+       both Liberty revisions (open)
+   * - S2
+     - The bank keeps release 1's outline. It is at 54.1%, one point is
+       about 7,000 um2, and a predictor stage of about 250 scan flops
+       costs 2.3 points, so two stages or a write-port stage fail the
+       floorplan check's 53 +- 3%.
+     - high
+     - A cell-area budget before the rebuild (design plan, section
+       13.3). The predictor's existing stage boundaries are moved and
+       its arithmetic reworked, with no stage added, and the write port
+       keeps its stages.
+     - the floorplan check on the placed and final bank, with its
+       utilization in the run records (open for the final bank)
+   * - S3
+     - Release 1.0's design files ran ``tb/`` as release 1.0's bench,
+       and the rev2 and rev3 patches apply to it. With release 1.2's
+       bench locked at ``tb/`` every release 1.0 run fails its ID check
+       and the rev2 patch finds its hunks applied.
+     - high
+     - Release 1.0's bench moves to ``tb_release10/``. Release 1.0's
+       design files name it, and the rev2 and rev3 source copies take
+       it as ``tb/``, so the patches stay as they are.
+     - ``make signoff`` of releases 1.0 to 1.2 from an empty folder
+       (run 22), with their netlists and DEF compared with run 20's
+   * - S4
+     - With ``tb/`` locked, sign-off reads ``tb/pending``, and a project
+       that still has ``signoff/pending`` stops every run with two lists
+       of open items. The locked row ``*`` admits any key.
+     - high
+     - ``signoff/pending`` is removed in the change that brings the
+       locked files. The project's ``tb/pending`` lists each open item by
+       name, and a listed item leaves its level open.
+     - ``signoff lock`` and every configuration's run in run 22
+   * - S5
+     - The bank's budgets were cut from the 8.695 ns cycle. At 8.0 ns
+       they leave -0.095 ns in the bank for ``sb_req`` and ``sb_addr``,
+       1.075 ns for ``sb_hold`` and 0.305 ns for the outputs held to
+       7.435 ns, so a bank built to them fails at its ports.
+     - high
+     - The bank's budgets are derived again from 7.74 ns and the
+       grade's floorplan, with the check's time split between the
+       levels, before the bank is built (Dalkeith-JPM constraints,
+       section 8).
+     - the bank's sign-off at 125 MHz and flat timing of the top (open)
+
+The lesser points were carried into the plan. The core-to-fabric
+crossing bound is cut from 8 ns to 6 ns, below the new period less the
+top's core skew, except for two paths with written reasons (buffer port
+A's read data in BIST and the scan chain ends in the functional modes).
+The plan sets skew among the top's core registers at 0.5 ns and plans
+the skews of the paths that cross a level, since a cap on insertion
+buys little where the derate stops at the common point. The IR drop
+budget moves to 0.3% in the bank and 1.3% in the top.

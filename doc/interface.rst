@@ -907,3 +907,43 @@ address or resource.
      - costs one read slot; the particle leaves later in its lane
    * - The retry list full
      - the bank stops issuing new addresses until an entry is read
+
+10. 125 MHz speed grade
+=======================
+
+Release 2.0 runs ``core_clk`` at up to 125 MHz (8.0 ns). Everything
+seen at the top's ports and registers is as specified above for release
+1.2, including ``ID`` (0x4A504D03), the cycle counts of sections 5.4,
+6.1 and 6.4 and the outcome of every case in section 9. The grade
+measures 12 core cycles from read to lane and 4 from buffer to bank.
+
+Two things change inside the block, at the ports of ``jpm_bank``, and
+are given below. They are seen only by the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Release 1.2
+     - Release 2.0
+   * - ``sb_req``, ``sb_addr``
+     - read request and its address, from the bank's slot registers, in
+       the read's cycle
+     - the request and address that the slot registers take at the next
+       edge, one cycle ahead of the read
+   * - ``sb_hold``
+     - compare of ``sb_addr`` with every live entry of the bank, in the
+       same cycle
+     - from the top's registers: the registered request AND the OR of
+       the entries live in the read's cycle whose registered match with
+       the bank's next address is set
+   * - ``rst_n``
+     - resets every bank register, asserted and released synchronously
+       to ``clk``
+     - clears the bank's local release stage at once, which resets the
+       bank's registers and releases them one ``clk`` edge later
+
+The hold of release 2.0 equals that of release 1.2 in every cycle: a
+read is held exactly when its address equals that of an entry of its
+bank that is live in the read's cycle. A bank leaves reset one core
+cycle after the top's core side, and no request reaches it before then.

@@ -1298,3 +1298,288 @@ measure what the command does not, as listed below.
 
 Timing, power and IR figures of the macros rest on the SRAM Liberty and
 LEF views of the kit and are estimates to that extent.
+
+13. 125 MHz speed grade
+=======================
+
+Release 2.0 is the design with its core clock at 125 MHz (8.0 ns at the
+slow corner) in func and mbist. Function, registers, ``ID``
+(0x4A504D03), ports, die outline and top pin positions are those of
+release 1.2, so the block replaces release 1.2 in the chip. The fabric
+and test clocks, every uncertainty, the top's interface budgets in
+nanoseconds, the modes and every target of the requirements stay as
+they are. The RTL is its own source in ``rtl_125/``, the constraints are
+in ``constraints/jpm_bank_125/`` and ``constraints/jpm_top_125/``, and
+``GRADE=125`` selects both in the flow. The levels are signed off as
+``jpm_bank_125`` and ``jpm_top_125``.
+
+13.1 Paths that set the grade
+-----------------------------
+
+Run 21 placed release 1.2's RTL at 8.0 ns and timed it by group with
+the flow's standard-cell Liberty (0.1.3) and the PDK's later revision
+(0.1.4). The groups, the slack of release 1.2 at 8.695 ns and the
+change of each are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 20 36
+
+   * - Path group
+     - Release 1.2 at 8.695 ns
+     - Run 21 at 8.0 ns, placed
+     - Change in release 2.0
+   * - scoreboard check, ``sb_addr`` to ``A_MEN``
+     - +0.237 ns flat
+     - +0.002 / -0.090 ns at the top, about -0.4 ns expected routed
+     - compare a cycle ahead, hold from registers (section 13.2)
+   * - SRAM clock to ``A_DOUT`` into its capture register
+     - 6.42 to 6.73 ns of Liberty delay
+     - +0.627 ns in the bank
+     - register beside the macro, as before, and the SRAM clock offset
+       of section 13.2
+   * - buffer read data into the drain and the BIST capture (port B)
+     - met
+     - -0.341 ns
+     - read clock gates of both buffers 17 levels up the trunk in place
+       of 12
+   * - buffer port A read data into ``u_mbist.buffer1_word``
+     - +0.372 ns
+     - -1.631 ns under the 6 ns crossing bound
+     - one capture register per port with no select ahead of it, and
+       the core period as this crossing's bound (Dalkeith-JPM
+       constraints, section 8)
+   * - predictor stages
+     - +0.085 ns, -0.224 ns with 0.1.4
+     - +0.217 / -0.048 ns
+     - stage boundaries moved and arithmetic reworked, no stage added
+       (section 13.3)
+   * - core reset recovery at bank registers
+     - +0.019 ns flat
+     - not seen before the tree
+     - a local release stage in each bank (``jpm_reset_release``)
+   * - core to fabric crossings
+     - bounded at 8 ns
+     - -0.108 ns at ``scan_out`` under 6 ns
+     - bound of 6 ns, with the chain ends kept at 8 ns in func and mbist
+
+The local release stage is a register in each bank, cleared at once by
+the top's synchronized core reset and set at the next bank clock edge.
+Only its own recovery check crosses the boundary, and it drives the
+bank's registers from inside the bank. Test mode holds its output
+inactive, since the stage is on a scan chain. A bank leaves reset one
+core cycle after the top, and no transfer reaches a bank in that cycle,
+because every request to it comes through the top's core registers
+after their own reset.
+
+13.2 Scoreboard check and SRAM read
+-----------------------------------
+
+In release 1.2 the check compared the bank's read address with every
+entry in the read's cycle. In release 2.0 the bank presents its next
+slot (the request and address that its slot registers take at the next
+edge) on ``sb_req`` and ``sb_addr`` a cycle ahead. The scoreboard
+registers a copy of each bank's request, and for each entry whether the
+entry's address after the next edge equals the next address of the
+entry's bank. An entry allocated at that edge is compared with its
+allocation index, so no match is stale. In the read's cycle
+``sb_hold`` of a bank is its registered request AND the OR over the
+entries of the registered match AND the entry's live bit of that cycle.
+The hold is therefore equal to a direct compare against every entry
+live in the read's cycle, which ``make check_scoreboard`` proves for
+every reachable state. The read's cycle starts at registers of the top
+alone.
+
+The check ends at the SRAM's enables and the read starts at the same
+SRAM clock pin, so both are budgeted in one table below, at the slow
+corner with the 5% derate, against 7.74 ns (8.0 ns less 0.26 ns of
+uncertainty). The planned SRAM clock is 0.2 ns ahead of the bank's mean
+register clock, which the check gives up and the read gains. Delays are
+estimates unless marked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 12 26
+
+   * - Segment
+     - Level
+     - ns
+     - Basis
+   * - **Read cycle of the check**
+     -
+     -
+     -
+   * - scoreboard register clock to output
+     - top
+     - 0.5
+     - estimate
+   * - live AND match, OR of 96 entries, AND request
+     - top
+     - 1.5
+     - estimate
+   * - to the bank pin
+     - top
+     - 0.6
+     - estimate, 0.9 mm
+   * - bank pin to the SRAM enables in both channels
+     - bank
+     - 0.8
+     - estimate
+   * - SRAM enable setup at the largest slews
+     - bank
+     - 0.97
+     - kit Liberty
+   * - SRAM clock 0.2 ns ahead of the top's registers
+     - both
+     - 0.2
+     - planned offset
+   * - total, and margin of 7.74 ns
+     -
+     - 4.57
+     - margin 3.17
+   * - **Cycle ahead of the check**
+     -
+     -
+     -
+   * - bank register to the next slot at the pin
+     - bank
+     - 1.8
+     - estimate, budget 2.5
+   * - across the top to the scoreboard
+     - top
+     - 0.6
+     - estimate
+   * - owner select, fanout to 96 compares, 9-bit compare, setup
+     - top
+     - 1.5
+     - estimate
+   * - total, and margin of 7.74 ns
+     -
+     - 3.9
+     - margin 3.84
+   * - **SRAM read**
+     -
+     -
+     -
+   * - SRAM clock to ``A_DOUT``, with the derate
+     - bank
+     - 6.74 to 7.06
+     - kit Liberty
+   * - wire and setup of the capture register beside the macro
+     - bank
+     - 0.2
+     - estimate
+   * - SRAM clock 0.2 ns ahead of the capture register
+     - bank
+     - -0.2
+     - planned offset
+   * - total, and margin of 7.74 ns
+     -
+     - 7.06
+     - margin 0.68
+
+Revision 0.1.4 of the standard cells adds about 4% to the logic of the
+check's two cycles (about 0.15 ns on each) and nothing to the SRAM's own
+delay, so the table also closes with it. The offset is the figure to
+hold at clock tree synthesis. The skews of the cross-level path groups
+are measured by the flat timing script.
+
+13.3 Cell area of the bank
+--------------------------
+
+The bank keeps release 1's outline, so its cells must fit the core less
+the SRAMs (698,300 um2) at 53% within the floorplan check's 3 points,
+which allows 391,000 um2 at most. One point is about 7,000 um2. The
+budget below starts from release 1.2's final bank (54.1%, run 20).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 15 15
+
+   * - Item
+     - um2
+     - Points
+     - Basis
+   * - release 1.2's final bank
+     - 377,800
+     - 54.1
+     - run 20
+   * - predictor rework, at synthesis
+     - -9,070
+     - -1.3
+     - measured
+   * - local reset stage and next-slot registers
+     - +300
+     - 0.0
+     - estimate
+   * - repair and tree at 8.0 ns in place of 8.695 ns
+     - +7,000
+     - +1.0
+     - allowance
+   * - spare groups within 150 um of every cell
+     - +3,500
+     - +0.5
+     - allowance
+   * - planned total
+     - 379,530
+     - 54.3
+     -
+   * - limit (56%)
+     - 391,000
+     - 56.0
+     -
+
+A predictor stage of about 250 scan flops would cost 2.3 points on top
+of this, so none is added, and the write port keeps its stages because
+write-back takes 4 of its 6 cycles.
+
+13.4 Latencies
+--------------
+
+The grade keeps release 1.2's cycle counts, since no pipeline stage is
+added. Read to lane is 12 core cycles (limit 16) and buffer to bank 4
+(limit 6), measured on the RTL by ``make check_latency``. A sweep of
+2,048 particles takes 1,559 cycles in the testbench's workload run
+(limit 1,600), 12.5 us at 125 MHz against 13.6 us at 115 MHz.
+
+13.5 Clock distribution
+-----------------------
+
+Skew among the top's core registers must be at most 0.5 ns at slow, where
+release 1.2 had 1.41 ns. The planned distribution is given below, with
+the insertion of release 1.2's top (4.73 ns) as the reference. The
+figures are planned and are measured after clock tree synthesis by
+``make top_clock_report`` and the flat timing script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Sinks
+     - Planned arrival (ns)
+     - Reason
+   * - bank registers (pin arrival plus the bank's own 2.1 ns)
+     - 4.2 to 4.5
+     - reference of the cross-level groups
+   * - top core registers
+     - 4.2 to 4.7
+     - within 0.5 ns, balanced to the banks so that the check, the
+       write port, the lanes and the reset see no more than 0.3 ns
+       between launch and capture
+   * - bank SRAM clock pins
+     - 0.2 ahead of the bank's registers
+     - section 13.2
+   * - buffer read clocks (port B)
+     - about 1.4 ahead of the drain
+     - the buffer's read data into the drain (section 13.1)
+   * - fabric registers
+     - as release 1.2
+     - the fabric clock and its budgets are unchanged
+
+13.6 Power and IR drop
+----------------------
+
+Peak power rises by about 9% at 125 MHz, so idle power, IR drop and
+current density are measured again on the grade's own workload run.
+The drop budget of 1.6% at peak is split 0.3% to the bank and 1.3% to
+the top, since the bank used 0.035% and the top 0.93% in release 1.2.
