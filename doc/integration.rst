@@ -246,7 +246,28 @@ Before routing, with the new nets unrouted and the tapped nets' old
 extraction, the path from ``ahb_hwdata[2]`` had +0.335 ns of hold at
 fast, which is pessimistic since wires only add delay there.
 
-1.3 Delivered views
+1.3 Release 2.0, the 125 MHz grade
+----------------------------------
+
+Release 2.0 is release 1.2 with its core clock at up to 125 MHz (8.0 ns
+at the slow corner). It has release 1.2's function, registers, ports,
+die outline and pin positions, so it replaces release 1.2 in the chip
+without other change, and a driver written for release 1.2 runs on it
+unchanged. Both grades read 0x4A504D03 in ``ID``, so software cannot
+tell them apart through this block. The grade is a property of the hard
+block that the chip instantiates: the chip must record which one it
+holds in its own identification, and a board must run ``core_clk`` at
+no more than 115 MHz unless the chip says that it holds release 2.0.
+Release 2.0 also runs at 115 MHz.
+
+The latencies in core cycles are those of release 1.2: 12 cycles from
+read to lane and 4 from buffer to bank, and a sweep of 2,048 particles
+takes 1,559 cycles, 12.5 us at 125 MHz. Power at 125 MHz is about 9%
+above release 1.2's at peak, and its figures will be given from the
+grade's own workload run once its final databases are built. Release
+2.0 is not yet signed off (README, status).
+
+1.4 Delivered views
 -------------------
 
 ``make handoff`` writes the views of each level from its final database
