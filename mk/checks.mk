@@ -34,11 +34,15 @@ SCAN_LEVELS       ?= jpm_bank jpm_top
 # and floorplan checks count them apart.
 SPARE_PATTERN ?= spare_*
 
+# Core clock period of the benches: 8.0 ns for release 2.0
+CHECK_CORE_PERIOD ?= 8.695
+
 # Design file of the RTL and testbench that the checks run: release
 # 1.1's is designs/jpm_top_rev2.json, on the patched copy
 CHECK_DESIGN ?= design.json
 
-CHECK_ENV = CHECK_THREADS=$(CHECK_THREADS) CHECK_TIMEOUT=$(CHECK_TIMEOUT) CHECK_DESIGN=$(CHECK_DESIGN)
+CHECK_ENV = CHECK_THREADS=$(CHECK_THREADS) CHECK_TIMEOUT=$(CHECK_TIMEOUT) CHECK_DESIGN=$(CHECK_DESIGN) \
+            CHECK_CORE_PERIOD=$(CHECK_CORE_PERIOD)
 SCAN_ENV  = $(CHECK_ENV) SCAN_BANK_DB=$(SCAN_BANK_DB) SCAN_TOP_DB=$(SCAN_TOP_DB) \
             SCAN_BANK_NETLIST="$(SCAN_BANK_NETLIST)" SCAN_TOP_NETLIST="$(SCAN_TOP_NETLIST)" \
             SCAN_LEVELS="$(SCAN_LEVELS)" SCAN_SPARE_PATTERN="$(SPARE_PATTERN)"

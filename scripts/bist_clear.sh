@@ -82,7 +82,7 @@ clear_run() {
   if [ ! -x "$dir/obj/sim" ] || [ "$(cat "$dir/build.stamp" 2>/dev/null)" != "$stamp" ]; then
     rm -rf "$dir/obj" "$dir/build.stamp"
     # shellcheck disable=SC2086
-    verilator_build "$dir" jpm_bist_tb $(sram_models) $sources $bench
+    verilator_build "$dir" jpm_bist_tb -GCORE_PERIOD="$CHECK_CORE_PERIOD" $(sram_models) $sources $bench
     echo "$stamp" > "$dir/build.stamp"
   fi
 

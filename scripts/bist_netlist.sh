@@ -45,7 +45,7 @@ stamp="$top $bank $(stat -c %Y "$0" "$top" "$bank" $bench | tr '\n' ' ')"
 if [ ! -x "$OUT/obj/sim" ] || [ "$(cat "$OUT/build.stamp" 2>/dev/null)" != "$stamp" ]; then
   rm -rf "$OUT/obj" "$OUT/build.stamp"
   # shellcheck disable=SC2086
-  verilator_build "$OUT" jpm_bist_tb $models $(sram_models) $bank $top $bench
+  verilator_build "$OUT" jpm_bist_tb -GCORE_PERIOD="$CHECK_CORE_PERIOD" $models $(sram_models) $bank $top $bench
   echo "$stamp" > "$OUT/build.stamp"
 fi
 

@@ -8,6 +8,9 @@
 CHECK_THREADS=${CHECK_THREADS:-3}
 CHECK_TIMEOUT=${CHECK_TIMEOUT:-900}
 
+# Core clock period of the project's benches, 8.0 ns for the 125 MHz grade
+CHECK_CORE_PERIOD=${CHECK_CORE_PERIOD:-8.695}
+
 # ======================================================================
 # Verdicts
 # ======================================================================

@@ -43,7 +43,7 @@ rm -f "$OUT"/*.vvp "$OUT"/*.log "$OUT/scopes.vcd" "$OUT/clock_gates.vh"
 
 # shellcheck disable=SC2086
 sources=($models $(sram_models) $design $bench)
-iverilog_flags=(-g2012 -gsupported-assertions -DFUNCTIONAL -s jpm_fourstate_tb)
+iverilog_flags=(-g2012 -gsupported-assertions -DFUNCTIONAL -s jpm_fourstate_tb -Pjpm_fourstate_tb.CORE_PERIOD="$CHECK_CORE_PERIOD")
 
 run_logged "$OUT/scope_build.log" iverilog "${iverilog_flags[@]}" -o "$OUT/scope.vvp" "${sources[@]}"
 run_logged "$OUT/scope_run.log" vvp -n "$OUT/scope.vvp" "+scope_dump=$OUT/scopes.vcd"

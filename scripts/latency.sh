@@ -42,7 +42,7 @@ need_file $design $models $(sram_models) $bench
 
 rm -rf "$OUT/obj" "$OUT/run.log"
 # shellcheck disable=SC2086
-verilator_build "$OUT" jpm_latency_tb $models $(sram_models) $design $bench
+verilator_build "$OUT" jpm_latency_tb -GCORE_PERIOD="$CHECK_CORE_PERIOD" $models $(sram_models) $design $bench
 run_logged "$OUT/run.log" "$OUT/obj/sim" "+buffer_limit=$BUFFER_LIMIT" "+lane_limit=$LANE_LIMIT" "+expected_id=$ID"
 
 # ======================================================================

@@ -23,7 +23,7 @@ SWAP=${POWER_SWAP_WINDOWS:-0}
 
 # The dump starts this long before each window
 DUMP_AHEAD_NS=200
-CORE_PERIOD_NS=8.695
+CORE_PERIOD_NS=$CHECK_CORE_PERIOD
 DUT=jpm_power_tb/bench/dut
 SCOPE=${POWER_SAIF_SCOPE:-$DUT}
 
@@ -59,7 +59,7 @@ if [ ! -x "$OUT/obj/sim" ] || [ "$(cat "$OUT/build.stamp" 2>/dev/null)" != "$sta
   echo "$stamp" > "$OUT/build.stamp"
 fi
 
-run_logged "$OUT/workload.log" "$OUT/obj/sim" +test=workload
+run_logged "$OUT/workload.log" "$OUT/obj/sim" +test=workload "+period_ns=$CORE_PERIOD_NS"
 grep -E '^(BENCH|FIGURE) ' "$OUT/workload.log" || true
 grep -q '^BENCH PASS$' "$OUT/workload.log" || check_fail "the workload run does not pass on these netlists"
 

@@ -34,7 +34,7 @@ module jpm_bist_tb;
   // Settings
   // ===================================================================
 
-  localparam real         CORE_PERIOD     = 8.695;
+  parameter  real         CORE_PERIOD     = 8.695;
   localparam real         FABRIC_PERIOD   = 20.0;
   localparam real         WATCHDOG_NS     = 1.0e6;
   localparam int          BIST_CYCLES     = 11 * WORDS;

@@ -10,7 +10,7 @@ module jpm_fourstate_tb;
   // Settings
   // ===================================================================
 
-  localparam real         CORE_PERIOD    = 8.695;
+  parameter  real         CORE_PERIOD    = 8.695;
   localparam real         FABRIC_PERIOD  = 20.0;
   localparam real         WATCHDOG_NS    = 400000.0;
   localparam logic [11:0] BLOCK_TIME     = 12'd96;

@@ -32,7 +32,7 @@ module jpm_latency_tb;
   // Settings
   // ===================================================================
 
-  localparam real         CORE_PERIOD    = 8.695;
+  parameter  real         CORE_PERIOD    = 8.695;
   localparam real         FABRIC_PERIOD  = 20.0;
   localparam real         WATCHDOG_NS    = 2.0e6;
   localparam logic [11:0] BLOCK_TIME     = 12'd704;
