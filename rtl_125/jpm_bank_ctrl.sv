@@ -54,6 +54,8 @@ module jpm_bank_ctrl (
   logic [255:0] write_data;
   logic         write_issue;
 
+  logic         slot_req;
+  logic [8:0]   slot_addr;
   logic         read_ready;
   logic         read_enable;
   logic         slot_pending;
@@ -67,12 +69,12 @@ module jpm_bank_ctrl (
   // Read enable
   // ===================================================================
 
-  // sb_hold comes back late from the scoreboard compare. It meets the
-  // other terms, all from registers, in the last gate before the macro
-  // pins and is registered once as read_pending. The outcome of the
-  // slot is applied to the address register and retry list from those
-  // registers one edge later, and sb_req is low in that cycle.
-  assign read_ready  = sb_req & out_free & ~write_pending & ~bist_active & ~test_mode;
+  // sb_hold comes back late from the scoreboard. It meets the other
+  // terms in the last gate before the macro pins and is registered once
+  // as read_pending. The outcome of the slot is applied to the address
+  // register and retry list from those registers one edge later, and
+  // slot_req is low in that cycle.
+  assign read_ready  = slot_req & out_free & ~write_pending & ~bist_active & ~test_mode;
   assign read_enable = read_ready & ~sb_hold;
 
   assign write_issue = write_pending & ~bist_active & ~test_mode;
@@ -83,7 +85,7 @@ module jpm_bank_ctrl (
 
   jpm_clock_gate u_sram_gate (
     .clk       (clk),
-    .enable    ((sb_req | write_pending) & ~bist_active),
+    .enable    ((slot_req | write_pending) & ~bist_active),
     .scan_en   (scan_en),
     .gated_clk (sram_clk)
   );
@@ -91,7 +93,7 @@ module jpm_bank_ctrl (
   assign sram_men  = write_issue | read_enable;
   assign sram_ren  = read_enable;
   assign sram_wen  = write_issue;
-  assign sram_addr = write_pending ? write_addr : sb_addr;
+  assign sram_addr = write_pending ? write_addr : slot_addr;
   assign sram_din  = write_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -105,7 +107,7 @@ module jpm_bank_ctrl (
   end
 
   assign slot_held = slot_pending & ~read_pending;
-  assign sweeping  = sb_req | slot_pending;
+  assign sweeping  = slot_req | slot_pending;
 
   // ===================================================================
   // Write port
@@ -177,7 +179,7 @@ module jpm_bank_ctrl (
       read_next = next_address;
       if (retry_count == 3'd0) begin
         read_req  = 1'b0;
-        read_addr = sb_addr;
+        read_addr = slot_addr;
       end else begin
         read_addr  = retry_addr[0];
         read_count = retry_count - 3'd1;
@@ -197,7 +199,7 @@ module jpm_bank_ctrl (
 
   always_comb begin
     for (int i = 0; i <= RETRY_DEPTH; i++) begin
-      queue[i] = sb_addr;
+      queue[i] = slot_addr;
     end
     for (int i = 0; i < RETRY_DEPTH; i++) begin
       if (3'(i) < retry_count) begin
@@ -221,27 +223,52 @@ module jpm_bank_ctrl (
     end
   end
 
+  // Next read slot, which the scoreboard compares one cycle ahead. The
+  // address, like the counters and the list, leaves out read_ready,
+  // which comes late from the lane. It can, because a slot's outcome
+  // (slot_pending) and a request are never set together.
+  always_comb begin
+    sb_req  = slot_req;
+    sb_addr = slot_addr;
+    if (ctl_start) begin
+      sb_req = 1'b1;
+    end else if (read_ready) begin
+      sb_req = 1'b0;
+    end else if (slot_held) begin
+      sb_req = 1'b1;
+    end else if (slot_pending) begin
+      sb_req = read_req;
+    end
+    if (ctl_start) begin
+      sb_addr = 9'd0;
+    end else if (slot_held) begin
+      sb_addr = held_addr;
+    end else if (slot_pending) begin
+      sb_addr = read_addr;
+    end
+  end
+
   always_ff @(posedge sweep_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sb_req       <= 1'b0;
-      sb_addr      <= 9'd0;
+      slot_req  <= 1'b0;
+      slot_addr <= 9'd0;
+    end else begin
+      slot_req  <= sb_req;
+      slot_addr <= sb_addr;
+    end
+  end
+
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
+    if (!rst_n) begin
       next_address <= 10'd512;
       retry_count  <= 3'd0;
     end else if (ctl_start) begin
-      sb_req       <= 1'b1;
-      sb_addr      <= 9'd0;
       next_address <= 10'd1;
       retry_count  <= 3'd0;
-    end else if (read_ready) begin
-      sb_req       <= 1'b0;
     end else if (slot_held) begin
-      sb_req       <= 1'b1;
-      sb_addr      <= held_addr;
       next_address <= held_next;
       retry_count  <= held_count;
     end else if (slot_pending) begin
-      sb_req       <= read_req;
-      sb_addr      <= read_addr;
       next_address <= read_next;
       retry_count  <= read_count;
     end
@@ -295,6 +322,7 @@ module jpm_bank_ctrl (
   always @(posedge clk) begin
     no_read_with_write: assert (!rst_n || !reset_seen || !(sram_ren && sram_wen));
     retry_within_depth: assert (!rst_n || !reset_seen || retry_count <= 3'(RETRY_DEPTH));
+    outcome_alone:      assert (!rst_n || !reset_seen || !(slot_req && slot_pending));
   end
   /* verilator lint_on SYNCASYNCNET */
 

@@ -62,6 +62,10 @@ module jpm_scoreboard #(
   logic [8:0] entry_addr [SB_DEPTH];
   logic       entry_void [SB_DEPTH];
 
+  // Bank and address of each entry after the next edge
+  logic [3:0] entry_owner_next [SB_DEPTH];
+  logic [8:0] entry_addr_next  [SB_DEPTH];
+
   pointer_t tail;
   pointer_t close_pointer;
   pointer_t drain_pointer;
@@ -102,6 +106,9 @@ module jpm_scoreboard #(
     assign release_entry = release_now & (head.index == INDEX_WIDTH'(entry));
     assign close_entry   = close_valid & (close_pointer.index == INDEX_WIDTH'(entry));
 
+    assign entry_owner_next[entry] = allocate ? 4'b0001 << alloc_index[10:9] : entry_live[entry];
+    assign entry_addr_next[entry]  = allocate ? alloc_index[8:0] : entry_addr[entry];
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         entry_live[entry] <= '0;
@@ -131,15 +138,51 @@ module jpm_scoreboard #(
   // Checks
   // ===================================================================
 
-  // Every bank's check compares its address with every entry and ORs the
-  // hits in a balanced tree, purely from registers.
+  // The banks give their next request and address a cycle ahead. Each
+  // entry registers whether its next address equals that of its next
+  // bank, so the hold is an OR of registered matches under the live bits
+  // of the read's cycle. An allocated entry is compared as alloc_index,
+  // so its match is never stale.
+  //
+  // The requests and matches run on the table's gated clock, which is
+  // open at every edge after which an entry is live. A value left stale
+  // while the clock is off therefore never meets a live entry.
+  logic [3:0]          check_req;
+  logic [SB_DEPTH-1:0] entry_match;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_req <= '0;
+    end else begin
+      check_req <= sb_req;
+    end
+  end
+
+  for (genvar entry = 0; entry < SB_DEPTH; entry++) begin : g_match
+
+    logic [8:0] bank_addr_next;
+
+    always_comb begin
+      bank_addr_next = '0;
+      for (int bank = 0; bank < 4; bank++) begin
+        bank_addr_next = bank_addr_next | ({9{entry_owner_next[entry][bank]}} & sb_addr[bank]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      entry_match[entry] <= entry_addr_next[entry] == bank_addr_next;
+    end
+
+  end
+
+  // Live matches of each bank, ORed in a balanced tree
   for (genvar bank = 0; bank < 4; bank++) begin : g_check
 
     logic [TREE_WIDTH-1:0] tree [TREE_LEVELS + 1];
 
     for (genvar entry = 0; entry < TREE_WIDTH; entry++) begin : g_hit
-      if (entry < SB_DEPTH) begin : g_compare
-        assign tree[0][entry] = entry_live[entry][bank] & (entry_addr[entry] == sb_addr[bank]);
+      if (entry < SB_DEPTH) begin : g_live
+        assign tree[0][entry] = entry_live[entry][bank] & entry_match[entry];
       end else begin : g_pad
         assign tree[0][entry] = 1'b0;
       end
@@ -155,7 +198,7 @@ module jpm_scoreboard #(
       end
     end
 
-    assign sb_hold[bank] = sb_req[bank] & tree[TREE_LEVELS][0];
+    assign sb_hold[bank] = check_req[bank] & tree[TREE_LEVELS][0];
 
   end
 
@@ -219,5 +262,22 @@ module jpm_scoreboard #(
   a_void_settled:  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(drain_take & drain_void) || drain_settled);
   a_done_drained:  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !wb_done || ((head != drain_pointer) & ~entry_void[head.index]));
   a_take_ready:    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !drain_take || drain_ready);
+
+  // Hold of a compare of every live entry with the bank's address
+  // register, which took sb_addr at the last edge
+  function automatic logic direct_hold(int bank, logic [8:0] address);
+    logic hold;
+    hold = 1'b0;
+    for (int entry = 0; entry < SB_DEPTH; entry++) begin
+      if (entry_live[entry][bank] && entry_addr[entry] == address) begin
+        hold = check_req[bank];
+      end
+    end
+    return hold;
+  endfunction
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_direct
+    a_hold_direct: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) sb_hold[bank] == direct_hold(bank, $past(sb_addr[bank])));
+  end
 
 endmodule
