@@ -506,7 +506,10 @@ distances of section 5.1, which the grade's floorplan keeps, with the
 same wire and clock-to-output estimates. The check's two cycles are
 split between the levels as in the Dalkeith-JPM design plan, section
 13.2. The bank forms its next slot from its own registers in at most
-2.5 ns, and the top gets the rest for the wire and the compares. The
+3.24 ns, and the top gets the other 4.5 ns for the wire, the fanout to
+96 compares and the compares. The sweep start is registered in the bank
+before it reaches the next slot, so no path runs from an input pin
+through the bank to the check's pins. The
 hold comes from the top's registers, and the top gets 4.6 ns for the OR
 of the matches and the wire back, which leaves the bank 3.14 ns to the
 SRAM enables with their setup of up to 0.97 ns. Registered outputs keep
@@ -541,8 +544,8 @@ delays are 0 ns on every port.
      - 1.0
    * - ``sb_req``, ``sb_addr`` (next slot)
      - out
-     - 5.240
-     - 2.5
+     - 4.500
+     - 3.24
    * - ``sb_hold``
      - in
      - 4.600
@@ -574,7 +577,9 @@ delays are 0 ns on every port.
 
 ``rst_n`` now reaches only the bank's local release stage, so its share
 covers one register's recovery. Only ``wb_done`` is clocked early in the
-bank, since the check's pins no longer leave a register.
+bank, since the check's pins no longer leave a register. The bank's
+implementation mode gives ``scan_en`` four core periods of setup, as the
+top's does, because sign-off times it in shift alone.
 
 8.3 Exceptions
 --------------

@@ -261,8 +261,9 @@ no more than 115 MHz unless the chip says that it holds release 2.0.
 Release 2.0 also runs at 115 MHz.
 
 The latencies in core cycles are those of release 1.2: 12 cycles from
-read to lane and 4 from buffer to bank, and a sweep of 2,048 particles
-takes 1,559 cycles, 12.5 us at 125 MHz. Power at 125 MHz is about 9%
+read to lane and 4 from buffer to bank. A sweep of 2,048 particles
+takes 1,560 cycles, one more than release 1.2, because each bank
+registers the sweep start, which is 12.5 us at 125 MHz. Power at 125 MHz is about 9%
 above release 1.2's at peak, and its figures will be given from the
 grade's own workload run once its final databases are built. Release
 2.0 is not yet signed off (README, status).

@@ -1388,7 +1388,9 @@ entries of the registered match AND the entry's live bit of that cycle.
 The hold is therefore equal to a direct compare against every entry
 live in the read's cycle, which ``make check_scoreboard`` proves for
 every reachable state. The read's cycle starts at registers of the top
-alone.
+alone. The bank registers ``ctl_start`` before it reaches the next slot,
+since a path from that input pin to the check's pins would have to fit
+both levels' budgets in one cycle.
 
 The check ends at the SRAM's enables and the read starts at the same
 SRAM clock pin, so both are budgeted in one table below, at the slow
@@ -1443,8 +1445,8 @@ estimates unless marked.
      -
    * - bank register to the next slot at the pin
      - bank
-     - 1.8
-     - estimate, budget 2.5
+     - 2.6
+     - run 24a, budget 3.24
    * - across the top to the scoreboard
      - top
      - 0.6
@@ -1455,8 +1457,8 @@ estimates unless marked.
      - estimate
    * - total, and margin of 7.74 ns
      -
-     - 3.9
-     - margin 3.84
+     - 4.7
+     - margin 3.04
    * - **SRAM read**
      -
      -
@@ -1538,9 +1540,11 @@ write-back takes 4 of its 6 cycles.
 
 The grade keeps release 1.2's cycle counts, since no pipeline stage is
 added. Read to lane is 12 core cycles (limit 16) and buffer to bank 4
-(limit 6), measured on the RTL by ``make check_latency``. A sweep of
-2,048 particles takes 1,559 cycles in the testbench's workload run
-(limit 1,600), 12.5 us at 125 MHz against 13.6 us at 115 MHz.
+(limit 6), measured on the RTL by ``make check_latency``. Each bank
+registers the sweep start before its first slot (section 13.2), so a
+sweep of 2,048 particles takes 1,560 cycles in the testbench's workload
+run (limit 1,600), one more than release 1.2 at 8.0 ns, 12.5 us at
+125 MHz against 13.6 us at 115 MHz.
 
 13.5 Clock distribution
 -----------------------

@@ -54,6 +54,7 @@ module jpm_bank_ctrl (
   logic [255:0] write_data;
   logic         write_issue;
 
+  logic         start_pending;
   logic         slot_req;
   logic [8:0]   slot_addr;
   logic         read_ready;
@@ -149,7 +150,7 @@ module jpm_bank_ctrl (
   // next and the held address takes its place at the back.
   jpm_clock_gate u_sweep_gate (
     .clk       (clk),
-    .enable    (ctl_start | sweeping),
+    .enable    (ctl_start | start_pending | sweeping),
     .scan_en   (scan_en),
     .gated_clk (sweep_clk)
   );
@@ -223,6 +224,18 @@ module jpm_bank_ctrl (
     end
   end
 
+  // Sweep start
+  // The start is registered before it reaches the next slot, so that no
+  // path runs from the ctl_start pin through the bank to the check's
+  // pins. The first read follows one cycle later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_pending <= 1'b0;
+    end else begin
+      start_pending <= ctl_start;
+    end
+  end
+
   // Next read slot, which the scoreboard compares one cycle ahead. The
   // address, like the counters and the list, leaves out read_ready,
   // which comes late from the lane. It can, because a slot's outcome
@@ -230,7 +243,7 @@ module jpm_bank_ctrl (
   always_comb begin
     sb_req  = slot_req;
     sb_addr = slot_addr;
-    if (ctl_start) begin
+    if (start_pending) begin
       sb_req = 1'b1;
     end else if (read_ready) begin
       sb_req = 1'b0;
@@ -239,7 +252,7 @@ module jpm_bank_ctrl (
     end else if (slot_pending) begin
       sb_req = read_req;
     end
-    if (ctl_start) begin
+    if (start_pending) begin
       sb_addr = 9'd0;
     end else if (slot_held) begin
       sb_addr = held_addr;
@@ -262,7 +275,7 @@ module jpm_bank_ctrl (
     if (!rst_n) begin
       next_address <= 10'd512;
       retry_count  <= 3'd0;
-    end else if (ctl_start) begin
+    end else if (start_pending) begin
       next_address <= 10'd1;
       retry_count  <= 3'd0;
     end else if (slot_held) begin
@@ -299,7 +312,7 @@ module jpm_bank_ctrl (
     if (!rst_n) begin
       ctl_busy <= 1'b0;
     end else begin
-      ctl_busy <= ctl_start | sweeping | read_pending | path_busy;
+      ctl_busy <= ctl_start | start_pending | sweeping | read_pending | path_busy;
     end
   end
 

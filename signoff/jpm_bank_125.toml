@@ -37,7 +37,7 @@ sdc  = ["constraints/jpm_bank_125/mbist.sdc"]
 [[timing.port]]
 name      = "*"
 input_ns  = [0.0, 3.0]
-output_ns = [0.0, 5.24]
+output_ns = [0.0, 4.5]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
 

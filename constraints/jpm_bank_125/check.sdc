@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 # Next slot's request and address to pin
-set_output_delay {*}$outside -max 5.240 [get_ports {sb_req sb_addr[*]}]
+set_output_delay {*}$outside -max 4.500 [get_ports {sb_req sb_addr[*]}]
 set_output_delay {*}$outside -min 0.000 [get_ports {sb_req sb_addr[*]}]
 
 # Hold to the SRAM enables
