@@ -8,7 +8,7 @@
 
 FORMAL_DIR        = build/checks/formal
 SCOREBOARD_SOURCE = rtl_125/jpm_scoreboard.sv
-SCOREBOARD_DEPTH ?= 12
+SCOREBOARD_DEPTH ?= 24
 
 # Bad input of the proof: a copy of the scoreboard whose entries compare
 # their current address, not alloc_index, at their allocation
@@ -30,8 +30,15 @@ check_scoreboard_fault: ## check_scoreboard must fail on a scoreboard whose new 
 	sed 's/entry_addr_next\[entry\]  = allocate ? alloc_index\[8:0\] : entry_addr\[entry\];/entry_addr_next[entry]  = entry_addr[entry];/' \
 	  $(SCOREBOARD_SOURCE) > $(SCOREBOARD_FAULT)
 	! cmp -s $(SCOREBOARD_SOURCE) $(SCOREBOARD_FAULT)
-	@scripts/expect_failure.sh "check_scoreboard_fault: stale match of a new entry" $(FORMAL_DIR)/fault.log \
+	@status=0; \
+	scripts/expect_failure.sh "check_scoreboard_fault: proof of a stale match" $(FORMAL_DIR)/fault_prove.log \
 	  "failed assertion .*hold_equals_direct" \
-	  env $(FORMAL_ENV) CHECK_NAME=check_scoreboard_fault scripts/scoreboard_proof.sh $(SCOREBOARD_FAULT) $(FORMAL_DIR)/fault \
-	  || { echo "check_scoreboard_fault: FAIL"; exit 1; }; \
+	  env $(FORMAL_ENV) CHECK_NAME=check_scoreboard_fault scripts/scoreboard_proof.sh $(SCOREBOARD_FAULT) \
+	  $(FORMAL_DIR)/fault_prove prove || status=1; \
+	scripts/expect_failure.sh "check_scoreboard_fault: trace of a stale match" $(FORMAL_DIR)/fault_trace.log \
+	  "trace ended with FAIL" \
+	  env $(FORMAL_ENV) CHECK_NAME=check_scoreboard_fault scripts/scoreboard_proof.sh $(SCOREBOARD_FAULT) \
+	  $(FORMAL_DIR)/fault_trace trace || status=1; \
+	grep -q 'failed assertion .*hold_equals_direct' $(FORMAL_DIR)/fault_trace/proof.log || status=1; \
+	[ $$status -eq 0 ] || { echo "check_scoreboard_fault: FAIL"; exit 1; }; \
 	echo "check_scoreboard_fault: PASS"

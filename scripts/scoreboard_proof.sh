@@ -4,11 +4,13 @@
 # ----------------------------------------------------------------------
 set -uo pipefail
 
-# Arguments: the scoreboard source to prove and the work folder. Only a
-# finished proof passes. A counterexample, an undecided induction, an
+# Arguments: the scoreboard source, the work folder and the task (prove,
+# or trace for a search from reset). Only a finished proof, or a trace
+# with no failure, passes. A counterexample, an undecided induction, an
 # error or a time-out fails.
 source=$1
 work=$2
+task=${3:-prove}
 
 CHECK_NAME=${CHECK_NAME:-check_scoreboard}
 CHECK_TIMEOUT=${CHECK_TIMEOUT:-900}
@@ -33,10 +35,10 @@ sed -e "s|^rtl_125/jpm_scoreboard.sv$|$source|" \
 grep -qx "$source" "$work/proof.sby" || fail "no scoreboard source in $work/proof.sby"
 
 status=0
-timeout "$CHECK_TIMEOUT" sby -f -d "$work/run" "$work/proof.sby" > "$work/proof.log" 2>&1 || status=$?
+timeout "$CHECK_TIMEOUT" sby -f -d "$work/run" "$work/proof.sby" "$task" > "$work/proof.log" 2>&1 || status=$?
 [ "$status" -ne 124 ] || fail "timed out after $CHECK_TIMEOUT s (log $work/proof.log)"
 
 grep -E 'failed assertion|Status returned|Elapsed clock' "$work/proof.log" | sed 's/^SBY [0-9:]* \[[^]]*\] /  /'
-verdict=$(grep -oE 'DONE \([A-Z]+' "$work/proof.log" | tail -1)
-[ "$status" -eq 0 ] && [ "$verdict" = "DONE (PASS" ] || fail "sby ended with ${verdict:-no verdict}, exit status $status (log $work/proof.log)"
-echo "$CHECK_NAME: PASS: SB_DEPTH $SB_DEPTH, k-induction proved ($source)"
+verdict=$(grep -oE 'DONE \([A-Z]+' "$work/proof.log" | tail -1 | sed 's/^DONE (//')
+[ "$status" -eq 0 ] && [ "$verdict" = PASS ] || fail "sby $task ended with ${verdict:-no verdict}, exit status $status (log $work/proof.log)"
+echo "$CHECK_NAME: PASS: SB_DEPTH $SB_DEPTH, $task passed ($source)"
