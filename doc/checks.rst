@@ -66,6 +66,10 @@ The scripts are listed below.
      - ``scripts/spare_layout.tcl``, ``scripts/spare_table.py``
      - OpenROAD, Python
      - final databases of both levels
+   * - ``check_scoreboard``
+     - ``scripts/scoreboard_proof.sh``
+     - SymbiYosys, Yices
+     - the speed grade's ``jpm_scoreboard`` in ``tests/formal/``
 
 ``make checks`` runs the first three on the RTL and the placed
 databases, and ``make signoff`` runs all but ``spare_used_fault`` and
@@ -1887,3 +1891,116 @@ final top netlist does not exist yet (``file ... not found``).
        the clear, ``BIST_RESULT`` kept, fail
    * - release 1.1's final netlists (run 17)
      - as on its RTL, fail
+
+15. Proof of the scoreboard check
+=================================
+
+15.1 Run
+--------
+
+From release 2.0 the scoreboard compares each bank's next read address
+one cycle ahead and registers one match bit per entry, and the hold in
+the read's cycle is the OR of those bits under the live bits of that
+cycle. ``make check_scoreboard`` proves with SymbiYosys that this hold
+equals the release 1 check, the compare of the bank's address register
+with every live entry of its bank, in every reachable state.
+
+The harness ``tests/formal/jpm_scoreboard_formal.sv`` clocks the
+scoreboard through ``jpm_clock_gate`` and the project's model of the
+kit's clock gate, as in the top, and the core clock toggles at every
+solver step (``multiclock on``). Each bank is modelled by its request
+and address registers, loaded at every core edge from the values that
+it presents on ``sb_req`` and ``sb_addr``, which are free. The
+allocation, close, drain and release inputs are free, and both resets
+are asserted and released at any step. Only the rules below are
+assumed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assumption
+     - Reason
+   * - inputs other than the resets change only at a rising core edge
+     - they come from core clock registers
+   * - both resets are asserted at the first step, and a bank reset
+       comes only with a flush
+     - a core reset resets the banks and flushes the write-back path at
+       once, and the flush ends later
+   * - no allocation while 96 (``SB_DEPTH``) entries are pending
+     - the ingest takes a first beat only with a free credit
+   * - no close ahead of its allocation
+     - the close follows on the same channel, or comes with it for a
+       one-beat record
+   * - the conditions of ``a_take_ready``, ``a_void_settled``,
+       ``a_one_release`` and ``a_done_drained``
+     - the drain and the banks keep the rules that the scoreboard
+       asserts
+
+The ``prove`` task of ``tests/formal/jpm_scoreboard.sby`` is
+k-induction over three solver steps (a core cycle and a half) with
+Yices. The property is ``hold_equals_direct`` and the
+scoreboard's own ``a_hold_direct``. The invariants that make it
+inductive are asserted beside it: the pointers lie in the table in the
+order head, drain, close, tail with at most ``SB_DEPTH`` pending, an
+entry is live for at most one bank and exactly while it lies between
+head and tail, the registered requests equal the banks' registers while
+an entry is live, and the match bit of a live entry equals the compare
+of its address with its bank's address register.
+
+15.2 Pass and fail
+------------------
+
+The check passes only when SymbiYosys reports ``DONE (PASS)``. A
+counterexample, an induction that is not decided, an error or a
+time-out (``CHECK_TIMEOUT``, 900 s) fails it. Files go to
+``build/checks/formal/``.
+
+15.3 Depth
+----------
+
+``SCOREBOARD_DEPTH`` sets the depth of the proof, 24 by default. The
+RTL and the harness take ``SB_DEPTH`` as a parameter, and every rule
+and invariant is written for one entry or for the distances between
+pointers. At 24 entries, as at 96, the index has unused codes and the
+OR tree is padded, so the check proved at 24 is the design at 96 with
+fewer entries. It is not a proof over every depth. The runs are given
+below, each on three threads at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SB_DEPTH``
+     - Result
+     - Time
+   * - 8
+     - proved
+     - 4 s
+   * - 12
+     - proved
+     - 11 s
+   * - 16
+     - proved
+     - 24 s
+   * - 24
+     - proved
+     - 89 s
+   * - 32
+     - base case passed, induction not decided in 15 min
+     - time-out
+   * - 96
+     - base case passed, induction not decided in 40 min with Yices,
+       and abc pdr not decided in 40 min
+     - time-out
+
+15.4 Bad input
+--------------
+
+``make check_scoreboard_fault`` runs the same proof on a copy of the
+scoreboard whose entries compare their old address, not
+``alloc_index``, at the edge that allocates them. It also runs the
+``trace`` task of the same file there, a search of eight steps from
+reset, so that the failure is shown on a reachable trace and not only
+in the induction step. The check passes only when both fail with
+``hold_equals_direct`` among the failed assertions. The trace fails at
+step 3, one core cycle after an allocation, and ``a_hold_direct`` at
+step 5. The whole check takes a few seconds.
