@@ -323,10 +323,10 @@ module jpm_latency_tb;
   int holds = 0;
 
   always @(negedge core_clk) begin
-    holds += int'(dut.u_bank0.sb_req && dut.u_bank0.sb_hold);
-    holds += int'(dut.u_bank1.sb_req && dut.u_bank1.sb_hold);
-    holds += int'(dut.u_bank2.sb_req && dut.u_bank2.sb_hold);
-    holds += int'(dut.u_bank3.sb_req && dut.u_bank3.sb_hold);
+    holds += int'(dut.u_bank0.sb_hold);
+    holds += int'(dut.u_bank1.sb_hold);
+    holds += int'(dut.u_bank2.sb_hold);
+    holds += int'(dut.u_bank3.sb_hold);
   end
 
   // ===================================================================
