@@ -114,5 +114,89 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     }
   }
 }
+# ======================================================================
+# Launch and capture across the bank boundary
+# ======================================================================
+
+# Each path group between the top and the banks, as capture less launch
+# arrival over its register pairs, a bank's registers taken at the clock
+# pin plus the view's insertion. A path to or from a port counts against
+# the mean of the top's registers, from which the port budgets count.
+proc clock_pin_of {pin} {
+  set cell [get_cells -of_objects $pin]
+  foreach name {CLK clk} {
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == $name"]
+    if {[llength $clock_pin]} {
+      return $clock_pin
+    }
+  }
+  return ""
+}
+
+proc register_arrival {clock_pin} {
+  set arrival [get_property $clock_pin arrival_max_rise]
+  if {[get_property [get_cells -of_objects $clock_pin] ref_name] eq "jpm_bank"} {
+    set arrival [expr {$arrival + $::insertion}]
+  }
+  return $arrival
+}
+
+set banks [get_cells -quiet -hierarchical -filter "ref_name == jpm_bank"]
+if {[llength $banks] && $insertion ne "" && $mode ne "shift"} {
+  proc bank_pins {pattern} {
+    return [get_pins -quiet -of_objects $::banks -filter "lib_pin_name =~ $pattern"]
+  }
+
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {[sink_group $pin] eq "register"} {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  set port_reference [expr {$total / $count}]
+
+  set groups [list \
+    check      [list [list -through [bank_pins sb_addr*] -to [bank_pins sb_hold]] [list -through [bank_pins sb_req]]] \
+    write_port [list [list -to [bank_pins wb_*]] [list -from [bank_pins wb_done]]] \
+    lane       [list [list -from [bank_pins fa_*]] [list -to [bank_pins fa_*]]] \
+    reset      [list [list -to [bank_pins rst_n]]] \
+    bist       [list [list -to [bank_pins bist_start]] [list -from [bank_pins bist_*]]] \
+  ]
+
+  puts $report ""
+  puts $report [format "%-11s %7s %8s %8s  %s" group paths min_ns max_ns "widest (launch -> capture)"]
+  foreach {name queries} $groups {
+    # Path ends live only until the next search, so their pins are taken first
+    set ends {}
+    foreach query $queries {
+      foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 {*}$query] {
+        lappend ends [list [get_property $path_end startpoint] [get_property $path_end endpoint]]
+      }
+    }
+    set skews {}
+    foreach pair $ends {
+      set launch [clock_pin_of [lindex $pair 0]]
+      set capture [clock_pin_of [lindex $pair 1]]
+      set launch_name  [expr {$launch eq ""  ? "port" : [get_full_name $launch]}]
+      set capture_name [expr {$capture eq "" ? "port" : [get_full_name $capture]}]
+      if {$launch eq "" && $capture eq ""} {
+        continue
+      }
+      set launch_time  [expr {$launch eq ""  ? $port_reference : [register_arrival $launch]}]
+      set capture_time [expr {$capture eq "" ? $port_reference : [register_arrival $capture]}]
+      lappend skews [list [expr {$capture_time - $launch_time}] "$launch_name -> $capture_name"]
+    }
+    if {![llength $skews]} {
+      puts $report [format "%-11s %7s" $name "no path"]
+      continue
+    }
+    set skews [lsort -real -index 0 $skews]
+    set widest [expr {abs([lindex $skews 0 0]) > abs([lindex $skews end 0]) ? [lindex $skews 0] : [lindex $skews end]}]
+    puts $report [format "%-11s %7d %8.3f %8.3f  %s" $name [llength $skews] \
+      [lindex $skews 0 0] [lindex $skews end 0] [lindex $widest 1]]
+  }
+}
 close $report
 exit
