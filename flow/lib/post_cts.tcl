@@ -290,6 +290,14 @@ if {[info exists ::env(CLOCK_FANOUT_SPLIT)] && $::env(CLOCK_FANOUT_SPLIT)} {
 }
 
 # ======================================================================
+# Register branches balanced to the banks
+# ======================================================================
+
+if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE) ne ""} {
+  source $::env(JPM_ROOT)/flow/lib/clock_balance.tcl
+}
+
+# ======================================================================
 # Port budgets and repair
 # ======================================================================
 
