@@ -106,10 +106,13 @@ export EARLY_GATE_LEVELS = 0
 
 # At 8.0 ns buffer 0's read data missed setup into the drain by 0.34 ns
 # with ideal clocks at placement (run 21), so the read gates join the
-# trunk five buffers higher, about 0.4 ns earlier.
+# trunk five buffers higher, about 0.4 ns earlier. Buffer 1's read gate
+# sits nearer its chain buffer, and at seventeen levels its B_CLK came
+# 1.76 ns ahead of the drain, against 1.40 ns for buffer 0 (run 23), so
+# it climbs three levels less.
 ifeq ($(GRADE),125)
 export EARLY_CLOCK_GATES = u_clock_ctrl.g_buffer_core[0].u_read_gate.u_cell=17 \
-                           u_clock_ctrl.g_buffer_core[1].u_read_gate.u_cell=17 \
+                           u_clock_ctrl.g_buffer_core[1].u_read_gate.u_cell=14 \
                            u_clock_ctrl.g_buffer_core[0].u_bist_read_gate.u_cell=17 \
                            u_clock_ctrl.g_buffer_core[1].u_bist_read_gate.u_cell=17 \
                            u_clock_ctrl.g_buffer_core[0].u_bist_write_gate.u_cell=6 \
@@ -121,6 +124,17 @@ endif
 # The tree builder gave the register file's gated clock a buffer with 16
 # loads, against the fanout limit of 8 (clock_fanout.tcl)
 export CLOCK_FANOUT_SPLIT = 1
+
+# At 8.0 ns the top's core registers spread 1.12 ns at CTS (run 23):
+# the gated branches ended 0.45 ns apart, the mbist branch spread 0.53
+# ns inside, and far-sink chains made ten registers up to 0.7 ns late.
+# Far registers go to a leaf of their own branch within 200 um, or else
+# to a chain that starts higher up (clock_sinks.tcl), and each branch of
+# core_clk is balanced to the banks' registers (clock_balance.tcl).
+ifeq ($(GRADE),125)
+export CLOCK_SINK_LEAF_DISTANCE = 200
+export CLOCK_BALANCE            = core_clk
+endif
 
 # ======================================================================
 # Global route
