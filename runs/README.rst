@@ -610,6 +610,29 @@ decap.
      - not routed
      - 413,687
      - ``21_grade125_trial.rst``
+   * - 23a
+     - top
+     - run 21b's placed top, ``GRADE=125`` clock settings before the fix
+     - clock tree, core register skew 1.115 ns (estimate)
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 463,245
+     - ``23_grade125_clock.rst``
+   * - 23b
+     - top
+     - the same, with far sinks to leaves and branches balanced to the
+       banks
+     - clock tree, core register skew 0.175 ns (estimate)
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 458,388
+     - ``23_grade125_clock.rst``
 
 ``jpm_bank_route.png`` shows run 16a's bank (the same as runs 14b and
 15a), and ``jpm_top_route.png`` run 19's top. ``make bank_timing FLOW_STAGE=...
@@ -632,4 +655,8 @@ passing and every recorded figure equal to runs 16, 17 and 19. Run 21
 grade's constraints (``make trial125``, variant ``trial125``) and with
 its own at 8.695 ns (``make trial115``), timed with the standard-cell
 Liberty of revisions 0.1.3 and 0.1.4. The table gives its figures with
-revision 0.1.3.
+revision 0.1.3. Run 23 (``23_grade125_clock.rst``) built the top's
+clock tree on run 21b's placement with the bank views' clock pin taken
+from release 1.2's routed bank. Its timing repair read views without
+the bank's tree, so no slack is given, and its cell area holds the hold
+buffers of that repair.
