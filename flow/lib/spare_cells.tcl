@@ -11,9 +11,19 @@ namespace eval spare {
   variable free
   variable row_height
   variable core_y
+  variable tile
+  variable radius
+  variable allowance 0
+  variable tiles
+  variable best
+  variable open
+  variable candidates {}
   array unset by_row
   array unset taken
   array unset free
+  array unset tiles
+  array unset best
+  array unset open
 }
 
 # ======================================================================
@@ -180,6 +190,145 @@ proc spare::place {inst x y first last} {
   }
   set free($index) $intervals
   return $row
+}
+
+# The place nearest x, y and at most reach off (database units) whose
+# window holds the group half as large again and a gap for each flop, as
+# {x y row first last} with the run of rows that holds it, or {}
+proc spare::room {x y reach runs group_sites flops flop_sites} {
+  variable core_y
+  variable row_height
+  set window [jpm::dbu 25]
+  set step [jpm::dbu 8]
+  set candidates {}
+  foreach run $runs {
+    lassign $run first last
+    for {set row $first} {$row <= $last} {incr row} {
+      set row_y [expr {$core_y + $row * $row_height + $row_height / 2}]
+      if {abs($row_y - $y) > $reach} {
+        continue
+      }
+      for {set offset [expr {-$reach}]} {$offset <= $reach} {incr offset $step} {
+        lappend candidates [list [expr {abs($offset) + abs($row_y - $y)}] [expr {$x + $offset}] $row_y $row $first $last]
+      }
+    }
+  }
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate cost target_x target_y row first last
+    lassign [spare::capacity [expr {$target_x - $window}] [expr {$target_x + $window}] \
+      [expr {max($first, $row - 2)}] [expr {min($last, $row + 2)}] $flop_sites] sites gaps
+    if {$sites >= 1.5 * $group_sites && $gaps >= $flops} {
+      return [list $target_x $target_y $row $first $last]
+    }
+  }
+  return {}
+}
+
+# ----------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------
+
+# A tile's distance to a group is the Manhattan distance from the tile's
+# centre to the farthest of the group's nearest NAND2, NOR2, inverter
+# and flop, each taken at its middle. Lowers the best distance of every
+# tile to that of the group just placed.
+proc spare::cover_add {members} {
+  variable tile
+  variable radius
+  variable allowance
+  variable tiles
+  variable best
+  variable open
+  set kinds [dict create]
+  set box_x0 inf
+  set box_y0 inf
+  set box_x1 -inf
+  set box_y1 -inf
+  foreach inst $members {
+    set box [$inst getBBox]
+    set box_x0 [expr {min($box_x0, [$box xMin])}]
+    set box_y0 [expr {min($box_y0, [$box yMin])}]
+    set box_x1 [expr {max($box_x1, [$box xMax])}]
+    set box_y1 [expr {max($box_y1, [$box yMax])}]
+    if {[regexp {_(nand2|nor2|inv|flop)_[0-9]+$} [$inst getName] -> kind]} {
+      dict lappend kinds $kind [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[dict size $kinds] < 4} {
+    utl::error FLW 991 "spare cells: a group lacks one of the NAND2, NOR2, inverter and flop"
+  }
+
+  # The greedy search reaches less far by the widest group so far
+  set middle_x [expr {($box_x0 + $box_x1) / 2}]
+  set middle_y [expr {($box_y0 + $box_y1) / 2}]
+  dict for {kind places} $kinds {
+    foreach place $places {
+      lassign $place x y
+      set allowance [expr {max($allowance, abs($x - $middle_x) + abs($y - $middle_y))}]
+    }
+  }
+
+  foreach key [array names tiles] {
+    lassign $tiles($key) tile_x tile_y
+    set distance 0
+    dict for {kind places} $kinds {
+      set nearest inf
+      foreach place $places {
+        lassign $place x y
+        set nearest [expr {min($nearest, abs($x - $tile_x) + abs($y - $tile_y))}]
+      }
+      set distance [expr {max($distance, $nearest)}]
+    }
+    if {$distance < $best($key)} {
+      set best($key) $distance
+      if {$distance <= $radius} {
+        unset -nocomplain open($key)
+      }
+    }
+  }
+}
+
+# The candidate with room for a group that reaches the most tiles still
+# open, as its centre {x y}, or {} once every tile is covered or no
+# candidate near an open tile has room. A candidate without room is
+# dropped for good, since room only shrinks.
+proc spare::cover_pick {reach runs group_sites flops flop_sites} {
+  variable tile
+  variable radius
+  variable allowance
+  variable open
+  variable candidates
+  if {![array size open]} {
+    return {}
+  }
+
+  set span [expr {max(0, ($radius - $allowance) / $tile)}]
+  set counted {}
+  foreach candidate $candidates {
+    lassign $candidate column row
+    set count 0
+    for {set offset_x [expr {-$span}]} {$offset_x <= $span} {incr offset_x} {
+      set height [expr {$span - abs($offset_x)}]
+      for {set offset_y [expr {-$height}]} {$offset_y <= $height} {incr offset_y} {
+        if {[info exists open([expr {$column + $offset_x}],[expr {$row + $offset_y}])]} {
+          incr count
+        }
+      }
+    }
+    if {$count} {
+      lappend counted [list $count $candidate]
+    }
+  }
+
+  foreach entry [lsort -integer -decreasing -index 0 $counted] {
+    set candidate [lindex $entry 1]
+    set candidates [lsearch -all -inline -not -exact $candidates $candidate]
+    lassign $candidate column row x y
+    if {[llength [spare::room $x $y $reach $runs $group_sites $flops $flop_sites]]} {
+      return [list $x $y]
+    }
+  }
+  return {}
 }
 
 # ======================================================================
@@ -411,6 +560,47 @@ while {1} {
 utl::info FLW 983 [format "spare cells: grid pitch %.1f um, groups near %s" [jpm::um $pitch] [join $near ", "]]
 
 # ======================================================================
+# Coverage
+# ======================================================================
+
+# With SPARE_COVER_UM set, groups are added after those near the named
+# units until every standard cell lies within that distance of a group.
+# The cells are binned into tiles of 10 um and each tile is measured
+# from its centre.
+set cover [spare::setting SPARE_COVER_UM ""]
+if {$cover ne ""} {
+  set spare::radius [jpm::dbu $cover]
+  set spare::tile [jpm::dbu 10]
+  set blocks [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [string match *decap* [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set column [expr {(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $spare::tile}]
+    set row    [expr {(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $spare::tile}]
+    if {![info exists spare::tiles($column,$row)]} {
+      set spare::tiles($column,$row) [list [expr {[$core xMin] + $column * $spare::tile + $spare::tile / 2}] \
+        [expr {[$core yMin] + $row * $spare::tile + $spare::tile / 2}]]
+      set spare::best($column,$row) inf
+      set spare::open($column,$row) 1
+      dict set blocks [list [expr {$column / 2 * 2}] [expr {$row / 2 * 2}]] 1
+    }
+  }
+
+  # Candidate places, every other tile centre near the logic
+  foreach candidate [lsort -integer -index 1 [lsort -integer -index 0 [dict keys $blocks]]] {
+    lassign $candidate column row
+    lappend spare::candidates [list $column $row \
+      [expr {[$core xMin] + $column * $spare::tile + $spare::tile / 2}] \
+      [expr {[$core yMin] + $row * $spare::tile + $spare::tile / 2}]]
+  }
+  utl::info FLW 989 [format "spare cells: cover every standard cell within %s um (Manhattan), %d tiles of %.0f um, %d candidate places" \
+    $cover [array size spare::tiles] [jpm::um $spare::tile] [llength $spare::candidates]]
+}
+
+# ======================================================================
 # Groups
 # ======================================================================
 
@@ -434,47 +624,46 @@ puts $csv "level,group,instance,master,x_um,y_um,row"
 set group 0
 set placed 0
 set held {}
+
+# Grid points of the groups near the named units, then with coverage
+# asked for, one candidate place at a time until every tile is covered
+set targets {}
 foreach entry [lsort -integer -index 0 $chosen] {
   lassign $entry tile prefix
+  lappend targets [list $prefix \
+    [expr {min([$core xMin] + ($tile % $columns) * $pitch + $pitch / 2, [$core xMax])}] \
+    [expr {min([$core yMin] + ($tile / $columns) * $pitch + $pitch / 2, [$core yMax])}] \
+    [expr {3 * $pitch}]]
+}
+set cover_groups 0
+while {1} {
+  if {![llength $targets]} {
+    if {$cover eq ""} {
+      break
+    }
+    set cover_reach [jpm::dbu 24]
+    set place [spare::cover_pick $cover_reach $runs $group_sites $flops $flop_sites]
+    if {![llength $place]} {
+      break
+    }
+    lappend targets [list cover {*}$place $cover_reach]
+  }
+  set targets [lassign $targets target]
+  lassign $target prefix x y reach
   set name [format "spare_g%02d" $group]
-  set x [expr {min([$core xMin] + ($tile % $columns) * $pitch + $pitch / 2, [$core xMax])}]
-  set y [expr {min([$core yMin] + ($tile / $columns) * $pitch + $pitch / 2, [$core yMax])}]
 
   # The group's middle is the place nearest the grid point, up to three
   # pitches off, whose window of 50 um by five rows has room for the
   # group half as large again, with a gap for each flop. Without it a
   # group near the bank's dense north edge spread over 100 um and mixed
-  # with its neighbours. The group keeps to the run of rows that holds
-  # its middle, so that no tie wire crosses a kept-clear row.
-  set window [jpm::dbu 25]
-  set reach [expr {3 * $pitch}]
-  set step [jpm::dbu 8]
-  set candidates {}
-  foreach run $runs {
-    lassign $run first last
-    for {set row $first} {$row <= $last} {incr row} {
-      set row_y [expr {[$core yMin] + $row * $spare::row_height + $spare::row_height / 2}]
-      if {abs($row_y - $y) > $reach} {
-        continue
-      }
-      for {set offset [expr {-$reach}]} {$offset <= $reach} {incr offset $step} {
-        lappend candidates [list [expr {abs($offset) + abs($row_y - $y)}] [expr {$x + $offset}] $row_y $row $first $last]
-      }
-    }
-  }
-  set found 0
-  foreach candidate [lsort -integer -index 0 $candidates] {
-    lassign $candidate cost target_x target_y row first last
-    lassign [spare::capacity [expr {$target_x - $window}] [expr {$target_x + $window}] \
-      [expr {max($first, $row - 2)}] [expr {min($last, $row + 2)}] $flop_sites] sites gaps
-    if {$sites >= 1.5 * $group_sites && $gaps >= $flops} {
-      set found 1
-      break
-    }
-  }
-  if {!$found} {
+  # with its neighbours. A coverage group looks 24 um off at most. The
+  # group keeps to the run of rows that holds its middle, so that no tie
+  # wire crosses a kept-clear row.
+  set room [spare::room $x $y $reach $runs $group_sites $flops $flop_sites]
+  if {![llength $room]} {
     utl::error FLW 988 "spare cells: no room for $name within [jpm::um $reach] um of its grid point"
   }
+  lassign $room target_x target_y row first last
 
   # Logic cells, largest first, then one tie a chunk of inputs. Each
   # cell after the first goes nearest the middle of those placed.
@@ -560,6 +749,12 @@ foreach entry [lsort -integer -index 0 $chosen] {
     [tcl::mathfunc::min {*}$rows] [tcl::mathfunc::max {*}$rows] [llength $members]]
   incr placed [llength $members]
   incr group
+  if {$cover ne ""} {
+    spare::cover_add $members
+    if {$prefix eq "cover"} {
+      incr cover_groups
+    }
+  }
 }
 close $csv
 
@@ -573,3 +768,23 @@ foreach inst $held {
 
 utl::info FLW 987 [format "spare cells: %d groups, %d cells placed in free sites, %.2f%% of %d, %d rows kept clear" \
   $group $placed [expr {100.0 * $placed / $cells}] $cells [dict size $clear_rows]]
+
+if {$cover ne ""} {
+  set worst -1
+  foreach key [lsort [array names spare::best]] {
+    if {$spare::best($key) > $worst} {
+      set worst $spare::best($key)
+      set worst_key $key
+    }
+  }
+  lassign $spare::tiles($worst_key) x y
+  utl::info FLW 989 [format "spare cells: %d groups added for coverage, worst tile %.1f um from a group at (%.1f, %.1f) um, limit %s um" \
+    $cover_groups [jpm::um $worst] [jpm::um $x] [jpm::um $y] $cover]
+
+  # The ECO goes on without full coverage, which make spare_coverage
+  # then reports as a failure of the level
+  if {[array size spare::open]} {
+    utl::warn FLW 990 [format "spare cells: %d tiles stay over %s um from a group, since no place near them has room for one" \
+      [array size spare::open] $cover]
+  }
+}
