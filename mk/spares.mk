@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# spares.mk    spare cell table, pictures and nearest spares
+# spares.mk    spare cell table, pictures, nearest spares and coverage
 # ----------------------------------------------------------------------
 
 # ======================================================================
@@ -26,17 +26,27 @@ SPARE_LEVEL ?= bank
 SPARE_AT    ?=
 SPARE_COUNT ?= 3
 
+# Coverage: the level's databases of SPARE_COVER_VARIANT, and the
+# distance that every standard cell must be within
+SPARE_COVER_UM      ?= 150
+SPARE_COVER_VARIANT ?= grade125_eco
+SPARE_COVER_DB_bank ?= build/flow/jpm_bank/results/ihp-sg13g2/jpm_bank/$(SPARE_COVER_VARIANT)/6_final.odb
+SPARE_COVER_DB_top  ?= build/flow/jpm_top/results/ihp-sg13g2/jpm_top/$(SPARE_COVER_VARIANT)/6_final.odb
+SPARE_COVER_BUILD   ?= $(SPARE_BUILD)/cover/$(SPARE_COVER_VARIANT)
+
 # ======================================================================
 # Targets
 # ======================================================================
 
-.PHONY: spare_layout_bank spare_layout_top spare_table spare_check spare_nearest spare_nearest_fault spare_used_fault
+.PHONY: spare_layout_bank spare_layout_top spare_table spare_check spare_nearest spare_nearest_fault spare_used_fault \
+        spare_coverage spare_coverage_bank spare_coverage_top spare_coverage_fault
 
 # Spare cells and outline of a level's final database
 spare_layout_bank spare_layout_top: spare_layout_%:
 	@test -f $(SPARE_DB_$*) || { echo "spare_layout_$*: $(SPARE_DB_$*) not found"; exit 1; }
 	mkdir -p $(SPARE_BUILD)
 	SPARE_DB=$(SPARE_DB_$*) SPARE_OUTLINE=$(SPARE_BUILD)/jpm_$*_outline.json SPARE_CELLS=$(SPARE_BUILD)/jpm_$*_cells.csv \
+	  SPARE_LOGIC=$(SPARE_BUILD)/jpm_$*_logic.csv \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/spare_layout.tcl > $(SPARE_BUILD)/jpm_$*_layout.log 2>&1 || \
 	  { tail -5 $(SPARE_BUILD)/jpm_$*_layout.log; exit 1; }
 	@grep '^spare_layout:' $(SPARE_BUILD)/jpm_$*_layout.log
@@ -81,3 +91,30 @@ spare_used_fault: spare_layout_bank spare_layout_top ## spare_nearest, spare_tab
 	@grep '^planted:' $(SPARE_FAULT)/plant.log
 	$(MAKE) --no-print-directory spare_layout_top SPARE_DB_top=$(SPARE_FAULT)/jpm_top.odb SPARE_BUILD=$(SPARE_FAULT)
 	PYTHON_EXE=$(PYTHON_EXE) scripts/spare_used_fault.sh $(SPARE_BUILD)/jpm_bank $(SPARE_BUILD)/jpm_top $(SPARE_FAULT)
+
+# ======================================================================
+# Coverage
+# ======================================================================
+
+spare_coverage: ## every standard cell of both levels of SPARE_COVER_VARIANT within SPARE_COVER_UM of a serving spare group
+	@status=0; \
+	for level in bank top; do \
+	  $(MAKE) --no-print-directory spare_coverage_$$level || status=1; \
+	done; \
+	exit $$status
+
+spare_coverage_bank spare_coverage_top: spare_coverage_%:
+	$(MAKE) --no-print-directory spare_layout_$* SPARE_DB_$*=$(SPARE_COVER_DB_$*) SPARE_BUILD=$(SPARE_COVER_BUILD)
+	$(PYTHON_EXE) scripts/spare_coverage.py --limit $(SPARE_COVER_UM) $(SPARE_COVER_BUILD)/jpm_$*
+
+# Release 1.2's bank keeps its groups beside the controller and the
+# lanes, so that its far logic lies several hundred microns from one
+SPARE_COVER_FAULT_DB ?= $(SPARE_DB_bank)
+SPARE_COVER_FAULT    := $(SPARE_BUILD)/cover/fault
+
+spare_coverage_fault: ## the coverage check must fail on release 1.2's bank
+	$(MAKE) --no-print-directory spare_layout_bank SPARE_DB_bank=$(SPARE_COVER_FAULT_DB) SPARE_BUILD=$(SPARE_COVER_FAULT)
+	scripts/expect_failure.sh spare_coverage_fault $(SPARE_COVER_FAULT)/check.log \
+	  "worst [0-9.]+ um .*, [1-9][0-9]* tiles over $(SPARE_COVER_UM) um" \
+	  $(PYTHON_EXE) scripts/spare_coverage.py --limit $(SPARE_COVER_UM) $(SPARE_COVER_FAULT)/jpm_bank
+	@echo "spare_coverage_fault: PASS"

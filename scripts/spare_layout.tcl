@@ -32,6 +32,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Middles of those cells, for the coverage check (SPARE_LOGIC)
+if {[info exists ::env(SPARE_LOGIC)] && $::env(SPARE_LOGIC) ne ""} {
+  set logic [open $::env(SPARE_LOGIC) w]
+  puts $logic "x_um,y_um"
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE" && ![string match *decap* [$master getName]] \
+        && ![string match spare_* [$inst getName]]} {
+      set box [$inst getBBox]
+      puts $logic [format "%.3f,%.3f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+  }
+  close $logic
+}
+
 set rows [lmap row [$block getRows] {box_list [$row getBBox]}]
 set macros {}
 foreach inst [$block getInsts] {
