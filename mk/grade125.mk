@@ -73,7 +73,17 @@ GRADE125_MAKE       = $(MAKE) --no-print-directory GRADE=125
 GRADE125_VIEWS      = $(JPM_BUILD)/jpm_bank/views/grade125
 GRADE125_ECO_VIEWS  = $(JPM_BUILD)/jpm_bank/views/grade125_eco
 GRADE125_ECO_TOP    = ECO_FROM=grade125 ECO_VARIANT=grade125_eco ECO_BANK_VIEWS=$(GRADE125_ECO_VIEWS) \
-                      ECO_FOURTH_SDC_top=constraints/jpm_top_125/eco_func.sdc
+                      ECO_FOURTH_SDC_top=constraints/jpm_top_125/eco_func.sdc \
+                      $(GRADE125_SPARES_top)
+
+# The last ECO round of each level, the bank's second and the top's
+# fifth, adds the spare groups after its own edits, with as many more as
+# bring every standard cell within 150 um of one
+GRADE125_SPARE_COVER_UM = 150
+GRADE125_SPARES_bank    = ECO_SECOND_EDIT_TCL_bank="$(ECO_SECOND_EDIT_TCL_bank) $(JPM_ROOT)/flow/lib/spare_cells.tcl" \
+                          SPARE_COVER_UM=$(GRADE125_SPARE_COVER_UM)
+GRADE125_SPARES_top     = ECO_FIFTH_EDIT_TCL_top="$(ECO_FIFTH_EDIT_TCL_top) $(JPM_ROOT)/flow/lib/spare_cells.tcl" \
+                          SPARE_COVER_UM=$(GRADE125_SPARE_COVER_UM)
 
 .PHONY: grade125_bank grade125_bank_eco grade125_top grade125_top_eco grade125
 grade125: grade125_top_eco ## release 2.0: both levels to GDS with their ECO rounds
@@ -84,7 +94,7 @@ grade125_bank: ## release 2.0's bank to GDS, extracted, with its views
 	$(GRADE125_MAKE) bank_views FLOW_VARIANT=grade125 FLOW_STAGE=6_final
 
 grade125_bank_eco: grade125_bank ## release 2.0's bank ECO rounds (grade125_eco), extracted, with its views
-	$(GRADE125_MAKE) bank_eco ECO_FROM=grade125 ECO_VARIANT=grade125_eco
+	$(GRADE125_MAKE) bank_eco ECO_FROM=grade125 ECO_VARIANT=grade125_eco $(GRADE125_SPARES_bank)
 	$(GRADE125_MAKE) bank_extract FLOW_VARIANT=grade125_eco
 	$(GRADE125_MAKE) bank_views FLOW_VARIANT=grade125_eco FLOW_STAGE=6_final
 
