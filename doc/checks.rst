@@ -1682,6 +1682,104 @@ The three weakened tests were scratch edits of ``spare_layout.tcl``,
 and the copy stood in for a release whose fixes use spares. Neither is
 kept.
 
+13.4 Coverage
+-------------
+
+Release 2.0 requires every standard cell of both levels to lie within
+150 um of a spare group that holds a free NAND2, NOR2, inverter and
+flip-flop (Dalkeith-JPM architecture, section 11). ``make
+spare_coverage`` reads the final databases of ``SPARE_COVER_VARIANT``
+(``grade125_eco`` by default) with ``scripts/spare_layout.tcl``, which
+also writes the middle of each standard cell, with fillers, decaps,
+antenna diodes and spares left out. A group serves while it holds at
+least one free cell of each of the four kinds, free as in section 13.1.
+``scripts/spare_coverage.py`` bins the cells into tiles of 10 um and
+measures from each tile's centre the Manhattan distance to the farthest
+of a serving group's nearest free cells of the four kinds, each taken at
+its middle. The nearest serving group gives the tile's distance. The
+check prints the worst tile of each level with its place and group, and
+fails when any tile is over ``SPARE_COVER_UM`` (150 um), when no group
+serves, or when a database cannot be read. Note that a cell in a tile's
+corner can lie up to 10 um further than its tile reads.
+
+With ``SPARE_COVER_UM`` set, ``flow/lib/spare_cells.tcl`` places the
+groups beside the named units as before and then adds groups one at a
+time, each at the candidate place that reaches most of the tiles still
+over the distance. The candidates are every other tile centre near the
+logic, and each must have room by the rule of the other groups within
+24 um. A candidate reaches the distance less the largest extent of a
+group placed so far, and after each group every tile is measured as the
+check measures it. A place without room is not tried again, and tiles
+that no candidate with room reaches are left over the distance with a
+warning (FLW-0990), so that the ECO completes and the check fails.
+Release 2.0's last ECO round of each level (the bank's second and the
+top's fifth) runs the script with 150 um. Unset, the script wrote the
+same database, DEF, table and log as before on release 1.0's final bank
+and top, so releases 1.1 and 1.2 are rebuilt unchanged.
+
+``make spare_coverage_fault`` runs the check on release 1.2's bank
+(``SPARE_DB_bank``), whose groups lie beside the controller and the
+lanes alone, and passes only when the check fails there with its worst
+distance and a count of tiles over the limit. The results are given
+below. The trial databases are release 1.2's RTL placed at 8.0 ns
+(``trial125``, ``3_place``), on which the script was run with
+``SPARE_SLACK_MARGIN=-0.5``, since several hundred paths there miss
+setup by more than the default margin and the rows that they keep clear
+leave no room for the first group beside the controller.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Groups
+     - Spare cells
+     - Share of cells
+     - Worst distance
+     - Outcome
+   * - release 1.2's bank
+     - 22
+     - 374
+     - 1.47%
+     - 735.9 um at (1279.8, 8.8)
+     - 3,835 tiles over, fail, so ``spare_coverage_fault`` passes
+   * - release 1.2's top
+     - 26 of 27 serve
+     - 459
+     - 1.48%
+     - 999.2 um at (2168.5, 1997.7)
+     - 4,413 tiles over, fail
+   * - trial bank without coverage
+     - 21
+     - 357
+     - 1.49%
+     - 819.4 um at (1339.8, 8.8)
+     - 3,708 tiles over, fail
+   * - trial bank with 150 um
+     - 46
+     - 782
+     - 3.27%
+     - 225.6 um at (1339.8, 968.8)
+     - 109 tiles over, fail
+   * - trial top without coverage
+     - 25
+     - 425
+     - 1.50%
+     - 1030.8 um at (1388.5, 1997.7)
+     - 4,951 tiles over, fail
+   * - trial top with 150 um
+     - 64
+     - 1,088
+     - 3.83%
+     - 149.5 um at (1728.5, 1367.7)
+     - pass
+
+The tiles left over in the trial bank lie in its north-east corner,
+beside the lanes' output registers. There, every window of 50 um by
+five rows within 150 um of the corner holds about 30 to 170 free sites and at
+most one gap as wide as the spare flip-flop (16.8 um), against the 207
+sites and two gaps that a group needs. The corner therefore needs room
+set aside at placement, since the ECO does not move the routed cells.
+
 14. Clear of BIST_DONE after a failing run
 ==========================================
 

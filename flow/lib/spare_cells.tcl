@@ -233,7 +233,6 @@ proc spare::room {x y reach runs group_sites flops flop_sites} {
 # and flop, each taken at its middle. Lowers the best distance of every
 # tile to that of the group just placed.
 proc spare::cover_add {members} {
-  variable tile
   variable radius
   variable allowance
   variable tiles
