@@ -224,5 +224,14 @@ for ``GRADE=115``.
 Three bank clock pins hang on one ``sg13g2_buf_8`` with 1.8 mm of wire
 (``clkbuf_leaf_0_core_root_clk``, the same as in release 1.2's routed
 top), and read 0.82, 0.72 and 0.69 ns of slew at typical with placement
-estimates, against 150 ps at sign-off. The views' insertion assumes a
-sharp edge at the pin, so that slew is left open for the macro tree.
+estimates, against 150 ps at sign-off. The estimate takes the
+platform's clock wire of 2.49 ohm/um, and release 1.2's routed top met
+150 ps at every clock pin with the same net, so the figure is not yet a
+fault. The views' insertion assumes a sharp edge at the pin, and the
+slew is left open for the routed top. Clustering the macro sinks within
+200 um (variant ``clk125f``, ``CTS_ARGS`` with ``-macro_clustering_size
+4 -macro_clustering_max_diameter 200``) left three pins at 0.40 to 0.83
+ns, spread the banks' pins to 0.152 ns and the core registers to 0.252
+ns, and moved ``B_CLK`` to 1.59 and 1.19 ns ahead of the drain, so it
+was not taken. A cluster size of 1 stopped the tree builder with a
+segmentation fault in ``writeClockNetsToDb``.
