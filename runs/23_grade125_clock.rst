@@ -89,6 +89,15 @@ neighbours (eight of the BIST controller, ``u_sweep.due_q[0]`` and
 ``[2]``), although eight of them had a leaf of their own branch within
 80 um.
 
+Release 1.2's routed top (run 20's database, variant ``rev3``, on its
+slow extraction) shows the same three faults behind its 1.434 ns. Its
+branch means lie between 4.689 and 4.847 ns, its mbist branch spreads
+0.690 ns inside, and six registers on far-sink chains arrive at 5.331 to
+5.905 ns, the latest being ``u_mbist.state[0]``. The clock report gives
+its cross-level skews at slow as -0.453 to +0.187 ns on the write port,
+0.457 ns on the lanes, -0.477 to -0.160 ns on the reset and -0.584 to
++0.666 ns on BIST.
+
 Fix
 ===
 
