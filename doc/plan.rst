@@ -1549,36 +1549,45 @@ run (limit 1,600), one more than release 1.2 at 8.0 ns, 12.5 us at
 13.5 Clock distribution
 -----------------------
 
-Skew among the top's core registers must be at most 0.5 ns at slow, where
-release 1.2 had 1.41 ns. The planned distribution is given below, with
-the insertion of release 1.2's top (4.73 ns) as the reference. The
-figures are planned and are measured after clock tree synthesis by
-``make top_clock_report`` and the flat timing script.
+Skew among the top's core registers must be at most 0.5 ns at slow,
+where release 1.2 had 1.41 ns. Its causes were gated branches whose
+means ended 0.41 ns apart, the BIST branch's tree crossing between the
+rows of BIST registers, and chains of repeaters that made far registers
+up to 0.7 ns late. In the grade, far registers are clocked from a leaf
+of their own branch within 200 um, and every branch of the core clock is
+balanced to the banks' registers after the tree is built
+(``CLOCK_SINK_LEAF_DISTANCE`` and ``CLOCK_BALANCE``). The distribution
+reached at clock tree synthesis on the 8.0 ns trial placement (run 23,
+placement parasitics, estimates) is given below for the slow corner in
+the func mode.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 18 48
+   :widths: 40 22 38
 
    * - Sinks
-     - Planned arrival (ns)
+     - Arrival (ns)
      - Reason
-   * - bank registers (pin arrival plus the bank's own 2.1 ns)
-     - 4.2 to 4.5
+   * - bank registers (pin arrival plus the bank's own 2.12 ns)
+     - 4.41 to 4.50
      - reference of the cross-level groups
    * - top core registers
-     - 4.2 to 4.7
-     - within 0.5 ns, balanced to the banks so that the check, the
-       write port, the lanes and the reset see no more than 0.3 ns
-       between launch and capture
-   * - bank SRAM clock pins
-     - 0.2 ahead of the bank's registers
-     - section 13.2
+     - 4.36 to 4.54 (0.175 of skew)
+     - within 0.5 ns; every cross-level group within -0.11 and +0.12 ns
+       of launch and capture at slow, and 0.24 ns at typical and fast
    * - buffer read clocks (port B)
-     - about 1.4 ahead of the drain
-     - the buffer's read data into the drain (section 13.1)
+     - 3.04 and 3.17
+     - 1.44 and 1.32 ns ahead of the drain's registers (section 13.1)
    * - fabric registers
+     - 1.43 to 1.87
      - as release 1.2
-     - the fabric clock and its budgets are unchanged
+
+The insertion of the top's core registers is 4.44 ns on average, against
+4.73 ns in release 1.2. The bank SRAM clock pins keep the offset of
+section 13.2, which the bank's own tree sets. The figures are measured
+again on release 2.0's routed top by ``make top_clock_report``, which
+also gives the launch-to-capture skew of each group that crosses the
+bank boundary.
 
 13.6 Power and IR drop
 ----------------------
