@@ -1483,7 +1483,12 @@ estimates unless marked.
 Revision 0.1.4 of the standard cells adds about 4% to the logic of the
 check's two cycles (about 0.15 ns on each) and nothing to the SRAM's own
 delay, so the table also closes with it. The offset is the figure to
-hold at clock tree synthesis. The skews of the cross-level path groups
+hold at clock tree synthesis. The first routed bank of the grade (run
+24b) clocks its SRAMs 0.02 to 0.06 ns after its registers' mean of
+2.07 ns at slow, not 0.2 ns ahead, and before its ECO the read keeps
++0.134 ns and the check's last segment +0.382 ns (+0.107 and +0.336 ns
+with revision 0.1.4). The offset is therefore still to be set on the
+SRAM clock gates. The skews of the cross-level path groups
 are measured by the flat timing script.
 
 13.3 Cell area of the bank
