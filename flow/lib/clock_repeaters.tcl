@@ -11,7 +11,10 @@ source $::env(JPM_ROOT)/flow/lib/jpm.tcl
 # further than CLOCK_REPEATER_DISTANCE from the centre of its sinks gets
 # a buffer at that centre, which drives the sinks. Nets into the SRAMs'
 # clock pins keep the tree's balance, since their pins set hold at the
-# SRAM inputs.
+# SRAM inputs. So do the tree builder's delay chains (delaynet_*), whose
+# one or two sinks lead a whole branch: in the 125 MHz bank a repeater
+# on the chain ahead of the SRAMs' clock gate clocked the SRAMs 0.9 ns
+# late, and their read missed setup by 0.77 ns (run 24b).
 set distance [jpm::dbu [expr {[info exists ::env(CLOCK_REPEATER_DISTANCE)] ? $::env(CLOCK_REPEATER_DISTANCE) : 440.0}]]
 set block  [ord::get_db_block]
 set master [[ord::get_db] findMaster sg13g2_buf_8]
@@ -40,7 +43,8 @@ foreach net $nets {
     }
   }
   set repeated [expr {[llength $sinks] == 1 && [string match clock_repeater_* [[[lindex $sinks 0] getInst] getName]]}]
-  if {$driver eq "" || [llength $sinks] == 0 || $macro || $repeated} {
+  set chain [string match delaynet_* [$net getName]]
+  if {$driver eq "" || [llength $sinks] == 0 || $macro || $repeated || $chain} {
     continue
   }
   set x 0
