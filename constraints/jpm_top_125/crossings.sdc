@@ -26,8 +26,15 @@ set_max_delay 16.0 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get
 # A_CLK alone, with 6.9 ns of clock to output at slow, so the capture
 # registers of port A are bounded by the core period, as the
 # core-clocked read that it is, and not by the pointers' 6 ns.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks fabric_clk] \
-  -to [get_cells -hierarchical -filter "full_name =~ u_mbist.buffer?_word*"]
+# The pattern must match in the hierarchical netlist that the flow
+# links at floorplan as well as in the flat layout, and an empty list
+# stops the run, since set_max_delay without -to would bound every path
+# from the fabric clock to 8 ns.
+set port_a_capture [get_cells -hierarchical -filter "full_name =~ u_mbist*buffer?_word*"]
+if {![llength $port_a_capture]} {
+  error "crossings.sdc: no capture register of buffer port A"
+}
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks fabric_clk] -to $port_a_capture
 
 # Scan chain ends in func and mbist
 # scan_out is used only in shift, where test_clk drives both roots. In
