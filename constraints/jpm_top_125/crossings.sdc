@@ -23,18 +23,17 @@ set_max_delay 16.0 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get
 # Buffer port A read data in BIST
 # Port A is read only by BIST, on the core BIST clock, while the fabric
 # clock gate stays closed. The macro's timing model launches A_DOUT from
-# A_CLK alone, with 6.9 ns of clock to output at slow, so the capture
-# registers of port A are bounded by the core period, as the
-# core-clocked read that it is, and not by the pointers' 6 ns.
-# The pattern must match in the hierarchical netlist that the flow
-# links at floorplan as well as in the flat layout, and an empty list
-# stops the run, since set_max_delay without -to would bound every path
-# from the fabric clock to 8 ns.
-set port_a_capture [get_cells -hierarchical -filter "full_name =~ u_mbist*buffer?_word*"]
-if {![llength $port_a_capture]} {
-  error "crossings.sdc: no capture register of buffer port A"
+# A_CLK alone, with 6.9 ns of clock to output at slow, so the read is
+# bounded by the core period, as the core-clocked read that it is, and
+# not by the pointers' 6 ns. The bound names the macros' pins, which the
+# flow's scan replacement leaves in place, and an empty list stops the
+# run, since the bound would otherwise cover every crossing into the
+# core clock.
+set port_a_data [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist"] -filter "lib_pin_name =~ A_DOUT*"]
+if {![llength $port_a_data]} {
+  error "crossings.sdc: no read data pin of buffer port A"
 }
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks fabric_clk] -to $port_a_capture
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks fabric_clk] -through $port_a_data -to [get_clocks core_clk]
 
 # Scan chain ends in func and mbist
 # scan_out is used only in shift, where test_clk drives both roots. In
