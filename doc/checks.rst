@@ -1780,6 +1780,15 @@ most one gap as wide as the spare flip-flop (16.8 um), against the 207
 sites and two gaps that a group needs. The corner therefore needs room
 set aside at placement, since the ECO does not move the routed cells.
 
+The coverage placement was also run as the edit of an ECO round
+(``flow/lib/eco.tcl``) on release 1.0's final bank. It added 27 groups
+to the 22 beside the units, 833 spares in all (3.27%), and the round
+ended with no router marker or antenna violation, slow setup at
++0.002 ns against +0.006 ns before, and hold met. The check read the
+same worst distance on the result as the script (240.0 um, in the same
+corner, with 55 tiles over), so the ECO's legalization left the groups
+in place.
+
 14. Clear of BIST_DONE after a failing run
 ==========================================
 
