@@ -76,7 +76,11 @@ GRADE125_ECO_TOP    = ECO_FROM=grade125 ECO_VARIANT=grade125_eco ECO_BANK_VIEWS=
                       ECO_FOURTH_SDC_top=constraints/jpm_top_125/eco_func.sdc \
                       $(GRADE125_SPARES_top)
 
-# The last ECO round of each level, the bank's second and the top's
+# The bank takes a third round without edits. After the second, whose
+# repair timed the spares' and the repair's own nets on estimates, five
+# endpoints missed hold at fast by up to 0.109 ns (run 24b).
+#
+# The last ECO round of each level with edits, the bank's second and the top's
 # fifth, adds the spare groups after its own edits, with as many more as
 # bring every standard cell within 150 um of one
 GRADE125_SPARE_COVER_UM = 150
@@ -94,7 +98,8 @@ grade125_bank: ## release 2.0's bank to GDS, extracted, with its views
 	$(GRADE125_MAKE) bank_views FLOW_VARIANT=grade125 FLOW_STAGE=6_final
 
 grade125_bank_eco: grade125_bank ## release 2.0's bank ECO rounds (grade125_eco), extracted, with its views
-	$(GRADE125_MAKE) bank_eco ECO_FROM=grade125 ECO_VARIANT=grade125_eco $(GRADE125_SPARES_bank)
+	$(GRADE125_MAKE) bank_eco ECO_FROM=grade125 ECO_VARIANT=grade125_eco2 $(GRADE125_SPARES_bank)
+	$(GRADE125_MAKE) bank_eco_round ECO_ROUND_FROM=grade125_eco2 ECO_ROUND_TO=grade125_eco ECO_EDIT_TCL=
 	$(GRADE125_MAKE) bank_extract FLOW_VARIANT=grade125_eco
 	$(GRADE125_MAKE) bank_views FLOW_VARIANT=grade125_eco FLOW_STAGE=6_final
 
