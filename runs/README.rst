@@ -610,6 +610,18 @@ decap.
      - not routed
      - 413,687
      - ``21_grade125_trial.rst``
+   * - 22
+     - both
+     - releases 1.0, 1.1 and 1.2 after the bench moved to ``tb_release10/``
+     - one ``make signoff`` call from an empty folder, every release
+       signed off with ``--record`` and ``--release``
+     - as runs 16, 17 and 19
+     - as runs 16, 17 and 19
+     - as runs 16, 17 and 19
+     - 0
+     - 0 markers, 0 DRC
+     - as runs 16, 17 and 19
+     - ``22_single_call.rst``
    * - 23a
      - top
      - run 21b's placed top, ``GRADE=125`` clock settings before the fix
@@ -655,7 +667,10 @@ passing and every recorded figure equal to runs 16, 17 and 19. Run 21
 grade's constraints (``make trial125``, variant ``trial125``) and with
 its own at 8.695 ns (``make trial115``), timed with the standard-cell
 Liberty of revisions 0.1.3 and 0.1.4. The table gives its figures with
-revision 0.1.3. Run 23 (``23_grade125_clock.rst``) built the top's
+revision 0.1.3. Run 22 (``22_single_call.rst``) is one ``make signoff`` call at commit
+52507e3, after release 1.0's bench moved to ``tb_release10/``, with
+every step passing and every release's netlist and DEF equal to run
+20's. Run 23 (``23_grade125_clock.rst``) built the top's
 clock tree on run 21b's placement with the bank views' clock pin taken
 from release 1.2's routed bank. Its timing repair read views without
 the bank's tree, so no slack is given, and its cell area holds the hold
