@@ -514,9 +514,12 @@ hold comes from the top's registers, and the top gets 4.6 ns for the OR
 of the matches and the wire back, which leaves the bank 3.14 ns to the
 SRAM enables with their setup of up to 0.97 ns. Registered outputs keep
 the bank's share of 1.0 ns, so the top loses the 0.695 ns of the shorter
-cycle. The write port's top share drops from 5.5 ns to 5.0 ns, against
-its estimate of 1.7 ns, which leaves the bank 2.74 ns to the write
-registers in the channels. The budgets are collected below. Minimum
+cycle. The write port's top share drops from 5.5 ns to 4.5 ns, against
+its estimate of 1.7 ns, which leaves the bank 3.24 ns to the write
+registers in the channels. At 5.0 ns the routed bank met setup there by
+0.02 ns at slow while five write data registers missed hold at fast by
+up to 0.11 ns, and repair could not add delay without breaking setup
+(run 24b). The budgets are collected below. Minimum
 delays are 0 ns on every port.
 
 .. list-table::
@@ -536,8 +539,8 @@ delays are 0 ns on every port.
      - 2.74
    * - ``wb_data``, ``wb_addr``, ``wb_valid``
      - in
-     - 5.000
-     - 2.74
+     - 4.500
+     - 3.24
    * - ``wb_done``
      - out
      - 6.740

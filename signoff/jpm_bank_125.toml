@@ -49,7 +49,7 @@ input_ns = [0.0, 4.6]
 # Write-back broadcast from the die centre, and the write report
 [[timing.port]]
 name      = "wb_*"
-input_ns  = [0.0, 5.0]
+input_ns  = [0.0, 4.5]
 output_ns = [0.0, 6.74]
 
 # Lane register out, ready from the north edge

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 # Broadcast record from the drain
-set_input_delay  {*}$outside -max 5.000 [get_ports {wb_data[*] wb_addr[*] wb_valid}]
+set_input_delay  {*}$outside -max 4.500 [get_ports {wb_data[*] wb_addr[*] wb_valid}]
 set_input_delay  {*}$outside -min 0.000 [get_ports {wb_data[*] wb_addr[*] wb_valid}]
 
 # Write report to the scoreboard
