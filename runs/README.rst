@@ -645,6 +645,29 @@ decap.
      - not routed
      - 458,388
      - ``23_grade125_clock.rst``
+   * - 24b
+     - bank
+     - release 2.0 (``rtl_125``)
+     - routed, four ECO rounds with 51 spare groups, sign-off without
+       ``--record``
+     - +0.002 (sign-off)
+     - 0.000
+     - +0.196 (fast +0.101)
+     - 0
+     - 0 markers, DRC and LVS passed
+     - 373,413
+     - ``24_grade125_first_build.rst``
+   * - 24d
+     - top
+     - release 2.0, on run 24b's views
+     - routed, five ECO rounds with 77 spare groups
+     - -0.140 (last round)
+     - -0.140
+     - +0.057 (fast +0.047)
+     - 0
+     - 0 markers
+     - not read
+     - ``24_grade125_first_build.rst``
 
 ``jpm_bank_route.png`` shows run 16a's bank (the same as runs 14b and
 15a), and ``jpm_top_route.png`` run 19's top. ``make bank_timing FLOW_STAGE=...
@@ -674,4 +697,8 @@ every step passing and every release's netlist and DEF equal to run
 clock tree on run 21b's placement with the bank views' clock pin taken
 from release 1.2's routed bank. Its timing repair read views without
 the bank's tree, so no slack is given, and its cell area holds the hold
-buffers of that repair.
+buffers of that repair. Run 24 (``24_grade125_first_build.rst``) is
+the first build of release 2.0 (``make grade125``), whose bank gave
+SIGNOFF FAIL on its clocks and mutants and whose top was not signed
+off. ``jpm_bank_125_route.png`` and ``jpm_top_125_route.png`` show its
+routed bank and top.
