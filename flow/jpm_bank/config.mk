@@ -41,6 +41,20 @@ export POST_DETAIL_PLACE_TCL = $(JPM_ROOT)/flow/lib/repair_place.tcl
 
 export PLACE_DENSITY = 0.60
 
+# Room for spare groups, held by placement blockages until the ECO's
+# spare round (spare_cells.tcl), as x0 y0 x1 y1 in um, 104 sites by five
+# rows each. The lane's logic fills the north of the logic column beside
+# its pins, and with the two corner boxes alone 170 tiles there and at
+# the east end of channel B stayed up to 238 um from a group (run 25a).
+ifeq ($(GRADE),125)
+export SPARE_RESERVE = 1240.32 929.88 1290.24 948.78 \
+                       1240.32  22.68 1290.24  41.58 \
+                        924.96 895.86  974.88 914.76 \
+                       1050.24 895.86 1100.16 914.76 \
+                       1154.88 895.86 1204.80 914.76 \
+                        699.84 733.32  749.76 752.22
+endif
+
 # ======================================================================
 # Clock tree
 # ======================================================================
@@ -67,6 +81,25 @@ endif
 # gates no longer climb.
 export EARLY_CLOCK_GATES = u_ctrl.u_sram_gate.u_cell u_bist.u_macro_gate.u_cell
 export EARLY_GATE_LEVELS = 0
+
+# The 125 MHz grade plans the SRAM clock 0.2 ns ahead of the registers'
+# mean, for the read data. With the gate at its root buffer the routed
+# bank clocked the SRAMs 0.04 ns after the mean (run 24b), so the
+# functional gate climbs one buffer.
+ifeq ($(GRADE),125)
+export EARLY_CLOCK_GATES = u_ctrl.u_sram_gate.u_cell=1 u_bist.u_macro_gate.u_cell
+endif
+
+# In the 125 MHz grade the write data registers in the SRAM channels
+# hung on leaves up to 500 um from their drivers, and the ECO's clock
+# repeaters then clocked eight of them 0.76 ns after the port
+# registers' mean (run 24b). Far registers and far leaf buffers move to
+# a leaf of their own branch, or to a chain that starts higher up,
+# before timing repair (clock_sinks.tcl), so that the ECO finds none.
+ifeq ($(GRADE),125)
+export CLOCK_SINK_DISTANCE      = 400
+export CLOCK_SINK_LEAF_DISTANCE = 200
+endif
 
 # The SRAMs' address and data pins hold 0.85 ns at the slow corner.
 # With the shared margin of 0.05 ns the routed bank missed hold there

@@ -53,3 +53,19 @@ if {$placed != $total} {
 # ======================================================================
 
 source $::env(JPM_ROOT)/flow/lib/scan_replace.tcl
+
+# ======================================================================
+# Spare room
+# ======================================================================
+
+# Boxes held free of logic until the ECO adds its spare groups there
+# (spare_cells.tcl). The lane's output registers fill the north-east
+# corner beside their pins, and no group found room within 150 um of
+# them after routing (run 24b).
+if {[info exists ::env(SPARE_RESERVE)] && $::env(SPARE_RESERVE) ne ""} {
+  set block [ord::get_db_block]
+  foreach {x0 y0 x1 y1} $::env(SPARE_RESERVE) {
+    odb::dbBlockage_create $block [jpm::dbu $x0] [jpm::dbu $y0] [jpm::dbu $x1] [jpm::dbu $y1]
+    utl::info FLW 914 "spare room held at ($x0, $y0) to ($x1, $y1) um"
+  }
+}

@@ -420,6 +420,32 @@ utl::info FLW 981 [format "spare cells: %s has %d standard cells without fillers
   $level $cells $groups $group_size [expr {$groups * $group_size}] [expr {100.0 * $groups * $group_size / $cells}]]
 
 # ======================================================================
+# Reserved room
+# ======================================================================
+
+# SPARE_RESERVE lists boxes (x0 y0 x1 y1 in um) that the floorplan held
+# free with placement blockages, where the logic is too dense for a
+# group after routing. The blockages go, and each box gets a group of
+# its own on its own rows, since it moves no placed cell.
+set reserved {}
+foreach {x0 y0 x1 y1} [spare::setting SPARE_RESERVE ""] {
+  set box [list [jpm::dbu $x0] [jpm::dbu $y0] [jpm::dbu $x1] [jpm::dbu $y1]]
+  set found 0
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {[list [$area xMin] [$area yMin] [$area xMax] [$area yMax]] eq $box} {
+      odb::dbBlockage_destroy $blockage
+      set found 1
+      break
+    }
+  }
+  if {!$found} {
+    utl::error FLW 979 "spare cells: no placement blockage at the reserved box $x0 $y0 $x1 $y1 um"
+  }
+  lappend reserved $box
+}
+
+# ======================================================================
 # Rows and free sites
 # ======================================================================
 
@@ -634,6 +660,12 @@ foreach entry [lsort -integer -index 0 $chosen] {
     [expr {min([$core yMin] + ($tile / $columns) * $pitch + $pitch / 2, [$core yMax])}] \
     [expr {3 * $pitch}]]
 }
+foreach box $reserved {
+  lassign $box x0 y0 x1 y1
+  set first [expr {($y0 - [$core yMin] + $spare::row_height - 1) / $spare::row_height}]
+  set last  [expr {($y1 - [$core yMin]) / $spare::row_height - 1}]
+  lappend targets [list reserve [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] [jpm::dbu 8] [list [list $first $last]]]
+}
 set cover_groups 0
 while {1} {
   if {![llength $targets]} {
@@ -648,7 +680,10 @@ while {1} {
     lappend targets [list cover {*}$place $cover_reach]
   }
   set targets [lassign $targets target]
-  lassign $target prefix x y reach
+  lassign $target prefix x y reach target_runs
+  if {$target_runs eq ""} {
+    set target_runs $runs
+  }
   set name [format "spare_g%02d" $group]
 
   # The group's middle is the place nearest the grid point, up to three
@@ -658,7 +693,7 @@ while {1} {
   # with its neighbours. A coverage group looks 24 um off at most. The
   # group keeps to the run of rows that holds its middle, so that no tie
   # wire crosses a kept-clear row.
-  set room [spare::room $x $y $reach $runs $group_sites $flops $flop_sites]
+  set room [spare::room $x $y $reach $target_runs $group_sites $flops $flop_sites]
   if {![llength $room]} {
     utl::error FLW 988 "spare cells: no room for $name within [jpm::um $reach] um of its grid point"
   }
