@@ -99,12 +99,6 @@ to     = ["u_regs.*", "u_ingest.framing", "u_ingest.stream_enable"]
 modes  = ["func", "mbist"]
 reason = "the AHB bus reset is released synchronously to fabric_clk and clears the slave, the register file and the ingest's framing and stream enable directly, with its release timed against its input delay"
 
-# Gray-coded pointers and count
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_cdc.write_gray", "u_cdc.read_gray", "u_cdc.read_pointer[3]", "u_scoreboard.release_gray"]
-reason = "Gray-coded write and read pointers of the command FIFO and the scoreboard's release count, one bit a step (the read pointer's top bit is merged with its Gray bit)"
-
 # Buffer ownership toggles
 [[crossing]]
 scheme = "synchroniser"

@@ -25,15 +25,16 @@ set_max_delay 16.0 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get
 # clock gate stays closed. The macro's timing model launches A_DOUT from
 # A_CLK alone, with 6.9 ns of clock to output at slow, so the read is
 # bounded by the core period, as the core-clocked read that it is, and
-# not by the pointers' 6 ns. The bound names the macros' pins, which the
-# flow's scan replacement leaves in place, and an empty list stops the
-# run, since the bound would otherwise cover every crossing into the
-# core clock.
-set port_a_data [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist"] -filter "lib_pin_name =~ A_DOUT*"]
-if {![llength $port_a_data]} {
-  error "crossings.sdc: no read data pin of buffer port A"
+# not by the pointers' 6 ns. The bound starts at the macros' A_CLK pins,
+# which the flow's scan replacement leaves in place, and an empty list
+# stops the run, since the bound would otherwise cover every crossing
+# into the core clock. Given through the A_DOUT pins, the same bound
+# held the same 64 paths, but sign-off's exception check found no path
+# for it (run 25).
+if {![llength [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist"] -filter "lib_pin_name == A_CLK"]]} {
+  error "crossings.sdc: no clock pin of buffer port A"
 }
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks fabric_clk] -through $port_a_data -to [get_clocks core_clk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist"] -filter "lib_pin_name == A_CLK"] -to [get_clocks core_clk]
 
 # Scan chain ends in func and mbist
 # scan_out is used only in shift, where test_clk drives both roots. In
