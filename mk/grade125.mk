@@ -93,19 +93,34 @@ GRADE125_SPARES_top     = ECO_FIFTH_EDIT_TCL_top="$(ECO_FIFTH_EDIT_TCL_top) $(JP
 grade125: grade125_top_eco ## release 2.0: both levels to GDS with their ECO rounds
 
 grade125_bank: ## release 2.0's bank to GDS, extracted, with its views
+	$(MAKE) --no-print-directory grade125_bank_steps
+
+grade125_bank_eco: grade125_bank ## release 2.0's bank ECO rounds (grade125_eco), extracted, with its views
+	$(MAKE) --no-print-directory grade125_bank_eco_steps
+
+grade125_top: grade125_bank ## release 2.0's top to GDS on the bank's grade125 views
+	$(MAKE) --no-print-directory grade125_top_steps
+
+grade125_top_eco: grade125_top grade125_bank_eco ## release 2.0's top ECO rounds (grade125_eco), extracted
+	$(MAKE) --no-print-directory grade125_top_eco_steps
+
+# Each level's steps alone, for callers that order them themselves, such
+# as make signoff, which runs the top's layout beside the bank's ECO
+.PHONY: grade125_bank_steps grade125_bank_eco_steps grade125_top_steps grade125_top_eco_steps
+grade125_bank_steps:
 	$(GRADE125_MAKE) bank_finish FLOW_VARIANT=grade125
 	$(GRADE125_MAKE) bank_extract FLOW_VARIANT=grade125
 	$(GRADE125_MAKE) bank_views FLOW_VARIANT=grade125 FLOW_STAGE=6_final
 
-grade125_bank_eco: grade125_bank ## release 2.0's bank ECO rounds (grade125_eco), extracted, with its views
+grade125_bank_eco_steps:
 	$(GRADE125_MAKE) bank_eco ECO_FROM=grade125 ECO_VARIANT=grade125_eco2 $(GRADE125_SPARES_bank)
 	$(GRADE125_MAKE) bank_eco_round ECO_ROUND_FROM=grade125_eco2 ECO_ROUND_TO=grade125_eco ECO_EDIT_TCL=
 	$(GRADE125_MAKE) bank_extract FLOW_VARIANT=grade125_eco
 	$(GRADE125_MAKE) bank_views FLOW_VARIANT=grade125_eco FLOW_STAGE=6_final
 
-grade125_top: grade125_bank ## release 2.0's top to GDS on the bank's grade125 views
+grade125_top_steps:
 	$(GRADE125_MAKE) top_finish FLOW_VARIANT=grade125 BANK_VIEWS=$(GRADE125_VIEWS)
 
-grade125_top_eco: grade125_top grade125_bank_eco ## release 2.0's top ECO rounds (grade125_eco), extracted
+grade125_top_eco_steps:
 	$(GRADE125_MAKE) top_eco $(GRADE125_ECO_TOP)
 	$(GRADE125_MAKE) top_extract FLOW_VARIANT=grade125_eco BANK_VIEWS=$(GRADE125_ECO_VIEWS)
