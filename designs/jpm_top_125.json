@@ -81,7 +81,7 @@
       "+test=reset_fabric",
       "+test=framing",
       "+test=status",
-      "+test=stalls",
+      "+test=stalls +seed=3",
       "+test=chase",
       "+test=buffers",
       "+test=overdue",

@@ -70,6 +70,14 @@ The scripts are listed below.
      - ``scripts/scoreboard_proof.sh``
      - SymbiYosys, Yices
      - the speed grade's ``jpm_scoreboard`` in ``tests/formal/``
+   * - ``check_bank_control``
+     - ``scripts/bank_control.sh``
+     - Verilator
+     - the speed grade's bank RTL
+   * - ``check_gatesim_top``
+     - ``scripts/gatesim_top.sh``
+     - Verilator
+     - the speed grade's synthesized top, or ``NETLIST``, with the bank's RTL
 
 ``make checks`` runs the first three on the RTL and the placed
 databases, and ``make signoff`` runs all but ``spare_used_fault`` and
@@ -2111,3 +2119,193 @@ in the induction step. The check passes only when both fail with
 ``hold_equals_direct`` among the failed assertions. The trace fails at
 step 3, one core cycle after an allocation, and ``a_hold_direct`` at
 step 5. The whole check takes a few seconds.
+
+16. Bank control
+================
+
+16.1 Run
+--------
+
+Sign-off's testbench reaches the bank only through the top, where
+several of the bank's own rules cannot be seen: what its pins and clock
+gates do in the cycle in which ``rst_n`` falls, whether its SRAM clock
+stays gated while it is idle, and whether ``ctl_busy`` holds while the
+last particle waits at a stalled lane. ``make check_bank_control`` runs
+the speed grade's bank RTL (``designs/jpm_bank_125.json``) alone in
+Verilator, in ``tests/bank_control/jpm_bank_control_tb.sv``, at the
+8.0 ns clock (``BANK_CONTROL_PERIOD``). The bench drives the bank's
+ports and reads a few internal nets of the RTL, so it runs on the RTL
+only.
+
+The run is made of the steps below, each followed by 40 idle cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Stimulus
+   * - 1
+     - ``rst_n`` low for five cycles from the start
+   * - 2
+     - 32 records written, one every two cycles
+   * - 3
+     - a sweep with the lane ready, and ``rst_n`` asserted a quarter
+       cycle after the edge of the sweep's 20th read and held for four
+       cycles
+   * - 4
+     - a sweep with ``fa_ready`` low, and ``rst_n`` asserted in the same
+       way 60 cycles later, with a particle held at the lane
+   * - 5
+     - a whole sweep with ``fa_ready`` high in one cycle of 24, until
+       ``ctl_busy`` falls
+   * - 6
+     - memory BIST
+
+Each of the nine clock gates of the bank has its own watcher
+(``tests/bank_control/jpm_bank_gate_watch.sv``) on its gated clock.
+
+16.2 Pass and fail
+------------------
+
+The bench checks the rules below. Each prints a line ``BANK ERROR``
+with the message given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Message
+   * - a gated clock rises only while ``clk`` is 1
+     - ``NAME: gated clock rose while clk was low``
+   * - no gated clock rises while ``rst_n`` is low, except the lane
+       gate, which the RTL opens in reset
+     - ``NAME: gated clock rose while rst_n was low``
+   * - no gated clock rises in an idle window
+     - ``NAME: gated clock rose while the bank was idle``
+   * - ``sb_req``, ``sb_addr``, ``ctl_busy`` and ``fa_valid`` are 0 from
+       an eighth of a cycle after ``rst_n`` falls until it rises
+     - ``rst_n asserted ...: sb_req ... while rst_n is low, not 0``
+   * - in an idle window ``sb_req``, ``ctl_busy``, ``fa_valid``,
+       ``wb_done``, ``ctl_due`` and ``ctl_overdue`` are 0, and
+       ``sb_addr`` too after a reset
+     - ``after ...: sb_req ..., not 0``
+   * - ``ctl_busy`` is 1 whenever ``fa_valid`` is 1
+     - ``ctl_busy is 0 with a particle in the lane output register``
+   * - ``ctl_busy`` falls in step 5 with all 512 particles delivered
+     - ``slow lane sweep: ctl_busy fell with ... particles delivered``
+
+The reset rule follows section 10 of the interface specification, by
+which ``rst_n`` resets the bank's registers at once, and the busy rules
+follow section 6.2. Idle gated clocks are part of the idle power target.
+The bench also counts 32 ``wb_done`` pulses in step 2 and requires
+BIST to end without a fail flag. It fails when its cases were not
+reached: no request pending at the reset of step 3, no particle at the
+lane at the reset of step 4, or no cycle of step 5 in which the lane
+held a particle with the predictor empty. The script fails when the
+bench watches a different number of gates than the bank's RTL
+instantiates (``jpm_clock_gate``), when a gate gave no edge in the run,
+or when the bench reports an error, for example ``check_bank_control:
+FAIL: bench errors 1, the first: u_read_gate: gated clock rose while
+rst_n was low at 1732.0 ns``.
+
+16.3 Bad inputs
+---------------
+
+``make check_bank_control_fault`` builds a copy of the bank RTL for each
+file of ``tests/cases/bank_control`` in ``build/checks/bank_control_fault``,
+runs the check on it, and passes only when the check fails with the
+message of the file's ``Expect`` line. The cases are the survivors of
+sign-off's mutation draws in the bank, written as RTL changes, and are
+given below with what each shows. A lost reset shows only when the reset
+falls while its register is set, and then only until the next edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Case
+     - What it shows
+     - Seen at the bank's pins
+   * - ``read_pending_reset``
+     - ``read_pending`` set through a reset in the cycle after a read,
+       so the read gate gives one more edge and the SRAM output
+       register reloads
+     - no: the register's data is not used before the next read
+       reloads it
+   * - ``slot_pending_reset``
+     - ``slot_pending`` set through the same reset, so the sweep and
+       pipeline gates give an edge in reset
+     - yes: ``sb_req`` is 1 until the next edge
+   * - ``slot_addr_reset``
+     - the slot address kept through a reset, since the sweep gate is
+       closed then
+     - yes: ``sb_addr`` keeps the read's address until the next sweep
+   * - ``lane_busy_lost``
+     - ``path_busy`` without the lane register
+     - yes: ``ctl_busy`` falls with the last particle at a stalled lane
+   * - ``record_clock_inverted``, ``read_clock_inverted``
+     - a gate takes the inverted clock, so its registers load half a
+       cycle early with the same data
+     - no: only timing changes
+   * - ``sram_gate_open``
+     - the SRAM clock gate open whenever BIST is off
+     - no: only power changes
+   * - ``fa_valid_reset``
+     - ``fa_valid`` without reset, held at a stopped lane through a reset
+     - yes: ``fa_valid`` is 1 while ``rst_n`` is low
+
+16.4 Not covered
+----------------
+
+``sb_hold`` is held at 0, so a reset in the cycle after a held read is
+not tried, and the bench does not judge the scoreboard path. Scan and
+test mode are not run. The bench reads internal nets, so it does not run
+on a netlist. Sign-off's mutation check does not count this bench, so
+the survivors above stay survivors in its report.
+
+16.5 Results
+------------
+
+On release 2.0's bank RTL the check passes with all nine gates giving
+edges, 512 particles delivered in step 5 and 45 cycles of it with a
+particle held at the lane alone. A build and run take about 6 s on
+three threads. ``check_bank_control_fault`` passed in 46 s, with every
+case failing with its message, and it fails on a case whose change
+leaves the bank as it was.
+
+17. Gate simulation of release 2.0's top
+========================================
+
+Sign-off's gate simulation of release 2.0's top takes the bank's final
+netlist as the bank's model (``signoff/jpm_top_125.toml``). With the
+bank's RTL in its place, every run failed from random starts 2 and 3
+and passed from start 1 and all ones (run 25). Sign-off gives its
+power-on event to the netlist's cells alone, and the bank's
+``local_rst_n`` is low from time zero without an edge when its release
+stage starts at 0, so a BIST register behind its closed clock gate kept
+a start value of 1 and left every SRAM of the bank on its BIST port.
+
+``make check_gatesim_top`` runs the top's netlist with the bank's RTL
+under the reset that silicon sees. Verilator builds the locked testbench
+of ``designs/jpm_top_125.json`` around the top's synthesized netlist of
+flow variant ``grade125``, or the netlist or database that ``NETLIST``
+names, with the bank's RTL of ``designs/jpm_bank_125.json``. The cell
+models are those of section 2.3. Each of the design file's 12 runs is
+made with ``+period_ns=8.0`` from random starts 2 and 3
+(``GATESIM_STARTS``). The build adds ``--x-initial-edge``, so that the
+first value of every variable counts as an edge, as in an event-driven
+simulator, and a reset asserted from time zero clears every register,
+in the bank's RTL as in the cells. A run passes when it exits with
+status 0 and its last line other than Verilator's own is ``BENCH
+PASS``, with no ``BENCH FAIL``, ``%Error`` or failed assertion.
+
+``make check_gatesim_top_fault`` ties ``RESET_B`` of the 18 registers of
+``u_regs.bist_result`` to 1 in a copy of the synthesized top. The bist
+run then fails from both starts (``BIST_RESULT after reset: register
+01c reads 00015754, expected 00000000``). Without ``--x-initial-edge``
+the bist run failed from 4 of the starts 1 to 40, and with it from none.
+Verilator's draw depends on the build, so start 2 here is not
+sign-off's start 2. The start of all ones is not run, and the cells have
+no delay. On the synthesized top of run 25 the check passed 24 of 24
+runs in 1 minute 27 seconds, and the fault target failed as it must.
+
