@@ -99,6 +99,7 @@ endif
 ifeq ($(GRADE),125)
 export CLOCK_SINK_DISTANCE      = 400
 export CLOCK_SINK_LEAF_DISTANCE = 200
+export CLOCK_REPEATER_REGISTERS = 1
 endif
 
 # The SRAMs' address and data pins hold 0.85 ns at the slow corner.

@@ -16,6 +16,13 @@ source $::env(JPM_ROOT)/flow/lib/jpm.tcl
 # on the chain ahead of the SRAMs' clock gate clocked the SRAMs 0.9 ns
 # late, and their read missed setup by 0.77 ns (run 24b).
 set distance [jpm::dbu [expr {[info exists ::env(CLOCK_REPEATER_DISTANCE)] ? $::env(CLOCK_REPEATER_DISTANCE) : 440.0}]]
+
+# With CLOCK_REPEATER_REGISTERS set, only nets that clock registers get a
+# repeater. In the 125 MHz bank the tree's far registers are moved at
+# the tree (clock_sinks.tcl), and repeaters on six nets between tree
+# buffers made the bank's clock insertion 0.33 ns longer than the
+# views that the top's tree was balanced to (run 25a).
+set registers_only [expr {[info exists ::env(CLOCK_REPEATER_REGISTERS)] && $::env(CLOCK_REPEATER_REGISTERS) ne ""}]
 set block  [ord::get_db_block]
 set master [[ord::get_db] findMaster sg13g2_buf_8]
 set nets {}
@@ -46,6 +53,17 @@ foreach net $nets {
   set chain [string match delaynet_* [$net getName]]
   if {$driver eq "" || [llength $sinks] == 0 || $macro || $repeated || $chain} {
     continue
+  }
+  if {$registers_only} {
+    set clocked 0
+    foreach iterm $sinks {
+      if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set clocked 1
+      }
+    }
+    if {!$clocked} {
+      continue
+    }
   }
   set x 0
   set y 0
