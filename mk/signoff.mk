@@ -60,7 +60,8 @@ signoff: ## both levels from RTL to GDS, sign-off, hand-off views and the projec
         signoff_top_eco signoff_bank_run signoff_top_run signoff_bank_release signoff_top_release \
         signoff_checks signoff_handoff
 signoff_steps: signoff_checks signoff_handoff signoff_bank_release signoff_top_release \
-               signoff_rev2_bank_release signoff_rev2_top_release signoff_rev3_top_release
+               signoff_rev2_bank_release signoff_rev2_top_release signoff_rev3_top_release \
+               signoff_grade125_checks signoff_grade125_bank_release signoff_grade125_top_release
 
 # Bank to GDS, each corner extracted, and its views for the top
 signoff_bank_layout:
@@ -197,3 +198,50 @@ signoff_handoff: signoff_rev3_top_run signoff_checks
 	$(call signoff_step,check_handoff,$(STEP_MAKE) check_handoff $(FINAL_ANALYSES))
 	$(call signoff_step,tap_currents,$(STEP_MAKE) tap_currents $(FINAL_ANALYSES))
 	$(call signoff_step,analyses,$(STEP_MAKE) analyses $(FINAL_ANALYSES))
+
+# ======================================================================
+# Release 2.0
+# ======================================================================
+
+# The speed grade shares no database with releases 1.0 to 1.2, so its
+# chain runs beside theirs. Record runs of either chain may overlap,
+# since each reads runs/signoff.csv again when it writes its rows.
+.PHONY: signoff_grade125_sources signoff_grade125_bank signoff_grade125_bank_eco signoff_grade125_top signoff_grade125_top_eco \
+        signoff_grade125_bank_run signoff_grade125_top_run signoff_grade125_bank_release \
+        signoff_grade125_top_release signoff_grade125_checks
+
+signoff_grade125_bank:
+	$(call signoff_step,grade125_bank,$(STEP_MAKE) grade125_bank_steps)
+
+# The top's layout beside the bank's ECO rounds
+signoff_grade125_top: signoff_grade125_bank
+	$(call signoff_step,grade125_top,$(STEP_MAKE) grade125_top_steps)
+
+signoff_grade125_bank_eco: signoff_grade125_bank
+	$(call signoff_step,grade125_bank_eco,$(STEP_MAKE) grade125_bank_eco_steps)
+
+signoff_grade125_top_eco: signoff_grade125_top signoff_grade125_bank_eco
+	$(call signoff_step,grade125_top_eco,$(STEP_MAKE) grade125_top_eco_steps)
+
+# Release 1.2's model, which both design files of the grade name. The
+# copy is written again by release 1.2's chain much later, with the
+# same content, which rsync leaves in place.
+signoff_grade125_sources:
+	$(call signoff_step,grade125_sources,$(STEP_MAKE) rev3_sources)
+
+signoff_grade125_bank_run: signoff_grade125_bank_eco signoff_grade125_sources
+	$(call signoff_step,signoff_jpm_bank_125,$(SIGNOFF) run signoff/jpm_bank_125.toml --record)
+
+signoff_grade125_top_run: signoff_grade125_top_eco signoff_grade125_bank_run
+	$(call signoff_step,signoff_jpm_top_125,$(SIGNOFF) run signoff/jpm_top_125.toml --record)
+
+signoff_grade125_bank_release: signoff_grade125_bank_run
+	$(call signoff_step,release_jpm_bank_125,$(SIGNOFF) run signoff/jpm_bank_125.toml --release --out build/signoff/jpm_bank_125.release)
+
+signoff_grade125_top_release: signoff_grade125_top_run
+	$(call signoff_step,release_jpm_top_125,$(SIGNOFF) run signoff/jpm_top_125.toml --release --out build/signoff/jpm_top_125.release)
+
+# The project's checks on release 2.0's final databases and netlists
+signoff_grade125_checks: signoff_grade125_top_eco signoff_grade125_top_run
+	$(call signoff_step,grade125_checks,$(STEP_MAKE) grade125_checks)
+

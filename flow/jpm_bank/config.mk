@@ -41,18 +41,11 @@ export POST_DETAIL_PLACE_TCL = $(JPM_ROOT)/flow/lib/repair_place.tcl
 
 export PLACE_DENSITY = 0.60
 
-# Room for spare groups, held by placement blockages until the ECO's
-# spare round (spare_cells.tcl), as x0 y0 x1 y1 in um, 104 sites by five
-# rows each. The lane's logic fills the north of the logic column beside
-# its pins, and with the two corner boxes alone 170 tiles there and at
-# the east end of channel B stayed up to 238 um from a group (run 25a).
+# Room for spare groups in the logic column's north-east and south-east
+# corners (x0 y0 x1 y1 in um, 104 sites by five rows), held by placement
+# blockages until the ECO's spare round (spare_cells.tcl)
 ifeq ($(GRADE),125)
-export SPARE_RESERVE = 1240.32 929.88 1290.24 948.78 \
-                       1240.32  22.68 1290.24  41.58 \
-                        924.96 895.86  974.88 914.76 \
-                       1050.24 895.86 1100.16 914.76 \
-                       1154.88 895.86 1204.80 914.76 \
-                        699.84 733.32  749.76 752.22
+export SPARE_RESERVE = 1240.32 929.88 1290.24 948.78  1240.32 22.68 1290.24 41.58
 endif
 
 # ======================================================================
@@ -99,7 +92,6 @@ endif
 ifeq ($(GRADE),125)
 export CLOCK_SINK_DISTANCE      = 400
 export CLOCK_SINK_LEAF_DISTANCE = 200
-export CLOCK_REPEATER_REGISTERS = 1
 endif
 
 # The SRAMs' address and data pins hold 0.85 ns at the slow corner.
