@@ -64,7 +64,8 @@ ci_rev3: rev3_sources ci_flow ## release 1.2's model tests, function checks and 
 	$(SIGNOFF) run signoff/jpm_top_rev3.toml --early $(REV3_TOP_SYNTH)
 
 # Release 2.0: the function checks of both levels on rtl_125 with the
-# locked bench, the scoreboard check's proof and its bad input, and the
+# locked bench, the scoreboard check's proof and its bad input, the
+# bank's control check, and the
 # early runs of the placed bank and the synthesized top. The design
 # files take release 1.2's reference model from its patched copy.
 GRADE125_BANK_PLACED := build/flow/jpm_bank/results/ihp-sg13g2/jpm_bank/grade125/3_place.odb
@@ -73,7 +74,9 @@ GRADE125_TOP_SYNTH   := build/flow/jpm_top/results/ihp-sg13g2/jpm_top/grade125/1
 .PHONY: ci_grade125
 ci_grade125: rev3_sources ci_flow ## release 2.0's function checks, scoreboard proof and early runs
 	$(SIGNOFF) run signoff/jpm_top_125.toml  --only $(FUNCTION_CHECKS) --out $(CI_OUT)/jpm_top_125.function
-	$(SIGNOFF) run signoff/jpm_bank_125.toml --only design,bench,coverage --out $(CI_OUT)/jpm_bank_125.function
+	$(SIGNOFF) run signoff/jpm_bank_125.toml --only design,bench,coverage,mutants --out $(CI_OUT)/jpm_bank_125.function
+	$(MAKE) --no-print-directory check_scoreboard check_scoreboard_fault
+	$(MAKE) --no-print-directory check_bank_control
 	$(SIGNOFF) run signoff/jpm_bank_125.toml --early $(GRADE125_BANK_PLACED)
 	$(MAKE) --no-print-directory top_synth GRADE=125 FLOW_VARIANT=grade125 BANK_VIEWS=$(CI_BANK_VIEWS)
 	$(SIGNOFF) run signoff/jpm_top_125.toml --early $(GRADE125_TOP_SYNTH)
