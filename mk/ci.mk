@@ -70,10 +70,12 @@ ci_rev3: rev3_sources ci_flow ## release 1.2's model tests, function checks and 
 # files take release 1.2's reference model from its patched copy.
 GRADE125_BANK_PLACED := build/flow/jpm_bank/results/ihp-sg13g2/jpm_bank/grade125/3_place.odb
 GRADE125_TOP_SYNTH   := build/flow/jpm_top/results/ihp-sg13g2/jpm_top/grade125/1_2_yosys.v
+GRADE125_BANK_SYNTH  := build/flow/jpm_bank/results/ihp-sg13g2/jpm_bank/grade125/1_2_yosys.v
 
 .PHONY: ci_grade125
 ci_grade125: rev3_sources ci_flow ## release 2.0's function checks, scoreboard proof and early runs
-	$(SIGNOFF) run signoff/jpm_top_125.toml  --only $(FUNCTION_CHECKS) --out $(CI_OUT)/jpm_top_125.function
+	$(SIGNOFF) run signoff/jpm_top_125.toml  --only $(FUNCTION_CHECKS) --out $(CI_OUT)/jpm_top_125.function \
+	  -D bank_model=$(GRADE125_BANK_SYNTH)
 	$(SIGNOFF) run signoff/jpm_bank_125.toml --only design,bench,coverage,mutants --out $(CI_OUT)/jpm_bank_125.function
 	$(MAKE) --no-print-directory check_scoreboard check_scoreboard_fault
 	$(MAKE) --no-print-directory check_bank_control

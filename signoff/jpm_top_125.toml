@@ -6,6 +6,11 @@ include  = ["signoff/jpm_top_125.limits.toml", "signoff/jpm_top.common.toml"]
 design   = "designs/jpm_top_125.json"
 patience = 4
 
+# The bank's gate model. CI, which builds no final bank, names the
+# bank's synthesized netlist with -D bank_model=...
+[vars]
+bank_model = "build/flow/jpm_bank/results/ihp-sg13g2/jpm_bank/grade125_eco/6_final.v"
+
 [files]
 synth = "build/flow/jpm_top/results/ihp-sg13g2/jpm_top/grade125/1_2_yosys.v"
 odb   = "build/flow/jpm_top/results/ihp-sg13g2/jpm_top/grade125_eco/6_final.odb"
@@ -53,7 +58,7 @@ reason = "Gray-coded write and read pointers of the command FIFO and the scorebo
 # its closed clock gate kept a start value of 1 (run 25).
 [[macro]]
 name   = "jpm_bank"
-model  = ["build/flow/jpm_bank/results/ihp-sg13g2/jpm_bank/grade125_eco/6_final.v"]
+model  = ["$bank_model"]
 lef    = "build/flow/jpm_bank/views/grade125/jpm_bank.lef"
 gds    = "build/flow/jpm_bank/results/ihp-sg13g2/jpm_bank/grade125_eco/6_final.gds"
 lib    = { slow = "build/flow/jpm_bank/views/grade125_eco/jpm_bank_slow.lib", typical = "build/flow/jpm_bank/views/grade125_eco/jpm_bank_typ.lib", fast = "build/flow/jpm_bank/views/grade125_eco/jpm_bank_fast.lib" }
