@@ -2309,3 +2309,30 @@ sign-off's start 2. The start of all ones is not run, and the cells have
 no delay. On the synthesized top of run 25 the check passed 24 of 24
 runs in 1 minute 27 seconds, and the fault target failed as it must.
 
+
+18. Release 2.0's checks
+========================
+
+``make grade125_checks`` runs the checks of the sections above on
+release 2.0's final databases and netlists (flow variant
+``grade125_eco`` of both levels), with the grade's design file, the
+8.0 ns core period, the grade's constraints for flat timing, power and
+the hand-off views, and the sign-off runs of ``jpm_bank_125`` and
+``jpm_top_125``. Its outputs and hand-off views go under
+``build/grade125/``, so release 1.2's are left as they are. Each step
+runs even after another has failed, and ``build/grade125/logs/summary.txt``
+gives one line per step. ``make grade125_rtl_checks`` runs the latency,
+four-state and BIST_DONE clear checks on ``rtl_125`` alone.
+
+``make grade125_clock_skew`` reads the top's clock report at slow in
+func and mbist and fails when the skew among the top's core registers
+is over 0.5 ns. It also prints the insertion against release 1.2's
+4.73 ns and the spread of each cross-level group. Its fault target
+fails on a report widened to 0.6 ns and on a missing report.
+
+In release 2.0 the scoreboard check takes two cycles, so flat timing
+with ``FLAT_CHECK_CYCLES=2`` times its halves apart: the next slot from
+the bank's register to the scoreboard's match registers
+(``check_ahead``), and the hold from those registers to the SRAM
+enables (``check_read``). With 1, the check is release 1.2's single
+path through ``sb_addr`` and ``sb_hold``.

@@ -493,7 +493,11 @@ Two groups of crossing paths keep 8 ns, each with its reason in
 registers from a macro whose timing model launches ``A_DOUT`` from the
 fabric write clock alone, with 6.9 ns of clock to output at slow. The
 read itself is a core-clocked BIST read while the fabric clock gate is
-closed, so it is bounded by the core period. The scan chain ends at
+closed, so it is bounded by the core period. The bound is given from
+the macros' ``A_CLK`` pins to the core clock, which holds the same 64
+paths as a bound through the ``A_DOUT`` pins, since sign-off's exception
+check finds no path for a bound given through a macro's output pins
+(run 25). The scan chain ends at
 ``scan_out`` are used only in shift. In func and mbist a chain that ends
 on a fabric register meets the core clock's 5 ns output budget as a
 crossing, and the 6 ns bound would leave it 1 ns.

@@ -1487,8 +1487,12 @@ hold at clock tree synthesis. The first routed bank of the grade (run
 24b) clocks its SRAMs 0.02 to 0.06 ns after its registers' mean of
 2.07 ns at slow, not 0.2 ns ahead, and before its ECO the read keeps
 +0.134 ns and the check's last segment +0.382 ns (+0.107 and +0.336 ns
-with revision 0.1.4). The offset is therefore still to be set on the
-SRAM clock gates. The skews of the cross-level path groups
+with revision 0.1.4). In the signed-off bank of run 25a the functional
+SRAM gate climbs one buffer of its chain, and the SRAMs are clocked
+0.22 to 0.28 ns after the registers' mean of 2.073 ns at slow, so the
+planned offset is not met. The read keeps its slack because the capture
+registers of the read branch are clocked late as well (up to 2.854 ns),
+and the bank signs off with setup +0.002 ns in every mode and corner. The skews of the cross-level path groups
 are measured by the flat timing script.
 
 13.3 Cell area of the bank

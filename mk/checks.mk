@@ -72,7 +72,7 @@ check_scan: ## scan shift through every chain of the placed bank and top
 # spare, planted in a copy of the bank's final netlist, and a spare
 # pattern that takes in the BIST engine's registers, which are on the
 # chains
-SCAN_FAULT          = build/checks/scan_fault
+SCAN_FAULT         ?= build/checks/scan_fault
 SCAN_FAULT_NETLIST ?= $(FINAL_BANK_DIR)/6_final.v
 SCAN_FAULT_REGISTER = loose_scan_register
 SCAN_FAULT_PATTERN  = u_*bist*

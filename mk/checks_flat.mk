@@ -21,6 +21,11 @@ FLAT_BANK_SPEF_SLOW ?= $(FLAT_BANK_RESULTS)/6_final_slow.spef
 FLAT_BANK_SPEF_FAST ?= $(FLAT_BANK_RESULTS)/6_final_fast.spef
 FLAT_BANK_SPEF_TYP  ?= $(FLAT_BANK_RESULTS)/6_final_typ.spef
 
+# The top's constraints by mode, and the cycles that the scoreboard
+# check takes, constraints/jpm_top_125 and 2 for release 2.0
+export FLAT_SDC_DIR      ?= constraints/jpm_top
+export FLAT_CHECK_CYCLES ?= 1
+
 FLAT_MODES           ?= func shift mbist
 FLAT_CORNERS         ?= slow fast typ
 FLAT_JOBS            ?= 2
@@ -49,14 +54,14 @@ check_flat_timing: ## flat timing of the routed top and banks, every mode and co
 # clock tree buffers swapped for delay cells put about a nanosecond
 # between top and bank registers, which hold at the fast corner can't
 # absorb.
-FLAT_FAULT = build/flat/fault
+FLAT_FAULT ?= build/flat/fault
 
 check_flat_timing_fault: ## flat timing must fail on a missing or unset SPEF, an unknown cell, a slowed bank clock and an unmatched SDC name
 	rm -rf $(FLAT_FAULT)
 	mkdir -p $(FLAT_FAULT)/sdc
 	sed -E 's/^ sg13g2_buf_[0-9]+ (clkbuf_)/ sg13g2_dlygate4sd3_1 \1/' $(FLAT_BANK_NETLIST) >$(FLAT_FAULT)/slow_clock.v
 	sed -E '0,/^ sg13g2_buf_1 /s// sg13g2_buf_99 /' $(FLAT_BANK_NETLIST) >$(FLAT_FAULT)/unknown_cell.v
-	cp constraints/jpm_top/*.sdc $(FLAT_FAULT)/sdc/
+	cp $(FLAT_SDC_DIR)/*.sdc $(FLAT_FAULT)/sdc/
 	echo 'set_case_analysis 0 [get_pins u_scoreboard/no_such_pin]' >>$(FLAT_FAULT)/sdc/func.sdc
 	@set -u; failed=0; \
 	for fault in "missing top SPEF|FLAT_TOP_SPEF_FAST=$(FLAT_FAULT)/none.spef|file $(FLAT_FAULT)/none.spef not found" \

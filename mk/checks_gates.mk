@@ -17,6 +17,9 @@ POWER_TOP_NETLIST  ?= $(BIST_TOP_NETLIST)
 POWER_BANK_SPEF    ?= $(FINAL_BANK_DIR)/6_final.spef
 POWER_TOP_SPEF     ?= $(FINAL_TOP_DIR)/6_final.spef
 
+# Clocks of the power runs, the core clock at the grade's period
+export POWER_CLOCK_SDC ?= constraints/jpm_top/clock_core.sdc constraints/jpm_top/clock_fabric.sdc
+
 # Stuck-at fault that check_bist_fault must see caught
 BIST_FAULT_MACRO   ?= u_bank2.u_sram1
 BIST_FAULT_BIT     ?= 17
@@ -97,12 +100,17 @@ check_bist_clear: rev3_sources ## STATUS_CLEAR of BIST_DONE after a failing BIST
 # copy of release 1.2's RTL whose clear also clears BIST_RESULT, and
 # release 1.1's RTL and final netlists, whose clear does nothing. The
 # last is run only when BIST_CLEAR_RUNS holds netlist.
-BIST_CLEAR_FAULT = build/checks/bist_clear_fault
+BIST_CLEAR_FAULT ?= build/checks/bist_clear_fault
+
+# Register file that the first bad input copies, and the design file
+# that names it
+BIST_CLEAR_FAULT_REGS   ?= $(REV3_SOURCE)/rtl/jpm_ahb_regs.sv
+BIST_CLEAR_FAULT_DESIGN ?= designs/jpm_top_rev3.json
 
 # Release 1.1's final netlists, named apart from FINAL_TOP_DIR and
 # FINAL_BANK_DIR, which make signoff sets to release 1.2's
-BIST_CLEAR_REV2_TOP  = build/flow/jpm_top/results/ihp-sg13g2/jpm_top/rev2/6_final.v
-BIST_CLEAR_REV2_BANK = build/flow/jpm_bank/results/ihp-sg13g2/jpm_bank/rev2/6_final.v
+BIST_CLEAR_REV2_TOP  ?= build/flow/jpm_top/results/ihp-sg13g2/jpm_top/rev2/6_final.v
+BIST_CLEAR_REV2_BANK ?= build/flow/jpm_bank/results/ihp-sg13g2/jpm_bank/rev2/6_final.v
 
 check_bist_clear_fault: rev2_sources rev3_sources ## check_bist_clear must fail on a clear of BIST_RESULT and on release 1.1
 	rm -rf $(BIST_CLEAR_FAULT)/rtl
@@ -112,9 +120,9 @@ check_bist_clear_fault: rev2_sources rev3_sources ## check_bist_clear must fail 
 	       print "      end else if (status_clear & ahb_hwdata[2]) begin"; \
 	       print "        bist_result <= \0470;"; \
 	       print }' \
-	  $(REV3_SOURCE)/rtl/jpm_ahb_regs.sv > $(BIST_CLEAR_FAULT)/rtl/jpm_ahb_regs.sv
+	  $(BIST_CLEAR_FAULT_REGS) > $(BIST_CLEAR_FAULT)/rtl/jpm_ahb_regs.sv
 	grep -q "bist_result <= '0;" $(BIST_CLEAR_FAULT)/rtl/jpm_ahb_regs.sv
-	sed 's|$(REV3_SOURCE)/rtl/jpm_ahb_regs.sv|$(BIST_CLEAR_FAULT)/rtl/jpm_ahb_regs.sv|' designs/jpm_top_rev3.json \
+	sed 's|$(BIST_CLEAR_FAULT_REGS)|$(BIST_CLEAR_FAULT)/rtl/jpm_ahb_regs.sv|' $(BIST_CLEAR_FAULT_DESIGN) \
 	  > $(BIST_CLEAR_FAULT)/design.json
 	grep -q '$(BIST_CLEAR_FAULT)/rtl/jpm_ahb_regs.sv' $(BIST_CLEAR_FAULT)/design.json
 	@status=0; \

@@ -74,8 +74,9 @@ top_eco:
 # the fabric and the core trees, and the fabric side's data into the
 # core side's synchronizers missed hold by 0.52 ns at slow (run 11),
 # paths that the flow's own mode leaves to the crossings' bound.
+ECO_SDC_DIR_top    ?= constraints/jpm_top
 ECO_SECOND_SDC_bank =
-ECO_SECOND_SDC_top  = constraints/jpm_top/shift.sdc
+ECO_SECOND_SDC_top  = $(ECO_SDC_DIR_top)/shift.sdc
 
 # The fourth round is timed in func again. After the third, sign-off
 # read setup -0.026 ns on the scoreboard check (u_bank0 sb_addr to
@@ -84,7 +85,7 @@ ECO_SECOND_SDC_top  = constraints/jpm_top/shift.sdc
 # session read as met (run 13). It repairs setup with the 0.08 ns that
 # the estimates lost as a margin, and the lanes' hold with one of its
 # own (eco_func.sdc).
-ECO_FOURTH_SDC_top          = constraints/jpm_top/eco_func.sdc
+ECO_FOURTH_SDC_top          = $(ECO_SDC_DIR_top)/eco_func.sdc
 ECO_FOURTH_SETUP_MARGIN_top = 0.1
 
 # The fifth round mends two faults that sign-off found after the fourth

@@ -8,7 +8,7 @@
 
 # Final databases after ECO. HANDOFF_VARIANT=base takes them as routed.
 HANDOFF_VARIANT ?= eco
-HANDOFF         := build/handoff
+HANDOFF         ?= build/handoff
 HANDOFF_LOGS    := $(HANDOFF)/logs
 HANDOFF_REPORTS := $(HANDOFF)/reports
 HANDOFF_CORNERS := slow typ fast
@@ -19,6 +19,12 @@ handoff_results = $(JPM_BUILD)/jpm_$(1)/results/ihp-sg13g2/jpm_$(1)/$(HANDOFF_VA
 # Clocks added to the core clock in the timing models
 HANDOFF_CLOCKS_bank =
 HANDOFF_CLOCKS_top  = $(JPM_ROOT)/constraints/jpm_top/clock_fabric.sdc
+
+# Constraints by mode of each level, inlined into the hand-off SDC, and
+# the source folders whose local changes the record notes
+HANDOFF_SDC_DIR_bank ?= constraints/jpm_bank
+HANDOFF_SDC_DIR_top  ?= constraints/jpm_top
+export HANDOFF_SOURCES ?= rtl constraints flow scripts
 
 # Sign-off runs and the project's check logs that the reports read
 ANALYSES_BANK_RUN ?= build/signoff/jpm_bank
@@ -49,6 +55,9 @@ handoff: ## hand-off views of bank and top: GDS, LEF, Liberty, netlists, SPEF an
 # session, as for the bank views of the flow. The top's sessions read
 # the bank views of the same variant.
 handoff_inputs = 6_final.odb 6_final.gds 6_final.v $(foreach corner,$(HANDOFF_CORNERS),6_final_$(corner).spef)
+
+handoff_bank: export HANDOFF_SDC_DIR = $(HANDOFF_SDC_DIR_bank)
+handoff_top:  export HANDOFF_SDC_DIR = $(HANDOFF_SDC_DIR_top)
 
 handoff_bank handoff_top: handoff_%:
 	rm -rf $(HANDOFF)/jpm_$* $(HANDOFF_LOGS)/jpm_$*

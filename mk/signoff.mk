@@ -241,7 +241,10 @@ signoff_grade125_bank_release: signoff_grade125_bank_run
 signoff_grade125_top_release: signoff_grade125_top_run
 	$(call signoff_step,release_jpm_top_125,$(SIGNOFF) run signoff/jpm_top_125.toml --release --out build/signoff/jpm_top_125.release)
 
-# The project's checks on release 2.0's final databases and netlists
-signoff_grade125_checks: signoff_grade125_top_eco signoff_grade125_top_run
+# The project's checks on release 2.0's final databases and netlists.
+# The BIST_DONE clear check's bad inputs include release 1.1's netlists,
+# and the aggregate writes the patched sources again, so it follows
+# release 1.2's source step.
+signoff_grade125_checks: signoff_grade125_top_eco signoff_grade125_top_run signoff_rev2_top_eco signoff_rev3_sources
 	$(call signoff_step,grade125_checks,$(STEP_MAKE) grade125_checks)
 

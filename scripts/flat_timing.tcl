@@ -354,13 +354,22 @@ proc ranked {pins property} {
 }
 
 # The scoreboard check leaves every bank and comes back to it in the
-# same cycle
+# same cycle. From release 2.0 it takes two (FLAT_CHECK_CYCLES=2): the
+# next read address into the top's match registers, and the hold from
+# those registers back to the bank.
 set check_out [get_pins {u_bank*/sb_req u_bank*/sb_addr[*]}]
 set check_in  [get_pins u_bank*/sb_hold]
 
-proc check_worst {side} {
+set check_cycles [expr {[info exists ::env(FLAT_CHECK_CYCLES)] ? $::env(FLAT_CHECK_CYCLES) : 1}]
+switch -- $check_cycles {
+  1       { set check_segments [list check [list -through $check_out -through $check_in]] }
+  2       { set check_segments [list check_ahead [list -through $check_out] check_read [list -through $check_in]] }
+  default { fail "FLAT_CHECK_CYCLES is $check_cycles, not 1 or 2"; set check_segments {} }
+}
+
+proc check_worst {side through} {
   set worst ""
-  foreach path_end [find_timing_paths -path_delay $side -through $::check_out -through $::check_in] {
+  foreach path_end [find_timing_paths -path_delay $side {*}$through] {
     set slack [get_property $path_end slack]
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
@@ -394,17 +403,33 @@ foreach name {into_bank from_bank} {
     lappend worst_pins min [lindex $pair 1]
   }
 }
-set setup [check_worst max]
-set hold  [check_worst min]
-if {$setup eq "" || $hold eq ""} {
-  # Scan shift times only the chains
-  if {$mode ne "shift"} {
-    fail "no timed path of the scoreboard check"
+set check_setup ""
+set check_hold  ""
+foreach {segment through} $check_segments {
+  set setup [check_worst max $through]
+  set hold  [check_worst min $through]
+  if {$setup eq "" || $hold eq ""} {
+    # Scan shift times only the chains
+    if {$mode ne "shift"} {
+      fail "no timed path of the scoreboard check[expr {$segment eq "check" ? "" : " ([string map {_ " "} $segment])"}]"
+    }
+    continue
   }
-} else {
-  figure check_setup_ns $setup
-  figure check_hold_ns $hold
-  puts $summary [format "  %-18s %9.3f %9.3f" "scoreboard check" $setup $hold]
+  figure ${segment}_setup_ns $setup
+  figure ${segment}_hold_ns $hold
+  puts $summary [format "  %-18s %9.3f %9.3f" [expr {$segment eq "check" ? "scoreboard check" : [string map {_ " "} $segment]}] $setup $hold]
+  if {$check_setup eq "" || $setup < $check_setup} {
+    set check_setup $setup
+  }
+  if {$check_hold eq "" || $hold < $check_hold} {
+    set check_hold $hold
+  }
+}
+
+# The worst of both cycles under the name of the single one
+if {[llength $check_segments] > 2 && $check_setup ne ""} {
+  figure check_setup_ns $check_setup
+  figure check_hold_ns $check_hold
 }
 
 # ======================================================================
@@ -515,8 +540,10 @@ set options [list -format full_clock_expanded -fields {slew capacitance fanout} 
 foreach {side pin} $worst_pins {
   report_checks -path_delay $side -through $pin {*}$options >> $report
 }
-foreach side {max min} {
-  report_checks -path_delay $side -through $check_out -through $check_in {*}$options >> $report
+foreach {segment through} $check_segments {
+  foreach side {max min} {
+    report_checks -path_delay $side {*}$through {*}$options >> $report
+  }
 }
 if {[info exists bank_setup_end]} {
   report_checks -path_delay max -to $bank_setup_end {*}$options >> $report

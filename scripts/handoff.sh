@@ -19,6 +19,8 @@ LOGS=${HANDOFF_LOGS:?HANDOFF_LOGS not set}
 CORNERS=${HANDOFF_CORNERS:?HANDOFF_CORNERS not set}
 MODES=${HANDOFF_MODES:?HANDOFF_MODES not set}
 BANK_GDS=${HANDOFF_BANK_GDS:-}
+SDC_DIR=${HANDOFF_SDC_DIR:-constraints/$LEVEL}
+SOURCES=${HANDOFF_SOURCES:-rtl constraints flow scripts}
 
 need_tool openroad
 need_file "$RESULTS/6_final.odb" "$RESULTS/6_final.gds" "$RESULTS/6_final.v"
@@ -100,7 +102,7 @@ inline_sdc() {
 for mode in $MODES; do
   references=$LOGS/references_$mode.txt
   need_file "$references"
-  inline_sdc "constraints/$LEVEL/$mode.sdc" >"$OUT/${LEVEL}_$mode.sdc"
+  inline_sdc "$SDC_DIR/$mode.sdc" >"$OUT/${LEVEL}_$mode.sdc"
   if grep -q -e 'at_mean_arrival' -e '/opt/signoff' "$OUT/${LEVEL}_$mode.sdc"; then
     check_fail "${LEVEL}_$mode.sdc still calls the sign-off command's helper"
   fi
@@ -117,7 +119,8 @@ need_file "$OUT/$LEVEL.lef"
 
 {
   echo "level     $LEVEL"
-  echo "commit    $(git rev-parse HEAD)$(git diff --quiet HEAD -- rtl constraints flow scripts || echo ' with local changes')"
+  # shellcheck disable=SC2086
+  echo "commit    $(git rev-parse HEAD)$(git diff --quiet HEAD -- $SOURCES || echo ' with local changes')"
   echo "database  $RESULTS/6_final.odb"
   echo "sha256    $(sha256sum "$RESULTS/6_final.odb" | cut -d' ' -f1)"
 } >"$OUT/sources.txt"

@@ -20,7 +20,7 @@ set ::clock_tree_built 1
 
 # One mode a session, since a second SDC would add to the first
 set mode $::env(HANDOFF_MODE)
-read_sdc $::env(JPM_ROOT)/constraints/$::env(DESIGN_NAME)/$mode.sdc
+read_sdc $::env(JPM_CONSTRAINTS)/$mode.sdc
 set chosen [lsort [array names ::clock_arrival::chosen]]
 if {![llength $chosen]} {
   puts "handoff_references: FAIL: mode $mode chose no reference pin"

@@ -96,10 +96,12 @@ def worst_point(path: pathlib.Path, instance: str, x: str, y: str) -> tuple[str,
         decimals = len(text.partition(".")[2])
         return abs(float(value) - float(text)) <= 0.5 * 10 ** -decimals + 1e-9
 
+    # The file escapes brackets in instance names, and the item does not
+    wanted = instance.replace("\\", "")
     with open(path, newline="") as stream:
         for row in csv.DictReader(stream):
             try:
-                if row["Instance"] == instance and near(row["X location"], x) and near(row["Y location"], y):
+                if row["Instance"].replace("\\", "") == wanted and near(row["X location"], x) and near(row["Y location"], y):
                     return row["Layer"], float(row["X location"]), float(row["Y location"])
             except (KeyError, TypeError, ValueError):
                 raise CheckFailure(f"{path} has a row that cannot be read: {row}") from None

@@ -20,6 +20,7 @@ BANK_SPEF=${POWER_BANK_SPEF:?POWER_BANK_SPEF not set}
 LIMIT_PCT=${POWER_IDLE_LIMIT_PCT:?POWER_IDLE_LIMIT_PCT not set}
 ANNOTATED_MIN=${POWER_ANNOTATED_MIN:?POWER_ANNOTATED_MIN not set}
 SWAP=${POWER_SWAP_WINDOWS:-0}
+CLOCK_SDC=${POWER_CLOCK_SDC:-constraints/jpm_top/clock_core.sdc constraints/jpm_top/clock_fabric.sdc}
 
 # The dump starts this long before each window
 DUMP_AHEAD_NS=200
@@ -41,7 +42,7 @@ models=$(netlist_cell_models "$OUT/cells")
 bench="$(bench_files) tests/power/jpm_power_tb.sv"
 
 # shellcheck disable=SC2086
-need_file $models $(sram_models) $bench
+need_file $models $(sram_models) $bench $CLOCK_SDC
 echo "$CHECK_NAME: top $top, SPEF ${TOP_SPEF:-none}"
 echo "$CHECK_NAME: bank $bank, SPEF $BANK_SPEF"
 
@@ -94,9 +95,9 @@ window_saif() {
   local from
   from=$(python3 -c "print(f'{max(0.0, $start - $DUMP_AHEAD_NS):.3f}')")
   rm -f "$OUT/$window.before.saif" "$OUT/$window.after.saif" "$OUT/$window.saif"
-  run_logged "$OUT/$window.before.log" "$OUT/obj/sim" +test=workload \
+  run_logged "$OUT/$window.before.log" "$OUT/obj/sim" +test=workload "+period_ns=$CORE_PERIOD_NS" \
     "+saif=$OUT/$window.before.saif" "+dump_from_ns=$from" "+dump_to_ns=$start"
-  run_logged "$OUT/$window.after.log" "$OUT/obj/sim" +test=workload \
+  run_logged "$OUT/$window.after.log" "$OUT/obj/sim" +test=workload "+period_ns=$CORE_PERIOD_NS" \
     "+saif=$OUT/$window.after.saif" "+dump_from_ns=$from" "+dump_to_ns=$end"
   need_file "$OUT/$window.before.saif" "$OUT/$window.after.saif"
   run_logged "$OUT/$window.window.log" python3 scripts/power_saif_window.py \
@@ -117,6 +118,7 @@ export JPM_POWER_BANK=$bank
 export JPM_POWER_TOP_SPEF=$TOP_SPEF
 export JPM_POWER_BANK_SPEF=$BANK_SPEF
 export JPM_POWER_SCOPE=$SCOPE
+export JPM_POWER_CLOCK_SDC=$CLOCK_SDC
 
 # Both windows at once, each in its own session
 pids=()

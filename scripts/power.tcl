@@ -17,8 +17,9 @@ read_verilog $::env(JPM_POWER_BANK)
 read_verilog $::env(JPM_POWER_TOP)
 link_design jpm_top
 
-source constraints/jpm_top/clock_core.sdc
-source constraints/jpm_top/clock_fabric.sdc
+foreach sdc $::env(JPM_POWER_CLOCK_SDC) {
+  source $sdc
+}
 set_propagated_clock [all_clocks]
 
 # ======================================================================
