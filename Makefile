@@ -11,4 +11,4 @@ include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help
 help:
-	@grep -hE '^[a-z][a-z_.-]*:.*## ' $(MAKEFILE_LIST) | sed -E 's/:.*## /\t/' | sort
+	@grep -hE '^[a-z][a-z0-9_.%-]*( [a-z][a-z0-9_.%-]*)*:.*## ' $(MAKEFILE_LIST) | sed -E 's/:.*## /\t/' | sort

@@ -668,6 +668,41 @@ decap.
      - 0 markers
      - not read
      - ``24_grade125_first_build.rst``
+   * - 25a
+     - bank
+     - release 2.0, far clock sinks moved at the tree
+     - routed, three ECO rounds with 57 spare groups, SIGNOFF PASS with
+       ``--record`` and ``--release``
+     - +0.002 (sign-off)
+     - 0.000
+     - +0.251 (fast +0.085)
+     - 0
+     - 0 markers, DRC and LVS passed
+     - 378,720
+     - ``25_grade125_rebuild.rst``
+   * - 25b
+     - bank
+     - release 2.0, spare room at six places
+     - routed, three ECO rounds, not taken
+     - -0.075 (last round)
+     - -0.075
+     - +0.177 (fast +0.100)
+     - 0
+     - 1 antenna violation before the ECO
+     - not read
+     - ``25_grade125_rebuild.rst``
+   * - 25c
+     - top
+     - release 2.0, on run 25a's views
+     - routed, five ECO rounds with 44 spare groups for coverage, SIGNOFF
+       PASS with ``--record`` and ``--release``
+     - +0.052 (sign-off)
+     - 0.000
+     - +0.056 (sign-off)
+     - 0
+     - 0 markers, DRC and LVS passed
+     - 470,610
+     - ``25_grade125_rebuild.rst``
 
 ``jpm_bank_route.png`` shows run 16a's bank (the same as runs 14b and
 15a), and ``jpm_top_route.png`` run 19's top. ``make bank_timing FLOW_STAGE=...
@@ -701,4 +736,10 @@ buffers of that repair. Run 24 (``24_grade125_first_build.rst``) is
 the first build of release 2.0 (``make grade125``), whose bank gave
 SIGNOFF FAIL on its clocks and mutants and whose top was not signed
 off. ``jpm_bank_125_route.png`` and ``jpm_top_125_route.png`` show its
-routed bank and top.
+routed bank and top. Run 25 (``25_grade125_rebuild.rst``) rebuilt release 2.0
+from an empty build folder, with far clock sinks moved at the bank's
+tree, the top's Gray entry and port A bound corrected, and the bank's
+final netlist as its model in the top's gate simulation. Both levels
+give SIGNOFF PASS with ``--record`` and ``--release`` (25a, 25c), and
+the pictures now show run 25's bank and top. Run 25b, a bank with more
+spare room, missed setup at a scan output and was not taken.
