@@ -1605,3 +1605,7 @@ Peak power rises by about 9% at 125 MHz, so idle power, IR drop and
 current density are measured again on the grade's own workload run.
 The drop budget of 1.6% at peak is split 0.3% to the bank and 1.3% to
 the top, since the bank used 0.035% and the top 0.93% in release 1.2.
+Run 25 measured 136.4 mW of standard-cell peak power and 7.13 mW idle
+(5.23%), both levels within their drop shares in sign-off, 1.297% for
+both together at 1.25 times peak, and current density of 13.69% (bank)
+and 27.47% (top) of the LEF limits.
