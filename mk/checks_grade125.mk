@@ -126,6 +126,10 @@ grade125_checks: ## the project's checks, hand-off views and analyses on release
 	$(call signoff_step,fourstate_rtl,$(STEP_MAKE) check_fourstate $(GRADE125_ENV) FOURSTATE_OUT=$(GRADE125_CHECKS)/fourstate_rtl)
 	$(call signoff_step,fourstate,$(STEP_MAKE) check_fourstate NETLIST="$(GRADE125_NETLISTS)" $(GRADE125_ENV) \
 	  FOURSTATE_OUT=$(GRADE125_CHECKS)/fourstate)
+	$(call signoff_step,gatesim_top,$(STEP_MAKE) check_gatesim_top GATESIM_OUT=$(GRADE125_CHECKS)/gatesim_top)
+	$(call signoff_step,gatesim_top_final,$(STEP_MAKE) check_gatesim_top NETLIST=$(GRADE125_TOP_FINAL)/6_final.v \
+	  GATESIM_OUT=$(GRADE125_CHECKS)/gatesim_top_final)
+	$(call signoff_step,gatesim_top_fault,$(STEP_MAKE) check_gatesim_top_fault)
 	$(call signoff_step,scan,$(STEP_MAKE) check_scan SCAN_BANK_NETLIST=$(GRADE125_BANK_FINAL)/6_final.v \
 	  SCAN_TOP_NETLIST=$(GRADE125_TOP_FINAL)/6_final.v SCAN_OUT=$(GRADE125_CHECKS)/scan)
 	$(call signoff_step,scan_fault,$(STEP_MAKE) check_scan_fault $(GRADE125_ENV) SCAN_FAULT=$(GRADE125_CHECKS)/scan_fault)

@@ -239,6 +239,9 @@ above. The results are given below.
      - 4 of 6 and 12 of 16 cycles
    * - four-state, scan shift, BIST on 18 macros
      - passed, with their bad inputs
+   * - top netlist with the bank's RTL from random starts 2 and 3
+     - 24 of 24 runs on the synthesized and on the final top
+       (``make check_gatesim_top``)
    * - BIST_DONE clear
      - passed on the RTL and the netlists; the bad inputs on release
        1.1's netlists were not run, since this build holds no release 1
