@@ -142,6 +142,12 @@ bank_congestion top_congestion: %_congestion:
 BANK_VIEWS   = $(JPM_BUILD)/jpm_bank/views/$(FLOW_VARIANT)
 BANK_RESULTS = $(JPM_BUILD)/jpm_bank/results/ihp-sg13g2/jpm_bank/$(FLOW_VARIANT)
 
+# BANK_VIEW_REVISION_DIR, with BANK_VIEW_REVISION_NAME, adds slow and
+# fast models timed with another revision of the standard-cell Liberty,
+# for ECO rounds that repair the top against both revisions (eco.tcl)
+BANK_VIEW_REVISION_DIR  ?=
+BANK_VIEW_REVISION_NAME ?=
+
 .PHONY: bank_views
 # The views are written beside the old ones, and a file replaces its old
 # copy only where their contents differ. The top's flow stages read the
@@ -153,6 +159,12 @@ bank_views: ## abstract LEF, slow, typical and fast timing models, GDS and netli
 	for corner in slow typ fast; do \
 	  JPM_CORNER=$$corner JPM_STAGE=$(FLOW_STAGE) JPM_VIEWS=$(BANK_VIEWS).new \
 	    $(MAKE) --no-print-directory bank_run RUN_SCRIPT=$(JPM_ROOT)/flow/lib/write_views.tcl > $(BANK_VIEWS)-$$corner.log 2>&1 || exit 1; \
+	done
+	for corner in $(if $(BANK_VIEW_REVISION_DIR),slow fast); do \
+	  JPM_CORNER=$$corner JPM_STAGE=$(FLOW_STAGE) JPM_VIEWS=$(BANK_VIEWS).new \
+	  JPM_CELL_LIBRARY_DIR=$(BANK_VIEW_REVISION_DIR) JPM_VIEW_SUFFIX=_$(BANK_VIEW_REVISION_NAME) \
+	    $(MAKE) --no-print-directory bank_run RUN_SCRIPT=$(JPM_ROOT)/flow/lib/write_views.tcl \
+	    > $(BANK_VIEWS)-$${corner}_$(BANK_VIEW_REVISION_NAME).log 2>&1 || exit 1; \
 	done
 	if [ $(FLOW_STAGE) = 6_final ]; then \
 	  cp $(BANK_RESULTS)/6_final.gds $(BANK_VIEWS).new/jpm_bank.gds && \

@@ -74,7 +74,18 @@ GRADE125_VIEWS      = $(JPM_BUILD)/jpm_bank/views/grade125
 GRADE125_ECO_VIEWS  = $(JPM_BUILD)/jpm_bank/views/grade125_eco
 GRADE125_ECO_TOP    = ECO_FROM=grade125 ECO_VARIANT=grade125_eco ECO_BANK_VIEWS=$(GRADE125_ECO_VIEWS) \
                       ECO_FOURTH_SDC_top=constraints/jpm_top_125/eco_func.sdc \
-                      $(GRADE125_SPARES_top)
+                      $(GRADE125_SPARES_top) $(GRADE125_REVISION)
+
+# Every ECO round of both levels also repairs against the PDK's
+# standard-cell Liberty of revision 0.1.4, beside the platform's 0.1.3
+# that the flow and sign-off read (eco.tcl): release 2.0's flat timing
+# must pass with both. Repaired against 0.1.3 alone, run 25's levels
+# read setup -0.162 ns (func and mbist, slow; bank outputs into the
+# scoreboard check and the SRAM read data) and hold -0.007 ns (shift,
+# fast; AHB-Lite inputs) with 0.1.4. The bank's ECO views get models
+# with 0.1.4 too, for the top's rounds.
+GRADE125_REVISION       = ECO_REVISION_LIBRARY_DIR=$(TRIAL_PDK_LIBRARY) ECO_REVISION_NAME=r014
+GRADE125_VIEW_REVISION  = BANK_VIEW_REVISION_DIR=$(TRIAL_PDK_LIBRARY) BANK_VIEW_REVISION_NAME=r014
 
 # The bank takes a third round without edits. After the second, whose
 # repair timed the spares' and the repair's own nets on estimates, five
@@ -113,10 +124,11 @@ grade125_bank_steps:
 	$(GRADE125_MAKE) bank_views FLOW_VARIANT=grade125 FLOW_STAGE=6_final
 
 grade125_bank_eco_steps:
-	$(GRADE125_MAKE) bank_eco ECO_FROM=grade125 ECO_VARIANT=grade125_eco2 $(GRADE125_SPARES_bank)
-	$(GRADE125_MAKE) bank_eco_round ECO_ROUND_FROM=grade125_eco2 ECO_ROUND_TO=grade125_eco ECO_EDIT_TCL=
+	$(GRADE125_MAKE) bank_eco ECO_FROM=grade125 ECO_VARIANT=grade125_eco2 $(GRADE125_SPARES_bank) $(GRADE125_REVISION)
+	$(GRADE125_MAKE) bank_eco_round ECO_ROUND_FROM=grade125_eco2 ECO_ROUND_TO=grade125_eco ECO_EDIT_TCL= \
+	  $(GRADE125_REVISION)
 	$(GRADE125_MAKE) bank_extract FLOW_VARIANT=grade125_eco
-	$(GRADE125_MAKE) bank_views FLOW_VARIANT=grade125_eco FLOW_STAGE=6_final
+	$(GRADE125_MAKE) bank_views FLOW_VARIANT=grade125_eco FLOW_STAGE=6_final $(GRADE125_VIEW_REVISION)
 
 grade125_top_steps:
 	$(GRADE125_MAKE) top_finish FLOW_VARIANT=grade125 BANK_VIEWS=$(GRADE125_VIEWS)

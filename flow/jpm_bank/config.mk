@@ -41,11 +41,33 @@ export POST_DETAIL_PLACE_TCL = $(JPM_ROOT)/flow/lib/repair_place.tcl
 
 export PLACE_DENSITY = 0.60
 
-# Room for spare groups in the logic column's north-east and south-east
-# corners (x0 y0 x1 y1 in um, 104 sites by five rows), held by placement
-# blockages until the ECO's spare round (spare_cells.tcl)
+# Room for spare groups (x0 y0 x1 y1 in um, 104 sites by five rows),
+# held by placement blockages until the ECO's spare round
+# (spare_cells.tcl). The spare round keeps clear every row that holds a
+# path within 0.05 ns of zero, and in the north of the logic column,
+# beside the lane's pins, such rows run from y 790 um to the edge, so
+# that no group found room there after routing: with the two corner
+# boxes alone a tile 237.6 um from a group was left (run 25a). Six boxes
+# (the two corners, three along row 236 and one at channel B's east
+# end) reached 161.1 um, with 9 tiles over on the inner edge between
+# y 830 and 870 um (run 25b). The east box, one box width in from the
+# pins, holds that stretch: on the pins' column itself it pushed the
+# lane's output registers north, and global route overflowed beside
+# them (run 26, first try). The north-west box holds the column's
+# north-west corner, which a group reached at 149.6 um only.
 ifeq ($(GRADE),125)
-export SPARE_RESERVE = 1240.32 929.88 1290.24 948.78  1240.32 22.68 1290.24 41.58
+export SPARE_RESERVE = 1240.32 929.88 1290.24 948.78  1240.32 22.68 1290.24 41.58 \
+                       924.96 895.86 974.88 914.76  1050.24 895.86 1100.16 914.76  1154.88 895.86 1204.80 914.76 \
+                       699.84 733.32 749.76 752.22  1240.32 835.38 1290.24 854.28  815.04 929.88 864.96 948.78
+endif
+
+# The bank's chains end on the registers nearest their scan_out pins
+# (chains.tcl). The two pins stand at y 794 um, and chain 0, which took
+# the south half, ended on its northernmost register, 265 um away; with
+# the spare boxes it missed the pin's 6.74 ns budget by 0.073 ns (run
+# 25b).
+ifeq ($(GRADE),125)
+export SCAN_ENDS_AT_PINS = 1
 endif
 
 # ======================================================================
@@ -92,6 +114,15 @@ endif
 ifeq ($(GRADE),125)
 export CLOCK_SINK_DISTANCE      = 400
 export CLOCK_SINK_LEAF_DISTANCE = 200
+endif
+
+# The ECO's clock repeaters go only on nets that clock registers
+# (clock_repeaters.tcl). Repeaters on six nets between tree buffers made
+# the bank's insertion 2.514 ns in run 25a, against the 2.184 ns of the
+# views that the top's tree was balanced to; with this setting run 25b
+# gave 2.088 ns.
+ifeq ($(GRADE),125)
+export CLOCK_REPEATER_REGISTERS = 1
 endif
 
 # The SRAMs' address and data pins hold 0.85 ns at the slow corner.

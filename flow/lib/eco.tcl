@@ -22,9 +22,12 @@ proc eco_extract {stage} {
   }
 }
 
+# A corner of another Liberty revision reads the extraction of the
+# corner that it is named after
 proc eco_read_parasitics {stage} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(OBJECTS_DIR)/eco_${stage}_$corner.spef
+  foreach corner $::eco_corners {
+    set extracted [dict get $::eco_extraction $corner]
+    read_spef -corner $corner $::env(OBJECTS_DIR)/eco_${stage}_$extracted.spef
   }
 }
 
@@ -33,7 +36,7 @@ proc eco_ns {seconds} {
 }
 
 proc eco_timing {stage} {
-  foreach corner {slow fast} {
+  foreach corner $::eco_corners {
     set scene [sta::find_scene $corner]
     utl::info FLW 950 [format "%-6s %-4s setup wns %7s tns %8s  hold wns %7s tns %8s" $stage $corner \
       [eco_ns [sta::worst_slack_scene $scene max]] [eco_ns [sta::total_negative_slack_scene_cmd $scene max]] \
@@ -66,6 +69,51 @@ proc eco_net_pins {block} {
 # ======================================================================
 # Routed database
 # ======================================================================
+
+# ECO_REVISION_LIBRARY_DIR names the folder of another revision of the
+# standard-cell Liberty, and ECO_REVISION_NAME a short name for it. Each
+# corner then gets a twin, named with the revision, that reads that
+# revision's standard cells, the same SRAM views and the bank's views
+# written with that revision (write_views.tcl), and the twin's
+# parasitics are its corner's. Repair sees every corner, so the round
+# repairs against both revisions. The 125 MHz grade sets them for the
+# PDK's revision 0.1.4, which release 2.0's flat timing must pass as
+# well as the platform's 0.1.3 (run 25: setup -0.162 ns, hold -0.007 ns
+# with 0.1.4). Unset, the round reads the platform's corners alone.
+set ::eco_base_corners $::env(CORNERS)
+set ::eco_corners $::eco_base_corners
+set ::eco_extraction [dict create]
+foreach corner $::eco_base_corners {
+  dict set ::eco_extraction $corner $corner
+}
+if {[info exists ::env(ECO_REVISION_LIBRARY_DIR)] && $::env(ECO_REVISION_LIBRARY_DIR) ne ""} {
+  set suffix _$::env(ECO_REVISION_NAME)
+  foreach corner $::eco_base_corners {
+    set libs {}
+    set swapped 0
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      set tail [file tail $lib]
+      if {[string match sg13g2_stdcell_* $tail]} {
+        set lib $::env(ECO_REVISION_LIBRARY_DIR)/$tail
+        incr swapped
+      } elseif {[string match jpm_bank_*.lib $tail]} {
+        set lib [file rootname $lib]$suffix.lib
+      }
+      if {![file readable $lib]} {
+        utl::error FLW 963 "corner $corner$suffix: no Liberty file $lib"
+      }
+      lappend libs $lib
+    }
+    if {$swapped != 1} {
+      utl::error FLW 963 "corner $corner: $swapped standard-cell Liberty files among its libraries, not 1"
+    }
+    set ::env([string toupper $corner$suffix]_LIB_FILES) $libs
+    lappend ::eco_corners $corner$suffix
+    dict set ::eco_extraction $corner$suffix $corner
+  }
+  set ::env(CORNERS) $::eco_corners
+  utl::info FLW 963 "corners $::eco_corners, revision $::env(ECO_REVISION_NAME) from $::env(ECO_REVISION_LIBRARY_DIR)"
+}
 
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb

@@ -490,10 +490,14 @@ spare::free_intervals
 # Rows that hold a cell of a path within the margin of zero slack,
 # setup or hold, at any corner. Spare groups, their ties and their tie
 # wires stay off them, so that no such path gains coupling or a detour.
-# A path counts from its launch register, without the clock tree.
+# A path counts from its launch register, without the clock tree. In
+# an ECO round that also reads another Liberty revision (eco.tcl), the
+# rows follow the platform's corners, which sign-off reads; the round's
+# repair, after these edits, mends the other revision's corners.
 set path_count 0
 set path_cells [dict create]
-foreach scene [sta::scenes] {
+set scenes [expr {[info exists ::eco_base_corners] ? $::eco_base_corners : [sta::scenes]}]
+foreach scene $scenes {
   foreach delay {max min} {
     set ends [find_timing_paths -path_delay $delay -scenes [sta::find_scene $scene] -group_path_count 100000 \
       -endpoint_path_count 1 -slack_max $margin]
@@ -652,19 +656,24 @@ set held {}
 
 # Grid points of the groups near the named units, then with coverage
 # asked for, one candidate place at a time until every tile is covered
+#
+# The reserved boxes come first. A box on rows that no near-critical
+# path keeps clear is open to the grid groups too, and in run 26's
+# first try three grid groups filled the box beside the lane's pins
+# before its own group came to it (FLW-0988).
 set targets {}
+foreach box $reserved {
+  lassign $box x0 y0 x1 y1
+  set first [expr {($y0 - [$core yMin] + $spare::row_height - 1) / $spare::row_height}]
+  set last  [expr {($y1 - [$core yMin]) / $spare::row_height - 1}]
+  lappend targets [list reserve [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] [jpm::dbu 8] [list [list $first $last]]]
+}
 foreach entry [lsort -integer -index 0 $chosen] {
   lassign $entry tile prefix
   lappend targets [list $prefix \
     [expr {min([$core xMin] + ($tile % $columns) * $pitch + $pitch / 2, [$core xMax])}] \
     [expr {min([$core yMin] + ($tile / $columns) * $pitch + $pitch / 2, [$core yMax])}] \
     [expr {3 * $pitch}]]
-}
-foreach box $reserved {
-  lassign $box x0 y0 x1 y1
-  set first [expr {($y0 - [$core yMin] + $spare::row_height - 1) / $spare::row_height}]
-  set last  [expr {($y1 - [$core yMin]) / $spare::row_height - 1}]
-  lappend targets [list reserve [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] [jpm::dbu 8] [list [list $first $last]]]
 }
 set cover_groups 0
 while {1} {
