@@ -74,7 +74,7 @@ GRADE125_VIEWS      = $(JPM_BUILD)/jpm_bank/views/grade125
 GRADE125_ECO_VIEWS  = $(JPM_BUILD)/jpm_bank/views/grade125_eco
 GRADE125_ECO_TOP    = ECO_FROM=grade125 ECO_VARIANT=grade125_eco ECO_BANK_VIEWS=$(GRADE125_ECO_VIEWS) \
                       ECO_FOURTH_SDC_top=constraints/jpm_top_125/eco_func.sdc \
-                      $(GRADE125_SPARES_top) $(GRADE125_REVISION)
+                      $(GRADE125_SPARES_top) $(GRADE125_REVISION) $(GRADE125_ROUTE_CHECK)
 
 # Every ECO round of both levels also repairs against the PDK's
 # standard-cell Liberty of revision 0.1.4, beside the platform's 0.1.3
@@ -86,6 +86,13 @@ GRADE125_ECO_TOP    = ECO_FROM=grade125 ECO_VARIANT=grade125_eco ECO_BANK_VIEWS=
 # with 0.1.4 too, for the top's rounds.
 GRADE125_REVISION       = ECO_REVISION_LIBRARY_DIR=$(TRIAL_PDK_LIBRARY) ECO_REVISION_NAME=r014
 GRADE125_VIEW_REVISION  = BANK_VIEW_REVISION_DIR=$(TRIAL_PDK_LIBRARY) BANK_VIEW_REVISION_NAME=r014
+
+# Every ECO round of both levels reads the whole level with the router's
+# checker after its reroute and routes the nets of any marker again
+# (eco.tcl). Run 26's bank left three TopMetal1 spacing markers that
+# the reroute's own report did not hold, and sign-off's routing check
+# failed on them.
+GRADE125_ROUTE_CHECK    = ECO_ROUTE_CHECK=1
 
 # The bank takes a third round without edits. After the second, whose
 # repair timed the spares' and the repair's own nets on estimates, five
@@ -124,9 +131,10 @@ grade125_bank_steps:
 	$(GRADE125_MAKE) bank_views FLOW_VARIANT=grade125 FLOW_STAGE=6_final
 
 grade125_bank_eco_steps:
-	$(GRADE125_MAKE) bank_eco ECO_FROM=grade125 ECO_VARIANT=grade125_eco2 $(GRADE125_SPARES_bank) $(GRADE125_REVISION)
+	$(GRADE125_MAKE) bank_eco ECO_FROM=grade125 ECO_VARIANT=grade125_eco2 $(GRADE125_SPARES_bank) $(GRADE125_REVISION) \
+	  $(GRADE125_ROUTE_CHECK)
 	$(GRADE125_MAKE) bank_eco_round ECO_ROUND_FROM=grade125_eco2 ECO_ROUND_TO=grade125_eco ECO_EDIT_TCL= \
-	  $(GRADE125_REVISION)
+	  $(GRADE125_REVISION) $(GRADE125_ROUTE_CHECK)
 	$(GRADE125_MAKE) bank_extract FLOW_VARIANT=grade125_eco
 	$(GRADE125_MAKE) bank_views FLOW_VARIANT=grade125_eco FLOW_STAGE=6_final $(GRADE125_VIEW_REVISION)
 

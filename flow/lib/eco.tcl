@@ -308,6 +308,52 @@ if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [info exists ::env(MAX_REPAIR_ANTEN
 }
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 
+# With ECO_ROUTE_CHECK set, the router's checker then reads the whole
+# level, as sign-off's routing check does, and the nets of any marker
+# are routed again, up to three times. The reroute of release 2.0's
+# bank (run 26) left three TopMetal1 spacing markers over the SRAMs,
+# between four nets that the round had routed again, which the reroute's
+# own report did not hold.
+proc eco_route_check {name} {
+  set block [ord::get_db_block]
+  set report $::env(REPORTS_DIR)/eco_route_check_$name.rpt
+  set die [$block getDieArea]
+  drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] -output_file $report -marker_name eco_check
+  set category [$block findMarkerCategory eco_check]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set markers [regexp -all -line {^violation type} $text]
+  set nets [lsort -unique [regexp -all -inline {net:[^\s]+} $text]]
+  utl::info FLW 992 "route check $name: $markers markers on [llength $nets] nets"
+  return [list $markers [lmap net $nets {string range $net 4 end}]]
+}
+if {[info exists ::env(ECO_ROUTE_CHECK)] && $::env(ECO_ROUTE_CHECK) ne ""} {
+  for {set pass 0} {1} {incr pass} {
+    lassign [eco_route_check $pass] markers nets
+    if {$markers == 0} {
+      break
+    }
+    if {$pass == 3} {
+      utl::error FLW 992 "route check: $markers markers left after three reroutes"
+    }
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 992 "route check: marker on $name, which is no net of the level"
+      }
+      utl::info FLW 992 "  $name routed again"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route {*}$route_args
+  }
+}
+
 set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
 set markers [regexp -all -line {^violation type} [read $report]]
 close $report
