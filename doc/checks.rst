@@ -416,8 +416,9 @@ latency offsets count registers only. Clock gates are not sinks, and
 the SRAMs are listed apart in the report.
 
 The PDK's own standard-cell Liberty is a later revision (0.1.4) than the
-platform's, and neither level is closed against it. Section 5.7 compares
-the two.
+platform's. Releases 1.0 to 1.2 are not closed against it; release
+2.0's ECO rounds repair against both revisions, and its flat timing
+passes with both (run 26). Section 5.7 compares the two.
 
 5.4 Results
 -----------
@@ -818,6 +819,25 @@ these, with the same -0.224 ns of setup at slow. In run 13 the bank of
 run 12 alone gave its slowest predictor path (``s6_vel_sign`` to
 ``s7_vel_mantissa[7]``) -0.165 ns at slow with revision 0.1.4, against
 +0.085 ns with 0.1.3.
+
+Release 2.0 is compared by the same target with the grade's design
+file, constraints and period (``make grade125_checks``). Repaired
+against revision 0.1.3 alone, run 25's levels read setup -0.162 ns at
+slow in func and mbist (bank outputs into the scoreboard check, and the
+SRAM read data) and hold -0.007 ns at fast in shift (AHB-Lite inputs)
+with 0.1.4. Run 26's ECO rounds repair each corner with both revisions,
+and the figures below (ns) are those of its final netlists and SPEF.
+
+.. code-block:: text
+
+   mode   corner     setup     setup    change        hold      hold    change
+                     0.1.3     0.1.4                 0.1.3     0.1.4
+   func   slow       0.109     0.027    -0.082       0.180     0.124    -0.056
+   shift  slow       3.204     3.192    -0.012       0.182     0.124    -0.058
+   mbist  slow       0.109     0.027    -0.082       0.180     0.124    -0.056
+   func   fast       2.047     2.045    -0.002       0.070     0.060    -0.010
+   shift  fast       4.252     4.247    -0.005       0.070     0.060    -0.010
+   mbist  fast       2.047     2.045    -0.002       0.070     0.060    -0.010
 
 6. Memory BIST on the final netlists
 ====================================

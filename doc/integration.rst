@@ -1342,8 +1342,11 @@ check, and the fifth round closes both.
        (``u_predictor.record_valid`` to
        ``u_predictor.u_datapath/s1_overdue``). Hold stays met, down to
        0.001 ns in shift at fast.
-     - Neither level is closed against revision 0.1.4 (Dalkeith-JPM
-       project checks, section 5.7).
+     - Neither level of releases 1.0 to 1.2 is closed against
+       revision 0.1.4 (Dalkeith-JPM project checks, section 5.7).
+       Release 2.0's ECO rounds repair against both revisions, and its
+       flat timing with 0.1.4 reads setup +0.027 ns and hold +0.060 ns
+       (run 26).
    * - Mutation check
      - Sign-off's mutation check leaves three survivors on the RTL of
        release 1.2 (run 19), the same three as on releases 1.0 and 1.1:

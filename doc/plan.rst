@@ -1492,7 +1492,12 @@ SRAM gate climbs one buffer of its chain, and the SRAMs are clocked
 0.22 to 0.28 ns after the registers' mean of 2.073 ns at slow, so the
 planned offset is not met. The read keeps its slack because the capture
 registers of the read branch are clocked late as well (up to 2.854 ns),
-and the bank signs off with setup +0.002 ns in every mode and corner. The skews of the cross-level path groups
+and the bank signs off with setup +0.002 ns in every mode and corner.
+In run 26b, whose ECO puts clock repeaters on register nets alone, the
+SRAMs are clocked 0.07 to 0.12 ns ahead of the registers' mean of
+2.190 ns at slow, closer to the plan but still short of 0.2 ns, and the
+bank signs off with setup +0.007 ns; its ECO rounds also repair against
+revision 0.1.4, with which they end at +0.003 ns. The skews of the cross-level path groups
 are measured by the flat timing script.
 
 13.3 Cell area of the bank

@@ -44,18 +44,18 @@ jpm_bank_125,bench_idle_start_ns,345734
 jpm_bank_125,bench_peak_end_ns,341332
 jpm_bank_125,bench_peak_start_ns,328854
 jpm_bank_125,bench_sweep_cycles,1560
-jpm_bank_125,cell_area_um2,378723
+jpm_bank_125,cell_area_um2,373380
 jpm_bank_125,core_area_um2,1.2987e+06
 jpm_bank_125,die_area_um2,1.31821e+06
 jpm_bank_125,excepted_endpoints,0
 jpm_bank_125,exceptions,4
-jpm_bank_125,hold_slack_ns,0.084846
+jpm_bank_125,hold_slack_ns,0.110241
 jpm_bank_125,period_ns,8
-jpm_bank_125,power_mw,30.0412
-jpm_bank_125,setup_slack_ns,0.001871
+jpm_bank_125,power_mw,30.1067
+jpm_bank_125,setup_slack_ns,0.006904
 jpm_bank_125,synth_cells,18422
 jpm_bank_125,timed_endpoints,16230
-jpm_bank_125,wire_length_um,1.45054e+06
+jpm_bank_125,wire_length_um,1.43022e+06
 jpm_top,bench_bist_cycles,5681
 jpm_top,bench_chase_cycles,1559
 jpm_top,bench_idle_end_ns,348734
@@ -123,16 +123,16 @@ jpm_top_125,bench_idle_start_ns,345734
 jpm_top_125,bench_peak_end_ns,341332
 jpm_top_125,bench_peak_start_ns,328854
 jpm_top_125,bench_sweep_cycles,1560
-jpm_top_125,cell_area_um2,470614
+jpm_top_125,cell_area_um2,469115
 jpm_top_125,core_area_um2,6.92625e+06
 jpm_top_125,die_area_um2,7.1803e+06
 jpm_top_125,excepted_endpoints,990
 jpm_top_125,exceptions,13
-jpm_top_125,hold_slack_ns,0.056433
+jpm_top_125,hold_slack_ns,0.070179
 jpm_top_125,max_delays_ns,35
 jpm_top_125,period_ns,8
-jpm_top_125,power_mw,147.051
-jpm_top_125,setup_slack_ns,0.05173
+jpm_top_125,power_mw,147.221
+jpm_top_125,setup_slack_ns,0.108935
 jpm_top_125,synth_cells,19120
 jpm_top_125,timed_endpoints,23277
-jpm_top_125,wire_length_um,3.18306e+06
+jpm_top_125,wire_length_um,3.19891e+06
