@@ -264,11 +264,12 @@ The latencies in core cycles are those of release 1.2: 12 cycles from
 read to lane and 4 from buffer to bank. A sweep of 2,048 particles
 takes 1,560 cycles, one more than release 1.2, because each bank
 registers the sweep start, which is 12.5 us at 125 MHz. On the
-grade's final netlists at 8.0 ns the standard cells draw 136.4 mW in the
-workload's peak window and 7.13 mW idle (5.23%), and sign-off's own
-power analysis gives 147.1 mW for the block with its macros, against
-136.65 mW for release 1.2 (run 25). Both levels of release 2.0 give
-SIGNOFF PASS, but the release is not yet complete (README, status).
+grade's final netlists at 8.0 ns the standard cells draw 136.6 mW in the
+workload's peak window and 6.96 mW idle (5.09%), and sign-off's own
+power analysis gives 147.2 mW for the block with its macros, against
+136.65 mW for release 1.2 (run 26). Release 2.0's bank gives SIGNOFF
+PASS, and its top is open on two clock skews, so the release is not yet
+complete (README, status).
 
 1.4 Delivered views
 -------------------

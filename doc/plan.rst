@@ -1613,4 +1613,5 @@ the top, since the bank used 0.035% and the top 0.93% in release 1.2.
 Run 25 measured 136.4 mW of standard-cell peak power and 7.13 mW idle
 (5.23%), both levels within their drop shares in sign-off, 1.297% for
 both together at 1.25 times peak, and current density of 13.69% (bank)
-and 27.47% (top) of the LEF limits.
+and 27.47% (top) of the LEF limits. Run 26 measured 136.6 mW and 6.96
+mW (5.09%), 1.286%, and 14.16% and 27.95%.

@@ -703,6 +703,42 @@ decap.
      - 0 markers, DRC and LVS passed
      - 470,610
      - ``25_grade125_rebuild.rst``
+   * - 26a
+     - bank
+     - release 2.0, eight spare boxes, one on the pins' column
+     - global route, stopped
+     - 
+     - 
+     - 
+     - 63
+     - 
+     - not read
+     - ``26_grade125_spares_r014.rst``
+   * - 26b
+     - bank
+     - release 2.0, spare box one width in, chains ending at their pins
+     - routed, three ECO rounds against Liberty 0.1.3 and 0.1.4 with 52
+       spare groups, SIGNOFF PASS with ``--record`` and ``--release``
+     - +0.007 (sign-off)
+     - 0.000
+     - +0.110 (sign-off)
+     - 0
+     - 0 markers after the route check, DRC and LVS passed
+     - 373,380
+     - ``26_grade125_spares_r014.rst``
+   * - 26c
+     - top
+     - release 2.0, on run 26b's views
+     - routed, five ECO rounds against Liberty 0.1.3 and 0.1.4 with 38
+       spare groups for coverage, SIGNOFF FAIL on clocks (fabric port
+       skew 0.690 ns)
+     - +0.109 (sign-off)
+     - 0.000
+     - +0.070 (sign-off)
+     - 0
+     - 0 markers, DRC and LVS passed
+     - 469,115
+     - ``26_grade125_spares_r014.rst``
 
 ``jpm_bank_route.png`` shows run 16a's bank (the same as runs 14b and
 15a), and ``jpm_top_route.png`` run 19's top. ``make bank_timing FLOW_STAGE=...
@@ -740,6 +776,11 @@ routed bank and top. Run 25 (``25_grade125_rebuild.rst``) rebuilt release 2.0
 from an empty build folder, with far clock sinks moved at the bank's
 tree, the top's Gray entry and port A bound corrected, and the bank's
 final netlist as its model in the top's gate simulation. Both levels
-give SIGNOFF PASS with ``--record`` and ``--release`` (25a, 25c), and
-the pictures now show run 25's bank and top. Run 25b, a bank with more
-spare room, missed setup at a scan output and was not taken.
+gave SIGNOFF PASS with ``--record`` and ``--release`` (25a, 25c).
+Run 25b, a bank with more spare room, missed setup at a scan output and
+was not taken. Run 26 (``26_grade125_spares_r014.rst``) rebuilt release
+2.0 with room for spare groups at eight places in the bank, chains that
+end beside their pins, and ECO rounds that repair against the standard-cell
+Liberty of revisions 0.1.3 and 0.1.4 and check the whole level's routing.
+Its first bank (26a) overflowed at global route and was placed again
+(26b), and the pictures now show run 26's bank and top.
