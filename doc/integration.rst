@@ -762,7 +762,8 @@ interface specification, sections 2.1 and 2.2.
        BIST stops without a valid result. The write-back path is flushed
        and pending commands are cleared. The register file is kept.
      - Wait for ``STATUS.CORE_RESET`` to read 0. Resend every record sent
-       since ``STATUS.WB_EMPTY`` last read 1, in the original order.
+       since the last ``STATUS`` read before the reset that showed
+       ``WB_EMPTY`` 1, in the original order.
        Start the interrupted sweep again and discard its partial results
        in the force array.
    * - ``fabric_rst_n`` alone
@@ -771,8 +772,8 @@ interface specification, sections 2.1 and 2.2.
        after the release. The write-back path is flushed.
      - Wait for ``STATUS.CORE_RESET`` to read 0, since commands are
        refused until then. Write ``BLOCK_TIME`` and ``BLOCK_STEP`` again.
-       Resend every record sent since ``STATUS.WB_EMPTY`` last read 1,
-       in the original order.
+       Resend every record sent since the last ``STATUS`` read before
+       the reset that showed ``WB_EMPTY`` 1, in the original order.
 
 A record whose bank write had not started is lost, and resending a
 written record is harmless. The fabric side leaves its flush only once

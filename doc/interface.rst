@@ -233,6 +233,9 @@ AHB slave, the register file and the framing flag of the ingest, so both
 reset ports must be held high during scan testing. ``scan_en`` selects
 shift.
 
+Lane n (``faN_*``) carries the particles of bank n, whose records have
+``s_axis_tdest[10:9]`` = n.
+
 3.2 Bank partition
 ------------------
 
@@ -522,8 +525,8 @@ the first beat: bits 10:9 select the bank and bits 8:0 the address. The
 eighth beat carries ``s_axis_tlast``.
 
 A first beat is accepted only when a scoreboard credit is free and the
-filling buffer has a free record slot. It also waits in the data phase of
-a write to ``COMMAND``, while an accepted command waits to enter the
+filling buffer has a free record slot. It also waits in the wait state
+of a write to ``COMMAND``, while an accepted command waits to enter the
 core side, and while the crossing to the core side has no room for the
 record's entries. Later beats of a record are accepted without waiting.
 ``s_axis_tready`` does not depend on ``s_axis_tvalid``.
@@ -548,8 +551,8 @@ without a bank write, and sets ``STATUS.VOID``.
      - void record, closed at beat 8; later beats are accepted and dropped
        up to and including the next ``tlast``
    * - core reset alone, mid-record
-     - record lost; after release, beats are accepted and dropped up to
-       and including the next ``tlast``
+     - record lost, and ``VOID`` is not set; after release, beats are
+       accepted and dropped up to and including the next ``tlast``
    * - core reset alone, between records
      - no beat is dropped; the next beat after release starts a record
    * - fabric reset
@@ -664,10 +667,12 @@ takes one, so that its response can depend on the written data (which
 arrives 10 ns into the fabric cycle). ``ahb_haddr[11:2]`` selects a register and
 ``ahb_haddr[1:0]`` and ``ahb_hsize`` are ignored, so every access is a
 32-bit access. A transfer takes place when ``ahb_hsel``, ``ahb_hready``
-and ``ahb_htrans[1]`` are 1. A refused write gets the two-cycle ERROR
-response (``ahb_hreadyout`` 0 then 1, with ``ahb_hresp`` 1 in both) and
-has no effect. Reads of an unmapped address return 0 with OKAY, and
-writes to it or to a read-only register are ignored.
+and ``ahb_htrans[1]`` are 1. A refused write takes its wait state
+(``ahb_hreadyout`` 0, ``ahb_hresp`` 0) and then the two-cycle ERROR
+response (``ahb_hreadyout`` 0 then 1, with ``ahb_hresp`` 1 in both), and
+has no effect. A read returns the register as it stands after the edge
+that samples its address phase. Reads of an unmapped address return 0
+with OKAY, and writes to it or to a read-only register are ignored.
 
 7.2 Register map
 ----------------
@@ -677,6 +682,7 @@ design. It adds ``STATUS`` bit 8 (section 7.3) and reads its revision in
 ``ID``. Release 1.2 is revision 3. In it a 1 in bit 2 of
 ``STATUS_CLEAR`` also clears ``BIST_DONE`` (section 7.3), and ``ID``
 reads revision 3. Everything else is the same in all three revisions.
+``COMMAND`` and ``STATUS_CLEAR`` read 0. Bits not listed read 0.
 
 .. list-table::
    :header-rows: 1
@@ -732,8 +738,9 @@ reads revision 3. Everything else is the same in all three revisions.
      - ``SWEEP_CYCLES``
      - RO
      - 0
-     - bits 15:0, core cycles from the start of the last completed sweep
-       to its end
+     - bits 15:0, core cycles of the last completed sweep, from the edge
+       that raises ``ctl_start`` to the edge at which the last
+       ``ctl_busy`` falls, saturating at 65,535
 
 7.3 Status
 ----------
@@ -764,7 +771,8 @@ The ``STATUS`` bits are given below.
      - sticky, some particle of a completed sweep was overdue
    * - 5
      - ``VOID``
-     - sticky, a void record was received
+     - sticky, a void record was received; set one fabric cycle after
+       the beat that voids the record
    * - 6
      - ``CORE_RESET``
      - the fabric side sees the core side in reset, or a fabric reset has
@@ -772,7 +780,9 @@ The ``STATUS`` bits are given below.
    * - 7
      - ``WB_EMPTY``
      - the ingest is between records, both buffers are on the fabric side
-       and empty, and every scoreboard credit is back
+       and empty, and every scoreboard credit is back. It reads 1 while
+       BIST runs, and once the fabric side has applied a reset, unless
+       the tail of a record cut by a core reset is still being dropped
    * - 8
      - ``CREDIT_STALL``
      - revision 2, sticky: the host stream waited for a scoreboard credit
@@ -845,8 +855,9 @@ fabric side sees a core reset.
 
 When a sweep ends, ``DUE_COUNT`` and ``SWEEP_CYCLES`` are updated and an
 overdue particle sets ``STATUS.OVERDUE``, before ``SWEEP_BUSY`` falls. A
-sweep or BIST run that ends while ``fabric_rst_n`` is still low is not
-recorded.
+sweep or BIST run is recorded two to three fabric cycles after its end
+(the fall of the last ``ctl_busy``, or the end of BIST), unless
+``fabric_rst_n`` is low then or the fabric side has seen a core reset.
 
 8. Memory BIST
 ==============
@@ -892,6 +903,8 @@ address or resource.
      - refused with ERROR
    * - A command in flight when the core side is reset
      - lost; the pending bit clears and the next command is accepted
+   * - A command in flight when the fabric side is reset
+     - run or lost; ``STATUS`` shows which once ``CORE_RESET`` reads 0
    * - A record framing error
      - as in section 5.2
    * - A sticky ``STATUS`` bit (``OVERDUE``, ``VOID``, ``CREDIT_STALL``)

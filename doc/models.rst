@@ -219,13 +219,13 @@ The RTL follows these rules, which the model was built and checked with.
 Ingest. The ingest is in one of three states: between records (framing
 flag clear), storing a record, or dropping beats up to ``tlast`` (framing
 flag set). ``s_axis_tready`` comes from registers only. It is low while
-the fabric side is in flush or sees ``CORE_RESET``, while
-``BIST_BUSY`` is 1, while an accepted command waits for room in the
+the fabric side is in flush or sees ``CORE_RESET``, and while
+``BIST_BUSY`` is 1. The conditions that follow apply between records
+only: it is also low while an accepted command waits for room in the
 crossing, when the crossing has no free entry, in a cycle in which a
-handover takes place, and in the data phase of every AHB write to
-``COMMAND``. Between records it also needs a free credit and a free
-record slot in a filling buffer that the fabric owns. The data-phase
-rule is decoded from the registered address phase because a path from
+handover takes place, and in the wait state of every AHB write to
+``COMMAND``, and it needs a free credit and a free record slot in a
+filling buffer that the fabric owns. The wait-state rule is decoded from the registered address phase because a path from
 ``ahb_hwdata`` (10 ns input delay) to ``s_axis_tready`` (11 ns output
 delay) cannot fit in the 20 ns fabric cycle.
 
