@@ -365,6 +365,30 @@ named ``flat_NAME_MODE_CORNER`` with the value in ns.
    * - ``u_bankN_latency_offset_ns``
      - mean clock latency of the bank's registers less that of the
        top's registers
+   * - ``crossing_WORD_delay_ns``
+     - worst path delay from a count's or held word's registers to the
+       other clock, clock latency left out (func and mbist)
+   * - ``crossing_WORD_window_ns``
+     - that delay plus the spread of the launch and of the capture clock
+       arrivals of the word's bits and the worst setup
+   * - ``crossing_WORD_allowed_ns``
+     - the crossing bound of those paths plus the spread of the launch
+       and of the capture clock arrivals over all of the top's
+       registers of each clock and the worst setup
+
+The words are the Gray counts of the command FIFO (``cdc_read_gray``,
+``cdc_write_gray``) and the scoreboard's release count
+(``release_gray``), and the held words: the FIFO's entries
+(``cdc_memory``), the ingest's buffer record counts
+(``handed_counts``) and the sweep and BIST results (``sweep_results``,
+``bist_results``). Each is named by its launch registers, and its paths
+are all paths from them to a register of the other clock. Both windows
+are upper bounds, since they take the earliest bit at no delay. A count
+has one period of the clock on which it steps, and a held word two
+periods of its capture clock (Dalkeith-JPM timing constraints, section
+6.1). The first window judges the layout as built. The second judges
+the constraint: it is what any layout that meets the bound and keeps
+the level's skew may reach.
 
 A path enters a bank when it passes a leaf load inside the bank on a
 net that drives a bank input, and leaves one when it passes a leaf load
@@ -397,6 +421,9 @@ The check fails when any of the following holds in any session:
   the bank's netlist,
 - no path crosses the bank boundary, no path ends inside a bank, or
   no scoreboard check is timed in func or mbist,
+- in func or mbist, a crossing word has no path to the other clock, a
+  path of one is under no crossing bound, or either of its windows
+  reaches the time the word has,
 - the session exits with an error, or does not finish within
   ``CHECK_TIMEOUT`` (900 s).
 
@@ -677,7 +704,8 @@ bad inputs, each of which must fail for its own reason: the top's SPEF
 missing, the bank's SPEF of the corner not given, a bank netlist with a cell of an unknown type, a bank netlist
 whose 102 clock tree buffers are swapped for delay cells
 (``sg13g2_dlygate4sd3_1``), and a func SDC with a pin that does not
-exist. The slowed clock demonstrates a timing failure only where
+exist. A sixth, at slow, bounds the crossings at 8 ns in func, and must
+fail on a Gray count that could have two bits in flight. The slowed clock demonstrates a timing failure only where
 ``check_flat_timing`` passes on the same files.
 
 The script can also be tried on a top that is not routed yet.

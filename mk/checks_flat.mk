@@ -53,22 +53,30 @@ check_flat_timing: ## flat timing of the routed top and banks, every mode and co
 # Each bad input must fail the check for its own reason. The bank's
 # clock tree buffers swapped for delay cells put about a nanosecond
 # between top and bank registers, which hold at the fast corner can't
-# absorb.
+# absorb. The crossings bounded at 8 ns, as releases 1.0 to 1.2 first
+# had them, leave too little of the core period for the skew between a
+# Gray count's bits at slow.
 FLAT_FAULT ?= build/flat/fault
 
-check_flat_timing_fault: ## flat timing must fail on a missing or unset SPEF, an unknown cell, a slowed bank clock and an unmatched SDC name
+check_flat_timing_fault: ## flat timing must fail on a missing or unset SPEF, an unknown cell, a slowed bank clock, an unmatched SDC name and an 8 ns crossing bound
 	rm -rf $(FLAT_FAULT)
 	mkdir -p $(FLAT_FAULT)/sdc
 	sed -E 's/^ sg13g2_buf_[0-9]+ (clkbuf_)/ sg13g2_dlygate4sd3_1 \1/' $(FLAT_BANK_NETLIST) >$(FLAT_FAULT)/slow_clock.v
 	sed -E '0,/^ sg13g2_buf_1 /s// sg13g2_buf_99 /' $(FLAT_BANK_NETLIST) >$(FLAT_FAULT)/unknown_cell.v
 	cp $(FLAT_SDC_DIR)/*.sdc $(FLAT_FAULT)/sdc/
 	echo 'set_case_analysis 0 [get_pins u_scoreboard/no_such_pin]' >>$(FLAT_FAULT)/sdc/func.sdc
+	mkdir -p $(FLAT_FAULT)/sdc_8ns
+	cp $(FLAT_SDC_DIR)/*.sdc $(FLAT_FAULT)/sdc_8ns/
+	printf '%s\n' 'set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]' \
+	  'set_max_delay 8.0 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]' \
+	  >>$(FLAT_FAULT)/sdc_8ns/func.sdc
 	@set -u; failed=0; \
 	for fault in "missing top SPEF|FLAT_TOP_SPEF_FAST=$(FLAT_FAULT)/none.spef|file $(FLAT_FAULT)/none.spef not found" \
 	             "unset bank SPEF|FLAT_BANK_SPEF_FAST=|no bank SPEF for the fast corner" \
 	             "unknown cell|FLAT_BANK_NETLIST=$(FLAT_FAULT)/unknown_cell.v|sg13g2_buf_99" \
 	             "slowed bank clock|FLAT_BANK_NETLIST=$(FLAT_FAULT)/slow_clock.v|FLAT FAIL: (setup|hold) slack" \
-	             "unmatched SDC name|FLAT_SDC_DIR=$(FLAT_FAULT)/sdc|no_such_pin"; do \
+	             "unmatched SDC name|FLAT_SDC_DIR=$(FLAT_FAULT)/sdc|no_such_pin" \
+	             "crossing bound of 8 ns|FLAT_SDC_DIR=$(FLAT_FAULT)/sdc_8ns FLAT_CORNERS=slow|two bits can be in flight under the 8.000 ns bound"; do \
 	  IFS='|' read -r name setting reason <<<"$$fault"; \
 	  log=$(FLAT_FAULT)/$${name// /_}.log; \
 	  if env $(FLAT_ENV) FLAT_MODES=func FLAT_CORNERS=fast FLAT_OUT=$(FLAT_FAULT)/$${name// /_} $$setting \

@@ -523,6 +523,13 @@ dict for {clock levels} $means {
 }
 
 # ======================================================================
+# Words that cross between the core and fabric clocks
+# ======================================================================
+
+stage crossing_words
+source [file join [file dirname [info script]] crossing_words.tcl]
+
+# ======================================================================
 # Worst paths
 # ======================================================================
 

@@ -13,7 +13,19 @@ set_case_analysis 0 [get_ports test_mode]
 
 source constraints/jpm_top/drivers.sdc
 source constraints/common/derates.sdc
-source constraints/jpm_top/crossings.sdc
+
+# Crossings
+# The layouts of releases 1.0 to 1.2 were placed, built and repaired
+# with their core and fabric crossings bounded at 8 ns, and this mode
+# keeps that repair target so that the flow rebuilds those layouts as
+# they were released. It is no sign-off bound: func and mbist read the
+# bounds of crossings.sdc, which the final databases meet (Dalkeith-JPM
+# timing constraints, section 6.1).
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk]   -to [get_clocks fabric_clk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk]   -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay 18.0 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get_clocks core_clk]
 source constraints/jpm_top/ports.sdc
 
 # Scan enable
