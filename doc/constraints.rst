@@ -405,24 +405,44 @@ below. There is no multicycle path and no false path inside one clock.
      - ``func.sdc``
      - func
      - the BIST clock gates stay closed outside memory BIST
-   * - ``set_max_delay 8.0 -ignore_clock_latency`` core to fabric, and
+   * - ``set_max_delay 6.0 -ignore_clock_latency`` core to fabric, and
        fabric to core
      - ``crossings.sdc``
      - func, mbist
      - asynchronous clocks, every crossing ends on a synchronizer or on
-       data held behind one, bounded below a core period so a Gray code
-       never has two bits in flight
+       a word held behind one; the core period less the launch and
+       capture skew and the synchronizer's setup, so that no Gray count
+       has two bits in flight at a sampling edge (section 6.1)
+   * - ``set_max_delay 8.0 -ignore_clock_latency`` from the buffers'
+       ``A_CLK`` pins to ``core_clk``
+     - ``crossings.sdc``
+     - func, mbist
+     - port A is read only by BIST on the core BIST clock, and the
+       macro's model launches ``A_DOUT`` from ``A_CLK`` with 6.9 ns of
+       clock to output; no count or held word
+   * - ``set_max_delay 8.0 -ignore_clock_latency`` from ``fabric_clk``
+       to ``scan_out``
+     - ``crossings.sdc``
+     - func, mbist
+     - chain ends on fabric registers, used only in shift, against the
+       core clock's 5 ns output budget; no count or held word
    * - ``set_false_path -hold`` core to fabric, and fabric to core
      - ``crossings.sdc``
      - func, mbist
      - no fixed edge to check hold against between asynchronous clocks
-   * - ``set_max_delay 18.0 -ignore_clock_latency`` from
+   * - ``set_max_delay 16.0 -ignore_clock_latency`` from
        ``fabric_rst_n`` to ``core_clk``
      - ``crossings.sdc``
      - func, mbist
      - the bus reset is asynchronous at the core side's reset
-       synchronizer, and gets the crossings' 8 ns on top of its own
+       synchronizer, and gets the crossings' 6 ns on top of its own
        10 ns input budget
+   * - ``set_max_delay 8.0`` and ``18.0 -ignore_clock_latency`` on the
+       same crossings
+     - ``implement.sdc``
+     - implement
+     - the repair target that releases 1.0 to 1.2 were laid out with
+       (section 7); no sign-off bound
    * - ``set_case_analysis 0`` on ``test_mode``
      - ``implement.sdc``
      - implement
@@ -440,10 +460,54 @@ below. There is no multicycle path and no false path inside one clock.
 The crossings keep their bound: no clock group and no full false path
 is used.
 
+6.1 Crossing bound
+------------------
+
+A Gray count is read coherently on the other clock only while no bit
+of one step reaches its synchronizer before a bit of the step before.
+The bits of one count leave registers whose clocks arrive up to the
+launch skew apart and reach synchronizers whose clocks arrive up to the
+capture skew apart, and no constraint bounds either for the bits of one
+count. With every path between 0 and the bound B, a count that steps
+once a period T stays coherent while
+
+   B + launch skew + capture skew + setup < T
+
+The counts that step on the core clock are the command FIFO's read
+pointer and the scoreboard's release count (T = 8.695 ns); the FIFO's
+write pointer steps on the fabric clock (T = 20 ns). A held word (the
+FIFO's entries, the ingest's buffer record counts, the sweep and BIST
+results) is taken two periods of the capture clock after the flag that
+qualifies it reaches its synchronizer, so the same sum has 17.39 ns
+into the core side and 40 ns into the fabric side.
+
+At slow, release 1.2's final top has 1.365 ns of skew among its core
+registers and 0.747 ns among its fabric registers, and the
+synchronizers' first stages need at most 0.375 ns of setup (run 27,
+flat timing). The core period less these leaves 6.208 ns for B. The
+bound is 6 ns, which keeps 0.208 ns of margin, and the counts' windows
+under it are 8.488 ns at most, against 8.695 ns.
+Release 2.0 derives its own 6 ns in the same way from its 8.0 ns period
+(section 8.1).
+
+Two groups of crossing paths keep 8 ns: buffer port A's read data in
+BIST, which is a core-clocked read that the macro's model times from
+the fabric write clock (section 8.1), and the scan chain ends at
+``scan_out``, which are used only in shift. Neither carries a count or
+a held word. The flat timing check gives for each count and held word
+its worst path delay, the clock arrivals of its bits, the window that
+they span on the layout and the window that the bound allows with the
+level's skews, and fails when either reaches the time the word has
+(Dalkeith-JPM checks, section 5.1).
+
 7. Implementation mode
 ======================
 
-``implement.sdc`` is func with ``scan_en`` and the BIST clocks free.
+``implement.sdc`` is func with ``scan_en`` and the BIST clocks free,
+and with the crossings bounded at 8 ns and the bus reset at 18 ns, the
+repair target with which releases 1.0 to 1.2 were laid out, so that the
+flow rebuilds those layouts as they were released. It is no sign-off
+bound: their final databases meet the bounds of section 6.
 The flow reads it at
 synthesis and floorplan, and again after the clock tree with
 ``::clock_tree_built`` set, so that ``at_mean_arrival`` takes its
@@ -480,12 +544,12 @@ port budgets and resets) from release 1's folders. Shift is unchanged.
 
 The top's interface budgets stay in nanoseconds: 3.5 ns at the lanes,
 11 ns on the host stream and 10 ns on AHB-Lite. The crossing bound is
-cut from 8 ns to 6 ns. At 8.0 ns less about 0.5 ns of core skew among
-the top's registers a bound of 8 ns would no longer keep a Gray-coded
-pointer from having two bits in flight at a sampling edge, and 6 ns
-leaves 1.5 ns for the skew and the synchronizer's setup. The bus reset
-into the core side's synchronizer gets 16 ns (10 ns input budget and
-the 6 ns bound). The scan enable's bound into the fabric side in the
+6 ns, derived as in section 6.1 from the 8.0 ns period: it leaves 2 ns
+for the launch and capture skew and the synchronizer's setup, against
+a limit of 0.5 ns on the skew among the top's core registers. The bus
+reset into the core side's synchronizer gets 16 ns (10 ns input budget
+and the 6 ns bound). The grade's implementation mode carries the same
+bounds. The scan enable's bound into the fabric side in the
 implementation mode is four core periods, 32 ns.
 
 Two groups of crossing paths keep 8 ns, each with its reason in
@@ -591,6 +655,6 @@ top's does, because sign-off times it in shift alone.
 8.3 Exceptions
 --------------
 
-The speed grade adds the two crossing bounds of section 8.1 to the
-exceptions of section 6, whose 8 ns and 18 ns bounds become 6 ns and
-16 ns. It has no multicycle path and no false path inside one clock.
+The speed grade has the exceptions of section 6, with its
+implementation mode bounded as func. It has no multicycle path and no
+false path inside one clock.

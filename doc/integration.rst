@@ -400,6 +400,13 @@ enables of the macros are set by the BIST controller, not by a pin.
      - ``core_clk`` and ``fabric_clk``
      - memory BIST, started over AHB (section 6)
 
+In func and mbist every path between ``core_clk`` and ``fabric_clk`` is
+bounded at 6 ns, clock latency left out, except buffer port A's read in
+BIST and the scan chain ends at ``scan_out``, which are bounded at 8 ns.
+The hand-off SDC of each mode carries these bounds, and a timing run of
+the chip keeps them, since the Gray counts that cross stay coherent only
+within them (Dalkeith-JPM timing constraints, section 6.1).
+
 2.3 Insertion delay and skew
 ----------------------------
 
@@ -636,7 +643,7 @@ group the ports follow in the order listed, each bus from bit 0 upward.
      - Metal2
      - 1,867.68
      - ``fabric_clk``
-     - input 10.0 / 0.0, and at most 18.0 into the core clock's reset
+     - input 10.0 / 0.0, and at most 16.0 into the core clock's reset
        synchronizer
    * - ``fabric_clk``
      - 1

@@ -1359,9 +1359,9 @@ change of each are given below.
      - not seen before the tree
      - a local release stage in each bank (``jpm_reset_release``)
    * - core to fabric crossings
-     - bounded at 8 ns
+     - bounded at 6 ns, the chain ends and buffer port A at 8 ns
      - -0.108 ns at ``scan_out`` under 6 ns
-     - bound of 6 ns, with the chain ends kept at 8 ns in func and mbist
+     - release 1.2's bounds (Dalkeith-JPM constraints, section 6.1)
 
 The local release stage is a register in each bank, cleared at once by
 the top's synchronized core reset and set at the next bank clock edge.

@@ -739,6 +739,19 @@ decap.
      - 0 markers, DRC and LVS passed
      - 469,115
      - ``26_grade125_spares_r014.rst``
+   * - 27
+     - both
+     - releases 1.0, 1.1 and 1.2, crossings bounded at 6 ns in func and
+       mbist
+     - rebuilt from an empty folder, the three tops signed off again with
+       ``--record`` and ``--release``
+     - as runs 16, 17 and 19
+     - as runs 16, 17 and 19
+     - as runs 16, 17 and 19
+     - 0
+     - 0 markers, 0 DRC
+     - as runs 16, 17 and 19
+     - ``27_crossing_bound.rst``
 
 ``jpm_bank_route.png`` shows run 16a's bank (the same as runs 14b and
 15a), and ``jpm_top_route.png`` run 19's top. ``make bank_timing FLOW_STAGE=...
@@ -784,3 +797,7 @@ end beside their pins, and ECO rounds that repair against the standard-cell
 Liberty of revisions 0.1.3 and 0.1.4 and check the whole level's routing.
 Its first bank (26a) overflowed at global route and was placed again
 (26b), and the pictures now show run 26's bank and top.
+Run 27 (``27_crossing_bound.rst``) rebuilt releases 1.0 to 1.2 on their
+unchanged flow inputs and signed off their tops again with the core and
+fabric crossings bounded at 6 ns in func and mbist; no path needed a
+repair.

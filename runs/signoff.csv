@@ -66,10 +66,10 @@ jpm_top,bench_sweep_cycles,1560
 jpm_top,cell_area_um2,456496
 jpm_top,core_area_um2,6.92625e+06
 jpm_top,die_area_um2,7.1803e+06
-jpm_top,excepted_endpoints,854
-jpm_top,exceptions,11
+jpm_top,excepted_endpoints,990
+jpm_top,exceptions,13
 jpm_top,hold_slack_ns,0.049515
-jpm_top,max_delays_ns,31
+jpm_top,max_delays_ns,35
 jpm_top,period_ns,8.695
 jpm_top,power_mw,136.619
 jpm_top,setup_slack_ns,0.372111
@@ -86,10 +86,10 @@ jpm_top-rev2,bench_sweep_cycles,1560
 jpm_top-rev2,cell_area_um2,463998
 jpm_top-rev2,core_area_um2,6.92625e+06
 jpm_top-rev2,die_area_um2,7.1803e+06
-jpm_top-rev2,excepted_endpoints,854
-jpm_top-rev2,exceptions,11
+jpm_top-rev2,excepted_endpoints,990
+jpm_top-rev2,exceptions,13
 jpm_top-rev2,hold_slack_ns,0.050289
-jpm_top-rev2,max_delays_ns,31
+jpm_top-rev2,max_delays_ns,35
 jpm_top-rev2,period_ns,8.695
 jpm_top-rev2,power_mw,136.646
 jpm_top-rev2,setup_slack_ns,0.372106
@@ -106,10 +106,10 @@ jpm_top-rev3,bench_sweep_cycles,1560
 jpm_top-rev3,cell_area_um2,463998
 jpm_top-rev3,core_area_um2,6.92625e+06
 jpm_top-rev3,die_area_um2,7.1803e+06
-jpm_top-rev3,excepted_endpoints,854
-jpm_top-rev3,exceptions,11
+jpm_top-rev3,excepted_endpoints,990
+jpm_top-rev3,exceptions,13
 jpm_top-rev3,hold_slack_ns,0.049574
-jpm_top-rev3,max_delays_ns,31
+jpm_top-rev3,max_delays_ns,35
 jpm_top-rev3,period_ns,8.695
 jpm_top-rev3,power_mw,136.646
 jpm_top-rev3,setup_slack_ns,0.372104
