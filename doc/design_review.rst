@@ -639,9 +639,10 @@ databases.
      - the bank's sign-off at 125 MHz and flat timing of the top (open)
 
 The lesser points were carried into the plan. The core-to-fabric
-crossing bound is cut from 8 ns to 6 ns, below the new period less the
-top's core skew, except for two paths with written reasons (buffer port
-A's read data in BIST and the scan chain ends in the functional modes).
+crossing bound is 6 ns, below the new period less the top's skews and
+the synchronizer's setup, except for two paths with written reasons
+(buffer port A's read data in BIST and the scan chain ends in the
+functional modes).
 The plan sets skew among the top's core registers at 0.5 ns and plans
 the skews of the paths that cross a level, since a cap on insertion
 buys little where the derate stops at the common point. The IR drop
